@@ -1,0 +1,507 @@
+Radiometer back end specification
+=================================
+
+The block is the digital back end of a four-receiver pseudo-correlation
+radiometer in IHP SG13G2. Each receiver's two hybrid outputs reach us from the
+front-end channelizer as channelized complex samples. A slice per receiver
+corrects the second chain by a per-channel complex gain, separates antenna and
+reference by a sum and a difference, and integrates three spectra per channel:
+the phase-switched power difference, the total power and the cross product of
+the separated outputs. Four identical slices sit on the switched supply
+``VDD_SW``. The top on ``VDD`` collects their dumps, streams them out on a
+32-bit AXI4-Stream link, nulls each channel's cross product by adapting its
+gain, keeps the master copy of the gains and sequences the slices' power.
+
+The port and register tables, and the outcome wherever two requests meet on one
+address or resource, are in the interface document (*Radiometer back end
+interface*). The floorplan and the derivation of sizes and margins are in
+*Radiometer back end physical plan*.
+
+Clocks and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``smp_clk``
+     - 115 MHz, period 8.695 ns, all sample, slice and top logic
+   * - ``reg_clk``
+     - 25 MHz, period 40 ns, register port only, asynchronous to ``smp_clk``
+   * - ``SAMPLES_PER_BEAT``
+     - 2 (accepted values 1 and 2), set in ``radiometer_pkg``
+   * - Channels a sweep
+     - 256
+   * - Sample rate of each stream
+     - 115 MHz times ``SAMPLES_PER_BEAT``, 230 MS/s at 2
+
+Number formats
+--------------
+
+Every value is two's complement unless it is called unsigned.
+
+Beat
+  A beat carries ``SAMPLES_PER_BEAT`` lanes. Lane ``n`` occupies
+  ``sample_data[24n+23:24n]`` as ``{h2_q, h2_i, h1_q, h1_i}``, each a 6-bit
+  integer from -32 to 31. With one sample a beat, bits 47 to 24 are ignored.
+
+Gain
+  A coefficient word is ``{g_re[15:0], g_im[15:0]}`` with ``g_re`` in bits 31
+  to 16. Both parts have 14 fraction bits, so the range is -2 to
+  2 - 2^-14. A gain of 1.0 is ``0x4000_0000``.
+
+Sums
+  Difference, cross real and cross imaginary sums are 32-bit signed. The total
+  power sum is 32-bit unsigned. Every sum saturates: signed sums at -2^31 and
+  2^31 - 1, the total power at 2^32 - 1.
+
+Signal processing in a slice
+----------------------------
+
+For each lane of an accepted beat, with ``h1 = h1_i + j h1_q`` and
+``h2 = h2_i + j h2_q``:
+
+1. Correction. ``p = g * h2`` at full precision (14 fraction bits), then
+   ``u = p >>> 12`` on each part (arithmetic shift, rounding toward minus
+   infinity), which leaves 2 fraction bits.
+2. Sum and difference. ``a = 4 h1 + u`` and ``r = 4 h1 - u``, each part in
+   units of 1/4. The difference is always first chain minus corrected second
+   chain.
+3. Products, in units of 1/16:
+
+   - ``pa = a_re^2 + a_im^2`` and ``pr = r_re^2 + r_im^2``
+   - ``xr = a_re r_re + a_im r_im`` (the real part of ``a conj(r)``)
+   - ``xi = a_im r_re - a_re r_im`` (the imaginary part of ``a conj(r)``)
+
+4. Beat sums over the lanes, each rounded to integer units by
+   ``round(v) = (v + 8) >>> 4``:
+
+   - ``D = round(sum(pa - pr))``
+   - ``T = round(sum(pa + pr))``
+   - ``XR = round(sum(xr))`` and ``XI = round(sum(xi))``
+
+5. Phase sign. ``s = +1`` when the beat's applied phase state is 0 and
+   ``s = -1`` when it is 1. The products that the beat adds are
+   ``d = s D``, ``t = T``, and ``x = XR`` on an even sweep or ``x = s XI`` on
+   an odd sweep. A blanked beat adds ``d = t = x = 0`` and still runs its
+   read-modify-write.
+
+The largest magnitudes are ``|a| <= 640`` a part, ``pa <= 819,200``, and
+``T <= 204,800`` a beat at two lanes, so 32-bit sums hold at least 10,000
+full-scale beats a channel. Saturation guards longer integrations.
+
+Sweeps, pairs and integrations
+------------------------------
+
+A beat is accepted when ``sample{k}_valid`` is high. ``sample{k}_sweep`` marks
+the first beat of a sweep, and a sweep carries every channel once, in any
+order. The slice processes any channel sequence correctly, including one
+channel on consecutive beats, but a dump sweep returns a channel's sum only at
+its first beat in that sweep.
+
+After ``slice_reset`` the slice ignores beats until the first sweep marker,
+which starts sweep 0. Sweeps are counted from there. Sweeps ``2m`` and
+``2m+1`` form pair ``m``, and the beat that carries the sweep marker of an even
+sweep is a pair start. At every pair start the slice
+
+* latches ``phase_state`` and ``phase_blank``, which then apply to every beat
+  of that pair,
+* samples ``accumulate_enable``,
+* advances its pair counter, which counts from 0 to
+  ``integration_sweeps - 1`` and wraps (``integration_sweeps`` counts pairs;
+  0 acts as 1), and
+* drives ``pair_start`` high for one cycle.
+
+A pair whose counter equals ``integration_phase`` is a dump pair while the
+slice accumulates. ``integration_phase`` must be below ``integration_sweeps``.
+
+Accumulation
+------------
+
+Each quantity has its own two-port RAM, read on port A and written on port B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Macro
+     - Address
+   * - Difference
+     - 2P 256x32
+     - channel
+   * - Total power
+     - 2P 256x32
+     - channel
+   * - Cross product
+     - 2P 512x32
+     - ``{sweep parity, channel}``, so even sweeps hold cross real and odd
+       sweeps cross imaginary
+
+Every accepted beat of an accumulating pair reads the three sums of its channel,
+adds its products with saturation and writes them back. A beat whose channel is
+still in flight takes the pending sum by a bypass, so the result is always the
+sum over every earlier beat. When a port A read and a port B write meet on one
+address in one cycle, the read is not issued and the write data is forwarded
+instead. Every RAM wrapper asserts that a macro never sees one address on both
+ports in one cycle.
+
+Starting and stopping
+  ``accumulate_enable`` is sampled at pair starts. A slice that does not
+  accumulate starts at the next pair start whose counter equals
+  ``integration_phase`` with the enable high. That first pair runs as a silent
+  dump: each read-modify-write writes the new product alone and no dump beat
+  is sent. A slice that accumulates stops at the first pair start with the
+  enable low. The pair in progress, dump pair or not, always completes.
+
+Clearing
+  After ``slice_reset`` is released, and after every slice BIST run, the slice
+  writes zero to every word of its three accumulator RAMs through port B, one
+  address a cycle for 512 cycles. It accepts no beat for accumulation until
+  the clearing is done, which is at most 520 cycles after the release.
+
+Dump
+----
+
+A dump pair sends one dump beat for every accepted beat. Its read-modify-write
+returns the old sum on the dump bus and writes the new product alone, so the
+first beats of the next integration are never lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Sweep
+     - ``dump_data[31:0]``
+     - ``dump_data[63:32]``
+     - ``dump_data[95:64]``
+   * - 0
+     - even sweep of the dump pair
+     - difference
+     - total power
+     - cross real
+   * - 1
+     - odd sweep of the dump pair
+     - cross imaginary
+     - statistics [31:0]
+     - statistics [63:32]
+
+``dump_channel`` gives the beat's channel and ``dump_part`` its part. Dump beats
+leave in the order of their sample beats, a fixed number of cycles later, and
+can be spaced like them.
+
+Every quantity integrates the same pairs: the ``integration_sweeps`` pairs
+before the dump pair. The difference and total power cover both sweeps of each
+pair, cross real the even sweeps and cross imaginary the odd ones.
+
+Statistics
+  Counted over the same pairs, and carried by every part 1 beat:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Bits
+       - Count (each saturates at its largest value)
+     * - 11:0
+       - clipped samples of hybrid output 1
+     * - 23:12
+       - clipped samples of hybrid output 2
+     * - 43:24
+       - blanked beats
+     * - 63:44
+       - accumulated beats, blanked ones included
+
+  A lane's sample of a hybrid output is clipped when its I or Q value is -32 or
+  31. Each lane counts.
+
+Phase switching
+---------------
+
+``phase_switch[k]`` drives the phase switch of receiver ``k``. The switching
+register gives ``P``, the number of pairs in each half period of the switch
+(0 stops switching, 1 acts as 2). The sequencer of slice ``k`` counts the
+``pair_start`` pulses ``j = 0, 1, 2, ...`` from the slice since its last
+``slice_reset``:
+
+* at pulse ``j`` with ``j mod P = P - 1`` it raises ``phase_blank`` of slice
+  ``k``, so the next pair is blanked;
+* at pulse ``j > 0`` with ``j mod P = 0`` it toggles ``phase_switch[k]`` and
+  ``phase_state`` of slice ``k``, and lowers ``phase_blank``.
+
+So the pair in which a switch changes is blanked whole, and the state that the
+slice applies changes at the next pair start, when the front end has settled.
+Every channel and both sweep parities see the same number of blanked beats, and
+the statistics report it. The front end's latency plus its settling time must
+be under one pair (512 beats). While ``slice_reset`` is asserted, the
+sequencer of that slice is held at ``j = 0``, with ``phase_switch[k]``,
+``phase_state`` and ``phase_blank`` low. The switching register is written
+only while the slices are off.
+
+Readout buffer and stream
+-------------------------
+
+The top collects one dump at a time into two single-port 256x64 buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Row ``c``, bits 31:0
+     - Row ``c``, bits 63:32
+   * - 0
+     - difference
+     - cross real
+   * - 1
+     - cross imaginary
+     - total power
+
+Part 0 beats write both buffers (buffer 1's upper half by bit mask), part 1
+beats write buffer 1's lower half. A collection starts at the first part 0 beat
+of a slice while the buffer is free, and the buffer stays busy until the stream
+has read its last row. A dump whose first part 0 beat arrives while the buffer
+is busy is dropped whole, and the dropped-dump counter counts it.
+
+A collection whose slice sends no dump beat for 1024 cycles is aborted and
+counted. Aborted in part 0, it sends nothing and frees the buffer. Aborted in
+part 1, its packet is sent in full with the aborted flag set, the rows that
+were not written hold older data, and the imaginary adaptation pass is skipped.
+
+Each collected dump becomes one packet of 1028 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 1
+     - header ``{8'hA5, 6'b0, slice[1:0], sequence[15:0]}``, ``axis_tuser``
+       high
+   * - 256
+     - cross real, channels 0 to 255
+   * - 256
+     - difference
+   * - 256
+     - cross imaginary
+   * - 256
+     - total power
+   * - 1
+     - statistics [31:0]
+   * - 1
+     - statistics [63:32]
+   * - 1
+     - status: bit 0 aborted, other bits 0; ``axis_tlast`` high
+
+``sequence`` counts the packets sent since ``smp_rst_n``, from 0. The header may
+leave as soon as the first part 1 beat arrives. The cross real block follows at
+most one word every two cycles, paced by the adaptation engine. The cross
+imaginary block waits until part 1 is complete (256 part 1 beats) and is paced
+the same way. The difference and total power blocks may go at one word a cycle.
+``axis_tvalid`` may drop between words, and once high stays high with stable
+data until ``axis_tready``. ``axis_tready`` drives only a skid register.
+
+With ``axis_tready`` high, a slot takes 256 cycles of part 0, then 1 + 512 + 256
++ 512 + 256 + 3 stream cycles, 1,795 cycles in all, under the 2,048 beats of
+8 sweeps. Phases programmed at least 4 pairs apart therefore keep one dump in
+the buffer at a time, and an integration of 16 pairs or more in multiples of 4
+gives four equal quarters.
+
+Adaptation
+----------
+
+With adaptation enabled, each packet of slice ``k`` that is not aborted updates
+that slice's 256 gains in the master table, with ``mu`` from the adaptation
+register:
+
+* real part, from the cross real word ``XR_c`` as the stream reads it:
+  ``g_re <- sat16(g_re + (XR_c >>> mu))``
+* imaginary part, from the cross imaginary word ``XI_c`` and the sign of the
+  difference word ``D_c`` read from buffer 0 alongside:
+  ``g_im <- sat16(g_im - (XI_c >>> mu))`` when ``D_c >= 0`` and
+  ``g_im <- sat16(g_im + (XI_c >>> mu))`` otherwise
+
+``sat16`` clips to -32768 and 32767. The sign of the real update raises the
+gain when chain 1 is the stronger, because the cross real sum is
+``|h1|^2 - |g h2|^2`` a sample. The imaginary part of ``a conj(r)`` changes
+sign with the phase switch, so the slice accumulates ``s XI``, and its mean is
+the antenna minus reference power times the gain's phase error. The sign of the
+difference sum supplies the sign of that power difference.
+
+Each update is an atomic read-modify-write of the master word: no other access
+to that macro falls between its read and its write. The new word is also sent
+to the slice's coefficient RAM while the slices are powered.
+
+Master coefficient table
+------------------------
+
+Two single-port 512x32 macros on ``VDD`` hold the 1,024 gains. Slices 0 and 1
+are in table 0 and slices 2 and 3 in table 1, at address
+``{slice[0], channel}``. The table has one access a cycle and serves, in
+priority order, the adaptation engine, the reload and the register port. Its
+contents are kept through every slice power cycle and through ``smp_rst_n``.
+
+Every access that the slices must see goes out on the coefficient bus a fixed
+number of cycles after the access, so the slices receive writes in the
+table's own order:
+
+* an adaptation write or a register write, while the slices are powered;
+* a reload read, which sends the word just read.
+
+Reload
+  After power-up, and after a slice BIST run, the top copies all 1,024 words
+  to the slices, slice 0 channel 0 first. A register write to a word that the
+  reload has already copied is sent to the slice as well, so the slice and
+  the table agree at the end whatever the order.
+
+Coefficient writes at a slice
+  A write presented at the slice's pins applies to every beat presented at its
+  sample pins in the same cycle or later.
+
+Power sequence
+--------------
+
+``power_request`` and ``power_good`` form a four-phase handshake with the
+regulator outside the block. ``power_good`` passes through a two-stage
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Outputs and exit
+   * - ``WAIT_OFF``
+     - 0
+     - after ``smp_rst_n``; clamps closed, ``slice_reset`` high,
+       ``power_request`` low; to ``OFF`` once ``power_good`` is low
+   * - ``OFF``
+     - 1
+     - as above; a pending power-up starts ``REQUEST``
+   * - ``REQUEST``
+     - 2
+     - ``power_request`` high; to ``RESET`` once ``power_good`` is high
+   * - ``RESET``
+     - 3
+     - ``slice_reset`` held 64 cycles with ``smp_clk`` running
+   * - ``RELOAD``
+     - 4
+     - ``slice_reset`` low, clamps open, reload of 1,024 words; the slices
+       clear their accumulators alongside; to ``ON`` when the reload ends
+   * - ``ON``
+     - 5
+     - ``accumulate_enable`` high; a pending power-down starts ``DRAIN``, a
+       slice BIST start ``BIST_DRAIN``
+   * - ``DRAIN``
+     - 6
+     - ``accumulate_enable`` low; waits until no collection is running and no
+       slice has sent a dump beat for 1024 cycles
+   * - ``CLAMP``
+     - 7
+     - clamps close, one cycle
+   * - ``SLICE_RESET``
+     - 8
+     - ``slice_reset`` high, one cycle
+   * - ``RELEASE``
+     - 9
+     - ``power_request`` low; to ``OFF`` once ``power_good`` is low
+   * - ``BIST_DRAIN``
+     - 10
+     - as ``DRAIN``, then ``BIST``
+   * - ``BIST``
+     - 11
+     - ``bist_start`` to every slice for one cycle, wait for every
+       ``bist_done``, then ``RELOAD``
+
+A power-up or power-down command is held as pending, the later command
+replacing the earlier one. It is taken in ``OFF`` or ``ON`` and dropped when it
+asks for the state that already holds. So a request that arrives mid-sequence
+waits for the sequence to finish, and power-up starts only once ``power_good``
+has been seen low. The clamp register drives every clamp in one cycle, so the
+clamps are closed before ``power_request`` falls and before the regulator can
+cut ``VDD_SW``. While the slices are off, the top runs on, and every slice
+output reaches the top as 0.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect when asserted alone
+   * - ``smp_rst_n``
+     - 320 ns (8 ``reg_clk`` periods)
+     - resets all ``smp_clk`` logic of the top: registers to their reset
+       values, power state ``WAIT_OFF`` (which closes the clamps and drops
+       ``power_request``), stream idle with ``axis_tvalid`` low, counters to
+       0. The master table keeps its contents. A register access that is in
+       flight is held and performed once the reset has ended.
+   * - ``reg_rst_n``
+     - 320 ns
+     - resets the register port's ``reg_clk`` side. ``reg_ack`` is low. An
+       access in flight is either performed or not, and the port takes no new
+       request until its internal handshake is idle.
+   * - ``slice_reset``
+     - 64 ``smp_clk`` cycles, driven by the top
+     - resets a slice's registers and starts its clearing
+
+Both top resets assert asynchronously and are released through two-stage
+synchronizers in their own domain. While a domain is in reset, no port accepts
+a transfer into it: ``reg_ack`` stays low until the ``smp_clk`` side is out of
+reset, and ``axis_tvalid`` stays low. In ``test_mode`` the synchronizers are
+bypassed from the reset pins.
+
+Register port
+-------------
+
+A four-phase handshake on ``reg_clk``: the host raises ``reg_req`` with
+``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the block performs the
+access on ``smp_clk`` and raises ``reg_ack`` with ``reg_rdata`` valid, the host
+drops ``reg_req``, and the block drops ``reg_ack``. The request crosses into
+``smp_clk`` by a synchronized level with the address and data held. An access
+to the master table waits for a free table cycle, at most 1,100 ``smp_clk``
+cycles. The register map is in the interface document.
+
+Memory BIST
+-----------
+
+Each level has one controller that runs a March C- test (w0 up; r0 w1 up;
+r1 w0 up; r0 w1 down; r1 w0 down; r0 down, with all-zero and all-one words)
+through the BIST port of every macro of that level, one macro after another. A
+macro is idle (``MEN`` and ``BIST_MEN`` low) in the cycle before and after its
+``BIST_EN`` changes. A run destroys the contents.
+
+* Slice: ``bist_start`` high for one cycle starts a run when none is running;
+  ``bist_done`` falls at the start and rises at the end, and ``bist_fail`` is
+  valid while ``bist_done`` is high. The slice then clears its accumulators,
+  and the top reloads the coefficients.
+* Top: the command starts a run over the four top macros only if the master
+  table has not been written since ``smp_rst_n``, the buffer is free and the
+  power state is ``WAIT_OFF`` or ``OFF``. Otherwise the command is refused and
+  the refusal flag is set.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setting
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` low, both clocks at their rates
+   * - ``off``
+     - as ``func`` with the slices unpowered and the clamps closed
+   * - ``shift``
+     - ``test_mode`` and ``scan_en`` high, both clocks at 40 ns
+   * - ``capture``
+     - ``test_mode`` high, ``scan_en`` low, functional periods
+
+Full scan with four chains in each slice and five in the top (four on
+``smp_clk``, one on ``reg_clk``). No chain leaves its level or ends on a
+synchronizer's first stage. The clamp register and the ``power_request``
+register are kept out of the chains and hold their value while ``test_mode`` is
+high, so shifting never opens a clamp or toggles the regulator. The tester sets
+the power state through the register port before it raises ``test_mode``.
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
+to ``scan_en``.
