@@ -259,7 +259,10 @@ Part 0 beats write both buffers (buffer 1's upper half by bit mask), part 1
 beats write buffer 1's lower half. A collection starts at the first part 0 beat
 of a slice while the buffer is free, and the buffer stays busy until the stream
 has read its last row. A dump whose first part 0 beat arrives while the buffer
-is busy is dropped whole, and the dropped-dump counter counts it.
+is busy is dropped whole, and the dropped-dump counter counts it. If two slices
+start in the same cycle with the buffer free, the lower slice number is
+collected and the other dump is dropped. Beats of a dump that is not being
+collected are ignored.
 
 A collection whose slice sends no dump beat for 1024 cycles is aborted and
 counted. Aborted in part 0, it sends nothing and frees the buffer. Aborted in
@@ -328,7 +331,8 @@ difference sum supplies the sign of that power difference.
 
 Each update is an atomic read-modify-write of the master word: no other access
 to that macro falls between its read and its write. The new word is also sent
-to the slice's coefficient RAM while the slices are powered.
+to the slice's coefficient RAM while the slices are running (power states
+``RELOAD``, ``ON``, ``DRAIN`` and ``BIST_DRAIN``).
 
 Master coefficient table
 ------------------------
@@ -343,7 +347,7 @@ Every access that the slices must see goes out on the coefficient bus a fixed
 number of cycles after the access, so the slices receive writes in the
 table's own order:
 
-* an adaptation write or a register write, while the slices are powered;
+* an adaptation write or a register write, while the slices are running;
 * a reload read, which sends the word just read.
 
 Reload
