@@ -281,3 +281,218 @@ edge:
      - scan
 
 That is 113 outputs a slice, 452 in all, every one behind a clamp at the top.
+
+Requests that meet
+------------------
+
+The tables below give the outcome wherever two requests can reach one
+address or resource at once, or overlap in time. Where the order is free,
+both outcomes listed are correct and a testbench must accept either.
+
+Master coefficient table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the two macros makes one access a cycle. The adaptation engine is
+served first, then the reload, then the register port. An access that loses
+keeps its place and is made at the next free cycle of that macro, so a
+register access to the table waits at most 1,100 ``smp_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Register write of word ``w`` during an adaptation pass over ``w``'s
+       slice
+     - The write never falls between an update's read and its write. It is
+       made either before the update of ``w`` reads ``w``, so the update
+       starts from the written value, or after that update, so the table
+       holds the written value. The order is free. Either way the register
+       write is never lost to a value computed from the word it replaced.
+   * - Register read of ``TABLE_DATA`` during an adaptation pass
+     - Returns the word as the table holds it in the cycle of the read,
+       either before or after that word's update (order free), never a
+       value from inside an update.
+   * - Register access against the reload
+     - The reload is served first. A register write to a word that the
+       reload has already copied is also sent to the slice. A write to a
+       word not yet copied is copied by the reload. The slice and the table
+       agree once the reload ends, in either order.
+   * - Adaptation write against the reload
+     - The adaptation is served first. Its write goes to the slice on the
+       coefficient bus, and a word not yet copied is copied later with the
+       new value.
+   * - Any table write while the slices run (``RELOAD``, ``ON``, ``DRAIN``,
+       ``BIST_DRAIN``)
+     - Goes out on the coefficient bus a fixed number of cycles after its
+       table cycle, in table order. Two writes of one channel reach the
+       slice in the order of their table cycles, and the later one holds.
+   * - Table write in any other power state
+     - Stored in the table only. The next reload copies it to the slice.
+   * - ``TABLE_ADDRESS`` written while a ``TABLE_DATA`` access is in flight
+     - Cannot happen, because the four-phase handshake carries one access
+       at a time.
+   * - Top BIST command
+     - Refused unless the table has not been written since ``smp_rst_n``, the
+       buffer is free and the power state is ``WAIT_OFF`` or ``OFF``. Note
+       that the table keeps its contents through ``smp_rst_n`` while the
+       written flag is cleared, so a top BIST run accepted after
+       ``smp_rst_n`` destroys a table that survived the reset.
+
+Coefficient RAM of a slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Coefficient write and a beat of the same channel, seen at the slice's
+       pins
+     - A write presented in cycle ``t`` applies to every beat presented at
+       the sample pins in cycle ``t`` or later. A beat presented before
+       ``t`` uses the old gain.
+   * - Port B write and port A read of one channel in one cycle, at the
+       macro
+     - The read is not issued and the written word is forwarded to the
+       beat. The wrapper asserts that the macro never sees one address on
+       both ports in a cycle.
+   * - Port B write in cycle ``t``, port A read of that channel in ``t+1``
+     - The read returns the new word from the macro.
+   * - Port A read in cycle ``t``, port B write of that channel in ``t+1``
+     - The read returns the old word. The pin rule above decides which
+       beats see which word.
+
+Accumulator RAMs of a slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - One channel on consecutive beats, or again while its earlier sum is
+       still in flight
+     - The beat takes the pending sum by a bypass. Each sum equals the sum
+       over every earlier beat, in any channel order.
+   * - Port A read and port B write of one address in one cycle
+     - The read is not issued and the write data is forwarded. Asserted in
+       each wrapper.
+   * - Beats during the clearing after ``slice_reset`` or a slice BIST run
+     - Not accumulated. The clearing ends at most 520 cycles after the
+       release.
+   * - A channel's first beat in a dump sweep
+     - Returns the old sum on the dump bus and writes its own product alone,
+       so the next integration starts with that beat.
+
+Readout buffer and stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each buffer macro makes one access a cycle. The schedule of the
+specification keeps writes and stream reads of one macro apart: buffer 0 is
+written only in part 0 and read only from the first part 1 beat on, and
+buffer 1 is read only once part 1 is complete. The adaptation engine takes
+its words from the stream's own reads and makes no access of its own, so
+``axis_tready`` low holds the adaptation as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - First part 0 beat of a slice while the buffer is busy
+     - The whole dump is dropped and ``DUMPS_DROPPED`` counts it. Its later
+       beats are ignored. The collection in progress is not disturbed.
+   * - First part 0 beats of two slices in one cycle, buffer free
+     - The lower slice number is collected and the other dump is dropped.
+   * - Collection with no dump beat from its slice for 1024 cycles
+     - Aborted and counted in ``DUMPS_ABORTED``. In part 0 nothing is sent
+       and the buffer is freed. In part 1 the packet is sent in full with
+       bit 0 of the status word set, rows that were not written hold older
+       data, and the imaginary adaptation pass is skipped. Real-part updates
+       made while the cross real block streamed stand.
+   * - ``smp_rst_n`` during a packet
+     - The stream goes idle with ``axis_tvalid`` low at once, so the packet
+       ends without ``axis_tlast``. The next packet starts with a header
+       (``axis_tuser`` high) and ``sequence`` 0.
+
+Memory BIST
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``bist_start`` at a slice while its run is in progress
+     - Ignored.
+   * - Slice BIST command in ``ON``
+     - The power state goes through ``BIST_DRAIN`` and ``BIST``, and the
+       reload and the slices' clearing follow before ``ON`` is reached again.
+   * - Top BIST command
+     - See the master table above. A refused command sets ``STATUS[11]``.
+
+Power commands
+~~~~~~~~~~~~~~
+
+A command is held as pending (``STATUS[13:12]``), a later command replaces
+an earlier one, and a write with bits 0 and 1 both set is a power-down. A
+pending command is taken only in ``OFF`` or ``ON`` and is dropped there if it
+asks for the state that already holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Power-up in ``WAIT_OFF``
+     - Pending until ``power_good`` has been seen low and the state is
+       ``OFF``, then taken.
+   * - Power-down during ``REQUEST``, ``RESET`` or ``RELOAD``
+     - Pending. The power-up completes to ``ON``, then ``DRAIN`` starts.
+   * - Power-up during ``DRAIN``, ``CLAMP``, ``SLICE_RESET`` or ``RELEASE``
+     - Pending. The power-down completes to ``OFF`` once ``power_good`` is
+       low, then ``REQUEST`` starts.
+   * - Power-up, then power-down, both during a power-down sequence
+     - The power-down replaces the power-up and is dropped in ``OFF``. The
+       slices stay off.
+   * - Power-down during ``BIST_DRAIN``, ``BIST`` or the reload that follows
+     - Pending. The BIST run and the reload complete to ``ON``, then
+       ``DRAIN`` starts.
+   * - Power-up in ``ON``, or power-down in ``OFF``
+     - Dropped.
+
+Register access and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Access in flight when ``smp_rst_n`` asserts alone, or a request
+       raised during it
+     - Held, with ``reg_ack`` low, and made once the ``smp_clk`` side is out
+       of reset. It then sees the reset values of the registers and the
+       kept contents of the master table.
+   * - Access in flight when ``reg_rst_n`` asserts alone
+     - ``reg_ack`` goes low. The access is either made or not (order free).
+       No new request is taken until the port's internal handshake is idle.
+   * - Request during both resets
+     - Not taken until both have ended.
+   * - Access while ``slice_reset`` is high (power states ``WAIT_OFF`` to
+       ``RESET``, ``SLICE_RESET``, ``RELEASE``)
+     - Served as usual. Table writes are stored and reach the slices with
+       the next reload.
+   * - ``smp_rst_n`` alone while the slices are on
+     - The power state becomes ``WAIT_OFF``: the clamps close and
+       ``power_request`` falls with the reset, and ``slice_reset`` rises. The
+       regulator then takes ``VDD_SW`` down, and the block reaches ``OFF``
+       once the synchronized ``power_good`` is low.

@@ -97,8 +97,9 @@ Sweeps, pairs and integrations
 A beat is accepted when ``sample{k}_valid`` is high. ``sample{k}_sweep`` marks
 the first beat of a sweep, and a sweep carries every channel once, in any
 order. The slice processes any channel sequence correctly, including one
-channel on consecutive beats, but a dump sweep returns a channel's sum only at
-its first beat in that sweep.
+channel on consecutive beats. In a dump sweep every beat returns its channel's
+sum and restarts it, so a channel that repeats within a dump sweep (which the
+front end never sends) is dumped twice, and the buffer keeps the later one.
 
 After ``slice_reset`` the slice ignores beats until the first sweep marker,
 which starts sweep 0. Sweeps are counted from there. Sweeps ``2m`` and
@@ -303,17 +304,20 @@ the same way. The difference and total power blocks may go at one word a cycle.
 data until ``axis_tready``. ``axis_tready`` drives only a skid register.
 
 With ``axis_tready`` high, a slot takes 256 cycles of part 0, then 1 + 512 + 256
-+ 512 + 256 + 3 stream cycles, 1,795 cycles in all, under the 2,048 beats of
++ 512 + 256 + 3 stream cycles, 1,796 cycles in all, under the 2,048 beats of
 8 sweeps. Phases programmed at least 4 pairs apart therefore keep one dump in
 the buffer at a time, and an integration of 16 pairs or more in multiples of 4
-gives four equal quarters.
+gives four equal quarters. This assumes that the four sample streams start
+their sweeps within 200 cycles of each other and run without gaps, as the
+channelizer delivers them.
 
 Adaptation
 ----------
 
-With adaptation enabled, each packet of slice ``k`` that is not aborted updates
-that slice's 256 gains in the master table, with ``mu`` from the adaptation
-register:
+With adaptation enabled, each packet of slice ``k`` updates that slice's 256
+gains in the master table, with ``mu`` from the adaptation register. The
+imaginary parts are left alone when the packet is aborted, because its cross
+imaginary block is incomplete.
 
 * real part, from the cross real word ``XR_c`` as the stream reads it:
   ``g_re <- sat16(g_re + (XR_c >>> mu))``
@@ -464,7 +468,9 @@ access on ``smp_clk`` and raises ``reg_ack`` with ``reg_rdata`` valid, the host
 drops ``reg_req``, and the block drops ``reg_ack``. The request crosses into
 ``smp_clk`` by a synchronized level with the address and data held. An access
 to the master table waits for a free table cycle, at most 1,100 ``smp_clk``
-cycles. The register map is in the interface document.
+cycles, or until the end of a top BIST run. The register port takes no new
+request after ``reg_rst_n`` until it has seen ``reg_req`` low. The register
+map is in the interface document.
 
 Memory BIST
 -----------
@@ -475,14 +481,21 @@ through the BIST port of every macro of that level, one macro after another. A
 macro is idle (``MEN`` and ``BIST_MEN`` low) in the cycle before and after its
 ``BIST_EN`` changes. A run destroys the contents.
 
-* Slice: ``bist_start`` high for one cycle starts a run when none is running;
+* Slice: the command is taken only in power state ``ON`` and otherwise refused
+  with the refusal flag set. ``bist_start`` high for one cycle starts a run
+  when none is running;
   ``bist_done`` falls at the start and rises at the end, and ``bist_fail`` is
   valid while ``bist_done`` is high. The slice then clears its accumulators,
   and the top reloads the coefficients.
 * Top: the command starts a run over the four top macros only if the master
-  table has not been written since ``smp_rst_n``, the buffer is free and the
-  power state is ``WAIT_OFF`` or ``OFF``. Otherwise the command is refused and
-  the refusal flag is set.
+  table has not been written since ``smp_rst_n`` (by the register port or the
+  adaptation engine), no top run is going on, the buffer is free and the power
+  state is ``WAIT_OFF`` or ``OFF``. Otherwise the command is refused and the
+  refusal flag is set. Note that ``smp_rst_n`` keeps the table but clears the
+  written flag, so a top run after a reset is allowed and destroys the table.
+
+A ``COMMAND`` write that sets a power bit and a BIST bit performs the power
+command and refuses the BIST command.
 
 Test modes
 ----------
@@ -505,7 +518,8 @@ Full scan with four chains in each slice and five in the top (four on
 ``smp_clk``, one on ``reg_clk``). No chain leaves its level or ends on a
 synchronizer's first stage. The clamp register and the ``power_request``
 register are kept out of the chains and hold their value while ``test_mode`` is
-high, so shifting never opens a clamp or toggles the regulator. The tester sets
+high, ``smp_rst_n`` included, so shifting never opens a clamp or toggles the
+regulator. The tester sets
 the power state through the register port before it raises ``test_mode``.
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
 to ``scan_en``.

@@ -1,0 +1,216 @@
+Radiometer back end design review
+=================================
+
+The plan was read against the requirements before design work started, by
+readers who had no part in writing it. Each finding below was shown with a
+concrete failing case, and the specification now carries the fix. The first
+table holds the findings of that reading (R1 to R10) and one found while the
+fixes were applied (B1). The second holds six faults from a second reading of
+the plan against the specification (S1 to S6).
+
+Every change to the architecture is read the same way and added here.
+
+Top bench runs are named by their ``+test`` argument. Slice cases are the
+reference model's cases played on one ``radiometer_slice``, and the
+closed-loop check is the model's own simulation of the adaptation loop.
+
+First reading
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After power-up the accumulator RAMs hold random data, so the first
+       dump of every slice is wrong in all 256 channels, and the adaptation
+       writes the error into the master table. A slice BIST run leaves its
+       march pattern behind in the same way.
+     - high
+     - After ``slice_reset`` and after every slice BIST run the slice writes
+       zero to every word of its three accumulator RAMs through port B and
+       takes no beat until that is done. Accumulation then starts with a
+       silent dump at the slice's next integration boundary.
+     - top bench, run ``power`` on RTL and on the final netlist, first dump
+       after restore compared exactly with the model; top bench, run
+       ``bist``, slice BIST in ``ON`` followed by a dump
+   * - R2
+     - Two signed 16-bit fractions span -1 to 1, but balancing chain 2 needs
+       a gain above 1 for about half the channels. With chain 1 0.5 dB
+       hotter the gain saturates below 1.059 and the cross product is never
+       nulled.
+     - high
+     - Gain parts have 14 fraction bits, range -2 to 2.
+     - top bench, run ``converge`` (gain settling near 1.25); top bench,
+       run ``adaptation`` (saturation at both ends); slice case
+       ``slice_gain``
+   * - R3
+     - With 28 sweeps and phases 0, 7, 14 and 21, slices 1 and 3 dump on
+       odd sweeps. Cross real and imaginary swap places in the stream and
+       the adaptation updates each gain part from the wrong product.
+     - high
+     - ``integration_sweeps`` and ``integration_phase`` count sweep pairs, so
+       part 0 is always an even sweep.
+     - top bench, runs ``workload`` (phases 0, 4, 8, 12) and ``phases``
+       (phases 5 pairs apart), every block of every slice checked against
+       the model
+   * - R4
+     - The adaptation's buffer reads stretch the stream's drain to about
+       1,664 cycles. The planned minimum of 22 sweeps leaves 5 or 6 sweeps
+       between dumps, so every other dump is dropped.
+     - medium
+     - The adaptation takes its words from the stream's own reads and the
+       two cross blocks go at one word in two cycles. A slot is then under
+       8 sweeps, so phases are at least 4 pairs apart and the integration
+       is 16 pairs or more in multiples of 4.
+     - top bench, run ``workload`` at 16 pairs with ``axis_tready`` high, no
+       dump dropped; top bench, run ``overrun`` at 15 pairs, where slice 0
+       follows slice 3 by 3 pairs and its dump is dropped and counted
+   * - R5
+     - The adaptation reads word 296, a register write of that word is
+       granted in the idle cycle that follows, and the adaptation's own
+       write then overwrites it after ``reg_ack`` was given.
+     - medium
+     - Each update is an atomic read-modify-write of the master word. The
+       interface document states what a register access that meets an
+       update sees and leaves.
+     - top bench, run ``adaptation``, register writes and reads of the
+       words that a pass is updating
+   * - R6
+     - A phase change at the start of the part 0 sweep blanks channels 0 to
+       3. If blanking skips the read-modify-write those channels are
+       neither dumped nor cleared, the buffer streams the previous slice's
+       rows, and the next dump covers two integrations.
+     - high
+     - A blanked beat adds zero products but still runs its
+       read-modify-write, and blanked beats are counted in the statistics.
+     - top bench, run ``phases``, blanked pairs on the dump pairs of slices
+       0 and 1; slice case ``slice_phase``
+   * - R7
+     - With the clamp register and the ``power_request`` register in a scan
+       chain, shifting closes the clamps on half the cycles and toggles the
+       regulator request at up to 12.5 MHz.
+     - high
+     - Both registers are kept out of the chains and hold their value while
+       ``test_mode`` is high.
+     - top bench, run ``scan``; the scan shift simulation through every
+       chain, slices included; the ``shift`` and ``capture`` constraints
+       hold both registers constant
+   * - R8
+     - With the channel order 7, 8, 9, 7 and a read-to-write latency of 3,
+       port A reads word 7 in the cycle that port B writes it. The macro
+       has no conflict handling, and a one-entry write buffer overflows
+       under back-to-back coefficient writes.
+     - medium
+     - On an address match the port A read is not issued and the write
+       data is forwarded. Writes never wait.
+     - assertion in every two-port RAM wrapper; slice case
+       ``slice_hazard``, with repeated and closely spaced channels and
+       coefficient writes to the channel being read
+   * - R9
+     - A power-up request about 1 us after power-down finds ``power_good``
+       still high, opens the clamps and reloads, and the regulator then
+       completes its off cycle under the open clamps.
+     - medium
+     - ``power_request`` and ``power_good`` form a four-phase handshake, and
+       power-up starts only once ``power_good`` has been seen low.
+     - top bench, run ``power``, back-to-back requests with a slow
+       regulator model
+   * - R10
+     - Vertical ``VDD`` straps on TopMetal2 in the slice gaps cut every
+       horizontal ``VDD_SW`` and ``VSS`` strap. Slices 1 to 3 then hang off
+       one south tap each and lose about 0.66% on TopMetal1 alone.
+     - low
+     - ``VDD``'s south taps drop to TopMetal1 at once and run north in the
+       gaps, so the TopMetal2 straps cross the slices unbroken.
+     - sign-off ``ir`` of each rail at the top with the six taps as sources;
+       the project's TopMetal2 spacing script; sign-off ``drc``
+   * - B1
+     - A top BIST run overwrites the master table, which every slice reload
+       copies.
+     - medium
+     - A top BIST command is accepted only if the table has not been
+       written since ``smp_rst_n``, the buffer is free and the slices are
+       off. Otherwise it is refused and flagged in ``STATUS``.
+     - top bench, run ``bist``, top BIST allowed before a table write and
+       refused after it
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The cross real sum is ``|h1|^2 - |g h2|^2`` a sample, positive when
+       chain 1 is the stronger. Subtracting it from ``g_re`` lowers a gain
+       that must rise, and drives it through 0 to -1.1.
+     - high
+     - ``g_re <- sat16(g_re + (XR >>> mu))``.
+     - closed-loop check with chain 1 hotter and with it colder; top
+       bench, run ``converge``
+   * - S2
+     - The phase switch swaps antenna and reference, which conjugates
+       ``a conj(r)``, so the imaginary part cancels over the two switch
+       states. Once the switch sign is applied, the sum's sign follows the
+       antenna minus reference power, and a fixed update sign diverges when
+       the antenna is colder than the reference.
+     - high
+     - The slice accumulates ``s XI``, and the imaginary update is taken
+       with the sign of the channel's difference sum, read from buffer 0
+       alongside.
+     - closed-loop check with the antenna hotter and colder than the
+       reference; top bench, run ``adaptation_cold``
+   * - S3
+     - The samples stop during a dump. The collection never ends, the drain
+       waits for it for ever and power-down hangs.
+     - high
+     - A collection with no dump beat for 1024 cycles is aborted and
+       counted. Aborted in part 1, its packet goes out with the aborted
+       flag. The drain ends once no collection runs and no dump beat has
+       come for 1024 cycles.
+     - top bench, run ``samples_stop``, the samples stopped once in part 0
+       and once in part 1, each followed by a power-down
+   * - S4
+     - Blanking by beat after a phase change blanks the channels that
+       happen to follow it, so channels integrate for different times and
+       the trailer cannot report it.
+     - medium
+     - The slice reports ``pair_start``. The sequencer changes the switch
+       at a pair start and the slice blanks that pair whole, with state and
+       blank latched at pair starts. Every channel and parity then has the
+       same blanked count, which the statistics carry.
+     - top bench, runs ``workload`` (switching every 4 pairs) and
+       ``phases``, blanked counts and sums checked against the model; slice
+       case ``slice_phase``
+   * - S5
+     - After ``smp_rst_n`` alone a power-up can see the old ``power_good``,
+       high while the rail is still falling, and reload into a dying
+       slice.
+     - medium
+     - The reset state ``WAIT_OFF`` keeps the clamps closed and
+       ``power_request`` low until the synchronized ``power_good`` has been
+       seen low.
+     - top bench, run ``power``, ``smp_rst_n`` with ``power_good`` still
+       high and a power-up that must wait for it to fall
+   * - S6
+     - A register write of a gain reaches the master table but not a
+       running slice, which keeps the old gain until the next power cycle.
+     - medium
+     - While the slices run, every table write goes out on the coefficient
+       bus a fixed delay after its table access, in table order, reload
+       included.
+     - top bench, run ``coefficient_write``, a gain written while the
+       slices run and checked in the next dump; top bench, run
+       ``adaptation``

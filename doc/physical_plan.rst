@@ -1,0 +1,456 @@
+Radiometer back end physical plan
+=================================
+
+The die is an L: a rectangle 1.5 times as wide as tall, with its northeast
+corner notched 40% of the width by 25% of the height for the housekeeping
+ADC. The four slices stand west to east along the south edge, each directly
+above its own sample pins, and the top fills the west leg above them. The
+slices set the size of everything, so we derive the slice first.
+
+Figures marked as estimates come from the macros' LEF and the planned cell
+counts. The *Measured* columns are filled from the first synthesis and the
+routed runs, and the run records give the source of each figure.
+
+Die and core
+------------
+
+A slice holds three 256x32 two-port macros (702.83 x 136.97 um each) and one
+512x32 two-port macro (685.49 x 219.77 um), 439,450 um\ :sup:`2` in all. We
+expect about 17,000 cells, or 320,000 um\ :sup:`2` once scan, the clock tree
+and repair are in. At 52% utilization (cells and macros over the core,
+routed, without fill) the slice core is then
+(439,450 + 320,000) / 0.52 = 1.46 mm\ :sup:`2`.
+
+The slice must be at least as wide as its widest macro (703 um) plus the
+side channel for its north-south routing. The channel under the notch sets
+the width, though. A slice core ``W`` wide is 1.46 mm\ :sup:`2` / ``W`` tall,
+and its outline adds about 5 um on each side. Four slices with three gaps
+of 40 um and a die margin of 30 um make the die ``4 W + 220`` um wide and,
+by the aspect ratio, ``(4 W + 220) / 1.5`` tall. The notch takes the top
+quarter of that height, and the slices stand 30 um above the south edge.
+The channel between them is then about ``2 W + 72 - 1,460,000 / W`` um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice core width
+     - Slice outline
+     - Die
+     - Channel under the notch
+   * - 853 um (macro and a 150 um side channel)
+     - 863 x 1,720 um
+     - 3,632 x 2,421 um
+     - 66 um
+   * - 870 um
+     - 880 x 1,686 um
+     - 3,699 x 2,466 um
+     - 134 um
+   * - 875 um
+     - 885 x 1,678 um
+     - 3,719 x 2,479 um
+     - 151 um
+
+The channel must carry 300 to 400 signals (below), so we take a core width
+of 875 um, which leaves a side channel of 172 um in the slice. Note how
+sensitive the channel is. One more micrometre of slice width gives about
+4 um of channel, and every 1% of slice cell area above the estimate costs
+about 7 um, so the first synthesis must be checked against this margin
+before the floorplan is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Measured
+   * - Slice cells
+     - 17,000, 320,000 um\ :sup:`2`
+     - after synthesis
+   * - Slice core
+     - 875 x 1,671 um
+     - after the first routed slice
+   * - Slice outline
+     - 885 x 1,678 um
+     - after the first routed slice
+   * - Slice origins (south-west corners)
+     - x = 30, 955, 1,880, 2,805 um; y = 30 um
+     - after the top's floorplan
+   * - Die
+     - 3,720 x 2,480 um
+     - after the top's floorplan
+   * - Notch
+     - 1,488 x 620 um, west edge at x = 2,232 um, lower edge at
+       y = 1,860 um
+     - after the top's floorplan
+   * - Channel under the notch
+     - about 150 um (y = 1,708 to 1,860 um)
+     - after the top's floorplan
+   * - Top macros
+     - two 1P 256x64 (784.48 x 118.78 um) and two 1P 512x32
+       (416.64 x 191.34 um), 345,800 um\ :sup:`2`
+     - fixed by the kit
+   * - Top cells
+     - 13,000 of its own, about 245,000 um\ :sup:`2`, plus 452 clamps
+       (4,100 um\ :sup:`2`)
+     - after synthesis
+   * - Top utilization
+     - about 30% of the west leg, the channel and the gaps
+     - after placement
+
+Slice 3 lies wholly under the notch and slice 2's east 530 um as well. The
+slice's outputs leave its north edge east of the clock pin, so the channel
+carries every signal of slice 3 and the outputs of slice 2, about 310, plus
+repeaters. Metal3 and Metal5 run horizontally at a 0.42 um pitch, which
+gives 2 x 150 / 0.42 = 714 tracks, so the channel runs at 45 to 55% of its
+horizontal tracks before the grid takes its share.
+
+Slice
+-----
+
+Every macro is placed with its pins (Metal2, all on one long edge) facing
+the logic that uses them, flush with the east edge of the core, so the side
+channel runs along the west edge. From south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Height (um)
+     - Contents
+   * - Input and correction band
+     - about 320
+     - input registers at the south pins, the gain product, sum and
+       difference
+   * - Coefficient RAM, pins south
+     - 137
+     - 2P 256x32
+   * - Difference RAM, pins north
+     - 137
+     - 2P 256x32
+   * - Accumulation band
+     - about 370
+     - detection products, bypass, difference and total power adders
+   * - Total power RAM, pins south
+     - 137
+     - 2P 256x32
+   * - Cross RAM, pins north
+     - 220
+     - 2P 512x32
+   * - North band
+     - about 340
+     - cross accumulator, dump output registers, control, north pins
+
+The macros take 631 um of the height, and the three bands share the other
+1,025 um as 31%, 36% and 33%, our estimate of their cells. The shares are
+set again from the first synthesis.
+
+The macros block Metal1 to Metal4, and Metal5 is horizontal, so signals
+between bands cross a macro strip only in the side channel, on Metal2 and
+Metal4. The busiest crossing, between the correction and accumulation bands,
+carries the separated samples, the coefficient write bus and the controls,
+about 200 signals, against about 700 vertical tracks in 172 um.
+
+Top
+---
+
+The two readout buffers sit at the west end of the west leg, near the stream
+pins. The master tables sit toward the east end, near the adaptation engine
+and the start of the coefficient buses. The phase-switch and power
+sequencers sit under their pins on the north edge of the west leg.
+
+Each slice's 113 clamps, with the first register of its dump bus, stand in a
+strip of the top along the slice's north edge. Slices 0 and 1 send their
+dump buses straight north into the top. Slices 2 and 3 send theirs west
+through the channel, beside the ``VDD`` and ``VDD_SW`` grids. The clamp
+register sits at the centroid of the four strips, just north of the middle
+gap, about 1,830 um from the far ends of slices 0 and 3.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South, under slice ``k``
+     - ``sample{k}_*``, in the front end's pin order, which the pin order
+       file gives
+   * - South, middle gap
+     - ``smp_clk``
+   * - West, above slice 0
+     - ``axis_*``, ``reg_*``, ``reg_clk``, ``smp_rst_n``, ``reg_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - North edge of the west leg
+     - ``phase_switch[3:0]``, ``power_request``, ``power_good``
+   * - East and notch edges
+     - none
+
+Signal pins on the west edge stay above y = 1,708 um, because slice 0 fills
+the edge below that.
+
+Power grid
+----------
+
+``VDD`` feeds the top and ``VDD_SW`` the slices, and ``VSS`` is shared. Each
+rail enters on TopMetal2 at six taps, three on the south edge and three on
+the west edge. TopMetal2 carries the three chip rails and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Use
+   * - Slice
+     - Metal1
+     - horizontal
+     - cell rails
+   * - Slice
+     - Metal5
+     - horizontal
+     - straps over the macros, joining their Metal4 supply pins to
+       TopMetal1
+   * - Slice
+     - TopMetal1
+     - vertical
+     - straps, which are the slice's ``VDD_SW`` and ``VSS`` pins
+   * - Top
+     - Metal1, Metal5, TopMetal1
+     - as in the slice
+     - the top's own grid on ``VDD`` and ``VSS``
+   * - Top
+     - TopMetal1 in the gaps
+     - vertical
+     - ``VDD`` from its south taps, north to the top's region
+   * - Top
+     - TopMetal2
+     - horizontal
+     - straps of all three rails from the west taps, crossing the slices
+       unbroken and landing on the slices' TopMetal1 pins
+
+``VDD``'s south taps lie in the three slice gaps and drop to TopMetal1 at
+once, so no ``VDD`` line crosses the horizontal TopMetal2 straps of the
+other rails. In the middle gap the ``VDD`` strap shares the 40 um with the
+``smp_clk`` trunk, which runs on Metal4 beside it.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+are kept 5 um apart (the kit's TM2.bR), straps and rings included. The
+project's own script measures this on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South taps
+     - West taps
+   * - ``VDD``
+     - in the three slice gaps (x = 935, 1,860, 2,785 um)
+     - in the top's part of the west edge, between the signal groups
+   * - ``VDD_SW``
+     - under slices 1, 2 and 3, a quarter of the slice width from its west
+       side
+     - along slice 0, at a sixth, a half and five sixths of its height
+   * - ``VSS``
+     - under slices 1, 2 and 3, three quarters of the slice width from its
+       west side
+     - two along slice 0, between the ``VDD_SW`` taps, and one in the top's
+       part
+
+Static drop budget
+------------------
+
+The limit is 2% of each rail at 1.25 times peak power. Drop scales with
+current, so at peak it is 2% / 1.25 = 1.6%. The slice's grid and the top's
+grid are in series for ``VDD_SW`` and ``VSS``, and we share the 1.6% out as
+0.6% inside a slice and 1.0% on the top, which is 6.5 mV and 10.8 mV at
+1.08 V. The slice is measured from its own TopMetal1 pins and the top from
+the six taps of each rail. Peak is full-scale noise on all four slices with
+a dump, an adaptation pass and the stream all running, which is the window
+of the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Level
+     - Budget at peak
+     - Measured
+   * - ``VDD_SW``
+     - slice
+     - 0.6%
+     - after the routed slice
+   * - ``VSS``
+     - slice
+     - 0.6%
+     - after the routed slice
+   * - ``VDD``
+     - top
+     - 1.0%
+     - after the routed top
+   * - ``VDD_SW``
+     - top
+     - 1.0%
+     - after the routed top
+   * - ``VSS``
+     - top
+     - 1.0%
+     - after the routed top
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C) the period is 8.695 ns with 0.26 ns of
+setup uncertainty. A read of the slice's 512x32 macro takes 6.62 ns, or
+6.95 ns with the 5% derate, and a register's setup about 0.2 ns, which
+leaves 8.695 - 0.26 - 0.2 - 6.95 = 1.3 ns for wire and skew. This path sets
+the period. Every SRAM read therefore lands in a register at the macro's
+pins with no logic in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read, slow (derated)
+     - Left for wire and skew
+   * - Slice 2P 512x32 (cross)
+     - 6.62 ns (6.95 ns)
+     - 1.3 ns, plus 0.5 ns from the early macro clock
+   * - Slice 2P 256x32
+     - 5.32 ns (5.59 ns)
+     - 2.6 ns
+   * - Top 1P 512x32 (master table)
+     - 6.45 ns (6.77 ns)
+     - 1.5 ns
+   * - Top 1P 256x64 (readout buffer)
+     - 5.22 ns (5.48 ns)
+     - 2.8 ns
+
+The macros' address and data inputs have negative setup but 0.8 to 1.4 ns
+of hold at the slow corner, depending on slews. Clocking the macros 0.5 ns
+ahead of their registers takes 0.5 ns off that hold and gives it to the
+read, and hold buffers cover the rest.
+
+Port budgets at the top follow from the external delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside, after uncertainty
+   * - ``sample*``
+     - 3.5 ns
+     - 4.9 ns, registered at the slice's south pins
+   * - ``axis_*``, both ways
+     - 3.9 ns
+     - 4.5 ns; ``axis_tready`` drives only a skid register
+   * - ``phase_switch``
+     - 4.8 ns
+     - 3.6 ns, from registers under the pins
+   * - ``reg_*``, on ``reg_clk``
+     - 20 ns
+     - 18.8 ns
+   * - every other port, and every port in scan shift
+     - half the period
+     - 4.1 ns at 115 MHz
+
+The slice's north ports are registered on both sides, in the slice's north
+band and in its clamp strip, so each side gets half the period. Its sample
+inputs see the top's 3.5 ns plus the short run from the top's pin to the
+slice's.
+
+Two paths cross the L and get a full cycle each, with repeaters and no
+logic. The clamp enable runs from the clamp register to 452 clamps spread
+over four strips, up to about 1,830 um each way, and ends at the first dump
+registers. The dump buses of slices 2 and 3 run from their strip registers
+through the channel to the collector near the buffers, up to about 3.5 mm.
+The coefficient bus and the controls to slices 2 and 3 cross the same
+distance and are treated the same way.
+
+Minimum integration length
+--------------------------
+
+A dump holds the readout buffer for one slot. With ``axis_tready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Part 0 sweep, 256 beats
+     - 256
+   * - Header
+     - 1
+   * - Cross real, one word in two cycles
+     - 512
+   * - Difference
+     - 256
+   * - Cross imaginary, one word in two cycles
+     - 512
+   * - Total power
+     - 256
+   * - Statistics and status
+     - 3
+   * - Slot
+     - 1,796
+
+The cross imaginary block also waits for the end of part 1, which comes at
+cycle 512, well before the block's turn at cycle 1,026.
+
+The buffer itself is free once the total power block has been read, at
+cycle 1,793, because the last three words need no buffer row. At one beat a
+cycle, 8 sweeps take 2,048 cycles. Phases 4 pairs apart therefore start the
+next slice's part 0 2,048 cycles after the previous one, which leaves
+255 cycles. That margin must cover the collector's pipeline and the offset
+between the sweeps of the four sample streams, so we ask the front end to
+keep its streams within 200 cycles of each other. Gaps in
+``sample{k}_valid`` lengthen every sweep and only add to the margin, because
+the stream runs at the clock rate.
+
+Four slices 4 pairs apart need 16 pairs, and a length in multiples of 4
+spaces them in equal quarters. The reset values follow: an integration of
+16 pairs and phases of 0, 4, 8 and 12. A receiver that holds
+``axis_tready`` low stretches the slot, and the dumps that then meet a busy
+buffer are dropped and counted.
+
+Clock tree
+----------
+
+``smp_clk`` enters on the south edge in the middle gap and runs north in the
+gap to a branch point just north of the slices, beside the clamp register.
+From there it feeds the four slices' clock pins (mid-width on their north
+edges, at x = 472, 1,397, 2,322 and 3,247 um) and the top's own tree.
+Slices 1 and 2 are about 460 um from the branch point and slices 0 and 3
+about 1,390 um, so the near branches are padded to equal delay.
+
+The top's registers that exchange data with a slice (its clamp strip, the
+coefficient bus, the sequencer) are balanced against the slice's pin
+arrival plus the slice's own insertion delay, as the slice's timing view
+gives it. The top's tree treats each slice clock pin as a sink with that
+delay, so a top register and a slice register see about the same edge.
+
+Inside a slice the macros are clocked about 0.5 ns ahead of the registers.
+This buys read time and SRAM input hold, and costs only SRAM input setup,
+where the Liberty shows slack.
+
+``reg_clk`` enters on the west edge and stays inside the register port.
+``scan_en`` gets a buffer tree of its own. In scan shift both clocks run at
+40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - Slice insertion delay, registers
+     - from the slice's tree
+     - after the slice's tree
+   * - Early clock at the slice macros
+     - 0.5 ns
+     - after the slice's tree
+   * - Skew between slice pins at the top
+     - balanced to the slices' views
+     - after the top's tree
