@@ -384,9 +384,11 @@ Accumulator RAMs of a slice
    * - Beats during the clearing after ``slice_reset`` or a slice BIST run
      - Not accumulated. The clearing ends at most 520 cycles after the
        release.
-   * - A channel's first beat in a dump sweep
+   * - A beat in a dump sweep
      - Returns the old sum on the dump bus and writes its own product alone,
-       so the next integration starts with that beat.
+       so the next integration starts with that beat. A channel repeated
+       within a dump sweep is dumped again, and the buffer keeps the later
+       dump.
 
 Readout buffer and stream
 ~~~~~~~~~~~~~~~~~~~~~~~~~

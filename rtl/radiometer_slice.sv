@@ -37,4 +37,304 @@ module radiometer_slice
   output logic [SLICE_SCAN_CHAINS-1:0] scan_out
 );
 
+  localparam int PRODUCT_BITS = 20;
+
+  // Input, sweep and pair control
+  logic [BEAT_BITS-1:0]    beat_data;
+  logic [CHANNEL_BITS-1:0] beat_channel;
+  logic                    beat_accumulate;
+  logic                    clear_enable;
+  logic [8:0]              clear_address;
+  logic                    bist_hold;
+
+  typedef struct packed {
+    logic                    accumulate;
+    logic                    dump;
+    logic                    odd;
+    logic                    blank;
+    logic                    restart_sum;
+    logic                    restart_cross;
+    logic                    statistics_capture;
+    logic                    statistics_restart;
+    logic [1:0]              clips_first;
+    logic [1:0]              clips_second;
+    logic [CHANNEL_BITS-1:0] channel;
+  } attributes_t;
+
+  logic        sign_r2;
+  logic        sign_r9;
+  attributes_t attributes_r2;
+  attributes_t attributes_r7;
+  attributes_t attributes_r9;
+  attributes_t attributes_r10;
+
+  slice_sequencer u_sequencer (
+    .clk                  (smp_clk),
+    .reset                (slice_reset),
+    .scan_en              (scan_en),
+    .sample_data          (sample_data),
+    .sample_channel       (sample_channel),
+    .sample_sweep         (sample_sweep),
+    .sample_valid         (sample_valid),
+    .accumulate_enable    (accumulate_enable),
+    .integration_sweeps   (integration_sweeps),
+    .integration_phase    (integration_phase),
+    .phase_state          (phase_state),
+    .phase_blank          (phase_blank),
+    .bist_hold            (bist_hold),
+    .beat_data            (beat_data),
+    .beat_channel         (beat_channel),
+    .beat_accumulate      (beat_accumulate),
+    .accumulate_q         (attributes_r2.accumulate),
+    .dump_q               (attributes_r2.dump),
+    .odd_q                (attributes_r2.odd),
+    .sign_q               (sign_r2),
+    .blank_q              (attributes_r2.blank),
+    .restart_sum_q        (attributes_r2.restart_sum),
+    .restart_cross_q      (attributes_r2.restart_cross),
+    .statistics_capture_q (attributes_r2.statistics_capture),
+    .statistics_restart_q (attributes_r2.statistics_restart),
+    .clips_first_q        (attributes_r2.clips_first),
+    .clips_second_q       (attributes_r2.clips_second),
+    .channel_q            (attributes_r2.channel),
+    .pair_start           (pair_start),
+    .clear_enable         (clear_enable),
+    .clear_address        (clear_address)
+  );
+
+  // Attributes follow the beat to the accumulators
+  slice_delay #(
+    .WIDTH ($bits(attributes_t)),
+    .DEPTH (5)
+  ) u_delay_r7 (
+    .clk      (smp_clk),
+    .reset    (slice_reset),
+    .data_in  (attributes_r2),
+    .data_out (attributes_r7)
+  );
+
+  // The phase sign is needed only by the detection
+  slice_delay #(
+    .WIDTH (1),
+    .DEPTH (7)
+  ) u_delay_sign (
+    .clk      (smp_clk),
+    .reset    (slice_reset),
+    .data_in  (sign_r2),
+    .data_out (sign_r9)
+  );
+
+  slice_delay #(
+    .WIDTH ($bits(attributes_t)),
+    .DEPTH (2)
+  ) u_delay_r9 (
+    .clk      (smp_clk),
+    .reset    (slice_reset),
+    .data_in  (attributes_r7),
+    .data_out (attributes_r9)
+  );
+
+  slice_delay #(
+    .WIDTH ($bits(attributes_t)),
+    .DEPTH (1)
+  ) u_delay_r10 (
+    .clk      (smp_clk),
+    .reset    (slice_reset),
+    .data_in  (attributes_r9),
+    .data_out (attributes_r10)
+  );
+
+  // Memory BIST
+  logic [3:0]  bist_enable;
+  logic        bist_read_enable;
+  logic        bist_write_enable;
+  logic [8:0]  bist_address;
+  logic [31:0] bist_write_data;
+  logic [31:0] coefficient_read_q;
+  logic [31:0] difference_read_q;
+  logic [31:0] total_read_q;
+  logic [31:0] cross_read_q;
+
+  slice_bist u_bist (
+    .clk              (smp_clk),
+    .reset            (slice_reset),
+    .scan_en          (scan_en),
+    .bist_start       (bist_start),
+    .coefficient_data (coefficient_read_q),
+    .difference_data  (difference_read_q),
+    .total_data       (total_read_q),
+    .cross_data       (cross_read_q),
+    .bist_enable      (bist_enable),
+    .read_enable      (bist_read_enable),
+    .write_enable     (bist_write_enable),
+    .address          (bist_address),
+    .write_data       (bist_write_data),
+    .hold             (bist_hold),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
+  );
+
+  // Gain correction
+  logic [SAMPLES_PER_BEAT-1:0][10:0]            corrected_re;
+  logic [SAMPLES_PER_BEAT-1:0][10:0]            corrected_im;
+  logic [SAMPLES_PER_BEAT-1:0][SAMPLE_BITS-1:0] first_re;
+  logic [SAMPLES_PER_BEAT-1:0][SAMPLE_BITS-1:0] first_im;
+
+  slice_correction u_correction (
+    .clk               (smp_clk),
+    .reset             (slice_reset),
+    .hold              (bist_hold),
+    .beat_data         (beat_data),
+    .beat_channel      (beat_channel),
+    .beat_accumulate   (beat_accumulate),
+    .coef_write        (coef_write),
+    .coef_channel      (coef_channel),
+    .coef_data         (coef_data),
+    .corrected_re      (corrected_re),
+    .corrected_im      (corrected_im),
+    .first_re          (first_re),
+    .first_im          (first_im),
+    .bist_enable       (bist_enable[0]),
+    .bist_read_enable  (bist_read_enable),
+    .bist_write_enable (bist_write_enable),
+    .bist_address      (bist_address[7:0]),
+    .bist_write_data   (bist_write_data),
+    .read_data_q       (coefficient_read_q)
+  );
+
+  // Detection
+  logic signed [PRODUCT_BITS-1:0] difference_product;
+  logic signed [PRODUCT_BITS-1:0] total_product;
+  logic signed [PRODUCT_BITS-1:0] cross_product;
+
+  slice_detection #(
+    .PRODUCT_BITS (PRODUCT_BITS)
+  ) u_detection (
+    .clk          (smp_clk),
+    .corrected_re (corrected_re),
+    .corrected_im (corrected_im),
+    .first_re     (first_re),
+    .first_im     (first_im),
+    .sign         (sign_r9),
+    .blank        (attributes_r9.blank),
+    .odd          (attributes_r9.odd),
+    .difference_product (difference_product),
+    .total_product      (total_product),
+    .cross_product      (cross_product)
+  );
+
+  // Accumulators
+  logic [SUM_BITS-1:0] difference_old;
+  logic [SUM_BITS-1:0] total_old;
+  logic [SUM_BITS-1:0] cross_old;
+
+  slice_accumulator #(
+    .ADDRESS_BITS (CHANNEL_BITS),
+    .PRODUCT_BITS (PRODUCT_BITS),
+    .UNSIGNED_SUM (1'b0)
+  ) u_difference (
+    .clk               (smp_clk),
+    .reset             (slice_reset),
+    .hold              (bist_hold),
+    .read_valid        (attributes_r7.accumulate),
+    .read_address      (attributes_r7.channel),
+    .product           (difference_product),
+    .restart           (attributes_r10.restart_sum),
+    .old_sum           (difference_old),
+    .clear_enable      (clear_enable),
+    .clear_address     (clear_address[7:0]),
+    .bist_enable       (bist_enable[1]),
+    .bist_read_enable  (bist_read_enable),
+    .bist_write_enable (bist_write_enable),
+    .bist_address      (bist_address[7:0]),
+    .bist_write_data   (bist_write_data),
+    .read_data_q       (difference_read_q)
+  );
+
+  slice_accumulator #(
+    .ADDRESS_BITS (CHANNEL_BITS),
+    .PRODUCT_BITS (PRODUCT_BITS),
+    .UNSIGNED_SUM (1'b1)
+  ) u_total (
+    .clk               (smp_clk),
+    .reset             (slice_reset),
+    .hold              (bist_hold),
+    .read_valid        (attributes_r7.accumulate),
+    .read_address      (attributes_r7.channel),
+    .product           (total_product),
+    .restart           (attributes_r10.restart_sum),
+    .old_sum           (total_old),
+    .clear_enable      (clear_enable),
+    .clear_address     (clear_address[7:0]),
+    .bist_enable       (bist_enable[2]),
+    .bist_read_enable  (bist_read_enable),
+    .bist_write_enable (bist_write_enable),
+    .bist_address      (bist_address[7:0]),
+    .bist_write_data   (bist_write_data),
+    .read_data_q       (total_read_q)
+  );
+
+  slice_accumulator #(
+    .ADDRESS_BITS (CHANNEL_BITS + 1),
+    .PRODUCT_BITS (PRODUCT_BITS),
+    .UNSIGNED_SUM (1'b0)
+  ) u_cross (
+    .clk               (smp_clk),
+    .reset             (slice_reset),
+    .hold              (bist_hold),
+    .read_valid        (attributes_r7.accumulate),
+    .read_address      ({attributes_r7.odd, attributes_r7.channel}),
+    .product           (cross_product),
+    .restart           (attributes_r10.restart_cross),
+    .old_sum           (cross_old),
+    .clear_enable      (clear_enable),
+    .clear_address     (clear_address),
+    .bist_enable       (bist_enable[3]),
+    .bist_read_enable  (bist_read_enable),
+    .bist_write_enable (bist_write_enable),
+    .bist_address      (bist_address),
+    .bist_write_data   (bist_write_data),
+    .read_data_q       (cross_read_q)
+  );
+
+  // Statistics
+  logic [STATISTICS_BITS-1:0] statistics;
+
+  slice_statistics u_statistics (
+    .clk          (smp_clk),
+    .reset        (slice_reset),
+    .scan_en      (scan_en),
+    .accumulate   (attributes_r10.accumulate),
+    .restart      (attributes_r10.statistics_restart),
+    .capture      (attributes_r10.statistics_capture),
+    .blank        (attributes_r10.blank),
+    .clips_first  (attributes_r10.clips_first),
+    .clips_second (attributes_r10.clips_second),
+    .statistics   (statistics)
+  );
+
+  // Dump bus
+  always_ff @(posedge smp_clk) begin
+    if (slice_reset) begin
+      dump_valid <= 1'b0;
+      dump_part <= 1'b0;
+      dump_channel <= '0;
+      dump_data <= '0;
+    end else begin
+      dump_valid <= attributes_r10.dump;
+      if (attributes_r10.dump) begin
+        dump_part <= attributes_r10.odd;
+        dump_channel <= attributes_r10.channel;
+        if (attributes_r10.odd) begin
+          dump_data <= {statistics, cross_old};
+        end else begin
+          dump_data <= {cross_old, total_old, difference_old};
+        end
+      end
+    end
+  end
+
+  // Scan chains are inserted and stitched by the flow
+  assign scan_out = '0;
+
 endmodule
