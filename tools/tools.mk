@@ -1,0 +1,19 @@
+# Tool commands and their own options, included by the Makefile
+
+# Synthesis of one level; the level and its inputs come in the environment.
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# Place and route, one stage script a session
+LAYOUT = laypnr -threads $(THREADS) -exit
+
+# Netlist of a layout database, for the equivalence check and gate simulation
+LAYOUT_NETLIST = laypnr -threads $(THREADS) -exit flow/netlist.tcl
+
+# Equivalence of a netlist with the RTL: LEVEL NETLIST FOLDER
+EQUIVALENCE = tools/equivalence.sh
+
+# Four-state simulation, compiled and run at once
+FOUR_STATE_SIMULATION = poppy sim
+
+# Versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
