@@ -1,0 +1,191 @@
+# Radiometer back end: synthesis, layout, views and checks
+#
+#   make synth|floorplan|place|cts|route|finish LEVEL=radiometer_slice|radiometer_backend
+#   make views        hand-off views of the level
+#   make equivalence  netlist of the last placement against the RTL
+#   make xcheck       four-state simulation of the top after reset
+#   make clamps       clamp check on the top's final netlist
+#   make ci           the checks of every landing
+#   make signoff      both levels from scratch to GDS, then sign-off
+
+LEVEL ?= radiometer_slice
+THREADS ?= 4
+export THREADS
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# Sources
+# The package goes first; every other file in rtl/ is read, and synthesis
+# takes the modules below the level's top.
+RTL_FILES := rtl/radiometer_pkg.sv $(filter-out rtl/radiometer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Levels
+radiometer_slice_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+radiometer_slice_CLOCKS := smp_clk
+radiometer_slice_BLACKBOX :=
+
+radiometer_backend_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+radiometer_backend_CLOCKS := smp_clk reg_clk
+radiometer_backend_BLACKBOX := radiometer_slice
+
+DIR := build/$(LEVEL)
+SIGNOFF := signoff run -j $(THREADS)
+SLICE_VIEWS := build/radiometer_slice/views
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+LEVEL_ENV = LEVEL=$(LEVEL) FLOW_LEVEL_DIR=$(DIR) RTL_FILES="$(RTL_FILES)" \
+            MACROS="$($(LEVEL)_MACROS)" CLOCKS="$($(LEVEL)_CLOCKS)" BLACKBOX="$($(LEVEL)_BLACKBOX)"
+
+# Stage inputs besides the previous database
+STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(wildcard flow/$(LEVEL)/settings.tcl flow/common/*.tcl tools/laypnr_*.tcl)
+ifeq ($(LEVEL),radiometer_backend)
+PARTITION_VIEWS := $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
+$(PARTITION_VIEWS):
+	$(MAKE) LEVEL=radiometer_slice views
+endif
+
+# A stage is redone when the content of its inputs changes. Each stamp holds
+# a hash of the inputs and is rewritten only when that hash differs, so a
+# fresh date alone does not start a stage again.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A step's whole output goes to its log; the end of it shows on failure.
+define run_logged
+	@echo "$(2:.log=)"
+	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
+endef
+
+.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps ci signoff
+
+# Synthesis
+synth: $(DIR)/synth.v
+
+$(DIR)/synth.stamp: $(RTL_FILES) flow/sdc/$(LEVEL)_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(write_stamp)
+
+$(DIR)/synth.v: $(DIR)/synth.stamp
+	@rm -rf $(DIR)/synth_stages
+	$(call run_logged,$(LEVEL_ENV) SDC_FILE=flow/sdc/$(LEVEL)_func.sdc $(SYNTHESIS),$(DIR)/synth.log)
+	@cp flow/sdc/$(LEVEL)_func.sdc $(DIR)/synth.sdc
+	@grep -h "FLOW-040" $(DIR)/synth.log | cut -c 1-160
+
+# Layout stages
+floorplan: $(DIR)/2_floorplan.odb
+place: $(DIR)/3_place.odb
+cts: $(DIR)/4_cts.odb
+route: $(DIR)/5_route.odb
+finish: $(DIR)/6_final.odb
+
+$(DIR)/2_floorplan.stamp: $(DIR)/synth.v $(call STAGE_SCRIPTS,floorplan) $(PARTITION_VIEWS) FORCE
+	$(write_stamp)
+$(DIR)/3_place.stamp: $(DIR)/2_floorplan.odb $(call STAGE_SCRIPTS,place) FORCE
+	$(write_stamp)
+$(DIR)/4_cts.stamp: $(DIR)/3_place.odb $(call STAGE_SCRIPTS,cts) FORCE
+	$(write_stamp)
+$(DIR)/5_route.stamp: $(DIR)/4_cts.odb $(call STAGE_SCRIPTS,route) FORCE
+	$(write_stamp)
+$(DIR)/6_final.stamp: $(DIR)/5_route.odb $(call STAGE_SCRIPTS,finish) FORCE
+	$(write_stamp)
+
+$(DIR)/2_floorplan.odb: $(DIR)/2_floorplan.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/$(LEVEL)/floorplan.tcl,$(DIR)/2_floorplan.log)
+$(DIR)/3_place.odb: $(DIR)/3_place.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/$(LEVEL)/place.tcl,$(DIR)/3_place.log)
+$(DIR)/4_cts.odb: $(DIR)/4_cts.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/$(LEVEL)/cts.tcl,$(DIR)/4_cts.log)
+$(DIR)/5_route.odb: $(DIR)/5_route.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/$(LEVEL)/route.tcl,$(DIR)/5_route.log)
+$(DIR)/6_final.odb: $(DIR)/6_final.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/$(LEVEL)/finish.tcl,$(DIR)/6_final.log)
+
+# Netlist of a stage's database
+$(DIR)/%.v: $(DIR)/%.odb
+	$(call run_logged,LAYOUT_DB=$< NETLIST=$@ $(LAYOUT_NETLIST),$(DIR)/$*_netlist.log)
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(DIR)/3_place.v
+	$(call run_logged,$(LEVEL_ENV) $(EQUIVALENCE) $(LEVEL) $< $(DIR)/equivalence,$(DIR)/equivalence.log)
+	@tail -n 1 $(DIR)/equivalence.log
+
+# Four-state simulation of the top's RTL with the kit's cell and SRAM models
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(foreach macro,$(radiometer_backend_MACROS) $(radiometer_slice_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+xcheck:
+	@mkdir -p build/xcheck
+	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) tb/xcheck_tb.sv > build/xcheck/files.f
+	$(call run_logged,$(FOUR_STATE_SIMULATION) -f build/xcheck/files.f --top xcheck_tb --seed 1,build/xcheck/sim.log)
+	@tail -n 1 build/xcheck/sim.log
+
+# Clamps on the top's final netlist
+clamps: build/radiometer_backend/6_final.v
+	python3 scripts/check_clamps.py $<
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output. The view
+# SDC has no driving cells, which would otherwise be counted into every arc.
+VIEWS := $(DIR)/views
+VIEW_FILES := lef v gds def $(if $(filter radiometer_backend,$(LEVEL)),upf)
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) $(foreach view,$(VIEW_FILES),$(VIEWS)/$(LEVEL).$(view))
+
+$(VIEWS)/$(LEVEL).sdc: flow/sdc/$(LEVEL)_func.sdc
+	@mkdir -p $(@D)
+	grep -v "^ *set_driving_cell" $< > $@
+
+$(VIEWS)/$(LEVEL)_%.lib: $(DIR)/6_final.odb $(VIEWS)/$(LEVEL).sdc flow/views.tcl
+	$(call run_logged,$(LEVEL_ENV) CORNER=$* VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl,$(VIEWS)/$*.log)
+
+# The abstract, netlist, layout and GDS are the finishing stage's own.
+$(VIEWS)/$(LEVEL).lef: $(DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(DIR)/$(LEVEL).lef $@
+$(VIEWS)/$(LEVEL).%: $(DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(DIR)/6_final.$* $@
+
+# Both supply domains are described at the top.
+$(VIEWS)/radiometer_backend.upf: flow/upf/radiometer_backend.upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Checks of every landing
+# Every check runs, also after one has failed, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }; \
+	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench"; \
+	check "top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench"; \
+	check "slice through global placement" "$(MAKE) --no-print-directory LEVEL=radiometer_slice place"; \
+	check "slice placed netlist against RTL" "$(MAKE) --no-print-directory LEVEL=radiometer_slice equivalence"; \
+	check "slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice.toml --early build/radiometer_slice/3_place.def"; \
+	check "slice floorplan and scan targets" "python3 scripts/check_floorplan.py radiometer_slice"; \
+	check "top synthesis" "$(MAKE) --no-print-directory LEVEL=radiometer_backend synth"; \
+	check "top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend.toml --early build/radiometer_backend/synth.v"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off of both levels from a clean build
+# Every step runs even after a failure, and the target fails at the end.
+signoff:
+	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp
+	status=0; \
+	$(MAKE) LEVEL=radiometer_slice finish views || status=1; \
+	$(SIGNOFF) signoff/radiometer_slice.toml || status=1; \
+	python3 scripts/check_floorplan.py radiometer_slice || status=1; \
+	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
+	$(SIGNOFF) signoff/radiometer_backend.toml || status=1; \
+	$(MAKE) LEVEL=radiometer_backend clamps || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status

@@ -1,0 +1,48 @@
+{
+  "top": "radiometer_backend",
+  "files": [
+    "rtl/radiometer_pkg.sv",
+    "rtl/clamp_cell.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sram_*.sv",
+    "rtl/slice_*.sv",
+    "rtl/radiometer_slice.sv",
+    "rtl/top_*.sv",
+    "rtl/radiometer_backend.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "smp_clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "smp_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "radiometer_tb",
+    "files": ["tb/radiometer_tb_pkg.sv", "tb/radiometer_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/top_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "radiometer_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": ["flow/sdc/radiometer_backend_func.sdc"]
+  },
+  "goal": {"figure": "bench_stream_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
