@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model against values worked out by hand from the specification."""
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from slice_model import (SIGNED_MAX, UNSIGNED_MAX, Slice, beat_products, gain_word, pack_lane,
+                         round_sum, run_slice_case)
+from top_model import adapt_slice, sequencer
+
+UNITY = 0x4000_0000
+
+# h1 = 3 - 2j, h2 = 1 + 4j in lane 0, lane 1 zero
+SMALL_BEAT = pack_lane(3, -2, 1, 4)
+# With g = 1: u = 4 + 16j, a = 16 + 8j, r = 8 - 24j, pa = 320, pr = 640, xr = -64, xi = 448
+SMALL_PRODUCTS = (-20, 60, -4, 28)
+
+
+def signed32(value):
+    return value - (1 << 32) if value >> 31 else value
+
+
+class Arithmetic(unittest.TestCase):
+    def test_rounding(self):
+        # (v + 8) >>> 4 rounds halves up, also below zero
+        cases = {7: 0, 8: 1, 24: 2, -8: 0, -9: -1, -24: -1, -25: -2, -320: -20, -64: -4, -56: -3}
+        for value, expected in cases.items():
+            self.assertEqual(round_sum(value), expected, value)
+
+    def test_unity_gain(self):
+        products = beat_products(SMALL_BEAT, UNITY)
+        self.assertEqual(products[:4], SMALL_PRODUCTS)
+        self.assertEqual(products[4:], (0, 0))
+
+    def test_largest_gain(self):
+        # g = (2 - 2^-14)(1 + j), h1 = -32 + 31j, h2 = 31 - 32j, one lane:
+        # p = 2,064,321 - 32,767j, u = 503 - 8j, a = 375 + 116j, r = -631 + 132j
+        # pa = 154,081, pr = 415,585, xr = -221,313, xi = -122,696
+        beat = pack_lane(-32, 31, 31, -32)
+        products = beat_products(beat, gain_word(0x7FFF, 0x7FFF), lanes=1)
+        self.assertEqual(products, (-16344, 35604, -13832, -7668, 1, 1))
+
+    def test_most_negative_gain(self):
+        # g = -2 - 2j, h1 = 0, h2 = -32 - 32j: p = 2,097,152j, u = 512j, a = 512j, r = -512j
+        # pa = pr = 262,144, xr = -262,144, xi = 0; two equal lanes
+        lane = pack_lane(0, 0, -32, -32)
+        beat = lane | (lane << 24)
+        products = beat_products(beat, gain_word(-32768, -32768))
+        self.assertEqual(products, (0, 65536, -32768, 0, 0, 2))
+
+    def test_second_lane_ignored_with_one_sample(self):
+        beat = SMALL_BEAT | (pack_lane(31, 31, 31, 31) << 24)
+        self.assertEqual(beat_products(beat, UNITY, lanes=1)[:4], SMALL_PRODUCTS)
+
+
+def two_pair_run(states=((0, 0), (0, 0)), odd_repeat=False):
+    """Slice with one-pair integrations fed channel 0 once a sweep for two pairs."""
+    samples = []
+    controls = []
+    for pair, (state, blank) in enumerate(states):
+        for odd in (0, 1):
+            samples.append((1, 1, 0, SMALL_BEAT))
+            controls.append((1, state, blank, 0, 0, 0))
+            if odd and odd_repeat and pair == 0:
+                samples.append((1, 0, 0, SMALL_BEAT))
+                controls.append((1, state, blank, 0, 0, 0))
+    samples.append((1, 1, 0, SMALL_BEAT))
+    controls.append((1, 0, 0, 0, 0, 0))
+    samples.append((1, 1, 0, SMALL_BEAT))
+    controls.append((1, 0, 0, 0, 0, 0))
+    return run_slice_case(1, 0, [UNITY] * 256, samples, controls)
+
+
+def fields(dump):
+    return [signed32((dump.data >> shift) & 0xFFFFFFFF) for shift in (0, 32, 64)]
+
+
+class SliceControl(unittest.TestCase):
+    def test_silent_dump_then_dump(self):
+        # pair 0 is silent, pair 1 dumps pair 0 and pair 2 dumps pair 1
+        dumps, pair_starts = two_pair_run()
+        self.assertEqual(pair_starts, 3)
+        self.assertEqual([(d.part, d.channel) for d in dumps], [(0, 0), (1, 0), (0, 0), (1, 0)])
+        d, t, xr, xi = SMALL_PRODUCTS
+        self.assertEqual(fields(dumps[0]), [2 * d, 2 * t, xr])
+        self.assertEqual(fields(dumps[1]), [xi, 0, 2 << 12])
+
+    def test_phase_sign(self):
+        # state 1 negates the difference and the odd-sweep cross product only
+        dumps, _ = two_pair_run(states=((1, 0), (0, 0)))
+        d, t, xr, xi = SMALL_PRODUCTS
+        self.assertEqual(fields(dumps[0]), [-2 * d, 2 * t, xr])
+        self.assertEqual(fields(dumps[1])[0], -xi)
+
+    def test_blanked_pair(self):
+        dumps, _ = two_pair_run(states=((0, 1), (0, 0)))
+        self.assertEqual(fields(dumps[0]), [0, 0, 0])
+        self.assertEqual(fields(dumps[1]), [0, 2 << 24, 2 << 12])
+
+    def test_repeat_in_silent_dump_restarts(self):
+        # the repeat in the odd sweep of the silent pair restarts cross imaginary
+        # and adds to difference and total power
+        dumps, _ = two_pair_run(odd_repeat=True)
+        d, t, xr, xi = SMALL_PRODUCTS
+        self.assertEqual(fields(dumps[0]), [3 * d, 3 * t, xr])
+        self.assertEqual(fields(dumps[1]), [xi, 0, 3 << 12])
+
+    def test_write_applies_to_same_cycle(self):
+        def run(write_line):
+            # silent pair 0 with one beat a sweep, then two beats of channel 0 in
+            # the even sweep of pair 1; the write sets a zero gain
+            samples = [(1, 1, 0, SMALL_BEAT), (1, 1, 0, SMALL_BEAT), (1, 1, 0, SMALL_BEAT),
+                       (1, 0, 0, SMALL_BEAT)]
+            controls = [(1, 0, 0, 0, 0, 0)] * 4
+            if write_line is not None:
+                controls[write_line] = (1, 0, 0, 1, 0, 0)
+            model = Slice(2, 0)
+            model.write_coefficient(0, UNITY)
+            for line, (sample, control) in enumerate(zip(samples, controls)):
+                if control[3]:
+                    model.write_coefficient(control[4], control[5])
+                model.step(line, *sample)
+            return model.difference[0]
+
+        # a zero gain gives u = 0, a = r and a zero difference product
+        d = SMALL_PRODUCTS[0]
+        self.assertEqual([run(2), run(3), run(None)], [2 * d, 3 * d, 4 * d])
+
+    def test_saturation(self):
+        model = Slice(2, 0)
+        model.write_coefficient(0, UNITY)
+        for line in range(3):
+            model.step(line, 1, 1, 0, SMALL_BEAT)
+        model.difference[0] = -(1 << 31) + 5
+        model.cross[256] = SIGNED_MAX - 5
+        model.total[0] = UNSIGNED_MAX - 5
+        model.step(3, 1, 1, 0, SMALL_BEAT)
+        self.assertEqual(model.difference[0], -(1 << 31))
+        self.assertEqual(model.total[0], UNSIGNED_MAX)
+        self.assertEqual(model.cross[256], SIGNED_MAX)
+
+    def test_clip_count_saturates(self):
+        clipped = pack_lane(31, 0, 0, -32)
+        beat = clipped | (clipped << 24)
+        model = Slice(8, 0)
+        model.write_coefficient(0, UNITY)
+        for line in range(2100):
+            model.step(line, 1, 1 if line == 0 else 0, 0, beat)
+        self.assertEqual((model.clips_1, model.clips_2, model.accumulated), (4095, 4095, 2100))
+
+
+class Top(unittest.TestCase):
+    def test_sequencer(self):
+        expected = [(0, 0), (0, 0), (0, 0), (0, 0), (0, 1), (1, 0), (1, 0), (1, 0), (1, 1), (0, 0)]
+        self.assertEqual([sequencer(pair, 4) for pair in range(10)], expected)
+        self.assertEqual([sequencer(pair, 1) for pair in range(4)], [(0, 0), (0, 0), (0, 1), (1, 0)])
+        self.assertEqual({sequencer(pair, 0) for pair in range(10)}, {(0, 0)})
+
+    def test_adaptation_update(self):
+        words = [UNITY, UNITY, gain_word(32760, -32760), gain_word(0, 100)]
+        cross_re = [100, -7, 100, 0]
+        difference = [-5, 5, 0, -1]
+        cross_im = [40, 40, 1000, 0xFFFF_FFF0]
+        result = adapt_slice(words, cross_re, difference, cross_im, 2)
+        self.assertEqual(result, [gain_word(16409, 10), gain_word(16382, -10),
+                                  gain_word(32767, -32768), gain_word(0, 96)])
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=1)

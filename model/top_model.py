@@ -1,0 +1,309 @@
+"""Transaction-level model of the top: sequencer, collection, packets, adaptation."""
+
+from slice_model import CHANNELS, MASK32, Slice, gain_parts, gain_word, signed
+
+SLICES = 4
+HEADER_SYNC = 0xA5
+
+# Timing assumptions of the collection, in cycles at the sample pins
+BUSY_AFTER_PART_1 = 1 + 512 + 256
+BUSY_AFTER_LAST_PART_1 = 512 + 256
+COLLECT_MARGIN = 200
+DROP_MARGIN = 20
+SETTLE_MARGIN = 512
+ABORT_GAP_LIMIT = 512
+
+
+def sat16(value):
+    return min(max(value, -32768), 32767)
+
+
+def switching_period(switching):
+    return 2 if switching == 1 else switching
+
+
+def sequencer(pair, switching):
+    """Return (phase_state, phase_blank) that the slice latches at pair start `pair`."""
+    period = switching_period(switching)
+    if period == 0 or pair == 0:
+        return 0, 0
+    previous = pair - 1
+    toggles = previous // period
+    blank = 1 if previous % period == period - 1 else 0
+    return toggles % 2, blank
+
+
+def adapt_slice(words, cross_re, difference, cross_im, mu, imaginary=True):
+    """Update 256 gain words from one packet's blocks.
+
+    The real part follows the cross real word, the imaginary part the cross
+    imaginary word, signed by the difference word.
+    """
+    result = []
+    for channel, word in enumerate(words):
+        g_re, g_im = gain_parts(word)
+        xr = signed(cross_re[channel], 32)
+        d = signed(difference[channel], 32)
+        xi = signed(cross_im[channel], 32)
+        g_re = sat16(g_re + (xr >> mu))
+        if imaginary:
+            step = xi >> mu
+            g_im = sat16(g_im - step if d >= 0 else g_im + step)
+        result.append(gain_word(g_re, g_im))
+    return result
+
+
+def adapt(table, packet, mu):
+    """new_table = adapt(old_table, packet, mu) for one received packet.
+
+    table: 1024 master words at {slice, channel}. packet: its 1028 words. An
+    aborted packet updates the real parts only.
+    """
+    slice_index = (packet[0] >> 16) & 3
+    aborted = packet[-1] & 1
+    base = slice_index * CHANNELS
+    new_table = list(table)
+    blocks = [packet[1 + n * CHANNELS:1 + (n + 1) * CHANNELS] for n in range(4)]
+    new_table[base:base + CHANNELS] = adapt_slice(
+        table[base:base + CHANNELS], blocks[0], blocks[1], blocks[2], mu, imaginary=not aborted)
+    return new_table
+
+
+class Configuration:
+    def __init__(self, integration=16, phases=(0, 4, 8, 12), switching=0, mu=0, adaptation=False):
+        self.integration = integration
+        self.phases = tuple(phases)
+        self.switching = switching
+        self.mu = mu
+        self.adaptation = adaptation
+
+    def adaptation_register(self):
+        return (self.mu & 31) | (int(self.adaptation) << 8)
+
+    def registers(self):
+        return [self.integration, *self.phases, self.switching, self.adaptation_register()]
+
+
+class GainTimeline:
+    """Gains of one slice channel by line, with windows where a change may or may not have landed."""
+
+    def __init__(self, word, known):
+        self.initial = gain_parts(word)
+        self.initial_known = known
+        self.changes = ([], [])
+
+    def add(self, part, start, value, known):
+        change = [start, None, value, known]
+        self.changes[part].append(change)
+        return change
+
+    def value(self, line):
+        values = list(self.initial)
+        knowns = [self.initial_known, self.initial_known]
+        for part in (0, 1):
+            for start, end, value, known in self.changes[part]:
+                if line <= start:
+                    break
+                values[part] = value
+                knowns[part] = known if end is not None and line >= end else False
+        return gain_word(*values), knowns[0] and knowns[1]
+
+
+class Dump:
+    def __init__(self, slice_index, pair):
+        self.slice_index = slice_index
+        self.pair = pair
+        self.beats = []
+        self.collected = None
+
+    def lines(self, part):
+        return [beat.line for beat in self.beats if beat.part == part]
+
+    def timing(self):
+        part_0 = self.lines(0)
+        part_1 = self.lines(1)
+        return part_0[0], part_1[0], part_1[-1]
+
+    def busy_end(self):
+        _, first_1, last_1 = self.timing()
+        return max(first_1 + BUSY_AFTER_PART_1, last_1 + 1) + BUSY_AFTER_LAST_PART_1
+
+    def settle_end(self):
+        _, first_1, last_1 = self.timing()
+        return max(last_1 + 512, first_1 + 1281) + SETTLE_MARGIN
+
+    def check(self):
+        parts = [[beat for beat in self.beats if beat.part == part] for part in (0, 1)]
+        for part, beats in enumerate(parts):
+            channels = sorted(beat.channel for beat in beats)
+            if channels != list(range(CHANNELS)):
+                raise ValueError(f"slice {self.slice_index} pair {self.pair}: part {part} "
+                                 "does not carry every channel exactly once")
+        lines = [beat.line for beat in self.beats]
+        if max(b - a for a, b in zip(lines, lines[1:])) >= ABORT_GAP_LIMIT:
+            raise ValueError(f"slice {self.slice_index} pair {self.pair}: gap near the abort limit")
+
+    def blocks(self):
+        """Return the four blocks of (value, exact) pairs and the statistics."""
+        cross_re = [None] * CHANNELS
+        difference = [None] * CHANNELS
+        cross_im = [None] * CHANNELS
+        total = [None] * CHANNELS
+        statistics = 0
+        for beat in self.beats:
+            c = beat.channel
+            if beat.part == 0:
+                difference[c] = (beat.data & MASK32, beat.exact)
+                total[c] = ((beat.data >> 32) & MASK32, beat.exact)
+                cross_re[c] = ((beat.data >> 64) & MASK32, beat.exact)
+            else:
+                cross_im[c] = (beat.data & MASK32, beat.exact)
+                statistics = beat.data >> 32
+        return cross_re, difference, cross_im, total, statistics
+
+
+def expand_schedule(schedule, blocks, pool):
+    lines = []
+    for block in schedule:
+        length, start = blocks[block]
+        lines.extend(pool[start:start + length])
+    return lines
+
+
+def run_segment(configuration, table, known, streams, adaptation_hooks):
+    """Run the four slices of one segment.
+
+    streams: per slice a list of (valid, sweep, channel, data) lines.
+    adaptation_hooks: None for the timing pass, else a dict of the collected
+    dumps by (slice, pair) that adapts the table as the stream would.
+    Returns per slice the list of dumps.
+    """
+    results = []
+    for index in range(SLICES):
+        model = Slice(configuration.integration, configuration.phases[index])
+        base = index * CHANNELS
+        timelines = [GainTimeline(table[base + c], known[base + c]) for c in range(CHANNELS)]
+        model.gain_lookup = lambda channel, line, timelines=timelines: timelines[channel].value(line)
+
+        dumps = []
+        current = None
+        pending_real = []
+        for line, (valid, sweep, channel, data) in enumerate(streams[index]):
+            # only read by the slice when this beat starts a pair
+            state, blank = sequencer(model.pair + 1, configuration.switching)
+            _, beat = model.step(line, valid, sweep, channel, data, 1, state, blank)
+            if beat is None:
+                continue
+            if current is None or current.pair != model.pair:
+                current = Dump(index, model.pair)
+                dumps.append(current)
+            current.beats.append(beat)
+            if adaptation_hooks is None:
+                continue
+            collected = adaptation_hooks.get((index, model.pair))
+            if not collected:
+                continue
+            part_1 = [b for b in current.beats if b.part == 1]
+            if beat.part == 1 and len(part_1) == 1:
+                pending_real = start_real_pass(current, configuration, table, known, base, timelines, line)
+            if beat.part == 1 and len(part_1) == CHANNELS:
+                finish_pass(current, configuration, table, known, base, timelines, line, pending_real)
+        results.append(dumps)
+    return results
+
+
+def start_real_pass(dump, configuration, table, known, base, timelines, first_line):
+    """Real updates from the cross real block, landing after each channel's own part 1 slot."""
+    cross_re, _, _, _, _ = dump.blocks()
+    changes = []
+    for c in range(CHANNELS):
+        value, exact = cross_re[c]
+        g_re, g_im = gain_parts(table[base + c])
+        new_re = sat16(g_re + (signed(value, 32) >> configuration.mu))
+        new_known = known[base + c] and exact
+        table[base + c] = gain_word(new_re, g_im)
+        known[base + c] = new_known
+        if new_re != g_re or not new_known:
+            changes.append(timelines[c].add(0, first_line + c, new_re, new_known))
+    return changes
+
+
+def finish_pass(dump, configuration, table, known, base, timelines, last_line, pending_real):
+    """Imaginary updates once part 1 is complete; every update has landed by the settle line."""
+    _, difference, cross_im, _, _ = dump.blocks()
+    end = dump.settle_end()
+    changes = list(pending_real)
+    for c in range(CHANNELS):
+        d, d_exact = difference[c]
+        xi, xi_exact = cross_im[c]
+        g_re, g_im = gain_parts(table[base + c])
+        step = signed(xi, 32) >> configuration.mu
+        new_im = sat16(g_im - step if signed(d, 32) >= 0 else g_im + step)
+        new_known = known[base + c] and d_exact and xi_exact
+        table[base + c] = gain_word(g_re, new_im)
+        known[base + c] = new_known
+        if new_im != g_im or not new_known:
+            changes.append(timelines[c].add(1, last_line, new_im, new_known))
+    for change in changes:
+        change[1] = end
+
+
+def decide_collection(segment_dumps):
+    """Mark each dump collected or dropped from its timing, in arrival order."""
+    # on a tie the lower slice number is collected
+    ordered = sorted((dump for dumps in segment_dumps for dump in dumps),
+                     key=lambda d: (d.timing()[0], d.slice_index))
+    busy_end = None
+    for dump in ordered:
+        dump.check()
+        start = dump.timing()[0]
+        if busy_end is None or start >= busy_end + COLLECT_MARGIN:
+            dump.collected = True
+            busy_end = dump.busy_end()
+        elif start < busy_end - DROP_MARGIN:
+            dump.collected = False
+        else:
+            raise ValueError(f"slice {dump.slice_index} pair {dump.pair}: buffer timing too close to call")
+    return ordered
+
+
+def packet_words(dump, sequence):
+    """Return the packet as (exact, tuser, tlast, word) tuples."""
+    cross_re, difference, cross_im, total, statistics = dump.blocks()
+    header = (HEADER_SYNC << 24) | (dump.slice_index << 16) | (sequence & 0xFFFF)
+    words = [(True, 1, 0, header)]
+    for block in (cross_re, difference, cross_im, total):
+        words.extend((exact, 0, 0, value) for value, exact in block)
+    words.append((True, 0, 0, statistics & MASK32))
+    words.append((True, 0, 0, statistics >> 32))
+    words.append((True, 0, 1, 0))
+    return words
+
+
+def run_top_case(configuration, table, segments):
+    """Run a top case.
+
+    table: 1024 initial master words. segments: per segment, per slice, a list
+    of (valid, sweep, channel, data) lines.
+    Returns (stream words, (sent, dropped, aborted), final table, known flags).
+    """
+    table = list(table)
+    known = [True] * len(table)
+    stream = []
+    sent = 0
+    dropped = 0
+    for streams in segments:
+        timing = run_segment(configuration, table, known, streams, None)
+        ordered = decide_collection(timing)
+        collected = {(dump.slice_index, dump.pair): dump.collected for dump in ordered}
+        hooks = collected if configuration.adaptation else {}
+        result = run_segment(configuration, table, known, streams, hooks)
+        dumps = sorted((dump for dumps in result for dump in dumps),
+                       key=lambda d: (d.timing()[0], d.slice_index))
+        for dump in dumps:
+            if not collected[(dump.slice_index, dump.pair)]:
+                dropped += 1
+                continue
+            stream.extend(packet_words(dump, sent))
+            sent += 1
+    return stream, (sent, dropped, 0), table, known
