@@ -1,3 +1,7 @@
+// One slice: gain correction, detection, the three accumulators and the dump
+// of one receiver, at one beat a cycle with no stall. A beat reaches the dump
+// bus 12 cycles after it is at the sample pins. A suffix such as _r8 names the
+// cycle, counted from the sample pins, in which a register holds the beat.
 module radiometer_slice
   import radiometer_pkg::*;
 (
@@ -62,16 +66,15 @@ module radiometer_slice
   } attributes_t;
 
   logic        sign_r2;
-  logic        sign_r9;
+  logic        sign_r10;
   attributes_t attributes_r2;
-  attributes_t attributes_r7;
-  attributes_t attributes_r9;
+  attributes_t attributes_r8;
   attributes_t attributes_r10;
+  attributes_t attributes_r11;
 
   slice_sequencer u_sequencer (
     .clk                  (smp_clk),
     .reset                (slice_reset),
-    .scan_en              (scan_en),
     .sample_data          (sample_data),
     .sample_channel       (sample_channel),
     .sample_sweep         (sample_sweep),
@@ -105,43 +108,43 @@ module radiometer_slice
   // Attributes follow the beat to the accumulators
   slice_delay #(
     .WIDTH ($bits(attributes_t)),
-    .DEPTH (5)
-  ) u_delay_r7 (
+    .DEPTH (6)
+  ) u_delay_r8 (
     .clk      (smp_clk),
     .reset    (slice_reset),
     .data_in  (attributes_r2),
-    .data_out (attributes_r7)
+    .data_out (attributes_r8)
   );
 
   // The phase sign is needed only by the detection
   slice_delay #(
     .WIDTH (1),
-    .DEPTH (7)
+    .DEPTH (8)
   ) u_delay_sign (
     .clk      (smp_clk),
     .reset    (slice_reset),
     .data_in  (sign_r2),
-    .data_out (sign_r9)
+    .data_out (sign_r10)
   );
 
   slice_delay #(
     .WIDTH ($bits(attributes_t)),
     .DEPTH (2)
-  ) u_delay_r9 (
+  ) u_delay_r10 (
     .clk      (smp_clk),
     .reset    (slice_reset),
-    .data_in  (attributes_r7),
-    .data_out (attributes_r9)
+    .data_in  (attributes_r8),
+    .data_out (attributes_r10)
   );
 
   slice_delay #(
     .WIDTH ($bits(attributes_t)),
     .DEPTH (1)
-  ) u_delay_r10 (
+  ) u_delay_r11 (
     .clk      (smp_clk),
     .reset    (slice_reset),
-    .data_in  (attributes_r9),
-    .data_out (attributes_r10)
+    .data_in  (attributes_r10),
+    .data_out (attributes_r11)
   );
 
   // Memory BIST
@@ -215,9 +218,9 @@ module radiometer_slice
     .corrected_im (corrected_im),
     .first_re     (first_re),
     .first_im     (first_im),
-    .sign         (sign_r9),
-    .blank        (attributes_r9.blank),
-    .odd          (attributes_r9.odd),
+    .sign         (sign_r10),
+    .blank        (attributes_r10.blank),
+    .odd          (attributes_r10.odd),
     .difference_product (difference_product),
     .total_product      (total_product),
     .cross_product      (cross_product)
@@ -236,10 +239,10 @@ module radiometer_slice
     .clk               (smp_clk),
     .reset             (slice_reset),
     .hold              (bist_hold),
-    .read_valid        (attributes_r7.accumulate),
-    .read_address      (attributes_r7.channel),
+    .read_valid        (attributes_r8.accumulate),
+    .read_address      (attributes_r8.channel),
     .product           (difference_product),
-    .restart           (attributes_r10.restart_sum),
+    .restart           (attributes_r11.restart_sum),
     .old_sum           (difference_old),
     .clear_enable      (clear_enable),
     .clear_address     (clear_address[7:0]),
@@ -259,10 +262,10 @@ module radiometer_slice
     .clk               (smp_clk),
     .reset             (slice_reset),
     .hold              (bist_hold),
-    .read_valid        (attributes_r7.accumulate),
-    .read_address      (attributes_r7.channel),
+    .read_valid        (attributes_r8.accumulate),
+    .read_address      (attributes_r8.channel),
     .product           (total_product),
-    .restart           (attributes_r10.restart_sum),
+    .restart           (attributes_r11.restart_sum),
     .old_sum           (total_old),
     .clear_enable      (clear_enable),
     .clear_address     (clear_address[7:0]),
@@ -282,10 +285,10 @@ module radiometer_slice
     .clk               (smp_clk),
     .reset             (slice_reset),
     .hold              (bist_hold),
-    .read_valid        (attributes_r7.accumulate),
-    .read_address      ({attributes_r7.odd, attributes_r7.channel}),
+    .read_valid        (attributes_r8.accumulate),
+    .read_address      ({attributes_r8.odd, attributes_r8.channel}),
     .product           (cross_product),
-    .restart           (attributes_r10.restart_cross),
+    .restart           (attributes_r11.restart_cross),
     .old_sum           (cross_old),
     .clear_enable      (clear_enable),
     .clear_address     (clear_address),
@@ -304,12 +307,12 @@ module radiometer_slice
     .clk          (smp_clk),
     .reset        (slice_reset),
     .scan_en      (scan_en),
-    .accumulate   (attributes_r10.accumulate),
-    .restart      (attributes_r10.statistics_restart),
-    .capture      (attributes_r10.statistics_capture),
-    .blank        (attributes_r10.blank),
-    .clips_first  (attributes_r10.clips_first),
-    .clips_second (attributes_r10.clips_second),
+    .accumulate   (attributes_r11.accumulate),
+    .restart      (attributes_r11.statistics_restart),
+    .capture      (attributes_r11.statistics_capture),
+    .blank        (attributes_r11.blank),
+    .clips_first  (attributes_r11.clips_first),
+    .clips_second (attributes_r11.clips_second),
     .statistics   (statistics)
   );
 
@@ -321,11 +324,11 @@ module radiometer_slice
       dump_channel <= '0;
       dump_data <= '0;
     end else begin
-      dump_valid <= attributes_r10.dump;
-      if (attributes_r10.dump) begin
-        dump_part <= attributes_r10.odd;
-        dump_channel <= attributes_r10.channel;
-        if (attributes_r10.odd) begin
+      dump_valid <= attributes_r11.dump;
+      if (attributes_r11.dump) begin
+        dump_part <= attributes_r11.odd;
+        dump_channel <= attributes_r11.channel;
+        if (attributes_r11.odd) begin
           dump_data <= {statistics, cross_old};
         end else begin
           dump_data <= {cross_old, total_old, difference_old};
