@@ -333,8 +333,11 @@ sign with the phase switch, so the slice accumulates ``s XI``, and its mean is
 the antenna minus reference power times the gain's phase error. The sign of the
 difference sum supplies the sign of that power difference.
 
-Each update is an atomic read-modify-write of the master word: no other access
-to that macro falls between its read and its write. The new word is also sent
+Each update is an atomic read-modify-write of the master word: no access by
+another requester (reload or register port) falls between its read and its
+write. The engine's own accesses interleave, so the read of channel ``c+1``
+falls between the read and the write of channel ``c``, and no word is read
+twice in a pass. The new word is also sent
 to the slice's coefficient RAM while the slices are running (power states
 ``RELOAD``, ``ON``, ``DRAIN`` and ``BIST_DRAIN``).
 
@@ -369,7 +372,8 @@ Power sequence
 
 ``power_request`` and ``power_good`` form a four-phase handshake with the
 regulator outside the block. ``power_good`` passes through a two-stage
-synchronizer.
+synchronizer whose stages reset to 1, so that ``WAIT_OFF`` cannot see a
+false low before the first real sample.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +472,8 @@ access on ``smp_clk`` and raises ``reg_ack`` with ``reg_rdata`` valid, the host
 drops ``reg_req``, and the block drops ``reg_ack``. The request crosses into
 ``smp_clk`` by a synchronized level with the address and data held. An access
 to the master table waits for a free table cycle, at most 1,100 ``smp_clk``
-cycles, or until the end of a top BIST run. The register port takes no new
+cycles, or until the end of a top BIST run, or longer in the rare case that an
+adaptation pass overlaps a reload. The register port takes no new
 request after ``reg_rst_n`` until it has seen ``reg_req`` low. The register
 map is in the interface document.
 
