@@ -1,0 +1,130 @@
+# Macro clocks ahead of the registers: the macros leave the clock net before the tree is built,
+# and afterwards each hangs on its own buffer, fed from the tree net whose arrival suits it best.
+
+namespace eval macro_clock {}
+
+proc macro_clock::pins {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[string match *CLK [[$iterm getMTerm] getName]]} { lappend found $iterm }
+  }
+  return $found
+}
+
+proc macro_clock::detach {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [pins $inst] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    lappend detached $inst
+  }
+  return $detached
+}
+
+proc macro_clock::arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc macro_clock::register_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set master [[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]]
+    if {$master ne "NULL" && [$master isBlock]} continue
+    set total [expr {$total + [arrival $pin]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+# Outputs of the buffers that the clock reaches from its port through buffers alone, with their place.
+# Gated and inverted branches are left out, because a macro must see the free running clock.
+proc macro_clock::taps {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      set next [$output getNet]
+      if {$next eq "NULL"} continue
+      lappend nets $next
+      set box [$inst getBBox]
+      lappend found [list $next [get_pins [$inst getName]/X] [$box xCenter] [$box yCenter]]
+    }
+  }
+  return $found
+}
+
+proc macro_clock::attach {macros port lead buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set dbu [$block getDbUnitsPerMicron]
+
+  estimate_parasitics -placement
+  set target [expr {[register_mean] - $lead}]
+  set taps [taps $port]
+  puts [format "macro clock: registers at %.3f ns, macros aimed at %.3f ns" [expr {$target + $lead}] $target]
+
+  foreach inst $macros {
+    set clock_pins [pins $inst]
+    set x 0
+    set y 0
+    foreach iterm $clock_pins {
+      set box [$iterm getBBox]
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+    }
+    set x [expr {$x / [llength $clock_pins]}]
+    set y [expr {$y / [llength $clock_pins]}]
+
+    set name [$inst getName]
+    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_[llength [$block getInsts]]"]
+    set net [odb::dbNet_create $block "macro_clock_[$buffer getName]"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $clock_pins { $iterm connect $net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # The buffer and wire add a delay that the first pick guesses and later picks measure
+    set added 0.2
+    for {set round 0} {$round < 3} {incr round} {
+      set best ""
+      set best_cost 1e9
+      foreach tap $taps {
+        lassign $tap tap_net tap_pin tap_x tap_y
+        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+        set cost [expr {abs([arrival $tap_pin] + $added - $target) + $distance * 1e-4}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $tap_net
+        }
+      }
+      set input [$buffer findITerm A]
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect $best
+      estimate_parasitics -placement
+      set reached [arrival [get_pins $name/[[[lindex $clock_pins 0] getMTerm] getName]]]
+      set added [expr {$reached - [arrival [get_pins [$buffer getName]/A]]}]
+      if {abs($reached - $target) < 0.1} break
+    }
+    puts [format "macro clock: %s fed from %s, arrives at %.3f ns" $name [$best getName] $reached]
+  }
+}
+
+proc macro_clock::report_lead {stage} {
+  set mean [register_mean]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [lindex [pins $inst] 0]
+    set reached [arrival [get_pins [$inst getName]/[[$pin getMTerm] getName]]]
+    puts [format "%s: %s clocked %.3f ns ahead of the registers' mean" $stage [$inst getName] [expr {$mean - $reached}]]
+  }
+}

@@ -1,0 +1,20 @@
+# Layout picture from a stage's DEF, for openroad with QT_QPA_PLATFORM=offscreen
+# Environment: PICTURE_DEF (input), PICTURE_PNG (output), PICTURE_SETTINGS (a level's settings.tcl)
+
+source $::env(PICTURE_SETTINGS)
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply straps would hide the cells
+set options {}
+foreach layer {TopMetal1 TopMetal2} {
+  lappend options -display_option [list "Layers/$layer" false]
+}
+foreach group {Power Ground} {
+  lappend options -display_option [list "Nets/$group" false]
+}
+save_image -resolution 1.0 {*}$options $::env(PICTURE_PNG)

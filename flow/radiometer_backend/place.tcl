@@ -1,0 +1,43 @@
+# Top placement: port buffers, timing-driven global placement, repair and legalization
+
+source flow/radiometer_backend/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+source flow/radiometer_backend/slice_views.tcl
+
+read_db $level_dir/2_floorplan.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Every port that switches gets its own buffer; the samples' stand in the
+# rows under their pins.
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Scan chains
+# The top's chains start at scan_in[16], behind the slices' sixteen, and the
+# stitcher numbers its chains from 0, so they are left unstitched for now.
+puts "NOTE: the top's scan chains are not stitched"
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_figures 3_place $level_dir/reports/3_place.rpt
+
+write_db $level_dir/3_place.odb
+write_def $level_dir/3_place.def
+write_verilog $level_dir/3_place.v
+
+# Congestion from a trial global route, kept out of the database
+global_route -allow_congestion -verbose -congestion_report_file $level_dir/reports/3_place_congestion.rpt

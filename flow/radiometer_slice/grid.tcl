@@ -1,0 +1,24 @@
+# Slice power grid: Metal1 rails, TopMetal1 straps as the slice's supply pins, Metal5 straps over the macros
+
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+add_global_connection -net $power_net -pin_pattern {^VDD!$} -power
+add_global_connection -net $power_net -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# Rails and upright straps
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# The macros' supply pins run upright on Metal4, at their periphery and over the array: Metal5 straps cross both
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
+add_pdn_stripe -grid macros -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen

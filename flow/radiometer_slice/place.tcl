@@ -1,0 +1,58 @@
+# Slice placement: timing-driven global placement, scan stitching, repair and legalization
+
+source flow/radiometer_slice/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/scan.tcl
+source flow/common/report.tcl
+
+read_db $level_dir/2_floorplan.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+source_stage_hooks place
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The macros will be clocked ahead of the registers; tell the placer now, the tree builds it later
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ *CLK"]
+  }
+}
+set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Chains follow the placed flops; their enable gets its own buffer tree from the repair
+scan::stitch -chains $scan_chains -clock $clock_port -exclude $scan_exclude \
+  -first_stages $scan_first_stages -scan_in $scan_in_port -scan_out $scan_out_port
+
+# Every port gets its own buffer, and every tied pin its own tie cell, because a shared tie cell
+# drives reset pins all over the band with slow edges
+buffer_ports
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+global_connect
+
+# The functional constraints hold the test ports at 0, and repair leaves the nets of such ports
+# unbuffered, so they are freed for it: scan_en gets its own buffer tree here
+estimate_parasitics -placement
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports $test_ports]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_figures 3_place $level_dir/reports/3_place.rpt
+
+write_db $level_dir/3_place.odb
+write_def $level_dir/3_place.def
+write_verilog $level_dir/3_place.v
+
+# Congestion from a trial global route, kept out of the database
+global_route -allow_congestion -verbose -congestion_report_file $level_dir/reports/3_place_congestion.rpt

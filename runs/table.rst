@@ -1,0 +1,93 @@
+Runs
+====
+
+Slow corner, functional mode, 5% derates and 0.26 ns setup uncertainty. Up to
+the clock tree the clock is ideal and the wires are estimated from placement.
+Overflow counts the global router's gcell edges over their adjusted capacity.
+Area is the standard cells without fill, with the utilization of the core in
+brackets. The record of each run gives the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+   * - :doc:`slice_sizing`
+     - slice
+     - placement
+     - 0.861
+     - 0
+     - not timed
+     - not recorded
+     - not run
+     - 285,723 (52.7%)
+   * - :doc:`slice_congestion` (sized for scan)
+     - slice
+     - placement
+     - 0.741
+     - 0
+     - not timed
+     - 1,033
+     - not run
+     - 287,147 (51.3%)
+   * - :doc:`slice_congestion` (channel capped at 50%)
+     - slice
+     - placement
+     - -7.200
+     - -197.96
+     - not timed
+     - 4,839
+     - not run
+     - 287,884 (51.4%)
+   * - :doc:`slice_congestion` (east sliver closed)
+     - slice
+     - routed
+     - 1.431
+     - 0
+     - 0.039
+     - 806
+     - 0
+     - 297,188 (52.0%)
+   * - :doc:`slice_first_signoff` (first)
+     - slice
+     - routed
+     - 0.949
+     - 0
+     - 0.015
+     - 846
+     - 0
+     - 278,400 (52.0%)
+   * - :doc:`slice_first_signoff` (ports and ties)
+     - slice
+     - routed
+     - 1.639
+     - 0
+     - 0.060
+     - 693
+     - 0
+     - 279,804 (52.1%)
+   * - :doc:`slice_bands` (31 / 36 / 33)
+     - slice
+     - routed
+     - 1.544
+     - 0
+     - 0.074
+     - 991
+     - 0
+     - 280,985 (52.1%)
+   * - :doc:`slice_bands` (22 / 45 / 33)
+     - slice
+     - routed
+     - 1.538
+     - 0
+     - 0.084
+     - 132
+     - 0
+     - 281,889 (52.2%)
