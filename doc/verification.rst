@@ -1,0 +1,272 @@
+Radiometer back end verification
+================================
+
+Two self-checking testbenches cover the design: ``radiometer_tb`` drives the
+whole back end through its ports, and ``radiometer_slice_tb`` drives one slice
+through the partition's ports. Both were written from the specification
+(*Radiometer back end specification*) and the interface document
+(*Radiometer back end interface*), without reference to the RTL's internals.
+They take their expected values from two independent sources: the reference
+model's cases under ``tests/cases/`` (*Reference model and test vectors*), and
+a scoreboard of our own in ``tb/radiometer_tb_pkg.sv`` that recomputes the
+slice arithmetic of the specification, section *Signal processing in a slice*,
+for every beat that the bench drives.
+
+How the top bench checks
+------------------------
+
+The bench plays four sample streams, one per slice, either from a reference
+model case or from its own generator (full-scale noise, chain 2 a fixed
+fraction of chain 1, a silent chain 1, or a small chain 2). Every beat goes to
+the scoreboard of its slice, which keeps the products per pair and per
+channel, so a packet can be checked against any dump pair. The dump pair of a
+packet is the pair whose odd sweep was running when the header was first
+presented, because the header may leave as soon as part 1 starts.
+
+Gains change while slices integrate, by adaptation passes and by register
+writes, and the bench cannot see from the ports in which beat a new gain
+takes effect at the slice. We therefore open a window around each change (96
+cycles either side of the first presentation of the stream word that caused
+it, or the span of the register access). A beat of that channel inside the
+window keeps both of its possible products, and a packet passes when one
+ordering of old and new gain gives the observed sums. A window that overlaps
+another one, or a gain that the bench does not know, marks the channel as
+unchecked until a dump replaces its sums. Statistics, headers and status words
+are always checked exactly.
+
+The bench models the master table from its own register writes and from the
+update rule of the specification, section *Adaptation*, applied to each packet
+as it is received. After every packet with adaptation enabled it reads six
+words of that slice's table (channels 0 and 255 and four random ones) through
+the register port and compares them exactly.
+
+The following checks run in every cycle of every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Rule
+   * - Stream
+     - ``axis_tvalid`` once high stays high with ``axis_tdata``,
+       ``axis_tlast`` and ``axis_tuser`` stable until ``axis_tready``;
+       ``axis_tvalid`` low while ``smp_rst_n`` is asserted; ``axis_tuser``
+       only on the header and ``axis_tlast`` only on word 1028; header sync
+       and sequence; cross blocks at most one word every two cycles; the cross
+       imaginary block only after the last part 1 beat
+   * - Register port
+     - ``reg_ack`` low while ``reg_rst_n`` is asserted; no rising
+       ``reg_ack`` while ``smp_rst_n`` has been asserted for a ``reg_clk``
+       period; ``reg_rdata`` stable while ``reg_ack`` is high; every access
+       acknowledged within 400 ``reg_clk`` cycles
+   * - Regulator
+     - ``power_request`` rises only while ``power_good`` is low, and falls
+       only after ``power_good`` has risen (unless ``smp_rst_n`` intervenes)
+   * - Phase switches
+     - ``phase_switch[k]`` 64 beats into every pair of slice ``k`` equals the
+       level that the specification, section *Phase switching*, gives that
+       pair
+   * - All outputs
+     - no unknown value on a stream control output or ``reg_ack`` after
+       reset, which only the four-state simulator can show
+
+The regulator model raises ``power_good`` a set time after
+``power_request`` rises (2 us by default, 8 us and 12 us in the slow cases)
+and drops it the same time after ``power_request`` falls.
+
+Top bench runs
+--------------
+
+Every run starts with both resets asserted for 400 ns, except ``resets``. A
+run prints ``BENCH PASS`` as its last line only when no check failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - case ``top_workload`` (16 pairs, phases 0, 4, 8, 12, switching every 3
+       pairs, adaptation with ``mu`` 6), then full-scale noise on all four
+       slices until each has sent two more packets, ``axis_tready`` high
+     - every stream word of the case; every packet against the scoreboard;
+       six table words after each pass; no dump dropped or aborted; dumps one
+       integration apart; prints ``FIGURE stream_msps``,
+       ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``
+     - throughput, power window, R4 at the minimum length
+   * - ``resets``
+     - random start state with both resets released, then both at 320 ns;
+       register map; ``smp_rst_n`` alone, ``reg_rst_n`` alone and both
+       together, each at 320 ns while a packet streams
+     - reset values and field masks of every register, unlisted addresses;
+       a read of ``ID`` raised in the first ``reg_clk`` cycle after each
+       reset; the table kept through ``smp_rst_n``; the stream and the
+       registers kept through ``reg_rst_n``; packets exact after each
+       restart
+     - section *Resets*
+   * - ``reset_sweep``
+     - a write to ``INTEGRATION`` with ``smp_rst_n`` asserted in each
+       ``smp_clk`` cycle of the transfer, then the same with ``reg_rst_n``
+     - ``smp_rst_n``: the value is the reset value if the write was
+       acknowledged before the reset, else the written one; ``reg_rst_n``:
+       the old or the new value; the next write and read are correct
+     - section *Resets*, transfers between clocks
+   * - ``power``
+     - case ``top_power_cycle``, then a slow regulator (8 us), power-down
+       and power-up 1 us apart, and ``smp_rst_n`` with ``power_good`` still
+       high followed at once by a power-up command
+     - the case's stream; power-up waits for ``power_good`` to be seen low;
+       the pending command in ``STATUS``; first packets after every restore
+     - R1, R9
+   * - ``overrun``
+     - case ``top_overrun`` (15 pairs); phases 3 pairs apart; samples of
+       slice 0 stopped 100 beats into part 0, then into part 1 of a later
+       dump, then a power-down
+     - ``DUMPS_DROPPED`` grows; an abort in part 0 sends nothing and counts
+       one; an abort in part 1 sends the packet with status 1; the power-down
+       waits for the 1024-cycle timeout
+     - R4, section *Readout buffer and stream*
+   * - ``adaptation``
+     - case ``top_adaptation_single``; slices 0 and 1 driven toward -2 and
+       +2 from gains near them with ``mu`` 0; a register write and read of
+       slice 2's table during its pass
+     - saturation of the real part at ``0x8000`` and ``0x7FFF``; the written
+       word ends up as written or as updated from the written value, never
+       lost
+     - R2 saturation, R5
+   * - ``converge``
+     - case ``top_adaptation_converge``; then chain 2 at 0.8 of chain 1 on
+       slices 0 and 1, ``mu`` 1, from gain 1.0
+     - the case's table; every pass exact; real gains end within 1.19 to
+       1.31
+     - R2
+   * - ``phases``
+     - 20 pairs, phases 1, 6, 11, 16, switching every 3 pairs, so dump pairs
+       of slices 0, 2 and 3 are blanked; 1% gaps in the samples of slices 1
+       and 3
+     - every block of every packet, blanked-beat counts, phase switch levels
+     - R3, R6, R8 (spacing)
+   * - ``bist``
+     - top BIST before any table write; top BIST after one; slice BIST with
+       the slices on
+     - the first runs and passes, the second is refused and keeps the table;
+       the slice run passes and packets after its reload are exact
+     - the BIST rule found while applying the review, R1 after BIST
+   * - ``stall``
+     - ``axis_tready`` high in 70% of cycles at random, adaptation on
+     - stream rules under stalls; packets exact; ``DUMPS_SENT`` equals the
+       packets seen
+     - section *Readout buffer and stream*
+   * - ``scan``
+     - scan shift (``test_mode`` and ``scan_en`` high, both clocks at 40 ns)
+       with the slices off, then with the slices on, a reset after each
+     - ``power_request`` constant; slice chain outputs at the top stay 0
+       behind closed clamps, and never fall back to 0 while ones are shifted
+       through open clamps; the design works after the reset
+     - R7
+
+The random channel order of the generated traffic repeats the last channel
+of a sweep as the first of the next one in a quarter of the sweeps, which
+covers one channel on consecutive beats (R8) at the top as well.
+
+Slice bench runs
+----------------
+
+The slice bench plays the reference model's slice cases exactly as the
+reference model document describes (reset, coefficient load, line 0 520
+cycles after the release) and compares every cycle with ``dump_valid`` high,
+all 105 bits, with the next expected dump beat. It also counts ``pair_start``
+cycles and checks that each pulse is one cycle long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Covers
+   * - ``basic``, ``hazard``, ``phase``, ``gain``, ``statistics``, ``restart``
+     - the case ``slice_NAME``
+     - arithmetic, R8 (``hazard``), R6 (``phase``), R2 gains of exactly -2 and
+       2 - 2^-14 (``gain``), clip count saturation (``statistics``), silent
+       dump over stale sums (``restart``)
+   * - ``bist``
+     - a BIST run right after ``slice_reset``, then the coefficient load and
+       ``slice_basic``
+     - ``bist_done`` falls and rises, ``bist_fail`` low, clearing after BIST
+   * - ``clear``
+     - ``slice_basic`` cut by ``slice_reset`` three quarters in, then played
+       again from its start, from a random start state
+     - clearing after ``slice_reset`` in mid-traffic
+   * - ``workload``
+     - full-scale noise at one beat a cycle, 4 pairs, phase 1, ten
+       integrations, checked by the bench's own scoreboard
+     - throughput and the slice's power window
+
+Running
+-------
+
+The sign-off bench check builds each bench in Verilator with ``--binary
+--timing`` and runs it from the project's root once per plusargs entry,
+adding ``+period_ns=8.695``. The bench applies that period to ``smp_clk``,
+keeps ``reg_clk`` at 40 ns, and reads its cases with ``$readmemh``. The runs
+and their seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Plusargs entries
+   * - ``radiometer_tb``
+     - ``+test=workload +seed=1``, ``+test=resets +seed=2
+       +verilator+rand+reset+2 +verilator+seed+2``, ``+test=reset_sweep
+       +seed=3``, ``+test=power +seed=4 +verilator+rand+reset+2
+       +verilator+seed+4``, ``+test=overrun +seed=5``, ``+test=adaptation
+       +seed=6``, ``+test=converge +seed=7``, ``+test=phases +seed=8``,
+       ``+test=bist +seed=9``, ``+test=stall +seed=10``, ``+test=scan
+       +seed=11``
+   * - ``radiometer_slice_tb``
+     - ``+test=basic +seed=1``, ``+test=hazard +seed=2``, ``+test=phase
+       +seed=3``, ``+test=gain +seed=4``, ``+test=statistics +seed=5``,
+       ``+test=restart +seed=6``, ``+test=bist +seed=7``, ``+test=clear
+       +seed=8 +verilator+rand+reset+2 +verilator+seed+8``, ``+test=workload
+       +seed=9``
+
+Both benches list ``tb/radiometer_tb_pkg.sv`` before their own file, and
+both read ``tests/cases/``. The four-state simulator runs the same benches;
+its command line is in ``tools/``. The plusarg ``+error_limit=N`` prints more
+than the first 40 errors when a run is being debugged.
+
+Misses and weaknesses
+---------------------
+
+* A gain change is located only to within a window of 96 cycles either side
+  of its stream word. An RTL whose coefficient bus is slower than that fails
+  the packet check although it may be correct, and the bench accepts any
+  ordering of old and new gain for the beats inside the window, not only the
+  monotonic one.
+* Sums are saturated once over the integration rather than beat by beat.
+  This is exact while no partial sum saturates, which holds for every run
+  here (at most 32 full-scale beats a channel), so accumulator saturation is
+  covered only by the reference model's slice cases, not at the top.
+* The table reads after each pass cover six of 256 words. The other words
+  are covered indirectly, because the next packet of that slice is computed
+  with the bench's updated gains, and by the cases' final table comparison.
+* Clearing of the accumulators (R1) is hardly visible in a two-state
+  simulation, because the silent dump that starts every integration also
+  overwrites each word. The random start state and the four-state simulator
+  are what make a missing clear show.
+* The ``scan`` run can only show that the slice chain outputs stay 0 behind
+  closed clamps and do not drop while ones are shifted through open clamps.
+  It does not trace the chains; the scan shift simulation does that.
+* The regulator model does not remove the slices' supply, so RTL simulation
+  cannot show state loss in a power cycle; it checks the handshake and the
+  power states instead.
+* A register access that meets an adaptation pass (R5) is checked on one
+  word. The channel then stays unchecked until its sums are replaced.
+* The clip counts of blanked beats follow the reference model (they count).
+  The specification does not say so explicitly.
+* After the ``overrun`` run's aborts, slice 0's sums are unchecked, because
+  channels whose dump beat was never sent keep sums across two integrations.
+* Capture mode and the top's own scan chains are not exercised here.
