@@ -27,6 +27,9 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $views/${level}_$corner.spef
 
+# The timer reads wires only from a SPEF, so the view would be wire-free without this
+read_spef $views/${level}_$corner.spef
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # Pin order of the signal ports, edge by edge, written once
