@@ -43,3 +43,16 @@ Both runs below are on one netlist (12,750 cells).
 
 The new shares stay. The south band keeps some empty rows at its foot. They
 cost nothing, because the core is sized for 52% overall.
+
+The sign-off command then passed every group that it could run on this layout
+(placement, macros, grid, routing, antenna, parasitics, corners, electrical,
+slack, clocks, sdc, constrained, exceptions, drc and lvs), with 1.544 ns of
+setup and 0.062 ns of hold slack over all modes and corners::
+
+  PASS  drc          3 of 3 items passed, 1051 s
+  PASS  lvs          11 of 11 items passed, 484 s
+  figures: die_area_um2=1.4045e+06 core_area_um2=1.3826e+06 cell_area_um2=2.8189e+05
+           setup_slack_ns=1.5439 hold_slack_ns=0.062091
+
+Not run: the function, logic and project groups, power and IR (no workload
+run of the slice yet), and the kit's density rules.

@@ -1,11 +1,14 @@
 Runs
 ====
 
-Slow corner, functional mode, 5% derates and 0.26 ns setup uncertainty. Up to
-the clock tree the clock is ideal and the wires are estimated from placement.
-Overflow counts the global router's gcell edges over their adjusted capacity.
-Area is the standard cells without fill, with the utilization of the core in
-brackets. The record of each run gives the cause and what followed.
+Slow corner for setup and both corners for hold, with 5% derates and 0.26 ns
+of setup uncertainty. Up to the clock tree the clock is ideal and the wires
+are estimated from placement. Routed runs are timed either by the flow's own
+extraction or by the sign-off command over all modes, as the column *Timed
+by* says. Overflow counts the global router's gcell edges over their adjusted
+capacity, DRC the router's violations. Area is the standard cells without
+fill, with the utilization of the core in brackets. The record of each run
+gives the cause and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -13,6 +16,7 @@ brackets. The record of each run gives the cause and what followed.
    * - Run
      - Level
      - Stage reached
+     - Timed by
      - WNS (ns)
      - TNS (ns)
      - Hold (ns)
@@ -22,6 +26,7 @@ brackets. The record of each run gives the cause and what followed.
    * - :doc:`slice_sizing`
      - slice
      - placement
+     - flow
      - 0.861
      - 0
      - not timed
@@ -31,6 +36,7 @@ brackets. The record of each run gives the cause and what followed.
    * - :doc:`slice_congestion` (sized for scan)
      - slice
      - placement
+     - flow
      - 0.741
      - 0
      - not timed
@@ -40,6 +46,7 @@ brackets. The record of each run gives the cause and what followed.
    * - :doc:`slice_congestion` (channel capped at 50%)
      - slice
      - placement
+     - flow
      - -7.200
      - -197.96
      - not timed
@@ -49,6 +56,7 @@ brackets. The record of each run gives the cause and what followed.
    * - :doc:`slice_congestion` (east sliver closed)
      - slice
      - routed
+     - flow
      - 1.431
      - 0
      - 0.039
@@ -58,6 +66,7 @@ brackets. The record of each run gives the cause and what followed.
    * - :doc:`slice_first_signoff` (first)
      - slice
      - routed
+     - sign-off
      - 0.949
      - 0
      - 0.015
@@ -66,7 +75,8 @@ brackets. The record of each run gives the cause and what followed.
      - 278,400 (52.0%)
    * - :doc:`slice_first_signoff` (ports and ties)
      - slice
-     - routed
+     - routed, DRC and LVS
+     - sign-off
      - 1.639
      - 0
      - 0.060
@@ -76,6 +86,7 @@ brackets. The record of each run gives the cause and what followed.
    * - :doc:`slice_bands` (31 / 36 / 33)
      - slice
      - routed
+     - flow
      - 1.544
      - 0
      - 0.074
@@ -84,10 +95,11 @@ brackets. The record of each run gives the cause and what followed.
      - 280,985 (52.1%)
    * - :doc:`slice_bands` (22 / 45 / 33)
      - slice
-     - routed
-     - 1.538
+     - routed, DRC and LVS
+     - sign-off
+     - 1.544
      - 0
-     - 0.084
+     - 0.062
      - 132
      - 0
      - 281,889 (52.2%)

@@ -1,5 +1,4 @@
-# Macro clocks ahead of the registers: the macros leave the clock net before the tree is built,
-# and afterwards each hangs on its own buffer, fed from the tree net whose arrival suits it best.
+# Macro clocks ahead of the register tree
 
 namespace eval macro_clock {}
 
@@ -62,6 +61,8 @@ proc macro_clock::taps {port} {
   return $found
 }
 
+# The macros left the clock net before the tree was built. Each now hangs on a buffer of its own,
+# fed from the tree net whose arrival puts it the lead ahead of the registers' mean.
 proc macro_clock::attach {macros port lead buffer_cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]

@@ -1,6 +1,4 @@
-# GDS of a routed level: the DEF's wires, vias and pins over the cells' and macros' own layouts.
-# Run as: klayout -zz -r flow/common/merge_gds.py -rd def_file=D -rd gds=OUT -rd lyt=TECH.lyt
-#         -rd lefs="A.lef B.lef" -rd layouts="A.gds B.gds"
+# GDS of a routed DEF over the drawn cells and macros (klayout -zz -rd def_file= gds= lyt= lefs= layouts=)
 import os
 import sys
 

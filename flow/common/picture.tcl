@@ -1,5 +1,4 @@
-# Layout picture from a stage's DEF, for openroad with QT_QPA_PLATFORM=offscreen
-# Environment: PICTURE_DEF (input), PICTURE_PNG (output), PICTURE_SETTINGS (a level's settings.tcl)
+# Picture of PICTURE_DEF in PICTURE_PNG with the kit of PICTURE_SETTINGS, for openroad offscreen
 
 source $::env(PICTURE_SETTINGS)
 read_lef $tech_lef

@@ -1,4 +1,4 @@
-# Stage reports: utilization, timing and congestion
+# Stage reports
 
 proc report_area_figures {} {
   set block [ord::get_db_block]

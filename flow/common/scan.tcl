@@ -1,4 +1,4 @@
-# Scan insertion on the database: flop swap after the floorplan, stitching by location after global placement
+# Scan flops and chains, edited on the database
 
 namespace eval scan {
   variable scan_masters {

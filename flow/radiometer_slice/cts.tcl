@@ -1,4 +1,4 @@
-# Slice clock tree: register tree from the north pin, macros half a nanosecond ahead, then setup and hold repair
+# Slice clock tree
 
 source flow/radiometer_slice/settings.tcl
 source flow/common/libraries.tcl
@@ -20,6 +20,7 @@ set macros [macro_clock::detach]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -sink_clustering_size $clock_cluster_size
 macro_clock::attach $macros $clock_port $macro_clock_lead [lindex $clock_buffers 0]
+global_connect
 detailed_placement
 
 # Constraints again, now with the tree's latencies behind the port budgets

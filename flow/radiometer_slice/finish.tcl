@@ -1,4 +1,4 @@
-# Slice finishing: extraction, final timing, views of the routed layout
+# Slice finishing
 
 source flow/radiometer_slice/settings.tcl
 source flow/common/libraries.tcl

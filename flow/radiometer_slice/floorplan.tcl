@@ -1,4 +1,4 @@
-# Slice floorplan: core, macro strips, pins, scan flops and power grid
+# Slice floorplan
 
 source flow/radiometer_slice/settings.tcl
 source flow/common/libraries.tcl
@@ -63,7 +63,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 
-# Tracks on the cell grid: 0.48 um across, 0.42 um along the rows
+# Tracks on the cells' grid (0.48 um in x, 0.42 um in y), which the platform's own tracks miss
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

@@ -1,4 +1,4 @@
-# Slice power grid: Metal1 rails, TopMetal1 straps as the slice's supply pins, Metal5 straps over the macros
+# Slice power grid
 
 add_global_connection -net $power_net -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# The macros' supply pins run upright on Metal4, at their periphery and over the array: Metal5 straps cross both
+# The macros' supply pins run upright on Metal4, in the periphery and over the array, and Metal5 straps cross both
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
 add_pdn_stripe -grid macros -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {Metal4 Metal5}

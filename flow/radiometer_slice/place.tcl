@@ -1,4 +1,4 @@
-# Slice placement: timing-driven global placement, scan stitching, repair and legalization
+# Slice placement
 
 source flow/radiometer_slice/settings.tcl
 source flow/common/libraries.tcl
@@ -16,7 +16,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The macros will be clocked ahead of the registers; tell the placer now, the tree builds it later
+# The macros will be clocked ahead of the registers. The placer is told now, and the tree builds it later.
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -27,19 +27,20 @@ set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Chains follow the placed flops; their enable gets its own buffer tree from the repair
+# Chains follow the placed flops
 scan::stitch -chains $scan_chains -clock $clock_port -exclude $scan_exclude \
   -first_stages $scan_first_stages -scan_in $scan_in_port -scan_out $scan_out_port
 
-# Every port gets its own buffer, and every tied pin its own tie cell, because a shared tie cell
+# Every port gets its own buffer, and every tied pin its own tie cell, because one tie cell for many pins
 # drives reset pins all over the band with slow edges
 buffer_ports
-repair_tie_fanout sg13g2_tiehi/L_HI
-repair_tie_fanout sg13g2_tielo/L_LO
+foreach tie $tie_outputs {
+  repair_tie_fanout $tie
+}
 global_connect
 
 # The functional constraints hold the test ports at 0, and repair leaves the nets of such ports
-# unbuffered, so they are freed for it: scan_en gets its own buffer tree here
+# unbuffered. They are freed for the repair, which gives scan_en its own buffer tree.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -1,4 +1,4 @@
-# Slice routing: global route, antenna repair, fill, detailed route
+# Slice routing
 
 source flow/radiometer_slice/settings.tcl
 source flow/common/libraries.tcl

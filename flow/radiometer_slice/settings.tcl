@@ -41,7 +41,7 @@ set macro_strips {
 # Share of the free height in the south, accumulation and north bands
 set band_shares {0.22 0.45 0.33}
 
-# Back-to-back macros keep two rows apart; rows stop short of every macro edge by the halo
+# Back-to-back macros stand two rows apart, and rows stop short of every macro edge by the halo
 set macro_gap 7.56
 set macro_halo_x 4.80
 set macro_halo_y 11.34
@@ -83,6 +83,7 @@ set scan_first_stages {*first_stage*}
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.60
+set tie_outputs {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set slew_margin 10
 set cap_margin 10
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
@@ -90,7 +91,6 @@ set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # Clock tree
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_size 8
-set clock_buffer_distance 100
 set macro_clock_lead 0.5
 set hold_margin 0.1
 
