@@ -17,3 +17,9 @@ FOUR_STATE_SIMULATION = poppy sim
 
 # Versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# Gate-level simulation of a netlist with the kit's cell models, without their timing
+GATE_SIMULATION = poppy sim -nospecify --threads 2
+
+# Flat timing of a hierarchy, one corner and mode a session
+FLAT_TIMING = laypnr -threads $(THREADS) -exit
