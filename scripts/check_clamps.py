@@ -14,6 +14,8 @@ CELL_LEF = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
 CLAMP_MASTERS = ("sg13g2_and2_",)
 REPEATER_MASTERS = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTER_MASTERS = ("sg13g2_inv_",)
+# Antenna diodes are passive loads with no supply pin, so they pass no signal into the top
+PASSIVE_MASTERS = ("sg13g2_antennanp",)
 
 
 def pin_bits(pin, bits):
@@ -101,6 +103,8 @@ def main():
         if not users:
             continue
         for instance, load_pin in users:
+            if instance is not None and instance.master.startswith(PASSIVE_MASTERS):
+                continue
             if instance is None or not instance.master.startswith(CLAMP_MASTERS):
                 where = load_pin if instance is None else f"{instance.master} {instance.name}/{load_pin}"
                 failures.append(f"{slice_name}/{pin} reaches {where} without a clamp")
