@@ -14,20 +14,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "smp_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "smp_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "smp_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "smp_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "radiometer_tb",
-    "files": ["tb/radiometer_tb_pkg.sv", "tb/radiometer_tb.sv"],
+    "files": [
+      "tb/radiometer_tb_pkg.sv",
+      "tb/radiometer_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_sweep +seed=3",
+      "+test=power +seed=4",
+      "+test=overrun +seed=5",
+      "+test=adaptation +seed=6",
+      "+test=converge +seed=7",
+      "+test=phases +seed=8",
+      "+test=bist +seed=9",
+      "+test=stall +seed=10",
+      "+test=scan +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/top_model.py",
@@ -41,8 +74,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
-    "sdc": ["flow/sdc/radiometer_backend_func.sdc"]
+    "sdc": [
+      "flow/sdc/radiometer_backend_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_stream_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_stream_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

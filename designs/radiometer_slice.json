@@ -9,16 +9,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "smp_clk", "period_ns": 8.695, "target_ns": 8.695}
+    {
+      "port": "smp_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
   ],
-  "reset": {"port": "slice_reset", "active": "high", "sync": true},
+  "reset": {
+    "port": "slice_reset",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "radiometer_slice_tb",
-    "files": ["tb/radiometer_slice_tb.sv"],
+    "files": [
+      "tb/radiometer_tb_pkg.sv",
+      "tb/radiometer_slice_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=hazard +seed=2",
+      "+test=phase +seed=3",
+      "+test=gain +seed=4",
+      "+test=statistics +seed=5",
+      "+test=restart +seed=6",
+      "+test=bist +seed=7",
+      "+test=clear +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=workload +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/slice_model.py",
@@ -29,8 +52,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "Makefile",
-    "sdc": ["flow/sdc/radiometer_slice_func.sdc"]
+    "sdc": [
+      "flow/sdc/radiometer_slice_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_stream_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_stream_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -61,24 +61,35 @@ The following checks run in every cycle of every run:
        acknowledged within 400 ``reg_clk`` cycles
    * - Regulator
      - ``power_request`` rises only while ``power_good`` is low, and falls
-       only after ``power_good`` has risen (unless ``smp_rst_n`` intervenes)
+       only after ``power_good`` has risen (unless ``smp_rst_n``
+       intervenes); no ``STATUS`` read shows the clamps open while the model
+       has cut ``VDD_SW`` (halfway through its off delay)
    * - Phase switches
      - ``phase_switch[k]`` 64 beats into every pair of slice ``k`` equals the
        level that the specification, section *Phase switching*, gives that
-       pair
+       pair, and all four are low while the slices are off
+   * - Power state
+     - whenever a wait for ``ON`` or ``OFF`` ends, ``STATUS[6:4]`` (clamps
+       open, ``accumulate_enable``, synchronized ``power_good``) reads all
+       ones or all zeros
    * - All outputs
      - no unknown value on a stream control output or ``reg_ack`` after
        reset, which only the four-state simulator can show
 
 The regulator model raises ``power_good`` a set time after
-``power_request`` rises (2 us by default, 8 us and 12 us in the slow cases)
-and drops it the same time after ``power_request`` falls.
+``power_request`` rises and drops it a set time after ``power_request``
+falls: 2 us by default, 8 us both ways in the slow case, and 12 us to drop it
+in the case of ``smp_rst_n`` with ``power_good`` still high.
 
 Top bench runs
 --------------
 
-Every run starts with both resets asserted for 400 ns, except ``resets``. A
-run prints ``BENCH PASS`` as its last line only when no check failed.
+Every run starts with both resets asserted from time 0 for 400 ns, or for
+exactly the minimum of 320 ns in ``resets``. A run prints ``BENCH PASS`` as
+its last line only when no check failed. Runs that end with the traffic
+stopped at a pair end also check that every dump that started was either sent
+or counted in ``DUMPS_DROPPED``, and that ``DUMPS_SENT`` equals the packets
+seen.
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +108,9 @@ run prints ``BENCH PASS`` as its last line only when no check failed.
        ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``
      - throughput, power window, R4 at the minimum length
    * - ``resets``
-     - random start state with both resets released, then both at 320 ns;
-       register map; ``smp_rst_n`` alone, ``reg_rst_n`` alone and both
-       together, each at 320 ns while a packet streams
+     - random start state, both resets at 320 ns from time 0; register
+       map; ``smp_rst_n`` alone, ``reg_rst_n`` alone and both together, each
+       at 320 ns while a packet streams
      - reset values and field masks of every register, unlisted addresses;
        a read of ``ID`` raised in the first ``reg_clk`` cycle after each
        reset; the table kept through ``smp_rst_n``; the stream and the
@@ -109,24 +120,34 @@ run prints ``BENCH PASS`` as its last line only when no check failed.
    * - ``reset_sweep``
      - a write to ``INTEGRATION`` with ``smp_rst_n`` asserted in each
        ``smp_clk`` cycle of the transfer, then the same with ``reg_rst_n``
-     - ``smp_rst_n``: the value is the reset value if the write was
-       acknowledged before the reset, else the written one; ``reg_rst_n``:
-       the old or the new value; the next write and read are correct
+     - ``smp_rst_n``: the reset value if the host saw ``reg_ack`` before the
+       reset, the written value if ``reg_ack`` came after the release, either
+       if it came during the reset; ``reg_rst_n``: the old or the new value;
+       the next write and read are correct; both outcomes of ``smp_rst_n``
+       must occur in the sweep
      - section *Resets*, transfers between clocks
    * - ``power``
-     - case ``top_power_cycle``, then a slow regulator (8 us), power-down
-       and power-up 1 us apart, and ``smp_rst_n`` with ``power_good`` still
-       high followed at once by a power-up command
+     - case ``top_power_cycle``, then a slow regulator (8 us) with table
+       writes issued during the power-up and its reload, power-down and
+       power-up 1 us apart, ``smp_rst_n`` with ``power_good`` still high
+       followed at once by a power-up command, and commands that meet a
+       sequence (power-up in ``ON``, power-down in ``OFF``, power-up then
+       power-down during a power-down, power-down during ``REQUEST``)
      - the case's stream; power-up waits for ``power_good`` to be seen low;
-       the pending command in ``STATUS``; first packets after every restore
+       the pending command in ``STATUS``; first packets after every restore,
+       computed with the table as written during the reload; each command
+       taken or dropped as the interface document's table of power commands
+       says
      - R1, R9
    * - ``overrun``
      - case ``top_overrun`` (15 pairs); phases 3 pairs apart; samples of
-       slice 0 stopped 100 beats into part 0, then into part 1 of a later
-       dump, then a power-down
-     - ``DUMPS_DROPPED`` grows; an abort in part 0 sends nothing and counts
-       one; an abort in part 1 sends the packet with status 1; the power-down
-       waits for the 1024-cycle timeout
+       slices 1, 2 and 3 stopped 100 beats into part 0 of a dump, then those
+       of slice 0 100 beats into part 1, then a power-down
+     - ``DUMPS_DROPPED`` grows; an abort in part 0 sends nothing, is not
+       counted 900 cycles after the last beat and is counted 1,400 cycles
+       after it; an abort in part 1 sends the packet with status 1 and its
+       cross imaginary block only after the timeout; the power-down waits for
+       the 1024-cycle timeout
      - R4, section *Readout buffer and stream*
    * - ``adaptation``
      - case ``top_adaptation_single``; slices 0 and 1 driven toward -2 and
@@ -134,7 +155,8 @@ run prints ``BENCH PASS`` as its last line only when no check failed.
        slice 2's table during its pass
      - saturation of the real part at ``0x8000`` and ``0x7FFF``; the written
        word ends up as written or as updated from the written value, never
-       lost
+       lost; a read during the pass returns the written word or one of its
+       updates
      - R2 saturation, R5
    * - ``converge``
      - case ``top_adaptation_converge``; then chain 2 at 0.8 of chain 1 on
@@ -151,18 +173,24 @@ run prints ``BENCH PASS`` as its last line only when no check failed.
    * - ``bist``
      - top BIST before any table write; top BIST after one; slice BIST with
        the slices on
-     - the first runs and passes, the second is refused and keeps the table;
+     - the first runs, passes and takes at least 15,360 cycles (ten accesses
+       a word over 1,536 words); the second is refused and keeps the table;
        the slice run passes and packets after its reload are exact
      - the BIST rule found while applying the review, R1 after BIST
    * - ``stall``
-     - ``axis_tready`` high in 70% of cycles at random, adaptation on
-     - stream rules under stalls; packets exact; ``DUMPS_SENT`` equals the
-       packets seen
+     - ``axis_tready`` high in 70% of cycles at random, adaptation on,
+       switching register 1 (which acts as 2)
+     - stream rules under stalls; packets exact; dumps sent plus dropped
+       equal the dumps started
      - section *Readout buffer and stream*
    * - ``scan``
-     - scan shift (``test_mode`` and ``scan_en`` high, both clocks at 40 ns)
-       with the slices off, then with the slices on, a reset after each
-     - ``power_request`` constant; slice chain outputs at the top stay 0
+     - ``smp_rst_n`` and then ``reg_rst_n`` (with ``reg_ack`` high) in
+       capture mode; scan shift (``test_mode`` and ``scan_en`` high, both
+       clocks at 40 ns) with the slices off, then with the slices on, a reset
+       after each
+     - the pins reset the logic with the synchronizers bypassed
+       (``INTEGRATION`` back to 16, ``reg_ack`` low at once);
+       ``power_request`` constant; slice chain outputs at the top stay 0
        behind closed clamps, and never fall back to 0 while ones are shifted
        through open clamps; the design works after the reset
      - R7
@@ -192,9 +220,12 @@ cycles and checks that each pulse is one cycle long.
        2 - 2^-14 (``gain``), clip count saturation (``statistics``), silent
        dump over stale sums (``restart``)
    * - ``bist``
-     - a BIST run right after ``slice_reset``, then the coefficient load and
+     - two BIST runs right after ``slice_reset``, the second with a
+       ``bist_start`` in its middle, then the coefficient load and
        ``slice_basic``
-     - ``bist_done`` falls and rises, ``bist_fail`` low, clearing after BIST
+     - ``bist_done`` falls and rises, ``bist_fail`` low, each run at least
+       12,800 cycles (ten accesses a word over 1,280 words), the extra start
+       ignored (same length), clearing after BIST
    * - ``clear``
      - ``slice_basic`` cut by ``slice_reset`` three quarters in, then played
        again from its start, from a random start state
@@ -234,8 +265,9 @@ and their seeds:
        +seed=9``
 
 Both benches list ``tb/radiometer_tb_pkg.sv`` before their own file, and
-both read ``tests/cases/``. The four-state simulator runs the same benches;
-its command line is in ``tools/``. The plusarg ``+error_limit=N`` prints more
+both read ``tests/cases/``. The same benches run unchanged in the four-state
+simulator (see ``tools/``), where the memories and every register without a
+reset start unknown. The plusarg ``+error_limit=N`` prints more
 than the first 40 errors when a run is being debugged.
 
 Misses and weaknesses
@@ -243,9 +275,9 @@ Misses and weaknesses
 
 * A gain change is located only to within a window of 96 cycles either side
   of its stream word. An RTL whose coefficient bus is slower than that fails
-  the packet check although it may be correct, and the bench accepts any
-  ordering of old and new gain for the beats inside the window, not only the
-  monotonic one.
+  the packet check although it may be correct. Within one change the bench
+  takes old and new gain in time order, but two changes of one channel are
+  combined freely.
 * Sums are saturated once over the integration rather than beat by beat.
   This is exact while no partial sum saturates, which holds for every run
   here (at most 32 full-scale beats a channel), so accumulator saturation is
@@ -260,6 +292,9 @@ Misses and weaknesses
 * The ``scan`` run can only show that the slice chain outputs stay 0 behind
   closed clamps and do not drop while ones are shifted through open clamps.
   It does not trace the chains; the scan shift simulation does that.
+* The random start state of ``resets`` and ``clear`` depends on the
+  simulator's seed (``+verilator+seed+N``), so each run tries one start
+  state only.
 * The regulator model does not remove the slices' supply, so RTL simulation
   cannot show state loss in a power cycle; it checks the handshake and the
   power states instead.
@@ -267,6 +302,11 @@ Misses and weaknesses
   word. The channel then stays unchecked until its sums are replaced.
 * The clip counts of blanked beats follow the reference model (they count).
   The specification does not say so explicitly.
-* After the ``overrun`` run's aborts, slice 0's sums are unchecked, because
-  channels whose dump beat was never sent keep sums across two integrations.
-* Capture mode and the top's own scan chains are not exercised here.
+* After the ``overrun`` run's aborts, the aborted slices' sums are
+  unchecked, because channels whose dump beat was never sent keep sums across
+  two integrations.
+* A BIST run that misses a faulty word cannot be shown, because the bench
+  cannot reach inside the macros to plant a fault. Only the run's length and
+  its pass result are checked.
+* Capture mode is exercised only for the resets, and the top's own scan
+  chains not at all.

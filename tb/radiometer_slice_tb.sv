@@ -11,6 +11,9 @@ module radiometer_slice_tb;
   localparam int FIRST_LINE_DELAY = 520;
   localparam int BIST_TIMEOUT = 200000;
 
+  // March C- makes ten accesses a word, over three 256-word macros and one of 512
+  localparam int MARCH_CYCLES = 10 * (3 * 256 + 512);
+
   string   test_name = "basic";
   int      seed = 1;
   realtime smp_period = 8.695;
@@ -238,7 +241,10 @@ module radiometer_slice_tb;
     integration_sweeps <= case_config[0][15:0];
     integration_phase <= case_config[1][15:0];
     reset_slice();
-    if (bist_first) run_bist();
+    if (bist_first) begin
+      run_bist(0);
+      run_bist(1);
+    end
     fork
       load_coefficients(case_coefficients);
       repeat (FIRST_LINE_DELAY - 1) @(posedge smp_clk);
@@ -253,9 +259,15 @@ module radiometer_slice_tb;
 
   // BIST
 
-  task automatic run_bist();
+  int bist_cycles = 0;
+
+  // With a second bist_start in the middle of the run, which must be ignored
+  task automatic run_bist(bit restart_in_middle);
     int waited;
+    longint start_cycle;
+    int length;
     @(posedge smp_clk);
+    start_cycle = cycle;
     bist_start <= 1;
     @(posedge smp_clk);
     bist_start <= 0;
@@ -269,10 +281,20 @@ module radiometer_slice_tb;
     while (bist_done !== 1'b1 && waited < BIST_TIMEOUT) begin
       @(posedge smp_clk);
       waited++;
+      if (restart_in_middle && waited == 3000) bist_start <= 1;
+      if (restart_in_middle && waited == 3001) bist_start <= 0;
     end
     if (bist_done !== 1'b1) fail("BIST did not finish");
     else if (bist_fail !== 1'b0) fail("BIST reports a failure");
-    $display("BIST done after %0d cycles, fail %b", waited, bist_fail);
+    length = int'(cycle - start_cycle);
+    $display("BIST done after %0d cycles, fail %b", length, bist_fail);
+    if (length < MARCH_CYCLES)
+      fail($sformatf("BIST took %0d cycles, fewer than the %0d of March C- over every macro", length, MARCH_CYCLES));
+    if (restart_in_middle && length != bist_cycles)
+      fail($sformatf("a bist_start during the run changed its length from %0d to %0d cycles", bist_cycles, length));
+    bist_cycles = length;
+    repeat (16) @(posedge smp_clk);
+    if (bist_done !== 1'b1) fail("bist_done fell again after the run");
     repeat (FIRST_LINE_DELAY) @(posedge smp_clk);
   endtask
 

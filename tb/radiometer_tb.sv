@@ -70,8 +70,8 @@ module radiometer_tb;
 
   // Ports
 
-  logic        smp_rst_n = 0;
-  logic        reg_rst_n = 0;
+  logic        smp_rst_n = 1;
+  logic        reg_rst_n = 1;
   logic [47:0] sample_data [SLICE_COUNT];
   logic [7:0]  sample_channel [SLICE_COUNT];
   logic        sample_sweep [SLICE_COUNT];
@@ -167,6 +167,10 @@ module radiometer_tb;
   logic [31:0] table_word [1024];
   bit          table_known [1024];
   bit          slices_running = 0;
+  bit          slices_off = 0;
+  realtime     regulator_up_ns = 2000.0;
+  realtime     regulator_down_ns = 2000.0;
+  bit          rail_on = 0;
   slice_scoreboard scoreboard [SLICE_COUNT];
 
   initial begin
@@ -315,17 +319,17 @@ module radiometer_tb;
                      what, index, index / 256, index % 256, value, table_word[index]));
   endtask
 
+  // The clamps close before power_request falls, so they are never open
+  // while the regulator has cut VDD_SW
   task automatic read_status(output logic [31:0] status);
     reg_read_word(REG_STATUS, status);
+    if (status[4] && !rail_on && !scan_garbage) fail($sformatf("STATUS 0x%08h: clamps open while VDD_SW is off", status));
   endtask
 
   // Regulator model
   // A four-phase partner: power_good follows power_request after a delay. It
   // flags a request that rises before the previous off cycle has finished.
 
-  realtime regulator_up_ns = 2000.0;
-  realtime regulator_down_ns = 2000.0;
-  bit      rail_on = 0;
 
   always @(power_request) begin
     if (power_request === 1'b1 && power_good)
@@ -553,6 +557,7 @@ module radiometer_tb;
   int          last_dump_pair [SLICE_COUNT] = '{-1, -1, -1, -1};
   int          dump_spacing_errors = 0;
   bit          expect_abort [SLICE_COUNT] = '{0, 0, 0, 0};
+  longint      abort_stop_cycle [SLICE_COUNT] = '{0, 0, 0, 0};
   int          abort_part1_beats [SLICE_COUNT] = '{256, 256, 256, 256};
   bit          skip_adaptation_checks = 0;
   bit          previous_valid = 0;
@@ -729,6 +734,8 @@ module radiometer_tb;
   // The cross imaginary block must wait for the whole of part 1
   function automatic void check_imaginary_start(int k, int pair, longint first_word_cycle);
     int s;
+    if (expect_abort[k] && first_word_cycle < abort_stop_cycle[k] + 1024)
+      fail($sformatf("cross imaginary block of an aborted dump of slice %0d left before the 1024-cycle timeout", k));
     if (pair < 0 || expect_abort[k]) return;
     s = scoreboard[k].slot_of(pair);
     if (scoreboard[k].slot_pair[s] == pair && first_word_cycle <= scoreboard[k].slot_end_cycle[s])
@@ -825,6 +832,11 @@ module radiometer_tb;
              packet.header_time, bad);
   endfunction
 
+  // The sequencers are held while the slices are off
+  always @(posedge smp_clk)
+    if (slices_off && smp_rst_n && !test_mode && phase_switch !== 4'b0000)
+      fail($sformatf("phase_switch 0x%h while the slices are off", phase_switch));
+
   // Register port rules
 
   logic previous_ack = 0;
@@ -851,6 +863,9 @@ module radiometer_tb;
   // Resets
 
   task automatic reset_both(realtime length);
+    // A falling edge after time 0, so that the asynchronous resets act before the first clock edge
+    if ($realtime == 0)
+      #1;
     smp_rst_n = 0;
     reg_rst_n = 0;
     #(length);
@@ -882,12 +897,19 @@ module radiometer_tb;
     read_status(status);
     while (status[3:0] != state && $realtime < limit) read_status(status);
     if (status[3:0] != state) fail($sformatf("%s: power state %0d, expected %0d", what, status[3:0], state));
+    if (status[3:0] == ON && status[6:4] != 3'b111)
+      fail($sformatf("%s: STATUS 0x%08h in ON, expected clamps open, accumulate_enable and power_good", what, status));
+    if (status[3:0] == OFF && status[6:4] != 3'b000)
+      fail($sformatf("%s: STATUS 0x%08h in OFF, expected clamps closed, no accumulate_enable, power_good low", what,
+                     status));
+    slices_off = status[3:0] == OFF;
   endtask
 
   // Traffic pauses while the slices come up, so that the first marker after
   // slice_reset is the first of a fresh sweep.
   task automatic power_up(int kind [SLICE_COUNT], string what);
     for (int k = 0; k < SLICE_COUNT; k++) stream_mode[k] = 0;
+    slices_off = 0;
     reg_write_word(REG_COMMAND, 32'h1);
     wait_state(ON, 200, what);
     @(posedge smp_clk);
@@ -1021,6 +1043,7 @@ module radiometer_tb;
     kind = '{-1, -1, -1, -1};
     load_segment(name, segment);
     for (int k = 0; k < SLICE_COUNT; k++) stream_mode[k] = 0;
+    slices_off = 0;
     reg_write_word(REG_COMMAND, 32'h1);
     wait_state(ON, 200, "case power-up");
     @(posedge smp_clk);
@@ -1371,7 +1394,27 @@ module radiometer_tb;
     configure(16, 0, 4, 8, 12, 0, 1, 6);
     if (!case_loaded) load_table(0, 3, 3000);
     kinds = '{NOISE_FULL, NOISE_FULL, NOISE_FULL, NOISE_FULL};
-    power_up(kinds, "slow power-up");
+
+    // Table writes while the power-up and its reload run: slice and table
+    // must agree once the reload ends, whichever was first
+    for (int k = 0; k < SLICE_COUNT; k++) stream_mode[k] = 0;
+    slices_off = 0;
+    reg_write_word(REG_COMMAND, 32'h1);
+    read_status(status);
+    while (status[3:0] != RELOAD && status[3:0] != ON) read_status(status);
+    if (status[3:0] != RELOAD) note("the reload ended before the table writes started");
+    table_write(5, random_gain(3000));
+    table_write(3 * 256 + 250, random_gain(3000));
+    table_write(256 + 128, random_gain(3000));
+    wait_state(ON, 200, "slow power-up");
+    @(posedge smp_clk);
+    for (int k = 0; k < SLICE_COUNT; k++) begin
+      scoreboard[k].restart();
+      for (int c = 0; c < CHANNELS; c++) scoreboard[k].set_gain(c, table_word[k * 256 + c], table_known[k * 256 + c]);
+      last_dump_pair[k] = -1;
+    end
+    slices_running = 1;
+    for (int k = 0; k < SLICE_COUNT; k++) start_traffic(k, NOISE_FULL);
     for (int k = 0; k < SLICE_COUNT; k++) wait_packets(k, packets_of[k] + 1, 400, "after the slow power-up");
 
     // Back-to-back requests: power-up arrives while the regulator is still on
@@ -1423,6 +1466,49 @@ module radiometer_tb;
     packets_of = '{0, 0, 0, 0};
     for (int k = 0; k < SLICE_COUNT; k++) start_traffic(k, NOISE_FULL);
     for (int k = 0; k < SLICE_COUNT; k++) wait_packets(k, 1, 400, "after the reset power cycle");
+
+    // Commands that meet a sequence, with the outcomes the interface lists
+    regulator_up_ns = 2000.0;
+    regulator_down_ns = 2000.0;
+    for (int k = 0; k < SLICE_COUNT; k++) stop_at_sweep_end[k] = 1;
+    while (stream_mode[0] == 1 || stream_mode[1] == 1 || stream_mode[2] == 1 || stream_mode[3] == 1)
+      @(posedge smp_clk);
+    wait_cycles(3000);
+    slices_running = 0;
+    reg_write_word(REG_COMMAND, 32'h1);
+    expect_register(REG_STATUS, ON, 32'h300F, "power-up in ON is dropped");
+
+    reg_write_word(REG_COMMAND, 32'h2);
+    reg_write_word(REG_COMMAND, 32'h1);
+    reg_write_word(REG_COMMAND, 32'h3);
+    wait_state(OFF, 100, "power-down with a power-up and a power-down behind it");
+    wait_cycles(1000);
+    expect_register(REG_STATUS, OFF, 32'h300F, "power-down replaces the power-up and is dropped in OFF");
+    reg_write_word(REG_COMMAND, 32'h2);
+    expect_register(REG_STATUS, OFF, 32'h300F, "power-down in OFF is dropped");
+
+    // Power-down during REQUEST: the power-up completes to ON, then DRAIN
+    begin
+      bit seen_on;
+      bit seen_drain;
+      realtime limit;
+      reg_write_word(REG_COMMAND, 32'h1);
+      reg_write_word(REG_COMMAND, 32'h2);
+      read_status(status);
+      if (status[3:0] != REQUEST || status[13:12] != 2)
+        fail($sformatf("power-down during REQUEST: STATUS 0x%08h, expected state 2 with a pending power-down", status));
+      seen_on = 0;
+      seen_drain = 0;
+      limit = $realtime + 100000.0;
+      while (status[3:0] != OFF && $realtime < limit) begin
+        read_status(status);
+        if (status[3:0] == RELOAD || status[3:0] == ON) seen_on = 1;
+        if (seen_on && status[3:0] >= 6 && status[3:0] <= 9) seen_drain = 1;
+      end
+      if (!seen_on || !seen_drain) fail("power-down during REQUEST: the power-up did not complete before the power-down");
+      if (status[3:0] != OFF) fail("power-down during REQUEST: OFF was never reached");
+      slices_off = 1;
+    end
   endtask
 
   task automatic test_overrun();
@@ -1450,39 +1536,46 @@ module radiometer_tb;
       fail($sformatf("dropped dumps %0d", value - dropped_before));
     power_down("after overrun");
 
-    // Abort in part 0: samples stop 100 beats into the dump
+    // Aborts in part 0 on slices 1 to 3, each with its own timeout: the
+    // samples stop 100 beats into the dump
     configure(16, 0, 4, 8, 12, 0, 0, 0);
     reg_read_word(REG_DUMPS_ABORTED, aborted_before);
-    kinds = '{NOISE_FULL, -1, -1, -1};
+    kinds = '{NOISE_FULL, NOISE_FULL, NOISE_FULL, NOISE_FULL};
     packets_of = '{0, 0, 0, 0};
     power_up(kinds, "abort power-up");
     wait_packets(0, 1, 400, "before the aborts");
-    while (!(scoreboard[0].last_pair % 16 == 0 && scoreboard[0].sweep % 2 == 0
-             && sweep_position[0] == 100 && scoreboard[0].last_pair > last_dump_pair[0]))
-      @(posedge smp_clk);
-    stream_mode[0] = 0;
-    wait_cycles(1400);
-    reg_read_word(REG_DUMPS_ABORTED, value);
-    if (value != aborted_before + 1) fail($sformatf("abort in part 0 counted %0d", value - aborted_before));
-    if (in_packet) fail("an aborted part 0 collection sent a packet");
+    for (int k = 1; k < SLICE_COUNT; k++) begin
+      while (!(scoreboard[k].last_pair % 16 == phase_of[k] && scoreboard[k].sweep % 2 == 0
+               && sweep_position[k] == 100 && scoreboard[k].last_pair > phase_of[k]))
+        @(posedge smp_clk);
+      stream_mode[k] = 0;
+      wait_cycles(900);
+      reg_read_word(REG_DUMPS_ABORTED, value);
+      if (value != aborted_before + k - 1)
+        fail($sformatf("collection of slice %0d aborted before 1024 cycles without a dump beat", k));
+      wait_cycles(500);
+      reg_read_word(REG_DUMPS_ABORTED, value);
+      if (value != aborted_before + k) fail($sformatf("abort in part 0 of slice %0d not counted", k));
+      if (in_packet && packet.slice == k) fail("an aborted part 0 collection sent a packet");
+      scoreboard[k].taint_from(0);
+      start_traffic(k, NOISE_FULL);
+    end
 
-    // Abort in part 1: the packet goes out flagged
+    // Abort in part 1 on slice 0: the packet goes out flagged
     begin
-      int aborted_pair;
-      aborted_pair = scoreboard[0].last_pair;
-      scoreboard[0].taint_from(0);
-      start_traffic(0, NOISE_FULL);
-      while (!(scoreboard[0].last_pair == aborted_pair + 16 && scoreboard[0].sweep % 2 == 1
-               && sweep_position[0] == 100))
+      int next_pair;
+      next_pair = scoreboard[0].last_pair + 16 - scoreboard[0].last_pair % 16;
+      while (!(scoreboard[0].last_pair == next_pair && scoreboard[0].sweep % 2 == 1 && sweep_position[0] == 100))
         @(posedge smp_clk);
     end
     expect_abort[0] = 1;
     abort_part1_beats[0] = 100;
     stream_mode[0] = 0;
     stop_cycle = cycle;
+    abort_stop_cycle[0] = cycle;
     wait_packets(0, packets_of[0] + 1, 100, "abort in part 1");
     reg_read_word(REG_DUMPS_ABORTED, value);
-    if (value != aborted_before + 2) fail($sformatf("aborts counted %0d, expected 2", value - aborted_before));
+    if (value != aborted_before + 4) fail($sformatf("aborts counted %0d, expected 4", value - aborted_before));
 
     // Power-down completes once the timeout has passed
     reg_write_word(REG_COMMAND, 32'h2);
@@ -1580,7 +1673,7 @@ module radiometer_tb;
   task automatic test_phases();
     int kinds [SLICE_COUNT];
     // Phases 5 pairs apart and switching every 3 pairs, so blanked pairs fall
-    // on dump pairs of slices 0 and 1
+    // on dump pairs of slices 0, 2 and 3
     configure(20, 1, 6, 11, 16, 3, 0, 0);
     load_table(0, 3, 3000);
     gap_percent = '{0, 1, 0, 1};
@@ -1590,18 +1683,27 @@ module radiometer_tb;
     expect_register(REG_DUMPS_DROPPED, 0, '1, "phases DUMPS_DROPPED");
   endtask
 
+  // March C- makes ten accesses a word, over two 512-word and two 256-word macros
+  localparam int MARCH_CYCLES = 10 * (2 * 512 + 2 * 256);
+
   task automatic test_bist();
     int kinds [SLICE_COUNT];
     logic [31:0] status;
     realtime limit;
+    longint start_cycle;
 
     // Top BIST before the table is written: allowed
+    start_cycle = cycle;
     reg_write_word(REG_COMMAND, 32'h8);
     read_status(status);
     if (status[11]) fail("top BIST refused before the table was written");
+    if (!status[10]) fail("top BIST not running after its command");
     limit = $realtime + 2.0e6;
     while (status[10] && $realtime < limit) read_status(status);
     if (status[10]) fail("top BIST did not finish");
+    if (cycle - start_cycle < MARCH_CYCLES)
+      fail($sformatf("top BIST took %0d cycles, fewer than the %0d of March C- over its four macros",
+                     cycle - start_cycle, MARCH_CYCLES));
     expect_register(REG_BIST_STATUS, 32'h200, 32'h310, "top BIST result");
 
     // Top BIST after a table write: refused, table kept
@@ -1632,7 +1734,7 @@ module radiometer_tb;
 
   task automatic test_stall();
     int kinds [SLICE_COUNT];
-    configure(16, 0, 4, 8, 12, 0, 1, 8);
+    configure(16, 0, 4, 8, 12, 1, 1, 8);
     load_table(0, 3, 3000);
     kinds = '{NOISE_FULL, NOISE_FULL, NOISE_FULL, NOISE_FULL};
     stall_on = 1;
@@ -1676,8 +1778,46 @@ module radiometer_tb;
       note($sformatf("%s: chains 0x%04h never showed a one after %0d shifts", what, ~seen_one, cycles));
   endtask
 
+  // Capture mode: in test_mode the reset synchronizers are bypassed, so the
+  // pins must reset the logic while test_mode is high
+  task automatic capture_resets();
+    int waited;
+    reg_write_word(REG_INTEGRATION, 20);
+    test_mode = 1;
+    wait_cycles(4);
+    #2.1;
+    smp_rst_n = 0;
+    #(RESET_MINIMUM);
+    smp_rst_n = 1;
+    wait_cycles(4);
+
+    // reg_rst_n while reg_ack is high; the port rules demand it low at once
+    port_hold = 1;
+    while (port_busy) @(posedge reg_clk);
+    reg_req <= 1;
+    reg_write <= 0;
+    reg_addr <= REG_ID;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1) fail("no reg_ack in capture mode");
+    #3.0;
+    reg_rst_n = 0;
+    reg_req <= 0;
+    #(RESET_MINIMUM);
+    reg_rst_n = 1;
+    test_mode = 0;
+    port_hold = 0;
+    wait_cycles(8);
+    after_smp_reset();
+    expect_register(REG_INTEGRATION, 16, '1, "INTEGRATION after smp_rst_n in capture mode");
+  endtask
+
   task automatic test_scan();
     int kinds [SLICE_COUNT];
+    capture_resets();
     wait_state(OFF, 50, "before scan");
     for (int k = 0; k < SLICE_COUNT; k++) start_traffic(k, NOISE_FULL);
     shift_check(2000, 1, "slices off");
