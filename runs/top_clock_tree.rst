@@ -47,12 +47,15 @@ own small tree (0.60 ns, 8 ps of skew).
 
 After routing and extraction the top met setup by 1.690 ns and hold by
 0.078 ns at the slow corner in the flow's own timing, with no router violation,
-before its scan chains were stitched. With the chains, the latest run has a
-tree of 1.12 to 2.31 ns and meets setup by 1.318 ns and hold by 0.076 ns.
+before its scan chains were stitched. With the chains and the latest RTL, the
+tree spans 1.12 to 2.19 ns and the top meets setup by 1.418 ns and hold by
+0.092 ns.
 The sign-off checks of placement, macros, grid, routing and antennas were run
 on that layout; its timing, clock and electrical checks were not.
 
 The register spread that the tree builder reports (812 ps by the timer) is
 larger than the 300 ps that sign-off allows registers on port paths around
-their mean. It has not been measured yet which of those registers are on port
-paths.
+their clock's mean. Those registers sit closer: measured on the extracted
+layout, the stream, phase switch, regulator and scan port registers are
+clocked between 0.147 ns before and 0.047 ns after the mean of smp_clk's
+registers. Sign-off's own clock check has not been run.

@@ -133,9 +133,12 @@ scan ports get their buffers too::
 
 The scan multiplexers cost placement some slack (0.836 ns before, 0.373 ns
 after). In the same round the pins on the north and west edges, which had
-been placed half a track off, were put on their tracks, and placement then
-met timing by 0.319 ns. The routed top meets setup by 1.318 ns and hold by
-0.076 ns, the same with scan_en free for the shift paths, and the router
-leaves no violation.
+been placed half a track off, were put on their tracks. On a new synthesis of
+the latest RTL (8,845 cells) placement met timing by 0.315 ns, and the routed
+top meets setup by 1.418 ns and hold by 0.092 ns, the same with scan_en free
+for the shift paths, with no router violation. The placed netlist, chains and
+port buffers included, passed the equivalence check against the RTL with
+scan_en and test_mode held at 0. The sign-off checks of placement, macros,
+grid, routing and antennas pass on the routed layout.
 
 Not run here: the sign-off timing, power, IR, DRC and LVS of the top.

@@ -50,11 +50,13 @@ went back.
      - 1.55%
      - 2.60%
 
-The grid of the last row but one stands. The same grid under the latest
-layout, with the scan chains stitched and the edge pins on their tracks, read
-0.48% on VDD, 1.55% on VDD_SW and 1.30% on VSS: the worst VDD and VSS points
-are clusters of buffers in the channel, and they move with the placement. VDD_SW and VSS remain over the 1.0%
-that the top may take. We do not know yet how much of that comes from the
-single node at which each slice draws its power, since the drop is read at
-the slice's centre. Sign-off's IR check, with the workload's power and the
-taps as its sources, has not been run yet.
+The grid of the last row but one stands. Under later layouts of the same
+grid, with the scan chains stitched and the latest RTL, the figures moved
+between 0.48% and 0.67% on VDD and between 1.30% and 1.44% on VSS, while
+VDD_SW stayed at 1.55%. The worst VDD and VSS points are clusters of buffers
+in the channel, and they move with the placement.
+
+VDD_SW and VSS remain over the 1.0% that the top may take. We do not know yet
+how much of that comes from the single node at which each slice draws its
+power, since the drop is read at the slice's centre. Sign-off's IR check, with
+the workload's power and the taps as its sources, has not been run yet.

@@ -5,10 +5,10 @@ source flow/radiometer_backend/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/clock.tcl
 source flow/common/report.tcl
-source flow/radiometer_backend/slice_views.tcl
+source flow/radiometer_backend/timing.tcl
 
 read_db $level_dir/3_place.odb
-read_sdc $sdc_file
+read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -39,7 +39,7 @@ detailed_placement
 
 # Constraints again, now with the tree's latencies behind the port budgets
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_modes
 estimate_parasitics -placement
 report_timing_figures 4_cts_tree $level_dir/reports/4_cts_tree.rpt
 

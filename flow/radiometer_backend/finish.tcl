@@ -3,11 +3,11 @@
 source flow/radiometer_backend/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/report.tcl
-source flow/radiometer_backend/slice_views.tcl
+source flow/radiometer_backend/timing.tcl
 
 read_db $level_dir/5_route.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_modes
 source $platform_dir/setRC.tcl
 
 # The timer takes the extracted parasitics only when they are read back

@@ -10,7 +10,7 @@ if {![file exists $slice_lef]} {
   error "slice abstract $slice_lef is missing; build the slice first"
 }
 read_lef $slice_lef
-source flow/radiometer_backend/slice_views.tcl
+source flow/radiometer_backend/timing.tcl
 
 read_verilog $level_dir/synth.v
 link_design $design
@@ -179,7 +179,7 @@ foreach span $sample_spans {
 # Clock pin
 # smp_clk enters in the middle of the gap between slices 1 and 2.
 set clock_x [expr {$margin_west + $slice_pitch + $slice_width + ($slice_pitch - $slice_width) / 2.0}]
-set clock_x [expr {round($clock_x / 0.42) * 0.42 + 0.21}]
+set clock_x [expr {round($clock_x / 0.42) * 0.42}]
 place_pin -pin_name smp_clk -layer $vertical_pin_layer -location [list $clock_x 1.0] -pin_size {0.4 2.0}
 
 # North pins
@@ -191,7 +191,7 @@ foreach group $north_pins {
 }
 set north_span [expr {([llength $north_ports] - 1) * $pin_pitch_north}]
 set north_center [expr {($readout_x + $readout_width + $table_west_x) / 2.0}]
-set x [expr {round(($north_center - $north_span / 2.0) / 0.42) * 0.42 + 0.21}]
+set x [expr {round(($north_center - $north_span / 2.0) / 0.42) * 0.42}]
 foreach port $north_ports {
   place_pin -pin_name $port -layer $vertical_pin_layer -location [list $x [expr {$die_height - 1.0}]] -pin_size {0.4 2.0}
   set x [expr {$x + $pin_pitch_north}]
@@ -199,7 +199,7 @@ foreach port $north_ports {
 
 # West pins
 # From the readout channel southward: stream, register port, resets, then scan.
-set y [expr {round(($readout_top_y - $readout_channel / 2.0) / 0.48) * 0.48 + 0.24}]
+set y [expr {round(($readout_top_y - $readout_channel / 2.0) / 0.48) * 0.48}]
 foreach group $west_pin_groups {
   foreach port [lsort -dictionary [lmap port [get_ports $group*] {get_name $port}]] {
     place_pin -pin_name $port -layer $horizontal_pin_layer -location [list 1.0 $y] -pin_size {2.0 0.4}
@@ -218,8 +218,8 @@ scan::swap -enable $scan_enable -exclude $scan_exclude
 # Clamp strips
 # Each slice's clamps, and the dump register that they feed, stay in a strip
 # along the slice's north edge. Both are found from the slice's output pins.
-# The strips, like the other regions here, are fences: a region of DEF
-# without a type is read back as one, so cells added later must keep out.
+# The strips, like the other regions here, are fences, so that cells added
+# later keep out of them; sign-off's placement check counts those otherwise.
 proc sink_instances {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -321,10 +321,10 @@ foreach pattern $sequencer_patterns {
 if {![llength $sequencer_cells]} {
   error "no sequencer cell matches $sequencer_patterns"
 }
-set x0 [expr {$north_center - $north_span / 2.0 - $sequencer_region_height}]
-set x1 [expr {$north_center + $north_span / 2.0 + $sequencer_region_height}]
+set x0 [expr {$north_center - $north_span / 2.0 - $sequencer_reach}]
+set x1 [expr {$north_center + $north_span / 2.0 + $sequencer_reach}]
 set y1 [expr {$die_height - $core_margin_y}]
-set y0 [expr {$y1 - $sequencer_region_height}]
+set y0 [expr {$y1 - $sequencer_reach}]
 set region [odb::dbRegion_create $block sequencers]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \

@@ -170,9 +170,8 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -pitch $slice_pitch 
   -nets [list $switched_net] -extend_to_boundary
 
 # TopMetal2 straps
-# Across the slices VDD_SW and VSS, from just above the south tap stubs; over
-# the leg and the channel VDD and VSS.
-# The two nets of a band share each pitch evenly.
+# Across the slices VDD_SW and VSS, from just above the south tap stubs, and
+# VDD and VSS over the leg and the channel, each pair spread evenly over its pitch.
 set tm2_pair_spacing [expr {$tm2_pitch / 2.0 - $tm2_width}]
 set slice_band_straps [expr {int(($slice_top - $slice_band_y) / $tm2_pitch)}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -spacing $tm2_pair_spacing \
@@ -207,8 +206,6 @@ add_pdn_stripe -grid srams -layer Metal5 -width $macro_strap_width -pitch $macro
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
-
-
 # The slice abstract leaves TopMetal1 open around its supply pins. A TopMetal1
 # obstruction over each slice, only while the grid is built, keeps the top's
 # TopMetal1 straps in the gaps.
@@ -228,6 +225,7 @@ for {set gap 0} {$gap < [llength $slices] - 1} {incr gap} {
     [expr {round(($x + $tm1_width / 2.0) * $dbu)}] [expr {round($die_height * $dbu)}]]
 }
 pdngen -dont_add_pins
+
 foreach obstruction $grid_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
@@ -246,9 +244,10 @@ for {set gap 0} {$gap < [llength $slices] - 1} {incr gap} {
   add_tap $power $x0 0.0 [expr {$x0 + $tm1_width}] $south_strap_width
 }
 
-# West taps at a sixth, a half and five sixths of the band that each rail feeds
-# VSS spreads its taps over the whole edge: with all three beside the slices
-# the top's cells above them lost more than the slices gained.
+# West taps
+# At a sixth, a half and five sixths of the band that each rail feeds. VSS
+# spreads its taps over the whole edge: with all three beside the slices, the
+# top's cells above them lost more than the slices gained.
 set west_bands [list \
   $switched_net $margin_south $slice_top \
   $ground_net 0.0 $die_height \
@@ -272,6 +271,7 @@ foreach {net_name band_y0 band_y1} $west_bands {
   }
 }
 
+# Every shape of every rail joined, taps included
 foreach net_name [list $power_net $switched_net $ground_net] {
   check_power_grid -net $net_name -error_file $level_dir/reports/grid_$net_name.rpt
 }

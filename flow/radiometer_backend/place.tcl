@@ -1,10 +1,10 @@
-# Top placement: port buffers, timing-driven global placement, repair and legalization
+# Top placement: timing-driven global placement, scan chains, port buffers, repair and legalization
 
 source flow/radiometer_backend/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl
-source flow/radiometer_backend/slice_views.tcl
+source flow/radiometer_backend/timing.tcl
 
 read_db $level_dir/2_floorplan.odb
 read_sdc $sdc_file
@@ -16,16 +16,18 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Every port that switches gets its own buffer; the samples' stand in the
-# rows under their pins.
-buffer_ports -inputs -outputs
-
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Scan chains
-# The top's chains start at scan_in[16], behind the slices' sixteen, and the
-# stitcher numbers its chains from 0, so they are left unstitched for now.
-puts "NOTE: the top's scan chains are not stitched"
+# Scan chains follow the placed flops, behind the slices' sixteen
+foreach {clock chains first_bit} $scan_clock_chains {
+  scan::stitch -chains $chains -first_bit $first_bit -clock $clock -exclude $scan_exclude \
+    -first_stages $scan_first_stages -scan_in $scan_in_port -scan_out $scan_out_port
+}
+global_connect
+
+# Every port that switches gets its own buffer, the scan ports too now that
+# they are stitched. The samples' buffers stand in the rows under their pins.
+buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
 repair_design

@@ -3,11 +3,11 @@
 source flow/radiometer_backend/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/report.tcl
-source flow/radiometer_backend/slice_views.tcl
+source flow/radiometer_backend/timing.tcl
 
 read_db $level_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 

@@ -28,8 +28,10 @@ set slice_lef [expr {[info exists ::env(SLICE_LEF)] ? $::env(SLICE_LEF) : "$slic
 set slice_libs {slow radiometer_slice_slow_1p08V_125C.lib fast radiometer_slice_fast_1p32V_m40C.lib}
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
-# Constraints of the functional mode, which every stage times with
+# Constraints of the functional mode, which every stage times with, and of
+# scan capture, which the stages from the clock tree on repair as well
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/sdc/${design}_func.sdc"}]
+set capture_sdc_file flow/sdc/${design}_capture.sdc
 
 # Floorplan
 # The die is 1.5 times as wide as tall, less the notch at its northeast
@@ -53,14 +55,15 @@ set sample_row_margin 20.0
 set clamp_strip_height 34.02
 set clamp_register_box {40.0 18.9}
 
-# Macros of the top, by master; the first of each pair is the lower instance name
+# Readout buffers and master tables, found by master. Buffer 0 and table 0,
+# the lower instance names, take the north and the west place.
 set macro_halo 20.0
 set readout_channel 90.72
 set table_gap 40.0
 
-# Sequencers kept under their pins on the north edge of the west leg
+# Sequencers within reach of their pins on the west leg's north edge, in um
 set sequencer_patterns {*phase_sequencer* *power_sequencer*}
-set sequencer_region_height 120.0
+set sequencer_reach 120.0
 
 # Pins
 # Samples stand under their slice's pins; the others are spread from the given
@@ -100,8 +103,10 @@ set switched_stub_width 20.0
 set tap_stub_overlap 40.0
 
 # Scan
-# Four chains on smp_clk and one on reg_clk, after the slices' sixteen
-set scan_clock_chains {smp_clk 4 reg_clk 1}
+# Four chains on smp_clk and one on reg_clk, from scan_in[16] on, since the
+# slices hold the first sixteen. The clamp register and the power request
+# register stay out of the chains.
+set scan_clock_chains {smp_clk 4 16 reg_clk 1 20}
 set scan_enable scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
