@@ -63,7 +63,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps ci signoff
+.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
 
 # Synthesis
 synth: $(DIR)/synth.v
@@ -165,13 +165,14 @@ $(VIEWS)/radiometer_backend.upf: flow/upf/radiometer_backend.upf
 ci:
 	@passed=0; failed=0; \
 	check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }; \
-	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench"; \
-	check "top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench"; \
+	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench,coverage,mutants"; \
+	check "top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench,coverage,mutants"; \
 	check "slice through global placement" "$(MAKE) --no-print-directory LEVEL=radiometer_slice place"; \
 	check "slice placed netlist against RTL" "$(MAKE) --no-print-directory LEVEL=radiometer_slice equivalence"; \
 	check "slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice.toml --early build/radiometer_slice/3_place.def"; \
 	check "slice floorplan and scan targets" "python3 scripts/check_floorplan.py radiometer_slice"; \
 	check "top synthesis" "$(MAKE) --no-print-directory LEVEL=radiometer_backend synth"; \
+	check "clamps in the top's synthesized netlist" "python3 scripts/check_clamps.py build/radiometer_backend/synth.v"; \
 	check "top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend.toml --early build/radiometer_backend/synth.v"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -184,8 +185,86 @@ signoff:
 	$(MAKE) LEVEL=radiometer_slice finish views || status=1; \
 	$(SIGNOFF) signoff/radiometer_slice.toml || status=1; \
 	python3 scripts/check_floorplan.py radiometer_slice || status=1; \
+	python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def || status=1; \
+	$(MAKE) LEVEL=radiometer_slice scan_shift || status=1; \
 	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
 	$(SIGNOFF) signoff/radiometer_backend.toml || status=1; \
 	$(MAKE) LEVEL=radiometer_backend clamps || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) LEVEL=radiometer_backend scan_shift || status=1; \
+	$(MAKE) power_cycle || status=1; \
+	$(MAKE) flat_timing || status=1; \
+	$(MAKE) ir_maps || status=1; \
+	$(MAKE) own_cases || status=1; \
+	exit $$status
+
+# Own checks after the sign-off command
+
+# Scan shift through every chain of a level's final netlist. The top's run
+# also reads the slice's netlist, whose chains it shifts through the clamps.
+SCAN_DIR := build/scan_shift/$(LEVEL)
+SCAN_NETLISTS := $(if $(filter radiometer_backend,$(LEVEL)),build/radiometer_slice/6_final.v) $(DIR)/6_final.v
+
+scan_shift: $(SCAN_NETLISTS)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_NETLISTS) --top $(LEVEL) --settings flow/$(LEVEL)/settings.tcl --include $(SCAN_DIR)/scan_chains.svh
+	printf '%s\n' $(KIT_MODELS) $(SCAN_NETLISTS) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	$(call run_logged,$(GATE_SIMULATION) -f $(SCAN_DIR)/files.f +incdir+$(SCAN_DIR) $(if $(filter radiometer_backend,$(LEVEL)),+define+SCAN_TOP) --top scan_shift_tb --seed 1,$(SCAN_DIR)/sim.log)
+	@tail -n 1 $(SCAN_DIR)/sim.log
+
+# Power cycle of the top with its slices on the final netlists
+POWER_CYCLE_NETLISTS ?= build/radiometer_slice/6_final.v build/radiometer_backend/6_final.v
+POWER_CYCLE_DIR ?= build/power_cycle
+
+power_cycle: $(POWER_CYCLE_NETLISTS)
+	@mkdir -p $(POWER_CYCLE_DIR)
+	python3 scripts/top_registers.py $(POWER_CYCLE_NETLISTS) --include $(POWER_CYCLE_DIR)/top_registers.svh
+	printf '%s\n' $(KIT_MODELS) $(POWER_CYCLE_NETLISTS) tb/power_cycle_tb.sv > $(POWER_CYCLE_DIR)/files.f
+	$(call run_logged,$(GATE_SIMULATION) -f $(POWER_CYCLE_DIR)/files.f +incdir+$(POWER_CYCLE_DIR) +define+FUNCTIONAL --top power_cycle_tb --seed 1,$(POWER_CYCLE_DIR)/sim.log)
+	@tail -n 1 $(POWER_CYCLE_DIR)/sim.log
+
+# Flat timing of the top with its slices, each corner and mode in a session of its own
+flat_timing:
+	@mkdir -p build/flat_timing
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in func off shift capture; do \
+	    CORNER=$$corner MODE=$$mode $(FLAT_TIMING) scripts/flat_timing.tcl > build/flat_timing/$${corner}_$$mode.log 2>&1 || status=1; \
+	    tail -n 1 build/flat_timing/$${corner}_$$mode.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# Maps of the static drop on every rail, from the sign-off's voltage files
+ir_maps:
+	python3 scripts/ir_maps.py --out build/ir_maps
+
+# Each own check must fail on its bad input in tests/cases/, for the reason given
+CASES := tests/cases
+own_cases:
+	@mkdir -p build/own_cases
+	@status=0; \
+	expect_failure() { \
+	  if eval "$$2" > build/own_cases/$$1.log 2>&1; then echo "$$1: passed a bad input"; status=1; \
+	  elif grep -Eq "$$3" $${4:-build/own_cases/$$1.log}; then echo "$$1: fails as it must"; \
+	  else echo "$$1: failed for another reason, see build/own_cases/$$1.log"; status=1; fi; }; \
+	for case in bad_scan_enable bad_held; do \
+	  mkdir -p build/own_cases/$$case; \
+	  settings=; if [ $$case = bad_held ]; then settings="--settings $(CASES)/scan_shift/held.tcl"; fi; \
+	  python3 scripts/scan_chains.py $(CASES)/scan_shift/$$case.v --top radiometer_slice $$settings --include build/own_cases/$$case/scan_chains.svh > /dev/null || status=1; \
+	  printf '%s\n' $(KIT_MODELS) $(CASES)/scan_shift/$$case.v tb/scan_shift_tb.sv > build/own_cases/$$case/files.f; \
+	done; \
+	expect_failure scan_shift_bad_scan_enable "$(GATE_SIMULATION) -f build/own_cases/bad_scan_enable/files.f +incdir+build/own_cases/bad_scan_enable --top scan_shift_tb --seed 1" "chain 2 has 3 flops"; \
+	expect_failure scan_shift_bad_held "$(GATE_SIMULATION) -f build/own_cases/bad_held/files.f +incdir+build/own_cases/bad_held --top scan_shift_tb --seed 1" "held in test mode changed"; \
+	expect_failure scan_chains_bad_swapped "python3 scripts/scan_chains.py $(CASES)/scan_shift/bad_swapped.v --top radiometer_slice" "starts at scan_in.1. and ends at scan_out.2."; \
+	expect_failure ir_maps "python3 scripts/ir_maps.py --signoff-dir $(CASES)/ir_maps/signoff --out build/own_cases/ir_maps" "both levels +VDD_SW .*FAIL"; \
+	expect_failure flat_timing_spef "CORNER=slow MODE=func TOP_SPEF=$(CASES)/flat_timing/top_without_nets.spef FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "driven nets have no parasitics"; \
+	expect_failure flat_timing_slack "CORNER=slow MODE=func FLAT_TIMING_SDC=$(CASES)/flat_timing/tight_clock.sdc FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "FAIL, setup -"; \
+	sed -f $(CASES)/power_cycle/open_clamp.sed $(lastword $(POWER_CYCLE_NETLISTS)) > build/own_cases/open_clamp.v; \
+	expect_failure power_cycle_open_clamp "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle POWER_CYCLE_DIR=build/own_cases/open_clamp POWER_CYCLE_NETLISTS='$(firstword $(POWER_CYCLE_NETLISTS)) build/own_cases/open_clamp.v'" "became unknown while the slices were off" build/own_cases/open_clamp/sim.log; \
+	sed -f $(CASES)/power_cycle/late_clamp.sed $(lastword $(POWER_CYCLE_NETLISTS)) > build/own_cases/late_clamp.v; \
+	expect_failure power_cycle_late_clamp "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle POWER_CYCLE_DIR=build/own_cases/late_clamp POWER_CYCLE_NETLISTS='$(firstword $(POWER_CYCLE_NETLISTS)) build/own_cases/late_clamp.v'" "power_request fell while a clamp was open" build/own_cases/late_clamp/sim.log; \
+	expect_failure clamps_two_registers "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_two_registers.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "several registers"; \
+	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
+	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
 	exit $$status

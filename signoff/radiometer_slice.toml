@@ -53,5 +53,9 @@ output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Power comes from the bench's run named for the workload, once the slice's
-# bench has one, and from its first run until then.
+# Power comes from the slice bench's workload run, over the window in which
+# the slice takes full-scale noise and sends a dump.
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
