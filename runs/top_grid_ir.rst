@@ -51,9 +51,9 @@ went back.
      - 2.60%
 
 The grid of the last row but one stands. Under later layouts of the same
-grid, with the scan chains stitched and the latest RTL, the figures moved
-between 0.48% and 0.67% on VDD and between 1.30% and 1.44% on VSS, while
-VDD_SW stayed at 1.55%. The worst VDD and VSS points are clusters of buffers
+grid, with the scan chains stitched, the latest RTL and the capture mode in
+the repairs, the figures moved between 0.48% and 0.72% on VDD and between
+1.30% and 1.67% on VSS, while VDD_SW stayed at 1.55%. The worst VDD and VSS points are clusters of buffers
 in the channel, and they move with the placement.
 
 VDD_SW and VSS remain over the 1.0% that the top may take. We do not know yet
