@@ -156,7 +156,7 @@ $(VIEWS)/$(LEVEL).%: $(DIR)/6_final.odb
 	cp $(DIR)/6_final.$* $@
 
 # Both supply domains are described at the top.
-$(VIEWS)/radiometer_backend.upf: flow/upf/radiometer_backend.upf
+$(VIEWS)/radiometer_backend.upf: upf/radiometer_backend.upf
 	@mkdir -p $(@D)
 	cp $< $@
 

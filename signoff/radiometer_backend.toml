@@ -83,6 +83,15 @@ reason = "held while the request or acknowledge level is up, and taken only afte
 # The workload's window covers the peak: full-scale noise on every slice,
 # with a dump, an adaptation pass and the stream all running.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# The six TopMetal2 taps of each rail, three on the south edge and three on the west
+[power.sources]
+VDD = [["TopMetal2", 924.88, 4.0], ["TopMetal2", 1852.24, 4.0], ["TopMetal2", 2779.60, 4.0],
+       ["TopMetal2", 10.0, 1767.84], ["TopMetal2", 10.0, 2047.84], ["TopMetal2", 10.0, 2327.84]]
+VDD_SW = [["TopMetal2", 973.60, 10.0], ["TopMetal2", 1900.96, 10.0], ["TopMetal2", 2828.32, 10.0],
+          ["TopMetal2", 10.0, 282.74], ["TopMetal2", 10.0, 842.74], ["TopMetal2", 10.0, 1362.74]]
+VSS = [["TopMetal2", 1033.75, 10.0], ["TopMetal2", 1961.11, 10.0], ["TopMetal2", 2888.47, 10.0],
+       ["TopMetal2", 10.0, 422.74], ["TopMetal2", 10.0, 1262.74], ["TopMetal2", 10.0, 2067.84]]

@@ -25,6 +25,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The slice's clock gates take their test enable from scan_en, and it has no
+# reset synchronizer to bypass, so test_mode reaches no cell. The port stays
+# for the chip's test interface, which drives it on every level.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no slice cell needs test mode; the port keeps the test interface of both levels alike"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -56,6 +64,6 @@ load_ff = 20.0
 # Power comes from the slice bench's workload run, over the window in which
 # the slice takes full-scale noise and sends a dump.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=9"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"

@@ -20,15 +20,34 @@ proc gates::constraints {sdc_files} {
   return $failures
 }
 
+# The timer's list also holds endpoints whose only paths come from an unclocked
+# input under set_max_delay. Those are bounded, so a pin counts only when no
+# path to it has a finite slack.
 proc gates::unconstrained {} {
-  utl::redirectStringBegin
-  set clean [check_setup -verbose -unconstrained_endpoints -no_clock]
-  set log [utl::redirectStringEnd]
-  if {$clean} {
-    return {}
+  tee -quiet -variable report "check_setup -verbose -unconstrained_endpoints -no_clock"
+  set failures {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name]} continue
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    if {[llength $pins] == 0} {
+      lappend failures "unconstrained or unclocked, and not found: $name"
+      continue
+    }
+    set bounded 0
+    foreach path_end [find_timing_paths -to $pins -path_delay max] {
+      if {abs([$path_end slack]) < 1e-3} {
+        set bounded 1
+      }
+    }
+    if {!$bounded} {
+      lappend failures "unconstrained or unclocked: $name"
+    }
   }
-  set lines [lrange [split [string trim $log] "\n"] 0 20]
-  return [list "unconstrained endpoints or unclocked registers:\n  [join $lines "\n  "]"]
+  return $failures
 }
 
 proc gates::macros {} {

@@ -240,6 +240,11 @@ foreach name $slices {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
+
+    # A buffer between a slice output and its clamp would be a top cell on an
+    # unclamped input, so repair must leave these short nets alone
+    [$iterm getNet] setDoNotTouch 1
+
     foreach clamp [sink_instances [$iterm getNet]] {
       if {![string match sg13g2_and2_* [[$clamp getMaster] getName]]} {
         error "[$iterm getName] feeds [$clamp getName], which is no clamp"

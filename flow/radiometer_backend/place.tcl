@@ -43,3 +43,7 @@ write_verilog $level_dir/3_place.v
 
 # Congestion from a trial global route, kept out of the database
 global_route -allow_congestion -verbose -congestion_report_file $level_dir/reports/3_place_congestion.rpt
+
+# Gates: every mode's constraints match, no endpoint is left unconstrained, macros are legal and supplies joined
+source flow/common/gates.tcl
+gates::check 3_place [list $sdc_file flow/sdc/${design}_off.sdc flow/sdc/${design}_shift.sdc flow/sdc/${design}_capture.sdc]

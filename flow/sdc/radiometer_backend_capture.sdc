@@ -92,6 +92,12 @@ set_input_delay {*}$smp -min 0.0 [get_ports smp_rst_n]
 set_input_delay {*}$reg -max 20.0 [get_ports reg_rst_n]
 set_input_delay {*}$reg -min 0.0 [get_ports reg_rst_n]
 
+# The register port's acknowledge synchronizer on reg_clk is also reset by
+# smp_rst_n, which the tester drives in step with smp_clk, so that reset
+# crosses into reg_clk here. It must settle within half a register clock.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports smp_rst_n] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_ports smp_rst_n] -to [get_clocks reg_clk]
+
 # Asynchronous input
 # power_good only reaches the first flop of its synchronizer. The bound keeps
 # it within one sample clock, and hold is meaningless on a signal with no clock.
