@@ -170,8 +170,10 @@ Second reading
      - The slice accumulates ``s XI``, and the imaginary update is taken
        with the sign of the channel's difference sum, read from buffer 0
        alongside.
-     - closed-loop check with the antenna hotter and colder than the
-       reference; top bench, run ``adaptation_cold``
+     - closed-loop check of the model with the antenna hotter and colder
+       than the reference; top bench, run ``converge`` (phase error, antenna
+       warmer). No bench run drives a colder antenna, which is listed in the
+       test plan's misses.
    * - S3
      - The samples stop during a dump. The collection never ends, the drain
        waits for it for ever and power-down hangs.
@@ -180,8 +182,9 @@ Second reading
        counted. Aborted in part 1, its packet goes out with the aborted
        flag. The drain ends once no collection runs and no dump beat has
        come for 1024 cycles.
-     - top bench, run ``samples_stop``, the samples stopped once in part 0
-       and once in part 1, each followed by a power-down
+     - top bench, run ``overrun``, the samples of three slices stopped in
+       part 0 and of one in part 1, then a power-down that waits out the
+       1024-cycle timeout
    * - S4
      - Blanking by beat after a phase change blanks the channels that
        happen to follow it, so channels integrate for different times and
@@ -191,7 +194,7 @@ Second reading
        at a pair start and the slice blanks that pair whole, with state and
        blank latched at pair starts. Every channel and parity then has the
        same blanked count, which the statistics carry.
-     - top bench, runs ``workload`` (switching every 4 pairs) and
+     - top bench, runs ``workload`` (switching every 3 pairs) and
        ``phases``, blanked counts and sums checked against the model; slice
        case ``slice_phase``
    * - S5
@@ -211,6 +214,7 @@ Second reading
      - While the slices run, every table write goes out on the coefficient
        bus a fixed delay after its table access, in table order, reload
        included.
-     - top bench, run ``coefficient_write``, a gain written while the
-       slices run and checked in the next dump; top bench, run
-       ``adaptation``
+     - top bench, run ``power``, table writes during the power-up and its
+       reload with the first packets after restore computed from the table
+       as written; top bench, run ``adaptation``, a register write to a
+       running slice's table during its pass

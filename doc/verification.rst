@@ -310,3 +310,11 @@ Misses and weaknesses
   its pass result are checked.
 * Capture mode is exercised only for the resets, and the top's own scan
   chains not at all.
+* No bench run drives an antenna colder than the reference. The sign of the
+  imaginary update for that case rests on the reference model's closed-loop
+  check, which converges with the antenna warmer and colder.
+* Mutants that survive the benches (the mutant check's notes list them)
+  change only BIST timing and fault reporting, which no bench can reach
+  without a faulty macro, registers that the clamps force to 0 one cycle
+  into reset, or coefficient writes that the reload overwrites. On the top
+  that leaves 25 of 30 caught against a bar of 26, which stands open.
