@@ -41,7 +41,7 @@ LEVEL_ENV = LEVEL=$(LEVEL) FLOW_LEVEL_DIR=$(DIR) RTL_FILES="$(RTL_FILES)" \
             MACROS="$($(LEVEL)_MACROS)" CLOCKS="$($(LEVEL)_CLOCKS)" BLACKBOX="$($(LEVEL)_BLACKBOX)"
 
 # Stage inputs besides the previous database
-STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(wildcard flow/$(LEVEL)/settings.tcl flow/common/*.tcl tools/laypnr_*.tcl)
+STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(filter-out flow/common/picture.tcl,$(wildcard flow/$(LEVEL)/settings.tcl flow/common/*.tcl flow/common/*.py tools/laypnr_*.tcl))
 ifeq ($(LEVEL),radiometer_backend)
 PARTITION_VIEWS := $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
 $(PARTITION_VIEWS):
@@ -63,7 +63,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
+.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps picture ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
 
 # Synthesis
 synth: $(DIR)/synth.v
@@ -127,6 +127,11 @@ xcheck:
 	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) tb/xcheck_tb.sv > build/xcheck/files.f
 	$(call run_logged,$(FOUR_STATE_SIMULATION) -f build/xcheck/files.f --top xcheck_tb --seed 1,build/xcheck/sim.log)
 	@tail -n 1 build/xcheck/sim.log
+
+# Layout picture of a level's final layout, four microns a pixel
+picture: $(DIR)/6_final.odb
+	PICTURE_RESOLUTION=4 PICTURE_SETTINGS=flow/$(LEVEL)/settings.tcl PICTURE_DEF=$(DIR)/6_final.def \
+	PICTURE_PNG=$(DIR)/layout.png FLOW_LEVEL_DIR=$(DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(DIR)/picture.log 2>&1
 
 # Clamps on the top's final netlist
 clamps: build/radiometer_backend/6_final.v

@@ -35,5 +35,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != design.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
-layout.write(gds)
+# No time stamps, so that the same layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print("merge_gds: wrote %s with %d cells" % (gds, layout.cells()))

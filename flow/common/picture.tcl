@@ -6,6 +6,9 @@ read_lef $cell_lef
 foreach master $macro_masters {
   read_lef $sram_dir/lef/$master.lef
 }
+if {[info exists slice_lef]} {
+  read_lef $slice_lef
+}
 read_def $::env(PICTURE_DEF)
 
 # The supply straps would hide the cells
@@ -16,4 +19,5 @@ foreach layer {TopMetal1 TopMetal2} {
 foreach group {Power Ground} {
   lappend options -display_option [list "Nets/$group" false]
 }
-save_image -resolution 1.0 {*}$options $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.0}]
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
