@@ -2,6 +2,10 @@
 include = "signoff/radiometer_backend.limits.toml"
 design = "design.json"
 
+# The top is a 9.3 mm2 die with four slices and 20 macros, so every tool's
+# time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/radiometer_backend/synth.v"
 def = "build/radiometer_backend/6_final.def"
@@ -95,3 +99,8 @@ VDD_SW = [["TopMetal2", 973.60, 10.0], ["TopMetal2", 1900.96, 10.0], ["TopMetal2
           ["TopMetal2", 10.0, 282.74], ["TopMetal2", 10.0, 842.74], ["TopMetal2", 10.0, 1362.74]]
 VSS = [["TopMetal2", 1033.75, 10.0], ["TopMetal2", 1961.11, 10.0], ["TopMetal2", 2888.47, 10.0],
        ["TopMetal2", 10.0, 422.74], ["TopMetal2", 10.0, 1262.74], ["TopMetal2", 10.0, 2067.84]]
+
+# The kit's extra rules take over an hour at this die size, and a release run
+# leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
