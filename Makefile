@@ -63,7 +63,7 @@ define run_logged
 	@$(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps picture ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
+.PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps picture top_layout_checks ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
 
 # Synthesis
 synth: $(DIR)/synth.v
@@ -133,6 +133,11 @@ picture: $(DIR)/6_final.odb
 	PICTURE_RESOLUTION=4 PICTURE_SETTINGS=flow/$(LEVEL)/settings.tcl PICTURE_DEF=$(DIR)/6_final.def \
 	PICTURE_PNG=$(DIR)/layout.png FLOW_LEVEL_DIR=$(DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(DIR)/picture.log 2>&1
 
+# TopMetal2 spacing (TM2.bR) and the supply of every top cell, on the top's final layout
+top_layout_checks: build/radiometer_backend/6_final.odb
+	python3 scripts/check_tm2_spacing.py build/radiometer_backend/6_final.def
+	python3 scripts/check_top_supply.py build/radiometer_backend/6_final.def --lef build/radiometer_slice/views/radiometer_slice.lef
+
 # Clamps on the top's final netlist
 clamps: build/radiometer_backend/6_final.v
 	python3 scripts/check_clamps.py $<
@@ -195,6 +200,7 @@ signoff:
 	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
 	$(SIGNOFF) signoff/radiometer_backend.toml || status=1; \
 	$(MAKE) LEVEL=radiometer_backend clamps || status=1; \
+	$(MAKE) top_layout_checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) LEVEL=radiometer_backend scan_shift || status=1; \
 	$(MAKE) power_cycle || status=1; \
@@ -272,4 +278,5 @@ own_cases:
 	expect_failure clamps_two_registers "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_two_registers.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "several registers"; \
 	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
+	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \
 	exit $$status
