@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Scan controls the reset directly from the pin
-  assign sync_rst_n = test_mode ? async_rst_n : second_stage;
+  // Scan controls the reset directly from the pin. A kit mux keeps the pin
+  // off the functional path: built of gates, the bypass gains a consensus
+  // term through which the raw pin reaches every reset in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (second_stage),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule

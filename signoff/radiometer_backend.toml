@@ -57,8 +57,27 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[crossing]]
 scheme = "reset"
 from = ["smp_rst_n", "reg_rst_n"]
-modes = ["func", "off"]
+modes = ["func"]
 reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+
+# With the slices off, the clamps hold every isolation register's input at 0,
+# so those registers take nothing but their reset, and the search reads them
+# as stages of a reset synchronizer. The reset tree is the same as in func.
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "reg_rst_n"]
+modes = ["off"]
+reason = "the same reset tree as in func, where it is checked; with the clamps closed the isolation registers only take their reset"
+
+# The register port's acknowledge synchronizer on reg_clk is also cleared by
+# the smp_clk reset, so that no acknowledge survives it. Its input, the
+# acknowledge level, is low whenever that reset releases, so the release
+# cannot upset it.
+[[crossing]]
+scheme = "other"
+from = ["u_smp_reset.second_stage"]
+to = ["u_register_port.u_acknowledge_sync.*"]
+reason = "clears the acknowledge synchronizer; its input is low at every release"
 
 # In test mode the synchronizers are bypassed and the tester drives the reset pins.
 [[crossing]]
