@@ -103,3 +103,83 @@ gives the cause and what followed.
      - 132
      - 0
      - 281,889 (52.2%)
+   * - :doc:`slice_signoff`
+     - slice
+     - whole sign-off, PASS
+     - sign-off
+     - 1.544
+     - 0
+     - 0.062
+     - 132
+     - 0
+     - 281,889 (52.2%)
+   * - :doc:`top_floorplan` (first layout with slice views)
+     - top
+     - routed
+     - flow
+     - 1.556
+     - 0
+     - 0.081
+     - 18
+     - 0
+     - 253,626 (67.1%)
+   * - :doc:`top_clock_tree` (150 um limit, no slice view)
+     - top
+     - clock tree
+     - flow
+     - 1.352
+     - 0
+     - 0.009
+     - not recorded
+     - not run
+     - 250,812 (66.9%)
+   * - :doc:`top_clock_tree` (no limit, no slice view)
+     - top
+     - clock tree
+     - flow
+     - 1.577
+     - 0
+     - 0.100
+     - not recorded
+     - not run
+     - 248,050 (66.9%)
+   * - :doc:`top_floorplan` (scan chains, new RTL)
+     - top
+     - routed
+     - flow
+     - 1.418
+     - 0
+     - 0.092
+     - 89
+     - 0
+     - 257,088 (67.2%)
+   * - :doc:`top_capture_timing` (capture repaired)
+     - top
+     - routed
+     - sign-off, timing only
+     - 0.047
+     - 0
+     - 0.026
+     - not recorded
+     - 0
+     - 266,704 (67.3%)
+   * - :doc:`top_capture_timing` (slice views with parasitics)
+     - top
+     - routed
+     - sign-off, timing only
+     - -0.498
+     - -0.65
+     - 0.099
+     - 200
+     - 0
+     - 263,355 (67.2%)
+   * - :doc:`top_signoff` (capture bound, clamp nets kept)
+     - top
+     - routed, whole sign-off
+     - flow
+     - 0.378
+     - 0
+     - 0.064
+     - not recorded
+     - 0
+     - 258,792 (67.2%)

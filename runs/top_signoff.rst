@@ -1,0 +1,72 @@
+First whole sign-off of the top
+===============================
+
+We ran the sign-off command in full on the routed top (12,804 cells of its
+own, four slices from the slice's signed-off views, 67.2% of the core) with
+the kit's extra DRC rules left out, as the configuration says. It failed
+four checks::
+
+  FAIL  crossings    7 of 11 items passed
+        fail unlisted/func: 2 crossings with no [[crossing]] entry: u_smp_reset.second_stage (smp_clk)
+             to u_register_port.u_acknowledge_sync.sync_out (reg_clk)
+        fail reset/smp_rst_n: in mode off, smp_rst_n to g_isolation[0].u_isolation.bist_fail_q: logic
+             between stage 1 (g_isolation[0].u_isolation.bist_fail_q) and u_power_sequencer.slice_bist_failed[0] ...
+  FAIL  gatesim      21 of 22 items passed
+        fail final/test=scan,seed=11: ... slice 0 dump pair 16 channel 16: D 0 T 78282 XR 21940 XI 0,
+             expected -6041 203756 -8603 933
+  FAIL  ir           1 of 3 items passed
+        fail drop/VDD_SW: 1.2161 % (at most 1), 13.1 mV at u_slice3 (3258.12, 824.04)
+        fail drop/VSS: 1.2635 % (at most 1), 13.6 mV at u_slice3 (3258.12, 824.04)
+  FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Slack (90 items over four modes and three corners), clocks, electrical,
+constrained, exceptions, sdc, placement, routing, antenna, grid, macros,
+power, equiv, rtl, bench, coverage and LVS passed.
+
+Crossings
+  The register port's acknowledge synchronizer on ``reg_clk`` is also
+  cleared by the ``smp_clk`` reset. Its input is low whenever that reset
+  releases, so the release cannot upset it; it is now listed with that
+  reason. A second, larger fault came from synthesis: the test-mode bypass of
+  each reset synchronizer, written as a multiplexer, was built of gates with a
+  consensus term, through which the raw ``smp_rst_n`` reached every reset pin
+  and clock-gate enable in functional mode. The bypass is now a kit mux cell
+  behind the synchronizer's wrapper, and the top bench passes on it. In the
+  ``off`` mode the clamps hold the isolation registers' inputs at 0, so the
+  search takes them for stages of a reset synchronizer; that mode gets an
+  entry of its own, and the reset tree is checked in ``func``. A run of the
+  crossing check alone on the old layout with the new entries still fails on
+  the consensus path, which only the new RTL removes.
+
+Gate-level scan run
+  The bench's ``scan`` run passes on the RTL and the synthesized netlist and
+  fails on the final one. Seven channels of slice 0's first packet after the
+  run read D and XI of 0, XR positive and T about half, which is what a gain
+  of 0 gives. The gate simulation holds ``scan_en`` at 0 on the netlist,
+  while the RTL run opens every clock gate during the bench's shift window.
+  We have not found the cause yet.
+
+IR drop
+  The top's share of the drop is 1.0% at peak. VDD passes at 0.18%, but
+  VDD_SW and VSS reach 1.22% and 1.26% under slice 3, the slice farthest
+  from the west taps; its south taps land at the west end of its south edge,
+  because the sample pins take the rest. This follows one earlier change to
+  the grid (straps from 10 um at 50 um to 13 um at 40 um, which took the
+  flow's own estimate from 2.13% to 1.55%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run
+   * - Setup slack, worst mode and corner
+     - see the table of runs
+   * - Static IR drop, VDD / VDD_SW / VSS
+     - 0.18% / 1.22% / 1.26%
+   * - Mutants caught
+     - 25 of 30 (all), control passed
+   * - LVS
+     - pass
+
+Not run: the kit's extra DRC rules and density rules.

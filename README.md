@@ -10,30 +10,61 @@ its cross product, keeps the master coefficient table through slice power-off
 and sequences the slices' supply. Each slice holds four two-port SRAMs and the
 top four single-port SRAMs.
 
-The design is not signed off. See *Status* below.
+![Top layout: four slices along the south edge, the top's logic and SRAMs in
+the west leg, the notch at the northeast corner](doc/images/radiometer_backend.png)
+
+**The design is not signed off.** The slice gives SIGNOFF PASS; the top's
+whole sign-off run fails on static IR drop, one gate-level run and the
+crossing check (mended, not yet rerun), with the open items listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Specification | Result | Run |
+Figures are from the sign-off runs recorded in `runs/` (the slice's second
+whole run, `runs/slice_signoff.rst`, and the top's first whole run,
+`runs/top_signoff.rst`) on the layouts of commit `bbea4cd`.
+
+| Target | Specification | Result | Status |
 |---|---|---|---|
-| Stream rate (`bench_stream_msps`) | at least 230 MS/s | not measured yet | |
-| Placed WNS, slice, slow corner | no worse than -0.43 ns at placement | not measured yet | |
-| Placed WNS, top, slow corner | no worse than -0.43 ns at placement | not measured yet | |
-| Setup uncertainty smp_clk / reg_clk | 0.26 ns / 1.2 ns, hold 0.05 ns | in the SDC | |
-| Slice utilization | 52% | not measured yet | |
-| Static IR drop | 0.6% slice, 1.0% top at peak | not measured yet | |
-| Clamps | every slice output clamped | not measured yet | |
-| Power cycle on the final netlist | no unknown, exact dumps | not run yet | |
-
-## Layout
-
-The layout picture will stand here once a level is placed.
+| Stream rate (`bench_stream_msps`) | at least 230 MS/s | 230.02 MS/s | met |
+| Setup, slow corner, every mode | uncertainty 0.26 ns (smp_clk), 1.2 ns (reg_clk) | slice +1.544 ns, top +0.047 ns or better | met |
+| Hold, slow and fast corners | uncertainty 0.05 ns | slice +0.062 ns, top +0.026 ns or better | met |
+| Slice utilization | 52% | 52.17% | open, 0.17 points over |
+| Static IR, slice | 0.6% at peak | 0.068% (VDD_SW), 0.066% (VSS) | met |
+| Static IR, top | 1.0% at peak | VDD 0.18%, VDD_SW 1.22%, VSS 1.26% | open |
+| Every slice output clamped, one enable register | 452 clamps | 452 clamps, 1 register (final netlist) | met |
+| No top cell on VDD_SW | none | none (final layout) | met |
+| Power cycle on the final netlists | no unknown, exact dumps | 2,593 register bits known while off, 8,224 words exact | met |
+| Scan shift through every chain | 4 per slice, top by clock | 21 chains shift on the final netlists | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs | met |
+| DRC and LVS, slice | no marker | pass (main deck; extra rules and density not run) | met |
+| Sign-off verdict | SIGNOFF PASS at both levels | slice PASS, top FAIL | open |
 
 ## Status
 
-Closed: nothing yet.
+Closed:
 
-Open: everything in the table above, and the whole sign-off of both levels.
+- Specification, interface, reference model, RTL of both levels, benches
+  with mutants and coverage in CI.
+- Slice through GDS with SIGNOFF PASS.
+- Top placed, routed and finished on its L-shaped floorplan; timing, DRC
+  deck run pending, clamps, scan, power cycle and supply checks pass.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- Top static IR drop on VDD_SW and VSS, worst under slice 3, about 0.25
+  points over the top's 1.0% share.
+- Top mutants, 25 of 30 caught against 26.
+- Gate-level run `scan` on the top's final netlist: seven channels of one
+  packet are integrated with a gain of 0; the RTL passes the same run.
+- Crossing check of the top: mended in the RTL (a kit mux in the reset
+  bypass) and the configuration, not yet run again on a layout of that RTL.
+- Slice utilization 0.17 points over 52%.
+- Flat timing across the hierarchy has not run on sign-off parasitics of the
+  final top.
+
+RTL freeze is not declared yet: the reset bypass changed after the top's
+whole sign-off run.
 
 ## Using the repository
 
@@ -42,7 +73,12 @@ The tools that the flow needs are listed with their versions in
 The sign-off command `signoff` is required; only its verdict SIGNOFF PASS at
 both levels signs the design off.
 
-The test command, run by CI, is `make ci`.
+The test command, run by CI, is `make ci`. `make signoff` rebuilds both levels
+from scratch, runs the sign-off command on each and then the project's own
+checks (floorplan, scan shift, clamps, power cycle, TopMetal2 spacing, top
+supplies, flat timing, IR maps, and `make own_cases`, which shows each own
+check failing on its bad input).
 
 Documents are in `doc/`: the specification, the interface, the physical plan,
-the design review, the test plan and the integration notes.
+the design review, the reference model, the test plan and the integration
+notes.
