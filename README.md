@@ -27,8 +27,8 @@ whole run, `runs/slice_signoff.rst`, and the top's first whole run,
 | Target | Specification | Result | Status |
 |---|---|---|---|
 | Stream rate (`bench_stream_msps`) | at least 230 MS/s | 230.02 MS/s | met |
-| Setup, slow corner, every mode | uncertainty 0.26 ns (smp_clk), 1.2 ns (reg_clk) | slice +1.544 ns, top +0.047 ns or better | met |
-| Hold, slow and fast corners | uncertainty 0.05 ns | slice +0.062 ns, top +0.026 ns or better | met |
+| Setup, every mode and corner | uncertainty 0.26 ns (smp_clk), 1.2 ns (reg_clk) | slice +1.544 ns, top +0.265 ns | met |
+| Hold, every mode and corner | uncertainty 0.05 ns | slice +0.062 ns, top +0.066 ns | met |
 | Slice utilization | 52% | 52.17% | open, 0.17 points over |
 | Static IR, slice | 0.6% at peak | 0.068% (VDD_SW), 0.066% (VSS) | met |
 | Static IR, top | 1.0% at peak | VDD 0.18%, VDD_SW 1.22%, VSS 1.26% | open |
@@ -37,7 +37,7 @@ whole run, `runs/slice_signoff.rst`, and the top's first whole run,
 | Power cycle on the final netlists | no unknown, exact dumps | 2,593 register bits known while off, 8,224 words exact | met |
 | Scan shift through every chain | 4 per slice, top by clock | 21 chains shift on the final netlists | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs | met |
-| DRC and LVS, slice | no marker | pass (main deck; extra rules and density not run) | met |
+| DRC and LVS | no marker | pass at both levels (main deck at the top; density not run) | met |
 | Sign-off verdict | SIGNOFF PASS at both levels | slice PASS, top FAIL | open |
 
 ## Status
@@ -47,8 +47,8 @@ Closed:
 - Specification, interface, reference model, RTL of both levels, benches
   with mutants and coverage in CI.
 - Slice through GDS with SIGNOFF PASS.
-- Top placed, routed and finished on its L-shaped floorplan; timing, DRC
-  deck run pending, clamps, scan, power cycle and supply checks pass.
+- Top placed, routed and finished on its L-shaped floorplan, with timing,
+  DRC, LVS, clamps, scan shift, power cycle and the supply checks passing.
 
 Open (each stands in `signoff/pending` with its figure):
 
