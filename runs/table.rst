@@ -175,11 +175,11 @@ gives the cause and what followed.
      - 263,355 (67.2%)
    * - :doc:`top_signoff` (capture bound, clamp nets kept)
      - top
-     - routed, whole sign-off
-     - flow
-     - 0.378
+     - whole sign-off, FAIL
+     - sign-off
+     - 0.265
      - 0
-     - 0.064
+     - 0.066
      - not recorded
      - 0
      - 258,792 (67.2%)

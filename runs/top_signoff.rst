@@ -61,7 +61,11 @@ IR drop
    * - Figure
      - This run
    * - Setup slack, worst mode and corner
-     - see the table of runs
+     - 0.265 ns
+   * - Hold slack, worst mode and corner
+     - 0.066 ns
+   * - Power in the workload window
+     - 205.7 mW, of which the slices and SRAMs 192.9 mW
    * - Static IR drop, VDD / VDD_SW / VSS
      - 0.18% / 1.22% / 1.26%
    * - Mutants caught
@@ -69,4 +73,5 @@ IR drop
    * - LVS
      - pass
 
-Not run: the kit's extra DRC rules and density rules.
+DRC (main deck) passed in 1,754 s and the levels check found the slice's
+PASS on the same GDS. Not run: the kit's extra DRC rules and density rules.
