@@ -75,3 +75,16 @@ IR drop
 
 DRC (main deck) passed in 1,754 s and the levels check found the slice's
 PASS on the same GDS. Not run: the kit's extra DRC rules and density rules.
+
+After the mend
+  The top rebuilt on the new RTL (12,325 cells) passed the checks that the
+  mend touches, run alone::
+
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    13 of 14 items passed (the one left was the pending row, now removed)
+    PASS  electrical   37 of 37 items passed
+    PASS  slack        90 of 90 items passed
+    figures: period_ns=8.695 setup_slack_ns=0.33674 hold_slack_ns=0.073771
+
+  The whole run has not been repeated on this layout.

@@ -14,9 +14,8 @@ top four single-port SRAMs.
 the west leg, the notch at the northeast corner](doc/images/radiometer_backend.png)
 
 **The design is not signed off.** The slice gives SIGNOFF PASS; the top's
-whole sign-off run fails on static IR drop, one gate-level run and the
-crossing check (mended, not yet rerun), with the open items listed below and
-in `signoff/pending`.
+whole sign-off run fails on static IR drop, one gate-level run and its
+mutant bar, with the open items listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -57,14 +56,16 @@ Open (each stands in `signoff/pending` with its figure):
 - Top mutants, 25 of 30 caught against 26.
 - Gate-level run `scan` on the top's final netlist: seven channels of one
   packet are integrated with a gain of 0; the RTL passes the same run.
-- Crossing check of the top: mended in the RTL (a kit mux in the reset
-  bypass) and the configuration, not yet run again on a layout of that RTL.
 - Slice utilization 0.17 points over 52%.
 - Flat timing across the hierarchy has not run on sign-off parasitics of the
   final top.
 
-RTL freeze is not declared yet: the reset bypass changed after the top's
-whole sign-off run.
+The RTL is frozen from commit `b841acc` on. That commit mended the crossing
+check's failure (a kit mux in the reset bypass); the top rebuilt on it passes
+the crossing, equivalence, structure, slack and electrical checks (setup
++0.337 ns, hold +0.074 ns, `runs/top_signoff.rst`), and its whole sign-off
+run is still to be repeated. After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Using the repository
 
