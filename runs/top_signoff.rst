@@ -88,3 +88,11 @@ After the mend
     figures: period_ns=8.695 setup_slack_ns=0.33674 hold_slack_ns=0.073771
 
   The whole run has not been repeated on this layout.
+
+Flat timing
+  The project's flat timing of this layout with the slice's signed-off
+  netlist and parasitics, one session a corner and mode, passed everywhere.
+  The least margins::
+
+    flat_timing slow func: PASS, setup 0.030 ns (across a slice boundary 0.429 ns), hold 0.159 ns
+    flat_timing fast func: PASS, setup 2.307 ns (across a slice boundary 2.627 ns), hold 0.042 ns (across a slice boundary 0.119 ns)
