@@ -8,8 +8,9 @@ above its own sample pins, and the top fills the west leg above them. The
 slices set the size of everything, so we derive the slice first.
 
 Figures marked as estimates come from the macros' LEF and the planned cell
-counts. The *Measured* columns are filled from the first synthesis and the
-routed runs, and the run records give the source of each figure.
+counts. The *Measured* columns come from the whole sign-off runs of the
+slice and the top (run records *Whole sign-off of the slice* and *First whole
+sign-off of the top*), apart from synthesized cell counts.
 
 Die and core
 ------------
@@ -65,26 +66,28 @@ before the floorplan is frozen.
      - Measured
    * - Slice cells
      - 17,000, 320,000 um\ :sup:`2`
-     - after synthesis
+     - 12,746 synthesized, 16,572 placed with scan, tree and repair,
+       281,889 um\ :sup:`2` (slice sign-off run)
    * - Slice core
      - 875 x 1,671 um
-     - after the first routed slice
+     - 875.04 x 1,580.04 um, 52.17% utilization routed
    * - Slice outline
      - 885 x 1,678 um
-     - after the first routed slice
+     - 884.64 x 1,587.60 um
    * - Slice origins (south-west corners)
      - x = 30, 955, 1,880, 2,805 um; y = 30 um
-     - after the top's floorplan
+     - x = 30.24 um plus multiples of the 927.36 um pitch, gaps of
+       42.72 um
    * - Die
      - 3,720 x 2,480 um
-     - after the top's floorplan
+     - 3,739.68 x 2,493.12 um
    * - Notch
      - 1,488 x 620 um, west edge at x = 2,232 um, lower edge at
        y = 1,860 um
-     - after the top's floorplan
+     - west edge at x = 2,243.52 um, lower edge at y = 1,869.84 um
    * - Channel under the notch
      - about 150 um (y = 1,708 to 1,860 um)
-     - after the top's floorplan
+     - 252 um (slice tops at y = 1,617.84 um)
    * - Top macros
      - two 1P 256x64 (784.48 x 118.78 um) and two 1P 512x32
        (416.64 x 191.34 um), 345,800 um\ :sup:`2`
@@ -92,10 +95,10 @@ before the floorplan is frozen.
    * - Top cells
      - 13,000 of its own, about 245,000 um\ :sup:`2`, plus 452 clamps
        (4,100 um\ :sup:`2`)
-     - after synthesis
+     - 8,837 synthesized, 12,804 routed, 258,792 um\ :sup:`2`
    * - Top utilization
      - about 30% of the west leg, the channel and the gaps
-     - after placement
+     - 67.2% of the core with the slices and SRAMs counted
 
 Slice 3 lies wholly under the notch and slice 2's east 530 um as well. The
 slice's outputs leave its north edge east of the clock pin, so the channel
@@ -280,23 +283,23 @@ of the workload run.
    * - ``VDD_SW``
      - slice
      - 0.6%
-     - after the routed slice
+     - 0.068%
    * - ``VSS``
      - slice
      - 0.6%
-     - after the routed slice
+     - 0.066%
    * - ``VDD``
      - top
      - 1.0%
-     - after the routed top
+     - 0.18%
    * - ``VDD_SW``
      - top
      - 1.0%
-     - after the routed top
+     - 1.22%, over its share
    * - ``VSS``
      - top
      - 1.0%
-     - after the routed top
+     - 1.26%, over its share
 
 Timing budgets
 --------------
