@@ -279,4 +279,5 @@ own_cases:
 	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
 	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \
+	expect_failure floorplan_bad_macro "python3 scripts/check_floorplan.py radiometer_slice --def $(CASES)/floorplan_bad_macro/placed.def --settings $(CASES)/floorplan_bad_macro/settings.tcl" "19 passed, 5 failed"; \
 	exit $$status
