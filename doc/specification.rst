@@ -524,7 +524,9 @@ Full scan with four chains in each slice and five in the top (four on
 synchronizer's first stage. The clamp register and the ``power_request``
 register are kept out of the chains and hold their value while ``test_mode`` is
 high, ``smp_rst_n`` included, so shifting never opens a clamp or toggles the
-regulator. The tester sets
+regulator. While ``scan_en`` is high every top macro is idle, so the master
+table keeps its contents through a scan test. The slices' macros are not held
+and lose theirs, which the clearing and reload after power-up restore. The tester sets
 the power state through the register port before it raises ``test_mode``.
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
 to ``scan_en``.

@@ -2,6 +2,7 @@
 module sram_1p_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        shift_hold,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
@@ -18,9 +19,11 @@ module sram_1p_256x64 (
   input  logic [63:0] bist_write_data
 );
 
+  // Scan shift leaves the macro idle, so that the contents survive a test:
+  // the flops that drive its pins take random values while they shift.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable && !shift_hold),
     .A_WEN       (write),
     .A_REN       (read),
     .A_ADDR      (address),
@@ -30,7 +33,7 @@ module sram_1p_256x64 (
     .A_BM        (bit_mask),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_MEN  (bist_memory_enable && !shift_hold),
     .A_BIST_WEN  (bist_write),
     .A_BIST_REN  (bist_read),
     .A_BIST_ADDR (bist_address),

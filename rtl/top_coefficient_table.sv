@@ -180,6 +180,7 @@ module top_coefficient_table
   sram_1p_512x32 u_table0 (
     .clk                (clk),
     .rst_n              (rst_n),
+    .shift_hold         (scan_en),
     .enable             (enable0),
     .write              (write_enable),
     .read               (read_enable),
@@ -197,6 +198,7 @@ module top_coefficient_table
   sram_1p_512x32 u_table1 (
     .clk                (clk),
     .rst_n              (rst_n),
+    .shift_hold         (scan_en),
     .enable             (enable1),
     .write              (write_enable),
     .read               (read_enable),

@@ -99,6 +99,7 @@ module top_readout_buffer
   sram_1p_256x64 u_buffer0 (
     .clk                (clk),
     .rst_n              (rst_n),
+    .shift_hold         (scan_en),
     .enable             (enable0),
     .write              (write_enable0),
     .read               (read_enable0),
@@ -118,6 +119,7 @@ module top_readout_buffer
   sram_1p_256x64 u_buffer1 (
     .clk                (clk),
     .rst_n              (rst_n),
+    .shift_hold         (scan_en),
     .enable             (enable1),
     .write              (write_enable1),
     .read               (read_enable1),
