@@ -218,3 +218,34 @@ Second reading
        reload with the first packets after restore computed from the table
        as written; top bench, run ``adaptation``, a register write to a
        running slice's table during its pass
+
+Found in sign-off
+-----------------
+
+Two faults of the design showed only in the sign-off runs of the routed top,
+so the review of the plan could not have found them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Synthesis built each reset synchronizer's test-mode bypass of gates
+       with a consensus term, so the raw ``smp_rst_n`` reached every reset
+       pin and clock-gate enable in functional mode as well.
+     - medium
+     - The bypass is a kit mux cell inside the synchronizer's wrapper.
+     - sign-off crossing check, passing on the top rebuilt with the fix
+   * - F2
+     - During scan shift the flops that drive the top macros' pins take
+       random values, so the master table received random writes and a few
+       gains were wrong after a scan test.
+     - medium
+     - Every top macro is held idle while ``scan_en`` is high.
+     - top bench, run ``scan``, on the final netlist in the sign-off's gate
+       simulation
