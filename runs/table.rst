@@ -183,3 +183,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 258,792 (67.2%)
+   * - :doc:`top_signoff` (second run: kit mux bypass, macros idle in shift)
+     - top
+     - whole sign-off, open on IR and mutants
+     - sign-off
+     - 0.292
+     - 0
+     - 0.072
+     - not recorded
+     - 0
+     - 256,349 (67.1%)

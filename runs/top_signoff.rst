@@ -96,3 +96,57 @@ Flat timing
 
     flat_timing slow func: PASS, setup 0.030 ns (across a slice boundary 0.429 ns), hold 0.159 ns
     flat_timing fast func: PASS, setup 2.307 ns (across a slice boundary 2.627 ns), hold 0.042 ns (across a slice boundary 0.119 ns)
+
+Second whole run
+----------------
+
+Two changes went in before it. The reset bypass became a kit mux (above).
+The gate-level ``scan`` run's wrong gains turned out to be the master table
+itself: the top's chains pass through the registers that drive the macros'
+pins, so every shift cycle wrote a random word into whichever macro those
+registers enabled, and a few gains of slice 0 changed. The RTL run cannot
+show this, because its registers do not shift. Every top macro is now idle
+while ``scan_en`` is high. The top was rebuilt (12,606 cells) and the whole
+command run again, with ``--record``::
+
+  PASS  crossings    13 of 13 items passed
+  FAIL  gatesim      22 of 23 items passed
+        fail pending/final/test=scan,seed=11: nothing fails under the pending row ...: remove the row
+  OPEN  ir           1 of 3 items passed
+        fail drop/VDD_SW: 1.2161 % (at most 1), 13.1 mV at u_slice3 (3258.12, 824.04)
+        fail drop/VSS: 1.2634 % (at most 1), 13.6 mV at u_slice3 (3258.12, 824.04)
+  PASS  lvs          12 of 12 items passed, 1501 s
+  OPEN  mutants      1 of 2 items passed
+  PASS  drc          3 of 3 items passed, 1733 s
+  PASS  levels       1 of 1 items passed
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row radiometer_backend:record: remove the row
+  SIGNOFF FAIL radiometer_backend (not signed off): 27 passed; failed: gatesim, record; open: mutants, ir
+
+Both failures are pending rows that the run itself cleared, and both rows are
+removed, so what stands open is the IR drop and the mutant bar. The project's
+own checks on this layout: flat timing passes at both corners in all four
+modes (least setup +0.341 ns slow, least hold +0.062 ns fast), clamps,
+TopMetal2 spacing and the top supplies pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - Verdict
+     - FAIL (crossings, gatesim, ir, mutants, record)
+     - FAIL on two cleared pending rows; open ir, mutants
+   * - Setup / hold slack
+     - 0.265 / 0.066 ns
+     - 0.292 / 0.072 ns
+   * - Static IR, VDD_SW / VSS
+     - 1.22% / 1.26%
+     - 1.22% / 1.26%
+   * - Power in the window
+     - 205.7 mW
+     - 205.6 mW
+   * - Top cells placed
+     - 12,804
+     - 12,606
