@@ -193,3 +193,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 256,349 (67.1%)
+   * - :doc:`make_signoff` (clean checkout, both levels)
+     - both
+     - whole sign-off, slice PASS, top OPEN
+     - sign-off
+     - 0.292
+     - 0
+     - 0.072
+     - not recorded
+     - 0
+     - 256,349 (67.1%)

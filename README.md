@@ -13,10 +13,10 @@ top four single-port SRAMs.
 ![Top layout: four slices along the south edge, the top's logic and SRAMs in
 the west leg, the notch at the northeast corner](doc/images/radiometer_backend.png)
 
-**The design is not signed off.** The slice gives SIGNOFF PASS. The top's
-latest whole run passes every check but two, which stand open in
-`signoff/pending`: the static IR drop of `VDD_SW` and `VSS`, and the mutant
-bar.
+**The design is not signed off.** `make signoff` from a clean checkout
+(`runs/make_signoff.rst`) gives SIGNOFF PASS for the slice and SIGNOFF OPEN
+for the top, whose two open items stand in `signoff/pending`: the static IR
+drop of `VDD_SW` and `VSS`, and the mutant bar.
 
 ## Targets and results
 
