@@ -70,3 +70,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_stream_msps"
 min = 230.0
+
+# Outline: the four slices of the 52% outline along the south edge, the
+# rectangle 1.5 times as wide as tall with its northeast notch; the figure is
+# the bounding box, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 9350000

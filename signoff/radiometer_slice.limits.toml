@@ -36,3 +36,11 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "bench_stream_msps"
 min = 230.0
+
+# Outline at the specification's 52% slice utilization. The frozen netlist's
+# routed standard cells and the four macros (about 721,300 um2) over 52% need
+# a core of about 1,387,200 um2; with the core margin that is a die of about
+# 1,411,000 um2 (the bounding box). The ceiling leaves about one placement row.
+[[goal]]
+figure = "die_area_um2"
+max = 1415000
