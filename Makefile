@@ -143,32 +143,104 @@ clamps: build/radiometer_backend/6_final.v
 	python3 scripts/check_clamps.py $<
 
 # Hand-off views
+# The views take the final layout as it stands and never start a layout
+# stage: their stamp hashes the final files, which no rule here rebuilds.
 # Each corner's timing view is written in a session of its own, because with
-# several corners loaded every view gets the slow clock-to-output. The view
-# SDC has no driving cells, which would otherwise be counted into every arc.
+# several corners loaded every view gets the slow clock-to-output. The model's
+# constraints have no driving cells, which would otherwise be counted into
+# every arc.
 VIEWS := $(DIR)/views
-VIEW_FILES := lef v gds def $(if $(filter radiometer_backend,$(LEVEL)),upf)
-views: $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib) $(foreach view,$(VIEW_FILES),$(VIEWS)/$(LEVEL).$(view))
+VIEW_WORK = $(VIEWS)/work
+FINAL := $(DIR)/6_final
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+radiometer_slice_MODES := func shift capture
+radiometer_backend_MODES := func off shift capture
+VIEW_ENV = $(LEVEL_ENV) VIEWS=$(VIEWS) PARTITION_VIEWS=$(SLICE_VIEWS) \
+           PARTITION_MACROS="$(if $(filter radiometer_backend,$(LEVEL)),$(radiometer_slice_MACROS))"
 
-$(VIEWS)/$(LEVEL).sdc: flow/sdc/$(LEVEL)_func.sdc
+ifeq ($(LEVEL),radiometer_backend)
+FINAL_FILES = $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds \
+              $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
+else
+FINAL_FILES = $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(DIR)/$(LEVEL).lef
+endif
+
+VIEW_FILES = $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) \
+             $(foreach mode,$($(LEVEL)_MODES),$(VIEWS)/$(LEVEL)_$(mode).sdc) \
+             $(foreach view,lef v gds def,$(VIEWS)/$(LEVEL).$(view)) $(VIEWS)/$(LEVEL)_power.v $(VIEWS)/$(LEVEL)_pins.csv \
+             $(if $(filter radiometer_backend,$(LEVEL)),$(VIEWS)/radiometer_backend.upf)
+
+.PHONY: view_timing pin_order_tables
+views: $(VIEW_FILES)
+
+$(VIEW_WORK)/final.stamp: FORCE
+	@mkdir -p $(@D)
+	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
+	@sha256sum $(FINAL_FILES) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEW_WORK)/model.sdc: flow/sdc/$(LEVEL)_func.sdc
 	@mkdir -p $(@D)
 	grep -v "^ *set_driving_cell" $< > $@
 
-$(VIEWS)/$(LEVEL)_%.lib: $(DIR)/6_final.odb $(VIEWS)/$(LEVEL).sdc flow/views.tcl
-	$(call run_logged,$(LEVEL_ENV) CORNER=$* VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl,$(VIEWS)/$*.log)
+$(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%.spef: $(VIEW_WORK)/final.stamp $(VIEW_WORK)/model.sdc flow/views.tcl
+	$(call run_logged,$(VIEW_ENV) CORNER=$* MODEL_SDC=$(VIEW_WORK)/model.sdc $(LAYOUT) flow/views.tcl,$(VIEW_WORK)/$*.log)
 
-# The abstract, netlist, layout and GDS are the finishing stage's own.
-$(VIEWS)/$(LEVEL).lef: $(DIR)/6_final.odb
-	@mkdir -p $(@D)
+$(VIEWS)/$(LEVEL)_%.sdc: $(VIEW_WORK)/final.stamp $(VIEWS)/$(LEVEL)_slow_1p08V_125C.spef flow/sdc/$(LEVEL)_%.sdc flow/view_constraints.tcl
+	$(call run_logged,$(VIEW_ENV) MODE=$* $(LAYOUT) flow/view_constraints.tcl,$(VIEW_WORK)/$*.log)
+
+$(VIEWS)/$(LEVEL)_power.v: $(VIEW_WORK)/final.stamp flow/power_netlist.tcl
+	$(call run_logged,FLOW_LEVEL_DIR=$(DIR) NETLIST=$@ $(LAYOUT) flow/power_netlist.tcl,$(VIEW_WORK)/power_netlist.log)
+
+$(VIEWS)/$(LEVEL)_pins.csv: $(VIEW_WORK)/final.stamp scripts/pin_orders.py scripts/def_pins.py
+	python3 scripts/pin_orders.py $(FINAL).def --csv $@
+
+# The slice's abstract is the finishing stage's own. The top's is drawn from
+# its final DEF as an L, and a chip-level trial places a housekeeping block in
+# its notch before the abstract is handed over.
+ifeq ($(LEVEL),radiometer_backend)
+$(VIEWS)/$(LEVEL).lef: $(VIEW_WORK)/final.stamp scripts/top_abstract.py scripts/def_pins.py scripts/notch_placement.tcl scripts/housekeeping_standin.lef
+	python3 scripts/top_abstract.py $(FINAL).def --tech-lef $(TECH_LEF) --out $(VIEW_WORK)/$(LEVEL).lef
+	$(call run_logged,TOP_LEF=$(VIEW_WORK)/$(LEVEL).lef STANDIN_LEF=scripts/housekeeping_standin.lef OUT_DIR=$(VIEW_WORK)/notch_placement $(LAYOUT) scripts/notch_placement.tcl,$(VIEW_WORK)/notch_placement.log)
+	@tail -n 1 $(VIEW_WORK)/notch_placement.log
+	cp $(VIEW_WORK)/$(LEVEL).lef $@
+else
+$(VIEWS)/$(LEVEL).lef: $(VIEW_WORK)/final.stamp
 	cp $(DIR)/$(LEVEL).lef $@
-$(VIEWS)/$(LEVEL).%: $(DIR)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(DIR)/6_final.$* $@
+endif
 
-# Both supply domains are described at the top.
-$(VIEWS)/radiometer_backend.upf: upf/radiometer_backend.upf
-	@mkdir -p $(@D)
+# Netlist, layout and GDS are the finishing stage's own; the top's GDS holds the slices.
+$(VIEWS)/$(LEVEL).%: $(VIEW_WORK)/final.stamp
+	cp $(FINAL).$* $@
+
+# Both supply domains are described at the top, and every name that the UPF
+# gives must stand in the final netlist.
+$(VIEWS)/radiometer_backend.upf: upf/radiometer_backend.upf $(VIEW_WORK)/final.stamp scripts/check_upf.tcl
+	$(call run_logged,UPF=$< LAYOUT_DB=$(FINAL).odb $(LAYOUT) scripts/check_upf.tcl,$(VIEW_WORK)/check_upf.log)
+	@tail -n 1 $(VIEW_WORK)/check_upf.log
 	cp $< $@
+
+# Boundary timing of each Liberty view against flat timing of the same
+# layout, one corner and one form a session. The top's asynchronous inputs
+# are bounded by a maximum delay from the pin, which no view carries.
+radiometer_backend_ASYNCHRONOUS := smp_rst_n,reg_rst_n,power_good
+
+view_timing: $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS)/$(LEVEL)_$(corner).spef) $(VIEWS)/$(LEVEL).lef $(VIEWS)/$(LEVEL).v
+	@mkdir -p $(VIEW_WORK)/timing
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  for form in flat model; do \
+	    $(VIEW_ENV) CORNER=$$corner FORM=$$form OUT_DIR=$(VIEW_WORK)/timing $(FLAT_TIMING) scripts/view_timing.tcl \
+	      > $(VIEW_WORK)/timing/$${corner}_$$form.log 2>&1 || { status=1; tail -n 5 $(VIEW_WORK)/timing/$${corner}_$$form.log; }; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ]
+	python3 scripts/compare_view_timing.py $(VIEW_WORK)/timing --level $(LEVEL) $(foreach corner,$(CORNERS),--corner $(corner)) \
+	  --asynchronous "$($(LEVEL)_ASYNCHRONOUS)"
+
+# Pin order tables of the integration notes, from both levels' final DEFs
+pin_order_tables:
+	python3 scripts/pin_orders.py build/radiometer_slice/6_final.def build/radiometer_backend/6_final.def --doc doc/integration.rst
 
 # Checks of every landing
 # Every check runs, also after one has failed, and the last line counts them.
@@ -280,4 +352,10 @@ own_cases:
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
 	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \
 	expect_failure floorplan_bad_macro "python3 scripts/check_floorplan.py radiometer_slice --def $(CASES)/floorplan_bad_macro/placed.def --settings $(CASES)/floorplan_bad_macro/settings.tcl" "19 passed, 5 failed"; \
+	expect_failure top_abstract_pin_inside "python3 scripts/top_abstract.py $(CASES)/top_abstract/pin_inside.def --tech-lef $(TECH_LEF) --out build/own_cases/pin_inside.lef" "power_good at .* is inside the die"; \
+	expect_failure notch_placement_obstructed "TOP_LEF=$(CASES)/notch_placement/obstructed_notch.lef STANDIN_LEF=scripts/housekeeping_standin.lef OUT_DIR=build/own_cases/notch_placement $(LAYOUT) scripts/notch_placement.tcl" "TopMetal1 \(0.00 0.00\) \(3739.68 2493.12\)"; \
+	expect_failure pin_orders_swapped "python3 scripts/pin_orders.py $(CASES)/pin_orders/swapped_samples.def" "sample0_data.1. stands where the order puts sample0_data.0."; \
+	sed -f $(CASES)/upf/rtl_path_signal.sed upf/radiometer_backend.upf > build/own_cases/rtl_path_signal.upf; \
+	expect_failure upf_rtl_path "UPF=build/own_cases/rtl_path_signal.upf LAYOUT_DB=build/radiometer_backend/6_final.odb $(LAYOUT) scripts/check_upf.tcl" "u_power_sequencer/clamp_open, which is no net"; \
+	expect_failure view_timing_difference "python3 scripts/compare_view_timing.py $(CASES)/view_timing --level case --corner slow_1p08V_125C --summary build/own_cases/view_timing_summary.csv" "hold at sample0_valid differs by .60.0 ps"; \
 	exit $$status
