@@ -170,7 +170,7 @@ VIEW_FILES = $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS
              $(foreach view,lef v gds def,$(VIEWS)/$(LEVEL).$(view)) $(VIEWS)/$(LEVEL)_power.v $(VIEWS)/$(LEVEL)_pins.csv \
              $(if $(filter radiometer_backend,$(LEVEL)),$(VIEWS)/radiometer_backend.upf)
 
-.PHONY: view_timing pin_order_tables
+.PHONY: view_timing tap_currents pin_order_tables
 views: $(VIEW_FILES)
 
 $(VIEW_WORK)/final.stamp: FORCE
@@ -237,6 +237,11 @@ view_timing: $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS
 	[ $$status -eq 0 ]
 	python3 scripts/compare_view_timing.py $(VIEW_WORK)/timing --level $(LEVEL) $(foreach corner,$(CORNERS),--corner $(corner)) \
 	  --asynchronous "$($(LEVEL)_ASYNCHRONOUS)"
+
+# Current through each supply tap of the top, from the sign-off's IR run
+tap_currents:
+	@mkdir -p build/tap_currents
+	python3 scripts/tap_currents.py --out build/tap_currents/tap_currents.csv
 
 # Pin order tables of the integration notes, from both levels' final DEFs
 pin_order_tables:
@@ -358,4 +363,5 @@ own_cases:
 	sed -f $(CASES)/upf/rtl_path_signal.sed upf/radiometer_backend.upf > build/own_cases/rtl_path_signal.upf; \
 	expect_failure upf_rtl_path "UPF=build/own_cases/rtl_path_signal.upf LAYOUT_DB=build/radiometer_backend/6_final.odb $(LAYOUT) scripts/check_upf.tcl" "u_power_sequencer/clamp_open, which is no net"; \
 	expect_failure view_timing_difference "python3 scripts/compare_view_timing.py $(CASES)/view_timing --level case --corner slow_1p08V_125C --summary build/own_cases/view_timing_summary.csv" "hold at sample0_valid differs by .60.0 ps"; \
+	expect_failure tap_currents_missing "python3 scripts/tap_currents.py --ir-dir $(CASES)/tap_currents --out build/own_cases/tap_currents.csv" "VDD: taps carry 1.00 mA, power over voltage gives 2.00 mA, FAIL"; \
 	exit $$status
