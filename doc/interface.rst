@@ -282,6 +282,24 @@ edge:
 
 That is 113 outputs a slice, 452 in all, every one behind a clamp at the top.
 
+Pin order
+---------
+
+The front end's pin order is ours to set, and the layout follows it as a
+rule. Along the south edge of the top, slice 0's sample group stands
+furthest west and slice 3's furthest east. Within the group of slice ``k``
+the pins run west to east in this order:
+
+#. ``sample{k}_data[0]`` to ``sample{k}_data[47]``
+#. ``sample{k}_channel[0]`` to ``sample{k}_channel[7]``
+#. ``sample{k}_sweep``
+#. ``sample{k}_valid``
+
+``smp_clk`` stands between the groups of slices 1 and 2. A slice's own south
+edge carries its group in the same order, without the slice number. The
+pin order file of each level's views gives every position, and the check
+that writes it fails if a sample pin stands out of this order.
+
 Requests that meet
 ------------------
 
