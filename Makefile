@@ -199,8 +199,11 @@ $(VIEWS)/$(LEVEL)_pins.csv: $(VIEW_WORK)/final.stamp scripts/pin_orders.py scrip
 # its final DEF as an L, and a chip-level trial places a housekeeping block in
 # its notch before the abstract is handed over.
 ifeq ($(LEVEL),radiometer_backend)
+ANTENNA_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SLICE_VIEWS)/radiometer_slice.lef \
+               $(foreach macro,$(radiometer_backend_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 $(VIEWS)/$(LEVEL).lef: $(VIEW_WORK)/final.stamp scripts/top_abstract.py scripts/def_pins.py scripts/notch_placement.tcl scripts/housekeeping_standin.lef
-	python3 scripts/top_abstract.py $(FINAL).def --tech-lef $(TECH_LEF) --out $(VIEW_WORK)/$(LEVEL).lef
+	python3 scripts/top_abstract.py $(FINAL).def --tech-lef $(TECH_LEF) --out $(VIEW_WORK)/$(LEVEL).lef \
+	  $(foreach lef,$(ANTENNA_LEFS),--antenna-lef $(lef))
 	$(call run_logged,TOP_LEF=$(VIEW_WORK)/$(LEVEL).lef STANDIN_LEF=scripts/housekeeping_standin.lef OUT_DIR=$(VIEW_WORK)/notch_placement $(LAYOUT) scripts/notch_placement.tcl,$(VIEW_WORK)/notch_placement.log)
 	@tail -n 1 $(VIEW_WORK)/notch_placement.log
 	cp $(VIEW_WORK)/$(LEVEL).lef $@

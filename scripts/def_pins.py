@@ -53,14 +53,15 @@ def _statements(lines):
     statement = []
     for line in lines:
         line = line.split("#", 1)[0]
-        if not "".join(statement).strip() and line.split()[:1] == ["END"]:
+        if not statement and line.split()[:1] == ["END"]:
             yield line.strip()
             continue
-        statement.append(line)
+        if statement or line.strip():
+            statement.append(line)
         if line.rstrip().endswith(";"):
             yield " ".join(statement).strip()
             statement = []
-    if "".join(statement).strip():
+    if statement:
         raise DefError("statement without its closing semicolon: " + " ".join(statement)[:80])
 
 
@@ -182,3 +183,66 @@ def read_layers(tech_lef):
     if not layers:
         raise DefError(f"{tech_lef}: no layers")
     return layers
+
+
+def read_port_loads(path, ports):
+    """(instance, pin, master) that each of the given ports' nets reaches, read from COMPONENTS and NETS."""
+    masters = {}
+    loads = {}
+    section = None
+    with open(path) as handle:
+        for statement in _statements(handle):
+            words = statement.rstrip(";").split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END":
+                if section == "NETS":
+                    break
+                section = None
+                continue
+            if section == "COMPONENTS" and words[0] == "-":
+                masters[words[1]] = words[2]
+            elif section == "NETS" and words[0] == "-":
+                head = statement.split("+", 1)[0]
+                pairs = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                pins = [pin for owner, pin in pairs if owner == "PIN" and pin in ports]
+                for port in pins:
+                    loads[port] = [(owner, pin, masters.get(owner)) for owner, pin in pairs if owner != "PIN"]
+    for port, entries in loads.items():
+        unknown = [owner for owner, _, master in entries if master is None]
+        if unknown:
+            raise DefError(f"net of {port} reaches {unknown[0]}, which is no component")
+    return loads
+
+
+def read_antenna_areas(lef_files):
+    """{(master, pin): (gate area, diffusion area)} in um2 from the LEFs' pin antenna statements,
+    and the set of masters that the LEFs define."""
+    areas = {}
+    masters = set()
+    for path in lef_files:
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split("#", 1)[0].replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) >= 2:
+                    master, pin = words[1], None
+                    masters.add(master)
+                elif words[0] == "PIN" and master and len(words) >= 2:
+                    pin = words[1]
+                elif words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                    pin = None
+                elif pin and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                    gate, diffusion = areas.get((master, pin), (0.0, 0.0))
+                    value = float(words[1])
+                    if words[0] == "ANTENNAGATEAREA":
+                        gate = max(gate, value)
+                    else:
+                        diffusion = max(diffusion, value)
+                    areas[(master, pin)] = (gate, diffusion)
+    return areas, masters

@@ -46,6 +46,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--antenna-lef", action="append", default=[],
+                        help="LEF of the cells and macros that the ports reach, for the pins' antenna areas")
     args = parser.parse_args()
 
     try:
@@ -117,6 +119,25 @@ def main():
             return 1
         obstructions[name] = rectangles(region)
 
+    # Antenna areas of the cells that each signal pin reaches
+    antenna = {}
+    if args.antenna_lef:
+        try:
+            areas, masters = def_pins.read_antenna_areas(args.antenna_lef)
+            signal_names = {pin.name for pin in design.pins.values() if not pin.is_supply}
+            loads = def_pins.read_port_loads(args.def_file, signal_names)
+        except (OSError, def_pins.DefError) as error:
+            print(f"top_abstract: FAIL, {error}")
+            return 1
+        for name in sorted(signal_names):
+            unknown = [master for _, _, master in loads.get(name, []) if master not in masters]
+            if name not in loads or unknown:
+                print(f"top_abstract: FAIL, no antenna figures for {name} ({unknown[0] if unknown else 'no net'})")
+                return 1
+            gate = sum(areas.get((master, pin), (0.0, 0.0))[0] for _, pin, master in loads[name])
+            diffusion = sum(areas.get((master, pin), (0.0, 0.0))[1] for _, pin, master in loads[name])
+            antenna[name] = (gate, diffusion)
+
     def um(value):
         return f"{design.um(value):.3f}".rstrip("0").rstrip(".")
 
@@ -139,6 +160,11 @@ def main():
     ]
     for pin in sorted(design.pins.values(), key=lambda pin: (pin.is_supply, pin.name)):
         out += [f"  PIN {pin.name}", f"    DIRECTION {pin.direction} ;", f"    USE {pin.use} ;"]
+        gate, diffusion = antenna.get(pin.name, (0.0, 0.0))
+        if gate > 0:
+            out.append(f"    ANTENNAGATEAREA {gate:.4f} ;")
+        if diffusion > 0:
+            out.append(f"    ANTENNADIFFAREA {diffusion:.4f} ;")
         for layer, shape in pin.shapes:
             out += ["    PORT", f"      LAYER {layer} ;", f"        {rect(kdb.Box(*shape))}", "    END"]
         out.append(f"  END {pin.name}")
@@ -155,7 +181,8 @@ def main():
 
     signals = sum(1 for pin in design.pins.values() if not pin.is_supply)
     print(f"top_abstract: {design.name} {um(x1 - x0)} x {um(y1 - y0)} um, notch from ({um(notch[0])} {um(notch[1])}),"
-          f" {signals} signal pins on the outer edges, obstructions on {len(blocked)} layers")
+          f" {signals} signal pins on the outer edges, {len(antenna)} with antenna areas,"
+          f" obstructions on {len(blocked)} layers")
     return 0
 
 
