@@ -10,6 +10,7 @@ Design documents of the digital back end of the four-receiver radiometer.
    interface
    physical_plan
    integration
+   handoff
    reference_model
    verification
    design_review

@@ -1,0 +1,392 @@
+Radiometer back end hand-off
+============================
+
+The chip receives the back end as one hard block, ``radiometer_backend``,
+an L-shaped die of 3,739.68 x 2,493.12 um whose northeast notch is left free
+for the housekeeping ADC. Four hardened slices (``radiometer_slice``,
+884.64 x 1,598.94 um, on ``VDD_SW``) sit inside it along the south edge.
+Both levels are handed over with the same set of views, so that the chip can
+time and check the top alone, with its slices as hard macros, or flat.
+
+``make views LEVEL=radiometer_slice`` and then ``make views
+LEVEL=radiometer_backend`` build the views from each level's final layout
+into ``build/LEVEL/views``. The views take the final files as they stand and
+never start a layout stage, because their stamp hashes those files and no
+rule of theirs rebuilds them. The top's views read the slice's views, which
+the top's layout was built with.
+
+Figures below come from the layouts in the build folder when the views were
+first built and checked (runs record *Hand-off views*). The layouts will be
+built again for the release, so the figures are to be read again from that
+run. Tap currents come from the last sign-off IR run, which was made on an
+earlier grid, and are not final.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - View
+     - File in ``build/LEVEL/views``
+     - How it is made
+   * - GDS
+     - ``LEVEL.gds``
+     - Copied from the finishing stage, which merges the routed DEF with the
+       cells, the SRAMs and (at the top) the slice's own GDS.
+   * - Abstract
+     - ``LEVEL.lef``
+     - Slice: the finishing stage's abstract. Top: drawn from the final DEF
+       by ``scripts/top_abstract.py`` and tried in a chip-level placement
+       (below).
+   * - Timing
+     - ``LEVEL_CORNER.lib``
+     - One session a corner, from the final database with its own
+       extraction and the functional constraints without driving cells.
+       The top's session reads the slice's views.
+   * - Parasitics
+     - ``LEVEL_CORNER.spef``
+     - Written by the same session as the Liberty view.
+   * - Constraints
+     - ``LEVEL_MODE.sdc``
+     - The mode's constraints read on the final layout and written out by
+       the timer, with each port budget's reference pin resolved.
+   * - Netlists
+     - ``LEVEL.v``, ``LEVEL_power.v``
+     - The final netlist, and a copy with the supply ports and every cell's
+       supply pins for power-aware simulation.
+   * - Power intent
+     - ``radiometer_backend.upf``
+     - ``upf/radiometer_backend.upf``, copied once its names are found in
+       the final layout.
+   * - Pin order
+     - ``LEVEL_pins.csv``
+     - ``scripts/pin_orders.py`` on the final DEF: edge, position, port,
+       direction and layer of every signal pin.
+   * - DEF
+     - ``LEVEL.def``
+     - Copied from the finishing stage.
+
+Corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+The SRAMs' fast view is characterised at -55 C and is used for the fast
+corner. Modes are ``func``, ``shift`` and ``capture`` for the slice, and
+those and ``off`` for the top.
+
+Abstract of the top
+-------------------
+
+The top's abstract describes the L, not its bounding box. The ``SIZE`` is
+the bounding box, the ``OVERLAP`` layer carries the L as two rectangles, and
+the obstructions cover the L alone on every routing and cut layer from
+Metal1 to TopMetal2. Each obstruction leaves one layer spacing free round
+the pins of its layer, so that a router can reach them from outside the
+block. The notch (1,496.16 x 623.28 um, from x = 2,243.52 um and
+y = 1,869.84 um) has no shape of the block on any layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Signal pins
+     - 397, every one on an outer edge (233 south, 158 west, 6 north), none
+       on the notch's edges
+   * - Supply pins
+     - ``VDD``, ``VDD_SW`` and ``VSS``, each with six TopMetal2 taps as
+       ports of one pin
+   * - Obstructions
+     - 451 rectangles on 13 layers, and the L on ``OVERLAP``
+   * - Antenna figures
+     - gate area of the cells that each input reaches and diffusion area of
+       each output's driver, from the cells' LEF (every port has its own
+       buffer beside the pin)
+
+Before the abstract is handed over, ``scripts/notch_placement.tcl`` reads it
+with a stand-in housekeeping block (``scripts/housekeeping_standin.lef``,
+1,488 x 620 um, the notch that the plan derives), builds a two-instance chip
+block, places the top at the origin and the stand-in flush into the top's
+northeast corner, and fails unless the stand-in lies inside the top's
+bounding box clear of every obstruction, outline shape and pin. On the
+current layout it passed with the stand-in at (2,251.68, 1,873.12) um. The
+same trial on an abstract whose TopMetal1 obstruction covers the bounding box
+fails (``make own_cases``).
+
+Note that the GDS keeps a few shapes in the notch: the NWell and pSD of the
+filler cells at the notch's west and south edges reach 0.24 um past the row
+end, and the layout boundary layer (189/4) is the bounding rectangle. The
+housekeeping block must keep the kit's well spacing from the notch's edges,
+and chip DRC must not take the boundary layer as a keep-out over the notch.
+
+Timing views against flat timing
+--------------------------------
+
+``make view_timing LEVEL=...`` times every port of a level twice at each
+corner, once flat from its netlists and SPEFs (at the top with the four
+slices' netlists and SPEFs inside it) and once through its Liberty view in a
+wrapper, with the same constraints and with every port budget taken from the
+ideal clock edge at the port. It then compares the worst setup and hold
+slack of each port and fails where they differ by more than 25 ps.
+
+.. list-table:: Largest difference between view and flat timing, synchronous ports
+   :header-rows: 1
+
+   * - Corner
+     - Slice, setup / hold
+     - Top, setup / hold
+     - Top, at
+   * - slow
+     - -0.7 / +0.1 ps
+     - -52.4 / +48.8 ps
+     - ``sample1_valid`` / ``sample0_valid``
+   * - typical
+     - -0.3 / -0.4 ps
+     - -51.7 / +50.7 ps
+     - ``sample0_valid``
+   * - fast
+     - -0.4 / +0.1 ps
+     - -48.7 / +42.8 ps
+     - ``sample0_valid``
+
+A positive difference means that the view is optimistic. The slice's view
+matches its flat timing within 1 ps. The top's view matches within 10 ps at
+every port but the four ``sample{k}_valid`` inputs, where it is 52 ps
+pessimistic for setup and up to 51 ps optimistic for hold. The error comes
+from the slice's view in the top's context. Inside the slice,
+``sample_valid`` runs on a long wire (0.225 pF) to its first buffer, and the
+slice's Liberty view gives that as a lumped pin capacitance of 0.229 pF. The
+top's port buffer then drives a lumped load where the flat timing sees a
+resistive wire. ``sample{k}_sweep`` (0.048 pF) shows the same effect at
+3 ps. The chip must therefore add 50 ps of hold margin on
+``sample{k}_valid``, or time those four inputs flat.
+
+The asynchronous inputs (``smp_rst_n``, ``reg_rst_n``, ``power_good``) are
+bounded in the block by an 8 ns maximum delay from the pin, and a Liberty
+view carries no path exception. Their setup arcs in the top's view are
+0.2 to 2.3 ns more optimistic than that bound, and the chip must constrain
+them as asynchronous inputs of its own.
+
+Port budgets
+------------
+
+Every budget below is measured from the mean arrival of the clock at the
+level's registers, not from the clock pin. Each port is driven by
+``sg13g2_buf_4`` and each output loaded with 20 fF. The figures come from
+the locked limits of the top and from the mode constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Outside delay, max / min
+   * - ``sample{k}_data``, ``sample{k}_channel``, ``sample{k}_sweep``,
+       ``sample{k}_valid``
+     - ``smp_clk``
+     - ``func``, ``off``, ``capture``
+     - input 3.5 / 0 ns
+   * - ``axis_tready``
+     - ``smp_clk``
+     - ``func``, ``off``, ``capture``
+     - input 3.9 / 0 ns
+   * - ``axis_tdata``, ``axis_tvalid``, ``axis_tlast``, ``axis_tuser``
+     - ``smp_clk``
+     - ``func``, ``off``, ``capture``
+     - output 3.9 / 0 ns
+   * - ``phase_switch``
+     - ``smp_clk``
+     - ``func``, ``off``, ``capture``
+     - output 4.8 / 0 ns
+   * - ``power_request``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - ``smp_clk``
+     - ``func``, ``off``, ``capture``
+     - half the period, 4.35 / 0 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``scan_in[20]``
+     - ``reg_clk``
+     - every mode
+     - input 20 / 0 ns
+   * - ``reg_ack``, ``reg_rdata``, ``scan_out[20]``
+     - ``reg_clk``
+     - every mode
+     - output 20 / 0 ns
+   * - every port
+     - its clock at 40 ns
+     - ``shift``
+     - half the period, 20 / 0 ns
+   * - ``smp_rst_n``, ``reg_rst_n``, ``power_good``
+     - none
+     - ``func``, ``off``
+     - 8 ns from the pin to the first register, no hold
+   * - ``smp_rst_n``, ``reg_rst_n``
+     - ``smp_clk``, ``reg_clk``
+     - ``capture``
+     - input 4.35 / 0 ns and 20 / 0 ns, through the reset bypass
+
+The clock insertion delays in the views, at an ideal clock edge, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Slow, max / min
+     - Typical, max / min
+     - Fast, max / min
+   * - top, ``smp_clk``
+     - 2.62 / 1.75 ns
+     - 1.68 / 1.12 ns
+     - 1.14 / 0.77 ns
+   * - top, ``reg_clk``
+     - 0.58 / 0.55 ns
+     - 0.37 / 0.35 ns
+     - 0.26 / 0.24 ns
+   * - slice, ``smp_clk``
+     - 1.62 / 0.99 ns
+     - 1.03 / 0.63 ns
+     - 0.69 / 0.42 ns
+
+The slice's minimum is its SRAM clock, which runs about 0.5 ns ahead of its
+registers on purpose.
+
+Supplies
+--------
+
+Each rail enters on TopMetal2 at six taps, three on the south edge and three
+on the west edge, and the chip's TopMetal2 rails must reach every tap. The
+block's static drop is measured with the taps as ideal sources, so the
+chip's own drop up to the taps adds to it. ``make tap_currents`` sums the
+current through each tap from the sign-off's IR run (``ir/NET.current.csv``)
+and checks that each rail's taps carry its whole current within 2%. The last
+run, at 1.08 V in the workload's peak window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South taps (mA)
+     - West taps (mA)
+     - Total (mA)
+   * - ``VDD``
+     - 0.36, 0.40, 0.36
+     - 5.89, 7.03, 7.71
+     - 21.75
+   * - ``VDD_SW``
+     - 22.89, 25.46, 29.84
+     - 17.23, 44.31, 28.87
+     - 168.60
+   * - ``VSS``
+     - 15.10, 17.55, 19.75
+     - 49.27, 55.29, 33.39
+     - 190.36
+
+Taps are listed west to east and south to north. These figures rest on a
+grid that has since been reworked, so they must be filled in again from the
+final sign-off run. The specification's limit is 1.25 times peak power, so
+the chip must size its rails for 1.25 times these currents.
+
+The drop maps of the three rails are built by ``make ir_maps`` from the
+sign-off's voltage files into ``build/ir_maps``.
+
+Regulator handshake
+-------------------
+
+``power_request`` and ``power_good`` form a four-phase handshake with the
+chip's ``VDD_SW`` regulator (specification, *Power sequence*). The block
+asks for the rail and waits. The chip must meet these rules:
+
+* ``power_good`` rises only once ``VDD_SW`` is in its operating range after
+  ``power_request`` has risen, and ``VDD_SW`` stays in range until
+  ``power_request`` falls.
+* ``power_good`` keeps each level until ``power_request`` changes, free of
+  glitches, and is low whenever ``power_request`` is low, also after
+  ``smp_rst_n``. It passes a two-stage synchronizer on ``smp_clk``, so the
+  block sees a change two to three cycles later.
+* The regulator cuts ``VDD_SW`` only after ``power_request`` has fallen, and
+  no sooner than one ``smp_clk`` period (8.7 ns) after it. In a power-down
+  the clamps close two cycles before ``power_request`` falls. On
+  ``smp_rst_n`` both fall together, and the clamp enable then needs up to
+  one period to reach the farthest clamp.
+
+After ``power_good`` the block holds ``slice_reset`` for 64 cycles, opens
+the clamps and reloads 1,024 gains, so the slices are on about 1,100 cycles
+after the synchronized ``power_good``.
+
+Test interface
+--------------
+
+Full scan runs through 21 chains, none of which leaves its level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (``scan_in`` / ``scan_out`` bits)
+     - Level
+     - Clock
+     - Length (flops)
+   * - 0 to 15, four a slice
+     - slices
+     - ``smp_clk``
+     - 583 or 584
+   * - 16 to 19
+     - top
+     - ``smp_clk``
+     - 628
+   * - 20
+     - top
+     - ``reg_clk``
+     - 79
+
+In ``shift`` both clocks run at 40 ns (25 MHz) with ``test_mode`` and
+``scan_en`` high and both resets held high, so a full load takes 628 shift
+cycles. In ``capture`` ``scan_en`` is low and the clocks run at their
+functional periods. The clamp register and the ``power_request`` register
+are in no chain and hold their value while ``test_mode`` is high, so the
+tester sets the power state through the register port first. The slices'
+chains pass the clamps, so they are tested with the slices on
+(``STATUS[3:0]`` reads 5). The lengths come from
+``scripts/scan_chains.py`` on the final netlists.
+
+Memory BIST runs a March C- test through every macro's BIST port and is
+started from the register port (interface, *Register map*): ``COMMAND`` bit
+2 runs the slices' controllers, only in power state ``ON``, and bit 3 the
+top's, only before the master table has been written. ``BIST_STATUS``
+gives each result. A slice run is followed by clearing and a reload.
+
+Physical checks at the chip
+---------------------------
+
+The sign-off ran the kit's main DRC deck and LVS on both levels' GDS, and
+both passed. The kit's extra DRC rules were run on neither level, because
+they take over an hour at the top's size and the sign-off leaves them out
+above 10,000 cells. The density rules were run on neither level, because the
+block carries no metal fill of its own and density can only be judged on the
+chip's filled layout. Note that the top's TopMetal2 straps covered 65% of
+that layer in the signed-off grid, against its 70% maximum, so chip fill
+has little room there.
+
+Chip integration must therefore run the kit's whole DRC deck (main, extra
+and density rules) on the chip's filled GDS, chip LVS, and an antenna check
+across the block's edge on that GDS. The top's abstract gives each pin's gate
+and diffusion areas but not the metal between the pin and its port buffer,
+so an abstract-level antenna check is only a first look. The
+project's own script measured TM2.bR on the top (5 um between TopMetal2
+lines over 5 um wide that run side by side for more than 50 um), and chip
+rails that join the taps must keep the same rule.
+
+Known limits
+------------
+
+* The kit has one set of extraction rules, so the three SPEFs of a level are
+  alike and only the cells and SRAMs change with the corner.
+* The top's view is up to 51 ps optimistic for hold at ``sample{k}_valid``
+  (above).
+* Liberty views carry no path exceptions. Apart from the asynchronous inputs
+  this touches only paths between the two clocks, which stay inside the
+  register port.
+* The views are written in the functional mode only. The scan modes are
+  handed over as constraints for timing the netlists.
+* The top's GDS boundary layer is the bounding rectangle, not the L.
+* The top's abstract gives no partial metal areas for antenna checks, only
+  the gate and diffusion areas behind each pin.
