@@ -242,6 +242,9 @@ module radiometer_slice_tb;
     integration_phase <= case_config[1][15:0];
     reset_slice();
     if (bist_first) begin
+      @(negedge smp_clk);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        fail($sformatf("bist_done %b bist_fail %b after slice_reset, expected both low", bist_done, bist_fail));
       run_bist(0);
       run_bist(1);
     end
@@ -259,42 +262,47 @@ module radiometer_slice_tb;
 
   // BIST
 
-  int bist_cycles = 0;
+  // Cycles from the one with bist_start high to the first with bist_done
+  // high. bist_start is driven and bist_done read at the falling edge,
+  // because at the rising edge the simulator may let the start race the
+  // BIST's gated clock and count one cycle fewer.
+  localparam int BIST_LENGTH = 12842;
 
   // With a second bist_start in the middle of the run, which must be ignored
   task automatic run_bist(bit restart_in_middle);
-    int waited;
-    longint start_cycle;
     int length;
-    @(posedge smp_clk);
-    start_cycle = cycle;
-    bist_start <= 1;
-    @(posedge smp_clk);
-    bist_start <= 0;
-    waited = 0;
-    while (bist_done !== 1'b0 && waited < 8) begin
-      @(posedge smp_clk);
-      waited++;
-    end
-    if (bist_done !== 1'b0) fail("bist_done did not fall at the start of a run");
-    waited = 0;
-    while (bist_done !== 1'b1 && waited < BIST_TIMEOUT) begin
-      @(posedge smp_clk);
-      waited++;
-      if (restart_in_middle && waited == 3000) bist_start <= 1;
-      if (restart_in_middle && waited == 3001) bist_start <= 0;
+    bit fell;
+    @(negedge smp_clk);
+    bist_start = 1;
+    @(negedge smp_clk);
+    bist_start = 0;
+    length = 1;
+    fell = 0;
+    forever begin
+      if (bist_done === 1'b0) fell = 1;
+      if (bist_done === 1'b1 && fell) break;
+      if (bist_done === 1'b1 && length > 8) begin
+        fail("bist_done did not fall at the start of a run");
+        break;
+      end
+      if (length >= BIST_TIMEOUT) break;
+      @(negedge smp_clk);
+      length++;
+      bist_start = restart_in_middle && length == 3000;
     end
     if (bist_done !== 1'b1) fail("BIST did not finish");
     else if (bist_fail !== 1'b0) fail("BIST reports a failure");
-    length = int'(cycle - start_cycle);
     $display("BIST done after %0d cycles, fail %b", length, bist_fail);
     if (length < MARCH_CYCLES)
       fail($sformatf("BIST took %0d cycles, fewer than the %0d of March C- over every macro", length, MARCH_CYCLES));
-    if (restart_in_middle && length != bist_cycles)
-      fail($sformatf("a bist_start during the run changed its length from %0d to %0d cycles", bist_cycles, length));
-    bist_cycles = length;
-    repeat (16) @(posedge smp_clk);
-    if (bist_done !== 1'b1) fail("bist_done fell again after the run");
+    if (length != BIST_LENGTH)
+      fail($sformatf("BIST took %0d cycles, expected exactly %0d%s", length, BIST_LENGTH,
+                     restart_in_middle ? " with a second bist_start in the middle" : ""));
+    repeat (16) begin
+      @(negedge smp_clk);
+      if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+        fail($sformatf("bist_done %b bist_fail %b after the run", bist_done, bist_fail));
+    end
     repeat (FIRST_LINE_DELAY) @(posedge smp_clk);
   endtask
 
