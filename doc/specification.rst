@@ -430,7 +430,8 @@ waits for the sequence to finish, and power-up starts only once ``power_good``
 has been seen low. The clamp register drives every clamp in one cycle, so the
 clamps are closed before ``power_request`` falls and before the regulator can
 cut ``VDD_SW``. While the slices are off, the top runs on, and every slice
-output reaches the top as 0.
+output reaches the top as 0. The registers beside the clamps reset to 0 with
+``smp_rst_n`` and hold 0 while the clamps are closed.
 
 Resets
 ------
@@ -447,7 +448,8 @@ Resets
        values, power state ``WAIT_OFF`` (which closes the clamps and drops
        ``power_request``), stream idle with ``axis_tvalid`` low, counters to
        0. The master table keeps its contents. A register access that is in
-       flight is held and performed once the reset has ended.
+       flight is held and performed once the reset has ended, in the fifth
+       cycle after the one in which ``smp_rst_n`` rises.
    * - ``reg_rst_n``
      - 320 ns
      - resets the register port's ``reg_clk`` side. ``reg_ack`` is low. An
@@ -491,13 +493,24 @@ macro is idle (``MEN`` and ``BIST_MEN`` low) in the cycle before and after its
   when none is running;
   ``bist_done`` falls at the start and rises at the end, and ``bist_fail`` is
   valid while ``bist_done`` is high. The slice then clears its accumulators,
-  and the top reloads the coefficients.
+  and the top reloads the coefficients. A run takes exactly 12,842 cycles:
+  with ``bist_start`` high in cycle 0, ``bist_done`` is high again from cycle
+  12,842. ``slice_reset`` clears ``bist_done`` and ``bist_fail``, and both
+  stay low until a run ends.
 * Top: the command starts a run over the four top macros only if the master
   table has not been written since ``smp_rst_n`` (by the register port or the
   adaptation engine), no top run is going on, the buffer is free and the power
   state is ``WAIT_OFF`` or ``OFF``. Otherwise the command is refused and the
   refusal flag is set. Note that ``smp_rst_n`` keeps the table but clears the
   written flag, so a top run after a reset is allowed and destroys the table.
+  ``STATUS[10]`` rises two cycles after the command's write is made and stays
+  high for exactly 15,378 cycles: ten accesses a word over 1,536 words, three
+  cycles a macro around its ``BIST_EN`` changes, and six guard cycles at the
+  start and end. A power-up command waits in ``OFF`` while a top run is on,
+  and ``power_request`` rises one cycle after ``STATUS[10]`` falls.
+
+A failing run sets the bit of its level in ``BIST_STATUS`` (bit ``k`` for
+slice ``k``, bit 4 for the top). The failing macro is not reported.
 
 A ``COMMAND`` write that sets a power bit and a BIST bit performs the power
 command and refuses the BIST command.
