@@ -59,7 +59,8 @@
       "+test=phases +seed=8",
       "+test=bist +seed=9",
       "+test=stall +seed=10",
-      "+test=scan +seed=11"
+      "+test=scan +seed=11",
+      "+test=cold +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

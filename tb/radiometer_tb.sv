@@ -17,6 +17,7 @@ module radiometer_tb;
   localparam int NOISE_RATIO = 1;
   localparam int NOISE_FIRST_SILENT = 2;
   localparam int NOISE_SECOND_SMALL = 3;
+  localparam int NOISE_COLD_ANTENNA = 4;
 
   // Power states
   localparam int WAIT_OFF = 0;
@@ -24,6 +25,7 @@ module radiometer_tb;
   localparam int REQUEST = 2;
   localparam int RELOAD = 4;
   localparam int ON = 5;
+  localparam int RELEASE = 9;
 
   string   test_name = "workload";
   int      seed = 1;
@@ -390,6 +392,52 @@ module radiometer_tb;
     return scaled[5:0];
   endfunction
 
+  // Near-normal noise of unit variance, as a sum of four uniform values
+  function automatic real normal_sample();
+    real sum;
+    sum = 0.0;
+    repeat (4) sum += real'(next_random() >> 8) / 16777216.0 - 0.5;
+    return sum * 1.7320508;
+  endfunction
+
+  function automatic logic [5:0] quantized(real value);
+    int rounded;
+    rounded = int'(value);
+    if (rounded > 31) rounded = 31;
+    if (rounded < -32) rounded = -32;
+    return rounded[5:0];
+  endfunction
+
+  // Receiver outputs with the antenna colder than the reference: antenna and
+  // reference are independent noise of 2 and 14 a component, chain 1 is
+  // 0.5 dB hotter and chain 2 is 10 degrees late, and the phase switch
+  // inverts chain 2. The gain that nulls the cross product is 1.0593 at -10
+  // degrees (0x42C4_F43A).
+  function automatic logic [47:0] cold_antenna_beat(bit inverted);
+    logic [47:0] beat;
+    beat = '0;
+    for (int lane = 0; lane < SAMPLES_PER_BEAT; lane++) begin
+      real antenna_re, antenna_im, reference_re, reference_im;
+      real sum_re, sum_im, difference_re, difference_im;
+      antenna_re = 2.0 * normal_sample();
+      antenna_im = 2.0 * normal_sample();
+      reference_re = 14.0 * normal_sample();
+      reference_im = 14.0 * normal_sample();
+      sum_re = 1.0592537 * (antenna_re + reference_re) * 0.70710678;
+      sum_im = 1.0592537 * (antenna_im + reference_im) * 0.70710678;
+      difference_re = (antenna_re - reference_re) * 0.70710678;
+      difference_im = (antenna_im - reference_im) * 0.70710678;
+      if (inverted) begin
+        difference_re = -difference_re;
+        difference_im = -difference_im;
+      end
+      beat[24*lane +: 24] = {quantized(difference_re * 0.17364818 + difference_im * 0.98480775),
+                             quantized(difference_re * 0.98480775 - difference_im * 0.17364818),
+                             quantized(sum_im), quantized(sum_re)};
+    end
+    return beat;
+  endfunction
+
   function automatic logic [47:0] noise_beat(int kind);
     logic [47:0] beat;
     beat = '0;
@@ -477,7 +525,11 @@ module radiometer_tb;
           valid = 1;
           marker = sweep_position[k] == 0;
           channel = channel_order[k][sweep_position[k]];
-          data = noise_beat(noise_kind[k]);
+          if (noise_kind[k] == NOISE_COLD_ANTENNA)
+            data = cold_antenna_beat(pair_state((marker ? scoreboard[k].sweep + 1 : scoreboard[k].sweep) / 2,
+                                                switching));
+          else
+            data = noise_beat(noise_kind[k]);
           last_channel[k] = channel;
           sweep_position[k] = (sweep_position[k] + 1) % CHANNELS;
         end
@@ -912,6 +964,11 @@ module radiometer_tb;
     slices_off = 0;
     reg_write_word(REG_COMMAND, 32'h1);
     wait_state(ON, 200, what);
+    resume_traffic(kind);
+  endtask
+
+  // Once ON is seen, the slices hold the table as the bench knows it
+  task automatic resume_traffic(int kind [SLICE_COUNT]);
     @(posedge smp_clk);
     for (int k = 0; k < SLICE_COUNT; k++) begin
       scoreboard[k].restart();
@@ -1509,6 +1566,75 @@ module radiometer_tb;
       if (status[3:0] != OFF) fail("power-down during REQUEST: OFF was never reached");
       slices_off = 1;
     end
+
+    table_writes_around_reload();
+  endtask
+
+  // Table writes that only the reload or the coefficient bus can bring to the
+  // slices: in OFF, in REQUEST and RESET with the clamps closed and the slices
+  // in reset, raised during the reload (a word already copied and one not yet
+  // copied, made once the reload has its last cycle), and in RELEASE.
+  // Adaptation is off, so the first packet of every slice after each
+  // power-up shows these gains before any later write.
+  task automatic table_writes_around_reload();
+    int kinds [SLICE_COUNT];
+    logic [31:0] status;
+    int index;
+
+    kinds = '{NOISE_FULL, NOISE_FULL, NOISE_FULL, NOISE_FULL};
+    configure(16, 0, 4, 8, 12, 0, 0, 0);
+    if (!case_loaded) load_table(0, 3, 3000);
+    regulator_up_ns = 8000.0;
+    regulator_down_ns = 8000.0;
+    table_write(0 * 256 + 17, random_gain(3000));
+
+    for (int k = 0; k < SLICE_COUNT; k++) stream_mode[k] = 0;
+    slices_off = 0;
+    reg_write_word(REG_COMMAND, 32'h1);
+    read_status(status);
+    while (status[3:0] == OFF) read_status(status);
+    table_write(1 * 256 + 33, random_gain(3000));
+    read_status(status);
+    if (status[3:0] != REQUEST || status[4])
+      fail($sformatf("table write during REQUEST: STATUS 0x%08h after it, expected REQUEST with the clamps closed",
+                     status));
+
+    // RESET lasts 64 cycles from the third after power_good rises, and a
+    // write raised at that edge is made inside it
+    index = 2 * 256 + 65;
+    reg_write_word(REG_TABLE_ADDRESS, index);
+    @(posedge power_good);
+    reg_write_word(REG_TABLE_DATA, random_gain(3000));
+
+    read_status(status);
+    while (status[3:0] != RELOAD && status[3:0] != ON) read_status(status);
+    if (status[3:0] != RELOAD) fail("the reload ended before the table writes meant for it");
+    table_write(0 * 256 + 1, random_gain(3000));
+    table_write(3 * 256 + 254, random_gain(3000));
+    wait_state(ON, 200, "power-up with table writes around the reload");
+    resume_traffic(kinds);
+    for (int k = 0; k < SLICE_COUNT; k++) wait_packets(k, packets_of[k] + 1, 400, "after writes around the reload");
+
+    // Writes with the clamps closed on the way down, and in OFF
+    for (int k = 0; k < SLICE_COUNT; k++) stop_at_sweep_end[k] = 1;
+    while (stream_mode[0] == 1 || stream_mode[1] == 1 || stream_mode[2] == 1 || stream_mode[3] == 1)
+      @(posedge smp_clk);
+    reg_write_word(REG_COMMAND, 32'h2);
+    read_status(status);
+    while (status[3:0] != RELEASE && status[3:0] != OFF) read_status(status);
+    slices_running = 0;
+    table_write(1 * 256 + 200, random_gain(3000));
+    read_status(status);
+    if (status[4]) fail($sformatf("table write during the power-down: STATUS 0x%08h, clamps open", status));
+    if (status[3:0] != RELEASE)
+      note($sformatf("the power-down reached state %0d before the table write ended", status[3:0]));
+    wait_state(OFF, 100, "power-down with a table write");
+    table_write(3 * 256 + 3, random_gain(3000));
+    regulator_up_ns = 2000.0;
+    regulator_down_ns = 2000.0;
+    packets_of = '{0, 0, 0, 0};
+    power_up(kinds, "power-up after writes with the clamps closed");
+    for (int k = 0; k < SLICE_COUNT; k++) wait_packets(k, 1, 400, "after writes with the clamps closed");
   endtask
 
   task automatic test_overrun();
@@ -1670,6 +1796,37 @@ module radiometer_tb;
     end
   endtask
 
+  // Antenna colder than the reference on slices 0 and 1, switching every 2
+  // pairs, mu 1, from gain 1.0: the difference sum is negative, so the
+  // imaginary update takes the other sign and must still settle near -0.18
+  task automatic test_cold();
+    int kinds [SLICE_COUNT];
+    configure(16, 0, 4, 8, 12, 2, 1, 1);
+    load_table(0, 1, 0);
+    kinds = '{NOISE_COLD_ANTENNA, NOISE_COLD_ANTENNA, -1, -1};
+    packets_of = '{0, 0, 0, 0};
+    power_up(kinds, "cold antenna power-up");
+    wait_packets(0, 9, 1200, "cold antenna");
+    wait_packets(1, 9, 1200, "cold antenna");
+    for (int k = 0; k < 2; k++) begin
+      int im_sum;
+      im_sum = 0;
+      for (int c = k; c < CHANNELS; c += 37) begin
+        int re;
+        int im;
+        table_check(k * 256 + c, "cold antenna gain");
+        re = gain_part(table_word[k * 256 + c][31:16]);
+        im = gain_part(table_word[k * 256 + c][15:0]);
+        im_sum += im;
+        if (re < 16300 || re > 17900 || im < -4200 || im > -1500)
+          fail($sformatf("slice %0d channel %0d gain %0d %0d did not settle near 17092 -3014", k, c, re, im));
+      end
+      note($sformatf("slice %0d mean imaginary gain %0d over 7 channels, target -3014", k, im_sum / 7));
+      if (im_sum / 7 < -3600 || im_sum / 7 > -2000)
+        fail($sformatf("slice %0d mean imaginary gain %0d, expected near -3014", k, im_sum / 7));
+    end
+  endtask
+
   task automatic test_phases();
     int kinds [SLICE_COUNT];
     // Phases 5 pairs apart and switching every 3 pairs, so blanked pairs fall
@@ -1685,26 +1842,83 @@ module radiometer_tb;
 
   // March C- makes ten accesses a word, over two 512-word and two 256-word macros
   localparam int MARCH_CYCLES = 10 * (2 * 512 + 2 * 256);
+  localparam int TOP_BIST_CYCLES = 15378;
+  localparam int HELD_ACCESS_CYCLE = 5;
+  localparam int TOP_BIST_DELAY = 2;
+
+  // A top BIST command held through smp_rst_n is made in a known cycle after
+  // the release, and a power-up waiting in OFF behind the run raises
+  // power_request one cycle after it, so that edge gives the run's length
+  // exactly. Cycle 0 is the one in which smp_rst_n rises, and every signal is
+  // read in the middle of a cycle.
+  task automatic timed_top_bist();
+    int length;
+    int waited;
+    int expected;
+    logic [31:0] status;
+
+    port_hold = 1;
+    while (port_busy) @(posedge reg_clk);
+    @(negedge smp_clk);
+    smp_rst_n = 0;
+    @(posedge reg_clk);
+    reg_req <= 1;
+    reg_write <= 1;
+    reg_addr <= REG_COMMAND;
+    reg_wdata <= 32'h8;
+    #(RESET_MINIMUM);
+    @(negedge smp_clk);
+    smp_rst_n = 1;
+    after_smp_reset();
+    length = 0;
+
+    fork
+      while (power_request !== 1'b1 && length < 4 * TOP_BIST_CYCLES) begin
+        @(negedge smp_clk);
+        length++;
+      end
+      begin
+        waited = 0;
+        while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+        if (reg_ack !== 1'b1) fail("top BIST command held through smp_rst_n never acknowledged");
+        reg_req <= 0;
+        while (reg_ack !== 1'b0) @(posedge reg_clk);
+        port_hold = 0;
+        read_status(status);
+        if (status[11]) fail("top BIST refused after smp_rst_n");
+        if (!status[10]) fail("top BIST not running after its command");
+        slices_off = 0;
+        reg_write_word(REG_COMMAND, 32'h1);
+        read_status(status);
+        if (status[3:0] != OFF || status[13:12] != 1 || !status[10])
+          fail($sformatf("power-up during a top BIST run: STATUS 0x%08h, expected OFF with the power-up pending",
+                         status));
+      end
+    join
+
+    expected = HELD_ACCESS_CYCLE + TOP_BIST_DELAY + TOP_BIST_CYCLES + 1;
+    note($sformatf("power_request rose in cycle %0d after the release", length));
+    if (length != expected)
+      fail($sformatf("top BIST took %0d cycles, expected exactly %0d (power_request in cycle %0d, expected %0d)",
+                     length - expected + TOP_BIST_CYCLES, TOP_BIST_CYCLES, length, expected));
+    if (length - expected + TOP_BIST_CYCLES < MARCH_CYCLES)
+      fail($sformatf("top BIST took %0d cycles, fewer than the %0d of March C- over its four macros",
+                     length - expected + TOP_BIST_CYCLES, MARCH_CYCLES));
+    expect_register(REG_BIST_STATUS, 32'h200, 32'h310, "top BIST result");
+    wait_state(ON, 200, "power-up after the top BIST");
+    power_down("after the top BIST");
+  endtask
 
   task automatic test_bist();
     int kinds [SLICE_COUNT];
     logic [31:0] status;
-    realtime limit;
-    longint start_cycle;
 
-    // Top BIST before the table is written: allowed
-    start_cycle = cycle;
-    reg_write_word(REG_COMMAND, 32'h8);
-    read_status(status);
-    if (status[11]) fail("top BIST refused before the table was written");
-    if (!status[10]) fail("top BIST not running after its command");
-    limit = $realtime + 2.0e6;
-    while (status[10] && $realtime < limit) read_status(status);
-    if (status[10]) fail("top BIST did not finish");
-    if (cycle - start_cycle < MARCH_CYCLES)
-      fail($sformatf("top BIST took %0d cycles, fewer than the %0d of March C- over its four macros",
-                     cycle - start_cycle, MARCH_CYCLES));
-    expect_register(REG_BIST_STATUS, 32'h200, 32'h310, "top BIST result");
+    // Top BIST before the table is written: allowed, and exactly as long as
+    // the specification gives
+    timed_top_bist();
 
     // Top BIST after a table write: refused, table kept
     configure(16, 0, 4, 8, 12, 0, 0, 0);
@@ -1899,6 +2113,7 @@ module radiometer_tb;
       "adaptation": test_adaptation();
       "converge": test_converge();
       "phases": test_phases();
+      "cold": test_cold();
       "bist": test_bist();
       "stall": test_stall();
       "scan": test_scan();
