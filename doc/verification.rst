@@ -132,13 +132,18 @@ seen.
        power-up 1 us apart, ``smp_rst_n`` with ``power_good`` still high
        followed at once by a power-up command, and commands that meet a
        sequence (power-up in ``ON``, power-down in ``OFF``, power-up then
-       power-down during a power-down, power-down during ``REQUEST``)
+       power-down during a power-down, power-down during ``REQUEST``); last,
+       with adaptation off, table writes in ``OFF``, in ``REQUEST``, in
+       ``RESET`` (raised as ``power_good`` rises), two raised during the
+       reload (words 1 and 1022), one in ``RELEASE`` and one in ``OFF``
      - the case's stream; power-up waits for ``power_good`` to be seen low;
        the pending command in ``STATUS``; first packets after every restore,
        computed with the table as written during the reload; each command
        taken or dropped as the interface document's table of power commands
-       says
-     - R1, R9
+       says; the power state around each of the last writes (clamps closed
+       for all but the reload's), and the first packet of every slice after
+       each power-up exact with the written gains, before any later write
+     - R1, R9, table writes that the reload carries
    * - ``overrun``
      - case ``top_overrun`` (15 pairs); phases 3 pairs apart; samples of
        slices 1, 2 and 3 stopped 100 beats into part 0 of a dump, then those
@@ -171,18 +176,33 @@ seen.
      - every block of every packet, blanked-beat counts, phase switch levels
      - R3, R6, R8 (spacing)
    * - ``bist``
-     - top BIST before any table write; top BIST after one; slice BIST with
-       the slices on
-     - the first runs, passes and takes at least 15,360 cycles (ten accesses
-       a word over 1,536 words); the second is refused and keeps the table;
-       the slice run passes and packets after its reload are exact
-     - the BIST rule found while applying the review, R1 after BIST
+     - top BIST commanded by a write held through ``smp_rst_n``, with a
+       power-up command written while it runs; top BIST after a table
+       write; slice BIST with the slices on
+     - the first is accepted, passes and leaves a power-up pending in
+       ``OFF``; ``power_request`` rises in cycle 15,386 after the one in
+       which ``smp_rst_n`` rose (the held write in cycle 5, the run from
+       cycle 7 for exactly 15,378 cycles, then one cycle); the second is
+       refused and keeps the table; the slice run passes and packets after
+       its reload are exact
+     - the BIST rule found while applying the review, R1 after BIST, the
+       run lengths of section *Memory BIST*
    * - ``stall``
      - ``axis_tready`` high in 70% of cycles at random, adaptation on,
        switching register 1 (which acts as 2)
      - stream rules under stalls; packets exact; dumps sent plus dropped
        equal the dumps started
      - section *Readout buffer and stream*
+   * - ``cold``
+     - antenna colder than the reference on slices 0 and 1 (independent
+       noise of 2 and 14 a component, chain 1 0.5 dB hotter, chain 2 10
+       degrees late and inverted by the phase switch), switching every 2
+       pairs, adaptation with ``mu`` 1 from gain 1.0, nine passes
+     - every pass exact; seven table words of each slice within 16,300 to
+       17,900 (real) and -4,200 to -1,500 (imaginary), and their imaginary
+       mean within -3,600 to -2,000, around the nulling gain of 17,092 and
+       -3,014
+     - R2, the sign of the imaginary update with a negative difference sum
    * - ``scan``
      - ``smp_rst_n`` and then ``reg_rst_n`` (with ``reg_ack`` high) in
        capture mode; scan shift (``test_mode`` and ``scan_en`` high, both
@@ -223,9 +243,10 @@ cycles and checks that each pulse is one cycle long.
      - two BIST runs right after ``slice_reset``, the second with a
        ``bist_start`` in its middle, then the coefficient load and
        ``slice_basic``
-     - ``bist_done`` falls and rises, ``bist_fail`` low, each run at least
-       12,800 cycles (ten accesses a word over 1,280 words), the extra start
-       ignored (same length), clearing after BIST
+     - ``bist_done`` and ``bist_fail`` low after ``slice_reset``;
+       ``bist_done`` falls and rises, ``bist_fail`` low, each run exactly
+       12,842 cycles from the one with ``bist_start`` high, the extra start
+       ignored, clearing after BIST
    * - ``clear``
      - ``slice_basic`` cut by ``slice_reset`` three quarters in, then played
        again from its start, from a random start state
@@ -252,11 +273,10 @@ and their seeds:
    * - ``radiometer_tb``
      - ``+test=workload +seed=1``, ``+test=resets +seed=2
        +verilator+rand+reset+2 +verilator+seed+2``, ``+test=reset_sweep
-       +seed=3``, ``+test=power +seed=4 +verilator+rand+reset+2
-       +verilator+seed+4``, ``+test=overrun +seed=5``, ``+test=adaptation
-       +seed=6``, ``+test=converge +seed=7``, ``+test=phases +seed=8``,
-       ``+test=bist +seed=9``, ``+test=stall +seed=10``, ``+test=scan
-       +seed=11``
+       +seed=3``, ``+test=power +seed=4``, ``+test=overrun +seed=5``,
+       ``+test=adaptation +seed=6``, ``+test=converge +seed=7``,
+       ``+test=phases +seed=8``, ``+test=bist +seed=9``, ``+test=stall
+       +seed=10``, ``+test=scan +seed=11``, ``+test=cold +seed=12``
    * - ``radiometer_slice_tb``
      - ``+test=basic +seed=1``, ``+test=hazard +seed=2``, ``+test=phase
        +seed=3``, ``+test=gain +seed=4``, ``+test=statistics +seed=5``,
@@ -305,16 +325,39 @@ Misses and weaknesses
 * After the ``overrun`` run's aborts, the aborted slices' sums are
   unchecked, because channels whose dump beat was never sent keep sums across
   two integrations.
-* A BIST run that misses a faulty word cannot be shown, because the bench
-  cannot reach inside the macros to plant a fault. Only the run's length and
-  its pass result are checked.
+* No run shows a BIST failure. Planting a fault in a macro's model would
+  need the bench to reach inside the design, which the sign-off command does
+  not allow, so ``bist_fail`` and the failure bits of ``BIST_STATUS`` are
+  only seen low, and a controller that never reports a failure passes. The
+  run lengths are checked exactly instead.
+* The exact top BIST length is measured through two latencies that the
+  specification also fixes (an access held through ``smp_rst_n`` is made in
+  the fifth cycle, and ``power_request`` rises one cycle after the run). A
+  design that moves either by a cycle fails the ``bist`` run even where its
+  BIST is right.
+* A table write raised during the reload is made after the reload's last
+  table cycle, because the reload is served first. The ``power`` run
+  therefore checks that outcome, not a write that falls between two copies.
+* The registers beside the clamps cannot be seen at the ports. That they
+  reset to 0 and hold 0 behind closed clamps is not checked by any run.
 * Capture mode is exercised only for the resets, and the top's own scan
   chains not at all.
-* No bench run drives an antenna colder than the reference. The sign of the
-  imaginary update for that case rests on the reference model's closed-loop
-  check, which converges with the antenna warmer and colder.
-* Mutants that survive the benches (the mutant check's notes list them)
-  change only BIST timing and fault reporting, which no bench can reach
-  without a faulty macro, registers that the clamps force to 0 one cycle
-  into reset, or coefficient writes that the reload overwrites. On the top
-  that leaves 25 of 30 caught against a bar of 26, which stands open.
+* Four mutants of the top's draw survive the benches, and we found no port
+  behaviour that differs for any of them:
+
+  - ``bist_done`` of slice 3 pulsing two cycles early. The four slices run
+    their BIST in step and the power sequencer waits for all four, so the
+    top sees the same end. The slice bench's exact length catches this fault
+    in the slice's own draw.
+  - The first isolation register of ``dump_valid`` and the collector's stage
+    register of ``dump_part`` without their reset. Both are clocked in every
+    cycle of a reset (the synchronizer holds it for two edges after the
+    pin), and their inputs are already 0 then, so they leave the reset at 0
+    either way.
+  - Coefficient writes sent while the clamps are closed. A slice takes them
+    only while ``slice_reset`` is high, where it ignores them, or in the
+    first reload cycle, where the reload sends the same word again.
+
+  That leaves 26 of 30 caught on the top (86.7%) and 17 of 20 control
+  mutants. The slice's own draw has 29 of 30 caught and 18 of 20 control
+  mutants.
