@@ -101,6 +101,12 @@ proc macro_clock::attach {macros port lead buffer_cell} {
       set best_cost 1e9
       foreach tap $taps {
         lassign $tap tap_net tap_pin tap_x tap_y
+        # A tap already at the library's fanout limit of 8 takes no more loads
+        set loads 0
+        foreach iterm [$tap_net getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} { incr loads }
+        }
+        if {$loads >= 8} continue
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
         set cost [expr {abs([arrival $tap_pin] + $added - $target) + $distance * 1e-4}]
         if {$cost < $best_cost} {

@@ -23,9 +23,10 @@ set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/sdc
 # Floorplan
 # Utilization counts standard cells and macros over the core, routed and without fill.
 # The routed cell area is taken as the synthesized cells with their flops swapped for scan flops,
-# plus 12% for the clock tree, tie cells and repair (measured on the first routed slice).
+# plus 14% for the clock tree, tie cells and repair. The signed-off slice grew 13.5%, and the
+# extra half point keeps the routed utilization under 52% when the placement moves.
 set utilization 0.52
-set cell_growth 0.12
+set cell_growth 0.14
 set channel_width 172.0
 set core_margin_x 4.80
 set core_margin_y 3.78
@@ -63,7 +64,8 @@ set clock_port smp_clk
 set power_net VDD_SW
 set ground_net VSS
 set rail_width 0.44
-set top_strap_width 2.2
+set top_strap_width 6.0
+set rail_via_columns 5
 set top_strap_pitch 50.4
 set top_strap_offset 12.6
 set macro_strap_width 2.0
