@@ -113,11 +113,11 @@ to_ns = "window_end_ns"
 # The six TopMetal2 taps of each rail, three on the south edge and three on the west
 [power.sources]
 VDD = [["TopMetal2", 924.88, 4.0], ["TopMetal2", 1852.24, 4.0], ["TopMetal2", 2779.60, 4.0],
-       ["TopMetal2", 10.0, 1767.84], ["TopMetal2", 10.0, 2047.84], ["TopMetal2", 10.0, 2327.84]]
-VDD_SW = [["TopMetal2", 973.60, 10.0], ["TopMetal2", 1900.96, 10.0], ["TopMetal2", 2828.32, 10.0],
+       ["TopMetal2", 10.0, 1779.18], ["TopMetal2", 10.0, 2059.18], ["TopMetal2", 10.0, 2339.18]]
+VDD_SW = [["TopMetal2", 1381.92, 10.0], ["TopMetal2", 2309.28, 10.0], ["TopMetal2", 3236.64, 10.0],
           ["TopMetal2", 10.0, 282.74], ["TopMetal2", 10.0, 842.74], ["TopMetal2", 10.0, 1362.74]]
-VSS = [["TopMetal2", 1033.75, 10.0], ["TopMetal2", 1961.11, 10.0], ["TopMetal2", 2888.47, 10.0],
-       ["TopMetal2", 10.0, 422.74], ["TopMetal2", 10.0, 1262.74], ["TopMetal2", 10.0, 2067.84]]
+VSS = [["TopMetal2", 1417.92, 10.0], ["TopMetal2", 2345.28, 10.0], ["TopMetal2", 3272.64, 10.0],
+       ["TopMetal2", 10.0, 422.74], ["TopMetal2", 10.0, 1262.74], ["TopMetal2", 10.0, 2079.18]]
 
 # The kit's extra rules take over an hour at this die size, and a release run
 # leaves them out above 10,000 cells as well.

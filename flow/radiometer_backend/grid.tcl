@@ -24,10 +24,9 @@ define_pdn_grid -name top -voltage_domains CORE
 # Each rail enters on TopMetal2 at three taps on the west edge and three on
 # the south edge. West taps are the ends of straps. VDD's south taps lie on
 # its strap along the south edge, where that crosses the TopMetal1 straps up
-# the gaps. VDD_SW's and VSS's are stubs from the edge under slices 1 to 3,
-# each onto two of the slice's own TopMetal1 straps, in the widest stretch of
-# the slice's south edge that holds no sample pin. The stubs are drawn before
-# the grid, which then stops its straps short of them.
+# the gaps. VDD_SW's and VSS's south taps stand side by side under the
+# centres of slices 1 to 3, where those slices draw their current, and the
+# west taps serve slice 0 and the top.
 set tm1_layer [$tech findLayer TopMetal1]
 set tm2_layer [$tech findLayer TopMetal2]
 set tm2_via [$tech findVia TopVia2EWNS]
@@ -49,16 +48,13 @@ proc add_tap {net x0 y0 x1 y1} {
   $bpin setPlacementStatus FIRM
 }
 
-proc add_stub {net x0 x1 y1} {
-  global block dbu tm2_layer tap_length
-  set wire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $wire $tm2_layer [expr {round($x0 * $dbu)}] 0 \
+proc add_box {wire x0 y0 x1 y1} {
+  global dbu tm2_layer
+  odb::dbSBox_create $wire $tm2_layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
-  add_tap $net $x0 0 $x1 $tap_length
-  return $wire
 }
 
-# Single-cut vias in an array, where a stub covers TopMetal1 of its own net
+# Single-cut vias in an array, where TopMetal2 covers TopMetal1 of its own net
 proc add_landing {wire landing} {
   global dbu tm2_via via_pitch via_enclosure
   lassign $landing x0 y0 x1 y1
@@ -93,53 +89,57 @@ proc pin_shapes {inst pin layer} {
   return [lsort -real -index 0 $shapes]
 }
 
-# VDD_SW and VSS stubs under slices 1 to 3
-# The VDD_SW stub runs straight up into the lowest VDD_SW strap; the grid
-# would stop that strap short of it, so its last part is drawn after the grid.
-# The VSS stub beside it ends on two of the slice's VSS straps.
+# South buses of slices 1 to 3
+# A tap's current would otherwise enter a slice through the one strap that its
+# stub meets, and reach the rest over the slice's narrow TopMetal1 straps. So
+# each stub opens into a bus as tall as the strip between the south straps and
+# the slice band, landed on every slice strap of its net beneath it. VDD_SW's
+# bus runs west from the slice's centre and VSS's east, and the VDD_SW stub
+# also climbs into the lowest VDD_SW strap.
 set slice_band_y [expr {$margin_south + $tap_stub_overlap + $tm2_width / 2.0 + $tm2_spacing}]
+set bus_y0 [expr {2 * $south_strap_width + 2 * $tm2_spacing}]
+set bus_y1 [expr {$margin_south + $tap_stub_overlap}]
 set slice_landings {}
 set switched_joins {}
 foreach name [lrange $slices 1 end] {
-  set index [lsearch $slices $name]
   set inst [$block findInst $name]
   set box [$inst getBBox]
   set slice_x0 [expr {[$box xMin] / double($dbu)}]
   set slice_x1 [expr {[$box xMax] / double($dbu)}]
-  set stub_top [expr {[$box yMin] / double($dbu) + $tap_stub_overlap}]
+  set centre [expr {($slice_x0 + $slice_x1) / 2.0}]
 
-  # Widest stretch of the south edge without sample rows
-  lassign [lindex $sample_spans $index] span_x0 span_x1
-  set free [list [list $slice_x0 [expr {$span_x0 - $sample_row_margin}]] \
-    [list [expr {$span_x1 + $sample_row_margin}] $slice_x1]]
-  set free [lindex [lsort -real -decreasing -index 2 [lmap stretch $free {
-    list {*}$stretch [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
-  }]] 0]
-  lassign $free free_x0 free_x1
-
-  set x0 [expr {$free_x0 + $tm2_spacing}]
-  set x1 [expr {$x0 + $switched_stub_width}]
-  set wire [add_stub [$block findNet $switched_net] $x0 $x1 $stub_top]
-  lappend switched_joins $wire [list $x0 $stub_top $x1 [expr {$slice_band_y + $tm2_width / 2.0}]]
-
-  # The VSS stub starts right beside it, so that no piece of the south
-  # straps is left between the two.
-  set x0 [expr {$x1 + $tm2_spacing}]
-  set straps {}
-  foreach shape [pin_shapes $inst $ground_net $tm1_layer] {
-    if {[lindex $shape 0] >= $x0 + 1.0 && [lindex $shape 1] < $stub_top - $tap_stub_overlap / 2.0} {
-      lappend straps $shape
+  foreach net_name [list $switched_net $ground_net] {
+    set net [$block findNet $net_name]
+    if {$net_name eq $switched_net} {
+      set stub_x0 [expr {$centre - $tm2_spacing / 2.0 - $tap_stub_width}]
+      set stub_x1 [expr {$centre - $tm2_spacing / 2.0}]
+      set span [list $slice_x0 $stub_x1]
+    } else {
+      set stub_x0 [expr {$centre + $tm2_spacing / 2.0}]
+      set stub_x1 [expr {$stub_x0 + $tap_stub_width}]
+      set span [list $stub_x0 $slice_x1]
     }
-  }
-  set landings [lrange $straps 0 1]
-  set x1 [expr {[lindex $landings 1 2] + 1.0}]
-  if {[llength $landings] < 2 || $x1 > $free_x1 - $tm2_spacing} {
-    error "no room for the $ground_net tap of $name between x $free_x0 and $free_x1"
-  }
-  set wire [add_stub [$block findNet $ground_net] $x0 $x1 $stub_top]
-  foreach landing $landings {
-    lassign $landing lx0 ly0 lx1 ly1
-    lappend slice_landings $wire [list $lx0 $ly0 $lx1 $stub_top]
+    set wire [odb::dbSWire_create $net ROUTED]
+    add_box $wire $stub_x0 0.0 $stub_x1 $bus_y1
+    add_box $wire [lindex $span 0] $bus_y0 [lindex $span 1] $bus_y1
+    set tap_x [expr {($stub_x0 + $stub_x1) / 2.0}]
+    add_tap $net [expr {$tap_x - $tap_length / 2.0}] 0.0 [expr {$tap_x + $tap_length / 2.0}] $tap_length
+    puts [format "grid: %s south tap at (%.2f, %.2f)" $net_name $tap_x [expr {$tap_length / 2.0}]]
+
+    set straps 0
+    foreach shape [pin_shapes $inst $net_name $tm1_layer] {
+      lassign $shape lx0 ly0 lx1 ly1
+      if {$lx0 >= [lindex $span 0] + $via_enclosure && $lx1 <= [lindex $span 1] - $via_enclosure && $ly0 < $bus_y1 - 2 * $via_pitch} {
+        lappend slice_landings $wire [list $lx0 [expr {max($ly0, $bus_y0)}] $lx1 $bus_y1]
+        incr straps
+      }
+    }
+    if {$straps == 0} {
+      error "the $net_name bus of $name meets none of the slice's straps"
+    }
+    if {$net_name eq $switched_net} {
+      lappend switched_joins $wire [list $stub_x0 $bus_y1 $stub_x1 [expr {$slice_band_y + $tm2_width / 2.0}]]
+    }
   }
 }
 
@@ -234,7 +234,7 @@ foreach {wire landing} $slice_landings {
   add_landing $wire $landing
 }
 foreach {wire join} $switched_joins {
-  odb::dbSBox_create $wire $tm2_layer {*}[lmap value $join {expr {round($value * $dbu)}}] STRIPE
+  add_box $wire {*}$join
 }
 
 # VDD taps where its south strap crosses the gap straps

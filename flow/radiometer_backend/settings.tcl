@@ -99,7 +99,7 @@ set macro_strap_offset 4.0
 set tm2_spacing 6.0
 set south_strap_width 8.0
 set tap_length 20.0
-set switched_stub_width 20.0
+set tap_stub_width 30.0
 set tap_stub_overlap 40.0
 
 # Scan
