@@ -34,6 +34,35 @@ scan::stitch -chains $scan_chains -clock $clock_port -exclude $scan_exclude \
 # Every port gets its own buffer, and every tied pin its own tie cell, because one tie cell for many pins
 # drives reset pins all over the band with slow edges
 buffer_ports
+
+# Timing-driven placement already buffered some ports and left the buffer at
+# its loads' centroid, up to a millimetre from the pin. That wire stays on the
+# port net, where the slice's timing view can only show it as pin capacitance.
+# So each port's own buffer moves to its pin, and the port net is frozen.
+# The scan ports keep the buffers that the stitching placed.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name eq $clock_port
+      || [string match scan_* $name] || $name in $test_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  set_dont_touch [get_nets -of_objects [get_ports $name]]
+}
 foreach tie $tie_outputs {
   repair_tie_fanout $tie
 }
