@@ -20,15 +20,15 @@ radiometer_slice,bench_cycles,22688
 radiometer_slice,bench_stream_msps,230.02
 radiometer_slice,bench_window_end_ns,49602
 radiometer_slice,bench_window_start_ns,45150
-radiometer_slice,cell_area_um2,282039
+radiometer_slice,cell_area_um2,282014
 radiometer_slice,core_area_um2,1.39252e+06
 radiometer_slice,die_area_um2,1.41449e+06
 radiometer_slice,excepted_endpoints,0
 radiometer_slice,exceptions,6
-radiometer_slice,hold_slack_ns,0.059807
+radiometer_slice,hold_slack_ns,0.06579
 radiometer_slice,period_ns,8.695
-radiometer_slice,power_mw,45.6517
-radiometer_slice,setup_slack_ns,1.04125
+radiometer_slice,power_mw,45.6804
+radiometer_slice,setup_slack_ns,1.14377
 radiometer_slice,synth_cells,12746
 radiometer_slice,timed_endpoints,15531
-radiometer_slice,wire_length_um,1.34941e+06
+radiometer_slice,wire_length_um,1.34907e+06
