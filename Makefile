@@ -327,8 +327,19 @@ flat_timing:
 	exit $$status
 
 # Maps of the static drop on every rail, from the sign-off's voltage files
+# The top's VDD_SW and VSS reach the slices only at four pins each, so their
+# maps are drawn from every node of the rail, estimated from the IR run's currents.
+IR_RUN := build/signoff/radiometer_backend
 ir_maps:
-	python3 scripts/ir_maps.py --out build/ir_maps
+	@mkdir -p build/ir_maps/nodes
+	for rail in VDD_SW VSS; do \
+	  python3 scripts/ir_segments.py --ir-dir $(IR_RUN)/ir --def $(IR_RUN)/layout/final.def \
+	    --lef $(SLICE_VIEWS)/radiometer_slice.lef --net $$rail --volts 1.08 --limit-pct 1.0 --out build/ir_maps/nodes \
+	    > build/ir_maps/nodes/$$rail.log || { tail -n 5 build/ir_maps/nodes/$$rail.log; exit 1; }; \
+	  tail -n 1 build/ir_maps/nodes/$$rail.log; \
+	done
+	python3 scripts/ir_maps.py --out build/ir_maps \
+	  --nodes radiometer_backend:VDD_SW=build/ir_maps/nodes --nodes radiometer_backend:VSS=build/ir_maps/nodes
 
 # Each own check must fail on its bad input in tests/cases/, for the reason given
 CASES := tests/cases
@@ -349,6 +360,7 @@ own_cases:
 	expect_failure scan_shift_bad_held "$(GATE_SIMULATION) -f build/own_cases/bad_held/files.f +incdir+build/own_cases/bad_held --top scan_shift_tb --seed 1" "held in test mode changed"; \
 	expect_failure scan_chains_bad_swapped "python3 scripts/scan_chains.py $(CASES)/scan_shift/bad_swapped.v --top radiometer_slice" "starts at scan_in.1. and ends at scan_out.2."; \
 	expect_failure ir_maps "python3 scripts/ir_maps.py --signoff-dir $(CASES)/ir_maps/signoff --out build/own_cases/ir_maps" "both levels +VDD_SW .*FAIL"; \
+	expect_failure ir_segments "python3 scripts/ir_segments.py --ir-dir $(CASES)/ir_segments/ir --def $(CASES)/ir_segments/top.def --lef $(CASES)/ir_segments/block.lef --net VDD_SW --volts 1.08 --limit-pct 1.0 --out build/own_cases/ir_segments" "FAIL, the estimate differs"; \
 	expect_failure flat_timing_spef "CORNER=slow MODE=func TOP_SPEF=$(CASES)/flat_timing/top_without_nets.spef FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "driven nets have no parasitics"; \
 	expect_failure flat_timing_slack "CORNER=slow MODE=func FLAT_TIMING_SDC=$(CASES)/flat_timing/tight_clock.sdc FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "FAIL, setup -"; \
 	sed -f $(CASES)/power_cycle/open_clamp.sed $(lastword $(POWER_CYCLE_NETLISTS)) > build/own_cases/open_clamp.v; \

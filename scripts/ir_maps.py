@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Maps of the static drop on every rail of both levels, and the drops held to their shares."""
+"""Maps of the static drop on every rail of both levels, and the drops held to their shares.
+
+A rail's map is drawn from the sign-off's pin voltages. Where a folder of
+node drops from ir_segments.py is given for a level, its rail is drawn from
+those instead, which cover every wire of the rail (the top's VDD_SW has no
+pin but the four slices). The figures are always the sign-off's own.
+"""
 
 import argparse
 import csv
@@ -46,6 +52,21 @@ def read_drops(path, volts):
         raise SystemExit(f"ir_maps: {path} has no instance voltages")
     ground = sum(point[2] for point in points) / len(points) < volts / 2
     return [(x, y, voltage if ground else volts - voltage) for x, y, voltage in points], ground
+
+
+def read_nodes(path):
+    """(x, y, drop in volts) of every node that ir_segments.py reached."""
+    if not path.is_file():
+        raise SystemExit(f"ir_maps: {path} is missing")
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        try:
+            points = [(float(row["x_um"]), float(row["y_um"]), float(row["drop_v"])) for row in reader]
+        except (KeyError, ValueError):
+            raise SystemExit(f"ir_maps: {path} is not understood")
+    if not points:
+        raise SystemExit(f"ir_maps: {path} holds no node")
+    return points
 
 
 # Colour scale from dark blue through green and yellow to red
@@ -118,7 +139,12 @@ def main():
     parser.add_argument("--signoff-dir", default="build/signoff", help="sign-off results, one folder a level")
     parser.add_argument("--limits-dir", default="signoff", help="the levels' limits files")
     parser.add_argument("--out", default="build/ir_maps")
+    parser.add_argument("--nodes", action="append", default=[], metavar="LEVEL:RAIL=DIR",
+                        help="node drops of a rail from ir_segments.py, drawn in place of the pin voltages")
+    parser.add_argument("--margin", type=float, default=1.25, help="peak power over the workload's, for the specification's bar")
+    parser.add_argument("--specification-pct", type=float, default=2.0)
     args = parser.parse_args()
+    node_dirs = dict(item.split("=", 1) for item in args.nodes)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -140,11 +166,18 @@ def main():
             results[(level, rail)] = share
             ok = share <= limit_pct
             failed += not ok
+            shown, source = points, "pin voltages"
+            if f"{level}:{rail}" in node_dirs:
+                shown, source = read_nodes(Path(node_dirs[f"{level}:{rail}"]) / f"{rail}.nodes.csv"), "every node of the rail"
             picture = out / f"{level}_{rail}.png"
-            draw(picture, points, volts * limit_pct / 100,
+            draw(picture, shown, volts * limit_pct / 100,
                  f"{level} {rail}: worst {1e3 * drop:.2f} mV ({share:.3f}%) of {volts:g} V")
+            with open(out / f"{level}_{rail}.csv", "w", newline="") as stream:
+                writer = csv.writer(stream)
+                writer.writerow(["x_um", "y_um", "drop_v"])
+                writer.writerows((f"{x:.3f}", f"{y:.3f}", f"{value:.4e}") for x, y, value in shown)
             print(f"{level:<20} {rail:<7} {1e3 * drop:>8.2f} mV {share:>6.3f}% {limit_pct:>5.2f}%  ({x:g}, {y:g}) um"
-                  f"{'' if ok else '  FAIL'}, map {picture}")
+                  f"{'' if ok else '  FAIL'}, map of {source} {picture}")
 
     # A slice cell sees the top's drop at the slice's pins on top of its own.
     slice_limit = tomllib.loads((Path(args.limits_dir) / "radiometer_slice.limits.toml").read_text())["limits"]["ir_drop_pct"]
@@ -159,6 +192,11 @@ def main():
         ok = total <= slice_limit + top_limit + 1e-9
         failed += not ok
         print(f"{'both levels':<20} {rail:<7} {'':>11} {total:>6.3f}% {slice_limit + top_limit:>5.2f}%{'' if ok else '  FAIL'}")
+        peak = args.margin * total
+        ok = peak <= args.specification_pct + 1e-9
+        failed += not ok
+        print(f"{'at ' + format(args.margin, 'g') + ' times peak':<20} {rail:<7} {'':>11} {peak:>6.3f}% {args.specification_pct:>5.2f}%"
+              f"{'' if ok else '  FAIL'}")
 
     print(f"ir_maps: {len(results)} maps, {failed} failed")
     return 1 if failed else 0

@@ -313,25 +313,32 @@ def main():
         for node, value in sorted(drop.items()):
             writer.writerow([*node, f"{value:.4e}"])
 
-    # Map of the worst node drop in each 10 um bin, on the scale of the level's share
+    # Map of the worst node drop in each bin, on the scale of the level's share.
+    # Bins between straps take the nearest strap's value, up to 24 um away.
+    import numpy
     xs = [node[1] for node in drop]
     ys = [node[2] for node in drop]
     x0, y0 = min(xs), min(ys)
-    columns = max(1, int((max(xs) - x0) / 10) + 1)
-    rows = max(1, int((max(ys) - y0) / 10) + 1)
-    scale = max(1, math.ceil(columns / 800))
-    columns, rows = math.ceil(columns / scale), math.ceil(rows / scale)
-    worst = [None] * (columns * rows)
+    step = max(2.0, (max(xs) - x0) / 1800)
+    columns = int((max(xs) - x0) / step) + 1
+    rows = int((max(ys) - y0) / step) + 1
+    worst = numpy.full((rows, columns), numpy.nan)
     for node, value in drop.items():
-        index = (rows - 1 - int((node[2] - y0) / 10 / scale)) * columns + int((node[1] - x0) / 10 / scale)
-        if worst[index] is None or value > worst[index]:
-            worst[index] = value
+        row, column = rows - 1 - int((node[2] - y0) / step), int((node[1] - x0) / step)
+        if numpy.isnan(worst[row, column]) or value > worst[row, column]:
+            worst[row, column] = value
+    filled = worst.copy()
+    for _ in range(int(24 / step)):
+        for axis in (0, 1):
+            for shift in (1, -1):
+                moved = numpy.roll(filled, shift, axis=axis)
+                gap = numpy.isnan(filled) & ~numpy.isnan(moved)
+                filled[gap] = moved[gap]
     limit = args.volts * args.limit_pct / 100
-    pixels = [(40, 40, 40) if value is None else colour(value / limit) for value in worst]
-    bar = [(255, 255, 255)] * (columns * 4) + [colour(column / max(1, columns - 1)) for _ in range(12) for column in range(columns)]
-    write_png(out / f"{args.net}.png", pixels + bar, columns, rows + 16)
-
-    report.append(f"map {out / (args.net + '.png')}: {10 * scale} um a pixel, colour scale 0 to {1e3 * limit:.1f} mV")
+    pixels = [(40, 40, 40) if numpy.isnan(value) else colour(value / limit) for value in filled.ravel()]
+    bar = [(255, 255, 255)] * (columns * 6) + [colour(column / max(1, columns - 1)) for _ in range(20) for column in range(columns)]
+    write_png(out / f"{args.net}.png", pixels + bar, columns, rows + 26)
+    report.append(f"map {out / (args.net + '.png')}: {step:g} um a pixel, colour scale 0 to {1e3 * limit:.1f} mV")
     report.append(f"ir_segments {args.net}: {'FAIL, the estimate differs from the IR run' if failed else 'estimate agrees with the IR run'}")
     (out / f"{args.net}.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
