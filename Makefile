@@ -128,10 +128,16 @@ xcheck:
 	$(call run_logged,$(FOUR_STATE_SIMULATION) -f build/xcheck/files.f --top xcheck_tb --seed 1,build/xcheck/sim.log)
 	@tail -n 1 build/xcheck/sim.log
 
-# Layout picture of a level's final layout, four microns a pixel
+# Layout picture of a level's final layout, and of the top's TopMetal1 and
+# TopMetal2 grid with its taps. The top is drawn 2,000 pixels wide and the
+# tall slice 1,100, and both are cut to 128 colours to keep the files small.
+radiometer_slice_PICTURE_WIDTH := 1100
+radiometer_backend_PICTURE_WIDTH := 2000
 picture: $(DIR)/6_final.odb
-	PICTURE_RESOLUTION=4 PICTURE_SETTINGS=flow/$(LEVEL)/settings.tcl PICTURE_DEF=$(DIR)/6_final.def \
-	PICTURE_PNG=$(DIR)/layout.png FLOW_LEVEL_DIR=$(DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(DIR)/picture.log 2>&1
+	$(if $(filter radiometer_backend,$(LEVEL)),python3 scripts/grid_picture.py $(DIR)/6_final.def $(DIR)/grid.png --um-per-pixel 1.87)
+	PICTURE_WIDTH=$($(LEVEL)_PICTURE_WIDTH) PICTURE_SETTINGS=flow/$(LEVEL)/settings.tcl PICTURE_DEF=$(DIR)/6_final.def \
+	PICTURE_PNG=$(DIR)/layout_full.png FLOW_LEVEL_DIR=$(DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(DIR)/picture.log 2>&1
+	convert $(DIR)/layout_full.png -colors 128 PNG8:$(DIR)/layout.png
 
 # TopMetal2 spacing (TM2.bR) and the supply of every top cell, on the top's final layout
 top_layout_checks: build/radiometer_backend/6_final.odb

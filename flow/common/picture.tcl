@@ -20,4 +20,8 @@ foreach group {Power Ground} {
   lappend options -display_option [list "Nets/$group" false]
 }
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 1.0}]
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set block [ord::get_db_block]
+  set resolution [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron]) / $::env(PICTURE_WIDTH)}]
+}
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
