@@ -3,19 +3,19 @@ radiometer_backend,bench_cycles,176408
 radiometer_backend,bench_stream_msps,230.02
 radiometer_backend,bench_window_end_ns,652574
 radiometer_backend,bench_window_start_ns,650566
-radiometer_backend,cell_area_um2,256349
+radiometer_backend,cell_area_um2,265554
 radiometer_backend,core_area_um2,9.2635e+06
 radiometer_backend,die_area_um2,9.32347e+06
 radiometer_backend,excepted_endpoints,954
 radiometer_backend,exceptions,45
-radiometer_backend,hold_slack_ns,0.071947
+radiometer_backend,hold_slack_ns,0.089198
 radiometer_backend,max_delays_ns,28
 radiometer_backend,period_ns,8.695
-radiometer_backend,power_mw,205.588
-radiometer_backend,setup_slack_ns,0.292403
+radiometer_backend,power_mw,206.594
+radiometer_backend,setup_slack_ns,0.645676
 radiometer_backend,synth_cells,8998
 radiometer_backend,timed_endpoints,32243
-radiometer_backend,wire_length_um,1.91398e+06
+radiometer_backend,wire_length_um,1.95106e+06
 radiometer_slice,bench_cycles,22688
 radiometer_slice,bench_stream_msps,230.02
 radiometer_slice,bench_window_end_ns,49602
