@@ -203,3 +203,43 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 256,349 (67.1%)
+   * - :doc:`slice_outline` (421 rows, 6 um supply pins, full clock leaf)
+     - slice
+     - whole sign-off, FAIL on electrical
+     - sign-off
+     - 0.959
+     - 0
+     - 0.066
+     - not recorded
+     - 0
+     - 281,400 (51.8%)
+   * - :doc:`slice_outline` (port buffers at the pins)
+     - slice
+     - whole sign-off, PASS
+     - sign-off
+     - 1.144
+     - 0
+     - 0.066
+     - not recorded
+     - 0
+     - 282,014 (51.8%)
+   * - :doc:`top_grid_ir` (south taps under the slices' centres)
+     - top
+     - routed, IR run only
+     - flow
+     - 0.263
+     - 0
+     - 0.061
+     - not recorded
+     - 0
+     - 264,774 (67.7%)
+   * - :doc:`top_signoff` (third run, on the final slice)
+     - top
+     - whole sign-off, PASS
+     - sign-off
+     - 0.646
+     - 0
+     - 0.089
+     - not recorded
+     - 0
+     - 265,554 (67.7%)

@@ -150,3 +150,427 @@ TopMetal2 spacing and the top supplies pass.
    * - Top cells placed
      - 12,804
      - 12,606
+
+Third whole run: SIGNOFF PASS
+=============================
+
+The third run judged the top rebuilt on the slice of ``runs/slice_outline.rst``
+(421 rows, 6 um supply pins, port buffers at the pins), with the VDD_SW and
+VSS south taps under the slices' centres (``runs/top_grid_ir.rst``) and the
+top bench's new runs (exact BIST length, table writes around the reload,
+the cold antenna). The pending list was empty::
+
+  PASS  slack        90 of 90 items passed
+  PASS  ir           3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+        all 86.667 % (at least 85), 26 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+  PASS  lvs          12 of 12 items passed, 1650 s
+  PASS  drc          3 of 3 items passed, 1948 s
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+        note: density was not checked
+  PASS  levels       1 of 1 items passed
+  PASS  goals        2 of 2 items passed
+  SIGNOFF PASS radiometer_backend: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run
+     - Third run
+   * - Verdict
+     - open on ir and mutants
+     - PASS
+   * - Setup / hold slack
+     - 0.292 / 0.072 ns
+     - 0.646 / 0.089 ns
+   * - Static IR, VDD / VDD_SW / VSS
+     - 0.18% / 1.22% / 1.26%
+     - 0.17% / 0.60% / 0.63%
+   * - Mutants, all / control
+     - 25 / 17 of 30 / 20
+     - 26 / 17 of 30 / 20
+   * - Power in the window
+     - 205.6 mW
+     - 206.6 mW
+   * - Die (bounding box)
+     - 9,323,464 um\ :sup:`2`
+     - 9,323,464 um\ :sup:`2` (goal 9,350,000)
+   * - Top cells placed
+     - 12,606
+     - 13,374
+
+Four top mutants survive, each explained in the test plan: slice 3's BIST
+ending early cannot be seen while all four slices run BIST in step, two
+registers that lose their reset take 0 anyway during reset, and coefficient
+writes that reach a slice while the clamps are closed are ignored or sent
+again by the reload.
+
+The project's own checks on this layout, run from the same build: flat
+timing passes at both corners in all four modes (least setup +0.462 ns slow,
+least hold +0.064 ns fast), clamps (452 clamps on one register), scan shift
+through all 21 chains, the power cycle, TopMetal2 spacing and the top
+supplies pass, and both levels' timing views lie within 13 ps of flat timing
+(``runs/handoff_views.rst``).
+
+Worst paths
+-----------
+
+The three worst setup and hold paths of each mode at the slow and fast
+corners, from the run's timing reports (``scripts/worst_paths.py``). Across
+all modes the hold margin is in writes into the readout buffer, whose clock
+arrives early, and the setup margin in the capture mode's reset path to the
+readout buffer's clock gates, which starts at ``smp_rst_n`` with half the
+period as its input budget. In the functional mode the least setup slack is
+a slice's scan output leaving by a top scan port, and next the clamp
+enable's fan-out to the top's scan outputs. No path near the limit is held
+by a long wire (over 30% of its delay in wires). The shift mode's setup
+paths are register port data held across the clock boundary under their
+maximum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Slack (ns)
+     - Start
+     - End
+     - Limited by
+   * - capture
+     - slow
+     - setup
+     - 0.646
+     - ``smp_rst_n``
+     - ``u_readout_buffer.u_capture_gate0.u_cell``
+     - port budget
+   * - capture
+     - slow
+     - setup
+     - 0.663
+     - ``smp_rst_n``
+     - ``u_readout_buffer.u_capture_gate1.u_cell``
+     - port budget
+   * - capture
+     - slow
+     - setup
+     - 0.955
+     - ``u_slice1``
+     - ``scan_out[7]``
+     - slice boundary, port budget
+   * - capture
+     - slow
+     - hold
+     - 0.293
+     - ``u_readout_buffer.write_data0[22]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - capture
+     - slow
+     - hold
+     - 0.300
+     - ``u_readout_buffer.write_data0[19]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - capture
+     - slow
+     - hold
+     - 0.305
+     - ``u_memory_bist.bist_pattern$_DFFE_PN0P_``
+     - ``u_coefficient_table.u_table0.u_macro``
+     - macro access
+   * - capture
+     - fast
+     - setup
+     - 2.645
+     - ``smp_rst_n``
+     - ``u_readout_buffer.u_capture_gate1.u_cell``
+     - port budget
+   * - capture
+     - fast
+     - setup
+     - 2.655
+     - ``smp_rst_n``
+     - ``u_readout_buffer.u_capture_gate0.u_cell``
+     - port budget
+   * - capture
+     - fast
+     - setup
+     - 2.781
+     - ``u_slice3``
+     - ``scan_out[15]``
+     - slice boundary, port budget
+   * - capture
+     - fast
+     - hold
+     - 0.089
+     - ``u_readout_buffer.write_data0[7]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - capture
+     - fast
+     - hold
+     - 0.092
+     - ``u_readout_buffer.write_data0[14]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - capture
+     - fast
+     - hold
+     - 0.096
+     - ``u_readout_buffer.write_data1[38]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer1.u_macro``
+     - macro access
+   * - func
+     - slow
+     - setup
+     - 0.955
+     - ``u_slice1``
+     - ``scan_out[7]``
+     - slice boundary, port budget
+   * - func
+     - slow
+     - setup
+     - 0.978
+     - ``u_power_sequencer.clamp_open$_DFFE_PP0P_``
+     - ``scan_out[13]``
+     - clamp enable, port budget
+   * - func
+     - slow
+     - setup
+     - 0.982
+     - ``u_power_sequencer.clamp_open$_DFFE_PP0P_``
+     - ``scan_out[12]``
+     - clamp enable, port budget
+   * - func
+     - slow
+     - hold
+     - 0.293
+     - ``u_readout_buffer.write_data0[22]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - func
+     - slow
+     - hold
+     - 0.300
+     - ``u_readout_buffer.write_data0[19]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - func
+     - slow
+     - hold
+     - 0.305
+     - ``u_memory_bist.bist_pattern$_DFFE_PN0P_``
+     - ``u_coefficient_table.u_table0.u_macro``
+     - macro access
+   * - func
+     - fast
+     - setup
+     - 2.781
+     - ``u_slice3``
+     - ``scan_out[15]``
+     - slice boundary, port budget
+   * - func
+     - fast
+     - setup
+     - 2.837
+     - ``u_slice1``
+     - ``scan_out[7]``
+     - slice boundary, port budget
+   * - func
+     - fast
+     - setup
+     - 2.851
+     - ``u_power_sequencer.clamp_open$_DFFE_PP0P_``
+     - ``scan_out[12]``
+     - clamp enable, port budget
+   * - func
+     - fast
+     - hold
+     - 0.089
+     - ``u_readout_buffer.write_data0[7]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - func
+     - fast
+     - hold
+     - 0.092
+     - ``u_readout_buffer.write_data0[14]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - func
+     - fast
+     - hold
+     - 0.096
+     - ``u_readout_buffer.write_data1[38]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer1.u_macro``
+     - macro access
+   * - off
+     - slow
+     - setup
+     - 0.985
+     - ``u_stream_formatter.tag3[10]$_DFF_PN0_``
+     - ``u_stream_formatter.queue[2][23]$_DFFE_PN0P_``
+     - logic depth
+   * - off
+     - slow
+     - setup
+     - 0.986
+     - ``u_stream_formatter.tag3[10]$_DFF_PN0_``
+     - ``u_stream_formatter.queue[3][23]$_DFFE_PN0P_``
+     - logic depth
+   * - off
+     - slow
+     - setup
+     - 0.992
+     - ``u_stream_formatter.tag3[10]$_DFF_PN0_``
+     - ``u_stream_formatter.queue[3][25]$_DFFE_PN0P_``
+     - logic depth
+   * - off
+     - slow
+     - hold
+     - 0.293
+     - ``u_readout_buffer.write_data0[22]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - off
+     - slow
+     - hold
+     - 0.300
+     - ``u_readout_buffer.write_data0[19]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - off
+     - slow
+     - hold
+     - 0.305
+     - ``u_memory_bist.bist_pattern$_DFFE_PN0P_``
+     - ``u_coefficient_table.u_table0.u_macro``
+     - macro access
+   * - off
+     - fast
+     - setup
+     - 2.935
+     - ``scan_in[14]``
+     - ``u_slice3``
+     - slice boundary, port budget
+   * - off
+     - fast
+     - setup
+     - 2.961
+     - ``scan_in[11]``
+     - ``u_slice2``
+     - slice boundary, port budget
+   * - off
+     - fast
+     - setup
+     - 2.974
+     - ``scan_in[8]``
+     - ``u_slice2``
+     - slice boundary, port budget
+   * - off
+     - fast
+     - hold
+     - 0.089
+     - ``u_readout_buffer.write_data0[7]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - off
+     - fast
+     - hold
+     - 0.092
+     - ``u_readout_buffer.write_data0[14]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer0.u_macro``
+     - macro access
+   * - off
+     - fast
+     - hold
+     - 0.096
+     - ``u_readout_buffer.write_data1[38]$_DFFE_PN0P_``
+     - ``u_readout_buffer.u_buffer1.u_macro``
+     - macro access
+   * - shift
+     - slow
+     - setup
+     - 6.765
+     - ``u_register_port.held_write_data[5]$_DFFE_PN0P_``
+     - ``u_register_port.access_write_data[5]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - slow
+     - setup
+     - 6.814
+     - ``u_register_port.held_write_data[6]$_DFFE_PN0P_``
+     - ``u_register_port.access_write_data[6]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - slow
+     - setup
+     - 6.827
+     - ``u_register_port.held_write_data[7]$_DFFE_PN0P_``
+     - ``u_register_port.access_write_data[7]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - slow
+     - hold
+     - 0.323
+     - ``axis_tready``
+     - ``u_stream_formatter.axis_tvalid$_DFFE_PN0P_``
+     - port budget
+   * - shift
+     - slow
+     - hold
+     - 0.347
+     - ``g_isolation[0].u_isolation.dump_data_q[95]$_DFF_PN0_``
+     - ``g_isolation[0].u_isolation.pair_start_q$_DFF_PN0_``
+     - logic depth
+   * - shift
+     - slow
+     - hold
+     - 0.356
+     - ``u_dump_collector.g_stage[1].part_q$_DFF_PN0_``
+     - ``u_dump_collector.last_part[1]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - fast
+     - setup
+     - 7.531
+     - ``u_register_port.held_write_data[5]$_DFFE_PN0P_``
+     - ``u_register_port.access_write_data[5]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - fast
+     - setup
+     - 7.547
+     - ``u_register_port.held_write_data[6]$_DFFE_PN0P_``
+     - ``u_register_port.access_write_data[6]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - fast
+     - setup
+     - 7.552
+     - ``u_register_port.held_write_data[9]$_DFFE_PN0P_``
+     - ``u_register_port.access_write_data[9]$_DFFE_PN0P_``
+     - logic depth
+   * - shift
+     - fast
+     - hold
+     - 0.113
+     - ``u_readout_buffer.capture0$_DFF_PN0_``
+     - ``u_readout_buffer.buffer0_data[54]$_DFF_PN0_``
+     - logic depth
+   * - shift
+     - fast
+     - hold
+     - 0.116
+     - ``axis_tready``
+     - ``u_stream_formatter.axis_tvalid$_DFFE_PN0P_``
+     - port budget
+   * - shift
+     - fast
+     - hold
+     - 0.118
+     - ``u_readout_buffer.capture1$_DFF_PN0_``
+     - ``u_readout_buffer.buffer1_data[53]$_DFF_PN0_``
+     - logic depth

@@ -1,0 +1,18 @@
+Pictures
+========
+
+Every picture here is generated and committed with its generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made by
+   * - ``radiometer_backend.png``, ``radiometer_slice.png``
+     - ``make picture LEVEL=...`` on the final layout (``flow/common/picture.tcl``)
+   * - ``radiometer_backend_grid.png``
+     - ``make picture LEVEL=radiometer_backend`` (``scripts/grid_picture.py``)
+   * - ``ir_top_VDD.png``, ``ir_top_VDD_SW.png``, ``ir_top_VSS.png``
+     - ``make ir_maps`` after the top's sign-off run (``scripts/ir_maps.py``, ``scripts/ir_segments.py``)
+   * - ``ir_top_VDD_SW_before.png``, ``ir_top_VSS_before.png``
+     - ``scripts/ir_segments.py`` on the IR run of the top recorded at commit ``e89aeff``
