@@ -15,11 +15,10 @@ never start a layout stage, because their stamp hashes those files and no
 rule of theirs rebuilds them. The top's views read the slice's views, which
 the top's layout was built with.
 
-Figures below come from the layouts in the build folder when the views were
-first built and checked (runs record *Hand-off views*). The layouts will be
-built again for the release, so the figures are to be read again from that
-run. Tap currents come from the last sign-off IR run, which was made on an
-earlier grid, and are not final.
+Figures below come from the final layouts of both levels, on which the
+sign-off command gave SIGNOFF PASS (runs records *Slice outline at 52% and
+wide supply pins* and *Whole sign-off of the top*, third run), and from the
+views built from them.
 
 Views
 -----
@@ -136,29 +135,25 @@ slack of each port and fails where they differ by more than 25 ps.
      - Top, setup / hold
      - Top, at
    * - slow
-     - -0.7 / +0.1 ps
-     - -52.4 / +48.8 ps
-     - ``sample1_valid`` / ``sample0_valid``
+     - -1.6 / +0.1 ps
+     - -12.9 / -7.5 ps
+     - ``scan_out[11]`` / ``sample2_channel[0]``
    * - typical
-     - -0.3 / -0.4 ps
-     - -51.7 / +50.7 ps
-     - ``sample0_valid``
+     - -1.5 / -0.4 ps
+     - -9.8 / -7.1 ps
+     - ``scan_out[15]`` / ``sample2_channel[5]``
    * - fast
-     - -0.4 / +0.1 ps
-     - -48.7 / +42.8 ps
-     - ``sample0_valid``
+     - -1.3 / +0.1 ps
+     - -6.3 / -6.1 ps
+     - ``scan_out[15]`` / ``sample2_channel[6]``
 
-A positive difference means that the view is optimistic. The slice's view
-matches its flat timing within 1 ps. The top's view matches within 10 ps at
-every port but the four ``sample{k}_valid`` inputs, where it is 52 ps
-pessimistic for setup and up to 51 ps optimistic for hold. The error comes
-from the slice's view in the top's context. Inside the slice,
-``sample_valid`` runs on a long wire (0.225 pF) to its first buffer, and the
-slice's Liberty view gives that as a lumped pin capacitance of 0.229 pF. The
-top's port buffer then drives a lumped load where the flat timing sees a
-resistive wire. ``sample{k}_sweep`` (0.048 pF) shows the same effect at
-3 ps. The chip must therefore add 50 ps of hold margin on
-``sample{k}_valid``, or time those four inputs flat.
+A positive difference means that the view is optimistic. Both levels' views
+are pessimistic or within 0.1 ps of flat timing at every synchronous port.
+An earlier slice left the buffer of ``sample_valid`` 1.2 mm from its pin, and
+the slice's view gave that wire as a lumped pin capacitance, which made the
+top's view 52 ps optimistic for hold at ``sample{k}_valid``. The slice's
+flow now keeps every port's buffer at its pin (runs record *Slice outline at
+52% and wide supply pins*).
 
 The asynchronous inputs (``smp_rst_n``, ``reg_rst_n``, ``power_good``) are
 bounded in the block by an 8 ns maximum delay from the pin, and a Liberty
@@ -258,8 +253,8 @@ on the west edge, and the chip's TopMetal2 rails must reach every tap. The
 block's static drop is measured with the taps as ideal sources, so the
 chip's own drop up to the taps adds to it. ``make tap_currents`` sums the
 current through each tap from the sign-off's IR run (``ir/NET.current.csv``)
-and checks that each rail's taps carry its whole current within 2%. The last
-run, at 1.08 V in the workload's peak window:
+and checks that each rail's taps carry its whole current within 2%. The
+final run, at 1.08 V in the workload's peak window:
 
 .. list-table::
    :header-rows: 1
@@ -269,25 +264,34 @@ run, at 1.08 V in the workload's peak window:
      - West taps (mA)
      - Total (mA)
    * - ``VDD``
-     - 0.36, 0.40, 0.36
-     - 5.89, 7.03, 7.71
-     - 21.75
+     - 0.34, 0.39, 0.40
+     - 5.68, 6.64, 8.65
+     - 22.10
    * - ``VDD_SW``
-     - 22.89, 25.46, 29.84
-     - 17.23, 44.31, 28.87
-     - 168.60
+     - 32.06, 32.24, 34.69
+     - 15.09, 33.90, 21.20
+     - 169.18
    * - ``VSS``
-     - 15.10, 17.55, 19.75
-     - 49.27, 55.29, 33.39
-     - 190.36
+     - 31.28, 30.54, 29.04
+     - 35.80, 40.95, 23.67
+     - 191.29
 
-Taps are listed west to east and south to north. These figures rest on a
-grid that has since been reworked, so they must be filled in again from the
-final sign-off run. The specification's limit is 1.25 times peak power, so
-the chip must size its rails for 1.25 times these currents.
+Taps are listed west to east and south to north. ``VDD``'s south taps are
+at x = 924.88, 1,852.24 and 2,779.60 um, ``VDD_SW``'s at 1,381.92, 2,309.28
+and 3,236.64 um and ``VSS``'s at 1,417.92, 2,345.28 and 3,272.64 um, under
+the centres of slices 1 to 3. The specification's limit is 1.25 times peak
+power, so the chip must size its rails for 1.25 times these currents.
 
-The drop maps of the three rails are built by ``make ir_maps`` from the
-sign-off's voltage files into ``build/ir_maps``.
+The block's static drop at peak, with the taps as ideal sources, is VDD
+0.17%, VDD_SW 0.60% and VSS 0.63% on the top's grid and 0.066% and 0.072%
+inside a slice. The sums, 0.66% on VDD_SW and 0.70% on VSS, are 0.83% and
+0.87% at 1.25 times peak, against the specification's 2% for block and chip
+together.
+
+The drop maps of the three rails of both levels are built by ``make
+ir_maps`` into ``build/ir_maps``, each as a picture and a CSV. The top's
+``VDD_SW`` and ``VSS`` maps cover every node of the rail, estimated from the
+IR run's currents and held to its slice pin voltages.
 
 Regulator handshake
 -------------------
@@ -380,8 +384,6 @@ Known limits
 
 * The kit has one set of extraction rules, so the three SPEFs of a level are
   alike and only the cells and SRAMs change with the corner.
-* The top's view is up to 51 ps optimistic for hold at ``sample{k}_valid``
-  (above).
 * Liberty views carry no path exceptions. Apart from the asynchronous inputs
   this touches only paths between the two clocks, which stay inside the
   register port.

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""TM2.bR on a layout: TopMetal2 lines wider than 5 um keep 5 um to their neighbours over parallel runs above 50 um."""
+"""TM2.bR on a layout: TopMetal2 lines wider than 5 um keep 5 um to their neighbours over parallel runs above 50 um.
+
+It also gives the layer's coverage of the die, which the kit bounds to 25 to
+70% over a whole chip (TM2.c, TM2.d), so that the block leaves the chip room
+on either side.
+"""
 
 import argparse
 import re
@@ -122,6 +127,7 @@ def main():
     parser.add_argument("--wide", type=float, default=5.0, help="width above which the rule applies, um")
     parser.add_argument("--space", type=float, default=5.0, help="least space, um")
     parser.add_argument("--run", type=float, default=50.0, help="parallel run above which the rule applies, um")
+    parser.add_argument("--density", type=float, nargs=2, default=(0.25, 0.70), help="least and most coverage of the die")
     arguments = parser.parse_args()
 
     shapes = read_shapes(arguments.def_file, arguments.layer)
@@ -132,10 +138,32 @@ def main():
     for a, b, gap, parallel in found[:20]:
         print(f"  {a[4]} ({a[0]:.2f} {a[1]:.2f} {a[2]:.2f} {a[3]:.2f}) and {b[4]} ({b[0]:.2f} {b[1]:.2f} {b[2]:.2f} {b[3]:.2f}):"
               f" {gap:.2f} um apart over {parallel:.1f} um")
-    verdict = "FAIL" if found else "PASS"
+    coverage = density(arguments.def_file, shapes)
+    low, high = arguments.density
+    dense = not low <= coverage <= high
+    print(f"  {arguments.layer} covers {100 * coverage:.1f}% of the die, against {100 * low:g} to {100 * high:g}%"
+          f"{'  FAIL' if dense else ''}")
+    verdict = "FAIL" if found or dense else "PASS"
     print(f"TM2 SPACING {verdict}: {len(shapes)} {arguments.layer} shapes, {len(found)} pairs closer than"
           f" {arguments.space} um over more than {arguments.run} um")
-    return 1 if found else 0
+    return 1 if found or dense else 0
+
+
+def density(path, shapes):
+    """Share of the die's bounding box that the shapes cover, on a 1 um raster."""
+    import numpy
+    text = open(path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text)
+    if not die:
+        raise SystemExit(f"TM2 SPACING FAIL: {path} has no DIEAREA")
+    corners = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    x0, y0 = min(x for x, _ in corners), min(y for _, y in corners)
+    x1, y1 = max(x for x, _ in corners), max(y for _, y in corners)
+    raster = numpy.zeros((int(y1 - y0) + 1, int(x1 - x0) + 1), dtype=bool)
+    for sx0, sy0, sx1, sy1, _ in shapes:
+        raster[max(0, round(sy0 - y0)):max(0, round(sy1 - y0)), max(0, round(sx0 - x0)):max(0, round(sx1 - x0))] = True
+    return raster.mean()
 
 
 if __name__ == "__main__":
