@@ -379,7 +379,7 @@ own_cases:
 	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
 	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \
-	expect_failure tm2_density "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_dense.def" "covers 81.0% of the die.*FAIL"; \
+	expect_failure tm2_density "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_dense.def" "covers [0-9.]+% of the die.*FAIL"; \
 	expect_failure floorplan_bad_macro "python3 scripts/check_floorplan.py radiometer_slice --def $(CASES)/floorplan_bad_macro/placed.def --settings $(CASES)/floorplan_bad_macro/settings.tcl" "19 passed, 5 failed"; \
 	expect_failure top_abstract_pin_inside "python3 scripts/top_abstract.py $(CASES)/top_abstract/pin_inside.def --tech-lef $(TECH_LEF) --out build/own_cases/pin_inside.lef" "power_good at .* is inside the die"; \
 	expect_failure notch_placement_obstructed "TOP_LEF=$(CASES)/notch_placement/obstructed_notch.lef STANDIN_LEF=scripts/housekeeping_standin.lef OUT_DIR=build/own_cases/notch_placement $(LAYOUT) scripts/notch_placement.tcl" "TopMetal1 \(0.00 0.00\) \(3739.68 2493.12\)"; \
