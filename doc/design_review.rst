@@ -222,8 +222,9 @@ Second reading
 Found in sign-off
 -----------------
 
-Two faults of the design showed only in the sign-off runs of the routed top,
-so the review of the plan could not have found them.
+Five faults of the design showed only in the sign-off runs of the routed
+levels or in the checks of their hand-off views, so the review of the plan
+could not have found them.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,29 @@ so the review of the plan could not have found them.
      - Every top macro is held idle while ``scan_en`` is high.
      - top bench, run ``scan``, on the final netlist in the sign-off's gate
        simulation
+   * - F3
+     - The top's static drop on ``VDD_SW`` and ``VSS`` was 1.22% and 1.26%
+       against its 1.0%. Half of it lay in the slices' 2.2 um TopMetal1 pins,
+       which hold one column of TopVia2 cuts where a TopMetal2 strap crosses
+       them, and along those pins to their centres. The south taps fed two
+       pins each at the slices' west ends.
+     - medium
+     - The slice's pins are 6 um wide (three columns of cuts), and each south
+       tap stands under a slice's centre and opens into a bus landed on every
+       pin of its net beneath it.
+     - sign-off IR check: 0.60% and 0.63% (``runs/top_grid_ir.rst``)
+   * - F4
+     - A macro clock buffer, hung on the slice's tree after it was built,
+       took a leaf buffer that already drove eight sinks, which broke the
+       library's fanout limit of 8.
+     - low
+     - The macro clock buffers skip a full tap.
+     - sign-off electrical check on the slice
+   * - F5
+     - Timing-driven placement left the slice's ``sample_valid`` buffer
+       1.2 mm from its pin, so the slice's timing view showed that wire as
+       0.229 pF of pin capacitance, and the top's view was 51 ps optimistic
+       for hold at ``sample{k}_valid``.
+     - low
+     - Every port's buffer is moved to its pin and the port net is frozen.
+     - ``make view_timing`` at both levels, within 13 ps of flat timing

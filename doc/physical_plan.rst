@@ -8,9 +8,10 @@ above its own sample pins, and the top fills the west leg above them. The
 slices set the size of everything, so we derive the slice first.
 
 Figures marked as estimates come from the macros' LEF and the planned cell
-counts. The *Measured* columns come from the whole sign-off runs of the
-slice and the top (run records *Whole sign-off of the slice* and *First whole
-sign-off of the top*), apart from synthesized cell counts.
+counts. The *Measured* columns come from the signed-off layouts of the
+slice and the top (run records *Slice outline at 52% and wide supply pins*
+and *Whole sign-off of the top*, third run), apart from synthesized cell
+counts.
 
 Die and core
 ------------
@@ -66,14 +67,14 @@ before the floorplan is frozen.
      - Measured
    * - Slice cells
      - 17,000, 320,000 um\ :sup:`2`
-     - 12,746 synthesized, 16,572 placed with scan, tree and repair,
-       281,889 um\ :sup:`2` (slice sign-off run)
+     - 12,746 synthesized, 16,631 placed with scan, tree and repair,
+       282,014 um\ :sup:`2` (slice sign-off run)
    * - Slice core
      - 875 x 1,671 um
-     - 875.04 x 1,580.04 um, 52.17% utilization routed
+     - 875.04 x 1,591.38 um (421 rows), 51.81% utilization routed
    * - Slice outline
      - 885 x 1,678 um
-     - 884.64 x 1,587.60 um
+     - 884.64 x 1,598.94 um (1,414,486 um\ :sup:`2`)
    * - Slice origins (south-west corners)
      - x = 30, 955, 1,880, 2,805 um; y = 30 um
      - x = 30.24 um plus multiples of the 927.36 um pitch, gaps of
@@ -87,7 +88,7 @@ before the floorplan is frozen.
      - west edge at x = 2,243.52 um, lower edge at y = 1,869.84 um
    * - Channel under the notch
      - about 150 um (y = 1,708 to 1,860 um)
-     - 252 um (slice tops at y = 1,617.84 um)
+     - 240.66 um (slice tops at y = 1,629.18 um)
    * - Top macros
      - two 1P 256x64 (784.48 x 118.78 um) and two 1P 512x32
        (416.64 x 191.34 um), 345,800 um\ :sup:`2`
@@ -95,7 +96,7 @@ before the floorplan is frozen.
    * - Top cells
      - 13,000 of its own, about 245,000 um\ :sup:`2`, plus 452 clamps
        (4,100 um\ :sup:`2`)
-     - 8,837 synthesized, 12,804 routed, 258,792 um\ :sup:`2`
+     - 8,998 synthesized, 13,374 routed, 265,554 um\ :sup:`2`
    * - Top utilization
      - about 30% of the west leg, the channel and the gaps
      - 67.2% of the core with the slices and SRAMs counted
@@ -233,6 +234,13 @@ the west edge. TopMetal2 carries the three chip rails and nothing else.
      - straps of all three rails from the west taps, crossing the slices
        unbroken and landing on the slices' TopMetal1 pins
 
+The slice's TopMetal1 pins are 6 um wide, so that three columns of TopVia2
+cuts fit where a TopMetal2 strap crosses one. With one column, on 2.2 um
+pins, those crossings and the pins themselves took half of the top's drop
+(``runs/top_grid_ir.rst``). The buses of the south taps lie in the 42 um
+strip between the south straps and the lowest slice strap, landed on every
+slice pin of their net beneath them.
+
 ``VDD``'s south taps lie in the three slice gaps and drop to TopMetal1 at
 once, so no ``VDD`` line crosses the horizontal TopMetal2 straps of the
 other rails. In the middle gap the ``VDD`` strap shares the 40 um with the
@@ -252,12 +260,13 @@ project's own script measures this on the final layout.
      - in the three slice gaps (x = 935, 1,860, 2,785 um)
      - in the top's part of the west edge, between the signal groups
    * - ``VDD_SW``
-     - under slices 1, 2 and 3, a quarter of the slice width from its west
-       side
+     - under the centres of slices 1, 2 and 3 (x = 1,381.92, 2,309.28 and
+       3,236.64 um), each opening into a bus that runs west to the slice's
+       edge over its pins
      - along slice 0, at a sixth, a half and five sixths of its height
    * - ``VSS``
-     - under slices 1, 2 and 3, three quarters of the slice width from its
-       west side
+     - beside the ``VDD_SW`` taps (x = 1,417.92, 2,345.28 and
+       3,272.64 um), each opening into a bus that runs east
      - two along slice 0, between the ``VDD_SW`` taps, and one in the top's
        part
 
@@ -283,23 +292,23 @@ of the workload run.
    * - ``VDD_SW``
      - slice
      - 0.6%
-     - 0.068%
+     - 0.066%
    * - ``VSS``
      - slice
      - 0.6%
-     - 0.066%
+     - 0.072%
    * - ``VDD``
      - top
      - 1.0%
-     - 0.18%
+     - 0.17%
    * - ``VDD_SW``
      - top
      - 1.0%
-     - 1.22%, over its share
+     - 0.60%
    * - ``VSS``
      - top
      - 1.0%
-     - 1.26%, over its share
+     - 0.63%
 
 Timing budgets
 --------------

@@ -13,34 +13,40 @@ top four single-port SRAMs.
 ![Top layout: four slices along the south edge, the top's logic and SRAMs in
 the west leg, the notch at the northeast corner](doc/images/radiometer_backend.png)
 
-**The design is not signed off.** `make signoff` from a clean checkout
-(`runs/make_signoff.rst`) gives SIGNOFF PASS for the slice and SIGNOFF OPEN
-for the top, whose two open items stand in `signoff/pending`: the static IR
-drop of `VDD_SW` and `VSS`, and the mutant bar.
+**Release 1.0.** Both levels are signed off: the sign-off command gives
+SIGNOFF PASS for `radiometer_slice` and `radiometer_backend`, the pending list
+is empty, and every check of the project's own passes on the release layouts.
+RELEASE_RUN_SENTENCE
 
 ## Targets and results
 
-Figures come from the sign-off runs recorded in `runs/`: the slice's second
-whole run (`runs/slice_signoff.rst`) and the top's second whole run
-(`runs/top_signoff.rst`), on the RTL and scripts of commit `e89aeff`, and the
-project's own checks on the same layouts.
+Figures come from the whole sign-off runs recorded in `runs/` (the slice's in
+`runs/slice_outline.rst`, the top's third run in `runs/top_signoff.rst`) and
+from the project's own checks on the same layouts, built from commit `14744e7`;
+later commits change scripts of the checks, pictures and documents, but no
+input of a layout stage. RELEASE_RUN_FIGURES
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
 | Stream rate (`bench_stream_msps`) | at least 230 MS/s | 230.02 MS/s | met |
-| Setup, every mode and corner | uncertainty 0.26 ns (smp_clk), 1.2 ns (reg_clk) | slice +1.544 ns, top +0.292 ns | met |
-| Hold, every mode and corner | uncertainty 0.05 ns | slice +0.062 ns, top +0.072 ns | met |
-| Flat timing across the hierarchy, both corners, four modes | no negative slack | setup +0.341 ns, hold +0.062 ns | met |
-| Slice utilization | 52% | 52.17% | open, 0.17 points over |
-| Static IR, slice | 0.6% at peak | 0.068% (VDD_SW), 0.066% (VSS) | met |
-| Static IR, top | 1.0% at peak | VDD 0.18%, VDD_SW 1.22%, VSS 1.26% | open |
+| Setup, every mode and corner | uncertainty 0.26 ns (smp_clk), 1.2 ns (reg_clk) | slice +1.144 ns, top +0.646 ns | met |
+| Hold, every mode and corner | uncertainty 0.05 ns | slice +0.066 ns, top +0.089 ns | met |
+| Flat timing across the hierarchy, both corners, four modes | no negative slack | setup +0.462 ns, hold +0.064 ns | met |
+| Slice utilization | 52% | 51.81% | met |
+| Slice outline | at most 1,415,000 um2 | 884.64 x 1,598.94 um, 1,414,486 um2 | met |
+| Top outline, notch included | at most 9,350,000 um2 | 3,739.68 x 2,493.12 um, 9,323,464 um2 | met |
+| Static IR, slice | 0.6% at peak | VDD_SW 0.066%, VSS 0.072% | met |
+| Static IR, top | 1.0% at peak | VDD 0.17%, VDD_SW 0.60%, VSS 0.63% | met |
+| Static IR, both levels at 1.25 times peak | 2% | VDD_SW 0.83%, VSS 0.87% | met |
+| Mutants caught, all / control | 85% / 70% | slice 96.7% / 90%, top 86.7% / 85% | met |
 | Every slice output clamped, one enable register | 452 clamps | 452 clamps, 1 register | met |
 | No top cell on VDD_SW | none | none | met |
-| Power cycle on the final netlists | no unknown, exact dumps | 2,593 register bits known while off, 8,224 words exact | met |
+| Power cycle on the final netlists | no unknown, exact dumps | 2,557 of 2,557 top register bits known while off, 8,224 stream words exact | met |
 | Scan shift through every chain | 4 per slice, top by clock | 21 chains shift | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs | met |
-| DRC and LVS | no marker | pass at both levels (main deck at the top; density not run) | met |
-| Sign-off verdict | SIGNOFF PASS at both levels | slice PASS, top open on IR and mutants | open |
+| TopMetal2 spacing (TM2.bR) and coverage | 5 um beside lines over 5 um wide; 25 to 70% | 0 pairs; 57.2% of the die | met |
+| Timing views against flat timing | within 25 ps | slice 1.6 ps, top 12.9 ps (both pessimistic) | met |
+| DRC and LVS | no marker | pass at both levels (main deck; extra and density rules not run) | met |
+| Sign-off verdict | SIGNOFF PASS at both levels | PASS at both levels | met |
 
 ## Status
 
@@ -48,18 +54,24 @@ Closed:
 
 - Specification, interface, reference model, RTL of both levels, benches,
   with mutants and coverage in CI.
-- Slice through GDS with SIGNOFF PASS.
-- Top placed, routed and finished on its L-shaped floorplan, with timing,
-  crossings, gate simulation, DRC, LVS, the levels check, clamps, scan
-  shift, power cycle, flat timing and the supply checks passing.
+- Both levels through GDS with SIGNOFF PASS, and every own check passing on
+  the final layouts.
+- Hand-off views of both levels (`make views LEVEL=...`): GDS, abstracts (the
+  top's leaves the notch free, tried with a block placed in it), Liberty at
+  three corners, netlists with and without supply pins, SDC of every mode,
+  SPEF, UPF and pin orders, described in `doc/handoff.rst`.
 
-Open (each stands in `signoff/pending` with its figure):
+Open and known limits (none is a sign-off item):
 
-- Top static IR drop on VDD_SW and VSS, worst under slice 3, about 0.25
-  points over the top's 1.0% share after three grid trials
-  (`runs/top_grid_ir.rst`).
-- Top mutants, 25 of 30 caught against 26.
-- Slice utilization 0.17 points over 52%.
+- The kit's extra DRC rules and its density rules were run on neither level;
+  chip integration must run them on the filled chip (`doc/handoff.rst`).
+- Four top mutants survive, each explained in the test plan; no bench run
+  shows a BIST failure, since the bench may not reach into the design to
+  plant one; the top's own scan chains are shifted at gate level but not run
+  in capture mode.
+- The top's IR run draws each slice's current at the centres of its pins;
+  the drop along a slice's pins between the top's straps is counted at
+  neither level (`runs/top_grid_ir.rst`).
 
 The RTL is frozen from commit `1aa177c` on. One change followed with its
 reason from a failing test: the gate-level scan run showed that scan shift
@@ -75,12 +87,14 @@ The sign-off command `signoff` is required; only its verdict SIGNOFF PASS at
 both levels signs the design off.
 
 The test command, run by CI, is `make ci`. `make signoff` rebuilds both levels
-from scratch, runs the sign-off command on each and then the project's own
-checks (floorplan, scan shift, clamps, power cycle, TopMetal2 spacing, top
-supplies, flat timing, IR maps, and `make own_cases`, which shows each own
-check failing on its bad input). `make picture LEVEL=...` draws a level's
-final layout.
+from scratch, runs the sign-off command on the slice and then on the top (the
+top's IR run takes each slice's power from the slice's own whole run), and
+then the project's own checks (floorplan, scan shift, clamps, power cycle,
+TopMetal2 spacing and coverage, top supplies, flat timing, timing views
+against flat timing, IR maps, and `make own_cases`, which shows each own
+check failing on its bad input). `make views LEVEL=...` builds a level's
+hand-off views and `make picture LEVEL=...` draws its final layout.
 
 Documents are in `doc/`: the specification, the interface, the physical plan,
-the design review, the reference model, the test plan and the integration
-notes.
+the design review, the reference model, the test plan, the integration notes
+and the hand-off notes.
