@@ -101,3 +101,41 @@ been reworked since. A scan of the top's GDS found no shape in the notch
 except the filler cells' NWell and pSD, 0.24 um past the row ends, and the
 bounding-rectangle boundary layer. No chip-level DRC, LVS or antenna check
 was run on the views.
+
+Views of the signed-off layouts
+-------------------------------
+
+We built the views again into ``build/LEVEL/views`` from the layouts that
+passed sign-off at both levels (slice with 421 rows, 6 um supply pins and its
+port buffers at the pins; top rebuilt on that slice). The slice's port
+buffers were moved to the pins because of the 52 ps found above, and the
+comparison now passes at both levels::
+
+  top_abstract: radiometer_backend 3739.68 x 2493.12 um, notch from (2243.52 1869.84), 397 signal pins on the outer edges, 397 with antenna areas, obstructions on 13 layers
+  notch_placement: PASS, housekeeping_adc 1488.00 x 620.00 um at (2251.68 1873.12) lies inside the top's bounding box and overlaps none of its 451 obstructions, outline shapes and pins
+  check_upf: PASS, 2 domains and 1 isolation strategies name objects of the layout
+  compare_view_timing: radiometer_slice PASS, tolerance 25 ps
+  compare_view_timing: radiometer_backend slow_1p08V_125C setup: largest difference -12.9 ps at scan_out[11] (flat -1.231 ns, view -1.244 ns)
+  compare_view_timing: radiometer_backend slow_1p08V_125C hold: largest difference -7.5 ps at sample2_channel[0] (flat -1.577 ns, view -1.585 ns)
+  compare_view_timing: radiometer_backend PASS, tolerance 25 ps
+  tap_currents: VDD_SW: taps carry 169.18 mA, power over voltage gives 169.44 mA, agrees within 2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest difference, view minus flat
+     - Slice, setup / hold
+     - Top, setup / hold
+   * - slow
+     - -1.6 / +0.1 ps
+     - -12.9 / -7.5 ps
+   * - typical
+     - -1.5 / -0.4 ps
+     - -9.8 / -7.1 ps
+   * - fast
+     - -1.3 / +0.1 ps
+     - -6.3 / -6.1 ps
+
+A negative difference is pessimistic. ``sample{k}_valid``, which differed by
+52 ps before, is now within 7 ps at every corner. No chip-level DRC, LVS or
+antenna check was run on the views.
