@@ -243,3 +243,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 265,554 (67.7%)
+   * - :doc:`make_signoff` (clean checkout at eddc59a, both levels)
+     - both
+     - whole sign-off, PASS at both levels
+     - sign-off
+     - 0.646
+     - 0
+     - 0.089
+     - not recorded
+     - 0
+     - 265,554 (67.7%)

@@ -16,7 +16,9 @@ the west leg, the notch at the northeast corner](doc/images/radiometer_backend.p
 **Release 1.0.** Both levels are signed off: the sign-off command gives
 SIGNOFF PASS for `radiometer_slice` and `radiometer_backend`, the pending list
 is empty, and every check of the project's own passes on the release layouts.
-RELEASE_RUN_SENTENCE
+`make signoff` from a clean checkout of commit `eddc59a` rebuilt both levels
+and reproduced every recorded figure (`runs/make_signoff.rst`), and
+`signoff run --release` passes at both levels.
 
 ## Targets and results
 
@@ -24,7 +26,8 @@ Figures come from the whole sign-off runs recorded in `runs/` (the slice's in
 `runs/slice_outline.rst`, the top's third run in `runs/top_signoff.rst`) and
 from the project's own checks on the same layouts, built from commit `14744e7`;
 later commits change scripts of the checks, pictures and documents, but no
-input of a layout stage. RELEASE_RUN_FIGURES
+input of a layout stage.
+The clean checkout's run at `eddc59a` gave the same figures.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
