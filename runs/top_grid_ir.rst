@@ -156,6 +156,14 @@ rail, estimated as above (``make ir_maps``).
 .. image:: ../doc/images/ir_top_VSS_before.png
 .. image:: ../doc/images/ir_top_VSS.png
 
+Because the IR run ties a slice's pin centres together and the slice's own
+run feeds every pin as an ideal source, differences in voltage between one
+slice's pins are counted at neither level. On the final grid the estimated VDD_SW
+drop over slice 3 runs from 0.25 mV beside its south tap to 6.73 mV, which
+is 0.27 mV above the 6.46 mV that the IR run gives the slice. Taking that
+worst point instead, the top's share would read 0.62%, and both levels
+together 0.86% at 1.25 times peak, still well inside the limits.
+
 The estimate ignores the resistors it cannot place in a drawn shape (on VSS
 the Metal1 pins of the top's cells, 14% of the resistors), which is why its
 fitted factor on VSS is 1.7 rather than 1.3; its shares by segment are

@@ -72,9 +72,10 @@ Open and known limits (none is a sign-off item):
   shows a BIST failure, since the bench may not reach into the design to
   plant one; the top's own scan chains are shifted at gate level but not run
   in capture mode.
-- The top's IR run draws each slice's current at the centres of its pins;
-  the drop along a slice's pins between the top's straps is counted at
-  neither level (`runs/top_grid_ir.rst`).
+- The top's IR run draws each slice's current at the centre of each of its
+  supply pins and ties those centres together, while the slice's own run
+  feeds every pin as an ideal source, so differences in voltage between one
+  slice's pins are counted at neither level (`runs/top_grid_ir.rst`).
 
 The RTL is frozen from commit `1aa177c` on. One change followed with its
 reason from a failing test: the gate-level scan run showed that scan shift
