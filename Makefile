@@ -128,6 +128,19 @@ xcheck:
 	$(call run_logged,$(FOUR_STATE_SIMULATION) -f build/xcheck/files.f --top xcheck_tb --seed 1,build/xcheck/sim.log)
 	@tail -n 1 build/xcheck/sim.log
 
+# Memory BIST of the top's RTL with a stuck bit planted in a top and a slice
+# macro. The SRAM models run without their timing checks, which only flag the
+# zero-delay RTL.
+.PHONY: bist_fault
+BIST_FAULT_DIR ?= build/bist_fault
+BIST_FAULT_OPTIONS ?=
+bist_fault:
+	@mkdir -p $(BIST_FAULT_DIR)
+	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) tb/bist_fault_tb.sv > $(BIST_FAULT_DIR)/files.f
+	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(BIST_FAULT_DIR)/files.f +define+FUNCTIONAL --top bist_fault_tb --seed 1 $(BIST_FAULT_OPTIONS),$(BIST_FAULT_DIR)/sim.log)
+	@tail -n 1 $(BIST_FAULT_DIR)/sim.log
+	@grep -q "^BIST_FAULT PASS" $(BIST_FAULT_DIR)/sim.log
+
 # Layout picture of a level's final layout, and of the top's TopMetal1 and
 # TopMetal2 grid with its taps. The top is drawn 2,000 pixels wide and the
 # tall slice 1,100, and both are cut to 128 colours to keep the files small.
@@ -288,6 +301,7 @@ signoff:
 	$(MAKE) LEVEL=radiometer_backend clamps || status=1; \
 	$(MAKE) top_layout_checks || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) bist_fault || status=1; \
 	$(MAKE) LEVEL=radiometer_backend scan_shift || status=1; \
 	$(MAKE) power_cycle || status=1; \
 	$(MAKE) flat_timing || status=1; \
@@ -388,4 +402,5 @@ own_cases:
 	expect_failure upf_rtl_path "UPF=build/own_cases/rtl_path_signal.upf LAYOUT_DB=build/radiometer_backend/6_final.odb $(LAYOUT) scripts/check_upf.tcl" "u_power_sequencer/clamp_open, which is no net"; \
 	expect_failure view_timing_difference "python3 scripts/compare_view_timing.py $(CASES)/view_timing --level case --corner slow_1p08V_125C --summary build/own_cases/view_timing_summary.csv" "hold at sample0_valid differs by .60.0 ps"; \
 	expect_failure tap_currents_missing "python3 scripts/tap_currents.py --ir-dir $(CASES)/tap_currents --out build/own_cases/tap_currents.csv" "VDD: taps carry 1.00 mA, power over voltage gives 2.00 mA, FAIL"; \
+	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
