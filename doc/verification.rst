@@ -325,11 +325,23 @@ Misses and weaknesses
 * After the ``overrun`` run's aborts, the aborted slices' sums are
   unchecked, because channels whose dump beat was never sent keep sums across
   two integrations.
-* No run shows a BIST failure. Planting a fault in a macro's model would
-  need the bench to reach inside the design, which the sign-off command does
-  not allow, so ``bist_fail`` and the failure bits of ``BIST_STATUS`` are
-  only seen low, and a controller that never reports a failure passes. The
-  run lengths are checked exactly instead.
+* The sign-off benches show no BIST failure. Planting a fault in a macro's
+  model needs the bench to reach inside the design, which the sign-off
+  command does not allow, so there ``bist_fail`` and the failure bits of
+  ``BIST_STATUS`` are only seen low, and the run lengths are checked exactly
+  instead. An own testbench, ``tb/bist_fault_tb.sv`` (``make bist_fault``,
+  run by ``make signoff``), covers the failure path on the RTL with the
+  kit's SRAM models in the four-state simulator. Through the register port
+  it runs the top BIST right after reset with bit 37 of readout buffer 1's
+  read data forced to 0, then powers the slices up and runs the slice BIST
+  with bit 5 of slice 2's cross RAM read data forced to 1. It passes only
+  when ``BIST_STATUS`` shows the top failure bit after the first run and
+  exactly the failure bit of slice 2 after the second, with both done bits
+  set. Both faulty macros are the last that their controller tests. With
+  ``+no_fault`` the same runs must report no failure, so the bench fails,
+  and ``make own_cases`` expects that. Each level gets one stuck bit of one
+  macro at every address, so a fault in a single word and the compare paths
+  of the other macros are not exercised.
 * The exact top BIST length is measured through two latencies that the
   specification also fixes (an access held through ``smp_rst_n`` is made in
   the fifth cycle, and ``power_request`` rises one cycle after the run). A
