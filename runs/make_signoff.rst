@@ -53,3 +53,9 @@ project lists no planted faults or rebuilt views.
 
 CI on another fresh clone with an empty HOME (``.ci/run``, four threads)
 gave ``ci: 9 passed, 0 failed`` in 15 minutes.
+
+The own bench with planted BIST faults (``make bist_fault``) joined
+``make signoff`` after this run. In the same clone, brought to the commit that
+adds it, it gave ``BIST_FAULT PASS``, and ``make own_cases`` in the working
+checkout showed all 22 own checks failing on their bad inputs, the new
+``bist_fault_none`` among them.

@@ -46,6 +46,7 @@ The clean checkout's run at `eddc59a` gave the same figures.
 | No top cell on VDD_SW | none | none | met |
 | Power cycle on the final netlists | no unknown, exact dumps | 2,557 of 2,557 top register bits known while off, 8,224 stream words exact | met |
 | Scan shift through every chain | 4 per slice, top by clock | 21 chains shift | met |
+| BIST reports a planted fault | failing macro's level flagged | top and slice 2 flagged, no false alarm | met |
 | TopMetal2 spacing (TM2.bR) and coverage | 5 um beside lines over 5 um wide; 25 to 70% | 0 pairs; 57.2% of the die | met |
 | Timing views against flat timing | within 25 ps | slice 1.6 ps, top 12.9 ps (both pessimistic) | met |
 | DRC and LVS | no marker | pass at both levels (main deck; extra and density rules not run) | met |
@@ -68,10 +69,11 @@ Open and known limits (none is a sign-off item):
 
 - The kit's extra DRC rules and its density rules were run on neither level;
   chip integration must run them on the filled chip (`doc/handoff.rst`).
-- Four top mutants survive, each explained in the test plan; no bench run
-  shows a BIST failure, since the bench may not reach into the design to
-  plant one; the top's own scan chains are shifted at gate level but not run
-  in capture mode.
+- Four top mutants survive, each explained in the test plan. The sign-off
+  benches may not reach into the design, so a BIST failure is shown only by
+  the project's own bench (`make bist_fault`), which plants stuck bits in a
+  top and a slice SRAM. The top's own scan chains are shifted at gate level
+  but not run in capture mode.
 - The top's IR run draws each slice's current at the centre of each of its
   supply pins and ties those centres together, while the slice's own run
   feeds every pin as an ideal source, so differences in voltage between one
@@ -94,8 +96,8 @@ The test command, run by CI, is `make ci`. `make signoff` rebuilds both levels
 from scratch, runs the sign-off command on the slice and then on the top (the
 top's IR run takes each slice's power from the slice's own whole run), and
 then the project's own checks (floorplan, scan shift, clamps, power cycle,
-TopMetal2 spacing and coverage, top supplies, flat timing, timing views
-against flat timing, IR maps, and `make own_cases`, which shows each own
+BIST with planted faults, TopMetal2 spacing and coverage, top supplies, flat
+timing, timing views against flat timing, IR maps, and `make own_cases`, which shows each own
 check failing on its bad input). `make views LEVEL=...` builds a level's
 hand-off views and `make picture LEVEL=...` draws its final layout.
 
