@@ -31,7 +31,12 @@ top or in sign-off:
   ``buffer_ports``, and the port net is frozen. The largest difference
   between the top's views and flat timing fell to 13 ps.
 
-The whole sign-off with ``--record`` gave::
+Four whole runs of the slice, each with ``--record``, decided these steps:
+the new outline alone passed (setup +1.069 ns, hold +0.061 ns, 51.8%); the
+wide pins failed ``electrical`` on the full clock leaf (setup +0.959 ns);
+with the leaf fixed it passed again (+1.041 / +0.060 ns); and with the port
+buffers at their pins it passed with the figures below, which stand in
+``runs/signoff.csv``. The last run gave::
 
   PASS  electrical   28 of 28 items passed
   PASS  ir           2 of 2 items passed

@@ -203,6 +203,16 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 256,349 (67.1%)
+   * - :doc:`slice_outline` (421 rows, 2.2 um supply pins)
+     - slice
+     - whole sign-off, PASS
+     - sign-off
+     - 1.069
+     - 0
+     - 0.061
+     - not recorded
+     - 0
+     - 281,710 (51.8%)
    * - :doc:`slice_outline` (421 rows, 6 um supply pins, full clock leaf)
      - slice
      - whole sign-off, FAIL on electrical
@@ -213,6 +223,16 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 281,400 (51.8%)
+   * - :doc:`slice_outline` (macro clock buffers skip full leaves)
+     - slice
+     - whole sign-off, PASS
+     - sign-off
+     - 1.041
+     - 0
+     - 0.060
+     - not recorded
+     - 0
+     - 282,039 (51.8%)
    * - :doc:`slice_outline` (port buffers at the pins)
      - slice
      - whole sign-off, PASS
@@ -233,6 +253,16 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 264,774 (67.7%)
+   * - :doc:`top_grid_ir` (and slice pins 6 um wide)
+     - top
+     - routed, IR run only
+     - flow
+     - 0.566
+     - 0
+     - 0.076
+     - not recorded
+     - 0
+     - 262,048 (67.6%)
    * - :doc:`top_signoff` (third run, on the final slice)
      - top
      - whole sign-off, PASS
