@@ -276,3 +276,81 @@ could not have found them.
      - low
      - Every port's buffer is moved to its pin and the port net is frozen.
      - ``make view_timing`` at both levels, within 13 ps of flat timing
+
+Release 1.1 reading
+-------------------
+
+Release 1.1 adds the block's response to a regulator fault and a time-out of
+``REQUEST`` (specification, *Power sequence*). Its plan was read the same
+way, against the requirements, the release 1.0 specification, interface and
+integration notes, and the RTL that the change touches. Four faults were
+shown, and the specification now carries their fixes. One case is left as a
+stated limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Slice 3 is 100 beats into part 1 of a collection when the regulator
+       trips. The fault path skips ``DRAIN``, and the collector holds its
+       silence count and its open collection while ``slice_reset`` is high.
+       A later power-down then waits in ``DRAIN`` for ever. Without one, the
+       slice's next part 1 completes the old packet with rows of a new
+       integration, unflagged, and the imaginary adaptation writes wrong
+       gains.
+     - high
+     - While the clamps are closed, a collection in flight is aborted at the
+       next edge as by the silence abort. In part 0 the buffer is freed, in
+       part 1 the packet goes out with the aborted flag, and
+       ``DUMPS_ABORTED`` counts it.
+     - top bench runs with the fault in part 0 and in part 1 of a
+       collection, then a power-down and a restart, checked against the
+       model; the power-cycle simulation's fault case on the final netlists
+       of release 1.1
+   * - E2
+     - ``power_good`` rises 5 ns before the edge at which the time-out
+       expires. The request falls, ``RELEASE`` sees the synchronizer's stale
+       low and goes to ``OFF``, and a power-up written at once finds
+       ``power_good`` still high and opens the clamps while the regulator
+       cuts the rail. After a fault, ``power_request`` was also low for only
+       two cycles, which a regulator that latches its trip can miss.
+     - high
+     - After a fault or a time-out, ``RELEASE`` goes to ``OFF`` only once the
+       synchronized ``power_good`` has been low for 256 consecutive cycles.
+       The integration notes give the regulator this minimum request-low
+       time.
+     - top bench run with the time-out racing a rising ``power_good`` at
+       each of the three edges around its expiry; top bench run with a
+       regulator model that latches its trip until it sees the request low
+       for 2 us
+   * - E3
+     - With the time-out reset to 1.0 ms, a regulator that ramps in 1.5 ms
+       reaches ``ON`` in release 1.0 but times out at every retry in release
+       1.1, though nothing failed.
+     - medium
+     - ``POWER_TIMEOUT`` resets to 0, which disables the time-out.
+     - every release 1.0 top bench run, unchanged, on the patched RTL; top
+       bench run with a slow regulator and the time-out at its reset value
+   * - E4
+     - ``BIST_STATUS[8]`` reads 1 from an earlier run. Software commands a
+       slice BIST, the fault takes the sequencer to ``CLAMP`` in the same
+       cycle, no run starts, and the old pass still reads as done.
+     - low
+     - "Slice run done" is cleared when the power sequencer receives the
+       slice BIST command.
+     - top bench run with the slice BIST command reaching the sequencer in
+       the fault's cycle and in the next
+   * - L1
+     - A regulator trip while ``test_mode`` is high, during a scan test on
+       the tester. The clamp register holds its value in test mode, so the
+       clamps stay open while ``VDD_SW`` falls.
+     - limit
+     - None. The instrument never runs in test mode, and the specification
+       states the limit.
+     - none

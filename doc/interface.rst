@@ -174,7 +174,9 @@ has no effect. Every register resets with ``smp_rst_n``.
        [6] synchronized ``power_good``, [7] master table written since
        ``smp_rst_n``, [8] buffer busy, [9] slice BIST running, [10] top BIST
        running, [11] last BIST command refused, [13:12] pending power command
-       (0 none, 1 up, 2 down)
+       (0 none, 1 up, 2 down), [14] the last power-up or stay in ``ON`` was
+       ended by a regulator fault or a time-out (set at that edge, cleared
+       when a power-up reaches ``ON``)
    * - 0x03
      - ``INTEGRATION``
      - RW
@@ -209,6 +211,17 @@ has no effect. Every register resets with ``smp_rst_n``.
      - R
      - [3:0] slice ``k`` failed, [4] top failed, [8] slice run done, [9] top
        run done
+   * - 0x0E
+     - ``POWER_FAULTS``
+     - R
+     - [15:0] regulator faults (``power_good`` lost in ``RESET``,
+       ``RELOAD``, ``ON``, ``DRAIN``, ``BIST_DRAIN`` or ``BIST``), [31:16]
+       time-outs of ``REQUEST``, each saturating at 65,535
+   * - 0x0F
+     - ``POWER_TIMEOUT``
+     - RW
+     - [15:0] time-out of ``REQUEST`` in units of 256 ``smp_clk`` cycles
+       (2.226 us), 0 disables; reset 0
    * - 0x10
      - ``TABLE_ADDRESS``
      - RW
@@ -220,6 +233,8 @@ has no effect. Every register resets with ``smp_rst_n``.
 
 ``INTEGRATION``, ``PHASE*`` and ``SWITCHING`` are written while the slices are
 off or not accumulating. Their values reach the slices unchanged and at once.
+``POWER_TIMEOUT`` is written while the slices are off. A write during
+``REQUEST`` has the outcome given under *Regulator faults and time-outs*.
 
 Slice ports
 -----------
@@ -307,6 +322,13 @@ The tables below give the outcome wherever two requests can reach one
 address or resource at once, or overlap in time. Where the order is free,
 both outcomes listed are correct and a testbench must accept either.
 
+Several tables have rows for a regulator fault, which the specification
+describes under *Power sequence*. The fault's cycle is the cycle in which the
+synchronized ``power_good`` is low in ``RESET``, ``RELOAD``, ``ON``,
+``DRAIN``, ``BIST_DRAIN`` or ``BIST``. The fault's edge ends it, closes the
+clamps and takes the state to ``CLAMP``. A time-out's cycle and edge are
+named in the same way.
+
 Master coefficient table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -348,6 +370,11 @@ register access to the table waits at most 1,100 ``smp_clk`` cycles.
        slice in the order of their table cycles, and the later one holds.
    * - Table write in any other power state
      - Stored in the table only. The next reload copies it to the slice.
+   * - Reload in flight at a regulator fault
+     - The reload stops at the fault's edge. It makes no further read, no
+       coefficient bus word reaches the slices after that edge, and the
+       adaptation engine and the register port are served at once. The next
+       power-up reloads all 1,024 words from the start.
    * - ``TABLE_ADDRESS`` written while a ``TABLE_DATA`` access is in flight
      - Cannot happen, because the four-phase handshake carries one access
        at a time.
@@ -435,6 +462,19 @@ its words from the stream's own reads and makes no access of its own, so
        bit 0 of the status word set, rows that were not written hold older
        data, and the imaginary adaptation pass is skipped. Real-part updates
        made while the cross real block streamed stand.
+   * - Collection in part 0 at a regulator fault
+     - Aborted at the edge after the fault's edge and counted in
+       ``DUMPS_ABORTED``. Nothing is sent and the buffer is freed. A beat
+       registered before the fault's edge can still be written in the cycle
+       between.
+   * - Collection in part 1 at a regulator fault
+     - Aborted at the edge after the fault's edge and counted, with the same
+       outcome as the silence abort above. The abort wins over a part 1 beat
+       that would have completed the packet in that cycle.
+   * - Packet whose part 1 is complete at a regulator fault
+     - Streams out in full as usual.
+   * - First part 0 beat while the clamps are closed
+     - Neither collected nor counted in ``DUMPS_DROPPED``.
    * - ``smp_rst_n`` during a packet
      - The stream goes idle with ``axis_tvalid`` low at once, so the packet
        ends without ``axis_tlast``. The next packet starts with a header
@@ -456,6 +496,13 @@ Memory BIST
        reload and the slices' clearing follow before ``ON`` is reached again.
    * - Top BIST command
      - See the master table above. A refused command sets ``STATUS[11]``.
+   * - Slice BIST run in ``BIST_DRAIN`` or ``BIST`` at a regulator fault
+     - Abandoned, with no reload. ``BIST_STATUS[8]`` stays low and the fail
+       bits keep their old values, also when the run ends in the fault's
+       cycle.
+   * - Slice BIST command that reaches the power sequencer (one cycle after
+       its ``COMMAND`` write) in the fault's cycle or the next
+     - ``BIST_STATUS[8]`` is cleared and no run starts.
 
 Power commands
 ~~~~~~~~~~~~~~
@@ -463,7 +510,8 @@ Power commands
 A command is held as pending (``STATUS[13:12]``), a later command replaces
 an earlier one, and a write with bits 0 and 1 both set is a power-down. A
 pending command is taken only in ``OFF`` or ``ON`` and is dropped there if it
-asks for the state that already holds.
+asks for the state that already holds. A regulator fault or a time-out drops
+it, so the rows below hold only while neither comes.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +535,52 @@ asks for the state that already holds.
        ``DRAIN`` starts.
    * - Power-up in ``ON``, or power-down in ``OFF``
      - Dropped.
+   * - Power command that reaches the power sequencer in the fault's cycle or
+       the time-out's cycle
+     - Dropped, together with the pending command.
+   * - Power command after the fault's or time-out's cycle
+     - Pending, and taken in ``OFF`` once the wait in ``RELEASE`` has ended.
+       A power-up then starts ``REQUEST``, and a power-down is dropped.
+
+Regulator faults and time-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Fault in the cycle of another exit from ``RESET``, ``RELOAD``,
+       ``ON``, ``DRAIN``, ``BIST_DRAIN`` or ``BIST`` (last reset cycle,
+       reload done, a command taken, quiet drain, slice BIST finished)
+     - The fault wins and the state goes to ``CLAMP``.
+   * - Low synchronized ``power_good`` in ``CLAMP`` or ``SLICE_RESET``
+     - No effect. It is not counted, and the sequence goes on to
+       ``RELEASE``.
+   * - Register read in the fault's or time-out's cycle
+     - Returns the values held before the edge, so ``STATUS`` shows the old
+       state and ``STATUS[14]`` and ``POWER_FAULTS`` their old values. A read
+       in the next cycle shows the fault.
+   * - Time-out in the cycle in which the synchronized ``power_good`` rises
+     - ``power_good`` wins. The state goes to ``RESET`` and no time-out is
+       counted.
+   * - Synchronized ``power_good`` high in ``RELEASE`` after a fault or
+       time-out (for example rising just after the time-out's edge)
+     - ``power_request`` stays low and the count of low cycles starts again.
+       ``OFF`` follows at the end of the 256th consecutive cycle with
+       ``power_good`` low.
+   * - Write to ``POWER_TIMEOUT`` while waiting in ``REQUEST``
+     - The wait in progress keeps the value that the sequencer took as it
+       entered ``REQUEST``. The new value applies from the next power-up.
+   * - ``smp_rst_n`` after a fault or time-out, in ``CLAMP``,
+       ``SLICE_RESET`` or ``RELEASE``
+     - As at any other time, the state becomes ``WAIT_OFF`` with the clamps
+       closed and ``power_request`` low. ``POWER_FAULTS``, ``POWER_TIMEOUT``
+       and ``STATUS[14]`` reset to 0 and the wait in ``RELEASE`` is
+       cancelled, so ``OFF`` follows as soon as the synchronized
+       ``power_good`` is low. The block then no longer keeps
+       ``power_request`` low for 256 cycles.
 
 Register access and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,7 +602,8 @@ Register access and resets
    * - Request during both resets
      - Not taken until both have ended.
    * - Access while ``slice_reset`` is high (power states ``WAIT_OFF`` to
-       ``RESET``, ``SLICE_RESET``, ``RELEASE``)
+       ``RESET``, ``SLICE_RESET``, ``RELEASE``, and ``CLAMP`` after a fault
+       in ``RESET``)
      - Served as usual. Table writes are stored and reach the slices with
        the next reload.
    * - ``smp_rst_n`` alone while the slices are on

@@ -270,6 +270,18 @@ counted. Aborted in part 0, it sends nothing and frees the buffer. Aborted in
 part 1, its packet is sent in full with the aborted flag set, the rows that
 were not written hold older data, and the imaginary adaptation pass is skipped.
 
+A regulator fault (see *Power sequence*) aborts a collection in the same way.
+Whenever the clamps are closed, a collection in part 0 or part 1 is aborted at
+the next edge and counted in ``DUMPS_ABORTED``, with the same outcome as the
+silence abort. The fault's edge closes the clamps, a dump beat that was already
+registered behind them can still be written in the following cycle, and the
+abort comes at the edge after that. It wins over a part 1 beat that would have
+completed the packet in the same cycle. While the clamps are closed no
+collection starts, and a part 0 beat that arrives then is neither collected
+nor counted as dropped. A packet whose part 1 was already complete streams out
+as usual. An ordinary power-down closes the clamps only after the drain has
+seen no collection running, so this abort is never seen without a fault.
+
 Each collected dump becomes one packet of 1028 words:
 
 .. list-table::
@@ -363,6 +375,11 @@ Reload
   reload has already copied is sent to the slice as well, so the slice and
   the table agree at the end whatever the order.
 
+  A regulator fault stops a reload in flight. From the fault's edge the reload
+  makes no further read and no coefficient bus word goes out, and the table
+  serves the adaptation engine and the register port alone. The next power-up
+  reloads all 1,024 words, again from slice 0 channel 0.
+
 Coefficient writes at a slice
   A write presented at the slice's pins applies to every beat presented at its
   sample pins in the same cycle or later.
@@ -390,7 +407,8 @@ false low before the first real sample.
      - as above; a pending power-up starts ``REQUEST``
    * - ``REQUEST``
      - 2
-     - ``power_request`` high; to ``RESET`` once ``power_good`` is high
+     - ``power_request`` high; to ``RESET`` once ``power_good`` is high, or
+       to ``RELEASE`` at the time-out
    * - ``RESET``
      - 3
      - ``slice_reset`` held 64 cycles with ``smp_clk`` running
@@ -414,7 +432,9 @@ false low before the first real sample.
      - ``slice_reset`` high, one cycle
    * - ``RELEASE``
      - 9
-     - ``power_request`` low; to ``OFF`` once ``power_good`` is low
+     - ``power_request`` low; to ``OFF`` once ``power_good`` is low, or
+       after a fault or time-out once it has been low for 256 consecutive
+       cycles
    * - ``BIST_DRAIN``
      - 10
      - as ``DRAIN``, then ``BIST``
@@ -432,6 +452,65 @@ clamps are closed before ``power_request`` falls and before the regulator can
 cut ``VDD_SW``. While the slices are off, the top runs on, and every slice
 output reaches the top as 0. The registers beside the clamps reset to 0 with
 ``smp_rst_n`` and hold 0 while the clamps are closed.
+
+Regulator fault
+  The regulator cuts ``VDD_SW`` on its own when it sees an over-current in a
+  slice, without waiting for ``power_request`` to fall. It drops
+  ``power_good`` at least 50 ns before the rail leaves its operating range. A
+  low synchronized ``power_good`` in ``RESET``, ``RELOAD``, ``ON``, ``DRAIN``,
+  ``BIST_DRAIN`` or ``BIST`` is a fault. At the edge that ends that cycle
+  (the fault's edge) the state goes to ``CLAMP``, whatever transition it
+  would otherwise have made (the last reset cycle, the end of the reload, a
+  command, a quiet drain or a finished slice BIST). At the same edge the clamps close,
+  ``accumulate_enable`` falls and the pending command is dropped, together
+  with any power command that arrives in that cycle. ``power_request`` stays
+  high until ``RELEASE``, as in a power-down. ``slice_reset`` keeps its value
+  in ``CLAMP``, so a fault in ``RESET`` keeps the slices in reset throughout.
+  ``CLAMP``, ``SLICE_RESET`` and ``RELEASE`` then follow as usual, and a low
+  ``power_good`` in ``CLAMP`` or ``SLICE_RESET`` changes nothing. Each fault
+  is counted in ``POWER_FAULTS[15:0]`` and sets ``STATUS[14]``. There is no
+  automatic restart. The slices stay off until software writes a new
+  power-up command.
+
+  The path from the fall of ``power_good`` at the pin to closed clamps takes
+  at most three ``smp_clk`` edges, two in the synchronizer and one at the clamp
+  register. That is 26.1 ns plus the clamp net's delay. The clamp net is timed
+  to reach every clamp within one cycle, so the whole path stays under
+  34.8 ns, inside the 50 ns that the regulator gives.
+
+Time-out
+  ``POWER_TIMEOUT`` bounds the wait in ``REQUEST``, in units of 256 cycles
+  (2.226 us). The sequencer takes the value ``T`` as it enters ``REQUEST``,
+  and counts it down in units of 256 cycles, so that the end of the wait is a
+  match with constants rather than a comparison with the register in the
+  clamp register's cone. With ``T`` above 0, ``REQUEST`` lasts at most
+  ``256 T`` cycles. If the synchronized
+  ``power_good`` is still low in the cycle where the count reaches ``256 T``,
+  the state goes to ``RELEASE`` and ``power_request`` falls at that edge. If
+  it is high in that cycle, it wins and the state goes to ``RESET``. A
+  time-out is counted in ``POWER_FAULTS[31:16]``, sets ``STATUS[14]`` and
+  drops the pending command, as a fault does. ``POWER_TIMEOUT`` resets to 0,
+  which disables the time-out, because release 1.0 sets no bound on the
+  regulator's ramp.
+
+Release after a fault or time-out
+  After a fault or a time-out, ``RELEASE`` goes to ``OFF`` only at the end of
+  the 256th consecutive cycle in ``RELEASE`` with the synchronized
+  ``power_good`` low. The count starts on entry to ``RELEASE``, and a cycle
+  with ``power_good`` high starts it again from zero. ``power_request`` thus
+  stays low for at least 256 cycles (2.226 us), long enough for a regulator
+  that latches its trip to see it. The wait also keeps a stale synchronizer
+  output from letting a power-up meet a rail that the regulator is still
+  cutting, for example when ``power_good`` rises just before the time-out's
+  edge. After an ordinary power-down ``RELEASE`` goes to ``OFF`` as soon as
+  ``power_good`` is low. ``STATUS[14]`` stays set until a power-up reaches
+  ``ON``.
+
+With no fault, with ``power_good`` changing only in answer to
+``power_request`` as described above, and with ``POWER_TIMEOUT`` at 0, every
+port and register behaves as in release 1.0, cycle for cycle. The only
+difference is that reads of 0x0E and 0x0F, which return 0 in release 1.0,
+return ``POWER_FAULTS`` and ``POWER_TIMEOUT``.
 
 Resets
 ------
@@ -497,6 +576,14 @@ macro is idle (``MEN`` and ``BIST_MEN`` low) in the cycle before and after its
   with ``bist_start`` high in cycle 0, ``bist_done`` is high again from cycle
   12,842. ``slice_reset`` clears ``bist_done`` and ``bist_fail``, and both
   stay low until a run ends.
+
+  "Slice run done" (``BIST_STATUS[8]``) is cleared at the edge where the power
+  sequencer receives the command, one cycle after the ``COMMAND`` write, and
+  set with the fail bits when the run ends. A fault in ``BIST_DRAIN`` or
+  ``BIST`` abandons the run. Run done then stays low and the fail bits keep
+  their old values, even when the run ends in the fault's cycle. A command
+  that reaches the sequencer in the fault's cycle or in the next clears run
+  done and starts nothing, so an earlier result never reads as done.
 * Top: the command starts a run over the four top macros only if the master
   table has not been written since ``smp_rst_n`` (by the register port or the
   adaptation engine), no top run is going on, the buffer is free and the power
@@ -537,7 +624,10 @@ Full scan with four chains in each slice and five in the top (four on
 synchronizer's first stage. The clamp register and the ``power_request``
 register are kept out of the chains and hold their value while ``test_mode`` is
 high, ``smp_rst_n`` included, so shifting never opens a clamp or toggles the
-regulator. While ``scan_en`` is high every top macro is idle, so the master
+regulator. This leaves one limit. A regulator trip while ``test_mode`` is high
+is not clamped, because the clamp register holds. The instrument never runs in
+test mode, so the limit applies only on the tester. While ``scan_en`` is high
+every top macro is idle, so the master
 table keeps its contents through a scan test. The slices' macros are not held
 and lose theirs, which the clearing and reload after power-up restore. The tester sets
 the power state through the register port before it raises ``test_mode``.
