@@ -311,6 +311,110 @@ signoff:
 	$(MAKE) own_cases || status=1; \
 	exit $$status
 
+# Release 1.1: the regulator's fault response, as an ECO on the 1.0 top
+# The 1.0 sources stay as they are. The ECO's RTL and bench are a copy of
+# rtl/ and tb/ with the patches in eco/ applied, and its synthesis runs with
+# the 1.0 settings on that copy.
+ECO_SOURCE := build/eco/source
+ECO_DIR := build/radiometer_backend_eco
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_PATCHES := eco/rtl.patch eco/tb_top.patch eco/tb_checks.patch
+
+.PHONY: eco_source eco_synth
+eco_source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/source.stamp: $(wildcard rtl/* tb/*) $(ECO_PATCHES) FORCE
+	$(write_stamp)
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/source.stamp
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do [ ! -s $$patch ] || patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch; done
+	cd $(ECO_SOURCE) && find rtl tb -type f | sort | xargs sha256sum > applied
+
+eco_synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.stamp: $(ECO_SOURCE)/applied flow/sdc/radiometer_backend_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(write_stamp)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	@rm -rf $(ECO_DIR)/synth_stages
+	$(call run_logged,LEVEL=radiometer_backend FLOW_LEVEL_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  MACROS="$(radiometer_backend_MACROS)" CLOCKS="$(radiometer_backend_CLOCKS)" BLACKBOX="$(radiometer_backend_BLACKBOX)" \
+	  SDC_FILE=flow/sdc/radiometer_backend_func.sdc $(SYNTHESIS),$(ECO_DIR)/synth.log)
+	@cp flow/sdc/radiometer_backend_func.sdc $(ECO_DIR)/synth.sdc
+	@grep -h "FLOW-040" $(ECO_DIR)/synth.log | cut -c 1-160
+
+# Own benches of release 1.1, on the patched sources
+# Saturation of both POWER_FAULTS counters on the patched RTL, preset inside
+# the design just below their top.
+.PHONY: power_counters power_cycle_eco
+POWER_COUNTERS_DIR ?= build/power_counters
+POWER_COUNTERS_OPTIONS ?=
+power_counters: eco_source
+	@mkdir -p $(POWER_COUNTERS_DIR)
+	printf '%s\n' $(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/power_counters_tb.sv > $(POWER_COUNTERS_DIR)/files.f
+	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(POWER_COUNTERS_DIR)/files.f +define+FUNCTIONAL --top power_counters_tb --seed 1 $(POWER_COUNTERS_OPTIONS),$(POWER_COUNTERS_DIR)/sim.log)
+	@tail -n 1 $(POWER_COUNTERS_DIR)/sim.log
+	@grep -q "^POWER_COUNTERS PASS" $(POWER_COUNTERS_DIR)/sim.log
+
+# Power cycle of the ECO's final top with the slice's final netlist: the 1.0
+# run, and a run in which the regulator drops power_good in the middle of a dump
+POWER_CYCLE_ECO_NETLISTS ?= build/radiometer_slice/6_final.v $(ECO_DIR)/6_final.v
+POWER_CYCLE_ECO_DIR ?= build/power_cycle_eco
+POWER_CYCLE_ECO_RUNS ?= plain fault
+POWER_CYCLE_ECO_SIMULATION = $(GATE_SIMULATION) -f $(POWER_CYCLE_ECO_DIR)/files.f +incdir+$(POWER_CYCLE_ECO_DIR) +define+FUNCTIONAL --top power_cycle_tb --seed 1
+
+power_cycle_eco: eco_source $(POWER_CYCLE_ECO_NETLISTS)
+	@mkdir -p $(POWER_CYCLE_ECO_DIR)
+	python3 scripts/top_registers.py $(POWER_CYCLE_ECO_NETLISTS) --include $(POWER_CYCLE_ECO_DIR)/top_registers.svh
+	printf '%s\n' $(KIT_MODELS) $(POWER_CYCLE_ECO_NETLISTS) $(ECO_SOURCE)/tb/power_cycle_tb.sv > $(POWER_CYCLE_ECO_DIR)/files.f
+	$(if $(filter plain,$(POWER_CYCLE_ECO_RUNS)),$(call run_logged,$(POWER_CYCLE_ECO_SIMULATION),$(POWER_CYCLE_ECO_DIR)/plain.log))
+	$(if $(filter fault,$(POWER_CYCLE_ECO_RUNS)),$(call run_logged,$(POWER_CYCLE_ECO_SIMULATION) +fault,$(POWER_CYCLE_ECO_DIR)/fault.log))
+	@tail -q -n 1 $(foreach run,$(POWER_CYCLE_ECO_RUNS),$(POWER_CYCLE_ECO_DIR)/$(run).log)
+
+# ECO stages on the 1.0 routed top. Each stage keeps its database and is
+# redone when the content of its inputs changes.
+ECO_START := build/radiometer_backend/6_final.odb
+ECO_SLICE_VIEWS := $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
+ECO_COMMON := eco/flow/settings.tcl flow/radiometer_backend/settings.tcl flow/common/libraries.tcl \
+              flow/common/report.tcl flow/radiometer_backend/timing.tcl $(ECO_SLICE_VIEWS)
+ECO_ENV := FLOW_LEVEL_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START) ECO_CHAINS=$(ECO_DIR)/chains.tsv \
+           ECO_SYNTH=$(ECO_DIR)/synth.v ECO_TARGET=$(ECO_DIR)/target.v
+
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory LEVEL=radiometer_backend finish
+	$(MAKE) --no-print-directory $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/chains.stamp: $(ECO_START) eco/flow/chains.tcl $(ECO_COMMON) FORCE
+	$(write_stamp)
+$(ECO_DIR)/chains.tsv: $(ECO_DIR)/chains.stamp
+	$(call run_logged,$(ECO_ENV) $(LAYOUT) eco/flow/chains.tcl,$(ECO_DIR)/chains.log)
+
+$(ECO_DIR)/target.stamp: $(ECO_DIR)/synth.v $(ECO_DIR)/chains.tsv eco/flow/target.tcl flow/common/scan.tcl $(ECO_COMMON) FORCE
+	$(write_stamp)
+$(ECO_DIR)/target.v: $(ECO_DIR)/target.stamp
+	$(call run_logged,$(ECO_ENV) $(LAYOUT) eco/flow/target.tcl,$(ECO_DIR)/target.log)
+
+$(ECO_DIR)/eco_1_netlist.stamp: $(ECO_START) $(ECO_DIR)/target.v eco/flow/netlist.tcl eco/flow/clock_leaves.tcl \
+                                eco/flow/record.tcl tools/eco_layout.tcl $(ECO_COMMON) FORCE
+	$(write_stamp)
+$(ECO_DIR)/eco_1_netlist.odb: $(ECO_DIR)/eco_1_netlist.stamp
+	@mkdir -p $(ECO_DIR)/reports
+	$(call run_logged,$(ECO_ENV) $(LAYOUT) eco/flow/netlist.tcl,$(ECO_DIR)/eco_1_netlist.log)
+
+$(ECO_DIR)/5_route.stamp: $(ECO_DIR)/eco_1_netlist.odb eco/flow/route.tcl eco/flow/record.tcl $(ECO_COMMON) FORCE
+	$(write_stamp)
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.stamp
+	$(call run_logged,$(ECO_ENV) $(LAYOUT) eco/flow/route.tcl,$(ECO_DIR)/5_route.log)
+
+# The 1.0 top's finishing stage, unchanged, on the ECO's routed database
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/5_route.odb flow/radiometer_backend/finish.tcl flow/common/merge_gds.py $(ECO_COMMON) FORCE
+	$(write_stamp)
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
+	$(call run_logged,$(ECO_ENV) $(LAYOUT) flow/radiometer_backend/finish.tcl,$(ECO_DIR)/6_final.log)
+
 # Own checks after the sign-off command
 
 # Scan shift through every chain of a level's final netlist. The top's run
