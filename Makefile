@@ -334,7 +334,9 @@ $(ECO_SOURCE)/applied: $(ECO_SOURCE)/source.stamp
 
 eco_synth: $(ECO_DIR)/synth.v
 
-$(ECO_DIR)/synth.stamp: $(ECO_SOURCE)/applied flow/sdc/radiometer_backend_func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(ECO_RTL_FILES): $(ECO_SOURCE)/applied ;
+
+$(ECO_DIR)/synth.stamp: $(ECO_RTL_FILES) flow/sdc/radiometer_backend_func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(write_stamp)
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
@@ -408,6 +410,8 @@ $(ECO_DIR)/5_route.stamp: $(ECO_DIR)/eco_1_netlist.odb eco/flow/route.tcl eco/fl
 	$(write_stamp)
 $(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.stamp
 	$(call run_logged,$(ECO_ENV) $(LAYOUT) eco/flow/route.tcl,$(ECO_DIR)/5_route.log)
+	@cmp -s $(ECO_DIR)/frozen_removed.toml eco/frozen_removed.toml || \
+	  { echo "eco: the removed cells differ from eco/frozen_removed.toml, which the sign-off reads; see $(ECO_DIR)/frozen_removed.toml"; exit 1; }
 
 # The 1.0 top's finishing stage, unchanged, on the ECO's routed database
 $(ECO_DIR)/6_final.stamp: $(ECO_DIR)/5_route.odb flow/radiometer_backend/finish.tcl flow/common/merge_gds.py $(ECO_COMMON) FORCE

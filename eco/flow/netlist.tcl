@@ -25,7 +25,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 
 set block [ord::get_db_block]
-eco_record::start $level_dir/eco_start_cells.tsv
+eco_record::start $level_dir/eco_start_cells.tsv $level_dir/eco_1_netlist.steps.tsv
 
 # 1.0 cells stay where they are
 foreach inst [$block getInsts] {

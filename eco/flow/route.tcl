@@ -12,10 +12,10 @@ read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-eco_record::resume $level_dir/eco_start_cells.tsv
+eco_record::resume $level_dir/eco_start_cells.tsv $level_dir/5_route.steps.tsv
 
 detailed_route -output_drc $level_dir/reports/eco_route_drc.rpt
-eco_record::step detailed_route
+eco_record::step detailed_route 0
 
 # Antennas on the rerouted nets, then the fillers back into the gaps
 repair_antennas $antenna_diode -ratio_margin 30
@@ -25,7 +25,8 @@ check_antennas
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-eco_record::step fill
+eco_record::step fill 0
+eco_record::removed $level_dir/frozen_removed.toml
 
 write_db $level_dir/5_route.odb
 write_def $level_dir/5_route.def
