@@ -5,8 +5,10 @@
 #   make equivalence  netlist of the last placement against the RTL
 #   make xcheck       four-state simulation of the top after reset
 #   make clamps       clamp check on the top's final netlist
+#   make eco          release 1.1: the ECO on the 1.0 routed top
+#   make eco_checks   own checks on the ECO's layout
 #   make ci           the checks of every landing
-#   make signoff      both levels from scratch to GDS, then sign-off
+#   make signoff      slice, 1.0 top and ECO from scratch to GDS, then sign-off
 
 LEVEL ?= radiometer_slice
 THREADS ?= 4
@@ -66,6 +68,9 @@ endef
 .PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps picture top_layout_checks ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
 
 # Synthesis
+# The ECO's folder has stages of its own, below; views and checks that are
+# given DIR=build/radiometer_backend_eco take those.
+ifneq ($(DIR),build/radiometer_backend_eco)
 synth: $(DIR)/synth.v
 
 $(DIR)/synth.stamp: $(RTL_FILES) flow/sdc/$(LEVEL)_func.sdc tools/synth.tcl tools/tools.mk FORCE
@@ -106,6 +111,8 @@ $(DIR)/5_route.odb: $(DIR)/5_route.stamp
 $(DIR)/6_final.odb: $(DIR)/6_final.stamp
 	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/$(LEVEL)/finish.tcl,$(DIR)/6_final.log)
 
+endif
+
 # Netlist of a stage's database
 $(DIR)/%.v: $(DIR)/%.odb
 	$(call run_logged,LAYOUT_DB=$< NETLIST=$@ $(LAYOUT_NETLIST),$(DIR)/$*_netlist.log)
@@ -122,11 +129,13 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(foreach macro,$(radiometer_backend_MACROS) $(radiometer_slice_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
+XCHECK_DIR ?= build/xcheck
+BENCH_DIR ?= tb
 xcheck:
-	@mkdir -p build/xcheck
-	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) tb/xcheck_tb.sv > build/xcheck/files.f
-	$(call run_logged,$(FOUR_STATE_SIMULATION) -f build/xcheck/files.f --top xcheck_tb --seed 1,build/xcheck/sim.log)
-	@tail -n 1 build/xcheck/sim.log
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) $(BENCH_DIR)/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1,$(XCHECK_DIR)/sim.log)
+	@tail -n 1 $(XCHECK_DIR)/sim.log
 
 # Memory BIST of the top's RTL with a stuck bit planted in a top and a slice
 # macro. The SRAM models run without their timing checks, which only flag the
@@ -136,7 +145,7 @@ BIST_FAULT_DIR ?= build/bist_fault
 BIST_FAULT_OPTIONS ?=
 bist_fault:
 	@mkdir -p $(BIST_FAULT_DIR)
-	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) tb/bist_fault_tb.sv > $(BIST_FAULT_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) $(BENCH_DIR)/bist_fault_tb.sv > $(BIST_FAULT_DIR)/files.f
 	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(BIST_FAULT_DIR)/files.f +define+FUNCTIONAL --top bist_fault_tb --seed 1 $(BIST_FAULT_OPTIONS),$(BIST_FAULT_DIR)/sim.log)
 	@tail -n 1 $(BIST_FAULT_DIR)/sim.log
 	@grep -q "^BIST_FAULT PASS" $(BIST_FAULT_DIR)/sim.log
@@ -153,12 +162,13 @@ picture: $(DIR)/6_final.odb
 	convert $(DIR)/layout_full.png -colors 128 PNG8:$(DIR)/layout.png
 
 # TopMetal2 spacing (TM2.bR) and the supply of every top cell, on the top's final layout
-top_layout_checks: build/radiometer_backend/6_final.odb
-	python3 scripts/check_tm2_spacing.py build/radiometer_backend/6_final.def
-	python3 scripts/check_top_supply.py build/radiometer_backend/6_final.def --lef build/radiometer_slice/views/radiometer_slice.lef
+TOP_DIR ?= build/radiometer_backend
+top_layout_checks: $(TOP_DIR)/6_final.odb
+	python3 scripts/check_tm2_spacing.py $(TOP_DIR)/6_final.def
+	python3 scripts/check_top_supply.py $(TOP_DIR)/6_final.def --lef build/radiometer_slice/views/radiometer_slice.lef
 
 # Clamps on the top's final netlist
-clamps: build/radiometer_backend/6_final.v
+clamps: $(TOP_DIR)/6_final.v
 	python3 scripts/check_clamps.py $<
 
 # Hand-off views
@@ -283,31 +293,31 @@ ci:
 	check "top synthesis" "$(MAKE) --no-print-directory LEVEL=radiometer_backend synth"; \
 	check "clamps in the top's synthesized netlist" "python3 scripts/check_clamps.py build/radiometer_backend/synth.v"; \
 	check "top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend.toml --early build/radiometer_backend/synth.v"; \
+	check "release 1.1 sources" "$(MAKE) --no-print-directory eco_source"; \
+	check "release 1.1 RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 1.1 synthesis" "$(MAKE) --no-print-directory eco_synth"; \
+	check "clamps in release 1.1's synthesized netlist" "python3 scripts/check_clamps.py $(ECO_DIR)/synth.v"; \
+	check "release 1.1 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --early $(ECO_DIR)/synth.v"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels from a clean build
+# Sign-off of release 1.1 from a clean build: the slice, the 1.0 top that the
+# ECO starts from, and the ECO, with the command run on the slice and on the
+# ECO's configuration and the own checks on the ECO's layout.
 # Every step runs even after a failure, and the target fails at the end.
 signoff:
-	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp
+	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp $(ECO_DIR)/*.stamp $(ECO_SOURCE)/*.stamp
 	status=0; \
 	$(MAKE) LEVEL=radiometer_slice finish views || status=1; \
 	$(SIGNOFF) signoff/radiometer_slice.toml || status=1; \
 	python3 scripts/check_floorplan.py radiometer_slice || status=1; \
 	python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def || status=1; \
 	$(MAKE) LEVEL=radiometer_slice scan_shift || status=1; \
-	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
-	$(SIGNOFF) signoff/radiometer_backend.toml || status=1; \
-	$(MAKE) LEVEL=radiometer_backend clamps || status=1; \
-	$(MAKE) top_layout_checks || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) bist_fault || status=1; \
-	$(MAKE) LEVEL=radiometer_backend scan_shift || status=1; \
-	$(MAKE) power_cycle || status=1; \
-	$(MAKE) flat_timing || status=1; \
 	$(MAKE) LEVEL=radiometer_slice view_timing || status=1; \
-	$(MAKE) LEVEL=radiometer_backend view_timing || status=1; \
-	$(MAKE) ir_maps || status=1; \
+	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
+	$(MAKE) eco || status=1; \
+	$(SIGNOFF) signoff/radiometer_backend_eco.toml || status=1; \
+	$(MAKE) eco_checks || status=1; \
 	$(MAKE) own_cases || status=1; \
 	exit $$status
 
@@ -419,6 +429,36 @@ $(ECO_DIR)/6_final.stamp: $(ECO_DIR)/5_route.odb flow/radiometer_backend/finish.
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 	$(call run_logged,$(ECO_ENV) $(LAYOUT) flow/radiometer_backend/finish.tcl,$(ECO_DIR)/6_final.log)
 
+# Own checks of release 1.1 on the ECO's layout, after its sign-off run.
+# Every check runs, also after one has failed. The IR maps read the slice's
+# run and the ECO's run through links named after the levels.
+.PHONY: eco_views eco_abstract eco_checks
+eco_views:
+	$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) views
+
+# The ECO keeps the top's outline, pins and grid, so its abstract is the 1.0 one
+eco_abstract:
+	diff -u build/radiometer_backend/views/radiometer_backend.lef $(ECO_DIR)/views/radiometer_backend.lef
+	@echo "eco_abstract: PASS, the abstract equals release 1.0's"
+
+eco_checks:
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) clamps"; \
+	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) top_layout_checks"; \
+	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_eco xcheck"; \
+	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_eco bist_fault"; \
+	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) SCAN_DIR=build/scan_shift/radiometer_backend_eco scan_shift"; \
+	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_eco FLAT_TIMING_DIR=build/flat_timing_eco flat_timing"; \
+	check "views" "$(MAKE) --no-print-directory eco_views"; \
+	check "abstract" "$(MAKE) --no-print-directory eco_abstract"; \
+	check "timing views" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) view_timing"; \
+	mkdir -p build/ir_maps_eco/signoff; \
+	ln -sfn ../../signoff/radiometer_slice build/ir_maps_eco/signoff/radiometer_slice; \
+	ln -sfn ../../signoff/radiometer_backend_eco build/ir_maps_eco/signoff/radiometer_backend; \
+	check "IR maps" "$(MAKE) --no-print-directory IR_RUN=build/signoff/radiometer_backend_eco IR_SIGNOFF_DIR=build/ir_maps_eco/signoff IR_MAPS_DIR=build/ir_maps_eco ir_maps"; \
+	exit $$status
+
 # Own checks after the sign-off command
 
 # Scan shift through every chain of a level's final netlist. The top's run
@@ -445,13 +485,16 @@ power_cycle: $(POWER_CYCLE_NETLISTS)
 	@tail -n 1 $(POWER_CYCLE_DIR)/sim.log
 
 # Flat timing of the top with its slices, each corner and mode in a session of its own
+FLAT_TIMING_DIR ?= build/flat_timing
+TOP_RUN ?= radiometer_backend
 flat_timing:
-	@mkdir -p build/flat_timing
+	@mkdir -p $(FLAT_TIMING_DIR)
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func off shift capture; do \
-	    CORNER=$$corner MODE=$$mode $(FLAT_TIMING) scripts/flat_timing.tcl > build/flat_timing/$${corner}_$$mode.log 2>&1 || status=1; \
-	    tail -n 1 build/flat_timing/$${corner}_$$mode.log; \
+	    CORNER=$$corner MODE=$$mode TOP_RUN=$(TOP_RUN) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) $(FLAT_TIMING) scripts/flat_timing.tcl \
+	      > $(FLAT_TIMING_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
+	    tail -n 1 $(FLAT_TIMING_DIR)/$${corner}_$$mode.log; \
 	  done; \
 	done; \
 	exit $$status
@@ -459,17 +502,19 @@ flat_timing:
 # Maps of the static drop on every rail, from the sign-off's voltage files
 # The top's VDD_SW and VSS reach the slices only at four pins each, so their
 # maps are drawn from every node of the rail, estimated from the IR run's currents.
-IR_RUN := build/signoff/radiometer_backend
+IR_RUN ?= build/signoff/radiometer_backend
+IR_SIGNOFF_DIR ?= build/signoff
+IR_MAPS_DIR ?= build/ir_maps
 ir_maps:
-	@mkdir -p build/ir_maps/nodes
+	@mkdir -p $(IR_MAPS_DIR)/nodes
 	for rail in VDD_SW VSS; do \
 	  python3 scripts/ir_segments.py --ir-dir $(IR_RUN)/ir --def $(IR_RUN)/layout/final.def \
-	    --lef $(SLICE_VIEWS)/radiometer_slice.lef --net $$rail --volts 1.08 --limit-pct 1.0 --out build/ir_maps/nodes \
-	    > build/ir_maps/nodes/$$rail.log || { tail -n 5 build/ir_maps/nodes/$$rail.log; exit 1; }; \
-	  tail -n 1 build/ir_maps/nodes/$$rail.log; \
+	    --lef $(SLICE_VIEWS)/radiometer_slice.lef --net $$rail --volts 1.08 --limit-pct 1.0 --out $(IR_MAPS_DIR)/nodes \
+	    > $(IR_MAPS_DIR)/nodes/$$rail.log || { tail -n 5 $(IR_MAPS_DIR)/nodes/$$rail.log; exit 1; }; \
+	  tail -n 1 $(IR_MAPS_DIR)/nodes/$$rail.log; \
 	done
-	python3 scripts/ir_maps.py --out build/ir_maps \
-	  --nodes radiometer_backend:VDD_SW=build/ir_maps/nodes --nodes radiometer_backend:VSS=build/ir_maps/nodes
+	python3 scripts/ir_maps.py --signoff-dir $(IR_SIGNOFF_DIR) --out $(IR_MAPS_DIR) \
+	  --nodes radiometer_backend:VDD_SW=$(IR_MAPS_DIR)/nodes --nodes radiometer_backend:VSS=$(IR_MAPS_DIR)/nodes
 
 # Each own check must fail on its bad input in tests/cases/, for the reason given
 CASES := tests/cases

@@ -4,6 +4,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set out_dir [expr {[info exists ::env(FLAT_TIMING_DIR)] ? $::env(FLAT_TIMING_DIR) : "build/flat_timing"}]
 set signoff_dir build/signoff
+set top_run [expr {[info exists ::env(TOP_RUN)] ? $::env(TOP_RUN) : "radiometer_backend"}]
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set macros {
   RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -31,9 +32,9 @@ proc need {path} {
 }
 
 set slice_netlist [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "$signoff_dir/radiometer_slice/layout/final.v"}]
-set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$signoff_dir/radiometer_backend/layout/final.v"}]
+set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$signoff_dir/$top_run/layout/final.v"}]
 set slice_spef [expr {[info exists ::env(SLICE_SPEF)] ? $::env(SLICE_SPEF) : "$signoff_dir/radiometer_slice/parasitics/$rc_corner.spef"}]
-set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$signoff_dir/radiometer_backend/parasitics/$rc_corner.spef"}]
+set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$signoff_dir/$top_run/parasitics/$rc_corner.spef"}]
 set sdc_file [need [expr {[info exists ::env(FLAT_TIMING_SDC)] ? $::env(FLAT_TIMING_SDC) : "flow/sdc/radiometer_backend_$mode.sdc"}]]
 need $slice_netlist
 need $top_netlist
