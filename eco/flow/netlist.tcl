@@ -75,6 +75,27 @@ unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_case_analysis 0 [get_ports $scan_enable]
 global_connect
+
+# The slice's abstract has no antenna figures for the router's own check, so
+# a rerouted net into a slice input gets a diode beside that pin, as the 1.0
+# flow's antenna repair could not judge it either.
+set diodes 0
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $slice_master || ![$iterm isInputSignal]} continue
+    set pin [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master "eco_diode_${diodes}"]
+    [$diode findITerm A] connect $net
+    $diode setLocation [$pin xCenter] [expr {[$pin yMax] + 2 * [$block getDbUnitsPerMicron]}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "eco: $diodes diodes beside the slice inputs of rerouted nets"
+global_connect
 eco_layout::place_edits
 global_route -end_incremental
 estimate_parasitics -global_routing

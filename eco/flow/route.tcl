@@ -17,8 +17,10 @@ eco_record::resume $level_dir/eco_start_cells.tsv $level_dir/5_route.steps.tsv
 detailed_route -output_drc $level_dir/reports/eco_route_drc.rpt
 eco_record::step detailed_route 0
 
-# Antennas on the rerouted nets, then the fillers back into the gaps
-repair_antennas $antenna_diode -ratio_margin 30
+# Antennas on the rerouted nets, then the fillers back into the gaps. The
+# repair runs without the 1.0 flow's margin, which would put jumpers into
+# over a hundred 1.0 nets that met the rule at sign-off.
+repair_antennas $antenna_diode
 detailed_placement
 detailed_route -output_drc $level_dir/reports/eco_route_drc.rpt
 check_antennas
