@@ -1,7 +1,7 @@
 diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 --- a/tb/power_counters_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/power_counters_tb.sv	2026-12-26 06:21:14.614246464 +0000
-@@ -0,0 +1,297 @@
++++ b/tb/power_counters_tb.sv	2026-12-26 06:23:09.244277000 +0000
+@@ -0,0 +1,301 @@
 +// Saturation of the two POWER_FAULTS counters, preset just below their top
 +`timescale 1ns / 1ps
 +
@@ -238,8 +238,12 @@ diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 +  task automatic finish_run();
 +    finished = 1;
 +    $display("POWER_COUNTERS %0.0f ns, %0d errors, counters %s", $realtime, errors, preset ? "preset" : "not preset");
-+    if (errors == 0) $display("POWER_COUNTERS PASS");
-+    else $display("POWER_COUNTERS FAIL");
++    if (errors == 0) begin
++      $display("POWER_COUNTERS PASS");
++    end else begin
++      $error("%0d errors", errors);
++      $display("POWER_COUNTERS FAIL");
++    end
 +    $finish;
 +  endtask
 +
@@ -301,7 +305,7 @@ diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 +endmodule
 diff -ruN a/tb/power_cycle_tb.sv b/tb/power_cycle_tb.sv
 --- a/tb/power_cycle_tb.sv	2026-12-26 06:14:48.838272733 +0000
-+++ b/tb/power_cycle_tb.sv	2026-12-26 06:21:28.658601433 +0000
++++ b/tb/power_cycle_tb.sv	2026-12-26 06:25:44.324328306 +0000
 @@ -164,11 +164,13 @@
      end
    end
@@ -375,7 +379,7 @@ diff -ruN a/tb/power_cycle_tb.sv b/tb/power_cycle_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        dump_valid_value[slice] = 1'bx;
        dump_part_value[slice] = 1'bx;
-@@ -337,11 +346,114 @@
+@@ -337,11 +346,119 @@
      `RELEASE_SLICE(3)
    endtask
  
@@ -441,6 +445,11 @@ diff -ruN a/tb/power_cycle_tb.sv b/tb/power_cycle_tb.sv
 +        #2ms;
 +        if (!restored) $fatal(1, "power_cycle: FAIL, no restart within 2 ms of the fault");
 +      end
++      begin
++        repeat (3) @(posedge smp_clk);
++        #1;
++        if (`CLAMP_ENABLE_BITS !== '0) fail("a clamp was still open three smp_clk edges after power_good fell");
++      end
 +    join_none
 +
 +    // The rail collapses 50 ns after power_good falls
@@ -490,7 +499,7 @@ diff -ruN a/tb/power_cycle_tb.sv b/tb/power_cycle_tb.sv
      $readmemh({folder, "config.hex"}, case_config);
      $readmemh({folder, "coefficients.hex"}, case_coefficients);
      $readmemh({folder, "pool.hex"}, pool);
-@@ -397,6 +509,7 @@
+@@ -397,6 +514,7 @@
      powering_down = 1'b0;
      wait_state(4'd5, "second power-up");
      $display("power_cycle: powered up again at %0t", $time);
@@ -498,7 +507,7 @@ diff -ruN a/tb/power_cycle_tb.sv b/tb/power_cycle_tb.sv
  
      // Segment 1, then the counters and the table
      play_segment(1);
-@@ -406,8 +519,10 @@
+@@ -406,8 +524,10 @@
      if (value !== case_config[9]) fail($sformatf("DUMPS_SENT reads %0d, the model gives %0d", value, case_config[9]));
      register_read(8'h0B, value);
      if (value !== case_config[10]) fail($sformatf("DUMPS_DROPPED reads %0d, the model gives %0d", value, case_config[10]));
