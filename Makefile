@@ -449,6 +449,8 @@ eco_checks:
 	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_eco xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_eco bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) SCAN_DIR=build/scan_shift/radiometer_backend_eco scan_shift"; \
+	check "power cycle with a fault" "$(MAKE) --no-print-directory power_cycle_eco"; \
+	check "fault counters" "$(MAKE) --no-print-directory power_counters"; \
 	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_eco FLAT_TIMING_DIR=build/flat_timing_eco flat_timing"; \
 	check "views" "$(MAKE) --no-print-directory eco_views"; \
 	check "abstract" "$(MAKE) --no-print-directory eco_abstract"; \
@@ -555,5 +557,7 @@ own_cases:
 	expect_failure upf_rtl_path "UPF=build/own_cases/rtl_path_signal.upf LAYOUT_DB=build/radiometer_backend/6_final.odb $(LAYOUT) scripts/check_upf.tcl" "u_power_sequencer/clamp_open, which is no net"; \
 	expect_failure view_timing_difference "python3 scripts/compare_view_timing.py $(CASES)/view_timing --level case --corner slow_1p08V_125C --summary build/own_cases/view_timing_summary.csv" "hold at sample0_valid differs by .60.0 ps"; \
 	expect_failure tap_currents_missing "python3 scripts/tap_currents.py --ir-dir $(CASES)/tap_currents --out build/own_cases/tap_currents.csv" "VDD: taps carry 1.00 mA, power over voltage gives 2.00 mA, FAIL"; \
+	expect_failure power_counters_no_preset "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_counters POWER_COUNTERS_DIR=build/own_cases/power_counters_no_preset POWER_COUNTERS_OPTIONS=+no_preset" "POWER_COUNTERS FAIL" build/own_cases/power_counters_no_preset/sim.log; \
+	expect_failure power_cycle_fault_open_clamps "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle_eco POWER_CYCLE_ECO_DIR=build/own_cases/power_cycle_fault_1_0 POWER_CYCLE_ECO_RUNS=fault POWER_CYCLE_ECO_NETLISTS='build/radiometer_slice/6_final.v build/radiometer_backend/6_final.v'" "a clamp was still open three smp_clk edges after power_good fell" build/own_cases/power_cycle_fault_1_0/fault.log; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
