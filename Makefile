@@ -432,9 +432,18 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 # Own checks of release 1.1 on the ECO's layout, after its sign-off run.
 # Every check runs, also after one has failed. The IR maps read the slice's
 # run and the ECO's run through links named after the levels.
-.PHONY: eco_views eco_abstract eco_checks
+.PHONY: eco_views eco_abstract eco_checks eco_picture
 eco_views:
 	$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) views
+
+# Picture of the cells that the ECO added, around the power sequencer and the
+# register file, over the 1.0 cells
+ECO_PICTURE_AREA := 850 1850 1400 2480
+eco_picture: $(ECO_DIR)/6_final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO_DIR)/6_final.def --start-cells $(ECO_DIR)/eco_start_cells.tsv \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(radiometer_backend_MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  --lef $(SLICE_VIEWS)/radiometer_slice.lef --area $(ECO_PICTURE_AREA) --um-per-pixel 0.6 --out $(ECO_DIR)/eco_region_full.png
+	convert $(ECO_DIR)/eco_region_full.png -colors 64 PNG8:$(ECO_DIR)/eco_region.png
 
 # The ECO keeps the top's outline, pins and grid, so its abstract is the 1.0 one
 eco_abstract:

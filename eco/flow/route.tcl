@@ -29,6 +29,7 @@ global_connect
 check_placement -verbose
 eco_record::step fill 0
 eco_record::removed $level_dir/frozen_removed.toml
+eco_record::unlock
 
 write_db $level_dir/5_route.odb
 write_def $level_dir/5_route.def
