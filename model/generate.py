@@ -16,9 +16,11 @@ from hexfiles import (control_line, fresh_folder, sample_line, stream_line, tabl
 from signals import (clipping_beats, extreme_beats, gain_to_word, random_gains,
                      receiver_beats)
 from slice_model import CHANNELS, SAMPLES_PER_BEAT, Slice, gain_parts, run_slice_case
-from top_model import SLICES, Configuration, expand_schedule, run_top_case
+from top_model import SLICES, Configuration, expand_schedule, run_segment, run_top_case
+import power_model as power
 
 ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
+NO_FAULT = 0xFFFFFFFF
 CONTROL_GUARD = 64
 IDLE_BLOCK = 64
 TAIL_LINES = 2560
@@ -312,7 +314,8 @@ class Pool:
         return [self.idle] * (lines // IDLE_BLOCK)
 
 
-def finish_top_case(name, seed, description, configuration, table, pool, schedules, compare_table=True):
+def finish_top_case(name, seed, description, configuration, table, pool, schedules, compare_table=True,
+                    faults=None, cuts=None):
     for segment in schedules:
         for schedule in segment:
             if len(schedule) >= 4095:
@@ -322,11 +325,18 @@ def finish_top_case(name, seed, description, configuration, table, pool, schedul
 
     segments = [[expand_schedule(schedule, pool.blocks, pool.lines) for schedule in segment]
                 for segment in schedules]
-    stream, counters, final_table, known = run_top_case(configuration, table, segments)
+    stream, counters, final_table, known = run_top_case(configuration, table, segments, faults)
 
+    # a fault case adds, for each segment, the fault's line and the slice and part it cuts
+    fault_lines = []
+    if faults is not None:
+        for fault, cut in zip(faults, cuts):
+            fault_lines.append(NO_FAULT if fault is None else fault)
+            fault_lines.append(NO_FAULT if cut is None else (cut[0] << 8) | cut[1])
     folder = fresh_folder(ROOT, name, seed, description)
     write_hex(folder / "config.hex",
-              configuration.registers() + [len(schedules), len(stream), *counters, int(compare_table)], 8)
+              configuration.registers() + [len(schedules), len(stream), *counters, int(compare_table)]
+              + fault_lines, 8)
     write_hex(folder / "coefficients.hex", table, 8)
     write_hex(folder / "pool.hex", [sample_line(*line) for line in pool.lines], 15)
     write_hex(folder / "blocks.hex", [(length << 16) | start for length, start in pool.blocks], 8)
@@ -389,6 +399,43 @@ def top_power_cycle():
     finish_top_case("top_power_cycle", seed,
                     "One packet a slice, power-down and power-up, one packet a slice with the reloaded gains.",
                     configuration, table, pool, schedules)
+
+
+def fault_line(configuration, table, streams, slice_index, part, beat):
+    """Line of the given beat of a part of the slice's first dump."""
+    dumps = run_segment(configuration, list(table), [True] * len(table), streams, None)[slice_index]
+    return dumps[0].lines(part)[beat]
+
+
+def top_fault_collection():
+    seed = 206
+    rng = np.random.default_rng(seed)
+    configuration = Configuration(4, (0, 1, 2, 3), switching=2, mu=5, adaptation=True)
+    table = random_gains(rng, SLICES * CHANNELS)
+    pool = Pool()
+    library = noise_library(pool, rng, 10)
+
+    # as top_power_cycle, in four segments; the fault cuts part 0 of slice 1's
+    # dump in the first and part 1 of slice 2's dump in the third
+    schedules = []
+    for _ in range(4):
+        segment = []
+        for index in range(SLICES):
+            leading_idle = pool.idle_blocks(index * 3 * 512)
+            segment.append(leading_idle + sweeps_of(rng, library, index + 5) + pool.idle_blocks(TAIL_LINES))
+        schedules.append(segment)
+    cuts = [(1, 0), None, (2, 1), None]
+    faults = []
+    for segment, cut in zip(schedules, cuts):
+        if cut is None:
+            faults.append(None)
+            continue
+        streams = [expand_schedule(schedule, pool.blocks, pool.lines) for schedule in segment]
+        faults.append(fault_line(configuration, table, streams, cut[0], cut[1], 100))
+    finish_top_case("top_fault_collection", seed,
+                    "power_good falls in part 0 of a dump of slice 1 and in part 1 of one of slice 2, "
+                    "each followed by a power cycle.",
+                    configuration, table, pool, schedules, faults=faults, cuts=cuts)
 
 
 def top_overrun():
@@ -473,8 +520,210 @@ def top_adaptation_converge():
           f"{gains[:, 1].mean():+.4f}j, target {hotter / late:.4f}")
 
 
+# Power sequence cases
+
+SCENARIO_WORDS = 8
+FAULT_SCENARIO = 1
+TIMEOUT_SCENARIO = 2
+ACCESS_SCENARIO = 3
+CALIBRATION_SCENARIO = 4
+LATCH_SCENARIO = 5
+NEVER = 0xFFFF
+
+# The bench's actions after a fault, in cycles from the pin
+COMMAND_AFTER_FAULT = 40
+STATUS_AFTER_FAULT = 150
+REGULATOR_CYCLES = 230
+ACCESS_LEAD = 50
+
+ACCESS_STATUS = 1
+ACCESS_FAULTS = 2
+ACCESS_SLICE_BIST = 3
+ACCESS_POWER_UP = 4
+ACCESS_TABLE_WRITE = 5
+
+
+def bench_on_with_bist_done():
+    bench = power.Bench()
+    bench.power_up(REGULATOR_CYCLES)
+    bench.write(power.REG_COMMAND, 4)
+    bench.run_until(lambda m: m.state == power.BIST_DRAIN)
+    bench.run_until(lambda m: m.state == power.ON)
+    assert bench.model.slice_bist_done
+    return bench
+
+
+def reach_state(bench, state):
+    model = bench.model
+    if state in (power.RESET, power.RELOAD):
+        bench.pin = 0
+        bench.write(power.REG_COMMAND, 2)
+        bench.run_until(lambda m: m.state == power.OFF)
+        bench.write(power.REG_COMMAND, 1)
+        bench.run_until(lambda m: m.power_request)
+        bench.wait(REGULATOR_CYCLES)
+        bench.pin = 1
+        bench.run_until(lambda m: m.state == state)
+        bench.wait(20 if state == power.RESET else 500)
+    elif state == power.ON:
+        bench.wait(100)
+    else:
+        command = 2 if state == power.DRAIN else 4
+        bench.write(power.REG_COMMAND, command)
+        bench.run_until(lambda m: m.state == state)
+        bench.wait(1000 if state == power.BIST else 100)
+    assert model.state == state
+
+
+def finish_scenario(bench, start, kept=None):
+    """Let the sequence reach ON again, with the regulator answering the request."""
+    model = bench.model
+    bench.run_until(lambda m: m.state == power.OFF or (m.power_request and m.state == power.REQUEST))
+    if model.state == power.OFF:
+        bench.wait(50)
+    if model.state == power.OFF and not model.power_request:
+        bench.write(power.REG_COMMAND, 1)
+    bench.run_until(lambda m: m.power_request)
+    bench.wait(REGULATOR_CYCLES)
+    bench.pin = 1
+    bench.run_until(lambda m: m.state == power.ON)
+
+
+def fault_scenario(state):
+    bench = bench_on_with_bist_done()
+    reach_state(bench, state)
+    model = bench.model
+    faults = model.faults
+    pin = bench.cycle
+    bench.pin = 0
+    bench.wait(COMMAND_AFTER_FAULT)
+    bench.write(power.REG_COMMAND, 1)
+    bench.wait(pin + STATUS_AFTER_FAULT - bench.cycle)
+    status = bench.read(power.REG_STATUS)
+    bench.run_until(lambda m: m.power_request)
+    fall, rise = bench.request_edges(pin)
+    closed = next(c for c in range(pin, len(bench.trace)) if not bench.trace[c][2])
+    done_cleared = int(not model.slice_bist_done)
+    return [FAULT_SCENARIO, state, fall - pin, rise - pin, status, model.faults - faults, done_cleared,
+            closed - pin]
+
+
+def timeout_scenario(rise_offset):
+    bench = power.Bench()
+    model = bench.model
+    bench.pin = 0
+    bench.run_until(lambda m: m.state == power.OFF)
+    bench.write(power.REG_POWER_TIMEOUT, 1)
+    bench.write(power.REG_COMMAND, 1)
+    request = bench.run_until(lambda m: m.power_request)
+
+    # the regulator raises the pin at the given cycle, and drops it once it has seen the request low
+    seen_low = None
+    while bench.cycle < request + 1200 and model.state != power.ON:
+        if bench.cycle == request + rise_offset:
+            bench.pin = 1
+        if seen_low is None and not model.power_request:
+            seen_low = bench.cycle
+        if seen_low is not None and bench.cycle == seen_low + REGULATOR_CYCLES:
+            bench.pin = 0
+        if bench.cycle == request + 300 and seen_low is not None:
+            bench.write(power.REG_COMMAND, 1)
+            continue
+        bench.tick()
+        if seen_low is not None and model.state == power.REQUEST:
+            break
+    status = bench.read(power.REG_POWER_FAULTS)
+    fall, rise = bench.request_edges(request)
+    if seen_low is None:
+        fall = rise = request
+    else:
+        finish_scenario(bench, request)
+    return [TIMEOUT_SCENARIO, rise_offset, fall - request, rise - request, status, model.timeouts,
+            model.state, model.fault_ended]
+
+
+def access_scenario(offset, access):
+    """An access made in cycle W, with the fault's cycle W - offset."""
+    bench = bench_on_with_bist_done()
+    model = bench.model
+    faults = model.faults
+    access_cycle = bench.cycle + ACCESS_LEAD
+    pin = access_cycle - offset - 2
+    value = 0
+    while bench.cycle <= access_cycle:
+        if bench.cycle == pin:
+            bench.pin = 0
+        if bench.cycle < access_cycle:
+            bench.tick()
+            continue
+        if access == ACCESS_STATUS:
+            value = bench.read(power.REG_STATUS)
+        elif access == ACCESS_FAULTS:
+            value = bench.read(power.REG_POWER_FAULTS) - faults
+        elif access == ACCESS_SLICE_BIST:
+            bench.write(power.REG_COMMAND, 4)
+        elif access == ACCESS_POWER_UP:
+            bench.write(power.REG_COMMAND, 1)
+        else:
+            bench.tick()
+    bench.run_until(lambda m: m.state in (power.OFF, power.REQUEST))
+    bench.wait(50)
+    kept = int(bool(model.power_request))
+    if access == ACCESS_SLICE_BIST:
+        value = (model.bist_refused << 1) | int(not model.slice_bist_done)
+    elif access == ACCESS_POWER_UP:
+        value = kept
+    finish_scenario(bench, pin)
+    return [ACCESS_SCENARIO, offset & 0xFF, access, value, model.faults - faults, 0, 0, 0]
+
+
+def calibration_scenario():
+    bench = power.Bench()
+    bench.pin = 0
+    bench.run_until(lambda m: m.state == power.OFF)
+    bench.wait(10)
+    write = bench.cycle
+    bench.write(power.REG_COMMAND, 1)
+    rise = bench.run_until(lambda m: m.power_request)
+    return [CALIBRATION_SCENARIO, 0, rise - write, 0, 0, 0, 0, 0]
+
+
+def latch_scenario():
+    bench = bench_on_with_bist_done()
+    pin = bench.cycle
+    bench.pin = 0
+    bench.wait(COMMAND_AFTER_FAULT)
+    bench.write(power.REG_COMMAND, 1)
+    bench.run_until(lambda m: m.power_request)
+    fall, rise = bench.request_edges(pin)
+    return [LATCH_SCENARIO, 0, fall - pin, rise - fall, 0, 0, 0, 0]
+
+
+ACCESS_OFFSETS = (-2, -1, 0, 1, 2, 3)
+TIMEOUT_RISES = (253, 254, 255, NEVER)
+
+
+def top_power_faults():
+    rows = [calibration_scenario()]
+    rows += [fault_scenario(state) for state in power.FAULT_STATES]
+    rows += [timeout_scenario(offset) for offset in TIMEOUT_RISES]
+    rows += [access_scenario(offset, access)
+             for access in (ACCESS_STATUS, ACCESS_FAULTS, ACCESS_SLICE_BIST, ACCESS_POWER_UP)
+             for offset in ACCESS_OFFSETS]
+    rows.append(latch_scenario())
+    folder = fresh_folder(ROOT, "top_power_faults", 0,
+                          "Cycle timing of the power sequencer around a power_good fault and a time-out.")
+    write_hex(folder / "scenarios.hex", [word & 0xFFFFFFFF for row in rows for word in row], 8)
+    write_hex(folder / "config.hex", [len(rows), SCENARIO_WORDS, COMMAND_AFTER_FAULT, STATUS_AFTER_FAULT,
+                                      REGULATOR_CYCLES, ACCESS_LEAD], 8)
+    for row in rows:
+        print("  " + " ".join(f"{word & 0xFFFFFFFF:x}" for word in row))
+    print(f"top_power_faults: {len(rows)} scenarios")
+
+
 CASES = [slice_basic, slice_hazard, slice_phase, slice_gain, slice_statistics, slice_restart,
-         top_workload, top_power_cycle, top_overrun, top_adaptation_single, top_adaptation_converge]
+         top_workload, top_power_cycle, top_overrun, top_adaptation_single, top_adaptation_converge,
+         top_fault_collection, top_power_faults]
 
 
 def main(names):

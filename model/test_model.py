@@ -9,7 +9,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from slice_model import (SIGNED_MAX, UNSIGNED_MAX, Slice, beat_products, gain_word, pack_lane,
                          round_sum, run_slice_case)
-from top_model import adapt_slice, sequencer
+from top_model import Configuration, FAULT_MARGIN, adapt_slice, run_top_case, sequencer
+import generate
+import power_model as power
 
 UNITY = 0x4000_0000
 
@@ -167,6 +169,189 @@ class Top(unittest.TestCase):
         result = adapt_slice(words, cross_re, difference, cross_im, 2)
         self.assertEqual(result, [gain_word(16409, 10), gain_word(16382, -10),
                                   gain_word(32767, -32768), gain_word(0, 96)])
+
+
+def powered_bench():
+    bench = power.Bench()
+    bench.power_up()
+    return bench
+
+
+class PowerSequence(unittest.TestCase):
+    def test_power_cycle_without_fault(self):
+        # request three cycles after the write, CLAMP and SLICE_RESET one cycle each
+        bench = power.Bench()
+        bench.pin = 0
+        bench.run_until(lambda m: m.state == power.OFF)
+        write = bench.cycle
+        bench.write(power.REG_COMMAND, 1)
+        self.assertEqual(bench.run_until(lambda m: m.power_request), write + 3)
+        bench.pin = 1
+        reset = bench.run_until(lambda m: m.state == power.RESET)
+        self.assertEqual(bench.run_until(lambda m: m.state == power.RELOAD), reset + 64)
+        bench.run_until(lambda m: m.state == power.ON)
+        bench.write(power.REG_COMMAND, 2)
+        clamp = bench.run_until(lambda m: m.state == power.CLAMP)
+        self.assertEqual(bench.run_until(lambda m: not m.power_request), clamp + 2)
+        self.assertEqual(bench.trace[clamp - 1][2], 1)
+        bench.pin = 0
+        low = bench.cycle
+        # without a fault RELEASE leaves as soon as the synchronizer shows the low
+        self.assertEqual(bench.run_until(lambda m: m.state == power.OFF), low + 3)
+        self.assertEqual(bench.model.faults, 0)
+        self.assertEqual(bench.model.fault_ended, 0)
+
+    def test_fault_in_every_state_closes_clamps_in_three_edges(self):
+        for state in power.FAULT_STATES:
+            row = generate.fault_scenario(state)
+            self.assertEqual(row[2], 5, power.STATE_NAMES[state])
+            self.assertEqual(row[3], 262, power.STATE_NAMES[state])
+            self.assertLessEqual(row[7], 3, power.STATE_NAMES[state])
+            self.assertEqual(row[4] & 0x700F, 0x5009)
+
+    def test_fault_wins_over_every_transition(self):
+        bench = powered_bench()
+        bench.pin = 0
+        bench.wait(2)
+        # the fault's cycle: a power-down arriving now is dropped
+        bench.model.commands = (False, True, False)
+        bench.tick()
+        self.assertEqual(bench.model.state, power.CLAMP)
+        self.assertEqual(bench.model.pending, power.PENDING_NONE)
+        self.assertEqual(bench.model.power_request, 1)
+        self.assertEqual(bench.model.clamp_open, 0)
+        bench.tick()
+        self.assertEqual(bench.model.state, power.SLICE_RESET)
+        # a command arriving after the fault's cycle is held
+        bench.write(power.REG_COMMAND, 1)
+        self.assertEqual(bench.model.state, power.RELEASE)
+        bench.tick()
+        self.assertEqual(bench.model.pending, power.PENDING_UP)
+
+    def test_release_waits_for_256_low_cycles(self):
+        bench = powered_bench()
+        bench.pin = 0
+        fault = bench.cycle
+        bench.run_until(lambda m: m.state == power.RELEASE)
+        # a high synchronizer output restarts the count
+        bench.wait(100)
+        bench.pin = 1
+        bench.wait(3)
+        bench.pin = 0
+        restart = bench.cycle
+        off = bench.run_until(lambda m: m.state == power.OFF)
+        self.assertEqual(off, restart + 2 + 256)
+        self.assertGreater(off - fault, 256)
+
+    def test_timeout_counts_from_request(self):
+        for units, expected in ((1, 256), (3, 768)):
+            bench = power.Bench()
+            bench.pin = 0
+            bench.run_until(lambda m: m.state == power.OFF)
+            bench.write(power.REG_POWER_TIMEOUT, units)
+            bench.write(power.REG_COMMAND, 1)
+            request = bench.run_until(lambda m: m.power_request)
+            fall = bench.run_until(lambda m: not m.power_request)
+            self.assertEqual(fall - request, expected)
+            self.assertEqual(bench.read(power.REG_POWER_FAULTS), 1 << 16)
+            self.assertEqual(bench.model.status() >> 14 & 1, 1)
+
+    def test_timeout_written_while_waiting(self):
+        # the wait keeps the value taken on entering REQUEST
+        bench = power.Bench()
+        bench.pin = 0
+        bench.run_until(lambda m: m.state == power.OFF)
+        bench.write(power.REG_POWER_TIMEOUT, 4)
+        bench.write(power.REG_COMMAND, 1)
+        request = bench.run_until(lambda m: m.power_request)
+        bench.wait(300)
+        bench.write(power.REG_POWER_TIMEOUT, 1)
+        self.assertEqual(bench.run_until(lambda m: not m.power_request), request + 1024)
+        self.assertEqual(bench.model.timeouts, 1)
+
+        # the next wait takes the new value
+        bench.write(power.REG_COMMAND, 1)
+        request = bench.run_until(lambda m: m.power_request)
+        self.assertEqual(bench.run_until(lambda m: not m.power_request), request + 256)
+
+    def test_zero_timeout_waits_for_ever(self):
+        bench = power.Bench()
+        bench.pin = 0
+        bench.run_until(lambda m: m.state == power.OFF)
+        bench.write(power.REG_COMMAND, 1)
+        bench.wait(200000)
+        self.assertEqual(bench.model.state, power.REQUEST)
+        self.assertEqual(bench.model.timeouts, 0)
+
+    def test_power_good_wins_the_race(self):
+        outcomes = [generate.timeout_scenario(offset) for offset in (253, 254, 255)]
+        self.assertEqual([row[2] for row in outcomes], [0, 256, 256])
+        self.assertEqual([row[4] for row in outcomes], [0, 1 << 16, 1 << 16])
+        # the stale synchronizer output does not end RELEASE early
+        self.assertEqual(outcomes[1][3], 256 + 230 + 2 + 256 + 1)
+
+    def test_slice_bist_command_meeting_the_fault(self):
+        values = {offset: generate.access_scenario(offset, generate.ACCESS_SLICE_BIST)[3]
+                  for offset in generate.ACCESS_OFFSETS}
+        # done cleared and no refusal up to the cycle after the fault, refused later
+        self.assertEqual(values, {-2: 1, -1: 1, 0: 1, 1: 2, 2: 2, 3: 2})
+
+    def test_fault_counter_saturates(self):
+        model = power.PowerSequencer()
+        model.faults = power.COUNT_MAX
+        model.state = power.ON
+        model.sync = [0, 0]
+        model.step(0)
+        self.assertEqual(model.faults, power.COUNT_MAX)
+
+    def test_reset_clears_fault_registers(self):
+        bench = powered_bench()
+        bench.write(power.REG_POWER_TIMEOUT, 9)
+        bench.pin = 0
+        bench.wait(100)
+        bench.model.reset()
+        self.assertEqual([bench.model.read(address) for address in (power.REG_POWER_FAULTS,
+                                                                      power.REG_POWER_TIMEOUT)], [0, 0])
+        self.assertEqual(bench.model.status() & 0x400F, power.WAIT_OFF)
+
+
+def ascending_sweeps(count):
+    lines = []
+    for _ in range(count):
+        lines.extend((1, 1 if channel == 0 else 0, channel, SMALL_BEAT) for channel in range(256))
+    return lines + [(0, 0, 0, 0)] * 64
+
+
+class FaultCollection(unittest.TestCase):
+    # one-pair integrations on slice 0: pair 1 dumps pair 0 from line 512
+    configuration = Configuration(1, (0, 0, 0, 0))
+
+    def run_case(self, fault):
+        lines = ascending_sweeps(6)
+        idle = [(0, 0, 0, 0)] * len(lines)
+        return run_top_case(self.configuration, [UNITY] * 1024, [[lines, idle, idle, idle]], [fault])
+
+    def test_without_fault(self):
+        # the second dump comes while the first is still in the buffer
+        stream, counters, _, _ = self.run_case(None)
+        self.assertEqual(counters, (1, 1, 0))
+        self.assertTrue(all(word[0] for word in stream))
+
+    def test_fault_in_part_0_sends_nothing(self):
+        stream, counters, _, _ = self.run_case(512 + 100)
+        self.assertEqual((stream, counters), ([], (0, 0, 1)))
+
+    def test_fault_in_part_1_sends_the_packet_flagged(self):
+        fault = 768 + 100
+        stream, counters, _, _ = self.run_case(fault)
+        self.assertEqual(counters, (1, 0, 1))
+        self.assertEqual(len(stream), 1028)
+        self.assertEqual(stream[-1], (True, 0, 1, 1))
+        # only rows collected well before the fault are known
+        imaginary = stream[1 + 512:1 + 768]
+        self.assertEqual([word[0] for word in imaginary],
+                         [channel < 100 - FAULT_MARGIN for channel in range(256)])
+        self.assertTrue(all(word[0] for word in stream[:1 + 512] + stream[1 + 768:]))
 
 
 if __name__ == "__main__":

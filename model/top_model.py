@@ -13,6 +13,10 @@ DROP_MARGIN = 20
 SETTLE_MARGIN = 512
 ABORT_GAP_LIMIT = 512
 
+# A dump beat this many lines or more before the fault's line has passed the
+# clamps before they close; a later one may or may not have.
+FAULT_MARGIN = 40
+
 
 def sat16(value):
     return min(max(value, -32768), 32767)
@@ -115,14 +119,18 @@ class Dump:
         self.pair = pair
         self.beats = []
         self.collected = None
+        self.cut = None
 
     def lines(self, part):
         return [beat.line for beat in self.beats if beat.part == part]
 
     def timing(self):
         part_0 = self.lines(0)
-        part_1 = self.lines(1)
+        part_1 = self.lines(1) or [part_0[-1] + 1]
         return part_0[0], part_1[0], part_1[-1]
+
+    def timing_lines(self):
+        return [beat.line for beat in self.beats]
 
     def busy_end(self):
         _, first_1, last_1 = self.timing()
@@ -132,8 +140,18 @@ class Dump:
         _, first_1, last_1 = self.timing()
         return max(last_1 + 512, first_1 + 1281) + SETTLE_MARGIN
 
+    def cut_part(self):
+        """The part that the fault cut, or None for a whole dump."""
+        if self.cut is None:
+            return None
+        return 0 if not self.lines(1) else 1
+
     def check(self):
         parts = [[beat for beat in self.beats if beat.part == part] for part in (0, 1)]
+        if self.cut is not None:
+            if self.lines(0)[0] >= self.cut - FAULT_MARGIN:
+                raise ValueError(f"slice {self.slice_index} pair {self.pair}: dump starts too close to the fault")
+            return
         for part, beats in enumerate(parts):
             channels = sorted(beat.channel for beat in beats)
             if channels != list(range(CHANNELS)):
@@ -268,23 +286,47 @@ def decide_collection(segment_dumps):
 
 
 def packet_words(dump, sequence):
-    """Return the packet as (exact, tuser, tlast, word) tuples."""
+    """Return the packet as (exact, tuser, tlast, word) tuples.
+
+    A packet cut in part 1 by a fault carries the aborted flag. Its cross
+    imaginary rows are exact only for beats well before the fault, since the
+    others hold whatever the buffer held before.
+    """
     cross_re, difference, cross_im, total, statistics = dump.blocks()
+    aborted = dump.cut_part() == 1
+    if aborted:
+        early = {beat.channel for beat in dump.beats if beat.part == 1 and beat.line < dump.cut - FAULT_MARGIN}
+        cross_im = [(value, exact) if channel in early and value is not None else (0, False)
+                    for channel, (value, exact) in enumerate((entry or (0, False)) for entry in cross_im)]
     header = (HEADER_SYNC << 24) | (dump.slice_index << 16) | (sequence & 0xFFFF)
     words = [(True, 1, 0, header)]
     for block in (cross_re, difference, cross_im, total):
         words.extend((exact, 0, 0, value) for value, exact in block)
     words.append((True, 0, 0, statistics & MASK32))
     words.append((True, 0, 0, statistics >> 32))
-    words.append((True, 0, 1, 0))
+    words.append((True, 0, 1, int(aborted)))
     return words
 
 
-def run_top_case(configuration, table, segments):
+def cut_at_fault(segment_dumps, fault_line):
+    """Mark the dumps that a fault at the given line cuts."""
+    cut = []
+    for dumps in segment_dumps:
+        for dump in dumps:
+            complete = len(dump.lines(0)) == CHANNELS and len(dump.lines(1)) == CHANNELS
+            if not complete and dump.timing_lines()[-1] >= fault_line - ABORT_GAP_LIMIT:
+                dump.cut = fault_line
+                cut.append(dump)
+    return cut
+
+
+def run_top_case(configuration, table, segments, faults=None):
     """Run a top case.
 
     table: 1024 initial master words. segments: per segment, per slice, a list
-    of (valid, sweep, channel, data) lines.
+    of (valid, sweep, channel, data) lines. faults: per segment the line at
+    which power_good falls, or None. The lines from there on are not played,
+    and the collection in flight is aborted as the clamps close.
     Returns (stream words, (sent, dropped, aborted), final table, known flags).
     """
     table = list(table)
@@ -292,18 +334,30 @@ def run_top_case(configuration, table, segments):
     stream = []
     sent = 0
     dropped = 0
-    for streams in segments:
+    aborted = 0
+    faults = faults or [None] * len(segments)
+    for streams, fault in zip(segments, faults):
+        if fault is not None:
+            streams = [lines[:fault] for lines in streams]
         timing = run_segment(configuration, table, known, streams, None)
+        if fault is not None:
+            cut_at_fault(timing, fault)
         ordered = decide_collection(timing)
         collected = {(dump.slice_index, dump.pair): dump.collected for dump in ordered}
         hooks = collected if configuration.adaptation else {}
         result = run_segment(configuration, table, known, streams, hooks)
+        if fault is not None:
+            cut_at_fault(result, fault)
         dumps = sorted((dump for dumps in result for dump in dumps),
                        key=lambda d: (d.timing()[0], d.slice_index))
         for dump in dumps:
             if not collected[(dump.slice_index, dump.pair)]:
                 dropped += 1
                 continue
+            if dump.cut_part() is not None:
+                aborted += 1
+            if dump.cut_part() == 0:
+                continue
             stream.extend(packet_words(dump, sent))
             sent += 1
-    return stream, (sent, dropped, 0), table, known
+    return stream, (sent, dropped, aborted), table, known
