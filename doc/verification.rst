@@ -219,6 +219,174 @@ The random channel order of the generated traffic repeats the last channel
 of a sweep as the first of the next one in a quarter of the sweeps, which
 covers one channel on consecutive beats (R8) at the top as well.
 
+Top bench runs of release 1.1
+-----------------------------
+
+The ECO's top bench is ``radiometer_tb`` with ``eco/tb_top.patch`` applied by
+``make eco_source``, and ``eco/design.json`` runs it on the ECO's sources. It
+keeps the twelve runs of release 1.0 with their seeds and adds four. The new
+runs check the power sequence to the cycle against the reference model's case
+``top_power_faults``, whose rows the model's cycle model of the sequencer
+(``model/power_model.py``) computes, and the stream of a dump cut by a fault
+against the case ``top_fault_collection`` (*Reference model and test
+vectors*). Each of them ends with a normal power-up whose packets match the
+scoreboard in every channel.
+
+In the new runs the regulator model works at negedges. It raises
+``power_good`` 230 cycles (2 us) after ``power_request`` rises and drops it 230
+cycles after the request falls, so that a run can place the pin to the cycle.
+A trip drops ``power_good`` at once and takes the rail 60 ns later, which
+keeps the rule that ``power_good`` falls at least 50 ns before the slice
+outputs go bad. A latching trip holds until the request has been low for 2 us.
+
+The clamps cannot be seen at the ports in RTL simulation, because the slice
+scan outputs are tied to 0 there. The bench therefore reads the clamp edge from
+``power_request``: ``CLAMP`` and ``SLICE_RESET`` last one cycle each, so the
+request falls exactly two cycles after the clamp register. A monitor follows
+``power_good`` through two ``smp_clk`` edges, as the block's synchronizer does,
+and checks in every run, the 1.0 runs included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - Fault
+     - once ``power_good`` has been seen high after the request rose, a low
+       synchronized value means a fault, and ``power_request`` must be low
+       three cycles later (the clamps closed within three edges of the pin)
+   * - Time-out
+     - in ``REQUEST`` the request falls only by the time-out, exactly
+       ``256 * POWER_TIMEOUT`` cycles after it rose (the value written before
+       it rose), never with ``POWER_TIMEOUT`` at 0, and always then unless
+       ``power_good`` was seen high in the last cycle
+   * - Release wait
+     - after a fault or a time-out the request rises again only two cycles
+       after the 256th consecutive cycle with ``power_good`` seen low, counted
+       from the fall
+
+Without a fault and with ``POWER_TIMEOUT`` at 0 none of these rules can fire,
+so they leave the 1.0 runs as they were. The handshake check of release 1.0
+("``power_request`` falls only after ``power_good`` rose") now excuses a fall
+that the monitor explains as a fault or a time-out.
+
+Register accesses that must meet the fault's cycle are launched at a fixed
+phase of ``reg_clk`` to ``smp_clk`` (a reference ``reg_clk`` edge 0.8 to
+1.2 ns after an ``smp_clk`` edge, and the request at the next one), so the
+block makes every such access the same number of cycles after the reference
+edge. The bench measures that number from a power-up written in ``OFF``, which
+the model gives as raising ``power_request`` three cycles after the write,
+and checks that two measurements agree. A run then drops ``power_good`` so
+that the fault's cycle falls at a chosen offset from the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``fault_states``
+     - ``power_good`` falls in ``ON`` with traffic, in ``DRAIN`` and
+       ``BIST_DRAIN`` after the last collection of a drain, in ``RESET``
+       about 30 cycles after ``power_good`` rose, twice in ``RELOAD`` (the
+       first seen in ``STATUS``) and 2,000 cycles into ``BIST``; a power-up is written 40 cycles after each pin;
+       after the first fault in ``RELOAD`` slice 0's first eight table words
+       are rewritten while the slices are off; a slice BIST before the fault
+       in ``BIST_DRAIN`` and one at the end
+     - for each state the model's cycles: request low 5 cycles after the pin
+       and up again 262 cycles after it, ``STATUS`` in ``RELEASE`` 150 cycles
+       after the pin (state, clamps, ``accumulate_enable``, synchronized
+       ``power_good``, pending command, ``STATUS[14]``); one loss in
+       ``POWER_FAULTS`` and no time-out; ``BIST_STATUS`` run done cleared by
+       the faults in ``BIST_DRAIN`` and ``BIST`` and kept otherwise, fail
+       bits kept; a table read made just after the fault in ``RELOAD`` takes
+       at most 12 cycles more than one in ``OFF`` (the reload has stopped);
+       the packet after each restart exact, with the rewritten words, so the
+       reload started again from word 0; ``STATUS[14]`` clear in ``ON``; a
+       later slice BIST passes
+   * - ``fault_collection``
+     - case ``top_fault_collection`` (four segments of the
+       ``top_power_cycle`` schedule with adaptation on): ``power_good`` falls
+       100 beats into part 0 of a dump of slice 1 in the first segment and
+       100 beats into part 1 of a dump of slice 2 in the third, the samples
+       stop there, and the next segment starts with a power-up from ``OFF``;
+       the last segment ends with a power-down and one more power-up
+     - every stream word that the model marks exact, the counters
+       (``DUMPS_ABORTED`` 2) and the final table; no packet for the part 0
+       cut; the part 1 packet flagged aborted, each of its rows whose part 1
+       beat was presented 40 cycles or more before the pin equal to the
+       scoreboard, and its cross imaginary block out before the 1024-cycle
+       silence time-out could have ended it; after each fault ``OFF``
+       without a command, the buffer free and ``STATUS[14]`` set; the
+       power-downs after the restarts complete
+   * - ``timeout``
+     - a regulator that answers after 300 us with ``POWER_TIMEOUT`` at its
+       reset value; with ``POWER_TIMEOUT`` 1, ``power_good`` rising in cycle
+       253, 254 or 255 of ``REQUEST`` and not at all; with
+       ``POWER_TIMEOUT`` 4, a latching trip in ``ON`` with a power-up written
+       40 cycles after the pin; ``POWER_TIMEOUT`` lowered from 4 to 1 in
+       cycle 300 of ``REQUEST``, then one more wait
+     - ``REQUEST`` held 260 us in and ``ON`` reached without a time-out;
+       rising in cycle 253 wins (no fall, ``ON``), in 254 and 255 the
+       time-out takes the request down in cycle 256 and the stale
+       synchronizer output does not end ``RELEASE`` (request up again in
+       cycle 745 with a power-up pending; 513 without ``power_good``); one
+       time-out counted each; the latching regulator sees the request low
+       for 257 cycles and powers up again without a time-out; the wait in
+       which ``POWER_TIMEOUT`` is lowered keeps its value and times out in
+       cycle 1024, and the next one in cycle 256
+   * - ``fault_commands``
+     - two calibrations of the timed access, then with the fault's cycle 2
+       cycles after to 3 cycles before the access: a ``STATUS`` read, a
+       ``POWER_FAULTS`` read, a power-up and a slice BIST command (each after
+       a completed slice BIST); a ``TABLE_DATA`` write launched as a command
+       that would reach the sequencer in the fault's cycle; ``smp_rst_n`` in
+       ``CLAMP`` and 100 cycles into
+       ``RELEASE``
+     - each value against the model's row: ``STATUS`` reads ``ON`` with
+       ``power_good`` high, then low, then ``CLAMP``, ``SLICE_RESET`` and
+       ``RELEASE`` with ``STATUS[14]``; ``POWER_FAULTS`` counts from the
+       cycle after the fault's; a power-up that reaches the sequencer in the
+       fault's cycle or before is dropped and a later one kept; a slice BIST
+       command that reaches the sequencer before the fault's cycle starts
+       ``BIST_DRAIN`` and is abandoned, one that reaches it in the fault's
+       cycle or the next clears run done without a run, and a later write is
+       refused with run done kept; the table write is kept and reloaded;
+       after ``smp_rst_n``
+       ``POWER_FAULTS``, ``POWER_TIMEOUT`` and ``STATUS[14]`` read 0 and a
+       power-up works
+
+Changes that the patch makes to the 1.0 runs:
+
+* ``resets`` checks address 0x0E as ``POWER_FAULTS``, not as an unlisted
+  address: a write is ignored and it reads 0. It also writes all ones to
+  0x0F, expects 0xFFFF, and writes 0 back. After each reset it reads
+  ``POWER_FAULTS`` and ``POWER_TIMEOUT`` as 0 and ``STATUS[14]`` as 0 (the
+  ``STATUS`` mask is 0x4EB0 instead of 0x0EB0).
+* In every run the monitor above checks the power sequence, and the 1.0
+  handshake check excuses a fall of ``power_request`` that a fault or a
+  time-out explains.
+* A reference model case may have more than two segments and a fault line
+  for each. The 1.0 cases have two segments at most and no fault, so they
+  are played as before.
+
+The new runs simulate 0.8 to 1.5 ms each. In the sign-off bench check they
+took 6.0 s together and all sixteen runs 21.9 s, within the 30 s of
+``design.json``. They also pass in the four-state simulator.
+
+These runs leave some things open. A design that closed the clamps late but
+dropped the request on time would pass, since the clamps are read from
+``power_request`` only; the own power-cycle bench checks the clamps
+themselves on the netlist. The timed accesses rely on the model's reading
+that a command reaches the sequencer one cycle after its write and a pending
+power-up raises the request two cycles after that; a design in which both
+move by a cycle passes the calibration but fails the sweep. Rows of a packet
+cut in part 1 whose beat came less than 40 cycles before the pin are not
+checked, and unwritten rows are only counted, because the interface document
+says that they hold older data without fixing which. ``POWER_TIMEOUT`` is
+tried at 1 and 4 only, and a raising write during ``REQUEST`` is not tried.
+Counter saturation is left to the own bench.
+
 Slice bench runs
 ----------------
 
@@ -289,6 +457,65 @@ both read ``tests/cases/``. The same benches run unchanged in the four-state
 simulator (see ``tools/``), where the memories and every register without a
 reset start unknown. The plusarg ``+error_limit=N`` prints more
 than the first 40 errors when a run is being debugged.
+
+Own benches of release 1.1
+--------------------------
+
+Two own testbenches cover the regulator's fault response where the sign-off
+benches cannot reach. Both run on the ECO's sources, the 1.0 files with the
+patches in ``eco/`` applied by ``make eco_source``.
+
+``tb/power_counters_tb.sv`` (``make power_counters``) checks that both fields
+of ``POWER_FAULTS`` saturate. It runs the patched RTL with the kit's SRAM
+models in the four-state simulator. Counting 65,535 events through the ports
+would take hours, so while the sequencer is in ``OFF`` the bench deposits
+65,532 into the register file's loss counter and 65,533 into its time-out
+counter (``power_losses`` and ``power_timeouts``) and reads them back. It then
+drops ``power_good`` five times (once in ``RESET``, once in ``RELOAD``, three
+times in ``ON``) and lets five power-ups time out with ``POWER_TIMEOUT`` at 1,
+reading ``POWER_FAULTS`` after each event. Each field must stop at 65,535
+while the other keeps its value, and ``STATUS[14]`` must read 1 in ``OFF``
+after every event and 0 in ``ON``. A write to ``POWER_FAULTS`` must leave
+both fields alone, and ``smp_rst_n`` must clear them. The last line is
+``POWER_COUNTERS PASS`` or ``POWER_COUNTERS FAIL``.
+
+``tb/power_cycle_tb.sv`` takes a fault case with ``+fault``. After the power
+cycle of the 1.0 run, the bench reads the whole master table, plays the second
+segment until the first dump of a slice has sent 128 part 0 beats, and drops
+``power_good`` there. 50 ns later the slice outputs go unknown and the slice
+RAMs lose their contents, as a collapsing rail would leave them. The clamps
+must be closed by the third ``smp_clk`` edge after ``power_good`` falls. From
+the collapse until the slices are powered again, no known bit of a top
+register or output may become unknown and no clamp may be open. The sequence
+must reach ``OFF`` with ``STATUS[14]`` set and one loss in ``POWER_FAULTS``,
+and the table must read exactly as before the fault. After a new power-up the
+second segment must give the model's stream, counters and final table exactly,
+with ``DUMPS_ABORTED`` one above the model's count for the collection that the
+fault aborted. ``make power_cycle_eco`` runs the bench with and without
+``+fault`` on the slice's final netlist and the ECO's final top netlist.
+
+Each bench is also run on a bad input, on which it must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Bad input
+     - Failure
+   * - ``power_counters``
+     - ``+no_preset``, so the counters start from 0
+     - ``POWER_FAULTS`` reads far below the top, ``POWER_COUNTERS FAIL``
+   * - ``power_cycle_eco``, fault run
+     - the 1.0 top netlist, which keeps the clamps open after the fault
+     - a top register becomes unknown while the slices are off
+
+These runs leave some paths open. The presets are deposited, so only the two
+lowest bits of each counter toggle and the carries above them are not
+exercised. The netlist run places one fault, in ``ON`` and in part 0 of a
+dump, so faults in other states, in part 1 of a dump or during a reload, and
+the time-out, are not simulated on a netlist. The gate simulation has no
+delays, so it counts the three edges but says nothing of the clamp net's
+delay, which the timing run covers.
 
 Misses and weaknesses
 ---------------------
