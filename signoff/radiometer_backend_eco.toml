@@ -152,3 +152,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Release 1.1's runs of the top bench. The bench holds twelve runs at most,
+# which release 1.0 uses, so the fault runs come as a second bench of the
+# same testbench top.
+[[extra_bench]]
+top = "radiometer_tb"
+files = ["build/eco/source/tb/radiometer_tb_pkg.sv", "build/eco/source/tb/radiometer_tb.sv"]
+plusargs = ["+test=fault_states +seed=13", "+test=fault_collection +seed=14", "+test=timeout +seed=15", "+test=fault_commands +seed=16"]
