@@ -295,6 +295,7 @@ ci:
 	check "top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend.toml --early build/radiometer_backend/synth.v"; \
 	check "release 1.1 sources" "$(MAKE) --no-print-directory eco_source"; \
 	check "release 1.1 RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 1.1 fault runs of the top bench" "$(MAKE) --no-print-directory eco_fault_runs"; \
 	check "release 1.1 synthesis" "$(MAKE) --no-print-directory eco_synth"; \
 	check "clamps in release 1.1's synthesized netlist" "python3 scripts/check_clamps.py $(ECO_DIR)/synth.v"; \
 	check "release 1.1 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --early $(ECO_DIR)/synth.v"; \
@@ -360,7 +361,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 # Own benches of release 1.1, on the patched sources
 # Saturation of both POWER_FAULTS counters on the patched RTL, preset inside
 # the design just below their top.
-.PHONY: power_counters power_cycle_eco
+.PHONY: power_counters power_cycle_eco eco_fault_runs
 POWER_COUNTERS_DIR ?= build/power_counters
 POWER_COUNTERS_OPTIONS ?=
 power_counters: eco_source
@@ -384,6 +385,22 @@ power_cycle_eco: eco_source $(POWER_CYCLE_ECO_NETLISTS)
 	$(if $(filter plain,$(POWER_CYCLE_ECO_RUNS)),$(call run_logged,$(POWER_CYCLE_ECO_SIMULATION),$(POWER_CYCLE_ECO_DIR)/plain.log))
 	$(if $(filter fault,$(POWER_CYCLE_ECO_RUNS)),$(call run_logged,$(POWER_CYCLE_ECO_SIMULATION) +fault,$(POWER_CYCLE_ECO_DIR)/fault.log))
 	@tail -q -n 1 $(foreach run,$(POWER_CYCLE_ECO_RUNS),$(POWER_CYCLE_ECO_DIR)/$(run).log)
+
+# Release 1.1's fault runs of the top bench on the patched RTL, as the
+# sign-off configuration lists them; a run passes on its last line
+ECO_FAULT_RUNS_DIR ?= build/eco_fault_runs
+eco_fault_runs: eco_source
+	@mkdir -p $(ECO_FAULT_RUNS_DIR)
+	printf '%s\n' $(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/radiometer_tb_pkg.sv $(ECO_SOURCE)/tb/radiometer_tb.sv > $(ECO_FAULT_RUNS_DIR)/files.f
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_eco.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(ECO_FAULT_RUNS_DIR)/runs.txt
+	@test -s $(ECO_FAULT_RUNS_DIR)/runs.txt || { echo "eco_fault_runs: no runs listed"; exit 1; }
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
+	  $(FOUR_STATE_SIMULATION) -f $(ECO_FAULT_RUNS_DIR)/files.f +define+FUNCTIONAL --top radiometer_tb $$run +period_ns=8.695 \
+	    > $(ECO_FAULT_RUNS_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(ECO_FAULT_RUNS_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(ECO_FAULT_RUNS_DIR)/$$name.log; then \
+	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(ECO_FAULT_RUNS_DIR)/$$name.log"; status=1; fi; \
+	done < $(ECO_FAULT_RUNS_DIR)/runs.txt; exit $$status
 
 # ECO stages on the 1.0 routed top. Each stage keeps its database and is
 # redone when the content of its inputs changes.
@@ -458,6 +475,7 @@ eco_checks:
 	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_eco xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_eco bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) SCAN_DIR=build/scan_shift/radiometer_backend_eco scan_shift"; \
+	check "fault runs of the top bench" "$(MAKE) --no-print-directory eco_fault_runs"; \
 	check "power cycle with a fault" "$(MAKE) --no-print-directory power_cycle_eco"; \
 	check "fault counters" "$(MAKE) --no-print-directory power_counters"; \
 	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_eco FLAT_TIMING_DIR=build/flat_timing_eco flat_timing"; \
@@ -568,5 +586,6 @@ own_cases:
 	expect_failure tap_currents_missing "python3 scripts/tap_currents.py --ir-dir $(CASES)/tap_currents --out build/own_cases/tap_currents.csv" "VDD: taps carry 1.00 mA, power over voltage gives 2.00 mA, FAIL"; \
 	expect_failure power_counters_no_preset "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_counters POWER_COUNTERS_DIR=build/own_cases/power_counters_no_preset POWER_COUNTERS_OPTIONS=+no_preset" "POWER_COUNTERS FAIL" build/own_cases/power_counters_no_preset/sim.log; \
 	expect_failure power_cycle_fault_open_clamps "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle_eco POWER_CYCLE_ECO_DIR=build/own_cases/power_cycle_fault_1_0 POWER_CYCLE_ECO_RUNS=fault POWER_CYCLE_ECO_NETLISTS='build/radiometer_slice/6_final.v build/radiometer_backend/6_final.v'" "a clamp was still open three smp_clk edges after power_good fell" build/own_cases/power_cycle_fault_1_0/fault.log; \
+	expect_failure eco_fault_runs_on_1_0 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco_fault_runs ECO_FAULT_RUNS_DIR=build/own_cases/eco_fault_runs_1_0 ECO_RTL_FILES='$(RTL_FILES)'" "fault_states .seed=13: FAILED"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
