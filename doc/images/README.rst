@@ -8,10 +8,14 @@ Every picture here is generated and committed with its generator.
 
    * - File
      - Made by
-   * - ``radiometer_backend.png``, ``radiometer_slice.png``
-     - ``make picture LEVEL=...`` on the final layout (``flow/common/picture.tcl``)
+   * - ``radiometer_backend.png``
+     - ``make picture LEVEL=radiometer_backend DIR=build/radiometer_backend_eco`` on release 1.1's final layout (``flow/common/picture.tcl``)
+   * - ``radiometer_slice.png``
+     - ``make picture LEVEL=radiometer_slice`` on the final layout (``flow/common/picture.tcl``)
    * - ``radiometer_backend_grid.png``
-     - ``make picture LEVEL=radiometer_backend`` (``scripts/grid_picture.py``)
+     - ``make picture LEVEL=radiometer_backend`` (``scripts/grid_picture.py``); release 1.1's layout gives the same file
+   * - ``eco_region.png``
+     - ``make eco_picture`` on release 1.1's final layout (``scripts/eco_picture.py``): the cells that the ECO added, over the 1.0 cells
    * - ``ir_top_VDD.png``, ``ir_top_VDD_SW.png``, ``ir_top_VSS.png``
      - ``make ir_maps`` after the top's sign-off run (``scripts/ir_maps.py``, ``scripts/ir_segments.py``)
    * - ``ir_top_VDD_SW_before.png``, ``ir_top_VSS_before.png``
