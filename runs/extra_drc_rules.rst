@@ -1,0 +1,108 @@
+The kit's extra DRC rules on both levels
+========================================
+
+A release run leaves out the kit's extra DRC rules at both levels, since each
+has over 10,000 cells, so release 1.0 was signed off on the main deck alone.
+We ran the extra rules once, together with the main deck, on the 1.0 layouts
+(``build/radiometer_slice/6_final.gds`` and
+``build/radiometer_backend/6_final.gds``, with the slice's handed-over GDS in
+the top). Each level has its own configuration,
+``signoff/radiometer_slice_extra_rules.toml`` and
+``signoff/radiometer_backend_extra_rules.toml``, which repeat the level's own
+configuration with ``[decks] extra_rules = true``. Both ran as
+``signoff run ... --only drc -j 4`` with their own output folders, and they
+overlapped for the slice's 19 minutes. The extra rules raise the count from
+590 to 862 KLayout rules and run in six parts, one core each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - drc check
+     - Wall time
+     - Peak memory
+   * - slice
+     - PASS, 0 markers
+     - 1,151 s
+     - 19 min 13 s
+     - 1.6 GB
+   * - top
+     - FAIL, Slt.c.TM2 (6 markers)
+     - 4,600 s
+     - 76 min 43 s
+     - 4.0 GB
+
+Peak memory is that of the largest single process. Each of the deck's own
+processes reached at most 1.3 GB on the slice and 2.2 GB on the top, with up
+to four running at once. On the top two parts set the time: the device and contact
+rules took 2,871 s and the latch-up rules LU.c and LU.c1 took 3,320 s. The
+main deck alone took 1,733 s to 1,948 s on the top in the sign-off runs.
+
+Slice
+-----
+
+The slice passed every rule of both sets::
+
+  PASS  drc          3 of 3 items passed, 1151 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
+Top
+---
+
+The main deck passed again, and of the extra rules only Slt.c.TM2 failed. It
+limits TopMetal2 to 30 um in both directions unless the metal is slotted::
+
+  FAIL  drc          3 of 4 items passed, 4600 s
+        fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1177.26, 49.12) in radiometer_backend, (2104.62, 49.12) in radiometer_backend, (3031.98, 49.12) in radiometer_backend and 3 more
+
+Each marker covers exactly one of the six south buses of the grid, which
+carry the VDD_SW and VSS taps under slices 1 to 3 into the slices' TopMetal1
+pins. A bus is as tall as the strip between the south straps and the slice
+band, 42.24 um (y = 28.00 um to 70.24 um), and half a slice long, 439.32 um::
+
+  'Slt.c.TM2'  polygon: (957.6,28;957.6,70.24;1396.92,70.24;1396.92,28)
+  'Slt.c.TM2'  polygon: (1402.92,28;1402.92,70.24;1842.24,70.24;1842.24,28)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - VDD_SW bus, x (um)
+     - VSS bus, x (um)
+   * - 1
+     - 957.60 to 1396.92
+     - 1402.92 to 1842.24
+   * - 2
+     - 1884.96 to 2324.28
+     - 2330.28 to 2769.60
+   * - 3
+     - 2812.32 to 3251.64
+     - 3257.64 to 3696.96
+
+Every other TopMetal2 shape is narrower. The straps are 13 um, the south
+straps 8 um, and the tap stubs exactly 30 um, which the rule still allows.
+No standard cell, SRAM, fill or boundary shape is involved.
+
+The markers can be fixed at their cause, in the south buses step of the top's
+grid script. Each bus becomes two bars 18.12 um tall with 6 um between them
+(y = 28.00 um to 46.12 um and 52.12 um to 70.24 um), and each bar is landed
+on the slice pins beneath it. The tap stub crosses both bars and joins them.
+The 6 um gap keeps the 5 um that TM2.bR asks of wide lines running side by
+side. Each slice pin then gets 45 TopVia2 cuts from its bus instead of 54,
+and the two bars are 36.24 um tall together instead of 42.24 um. The IR run
+of the top must therefore be repeated on VDD_SW and VSS. The kit's TopMetal2
+slit layer (134/24) would also answer the rule, but the database has no such
+layer, and the slits would be shapes of the GDS alone. Since the 1.0 flow is frozen, the
+change belongs either in the ECO's script on the 1.0 database, which would
+replace the six bus boxes and their cuts before the GDS is streamed again, or
+in the next full release.
+
+Not run
+-------
+
+Density rules were not checked at either level, and the SRAMs are the kit's
+black boxes. The top takes the slice as a black box and cites the slice's
+release run, which did not include the extra rules. This slice run covers
+that gap, since it checked the same GDS (identical SHA-256). The extra rules
+have not yet been run on the ECO's top.
