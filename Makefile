@@ -440,11 +440,14 @@ $(ECO_DIR)/5_route.odb: $(ECO_DIR)/5_route.stamp
 	@cmp -s $(ECO_DIR)/frozen_removed.toml eco/frozen_removed.toml || \
 	  { echo "eco: the removed cells differ from eco/frozen_removed.toml, which the sign-off reads; see $(ECO_DIR)/frozen_removed.toml"; exit 1; }
 
-# The 1.0 top's finishing stage, unchanged, on the ECO's routed database
-$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/5_route.odb flow/radiometer_backend/finish.tcl flow/common/merge_gds.py $(ECO_COMMON) FORCE
+# The 1.0 top's finishing stage, unchanged, on the ECO's routed database,
+# then TopMetal2 slits in the GDS where the grid's plates are wider than the
+# kit allows without them
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/5_route.odb flow/radiometer_backend/finish.tcl flow/common/merge_gds.py eco/flow/slits.py $(ECO_COMMON) FORCE
 	$(write_stamp)
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 	$(call run_logged,$(ECO_ENV) $(LAYOUT) flow/radiometer_backend/finish.tcl,$(ECO_DIR)/6_final.log)
+	python3 eco/flow/slits.py $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.gds
 
 # Own checks of release 1.1 on the ECO's layout, after its sign-off run.
 # Every check runs, also after one has failed. The IR maps read the slice's
@@ -472,6 +475,7 @@ eco_checks:
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
 	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) clamps"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) top_layout_checks"; \
+	check "TopMetal2 slits" "python3 eco/flow/slits.py $(ECO_DIR)/6_final.gds $(ECO_DIR)/slit_check.gds --check-only"; \
 	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_eco xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_eco bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) SCAN_DIR=build/scan_shift/radiometer_backend_eco scan_shift"; \
@@ -587,5 +591,6 @@ own_cases:
 	expect_failure power_counters_no_preset "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_counters POWER_COUNTERS_DIR=build/own_cases/power_counters_no_preset POWER_COUNTERS_OPTIONS=+no_preset" "POWER_COUNTERS FAIL" build/own_cases/power_counters_no_preset/sim.log; \
 	expect_failure power_cycle_fault_open_clamps "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle_eco POWER_CYCLE_ECO_DIR=build/own_cases/power_cycle_fault_1_0 POWER_CYCLE_ECO_RUNS=fault POWER_CYCLE_ECO_NETLISTS='build/radiometer_slice/6_final.v build/radiometer_backend/6_final.v'" "a clamp was still open three smp_clk edges after power_good fell" build/own_cases/power_cycle_fault_1_0/fault.log; \
 	expect_failure eco_fault_runs_on_1_0 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco_fault_runs ECO_FAULT_RUNS_DIR=build/own_cases/eco_fault_runs_1_0 ECO_RTL_FILES='$(RTL_FILES)'" "fault_states .seed=13: FAILED"; \
+	expect_failure eco_slits_unslitted "python3 eco/flow/slits.py build/radiometer_backend/6_final.gds build/own_cases/unslitted.gds --check-only" "6 TopMetal2 plates hold a 30 um square"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
