@@ -600,3 +600,23 @@ Misses and weaknesses
   That leaves 26 of 30 caught on the top (86.7%) and 17 of 20 control
   mutants. The slice's own draw has 29 of 30 caught and 18 of 20 control
   mutants.
+
+* Release 1.1's draw on the patched RTL, with the fault runs as a second
+  bench, catches 27 of 30 (90%) and 17 of 20 control mutants in the ECO's
+  whole sign-off run. Its survivors:
+
+  - the first three above again (``bist_done`` of slice 3, ``dump_valid``'s
+    reset, coefficient writes while the clamps are closed), for the same
+    reasons;
+  - in control logic, the slice BIST's hold flag with its wait count's match
+    inverted (the four slices run in step, as for ``bist_done``), and bit
+    ``send`` of the table's second pipeline stage stuck at 1, which makes
+    every table read also send the word read to its slice. The slices then
+    get a gain that they already hold, since every table write already went
+    out, so no port shows it. Both survived release 1.0's draw as well;
+  - the guard that keeps the time-out's unit count at 0 when
+    ``POWER_TIMEOUT`` is 0, stuck at 1. The count then wraps and ends a wait
+    that should last for ever after 2^24 cycles (146 ms), far beyond any run
+    of the bench. The own counter bench (``make power_counters``) now waits
+    600 cycles in ``REQUEST`` with the time-out off and reads the count; it
+    fails on an RTL copy with this mutant (``the unit count reads 65534``).

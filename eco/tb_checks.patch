@@ -1,7 +1,7 @@
 diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 --- a/tb/power_counters_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/power_counters_tb.sv	2026-12-26 06:23:09.244277000 +0000
-@@ -0,0 +1,301 @@
++++ b/tb/power_counters_tb.sv	2026-12-26 08:06:04.515198843 +0000
+@@ -0,0 +1,324 @@
 +// Saturation of the two POWER_FAULTS counters, preset just below their top
 +`timescale 1ns / 1ps
 +
@@ -11,6 +11,13 @@ diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 +`endif
 +`ifndef TIMEOUT_COUNTER
 +`define TIMEOUT_COUNTER dut.u_register_file.power_timeouts
++`endif
++
++// With the time-out off this count must stay at 0 while REQUEST waits. A
++// count that wrapped would end the wait after 2^24 cycles, which no run of
++// the top bench reaches, so the bench reads it here.
++`ifndef TIMEOUT_UNITS
++`define TIMEOUT_UNITS dut.u_power_sequencer.timeout_units
 +`endif
 +
 +module power_counters_tb;
@@ -23,6 +30,7 @@ diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 +  localparam int ACK_TIMEOUT = 400;
 +  localparam int STATE_TIMEOUT_US = 100;
 +  localparam int OFF = 1;
++  localparam int REQUEST = 2;
 +  localparam int RESET = 3;
 +  localparam int RELOAD = 4;
 +  localparam int ON = 5;
@@ -282,6 +290,21 @@ diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 +      check_counters(losses, timeouts, $sformatf("after loss %0d", number));
 +    end
 +
++    // A power-up that waits with the time-out off, then a loss in ON
++    reg_write_word(REG_COMMAND, 32'h1);
++    wait_request("power-up with the time-out off");
++    repeat (600) @(posedge smp_clk);
++    if (dut.u_power_sequencer.power_state !== REQUEST)
++      fail($sformatf("time-out off: power state %0d after 600 cycles, REQUEST expected", dut.u_power_sequencer.power_state));
++    if (`TIMEOUT_UNITS !== 16'd0)
++      fail($sformatf("time-out off: the unit count reads %0d after 600 cycles in REQUEST", `TIMEOUT_UNITS));
++    #(REGULATOR_DELAY) power_good = 1;
++    wait_state(ON, "power-up with the time-out off");
++    power_good = 0;
++    wait_state(OFF, "loss after the power-up with the time-out off");
++    if (losses != 16'hFFFF) losses++;
++    check_counters(losses, timeouts, "after the power-up with the time-out off");
++
 +    // Power-up time-outs past the top, at the shortest time-out
 +    reg_write_word(8'h0F, 32'h1);
 +    for (int number = 1; number <= EVENTS; number++) begin
@@ -304,8 +327,8 @@ diff -ruN a/tb/power_counters_tb.sv b/tb/power_counters_tb.sv
 +
 +endmodule
 diff -ruN a/tb/power_cycle_tb.sv b/tb/power_cycle_tb.sv
---- a/tb/power_cycle_tb.sv	2026-12-26 06:14:48.838272733 +0000
-+++ b/tb/power_cycle_tb.sv	2026-12-26 06:25:44.324328306 +0000
+--- a/tb/power_cycle_tb.sv	2026-12-26 08:06:04.284813369 +0000
++++ b/tb/power_cycle_tb.sv	2026-12-26 08:06:04.293628453 +0000
 @@ -164,11 +164,13 @@
      end
    end
