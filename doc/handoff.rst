@@ -8,17 +8,24 @@ for the housekeeping ADC. Four hardened slices (``radiometer_slice``,
 Both levels are handed over with the same set of views, so that the chip can
 time and check the top alone, with its slices as hard macros, or flat.
 
-``make views LEVEL=radiometer_slice`` and then ``make views
-LEVEL=radiometer_backend`` build the views from each level's final layout
-into ``build/LEVEL/views``. The views take the final files as they stand and
+Release 1.1 adds the regulator's fault response to the top as an ECO on the
+routed top of release 1.0 (runs record *Release 1.1 as an ECO on the routed
+top*). The slice is unchanged, and the top keeps its outline, pins, grid
+and the place of every 1.0 cell. ``make views LEVEL=radiometer_slice`` builds
+the slice's views into ``build/radiometer_slice/views``. ``make eco`` and
+then ``make eco_views`` build the top's views from the ECO's final layout
+into ``build/radiometer_backend_eco/views``; ``make views
+LEVEL=radiometer_backend`` still builds release 1.0's into
+``build/radiometer_backend/views``, and ``make eco_abstract`` shows the two
+abstracts equal. The views take the final files as they stand and
 never start a layout stage, because their stamp hashes those files and no
 rule of theirs rebuilds them. The top's views read the slice's views, which
 the top's layout was built with.
 
-Figures below come from the final layouts of both levels, on which the
-sign-off command gave SIGNOFF PASS (runs records *Slice outline at 52% and
-wide supply pins* and *Whole sign-off of the top*, third run), and from the
-views built from them.
+Figures below come from the slice's final layout and the ECO's final top
+layout, on which the sign-off command gave the verdicts in the README (runs
+records *Slice outline at 52% and wide supply pins* and *Release 1.1 as an
+ECO on the routed top*), and from the views built from them.
 
 Views
 -----
@@ -136,16 +143,16 @@ slack of each port and fails where they differ by more than 25 ps.
      - Top, at
    * - slow
      - -1.6 / +0.1 ps
-     - -12.9 / -7.5 ps
+     - -13.0 / -7.5 ps
      - ``scan_out[11]`` / ``sample2_channel[0]``
    * - typical
      - -1.5 / -0.4 ps
      - -9.8 / -7.1 ps
-     - ``scan_out[15]`` / ``sample2_channel[5]``
+     - ``scan_out[15]`` / ``sample2_data[14]``
    * - fast
      - -1.3 / +0.1 ps
      - -6.3 / -6.1 ps
-     - ``scan_out[15]`` / ``sample2_channel[6]``
+     - ``scan_out[15]`` / ``sample2_data[10]``
 
 A positive difference means that the view is optimistic. Both levels' views
 are pessimistic or within 0.1 ps of flat timing at every synchronous port.
@@ -317,6 +324,15 @@ After ``power_good`` the block holds ``slice_reset`` for 64 cycles, opens
 the clamps and reloads 1,024 gains, so the slices are on about 1,100 cycles
 after the synchronized ``power_good``.
 
+From release 1.1 the regulator may also cut ``VDD_SW`` by itself on an
+over-current in a slice, whatever ``power_request`` is, provided that
+``power_good`` falls at least 50 ns before the rail leaves its range. The
+block then closes the clamps within three ``smp_clk`` edges of the pin and
+keeps ``power_request`` low for at least 256 cycles (2.226 us). A power-up
+that the regulator does not answer within ``POWER_TIMEOUT`` is abandoned the
+same way; the time-out is off after reset. The integration notes (*Regulator
+faults*) give the rules for the regulator and for software.
+
 Test interface
 --------------
 
@@ -333,18 +349,24 @@ Full scan runs through 21 chains, none of which leaves its level:
      - slices
      - ``smp_clk``
      - 583 or 584
-   * - 16 to 19
+   * - 16, 18, 19
      - top
      - ``smp_clk``
      - 628
+   * - 17
+     - top
+     - ``smp_clk``
+     - 710
    * - 20
      - top
      - ``reg_clk``
      - 79
 
 In ``shift`` both clocks run at 40 ns (25 MHz) with ``test_mode`` and
-``scan_en`` high and both resets held high, so a full load takes 628 shift
-cycles. In ``capture`` ``scan_en`` is low and the clocks run at their
+``scan_en`` high and both resets held high, so a full load took 628 shift
+cycles for the top's chains of release 1.0; the 82 flops of release 1.1
+join chain 17, whose end lay nearest to their modules, so a full load of
+release 1.1 takes 710 shift cycles. In ``capture`` ``scan_en`` is low and the clocks run at their
 functional periods. The clamp register and the ``power_request`` register
 are in no chain and hold their value while ``test_mode`` is high, so the
 tester sets the power state through the register port first. The slices'
@@ -390,5 +412,8 @@ Known limits
 * The views are written in the functional mode only. The scan modes are
   handed over as constraints for timing the netlists.
 * The top's GDS boundary layer is the bounding rectangle, not the L.
+* While ``test_mode`` is high the clamp register holds its value, so a
+  regulator trip during a scan test on the tester leaves the clamps open.
+  The instrument never runs in test mode (specification, *Test modes*).
 * The top's abstract gives no partial metal areas for antenna checks, only
   the gate and diffusion areas behind each pin.

@@ -16,6 +16,23 @@ radiometer_backend,setup_slack_ns,0.645676
 radiometer_backend,synth_cells,8998
 radiometer_backend,timed_endpoints,32243
 radiometer_backend,wire_length_um,1.95106e+06
+radiometer_backend_eco,bench_cycles,176408
+radiometer_backend_eco,bench_stream_msps,230.02
+radiometer_backend_eco,bench_window_end_ns,652574
+radiometer_backend_eco,bench_window_start_ns,650566
+radiometer_backend_eco,cell_area_um2,277621
+radiometer_backend_eco,core_area_um2,9.2635e+06
+radiometer_backend_eco,die_area_um2,9.32347e+06
+radiometer_backend_eco,excepted_endpoints,954
+radiometer_backend_eco,exceptions,45
+radiometer_backend_eco,hold_slack_ns,0.08913
+radiometer_backend_eco,max_delays_ns,28
+radiometer_backend_eco,period_ns,8.695
+radiometer_backend_eco,power_mw,207.075
+radiometer_backend_eco,setup_slack_ns,0.212381
+radiometer_backend_eco,synth_cells,9345
+radiometer_backend_eco,timed_endpoints,33141
+radiometer_backend_eco,wire_length_um,2.03901e+06
 radiometer_slice,bench_cycles,22688
 radiometer_slice,bench_stream_msps,230.02
 radiometer_slice,bench_window_end_ns,49602
