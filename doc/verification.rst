@@ -508,6 +508,13 @@ Each bench is also run on a bad input, on which it must fail:
    * - ``power_cycle_eco``, fault run
      - the 1.0 top netlist, which keeps the clamps open after the fault
      - a top register becomes unknown while the slices are off
+   * - ``eco_fault_runs``, the bench's four fault runs in the four-state
+       simulator
+     - the 1.0 RTL
+     - each of the four runs ends with ``BENCH FAIL``
+   * - ``eco/flow/slits.py --check-only``
+     - the 1.0 top's GDS, without slits
+     - six TopMetal2 plates hold a 30 um square
 
 These runs leave some paths open. The presets are deposited, so only the two
 lowest bits of each counter toggle and the carries above them are not
