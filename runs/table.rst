@@ -283,3 +283,53 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 265,554 (67.7%)
+   * - :doc:`eco_release_1_1` (time-out compared with the register)
+     - top ECO
+     - placement
+     - flow
+     - -0.980
+     - -2.05
+     - 0.100
+     - 86 on 71 edges
+     - not run
+     - 275,114 (67.8%)
+   * - :doc:`eco_release_1_1` (upper 16 bits compared)
+     - top ECO
+     - routed
+     - flow
+     - 0.025
+     - 0
+     - 0.095
+     - 23 on 20 edges
+     - 0
+     - 276,669 (67.8%)
+   * - :doc:`eco_release_1_1` (time-out counted down, first complete trial)
+     - top ECO
+     - routed
+     - flow
+     - 0.297
+     - 0
+     - 0.101
+     - 25 on 21 edges
+     - 0
+     - 277,523 (67.8%)
+   * - :doc:`eco_release_1_1` (antennas without margin, diodes at slice inputs)
+     - top ECO
+     - routed
+     - flow
+     - 0.296
+     - 0
+     - 0.101
+     - 25 on 21 edges
+     - 0
+     - 277,621 (67.8%)
+   * - :doc:`eco_release_1_1` (whole run with --record)
+     - top ECO
+     - whole sign-off, PASS
+     - sign-off
+     - 0.212
+     - 0
+     - 0.089
+     - 25 on 21 edges
+     - 0
+     - 277,621 (67.8%)
