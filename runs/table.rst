@@ -300,7 +300,7 @@ gives the cause and what followed.
      - 0.025
      - 0
      - 0.095
-     - 23 on 20 edges
+     - not recorded
      - 0
      - 276,669 (67.8%)
    * - :doc:`eco_release_1_1` (time-out counted down, first complete trial)
@@ -310,7 +310,7 @@ gives the cause and what followed.
      - 0.297
      - 0
      - 0.101
-     - 25 on 21 edges
+     - not recorded
      - 0
      - 277,523 (67.8%)
    * - :doc:`eco_release_1_1` (antennas without margin, diodes at slice inputs)
@@ -320,7 +320,7 @@ gives the cause and what followed.
      - 0.296
      - 0
      - 0.101
-     - 25 on 21 edges
+     - 52 on 45 edges
      - 0
      - 277,621 (67.8%)
    * - :doc:`eco_release_1_1` (whole run with --record)
@@ -330,6 +330,6 @@ gives the cause and what followed.
      - 0.212
      - 0
      - 0.089
-     - 25 on 21 edges
+     - 52 on 45 edges
      - 0
      - 277,621 (67.8%)
