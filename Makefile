@@ -361,7 +361,7 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 # Own benches of release 1.1, on the patched sources
 # Saturation of both POWER_FAULTS counters on the patched RTL, preset inside
 # the design just below their top.
-.PHONY: power_counters power_cycle_eco eco_fault_runs
+.PHONY: power_counters power_cycle_eco eco_fault_runs bench_1_0_on_eco
 POWER_COUNTERS_DIR ?= build/power_counters
 POWER_COUNTERS_OPTIONS ?=
 power_counters: eco_source
@@ -401,6 +401,20 @@ eco_fault_runs: eco_source
 	  if [ "$$(tail -n 1 $(ECO_FAULT_RUNS_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(ECO_FAULT_RUNS_DIR)/$$name.log; then \
 	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(ECO_FAULT_RUNS_DIR)/$$name.log"; status=1; fi; \
 	done < $(ECO_FAULT_RUNS_DIR)/runs.txt; exit $$status
+
+# The 1.0 top bench, unchanged, with its twelve runs on release 1.1's RTL
+BENCH_1_0_DIR ?= build/bench_1_0_on_eco
+bench_1_0_on_eco: eco_source
+	@mkdir -p $(BENCH_1_0_DIR)
+	printf '%s\n' $(KIT_MODELS) $(ECO_RTL_FILES) tb/radiometer_tb_pkg.sv tb/radiometer_tb.sv > $(BENCH_1_0_DIR)/files.f
+	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BENCH_1_0_DIR)/runs.txt
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
+	  $(FOUR_STATE_SIMULATION) -f $(BENCH_1_0_DIR)/files.f +define+FUNCTIONAL --top radiometer_tb $$run +period_ns=8.695 \
+	    > $(BENCH_1_0_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(BENCH_1_0_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_1_0_DIR)/$$name.log; then \
+	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(BENCH_1_0_DIR)/$$name.log"; status=1; fi; \
+	done < $(BENCH_1_0_DIR)/runs.txt; exit $$status
 
 # ECO stages on the 1.0 routed top. Each stage keeps its database and is
 # redone when the content of its inputs changes.
@@ -479,6 +493,7 @@ eco_checks:
 	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_eco xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_eco bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) SCAN_DIR=build/scan_shift/radiometer_backend_eco scan_shift"; \
+	check "1.0 top bench on the patched RTL" "$(MAKE) --no-print-directory bench_1_0_on_eco"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory eco_fault_runs"; \
 	check "power cycle with a fault" "$(MAKE) --no-print-directory power_cycle_eco"; \
 	check "fault counters" "$(MAKE) --no-print-directory power_counters"; \
