@@ -281,11 +281,13 @@ pin_order_tables:
 
 # Checks of every landing
 # Every check runs, also after one has failed, and the last line counts them.
+# The top's coverage and mutants run on release 1.1's sources; release 1.0's
+# RTL and bench are frozen, so its own bench runs alone keep it honest.
 ci:
 	@passed=0; failed=0; \
 	check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }; \
 	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench,coverage,mutants"; \
-	check "top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench,coverage,mutants"; \
+	check "top RTL and bench of release 1.0" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench"; \
 	check "slice through global placement" "$(MAKE) --no-print-directory LEVEL=radiometer_slice place"; \
 	check "slice placed netlist against RTL" "$(MAKE) --no-print-directory LEVEL=radiometer_slice equivalence"; \
 	check "slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice.toml --early build/radiometer_slice/3_place.def"; \
