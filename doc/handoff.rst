@@ -384,11 +384,16 @@ Physical checks at the chip
 ---------------------------
 
 The sign-off ran the kit's main DRC deck and LVS on both levels' GDS, and
-both passed. The kit's extra DRC rules were run on neither level, because
-they take over an hour at the top's size and the sign-off leaves them out
-above 10,000 cells. The density rules were run on neither level, because the
-block carries no metal fill of its own and density can only be judged on the
-chip's filled layout. Note that the top's TopMetal2 straps covered 65% of
+both passed. The kit's extra DRC rules take over an hour at the top's size
+and the sign-off leaves them out above 10,000 cells, so they were run once on
+each level with a configuration of its own (runs record *The kit's extra DRC
+rules on both levels*). The slice passed them. On the top they flagged the
+six south supply buses of the TopMetal2 grid, 42.24 um tall, under rule
+Slt.c.TM2, and release 1.1's GDS carries slits on the kit's TopMetal2 slit
+layer there. The slits are in the GDS alone: the DEF, the abstract and the
+IR run do not have them. The density rules were run on neither level,
+because the block carries no metal fill of its own and density can only be
+judged on the chip's filled layout. Note that the top's TopMetal2 straps covered 65% of
 that layer in the signed-off grid, against its 70% maximum, so chip fill
 has little room there.
 

@@ -239,6 +239,31 @@ square. The IR run reads the database, which has no slits; the slits narrow
 each bus by 5.6 of 42.24 um over two thirds of its length, so the buses'
 share of the drop grows by a few percent of itself, not counted.
 
+Own checks on the ECO's layout
+------------------------------
+
+``make eco_checks`` ran on the final layout and on the whole run's
+folder, and all 14 checks passed: clamps (452 on one register), TopMetal2
+spacing and coverage and the top's supplies, the slits (0 plates over the
+limit), the four-state reset, the BIST fault bench, the four fault runs of
+the bench in the four-state simulator, the power cycle with and without a
+fault, the fault counters, the scan shift through all 21 chains (chain 17
+now 710 flops long), flat timing, the views and their abstract against
+release 1.0's (equal), the timing views against flat timing, and the IR
+maps. A few lines::
+
+  flat_timing slow capture: PASS, setup 0.299 ns (across a slice boundary 0.554 ns), hold 0.245 ns (across a slice boundary 0.412 ns)
+  flat_timing fast func: PASS, setup 2.617 ns (across a slice boundary 2.617 ns), hold 0.059 ns (across a slice boundary 0.113 ns)
+  compare_view_timing: radiometer_backend slow_1p08V_125C setup: largest difference -13.0 ps at scan_out[11] (flat -1.226 ns, view -1.239 ns)
+  at 1.25 times peak   VDD_SW               0.829%  2.00%
+  at 1.25 times peak   VSS                  0.874%  2.00%
+
+The 1.0 top bench, unchanged, also passes its twelve runs on the patched RTL
+in the four-state simulator (``make bench_1_0_on_eco``), run separately
+after the checks above. The incremental global route of the netlist stage
+leaves 52 gcell edges over their adjusted capacity, all with free tracks,
+and detailed routing ends with 0 violations.
+
 Changed endpoints
 -----------------
 

@@ -98,11 +98,26 @@ change belongs either in the ECO's script on the 1.0 database, which would
 replace the six bus boxes and their cuts before the GDS is streamed again, or
 in the next full release.
 
+Release 1.1's top
+-----------------
+
+The ECO's configuration with the extra rules on
+(``signoff/radiometer_backend_eco_extra_rules.toml``) ran the same way on
+the ECO's top GDS before it had slits. The ECO's new cells added no marker
+of either deck, and the same six remained::
+
+  FAIL  drc          3 of 4 items passed, 4524 s
+        fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1177.26, 49.12) in radiometer_backend, (2104.62, 49.12) in radiometer_backend, (3031.98, 49.12) in radiometer_backend and 3 more
+
+The ECO must keep the TopMetal2 grid of its database, so the buses were not
+split. The ECO's finishing step draws slits into the GDS on the kit's
+TopMetal2 slit layer instead (runs record *Release 1.1 as an ECO on the
+routed top*, *TopMetal2 slits*).
+
 Not run
 -------
 
 Density rules were not checked at either level, and the SRAMs are the kit's
 black boxes. The top takes the slice as a black box and cites the slice's
 release run, which did not include the extra rules. This slice run covers
-that gap, since it checked the same GDS (identical SHA-256). The extra rules
-have not yet been run on the ECO's top.
+that gap, since it checked the same GDS (identical SHA-256).
