@@ -466,3 +466,34 @@ where the Liberty shows slack.
    * - Skew between slice pins at the top
      - balanced to the slices' views
      - after the top's tree
+
+Release 1.1 on the routed top
+-----------------------------
+
+Release 1.1 is a functional ECO on the routed top of release 1.0, so the
+outline, pins, grid and the place of every 1.0 cell stay. The synthesis of
+the patched RTL is 347 cells larger (82 of them flops), and we planned on
+250 to 450 added cells in the power sequencer, the register file, the dump
+collector and the table's reload. These sit in the west leg around the
+register file, where rows are full, so the ECO takes room from the fillers
+and never from a 1.0 cell. New flops take the nearest ``smp_clk`` leaf with
+room under the fanout limit of 8, or a new leaf buffer beside it, and join
+the ``smp_clk`` scan chain whose last flop lies nearest to their module.
+The clamp register's cone grows by the fault term, and its enable must
+still cross the L in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured (runs record *Release 1.1 as an ECO on the routed top*)
+   * - Cells added
+     - 250 to 450
+     - 928, with 156 fanout buffers on 1.0 nets
+   * - 1.0 cells moved
+     - none
+     - none
+   * - Slack at the clamp register's D pin, slow corner, flow timing
+     - positive
+     - 1.510 ns (1.0: 2.403 ns)

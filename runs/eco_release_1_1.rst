@@ -134,7 +134,7 @@ Fanout
 Targets
 -------
 
-The plan expected 250 to 450 cells, which is the size of the synthesis
+The physical plan (*Release 1.1 on the routed top*) expected 250 to 450 cells, which is the size of the synthesis
 delta (347 cells, 82 of them flops). The first complete trial added 928
 cells by the sign-off's count: 82 flops, some 600 gates of the update
 (which cannot share the new synthesis' structure with 1.0's gates and adds

@@ -133,8 +133,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal2", "TopVia2"]
 reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout"
 
-# The ECO's own targets, set from the plan's estimate and the first trial
-# (runs/eco_release_1_1.rst): the netlist update adds 82 flops and some 600
+# The ECO's own targets, set from the physical plan's estimate (Release 1.1
+# on the routed top) and the first trial
+# (runs record Release 1.1 as an ECO on the routed top): the netlist update adds 82 flops and some 600
 # gates where the plan counted 250 to 450 cells of synthesis, and the fanout
 # limit of 8 buffers about 100 1.0 nets that the new logic also loads.
 [[goal]]
