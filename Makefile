@@ -586,8 +586,8 @@ own_cases:
 	expect_failure scan_chains_bad_swapped "python3 scripts/scan_chains.py $(CASES)/scan_shift/bad_swapped.v --top radiometer_slice" "starts at scan_in.1. and ends at scan_out.2."; \
 	expect_failure ir_maps "python3 scripts/ir_maps.py --signoff-dir $(CASES)/ir_maps/signoff --out build/own_cases/ir_maps" "both levels +VDD_SW .*FAIL"; \
 	expect_failure ir_segments "python3 scripts/ir_segments.py --ir-dir $(CASES)/ir_segments/ir --def $(CASES)/ir_segments/top.def --lef $(CASES)/ir_segments/block.lef --net VDD_SW --volts 1.08 --limit-pct 1.0 --out build/own_cases/ir_segments" "FAIL, the estimate differs"; \
-	expect_failure flat_timing_spef "CORNER=slow MODE=func TOP_SPEF=$(CASES)/flat_timing/top_without_nets.spef FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "driven nets have no parasitics"; \
-	expect_failure flat_timing_slack "CORNER=slow MODE=func FLAT_TIMING_SDC=$(CASES)/flat_timing/tight_clock.sdc FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "FAIL, setup -"; \
+	expect_failure flat_timing_spef "CORNER=slow MODE=func TOP_RUN=radiometer_backend_eco TOP_SPEF=$(CASES)/flat_timing/top_without_nets.spef FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "driven nets have no parasitics"; \
+	expect_failure flat_timing_slack "CORNER=slow MODE=func TOP_RUN=radiometer_backend_eco FLAT_TIMING_SDC=$(CASES)/flat_timing/tight_clock.sdc FLAT_TIMING_DIR=build/own_cases/flat_timing $(FLAT_TIMING) scripts/flat_timing.tcl" "FAIL, setup -"; \
 	sed -f $(CASES)/power_cycle/open_clamp.sed $(lastword $(POWER_CYCLE_NETLISTS)) > build/own_cases/open_clamp.v; \
 	expect_failure power_cycle_open_clamp "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle POWER_CYCLE_DIR=build/own_cases/open_clamp POWER_CYCLE_NETLISTS='$(firstword $(POWER_CYCLE_NETLISTS)) build/own_cases/open_clamp.v'" "became unknown while the slices were off" build/own_cases/open_clamp/sim.log; \
 	sed -f $(CASES)/power_cycle/late_clamp.sed $(lastword $(POWER_CYCLE_NETLISTS)) > build/own_cases/late_clamp.v; \
