@@ -112,7 +112,34 @@ of either deck, and the same six remained::
 The ECO must keep the TopMetal2 grid of its database, so the buses were not
 split. The ECO's finishing step draws slits into the GDS on the kit's
 TopMetal2 slit layer instead (runs record *Release 1.1 as an ECO on the
-routed top*, *TopMetal2 slits*).
+routed top*, *TopMetal2 slits*). On the slitted GDS both decks passed, the
+slit rules (Slt.a, Slt.b, Slt.f, Slt.h4) included, in 74 minutes with at
+most 4.0 GB in one process::
+
+  PASS  drc          3 of 3 items passed, 4451 s
+
+The main deck and LVS of the ECO's own configuration passed on the same
+GDS as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top GDS
+     - Result
+     - drc check
+     - Wall time
+   * - release 1.0
+     - FAIL, Slt.c.TM2 (6 markers)
+     - 4,600 s
+     - 76 min 43 s
+   * - release 1.1, before the slits
+     - FAIL, Slt.c.TM2 (6 markers)
+     - 4,524 s
+     - 75 min 28 s
+   * - release 1.1, with the slits
+     - PASS
+     - 4,451 s
+     - 74 min 15 s
 
 Not run
 -------

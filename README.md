@@ -57,8 +57,8 @@ checks on the same layout; the slice's from its whole run in
 | Scan shift through every chain | 4 per slice, top by clock | 21 chains shift | met |
 | TopMetal2 spacing (TM2.bR) and slits (Slt.c.TM2) | 5 um beside lines over 5 um wide; no plate over 30 um unslotted | 0 pairs; 0 plates | met |
 | Timing views against flat timing | within 25 ps | slice 1.6 ps, top 13.0 ps (both pessimistic) | met |
-| DRC and LVS | no marker | pass at both levels (main deck) | met |
-| Kit's extra DRC rules | no marker | slice pass; top see `runs/extra_drc_rules.rst` | see record |
+| DRC and LVS | no marker | pass at both levels (main deck), top on its slitted GDS | met |
+| Kit's extra DRC rules, run once on each level | no marker | slice pass; top pass with TopMetal2 slits (1.0's grid gave 6 Slt.c.TM2) | met |
 | Sign-off verdict | SIGNOFF PASS | slice and ECO: PASS | met |
 
 ## Status
