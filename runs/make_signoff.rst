@@ -59,3 +59,39 @@ The own bench with planted BIST faults (``make bist_fault``) joined
 adds it, it gave ``BIST_FAULT PASS``, and ``make own_cases`` in the working
 checkout showed all 22 own checks failing on their bad inputs, the new
 ``bist_fault_none`` among them.
+
+Release 1.1
+-----------
+
+``make signoff`` now rebuilds the slice, the 1.0 top and the ECO, runs the
+sign-off command on the slice and on the ECO's configuration, and then the
+own checks on the ECO's layout (``make eco_checks``) and ``make own_cases``.
+We ran it in a fresh clone at commit ``0e871f9`` beside the working checkout,
+with an empty build folder, an empty HOME and eight threads. It took 85
+minutes. The lock check compared the locked limits, which lie beside this
+clone::
+
+  SIGNOFF PASS radiometer_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  slits: PASS, 216 slits in 6 plates, 9.4% of their area; wrote build/radiometer_backend_eco/6_final.gds
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_eco: 32 passed; not applicable: rebuilt, faults
+  CLAMPS PASS
+  TOP SUPPLY PASS: 156237 top instances on VDD and VSS, 4 slices on VDD_SW and VSS; 312486 supply pins, 0 faults
+  flat_timing fast func: PASS, setup 2.617 ns (across a slice boundary 2.617 ns), hold 0.059 ns (across a slice boundary 0.113 ns)
+  eco_abstract: PASS, the abstract equals release 1.0's
+  at 1.25 times peak   VSS                  0.874%  2.00%
+
+The ECO's stages repeated the working build exactly: the same counts at
+every step, the same 131 removed cells and the same final timing. All 14
+own checks on the ECO's layout passed. The run still ended with status 2,
+because two of the 26 own cases failed for another reason than their own::
+
+  flat_timing_spef: failed for another reason, see build/own_cases/flat_timing_spef.log
+  flat_timing: FAIL, build/signoff/radiometer_backend/layout/final.v is missing
+
+Both cases read the 1.0 top's sign-off run, which ``make signoff`` no
+longer makes. They now read release 1.1's run (commit ``33a42b8``), and fail
+there as they must. The 1.0 top bench on the patched RTL
+(``make bench_1_0_on_eco``) joined the ECO's checks after this clone was
+made.
+
