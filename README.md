@@ -50,7 +50,7 @@ checks on the same layout; the slice's from its whole run in
 | Mutants caught, all / control | 85% / 70% | slice 96.7% / 90%, top 90% / 85% | met |
 | ECO cells added / removed / moved | at most 1,000 / 150 / 0 | 928 / 131 / 0 | met |
 | ECO nets rerouted | at most 2,000 | 1,700 | met |
-| Clamps closed after `power_good` falls | within 50 ns | three `smp_clk` edges plus the clamp net, under 34.8 ns | met |
+| Clamps closed after `power_good` falls | within 50 ns | by the third `smp_clk` edge in the gate-level fault case, and the clamp net within one period: under 34.8 ns | met |
 | Every slice output clamped, one enable register | 452 clamps | 452 clamps, 1 register | met |
 | No top cell on VDD_SW | none | none | met |
 | Power cycle on the final netlists, with a fault in the middle of a dump | no unknown, table kept, exact dumps after the restart | passes | met |
@@ -106,7 +106,10 @@ the design off.
 
 The test command, run by CI, is `make ci`; it also runs the release 1.1
 checks (patched sources, the bench with its fault runs, coverage and
-mutants on the ECO's configuration, synthesis, clamps and constraints).
+mutants on the ECO's configuration, synthesis, clamps and constraints). On a
+clean clone with an empty HOME it passed 15 of 15 checks in 18 minutes. The
+top's coverage and mutants run on release 1.1's sources only, since release
+1.0's RTL and bench are frozen; its bench runs stay.
 `make signoff` rebuilds the slice, the 1.0 top and the ECO from scratch,
 runs the sign-off command on the slice and on the ECO's configuration (the
 top's IR run takes each slice's power from the slice's own whole run), then
