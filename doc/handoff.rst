@@ -25,7 +25,9 @@ the top's layout was built with.
 Figures below come from the slice's final layout and the ECO's final top
 layout, on which the sign-off command gave the verdicts in the README (runs
 records *Slice outline at 52% and wide supply pins* and *Release 1.1 as an
-ECO on the routed top*), and from the views built from them.
+ECO on the routed top*), and from the views built from them. ``make
+signoff`` from a clean checkout of commit ``33a42b8`` rebuilt both and gave
+the same figures (runs record *make signoff from a clean checkout*).
 
 Views
 -----

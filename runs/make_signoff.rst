@@ -95,3 +95,22 @@ there as they must. The 1.0 top bench on the patched RTL
 (``make bench_1_0_on_eco``) joined the ECO's checks after this clone was
 made.
 
+We then ran ``make signoff`` again in a second fresh clone at commit
+``33a42b8``, the same way. It took 74 minutes and ended with status 0::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_eco: 32 passed; not applicable: rebuilt, faults
+  slits: 0 TopMetal2 plates hold a 30 um square without slits
+  flat_timing slow capture: PASS, setup 0.299 ns (across a slice boundary 0.554 ns), hold 0.245 ns (across a slice boundary 0.412 ns)
+  flat_timing fast func: PASS, setup 2.617 ns (across a slice boundary 2.617 ns), hold 0.059 ns (across a slice boundary 0.113 ns)
+  compare_view_timing: radiometer_backend PASS, tolerance 25 ps
+  at 1.25 times peak   VDD_SW               0.829%  2.00%
+  at 1.25 times peak   VSS                  0.874%  2.00%
+
+All 15 own checks on the ECO's layout passed, the 1.0 top bench on the
+patched RTL among them, and all 26 own cases failed on their bad inputs for
+their own reasons. The record check reproduced both levels' figures within
+2%, and the flat timing and IR figures equal those of the working build.
+

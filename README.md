@@ -24,8 +24,12 @@ sources, and the slice is unchanged. The sign-off command gives SIGNOFF PASS
 for `radiometer_slice` and for the ECO's configuration
 (`signoff/radiometer_backend_eco.toml`: the top's locked limits, a frozen
 table that keeps the ports, pins, outline, TopMetal2 grid and every 1.0
-cell's place, and the ECO's own goals). Release 1.0 stays buildable from its
-tag `release-1.0`.
+cell's place, and the ECO's own goals). `make signoff` from a clean checkout
+of commit `33a42b8` rebuilt the slice, the 1.0 top and the ECO, gave SIGNOFF
+PASS for both configurations, reproduced every recorded figure, and passed
+every own check on the ECO's layout (`runs/make_signoff.rst`). This is
+release 1.1 (tag `release-1.1`). Release 1.0 stays buildable from its tag
+`release-1.0`.
 
 ## Targets and results
 
@@ -33,7 +37,8 @@ Top figures come from the ECO's whole sign-off run with `--record` at commit
 `c16bb0d` (runs record `runs/eco_release_1_1.rst`) and from the project's own
 checks on the same layout; the slice's from its whole run in
 `runs/slice_outline.rst`. The TopMetal2 slits that the GDS gained afterwards
-(`5393bcf`) change no figure of the database.
+(`5393bcf`) change no figure of the database, and the clean run at `33a42b8`
+reproduced all of them.
 
 | Target | Specification | Result | Status |
 |---|---|---|---|
