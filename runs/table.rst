@@ -333,3 +333,13 @@ gives the cause and what followed.
      - 52 on 45 edges
      - 0
      - 277,621 (67.8%)
+   * - :doc:`make_signoff` (clean checkout at 33a42b8, slice and ECO)
+     - slice and top ECO
+     - whole sign-off, PASS for both
+     - sign-off
+     - 0.212
+     - 0
+     - 0.089
+     - 52 on 45 edges
+     - 0
+     - 277,621 (67.8%)
