@@ -77,6 +77,10 @@ Closed:
 - The ECO on the 1.0 routed top, with its own sign-off configuration and
   goals, SIGNOFF PASS, and the hand-off views of the top rebuilt from its
   database with the abstract equal to release 1.0's (`doc/handoff.rst`).
+- The kit's extra DRC rules, run once on each level with the main deck: the
+  slice passes, and the top passes once its six wide TopMetal2 buses carry
+  slits (`runs/extra_drc_rules.rst`).
+- `make signoff` from a clean checkout, with every own check passing.
 
 Open and known limits (none is a sign-off item):
 
