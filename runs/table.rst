@@ -343,3 +343,53 @@ gives the cause and what followed.
      - 52 on 45 edges
      - 0
      - 277,621 (67.8%)
+   * - :doc:`extra_drc_rules` (slice, main deck and extra rules)
+     - slice
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 282,014 (51.8%)
+   * - :doc:`extra_drc_rules` (1.0 top, main deck and extra rules)
+     - top
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 6 (Slt.c.TM2)
+     - 265,554 (67.7%)
+   * - :doc:`extra_drc_rules` (release 1.1's top before its slits)
+     - top ECO
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 6 (Slt.c.TM2)
+     - 277,621 (67.8%)
+   * - :doc:`extra_drc_rules` (release 1.1's top with TopMetal2 slits)
+     - top ECO
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 277,621 (67.8%)
+   * - :doc:`make_signoff` (first clean checkout at 0e871f9; two own cases read the 1.0 top's run)
+     - slice and top ECO
+     - whole sign-off, PASS for both; make status 2
+     - sign-off
+     - 0.212
+     - 0
+     - 0.089
+     - 52 on 45 edges
+     - 0
+     - 277,621 (67.8%)

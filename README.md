@@ -87,6 +87,9 @@ Open and known limits (none is a sign-off item):
 - The plan expected 250 to 450 added cells; the ECO adds 928, of which 156
   are fanout buffers on 1.0 nets and some 600 are gates of the netlist update
   (`runs/eco_release_1_1.rst`). Its goals were set from that first trial.
+- The 1.0 top's GDS keeps its six Slt.c.TM2 markers of the extra rules, since
+  release 1.0 is frozen; `signoff/pending` lists them for that configuration,
+  and release 1.1's GDS passes with its slits.
 - The kit's density rules were run on neither level; chip integration must
   run them on the filled chip (`doc/handoff.rst`).
 - The TopMetal2 slits are in the GDS only; the database, DEF and the IR run
