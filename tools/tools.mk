@@ -6,6 +6,9 @@ SYNTHESIS = gatesyn tools/synth.tcl
 # Place and route, one stage script a session
 LAYOUT = laypnr -threads $(THREADS) -exit
 
+# The layout tool's own additions to a stage, which every stage's inputs count
+LAYOUT_HOOKS := $(wildcard tools/laypnr_*.tcl)
+
 # Netlist of a layout database, for the equivalence check and gate simulation
 LAYOUT_NETLIST = laypnr -threads $(THREADS) -exit flow/netlist.tcl
 
