@@ -543,8 +543,17 @@ ACCESS_POWER_UP = 4
 ACCESS_TABLE_WRITE = 5
 
 
+# The grade whose wait in RELEASE the power scenarios use; the case of the
+# 125 MHz grade sets it to that grade's wait
+power_release_low_cycles = power.RELEASE_LOW_CYCLES
+
+
+def new_power_bench():
+    return power.Bench(release_low_cycles=power_release_low_cycles)
+
+
 def bench_on_with_bist_done():
-    bench = power.Bench()
+    bench = new_power_bench()
     bench.power_up(REGULATOR_CYCLES)
     bench.write(power.REG_COMMAND, 4)
     bench.run_until(lambda m: m.state == power.BIST_DRAIN)
@@ -609,7 +618,7 @@ def fault_scenario(state):
 
 
 def timeout_scenario(rise_offset):
-    bench = power.Bench()
+    bench = new_power_bench()
     model = bench.model
     bench.pin = 0
     bench.run_until(lambda m: m.state == power.OFF)
@@ -678,7 +687,7 @@ def access_scenario(offset, access):
 
 
 def calibration_scenario():
-    bench = power.Bench()
+    bench = new_power_bench()
     bench.pin = 0
     bench.run_until(lambda m: m.state == power.OFF)
     bench.wait(10)
@@ -703,7 +712,7 @@ ACCESS_OFFSETS = (-2, -1, 0, 1, 2, 3)
 TIMEOUT_RISES = (253, 254, 255, NEVER)
 
 
-def top_power_faults():
+def power_fault_rows():
     rows = [calibration_scenario()]
     rows += [fault_scenario(state) for state in power.FAULT_STATES]
     rows += [timeout_scenario(offset) for offset in TIMEOUT_RISES]
@@ -711,19 +720,41 @@ def top_power_faults():
              for access in (ACCESS_STATUS, ACCESS_FAULTS, ACCESS_SLICE_BIST, ACCESS_POWER_UP)
              for offset in ACCESS_OFFSETS]
     rows.append(latch_scenario())
-    folder = fresh_folder(ROOT, "top_power_faults", 0,
-                          "Cycle timing of the power sequencer around a power_good fault and a time-out.")
+    return rows
+
+
+def write_power_faults(name, about):
+    rows = power_fault_rows()
+    folder = fresh_folder(ROOT, name, 0, about)
     write_hex(folder / "scenarios.hex", [word & 0xFFFFFFFF for row in rows for word in row], 8)
     write_hex(folder / "config.hex", [len(rows), SCENARIO_WORDS, COMMAND_AFTER_FAULT, STATUS_AFTER_FAULT,
                                       REGULATOR_CYCLES, ACCESS_LEAD], 8)
     for row in rows:
         print("  " + " ".join(f"{word & 0xFFFFFFFF:x}" for word in row))
-    print(f"top_power_faults: {len(rows)} scenarios")
+    print(f"{name}: {len(rows)} scenarios")
+
+
+def top_power_faults():
+    global power_release_low_cycles
+    power_release_low_cycles = power.RELEASE_LOW_CYCLES
+    write_power_faults("top_power_faults",
+                       "Cycle timing of the power sequencer around a power_good fault and a time-out.")
+
+
+def top_power_faults_125():
+    global power_release_low_cycles
+    power_release_low_cycles = power.RELEASE_LOW_CYCLES_125
+    try:
+        write_power_faults("top_power_faults_125",
+                           "Cycle timing of the power sequencer around a power_good fault and a time-out,\n"
+                           "125 MHz grade: the wait in RELEASE is 279 cycles.")
+    finally:
+        power_release_low_cycles = power.RELEASE_LOW_CYCLES
 
 
 CASES = [slice_basic, slice_hazard, slice_phase, slice_gain, slice_statistics, slice_restart,
          top_workload, top_power_cycle, top_overrun, top_adaptation_single, top_adaptation_converge,
-         top_fault_collection, top_power_faults]
+         top_fault_collection, top_power_faults, top_power_faults_125]
 
 
 def main(names):

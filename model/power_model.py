@@ -12,7 +12,10 @@ SLICE_RESET_HIGH = (WAIT_OFF, OFF, REQUEST, RESET, SLICE_RESET, RELEASE)
 PENDING_NONE, PENDING_UP, PENDING_DOWN = 0, 1, 2
 
 RESET_CYCLES = 64
+# The wait in RELEASE after a fault or a time-out, in smp_clk cycles: 256 at
+# the 115 MHz grade (2.226 us) and 279 at the 125 MHz grade (2.232 us)
 RELEASE_LOW_CYCLES = 256
+RELEASE_LOW_CYCLES_125 = 279
 TIMEOUT_UNIT = 256
 COUNT_MAX = 65535
 
@@ -33,7 +36,8 @@ class PowerSequencer:
     and a read returns the value held in the cycle of the access.
     """
 
-    def __init__(self):
+    def __init__(self, release_low_cycles=RELEASE_LOW_CYCLES):
+        self.release_low_cycles = release_low_cycles
         self.reset()
 
     def reset(self):
@@ -138,7 +142,7 @@ class PowerSequencer:
             next_state = RELEASE
         elif state == RELEASE:
             if self.after_fault:
-                if not pg_sync and self.release_low + 1 >= RELEASE_LOW_CYCLES:
+                if not pg_sync and self.release_low + 1 >= self.release_low_cycles:
                     next_state = OFF
             elif not pg_sync:
                 next_state = OFF
@@ -220,8 +224,9 @@ class Bench:
     numbers of cycles, which the scenarios never let matter.
     """
 
-    def __init__(self, reload_cycles=1100, quiet_cycles=1024, bist_cycles=12842):
-        self.model = PowerSequencer()
+    def __init__(self, reload_cycles=1100, quiet_cycles=1024, bist_cycles=12842,
+                 release_low_cycles=RELEASE_LOW_CYCLES):
+        self.model = PowerSequencer(release_low_cycles)
         self.reload_cycles = reload_cycles
         self.quiet_cycles = quiet_cycles
         self.bist_cycles = bist_cycles

@@ -243,6 +243,21 @@ class PowerSequence(unittest.TestCase):
         self.assertEqual(off, restart + 2 + 256)
         self.assertGreater(off - fault, 256)
 
+    def test_release_waits_for_279_low_cycles_at_125_mhz(self):
+        # the 125 MHz grade keeps the time of the wait: 279 cycles of 8.000 ns
+        bench = power.Bench(release_low_cycles=power.RELEASE_LOW_CYCLES_125)
+        bench.power_up()
+        bench.pin = 0
+        bench.run_until(lambda m: m.state == power.RELEASE)
+        bench.wait(100)
+        bench.pin = 1
+        bench.wait(3)
+        bench.pin = 0
+        restart = bench.cycle
+        off = bench.run_until(lambda m: m.state == power.OFF)
+        self.assertEqual(off, restart + 2 + 279)
+        self.assertGreaterEqual(279 * 8.000, 2226.0)
+
     def test_timeout_counts_from_request(self):
         for units, expected in ((1, 256), (3, 768)):
             bench = power.Bench()
