@@ -23,7 +23,34 @@ SHELL := /bin/bash
 # Sources
 # The package goes first; every other file in rtl/ is read, and synthesis
 # takes the modules below the level's top.
-RTL_FILES := rtl/radiometer_pkg.sv $(filter-out rtl/radiometer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL_FILES := rtl/radiometer_pkg.sv $(filter-out rtl/radiometer_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Grades
+# Empty for the 115 MHz releases; 125 for the 125 MHz grade, whose sources
+# are a patched copy under build/grade and whose folders, constraints and
+# layout settings carry the grade in their names.
+GRADE ?=
+GRADE_SOURCE := build/grade/source
+GRADE_RTL_FILES := $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(BASE_RTL_FILES))
+ifeq ($(GRADE),)
+RTL_FILES := $(BASE_RTL_FILES)
+DIR := build/$(LEVEL)
+SLICE_DIR := build/radiometer_slice
+SLICE_VIEWS := $(SLICE_DIR)/views
+SDC_STEM := flow/sdc/$(LEVEL)
+GRADE_ENV :=
+GRADE_INPUTS :=
+else ifeq ($(GRADE),125)
+RTL_FILES := $(GRADE_RTL_FILES)
+DIR := build/$(LEVEL)_$(GRADE)
+SLICE_DIR := build/radiometer_slice_$(GRADE)
+SLICE_VIEWS := $(SLICE_DIR)/views
+SDC_STEM := grade/sdc/$(LEVEL)_$(GRADE)
+GRADE_ENV := FLOW_GRADE_SETTINGS=grade/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
+GRADE_INPUTS := grade/flow/$(LEVEL).tcl $(wildcard grade/flow/common/*.tcl $(SDC_STEM)_*.sdc)
+else
+$(error GRADE is empty or 125, not $(GRADE))
+endif
 
 # Levels
 radiometer_slice_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -34,20 +61,21 @@ radiometer_backend_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x6
 radiometer_backend_CLOCKS := smp_clk reg_clk
 radiometer_backend_BLACKBOX := radiometer_slice
 
-DIR := build/$(LEVEL)
 SIGNOFF := signoff run -j $(THREADS)
-SLICE_VIEWS := build/radiometer_slice/views
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 LEVEL_ENV = LEVEL=$(LEVEL) FLOW_LEVEL_DIR=$(DIR) RTL_FILES="$(RTL_FILES)" \
-            MACROS="$($(LEVEL)_MACROS)" CLOCKS="$($(LEVEL)_CLOCKS)" BLACKBOX="$($(LEVEL)_BLACKBOX)"
+            MACROS="$($(LEVEL)_MACROS)" CLOCKS="$($(LEVEL)_CLOCKS)" BLACKBOX="$($(LEVEL)_BLACKBOX)" $(GRADE_ENV)
 
 # Stage inputs besides the previous database
-STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(filter-out flow/common/picture.tcl,$(wildcard flow/$(LEVEL)/settings.tcl flow/common/*.tcl flow/common/*.py tools/laypnr_*.tcl))
+# The grid and timing set-up are sourced by the stages, so they count as well.
+STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(filter-out flow/common/picture.tcl,$(wildcard flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/grid.tcl \
+                flow/$(LEVEL)/timing.tcl flow/common/*.tcl flow/common/*.py)) \
+                $(LAYOUT_HOOKS) $(GRADE_INPUTS)
 ifeq ($(LEVEL),radiometer_backend)
 PARTITION_VIEWS := $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
 $(PARTITION_VIEWS):
-	$(MAKE) LEVEL=radiometer_slice views
+	$(MAKE) LEVEL=radiometer_slice GRADE=$(GRADE) views
 endif
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
@@ -73,14 +101,28 @@ endef
 ifneq ($(DIR),build/radiometer_backend_eco)
 synth: $(DIR)/synth.v
 
-$(DIR)/synth.stamp: $(RTL_FILES) flow/sdc/$(LEVEL)_func.sdc tools/synth.tcl tools/tools.mk FORCE
+ifeq ($(GRADE)-$(LEVEL),125-radiometer_slice)
+# The grade's slice is laid out from the 1.0 slice netlist, synthesized with
+# the 1.0 settings, so that its cells fit the 1.0 outline.
+build/radiometer_slice/synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=radiometer_slice GRADE= DIR=build/radiometer_slice synth
+
+$(DIR)/synth.stamp: build/radiometer_slice/synth.v FORCE
+	$(write_stamp)
+
+$(DIR)/synth.v: $(DIR)/synth.stamp
+	cp build/radiometer_slice/synth.v $@
+	cp build/radiometer_slice/synth.sdc $(DIR)/synth.sdc
+else
+$(DIR)/synth.stamp: $(RTL_FILES) $(SDC_STEM)_func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(write_stamp)
 
 $(DIR)/synth.v: $(DIR)/synth.stamp
 	@rm -rf $(DIR)/synth_stages
-	$(call run_logged,$(LEVEL_ENV) SDC_FILE=flow/sdc/$(LEVEL)_func.sdc $(SYNTHESIS),$(DIR)/synth.log)
-	@cp flow/sdc/$(LEVEL)_func.sdc $(DIR)/synth.sdc
+	$(call run_logged,$(LEVEL_ENV) SDC_FILE=$(SDC_STEM)_func.sdc $(SYNTHESIS),$(DIR)/synth.log)
+	@cp $(SDC_STEM)_func.sdc $(DIR)/synth.sdc
 	@grep -h "FLOW-040" $(DIR)/synth.log | cut -c 1-160
+endif
 
 # Layout stages
 floorplan: $(DIR)/2_floorplan.odb
@@ -130,11 +172,12 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/v
               $(foreach macro,$(radiometer_backend_MACROS) $(radiometer_slice_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 XCHECK_DIR ?= build/xcheck
+XCHECK_OPTIONS ?=
 BENCH_DIR ?= tb
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(KIT_MODELS) $(RTL_FILES) $(BENCH_DIR)/xcheck_tb.sv > $(XCHECK_DIR)/files.f
-	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1,$(XCHECK_DIR)/sim.log)
+	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 $(XCHECK_OPTIONS),$(XCHECK_DIR)/sim.log)
 	@tail -n 1 $(XCHECK_DIR)/sim.log
 
 # Memory BIST of the top's RTL with a stuck bit planted in a top and a slice
@@ -165,7 +208,7 @@ picture: $(DIR)/6_final.odb
 TOP_DIR ?= build/radiometer_backend
 top_layout_checks: $(TOP_DIR)/6_final.odb
 	python3 scripts/check_tm2_spacing.py $(TOP_DIR)/6_final.def
-	python3 scripts/check_top_supply.py $(TOP_DIR)/6_final.def --lef build/radiometer_slice/views/radiometer_slice.lef
+	python3 scripts/check_top_supply.py $(TOP_DIR)/6_final.def --lef $(SLICE_VIEWS)/radiometer_slice.lef
 
 # Clamps on the top's final netlist
 clamps: $(TOP_DIR)/6_final.v
@@ -184,7 +227,7 @@ FINAL := $(DIR)/6_final
 TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 radiometer_slice_MODES := func shift capture
 radiometer_backend_MODES := func off shift capture
-VIEW_ENV = $(LEVEL_ENV) VIEWS=$(VIEWS) PARTITION_VIEWS=$(SLICE_VIEWS) \
+VIEW_ENV = $(LEVEL_ENV) VIEWS=$(VIEWS) PARTITION_VIEWS=$(SLICE_VIEWS) SDC_STEM=$(SDC_STEM) \
            PARTITION_MACROS="$(if $(filter radiometer_backend,$(LEVEL)),$(radiometer_slice_MACROS))"
 
 ifeq ($(LEVEL),radiometer_backend)
@@ -208,14 +251,14 @@ $(VIEW_WORK)/final.stamp: FORCE
 	@sha256sum $(FINAL_FILES) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEW_WORK)/model.sdc: flow/sdc/$(LEVEL)_func.sdc
+$(VIEW_WORK)/model.sdc: $(SDC_STEM)_func.sdc
 	@mkdir -p $(@D)
 	grep -v "^ *set_driving_cell" $< > $@
 
 $(VIEWS)/$(LEVEL)_%.lib $(VIEWS)/$(LEVEL)_%.spef: $(VIEW_WORK)/final.stamp $(VIEW_WORK)/model.sdc flow/views.tcl
 	$(call run_logged,$(VIEW_ENV) CORNER=$* MODEL_SDC=$(VIEW_WORK)/model.sdc $(LAYOUT) flow/views.tcl,$(VIEW_WORK)/$*.log)
 
-$(VIEWS)/$(LEVEL)_%.sdc: $(VIEW_WORK)/final.stamp $(VIEWS)/$(LEVEL)_slow_1p08V_125C.spef flow/sdc/$(LEVEL)_%.sdc flow/view_constraints.tcl
+$(VIEWS)/$(LEVEL)_%.sdc: $(VIEW_WORK)/final.stamp $(VIEWS)/$(LEVEL)_slow_1p08V_125C.spef $(SDC_STEM)_%.sdc flow/view_constraints.tcl
 	$(call run_logged,$(VIEW_ENV) MODE=$* $(LAYOUT) flow/view_constraints.tcl,$(VIEW_WORK)/$*.log)
 
 $(VIEWS)/$(LEVEL)_power.v: $(VIEW_WORK)/final.stamp flow/power_netlist.tcl
@@ -330,7 +373,7 @@ signoff:
 # the 1.0 settings on that copy.
 ECO_SOURCE := build/eco/source
 ECO_DIR := build/radiometer_backend_eco
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(BASE_RTL_FILES))
 ECO_PATCHES := eco/rtl.patch eco/tb_top.patch eco/tb_checks.patch
 
 .PHONY: eco_source eco_synth
@@ -509,18 +552,133 @@ eco_checks:
 	check "IR maps" "$(MAKE) --no-print-directory IR_RUN=build/signoff/radiometer_backend_eco IR_SIGNOFF_DIR=build/ir_maps_eco/signoff IR_MAPS_DIR=build/ir_maps_eco ir_maps"; \
 	exit $$status
 
+# Release 1.2: the 125 MHz grade
+# The grade's RTL and bench are a copy of rtl/ and tb/ with release 1.1's
+# patches and then the grade's own applied. Its levels are built with
+# GRADE=125, into build/radiometer_slice_125 and build/radiometer_backend_125.
+GRADE_PATCHES := $(ECO_PATCHES) grade/rtl.patch grade/tb.patch
+GRADE_SLICE_DIR := build/radiometer_slice_125
+GRADE_TOP_DIR := build/radiometer_backend_125
+
+.PHONY: grade_source grade_slice grade_top
+grade_source: $(GRADE_SOURCE)/applied
+
+$(GRADE_SOURCE)/source.stamp: $(wildcard rtl/* tb/*) $(GRADE_PATCHES) FORCE
+	$(write_stamp)
+
+$(GRADE_SOURCE)/applied: $(GRADE_SOURCE)/source.stamp
+	rm -rf $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb
+	cp -r rtl tb $(GRADE_SOURCE)/
+	for patch in $(GRADE_PATCHES); do [ ! -s $$patch ] || patch -d $(GRADE_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch; done
+	cd $(GRADE_SOURCE) && find rtl tb -type f | sort | xargs sha256sum > applied
+
+$(GRADE_RTL_FILES): $(GRADE_SOURCE)/applied ;
+
+grade_slice:
+	$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice finish views
+
+grade_top: grade_source
+	$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice finish views
+	$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend finish views
+
+# Own benches of the grade at its period, on the grade's sources and layouts
+GRADE_PERIOD := +period_ns=8.000
+GRADE_NETLISTS := $(GRADE_SLICE_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.v
+.PHONY: grade_fault_runs grade_power_cycle grade_power_counters grade_checks grade_slice_checks grade_views grade_abstract
+
+# The grade's fault runs of the top bench on its RTL, as its sign-off
+# configuration lists them
+GRADE_FAULT_RUNS_DIR ?= build/grade_fault_runs
+grade_fault_runs: grade_source
+	@mkdir -p $(GRADE_FAULT_RUNS_DIR)
+	printf '%s\n' $(KIT_MODELS) $(GRADE_RTL_FILES) $(GRADE_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_RUNS_DIR)/files.f
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_125.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_RUNS_DIR)/runs.txt
+	@test -s $(GRADE_FAULT_RUNS_DIR)/runs.txt || { echo "grade_fault_runs: no runs listed"; exit 1; }
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
+	  $(FOUR_STATE_SIMULATION) -f $(GRADE_FAULT_RUNS_DIR)/files.f +define+FUNCTIONAL --top radiometer_tb $$run $(GRADE_PERIOD) \
+	    > $(GRADE_FAULT_RUNS_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(GRADE_FAULT_RUNS_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(GRADE_FAULT_RUNS_DIR)/$$name.log; then \
+	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(GRADE_FAULT_RUNS_DIR)/$$name.log"; status=1; fi; \
+	done < $(GRADE_FAULT_RUNS_DIR)/runs.txt; exit $$status
+
+# Power cycle of the grade's final top with its slice's final netlist, with
+# and without a fault in the middle of a dump
+GRADE_POWER_CYCLE_DIR ?= build/power_cycle_125
+GRADE_POWER_CYCLE_SIMULATION = $(GATE_SIMULATION) -f $(GRADE_POWER_CYCLE_DIR)/files.f +incdir+$(GRADE_POWER_CYCLE_DIR) +define+FUNCTIONAL --top power_cycle_tb --seed 1 $(GRADE_PERIOD)
+grade_power_cycle: grade_source $(GRADE_NETLISTS)
+	@mkdir -p $(GRADE_POWER_CYCLE_DIR)
+	python3 scripts/top_registers.py $(GRADE_NETLISTS) --include $(GRADE_POWER_CYCLE_DIR)/top_registers.svh
+	printf '%s\n' $(KIT_MODELS) $(GRADE_NETLISTS) $(GRADE_SOURCE)/tb/power_cycle_tb.sv > $(GRADE_POWER_CYCLE_DIR)/files.f
+	$(call run_logged,$(GRADE_POWER_CYCLE_SIMULATION),$(GRADE_POWER_CYCLE_DIR)/plain.log)
+	$(call run_logged,$(GRADE_POWER_CYCLE_SIMULATION) +fault,$(GRADE_POWER_CYCLE_DIR)/fault.log)
+	@tail -q -n 1 $(GRADE_POWER_CYCLE_DIR)/plain.log $(GRADE_POWER_CYCLE_DIR)/fault.log
+
+# Saturation of both POWER_FAULTS counters on the grade's RTL
+GRADE_POWER_COUNTERS_DIR ?= build/power_counters_125
+grade_power_counters: grade_source
+	@mkdir -p $(GRADE_POWER_COUNTERS_DIR)
+	printf '%s\n' $(KIT_MODELS) $(GRADE_RTL_FILES) $(GRADE_SOURCE)/tb/power_counters_tb.sv > $(GRADE_POWER_COUNTERS_DIR)/files.f
+	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(GRADE_POWER_COUNTERS_DIR)/files.f +define+FUNCTIONAL --top power_counters_tb --seed 1 $(GRADE_PERIOD),$(GRADE_POWER_COUNTERS_DIR)/sim.log)
+	@tail -n 1 $(GRADE_POWER_COUNTERS_DIR)/sim.log
+	@grep -q "^POWER_COUNTERS PASS" $(GRADE_POWER_COUNTERS_DIR)/sim.log
+
+grade_views:
+	$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice views
+	$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend views
+
+# The grade keeps each level's outline, pins and pin order, so each abstract
+# must equal release 1.1's apart from the antenna figures of the pins.
+grade_abstract:
+	python3 scripts/compare_abstracts.py build/radiometer_slice/views/radiometer_slice.lef $(GRADE_SLICE_DIR)/views/radiometer_slice.lef
+	python3 scripts/compare_abstracts.py build/radiometer_backend/views/radiometer_backend.lef $(GRADE_TOP_DIR)/views/radiometer_backend.lef
+
+# Own checks of the grade's slice on its layout, after its sign-off run
+grade_slice_checks:
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "floorplan" "python3 scripts/check_floorplan.py radiometer_slice --def $(GRADE_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/radiometer_slice/6_final.def"; \
+	check "scan shift" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice SCAN_BENCH=$(GRADE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
+	check "timing views" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice view_timing"; \
+	exit $$status
+
+# Own checks of the grade's top on its layout, after its sign-off run. The IR
+# maps read both levels' runs through links named after the levels.
+grade_checks:
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(GRADE_TOP_DIR) clamps"; \
+	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory GRADE=125 TOP_DIR=$(GRADE_TOP_DIR) top_layout_checks"; \
+	check "four-state reset" "$(MAKE) --no-print-directory GRADE=125 BENCH_DIR=$(GRADE_SOURCE)/tb XCHECK_DIR=build/xcheck_125 XCHECK_OPTIONS=$(GRADE_PERIOD) xcheck"; \
+	check "BIST fault" "$(MAKE) --no-print-directory GRADE=125 BENCH_DIR=$(GRADE_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_125 BIST_FAULT_OPTIONS=$(GRADE_PERIOD) bist_fault"; \
+	check "scan shift" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend SCAN_BENCH=$(GRADE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
+	check "fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
+	check "power cycle with and without a fault" "$(MAKE) --no-print-directory grade_power_cycle"; \
+	check "fault counters" "$(MAKE) --no-print-directory grade_power_counters"; \
+	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_125 SLICE_RUN=radiometer_slice_125 FLAT_TIMING_SDC_STEM=grade/sdc/radiometer_backend_125 FLAT_TIMING_DIR=build/flat_timing_125 flat_timing"; \
+	check "views" "$(MAKE) --no-print-directory grade_views"; \
+	check "abstracts" "$(MAKE) --no-print-directory grade_abstract"; \
+	check "timing views" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend view_timing"; \
+	mkdir -p build/ir_maps_125/signoff; \
+	ln -sfn ../../signoff/radiometer_slice_125 build/ir_maps_125/signoff/radiometer_slice; \
+	ln -sfn ../../signoff/radiometer_backend_125 build/ir_maps_125/signoff/radiometer_backend; \
+	check "IR maps" "$(MAKE) --no-print-directory GRADE=125 IR_RUN=build/signoff/radiometer_backend_125 IR_SIGNOFF_DIR=build/ir_maps_125/signoff IR_MAPS_DIR=build/ir_maps_125 ir_maps"; \
+	exit $$status
+
 # Own checks after the sign-off command
 
 # Scan shift through every chain of a level's final netlist. The top's run
 # also reads the slice's netlist, whose chains it shifts through the clamps.
-SCAN_DIR := build/scan_shift/$(LEVEL)
-SCAN_NETLISTS := $(if $(filter radiometer_backend,$(LEVEL)),build/radiometer_slice/6_final.v) $(DIR)/6_final.v
+SCAN_DIR := build/scan_shift/$(notdir $(DIR))
+SCAN_NETLISTS := $(if $(filter radiometer_backend,$(LEVEL)),$(SLICE_DIR)/6_final.v) $(DIR)/6_final.v
+SCAN_BENCH ?= tb/scan_shift_tb.sv
+SCAN_OPTIONS ?=
 
 scan_shift: $(SCAN_NETLISTS)
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(SCAN_NETLISTS) --top $(LEVEL) --settings flow/$(LEVEL)/settings.tcl --include $(SCAN_DIR)/scan_chains.svh
-	printf '%s\n' $(KIT_MODELS) $(SCAN_NETLISTS) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
-	$(call run_logged,$(GATE_SIMULATION) -f $(SCAN_DIR)/files.f +incdir+$(SCAN_DIR) $(if $(filter radiometer_backend,$(LEVEL)),+define+SCAN_TOP) --top scan_shift_tb --seed 1,$(SCAN_DIR)/sim.log)
+	printf '%s\n' $(KIT_MODELS) $(SCAN_NETLISTS) $(SCAN_BENCH) > $(SCAN_DIR)/files.f
+	$(call run_logged,$(GATE_SIMULATION) -f $(SCAN_DIR)/files.f +incdir+$(SCAN_DIR) $(if $(filter radiometer_backend,$(LEVEL)),+define+SCAN_TOP) --top scan_shift_tb --seed 1 $(SCAN_OPTIONS),$(SCAN_DIR)/sim.log)
 	@tail -n 1 $(SCAN_DIR)/sim.log
 
 # Power cycle of the top with its slices on the final netlists
@@ -537,12 +695,15 @@ power_cycle: $(POWER_CYCLE_NETLISTS)
 # Flat timing of the top with its slices, each corner and mode in a session of its own
 FLAT_TIMING_DIR ?= build/flat_timing
 TOP_RUN ?= radiometer_backend
+SLICE_RUN ?= radiometer_slice
+FLAT_TIMING_SDC_STEM ?= flow/sdc/radiometer_backend
 flat_timing:
 	@mkdir -p $(FLAT_TIMING_DIR)
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func off shift capture; do \
-	    CORNER=$$corner MODE=$$mode TOP_RUN=$(TOP_RUN) FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) $(FLAT_TIMING) scripts/flat_timing.tcl \
+	    CORNER=$$corner MODE=$$mode TOP_RUN=$(TOP_RUN) SLICE_RUN=$(SLICE_RUN) FLAT_TIMING_SDC_STEM=$(FLAT_TIMING_SDC_STEM) \
+	    FLAT_TIMING_DIR=$(FLAT_TIMING_DIR) $(FLAT_TIMING) scripts/flat_timing.tcl \
 	      > $(FLAT_TIMING_DIR)/$${corner}_$$mode.log 2>&1 || status=1; \
 	    tail -n 1 $(FLAT_TIMING_DIR)/$${corner}_$$mode.log; \
 	  done; \

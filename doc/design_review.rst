@@ -354,3 +354,85 @@ stated limit.
      - None. The instrument never runs in test mode, and the specification
        states the limit.
      - none
+
+Release 1.2 reading
+-------------------
+
+Release 1.2 adds a 125 MHz grade of the block (specification, *The 125 MHz
+grade*). Its plan was read the same way, against the requirements and the
+released design's documents, constraints, RTL and benches. Four faults were
+shown. The fix of G3 is in the specification, and those of G1, G2 and G4 are
+in the grade's bench, layout and constraints. Where a result is not known
+yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top bench's ``fault_commands`` run is started with
+       ``+period_ns=8.000``. 40 ns is exactly five ``smp_clk`` periods, so
+       every ``reg_clk`` edge falls 5.8 ns after an ``smp_clk`` edge. The
+       timed register access waits for a phase of 0.8 to 1.2 ns and never
+       finds one, so the run ends on the watchdog, and the bench check,
+       the gate simulation and the mutants' clean run fail. Five own
+       benches also fix the ``smp_clk`` half period at about 4.35 ns, so
+       their results would come from runs at 115 MHz.
+     - high
+     - The grade's bench is release 1.1's with a patch of its own. The
+       timed access takes any ``reg_clk`` phase at least 1 ns from both
+       ``smp_clk`` edges, the runs that time accesses against ``smp_clk``
+       use a ``reg_clk`` period that is not a multiple of 8 ns (one run
+       keeps 40.0 ns), and every own bench takes the period as an argument.
+     - every bench run at 8.000 ns in the sign-off ``bench``, ``gatesim``
+       and ``mutants`` checks of both levels; the own benches (power cycle,
+       four-state reset, scan shift, BIST faults, fault counters) at
+       8.000 ns on the grade's final netlists. Not yet run.
+   * - G2
+     - Synthesis reads the mode constraints, and at 8.000 ns it starts
+       0.63 ns short on the correction multipliers and restructures them.
+       The slice's rows are sized from the synthesized area, so a netlist
+       0.6% larger adds a row. The slice is then 884.64 x 1,602.72 um, or
+       1,417,830 um2, over the 1,415,000 um2 goal and off the 1.0 outline
+       that the top's floorplan holds.
+     - medium
+     - The grade's slice is laid out from the 1.0 slice netlist,
+       synthesized with the 1.0 settings, and its core is fixed at the 1.0
+       floorplan's 421 rows. Placement, clock tree and repair close
+       8.000 ns.
+     - the grade's slice floorplan check (421 rows, the 1.0 outline,
+       utilization at most 52%) and the die area goal in the slice's
+       sign-off run. Not yet run.
+   * - G3
+     - The integration notes of release 1.1 require the regulator to
+       recognize a request low of 2.226 us. At 8.000 ns the 256-cycle wait
+       in ``RELEASE`` keeps the request low for 2.048 us (257 cycles with a
+       power-up already pending). A regulator built to the 1.1 rule keeps
+       its trip latched, ``power_good`` stays low, and with
+       ``POWER_TIMEOUT`` at its reset value ``REQUEST`` waits for ever.
+       Restating the rule for the grade would change a part that is already
+       in the chip.
+     - medium
+     - The grade waits for 279 consecutive cycles with ``power_good`` low,
+       2.232 us, with a 9-bit counter. This is the grade's only RTL
+       change.
+     - top bench run ``timeout`` at 8.000 ns with a latching regulator that
+       needs 2.226 us (not yet run); the reference model's case
+       ``top_power_faults_125``, which the grade's top bench reads, and its
+       self-test of the 279-cycle wait, which passes
+   * - G4
+     - The constraints give every half-period port budget as 4.35 ns. At
+       8.000 ns that budget would stay, so those paths lose 0.695 ns, not
+       0.348 ns, and the capture reset path to slice 3's isolation
+       registers reads -0.48 ns, not -0.14 ns.
+     - low
+     - The grade's constraints compute each half-period budget from its
+       clock's period.
+     - the sign-off ``sdc`` and ``slack`` checks in the grade's sign-off
+       runs of both levels, and the capture reset path's slack in their run
+       record. Not yet run.

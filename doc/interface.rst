@@ -4,7 +4,8 @@ Radiometer back end interface
 This document gives what is seen at the ports and registers of
 ``radiometer_backend`` and of its slice partition ``radiometer_slice``. The
 function behind them is in the specification (*Radiometer back end
-specification*).
+specification*). The 125 MHz grade of release 1.2 has the same ports, pin
+order and registers, and *The 125 MHz grade* below lists what differs there.
 
 Top ports
 ---------
@@ -611,3 +612,32 @@ Register access and resets
        ``power_request`` falls with the reset, and ``slice_reset`` rises. The
        regulator then takes ``VDD_SW`` down, and the block reaches ``OFF``
        once the synchronized ``power_good`` is low.
+
+The 125 MHz grade
+-----------------
+
+At the 125 MHz grade (specification, *The 125 MHz grade*) three figures
+differ from the tables above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz grade
+     - 125 MHz grade
+   * - ``smp_clk``
+     - 115 MHz
+     - 125 MHz
+   * - ``POWER_TIMEOUT`` unit
+     - 256 ``smp_clk`` cycles, 2.226 us
+     - 256 ``smp_clk`` cycles, 2.048 us
+   * - Consecutive cycles with the synchronized ``power_good`` low that end
+       the wait in ``RELEASE`` after a fault or a time-out
+     - 256
+     - 279
+
+Every row of *Requests that meet* holds at the grade with 279 in place of
+256. After a fault or a time-out, a high ``power_good`` in ``RELEASE``
+starts the count again, and ``OFF`` follows at the end of the 279th
+consecutive cycle with ``power_good`` low. ``smp_rst_n`` cancels that wait
+as it does at 115 MHz.

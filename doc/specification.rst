@@ -36,6 +36,9 @@ Clocks and sizes
    * - Sample rate of each stream
      - 115 MHz times ``SAMPLES_PER_BEAT``, 230 MS/s at 2
 
+Release 1.2 adds a 125 MHz grade of the block. It differs from the 115 MHz
+grade only as *The 125 MHz grade* at the end of this document says.
+
 Number formats
 --------------
 
@@ -633,3 +636,46 @@ and lose theirs, which the clearing and reload after power-up restore. The teste
 the power state through the register port before it raises ``test_mode``.
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable tied
 to ``scan_en``.
+
+The 125 MHz grade
+-----------------
+
+The 125 MHz grade serves a front end whose channelizer delivers 250 MS/s a
+stream. It has the function of release 1.1 with one change, the wait in
+``RELEASE`` after a fault or a time-out, which keeps its time rather than its
+cycle count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz grade
+     - 125 MHz grade
+   * - ``smp_clk`` in ``func``, ``off`` and ``capture``
+     - 115 MHz, period 8.695 ns
+     - 125 MHz, period 8.000 ns
+   * - Sample rate of each stream
+     - 230 MS/s at two samples a beat
+     - 250 MS/s at two samples a beat
+   * - Wait in ``RELEASE`` after a fault or a time-out
+     - 256 consecutive cycles with the synchronized ``power_good`` low,
+       2.226 us
+     - 279 consecutive cycles, 2.232 us
+
+At the grade, *Release after a fault or time-out* holds with 279 in place of
+256. The count starts on entry to ``RELEASE``, a cycle with ``power_good``
+high starts it again from zero, and ``RELEASE`` goes to ``OFF`` at the end of
+the 279th consecutive cycle with the synchronized ``power_good`` low. So
+``power_request`` stays low for at least 2.226 us at both grades, as the
+integration notes require the regulator to recognize (*Radiometer back end
+integration notes*, *Regulator faults*). A 256-cycle wait would give only
+2.048 us at 8.000 ns.
+
+Every other count stays as specified in cycles, so the time behind it is 8%
+shorter at the grade. A ``POWER_TIMEOUT`` unit is 256 cycles, 2.048 us. The
+path from the fall of ``power_good`` at the pin to closed clamps is three
+edges, 24.0 ns plus the clamp net's delay. The clamp net is timed within one
+cycle, so the whole path stays under 32.0 ns, inside the regulator's 50 ns.
+
+Apart from the length of that wait, the two grades behave the same at every
+port and register, cycle for cycle.

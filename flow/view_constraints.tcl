@@ -19,5 +19,6 @@ read_spef $views/${level}_$corner.spef
 # The port budgets refer to the mean clock arrival at the level's registers,
 # which the timer names by a reference pin once the tree is propagated.
 set ::clock_tree_built 1
-read_sdc flow/sdc/${level}_$mode.sdc
+set sdc_stem [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "flow/sdc/${level}"}]
+read_sdc ${sdc_stem}_$mode.sdc
 write_sdc -no_timestamp $views/${level}_$mode.sdc

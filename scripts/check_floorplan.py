@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed layout (default: build/LEVEL/3_place.def)")
     parser.add_argument("--settings", help="flow settings (default: flow/LEVEL/settings.tcl)")
     parser.add_argument("--limits", help="locked limits (default: signoff/LEVEL.limits.toml)")
+    parser.add_argument("--same-outline", metavar="DEF", help="a layout whose outline, rows and pins this one must keep")
     args = parser.parse_args()
 
     def_file = args.def_file or f"build/{args.level}/3_place.def"
@@ -279,6 +280,21 @@ def main():
 
     # Scan chains
     check_scan(layout, masters, components, settings, checks)
+
+    # Outline, rows and pins of an earlier layout of the level
+    if args.same_outline:
+        if not Path(args.same_outline).is_file():
+            sys.exit(f"check_floorplan: {args.same_outline} is missing, so the outline cannot be compared")
+        reference = read_def(args.same_outline)
+        checks.item("outline/die", layout["die"] == reference["die"],
+                    f"die {layout['die']}, the earlier layout's {reference['die']}")
+        checks.item("outline/rows", sorted(layout["rows"]) == sorted(reference["rows"]),
+                    f"{len(layout['rows'])} rows, the earlier layout {len(reference['rows'])}")
+        moved = sorted(name for name in reference["pins"].keys() | layout["pins"].keys()
+                       if reference["pins"].get(name) != layout["pins"].get(name))
+        checks.item("outline/pins", not moved,
+                    f"{len(moved)} of {len(reference['pins'])} pins differ in net, layer or place"
+                    + (f", such as {moved[0]}" if moved else ""))
 
     print(f"check_floorplan {args.level}: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

@@ -31,11 +31,13 @@ proc need {path} {
   return $path
 }
 
-set slice_netlist [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "$signoff_dir/radiometer_slice/layout/final.v"}]
+set slice_run [expr {[info exists ::env(SLICE_RUN)] ? $::env(SLICE_RUN) : "radiometer_slice"}]
+set slice_netlist [expr {[info exists ::env(SLICE_NETLIST)] ? $::env(SLICE_NETLIST) : "$signoff_dir/$slice_run/layout/final.v"}]
 set top_netlist [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$signoff_dir/$top_run/layout/final.v"}]
-set slice_spef [expr {[info exists ::env(SLICE_SPEF)] ? $::env(SLICE_SPEF) : "$signoff_dir/radiometer_slice/parasitics/$rc_corner.spef"}]
+set slice_spef [expr {[info exists ::env(SLICE_SPEF)] ? $::env(SLICE_SPEF) : "$signoff_dir/$slice_run/parasitics/$rc_corner.spef"}]
 set top_spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$signoff_dir/$top_run/parasitics/$rc_corner.spef"}]
-set sdc_file [need [expr {[info exists ::env(FLAT_TIMING_SDC)] ? $::env(FLAT_TIMING_SDC) : "flow/sdc/radiometer_backend_$mode.sdc"}]]
+set sdc_stem [expr {[info exists ::env(FLAT_TIMING_SDC_STEM)] ? $::env(FLAT_TIMING_SDC_STEM) : "flow/sdc/radiometer_backend"}]
+set sdc_file [need [expr {[info exists ::env(FLAT_TIMING_SDC)] ? $::env(FLAT_TIMING_SDC) : "${sdc_stem}_$mode.sdc"}]]
 need $slice_netlist
 need $top_netlist
 need $slice_spef

@@ -99,6 +99,15 @@ proc pin_shapes {inst pin layer} {
 set slice_band_y [expr {$margin_south + $tap_stub_overlap + $tm2_width / 2.0 + $tm2_spacing}]
 set bus_y0 [expr {2 * $south_strap_width + 2 * $tm2_spacing}]
 set bus_y1 [expr {$margin_south + $tap_stub_overlap}]
+
+# A bus may be drawn as several straps, TopMetal2's spacing apart, so that
+# none is wider than the width above which the layer needs slits.
+set bus_straps {}
+set strap_height [expr {($bus_y1 - $bus_y0 - ($south_bus_straps - 1) * $tm2_spacing) / $south_bus_straps}]
+for {set strap 0} {$strap < $south_bus_straps} {incr strap} {
+  set strap_y0 [expr {$bus_y0 + $strap * ($strap_height + $tm2_spacing)}]
+  lappend bus_straps $strap_y0 [expr {$strap_y0 + $strap_height}]
+}
 set slice_landings {}
 set switched_joins {}
 foreach name [lrange $slices 1 end] {
@@ -121,7 +130,9 @@ foreach name [lrange $slices 1 end] {
     }
     set wire [odb::dbSWire_create $net ROUTED]
     add_box $wire $stub_x0 0.0 $stub_x1 $bus_y1
-    add_box $wire [lindex $span 0] $bus_y0 [lindex $span 1] $bus_y1
+    foreach {strap_y0 strap_y1} $bus_straps {
+      add_box $wire [lindex $span 0] $strap_y0 [lindex $span 1] $strap_y1
+    }
     set tap_x [expr {($stub_x0 + $stub_x1) / 2.0}]
     add_tap $net [expr {$tap_x - $tap_length / 2.0}] 0.0 [expr {$tap_x + $tap_length / 2.0}] $tap_length
     puts [format "grid: %s south tap at (%.2f, %.2f)" $net_name $tap_x [expr {$tap_length / 2.0}]]
@@ -130,7 +141,18 @@ foreach name [lrange $slices 1 end] {
     foreach shape [pin_shapes $inst $net_name $tm1_layer] {
       lassign $shape lx0 ly0 lx1 ly1
       if {$lx0 >= [lindex $span 0] + $via_enclosure && $lx1 <= [lindex $span 1] - $via_enclosure && $ly0 < $bus_y1 - 2 * $via_pitch} {
-        lappend slice_landings $wire [list $lx0 [expr {max($ly0, $bus_y0)}] $lx1 $bus_y1]
+        # Under the stub the grid generator lands the strap over the stub's
+        # whole height, and an array of our own must coincide with its array.
+        if {$lx0 >= $stub_x0 && $lx1 <= $stub_x1} {
+          set landing_straps [list $bus_y0 $bus_y1]
+        } else {
+          set landing_straps $bus_straps
+        }
+        foreach {strap_y0 strap_y1} $landing_straps {
+          if {$ly0 < $strap_y1 - 2 * $via_pitch} {
+            lappend slice_landings $wire [list $lx0 [expr {max($ly0, $strap_y0)}] $lx1 $strap_y1]
+          }
+        }
         incr straps
       }
     }

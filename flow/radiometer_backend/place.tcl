@@ -46,4 +46,4 @@ global_route -allow_congestion -verbose -congestion_report_file $level_dir/repor
 
 # Gates: every mode's constraints match, no endpoint is left unconstrained, macros are legal and supplies joined
 source flow/common/gates.tcl
-gates::check 3_place [list $sdc_file flow/sdc/${design}_off.sdc flow/sdc/${design}_shift.sdc flow/sdc/${design}_capture.sdc]
+gates::check 3_place [list $sdc_file ${sdc_stem}_off.sdc ${sdc_stem}_shift.sdc ${sdc_stem}_capture.sdc]

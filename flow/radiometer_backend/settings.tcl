@@ -30,8 +30,10 @@ set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # Constraints of the functional mode, which every stage times with, and of
 # scan capture, which the stages from the clock tree on repair as well
-set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/sdc/${design}_func.sdc"}]
-set capture_sdc_file flow/sdc/${design}_capture.sdc
+# Every mode's constraints are <stem>_<mode>.sdc; a grade names its own stem.
+set sdc_stem [expr {[info exists ::env(FLOW_SDC_STEM)] ? $::env(FLOW_SDC_STEM) : "flow/sdc/${design}"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "${sdc_stem}_func.sdc"}]
+set capture_sdc_file ${sdc_stem}_capture.sdc
 
 # Floorplan
 # The die is 1.5 times as wide as tall, less the notch at its northeast
@@ -101,6 +103,7 @@ set south_strap_width 8.0
 set tap_length 20.0
 set tap_stub_width 30.0
 set tap_stub_overlap 40.0
+set south_bus_straps 1
 
 # Scan
 # Four chains on smp_clk and one on reg_clk, from scan_in[16] on, since the
@@ -130,3 +133,9 @@ set clock_cluster_size 8
 set clock_max_skew 0.25
 set macro_clock_lead 0.5
 set hold_margin 0.1
+
+# A grade's own settings, read last when given; without them every setting
+# above stands
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

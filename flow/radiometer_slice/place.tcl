@@ -89,4 +89,4 @@ global_route -allow_congestion -verbose -congestion_report_file $level_dir/repor
 
 # Gates: every mode's constraints match, no endpoint is left unconstrained, macros are legal and supplies joined
 source flow/common/gates.tcl
-gates::check 3_place [concat [list $sdc_file] [lsort [glob flow/sdc/${design}_shift.sdc flow/sdc/${design}_capture.sdc]]]
+gates::check 3_place [concat [list $sdc_file] [lsort [glob ${sdc_stem}_shift.sdc ${sdc_stem}_capture.sdc]]]

@@ -18,7 +18,9 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Constraints of the functional mode, which every stage times with
-set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/sdc/${design}_func.sdc"}]
+# Every mode's constraints are <stem>_<mode>.sdc; a grade names its own stem.
+set sdc_stem [expr {[info exists ::env(FLOW_SDC_STEM)] ? $::env(FLOW_SDC_STEM) : "flow/sdc/${design}"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "${sdc_stem}_func.sdc"}]
 
 # Floorplan
 # Utilization counts standard cells and macros over the core, routed and without fill.
@@ -99,3 +101,9 @@ set hold_margin 0.1
 # Routing and finishing
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A grade's own settings, read last when given; without them every setting
+# above stands
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
