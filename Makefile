@@ -323,12 +323,23 @@ pin_order_tables:
 	python3 scripts/pin_orders.py build/radiometer_slice/6_final.def build/radiometer_backend/6_final.def --doc doc/integration.rst
 
 # Checks of every landing
-# Every check runs, also after one has failed, and the last line counts them.
-# The top's coverage and mutants run on release 1.1's sources; release 1.0's
-# RTL and bench are frozen, so its own bench runs alone keep it honest.
+# The 115 MHz releases and the 125 MHz grade are checked side by side, each
+# group with every check run also after one has failed and a last line that
+# counts them. The 1.0 slice netlist, which both groups lay out, is
+# synthesized first. The top's coverage and mutants run on release 1.1's and
+# the grade's sources; release 1.0's RTL and bench are frozen, so its own
+# bench runs alone keep it honest.
+.PHONY: ci_115 ci_125
 ci:
-	@passed=0; failed=0; \
-	check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }; \
+	$(MAKE) --no-print-directory LEVEL=radiometer_slice synth
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci_115 ci_125
+
+CI_START = passed=0; failed=0; \
+  check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }
+CI_END = echo "$@: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+ci_115:
+	@$(CI_START); \
 	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench,coverage,mutants"; \
 	check "top RTL and bench of release 1.0" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench"; \
 	check "slice through global placement" "$(MAKE) --no-print-directory LEVEL=radiometer_slice place"; \
@@ -344,26 +355,54 @@ ci:
 	check "release 1.1 synthesis" "$(MAKE) --no-print-directory eco_synth"; \
 	check "clamps in release 1.1's synthesized netlist" "python3 scripts/check_clamps.py $(ECO_DIR)/synth.v"; \
 	check "release 1.1 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --early $(ECO_DIR)/synth.v"; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(CI_END)
 
-# Sign-off of release 1.1 from a clean build: the slice, the 1.0 top that the
-# ECO starts from, and the ECO, with the command run on the slice and on the
-# ECO's configuration and the own checks on the ECO's layout.
+ci_125:
+	@$(CI_START); \
+	check "grade sources" "$(MAKE) --no-print-directory grade_source"; \
+	check "grade model" "(cd model && python3 -m unittest -q test_model)"; \
+	check "grade top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125.toml --only lock,design,bench,coverage,mutants"; \
+	check "grade fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
+	check "grade slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_125.toml --only design,bench,coverage,mutants"; \
+	check "grade slice through global placement" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice place"; \
+	check "grade slice placed netlist against the grade's RTL" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice equivalence"; \
+	check "grade slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_125.toml --early $(GRADE_SLICE_DIR)/3_place.def"; \
+	check "grade slice floorplan on the 1.0 outline" "python3 scripts/check_floorplan.py radiometer_slice --def $(GRADE_SLICE_DIR)/3_place.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/radiometer_slice/3_place.def"; \
+	check "grade top synthesis" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend synth"; \
+	check "clamps in the grade top's synthesized netlist" "python3 scripts/check_clamps.py $(GRADE_TOP_DIR)/synth.v"; \
+	check "grade top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_125.toml --early $(GRADE_TOP_DIR)/synth.v"; \
+	$(CI_END)
+
+# Sign-off of releases 1.1 and 1.2 from a clean build: the 115 MHz slice, the
+# 1.0 top that the ECO starts from, the ECO, and both levels of the 125 MHz
+# grade. The command runs on the slice, the ECO and both grade levels, one
+# whole run at a time; each level's own checks run beside the next run.
 # Every step runs even after a failure, and the target fails at the end.
 signoff:
-	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp $(ECO_DIR)/*.stamp $(ECO_SOURCE)/*.stamp
+	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp $(ECO_DIR)/*.stamp $(ECO_SOURCE)/*.stamp \
+	      $(GRADE_SLICE_DIR)/*.stamp $(GRADE_TOP_DIR)/*.stamp $(GRADE_SOURCE)/*.stamp
+	mkdir -p build/make_signoff
 	status=0; \
 	$(MAKE) LEVEL=radiometer_slice finish views || status=1; \
+	$(MAKE) GRADE=125 LEVEL=radiometer_slice finish views || status=1; \
 	$(SIGNOFF) signoff/radiometer_slice.toml || status=1; \
-	python3 scripts/check_floorplan.py radiometer_slice || status=1; \
-	python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def || status=1; \
-	$(MAKE) LEVEL=radiometer_slice scan_shift || status=1; \
-	$(MAKE) LEVEL=radiometer_slice view_timing || status=1; \
+	{ python3 scripts/check_floorplan.py radiometer_slice && \
+	  python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def && \
+	  $(MAKE) LEVEL=radiometer_slice scan_shift && \
+	  $(MAKE) LEVEL=radiometer_slice view_timing; } > build/make_signoff/slice_checks.log 2>&1 & slice_checks=$$!; \
 	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
 	$(MAKE) eco || status=1; \
+	$(MAKE) grade_source && $(MAKE) GRADE=125 LEVEL=radiometer_backend finish views || status=1; \
+	$(SIGNOFF) signoff/radiometer_slice_125.toml || status=1; \
+	$(MAKE) grade_slice_checks > build/make_signoff/grade_slice_checks.log 2>&1 & grade_slice_checks=$$!; \
 	$(SIGNOFF) signoff/radiometer_backend_eco.toml || status=1; \
-	$(MAKE) eco_checks || status=1; \
+	$(MAKE) eco_checks > build/make_signoff/eco_checks.log 2>&1 & eco_checks=$$!; \
+	$(SIGNOFF) signoff/radiometer_backend_125.toml || status=1; \
+	$(MAKE) grade_checks > build/make_signoff/grade_checks.log 2>&1 || status=1; \
+	for job in slice_checks grade_slice_checks eco_checks; do \
+	  wait $${!job} || { status=1; echo "FAILED: $$job, see build/make_signoff/$$job.log"; }; \
+	done; \
+	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" build/make_signoff/*.log | cut -c 1-160; \
 	$(MAKE) own_cases || status=1; \
 	exit $$status
 
