@@ -49,3 +49,19 @@ radiometer_slice,setup_slack_ns,1.14377
 radiometer_slice,synth_cells,12746
 radiometer_slice,timed_endpoints,15531
 radiometer_slice,wire_length_um,1.34907e+06
+radiometer_slice_125,bench_cycles,22688
+radiometer_slice_125,bench_stream_msps,250
+radiometer_slice_125,bench_window_end_ns,45637
+radiometer_slice_125,bench_window_start_ns,41541
+radiometer_slice_125,cell_area_um2,278088
+radiometer_slice_125,core_area_um2,1.39252e+06
+radiometer_slice_125,die_area_um2,1.41449e+06
+radiometer_slice_125,excepted_endpoints,0
+radiometer_slice_125,exceptions,6
+radiometer_slice_125,hold_slack_ns,0.051767
+radiometer_slice_125,period_ns,8
+radiometer_slice_125,power_mw,49.4344
+radiometer_slice_125,setup_slack_ns,0.851487
+radiometer_slice_125,synth_cells,12746
+radiometer_slice_125,timed_endpoints,15531
+radiometer_slice_125,wire_length_um,1.2917e+06
