@@ -623,7 +623,7 @@ grade_top: grade_source
 # Own benches of the grade at its period, on the grade's sources and layouts
 GRADE_PERIOD := +period_ns=8.000
 GRADE_NETLISTS := $(GRADE_SLICE_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.v
-.PHONY: grade_fault_runs grade_power_cycle grade_power_counters grade_checks grade_slice_checks grade_views grade_abstract
+.PHONY: grade_fault_runs grade_fault_runs_netlist grade_power_cycle grade_power_counters grade_checks grade_slice_checks grade_views grade_abstract
 
 # The grade's fault runs of the top bench on its RTL, as its sign-off
 # configuration lists them
@@ -640,6 +640,21 @@ grade_fault_runs: grade_source
 	  if [ "$$(tail -n 1 $(GRADE_FAULT_RUNS_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(GRADE_FAULT_RUNS_DIR)/$$name.log; then \
 	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(GRADE_FAULT_RUNS_DIR)/$$name.log"; status=1; fi; \
 	done < $(GRADE_FAULT_RUNS_DIR)/runs.txt; exit $$status
+
+# The same fault runs on the grade's final netlists of both levels
+GRADE_FAULT_NETLIST_DIR ?= build/grade_fault_runs_netlist
+grade_fault_runs_netlist: grade_source $(GRADE_NETLISTS)
+	@mkdir -p $(GRADE_FAULT_NETLIST_DIR)
+	printf '%s\n' $(KIT_MODELS) $(GRADE_SOURCE)/rtl/radiometer_pkg.sv $(GRADE_NETLISTS) $(GRADE_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_NETLIST_DIR)/files.f
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_125.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_NETLIST_DIR)/runs.txt
+	@test -s $(GRADE_FAULT_NETLIST_DIR)/runs.txt || { echo "grade_fault_runs_netlist: no runs listed"; exit 1; }
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
+	  $(GATE_SIMULATION) -f $(GRADE_FAULT_NETLIST_DIR)/files.f +define+FUNCTIONAL --top radiometer_tb $$run $(GRADE_PERIOD) \
+	    > $(GRADE_FAULT_NETLIST_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(GRADE_FAULT_NETLIST_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(GRADE_FAULT_NETLIST_DIR)/$$name.log; then \
+	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(GRADE_FAULT_NETLIST_DIR)/$$name.log"; status=1; fi; \
+	done < $(GRADE_FAULT_NETLIST_DIR)/runs.txt; exit $$status
 
 # Power cycle of the grade's final top with its slice's final netlist, with
 # and without a fault in the middle of a dump
@@ -692,6 +707,7 @@ grade_checks:
 	check "BIST fault" "$(MAKE) --no-print-directory GRADE=125 BENCH_DIR=$(GRADE_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_125 BIST_FAULT_OPTIONS=$(GRADE_PERIOD) bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend SCAN_BENCH=$(GRADE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
+	check "fault runs on the final netlists" "$(MAKE) --no-print-directory grade_fault_runs_netlist"; \
 	check "power cycle with and without a fault" "$(MAKE) --no-print-directory grade_power_cycle"; \
 	check "fault counters" "$(MAKE) --no-print-directory grade_power_counters"; \
 	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_125 SLICE_RUN=radiometer_slice_125 FLAT_TIMING_SDC_STEM=grade/sdc/radiometer_backend_125 FLAT_TIMING_DIR=build/flat_timing_125 flat_timing"; \
@@ -809,5 +825,9 @@ own_cases:
 	expect_failure power_cycle_fault_open_clamps "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle_eco POWER_CYCLE_ECO_DIR=build/own_cases/power_cycle_fault_1_0 POWER_CYCLE_ECO_RUNS=fault POWER_CYCLE_ECO_NETLISTS='build/radiometer_slice/6_final.v build/radiometer_backend/6_final.v'" "a clamp was still open three smp_clk edges after power_good fell" build/own_cases/power_cycle_fault_1_0/fault.log; \
 	expect_failure eco_fault_runs_on_1_0 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco_fault_runs ECO_FAULT_RUNS_DIR=build/own_cases/eco_fault_runs_1_0 ECO_RTL_FILES='$(RTL_FILES)'" "fault_states .seed=13: FAILED"; \
 	expect_failure eco_slits_unslitted "python3 eco/flow/slits.py build/radiometer_backend/6_final.gds build/own_cases/unslitted.gds --check-only" "6 TopMetal2 plates hold a 30 um square"; \
+	sed -f $(CASES)/compare_abstracts/taller_slice.sed $(GRADE_SLICE_DIR)/views/radiometer_slice.lef > build/own_cases/taller_slice.lef; \
+	expect_failure compare_abstracts_taller "python3 scripts/compare_abstracts.py build/radiometer_slice/views/radiometer_slice.lef build/own_cases/taller_slice.lef" "SIZE 884.64 BY 1602.72.*FAIL|FAIL.*1 differing line"; \
+	sed -f $(CASES)/floorplan_outline/one_row_less.sed build/radiometer_slice/6_final.def > build/own_cases/one_row_less.def; \
+	expect_failure floorplan_outline_rows "python3 scripts/check_floorplan.py radiometer_slice --def $(GRADE_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/own_cases/one_row_less.def" "FAIL  outline/rows: 421 rows, the earlier layout 420"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
