@@ -524,6 +524,230 @@ the time-out, are not simulated on a netlist. The gate simulation has no
 delays, so it counts the three edges but says nothing of the clamp net's
 delay, which the timing run covers.
 
+Bench of the 125 MHz grade
+--------------------------
+
+The 125 MHz grade (specification, *The 125 MHz grade*) is checked with
+release 1.1's benches and one more patch, ``grade/tb.patch``, which ``make
+grade_source`` applies after the ECO's patches to the copy in
+``build/grade/source/tb``. ``grade/design.json`` runs the top bench's twelve
+runs on the grade's sources, and the configuration ``radiometer_backend_125``
+adds the fault runs as a second bench. The sign-off adds ``+period_ns=8.0``
+to every run. The slice bench is unchanged, since it already takes its
+period from ``+period_ns`` and has no other clock.
+
+The patch removes no check. These are the checks that it changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 18 22 35
+
+   * - Check
+     - Release 1.1
+     - 125 MHz grade
+     - Reason
+   * - Release wait of the power sequence monitor: the request rises again
+       only after the synchronized ``power_good`` has been low for this many
+       consecutive cycles
+     - 256 cycles
+     - 279 cycles
+     - the grade's wait in ``RELEASE``. ``fault_commands`` reads the
+       outcome of a command that meets the fault 50 cycles after this wait,
+       as the model does, so its wait moves with it.
+   * - Latching regulator of ``timeout``: the trip clears once the request
+       has been low for
+     - 2 us
+     - 2.226 us
+     - the integration notes require the regulator to recognize a low of
+       2.226 us (*Regulator faults*). With 2 us the run would accept the
+       256-cycle wait, which is only 2.048 us at 8.000 ns (review G3).
+   * - Cycles and register values expected in the fault runs
+     - case ``top_power_faults``
+     - case ``top_power_faults_125``
+     - the reference model with the grade's wait. The request rises again
+       285 cycles after the pin instead of 262, the latching trip keeps it
+       low for 280 cycles instead of 257, and after a time-out it rises in
+       cycle 768 of the request with a power-up pending (745 before) or 536
+       without ``power_good`` (513).
+   * - Timed register access
+     - a reference ``reg_clk`` edge 0.8 to 1.2 ns after an ``smp_clk``
+       rise, cycles counted from the reference edge
+     - the edge that takes the request at least 1 ns from both ``smp_clk``
+       edges, cycles counted from that edge, which must come in the
+       predicted cycle
+     - at 8.000 ns a 40 ns ``reg_clk`` is exactly five ``smp_clk`` periods,
+       so every ``reg_clk`` edge falls 5.8 ns after a rise and the old
+       window never came. ``fault_commands`` ended on the watchdog (review
+       G1).
+
+The timed access raises ``reg_req`` at the ``reg_clk`` edge after a
+reference edge, and the register port's ``reg_clk`` side takes it one edge
+later. When that edge is at least 1 ns from an ``smp_clk`` edge, the next
+``smp_clk`` edge is the first to see the request, so the block makes the
+access a fixed number of cycles after the cycle of that edge, whatever the
+phase. Both calibrations give 3 cycles in every run at 8.000 ns. The same
+margin is kept from the falling edge, at which the regulator model and the
+power sequence monitor act. A fault may have to be placed before the
+request is taken, so the bench predicts that edge's cycle at the reference
+edge from the two periods and then checks it at the edge itself. Reference
+edges within 0.5 ns of an ``smp_clk`` rise are skipped, because there the
+cycle count could be read on either side of the rise. The run prints how
+many phases, to 0.1 ns, its timed accesses met.
+
+``reg_clk`` runs at 40.0 ns unless ``+reg_period_ns`` gives another period.
+The runs that time register traffic against ``smp_clk`` take periods that
+are not a multiple of 8 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Run
+     - ``reg_clk``
+     - Why
+   * - ``reset_sweep``
+     - 42.7 ns
+     - each step of the sweep starts its write at another phase of
+       ``smp_clk``, so the resets meet the transfer at many alignments, not
+       one
+   * - ``fault_commands +seed=16``
+     - 41.3 ns
+     - the timed accesses and the calibrations meet ``smp_clk`` at 14
+       phases
+   * - ``fault_commands +seed=17``
+     - 40.0 ns
+     - the review's failing case, in which every ``reg_clk`` edge has one
+       phase (5.8 ns after a rise), which the new rule must accept
+   * - every other run
+     - 40.0 ns
+     - the specified ``reg_clk``, which the sign-off requires some run to
+       apply
+
+Both other periods are longer than 40 ns, so ``reg_clk`` stays within its
+25 MHz rating. Past a multiple of 8 ns they leave 2.7 ns and 1.3 ns, which
+share no factor with 8 ns in steps of 0.1 ns, so successive edges take 80
+phases 0.1 ns apart before one repeats. With the bench's start offsets
+(``smp_clk`` from 1.3 ns, ``reg_clk`` from 7.1 ns) no edge comes closer than
+0.05 ns to an ``smp_clk`` edge, so neither simulator has to order two clock
+edges at one time. The specification's minimum reset of 320 ns is eight
+``reg_clk`` periods at 40 ns, so with a slower ``reg_clk`` the bench holds
+each reset for eight of its periods (341.6 ns and 330.4 ns). The minimum
+itself is tried in ``resets``, at 40 ns.
+
+One change is to the stimulus. In ``timeout`` the race in which
+``power_good`` rises in cycle 253 of ``REQUEST`` wins, and the packet that
+follows is checked. At 8.000 ns that packet was compared a sweep off
+(``slice 0 dumped in pair 1, counter 1, phase 0`` and 256 channels
+different), with release 1.1's bench on release 1.1's RTL as well. The race
+loop wrote its power-up command with slice 0's samples still running, so
+the slice began counting sweeps at a marker that came after
+``slice_reset`` but before the bench restarted its scoreboard. Whether an
+odd number of markers fell in that gap depends on the period. The loop now
+stops the samples before the command, as every other power-up of the bench
+does.
+
+The own benches take the ``smp_clk`` period as a plusarg. Without it they
+run as in release 1.1 (8.695 ns, split 4.347 and 4.348 ns, or a half period
+of 4.3475 ns that the simulator rounds to 4.348 ns), and their logs at that
+period equal release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bench
+     - Plusargs
+   * - ``radiometer_tb``
+     - ``+test=``, ``+seed=``, ``+period_ns=``, ``+reg_period_ns=``,
+       ``+error_limit=``
+   * - ``xcheck_tb``
+     - ``+period_ns=``
+   * - ``scan_shift_tb``
+     - ``+period_ns=``, the functional ``smp_clk`` before test mode (the
+       shift clock stays at 40 ns)
+   * - ``bist_fault_tb``
+     - ``+period_ns=``, ``+no_fault``
+   * - ``power_counters_tb``
+     - ``+period_ns=``, ``+no_preset``
+   * - ``power_cycle_tb``
+     - ``+period_ns=``, ``+fault``, ``+case=``
+
+Runs of the grade's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's bench was run at 8.000 ns on the grade's RTL, in the
+four-state simulator and by the sign-off, whose bench check takes the twelve
+runs and whose coverage and mutant checks take all seventeen:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - The twelve runs of ``grade/design.json`` and the five fault runs,
+       four-state simulator, ``+period_ns=8.000``
+     - all 17 ``BENCH PASS``. ``fault_commands`` calibrates to 3 cycles at
+       41.3 ns and at 40.0 ns, with 14 phases and 1. ``reset_sweep`` takes
+       38 cycles for a write and sees 14 writes finished before the reset,
+       20 held through it and 5 acknowledged during it
+   * - The same 17 runs at ``+period_ns=8.695``
+     - all ``BENCH PASS``
+   * - Sign-off ``lock,design,bench``, top
+     - ``PASS``, ``bench_stream_msps=250``, the twelve runs in 14.7 s of
+       simulation; ``reg_clk``: "the runs applied 40.0, 42.7 ns"
+   * - Sign-off ``design,bench``, slice
+     - ``PASS``, ``bench_stream_msps=250``
+   * - Sign-off ``coverage,mutants``, top, with the fault runs
+     - lines 99.3%, branches 98.0%; mutants 27 of 30 and 17 of 20 in
+       control logic
+   * - Sign-off ``coverage,mutants``, slice
+     - lines 98.5%, branches 96.5%; mutants 29 of 30 and 18 of 20 in
+       control logic
+   * - ``xcheck_tb``, ``bist_fault_tb`` and ``power_counters_tb`` on the
+       grade's RTL, ``+period_ns=8.0``
+     - ``XCHECK PASS``, ``BIST_FAULT PASS``, ``POWER_COUNTERS PASS``
+   * - ``scan_shift_tb`` (top) and ``power_cycle_tb +fault`` on release
+       1.1's final netlists, ``+period_ns=8.0``
+     - ``scan_shift: PASS`` (21 chains), ``power_cycle: PASS``. The grade's
+       own netlists were not built yet, so these runs show only that the
+       benches work at the period.
+
+The surviving mutants of the top are release 1.1's six (*Misses and
+weaknesses*). The slice's three are the cross RAM's read enable reset to 1,
+a read during ``slice_reset`` that no output uses, bit 15 of the pair
+counter's increment stuck at 0, which only integrations of at least 32,768
+pairs reach, and a BIST compare that never fails. The own benches catch two
+of them at 8.0 ns on copies of the grade's RTL. ``power_counters_tb`` fails
+on the time-out guard stuck at 1 (``the unit count reads 65534 after 600
+cycles in REQUEST``), and ``bist_fault_tb`` on the compare (``slice BIST
+failure bits 0000, expected the stuck bit in slice 2 only``).
+
+The grade's ``timeout`` run was also run on release 1.1's RTL, whose wait
+is 256 cycles, where it must fail. At 8.000 ns it ends with ``BENCH FAIL``
+and 13 errors, among them::
+
+  power_request rose in cycle 77372, 257 cycles after it fell, before power_good had been low for 279 cycles
+  latching trip: power_request low for 257 cycles, expected 280
+  restart after the latching trip: power state 1, expected 5
+  latching trip: POWER_FAULTS counts 1 faults and 4 time-outs, expected 1 and 3
+
+The regulator kept its trip, so ``power_good`` never rose and the power-up
+ended by the time-out, as in review G3.
+
+These checks leave some things open:
+
+* The phase rule is applied to the ``reg_clk`` edge one period after
+  ``reg_req`` rises, where this register port takes the request. A port
+  that took it at a later edge would be timed at an edge that the rule does
+  not keep clear, and the access cycle could then change with the phase.
+* Each run uses one ``reg_clk`` period, so a timed access sees only the
+  phases that its period walks through before the run ends, 14 at 41.3 ns
+  and 1 at 40.0 ns.
+* Resets of exactly 320 ns are tried only in the runs at 40 ns.
+* The own benches have been run at 8.0 ns on the RTL and on release 1.1's
+  netlists, not yet on the grade's final netlists.
+
 Misses and weaknesses
 ---------------------
 
