@@ -628,9 +628,10 @@ GRADE_NETLISTS := $(GRADE_SLICE_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.v
 # The grade's fault runs of the top bench on its RTL, as its sign-off
 # configuration lists them
 GRADE_FAULT_RUNS_DIR ?= build/grade_fault_runs
+GRADE_FAULT_RUNS_RTL ?= $(GRADE_RTL_FILES)
 grade_fault_runs: grade_source
 	@mkdir -p $(GRADE_FAULT_RUNS_DIR)
-	printf '%s\n' $(KIT_MODELS) $(GRADE_RTL_FILES) $(GRADE_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_RUNS_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) $(GRADE_FAULT_RUNS_RTL) $(GRADE_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_RUNS_DIR)/files.f
 	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_125.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_RUNS_DIR)/runs.txt
 	@test -s $(GRADE_FAULT_RUNS_DIR)/runs.txt || { echo "grade_fault_runs: no runs listed"; exit 1; }
 	@status=0; while read -r run; do \
@@ -829,5 +830,7 @@ own_cases:
 	expect_failure compare_abstracts_taller "python3 scripts/compare_abstracts.py build/radiometer_slice/views/radiometer_slice.lef build/own_cases/taller_slice.lef" "SIZE 884.64 BY 1602.72.*FAIL|FAIL.*1 differing line"; \
 	sed -f $(CASES)/floorplan_outline/one_row_less.sed build/radiometer_slice/6_final.def > build/own_cases/one_row_less.def; \
 	expect_failure floorplan_outline_rows "python3 scripts/check_floorplan.py radiometer_slice --def $(GRADE_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/own_cases/one_row_less.def" "FAIL  outline/rows: 421 rows, the earlier layout 420"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco_source > /dev/null; \
+	expect_failure grade_fault_runs_on_1_1 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory grade_fault_runs GRADE_FAULT_RUNS_DIR=build/own_cases/grade_fault_runs_1_1 GRADE_FAULT_RUNS_RTL='$(ECO_RTL_FILES)'" "timeout .seed=15: FAILED"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
