@@ -16,6 +16,23 @@ radiometer_backend,setup_slack_ns,0.645676
 radiometer_backend,synth_cells,8998
 radiometer_backend,timed_endpoints,32243
 radiometer_backend,wire_length_um,1.95106e+06
+radiometer_backend_125,bench_cycles,185343
+radiometer_backend_125,bench_stream_msps,250
+radiometer_backend_125,bench_window_end_ns,639869
+radiometer_backend_125,bench_window_start_ns,638021
+radiometer_backend_125,cell_area_um2,270904
+radiometer_backend_125,core_area_um2,9.2635e+06
+radiometer_backend_125,die_area_um2,9.32347e+06
+radiometer_backend_125,excepted_endpoints,954
+radiometer_backend_125,exceptions,45
+radiometer_backend_125,hold_slack_ns,0.046581
+radiometer_backend_125,max_delays_ns,28
+radiometer_backend_125,period_ns,8
+radiometer_backend_125,power_mw,224.076
+radiometer_backend_125,setup_slack_ns,0.160772
+radiometer_backend_125,synth_cells,9315
+radiometer_backend_125,timed_endpoints,33152
+radiometer_backend_125,wire_length_um,2.02386e+06
 radiometer_backend_eco,bench_cycles,176408
 radiometer_backend_eco,bench_stream_msps,230.02
 radiometer_backend_eco,bench_window_end_ns,652574
