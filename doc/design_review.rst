@@ -362,8 +362,9 @@ Release 1.2 adds a 125 MHz grade of the block (specification, *The 125 MHz
 grade*). Its plan was read the same way, against the requirements and the
 released design's documents, constraints, RTL and benches. Four faults were
 shown. The fix of G3 is in the specification, and those of G1, G2 and G4 are
-in the grade's bench, layout and constraints. Where a result is not known
-yet, the row says so.
+in the grade's bench, layout and constraints. Results come from the grade's
+whole sign-off runs (runs records *Slice of the 125 MHz grade* and *Top of
+the 125 MHz grade*) and its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +393,9 @@ yet, the row says so.
      - every bench run at 8.000 ns in the sign-off ``bench``, ``gatesim``
        and ``mutants`` checks of both levels; the own benches (power cycle,
        four-state reset, scan shift, BIST faults, fault counters) at
-       8.000 ns on the grade's final netlists. Not yet run.
+       8.000 ns on the grade's final netlists. All pass: 12 runs of the top
+       bench and 5 fault runs (one at ``reg_clk`` 40.0 ns, the failing
+       case above), gate simulation 24 of 24, mutants 27 of 30.
    * - G2
      - Synthesis reads the mode constraints, and at 8.000 ns it starts
        0.63 ns short on the correction multipliers and restructures them.
@@ -407,7 +410,8 @@ yet, the row says so.
        8.000 ns.
      - the grade's slice floorplan check (421 rows, the 1.0 outline,
        utilization at most 52%) and the die area goal in the slice's
-       sign-off run. Not yet run.
+       sign-off run. Both pass: 421 rows, the 1.0 die and every pin at its
+       place, 51.5%, 1,414,490 um2.
    * - G3
      - The integration notes of release 1.1 require the regulator to
        recognize a request low of 2.226 us. At 8.000 ns the 256-cycle wait
@@ -422,7 +426,9 @@ yet, the row says so.
        2.232 us, with a 9-bit counter. This is the grade's only RTL
        change.
      - top bench run ``timeout`` at 8.000 ns with a latching regulator that
-       needs 2.226 us (not yet run); the reference model's case
+       needs 2.226 us, which passes on the grade's RTL and final netlists
+       and fails on release 1.1's RTL (request low for 257 cycles, where
+       280 are expected); the reference model's case
        ``top_power_faults_125``, which the grade's top bench reads, and its
        self-test of the 279-cycle wait, which passes
    * - G4
@@ -435,4 +441,6 @@ yet, the row says so.
        clock's period.
      - the sign-off ``sdc`` and ``slack`` checks in the grade's sign-off
        runs of both levels, and the capture reset path's slack in their run
-       record. Not yet run.
+       record. Both runs pass, and the capture reset path to slice 3's
+       isolation registers keeps 0.561 ns by the flow's extraction (worst
+       capture recovery at sign-off 0.334 ns).

@@ -497,3 +497,79 @@ still cross the L in one cycle.
    * - Slack at the clamp register's D pin, slow corner, flow timing
      - positive
      - 1.510 ns (1.0: 2.403 ns)
+
+The 125 MHz grade
+-----------------
+
+The grade runs release 1.1's function at 8.000 ns on both levels, laid out
+anew on the outlines, pins, pin orders, notch and TopMetal2 taps of release
+1.1, so that it drops into the same chip floorplan. The 0.695 ns that the
+period loses come off every path that logic limits. A port with a
+half-period budget loses 0.348 ns, because the grade's constraints compute
+that budget from the period (4.0 ns); the absolute budgets stay.
+
+The slice keeps the 1.0 netlist, synthesized with the 1.0 settings, so that
+the floorplan stage gives the same 421 rows, outline and pins, and the
+routed cells stay under 52% of the core. A synthesis at 8.000 ns would
+restructure the correction multipliers, and the rows follow the synthesized
+area, so one row more would leave the outline. The slice has 0.19 points of
+utilization to spare, so any upsizing on critical paths must be paid for by
+downsizing elsewhere.
+
+The top is placed from the grade's synthesis (9,323 cells, one register
+more than release 1.1 for the wider wait counter). As a new layout, the 1.1
+logic is placed with its cones, so the clamp register's fan-out into the
+dump collector and the coefficient reload sits beside them. The
+capture-mode reset from ``smp_rst_n`` through the test-mode bypass reaches
+slice 3's isolation registers by a buffer chain that the capture-mode repair
+builds from the bypass multiplexer in the west leg east along the north of
+the channel and then along the slices' north edge.
+
+The six south supply buses, each 42.24 um tall in release 1.1, are two
+straps of 18.12 um, 6 um apart, on the same taps. No TopMetal2 shape is then
+wider than 30 um, so the layer needs no slits, and TM2.bR's 5 um beside
+lines over 5 um wide holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.1 at 8.695 ns
+     - Plan at 8.000 ns
+     - Flow, final (ns)
+   * - Slice: correction multipliers
+     - +1.176
+     - +0.48
+     - +0.885
+   * - Slice: ``slice_reset`` input to the dump register
+     - +1.144
+     - +0.80
+     - +1.368
+   * - Slice: 512x32 read to its flop
+     - about +1.6
+     - about +0.9
+     - +0.839
+   * - Top func: clamp register to the collector abort and reload
+     - +0.383 (ECO's worst functional path)
+     - -0.31 in the ECO's placement
+     - +2.485
+   * - Top capture: ``smp_rst_n`` to slice 3's isolation registers
+     - +0.212
+     - -0.14
+     - +0.561
+   * - Top: slice scan outputs to top scan ports
+     - +0.955
+     - +0.61
+     - +0.541
+   * - Top: clamp register D
+     - +1.510
+     - +0.8
+     - +2.306
+
+The release 1.1 figures are those that the plan started from (sign-off
+and flat timing of the released layouts, and the flow's figure for the
+clamp register). Flow figures come from ``scripts/slice_paths.tcl`` and
+``scripts/top_paths.tcl`` on each level's final database with the finishing
+stage's extraction (runs records *Slice of the 125 MHz grade* and *Top of the
+125 MHz grade*, which also give each stage). The grade's sign-off figures
+are in those records and in the README.
