@@ -22,8 +22,9 @@ never start a layout stage, because their stamp hashes those files and no
 rule of theirs rebuilds them. The top's views read the slice's views, which
 the top's layout was built with.
 
-Figures below come from the slice's final layout and the ECO's final top
-layout, on which the sign-off command gave the verdicts in the README (runs
+Release 1.2 adds a 125 MHz grade with the same outlines, pins and supply
+taps (its own section below). Figures in the other sections come from the
+slice's final layout and the ECO's final top layout, on which the sign-off command gave the verdicts in the README (runs
 records *Slice outline at 52% and wide supply pins* and *Release 1.1 as an
 ECO on the routed top*), and from the views built from them. ``make
 signoff`` from a clean checkout of commit ``33a42b8`` rebuilt both and gave
@@ -407,6 +408,37 @@ so an abstract-level antenna check is only a first look. The
 project's own script measured TM2.bR on the top (5 um between TopMetal2
 lines over 5 um wide that run side by side for more than 50 um), and chip
 rails that join the taps must keep the same rule.
+
+The 125 MHz grade
+-----------------
+
+The grade is handed over with the same views as release 1.1, built by ``make
+grade_views`` into ``build/radiometer_slice_125/views`` and
+``build/radiometer_backend_125/views`` under the same file names. Its
+figures come from the grade's whole sign-off runs and ``make grade_checks``
+(runs records *Slice of the 125 MHz grade* and *Top of the 125 MHz grade*).
+
+* The abstracts keep release 1.1's outline, pins and pin positions: ``make
+  grade_abstract`` finds both equal to release 1.1's abstracts of the same
+  level, line for line, but for the pins' antenna figures. The pin order
+  tables are the same.
+* The timing views lie within 0.7 ps (slice) and 9.4 ps (top) of flat timing
+  at all three corners, both pessimistic.
+* ``smp_clk`` is 8.000 ns in ``func``, ``off`` and ``capture``, and every
+  budget of half a period is 4.0 ns. The absolute budgets of the table above
+  and ``reg_clk`` at 40 ns stay. The constraints are
+  ``grade/sdc/LEVEL_125_MODE.sdc`` and their written-out views.
+* The regulator may cut ``VDD_SW`` no sooner than one period (8.0 ns) after
+  ``power_request`` falls. After a fault or a time-out, ``power_request``
+  stays low for at least 279 cycles (2.232 us), so the 2.226 us rule for the
+  regulator holds at both grades.
+* The six south supply buses are two TopMetal2 straps each, 18.12 um wide
+  and 6 um apart, on the same taps. No TopMetal2 shape is wider than 30 um,
+  so the GDS needs no slits, and the kit's extra DRC rules passed on the
+  grade's top GDS with the main deck. TopMetal2 covers 57.0% of the die.
+* The static drop at peak is VDD 0.19%, VDD_SW 0.65% and VSS 0.68% at the
+  top, and 0.92% (VDD_SW) and 0.93% (VSS) over both levels at 1.25 times
+  peak, against 2%. The workload draws 224.1 mW at the slow corner.
 
 Known limits
 ------------

@@ -141,6 +141,36 @@ GDS as well.
      - 4,451 s
      - 74 min 15 s
 
+The 125 MHz grade's top
+-----------------------
+
+The grade's top draws each of the six south buses as two straps of 18.12 um,
+6 um apart, on the same taps (runs record *Top of the 125 MHz grade*), so no
+TopMetal2 shape is wider than 30 um and its GDS has no slits. Its own
+configuration, ``signoff/radiometer_backend_125_extra_rules.toml``, ran once
+with ``--only drc`` on the GDS that its whole sign-off run passed (identical
+SHA-256), and passed every rule of both sets. As on release 1.1, the top
+takes the slice as a black box whose own run passed::
+
+  PASS  drc          3 of 3 items passed, 3434 s
+        note: black boxes, not checked inside: radiometer_slice (passed in build/signoff/radiometer_slice_125/report.json)
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top GDS
+     - Result
+     - drc check
+     - Wall time
+   * - 125 MHz grade, split buses
+     - PASS
+     - 3,434 s
+     - 57 min 18 s
+
+It ran beside the grade top's whole sign-off run. The grade's slice did not
+get a run of its own with the extra rules.
+
 Not run
 -------
 

@@ -393,3 +393,43 @@ gives the cause and what followed.
      - 52 on 45 edges
      - 0
      - 277,621 (67.8%)
+   * - :doc:`slice_125` (1.0 netlist at 8.000 ns)
+     - slice 125 MHz
+     - whole sign-off, PASS
+     - sign-off
+     - 0.851
+     - 0
+     - 0.052
+     - 66 on 61 edges
+     - 0
+     - 278,088 (51.5%)
+   * - :doc:`top_125` (first run, each bus split in two straps)
+     - top 125 MHz
+     - routed
+     - flow
+     - 0.446
+     - 0
+     - 0.066
+     - 81 on 73 edges
+     - 252 (TopVia2 under the tap stubs)
+     - 270,904 (67.7%)
+   * - :doc:`top_125` (landing under the stubs kept whole)
+     - top 125 MHz
+     - whole sign-off, PASS
+     - sign-off
+     - 0.161
+     - 0
+     - 0.047
+     - 81 on 73 edges
+     - 0
+     - 270,904 (67.7%)
+   * - :doc:`extra_drc_rules` (125 MHz top, split buses, no slits)
+     - top 125 MHz
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 270,904 (67.7%)
