@@ -12,6 +12,8 @@ Every picture here is generated and committed with its generator.
      - ``make picture LEVEL=radiometer_backend DIR=build/radiometer_backend_eco`` on release 1.1's final layout (``flow/common/picture.tcl``)
    * - ``radiometer_slice.png``
      - ``make picture LEVEL=radiometer_slice`` on the final layout (``flow/common/picture.tcl``)
+   * - ``radiometer_backend_125.png``, ``radiometer_slice_125.png``
+     - ``make picture GRADE=125 LEVEL=radiometer_backend`` and ``LEVEL=radiometer_slice`` on the 125 MHz grade's final layouts (``flow/common/picture.tcl``)
    * - ``radiometer_backend_grid.png``
      - ``make picture LEVEL=radiometer_backend`` (``scripts/grid_picture.py``); release 1.1's layout gives the same file
    * - ``eco_region.png``
