@@ -812,6 +812,12 @@ Misses and weaknesses
   reset to 0 and hold 0 behind closed clamps is not checked by any run.
 * Capture mode is exercised only for the resets, and the top's own scan
   chains not at all.
+* Release 1.1's latching regulator in the ``timeout`` run takes a request
+  low of 2 us as enough, less than the 2.226 us that the integration notes
+  require of the regulator. At 115 MHz the 256-cycle wait (2.226 us) is
+  therefore held to a weaker rule than the chip's. Release 1.1's bench is
+  frozen, so only the grade's bench, whose regulator needs 2.226 us, checks
+  the rule itself.
 * Four mutants of the top's draw survive the benches, and we found no port
   behaviour that differs for any of them:
 
