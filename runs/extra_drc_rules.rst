@@ -168,8 +168,15 @@ takes the slice as a black box whose own run passed::
      - 3,434 s
      - 57 min 18 s
 
-It ran beside the grade top's whole sign-off run. The grade's slice did not
-get a run of its own with the extra rules.
+It ran beside the grade top's whole sign-off run. The grade's slice, which
+the top takes as a black box, then ran the same way
+(``signoff/radiometer_slice_125_extra_rules.toml``) on the GDS of its whole
+run and passed every rule of both sets::
+
+  PASS  drc          3 of 3 items passed, 1189 s
+        note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
+It took 19 minutes 51 seconds, beside a clean ``make signoff`` and a CI run.
 
 Not run
 -------

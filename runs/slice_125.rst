@@ -133,5 +133,6 @@ and the timing views within 25 ps of flat timing at all three corners.
 Left out
 --------
 
-The kit's extra DRC rules were not run on the grade's slice; they passed on
-release 1.0's slice, and the grade's top runs them with the slice merged.
+The kit's extra DRC rules ran once on the grade slice's GDS with the main
+deck and passed (runs record *The kit's extra DRC rules on both levels*).
+Density rules were not run.

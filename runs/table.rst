@@ -433,3 +433,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 270,904 (67.7%)
+   * - :doc:`extra_drc_rules` (125 MHz slice)
+     - slice 125 MHz
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 278,088 (51.5%)

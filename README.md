@@ -75,7 +75,7 @@ layout of `e1d392c` (`runs/top_125.rst`), and from `make grade_checks` and
 | TopMetal2 spacing (TM2.bR), coverage | 5 um beside lines over 5 um wide; 25 to 70% | 0 pairs; 57.0% | met |
 | Timing views against flat timing | within 25 ps | slice 0.7 ps, top 9.4 ps | met |
 | DRC and LVS | no marker | pass at both levels | met |
-| Kit's extra DRC rules on the top's GDS, with the main deck | no marker, no slits | pass, the GDS has no slits | met |
+| Kit's extra DRC rules, run once on each level with the main deck | no marker, no slits | slice pass; top pass, its GDS has no slits | met |
 | Sign-off verdict | SIGNOFF PASS | `radiometer_slice_125` and `radiometer_backend_125`: PASS | met |
 
 ## Targets and results, 115 MHz grade (release 1.1)
@@ -126,8 +126,8 @@ Closed:
   layouts, SIGNOFF PASS at both levels and every own check. The design
   review's findings G1 to G4 each have their test or run
   (`doc/design_review.rst`).
-- The kit's extra DRC rules on the grade's top GDS with the main deck pass
-  without slits (`runs/extra_drc_rules.rst`).
+- The kit's extra DRC rules with the main deck pass on the grade's slice
+  and on its top GDS, which has no slits (`runs/extra_drc_rules.rst`).
 - Release 1.1 as before: the ECO on the 1.0 routed top with its own sign-off
   configuration and goals, SIGNOFF PASS, its views and checks, and the extra
   DRC rules with TopMetal2 slits.
