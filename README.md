@@ -177,7 +177,9 @@ releases and of the 125 MHz grade side by side: lock, design, bench,
 coverage and mutants of the sign-off configurations, the fault runs, the
 model's tests, synthesis with the clamp and constraint checks, and each
 grade's slice through global placement with its early check, its outline
-and its equivalence to the RTL.
+and its equivalence to the RTL. On a clean clone at commit `c2e43a1` with an
+empty HOME it passed all 27 checks (15 and 12) in 21 minutes, beside a
+`make signoff` (`runs/make_signoff.rst`).
 
 `make signoff` rebuilds the 115 MHz slice, the 1.0 top, the 1.1 ECO and both
 levels of the grade from scratch, runs the sign-off command on the slice,
