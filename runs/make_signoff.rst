@@ -114,3 +114,45 @@ patched RTL among them, and all 26 own cases failed on their bad inputs for
 their own reasons. The record check reproduced both levels' figures within
 2%, and the flat timing and IR figures equal those of the working build.
 
+
+Release 1.2
+-----------
+
+With the 125 MHz grade, ``make signoff`` builds five layouts: the 115 MHz
+slice, the 1.0 top, the 1.1 ECO and both levels of the grade. It runs the
+sign-off command on the slice, the ECO and both grade configurations, one
+whole run at a time, and each level's own checks beside the next run. We ran
+it in a fresh clone at commit ``c2e43a1`` beside the working checkout, so
+that the lock check could compare the locked limits. A CI run in another
+fresh clone (below) and the grade slice's extra-rules run went on beside it
+for the first 20 minutes. It took 145 minutes and ended with status 0::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_eco: 32 passed; not applicable: rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_125: 31 passed; not applicable: frozen, rebuilt, faults
+  flat_timing slow func: PASS, setup 0.160 ns (across a slice boundary 0.277 ns), hold 0.149 ns (across a slice boundary 0.484 ns)
+  flat_timing fast func: PASS, setup 2.363 ns (across a slice boundary 2.363 ns), hold 0.047 ns (across a slice boundary 0.134 ns)
+  compare_view_timing: radiometer_backend PASS, tolerance 25 ps
+  at 1.25 times peak   VDD_SW               0.920%  2.00%
+  at 1.25 times peak   VSS                  0.934%  2.00%
+
+The final DEFs of all five layouts, and the grade's two GDS files, are
+identical byte for byte to those of the working build, on which the grade's
+whole runs and the extra DRC rules ran. The record check reproduced the
+figures of all four configurations within 2%. All own checks passed: the
+slice's four, the grade slice's three, the ECO's 15 and the grade top's 14.
+All 29 own cases failed on their bad inputs for their own reasons, the
+grade's abstract comparison, outline check and fault runs on release 1.1's
+RTL among them.
+
+The slice's and the ECO's runs reproduce release 1.1, now built by the same
+layout scripts that take the grade's settings.
+
+CI on a fresh clone at the same commit with an empty HOME (``.ci/run``, four
+threads a tool, the two groups side by side) passed all 27 checks, 15 for
+the 115 MHz releases and 12 for the grade, in 20 minutes 32 seconds.

@@ -443,3 +443,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 278,088 (51.5%)
+   * - :doc:`make_signoff` (clean checkout at c2e43a1, five layouts)
+     - both levels of both grades
+     - whole sign-off, PASS for all four configurations
+     - sign-off
+     - 0.161 (125 MHz top)
+     - 0
+     - 0.047 (125 MHz top)
+     - 81 on 73 edges (125 MHz top)
+     - 0
+     - 270,904 (67.7%)

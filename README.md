@@ -42,6 +42,12 @@ outline; the top is a new layout on release 1.1's outline, pins, notch and
 taps, with its six south supply buses split into straps that need no slits.
 The sign-off command gives SIGNOFF PASS for `radiometer_slice_125` and
 `radiometer_backend_125`, and every own check passes on the grade's layouts.
+`make signoff` from a clean checkout of commit `c2e43a1` built all five
+layouts (identical to the working build's), gave SIGNOFF PASS for
+`radiometer_slice`, `radiometer_backend_eco`, `radiometer_slice_125` and
+`radiometer_backend_125` with every recorded figure reproduced, passed every
+own check on both top layouts and both slices, and took 145 minutes
+(`runs/make_signoff.rst`).
 
 ## Targets and results, 125 MHz grade
 
