@@ -65,8 +65,27 @@ Sizing and recovery
 
 The repair after the clock tree resized 1,313 cells (778 up, 535 down) and
 added 322 buffers, where release 1.0's resized 720 (368 up, 352 down). The
-cells it made smaller are on paths with slack, across the slice, and pay for
-the larger ones on the multipliers and the read path. Hold repair needed
+cells it made smaller are on paths with slack and pay for the larger ones
+on the multipliers and the read path. Counted between the placed and the
+final layout, 370 cells grew by 1,660 um\ :sup:`2` and 264 shrank by
+1,484 um\ :sup:`2`, 176 um\ :sup:`2` net. Both happen in every band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Grown (cells, um\ :sup:`2`)
+     - Shrunk (cells, um\ :sup:`2`)
+   * - South (correction, y < 300 um)
+     - 97, +615
+     - 53, -430
+   * - Middle (accumulation, 300 to 1,000 um)
+     - 151, +503
+     - 125, -570
+   * - North (statistics and dump, above 1,000 um)
+     - 122, +543
+     - 86, -484
+ Hold repair needed
 fewer buffers at the shorter period (182 against 259). The routed cell area
 is 278,088 um\ :sup:`2` against release 1.0's 282,014, so utilization is
 51.5% of the 1.0 core (52% allowed).
