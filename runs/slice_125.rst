@@ -76,13 +76,13 @@ final layout, 370 cells grew by 1,660 um\ :sup:`2` and 264 shrank by
    * - Band
      - Grown (cells, um\ :sup:`2`)
      - Shrunk (cells, um\ :sup:`2`)
-   * - South (correction, y < 300 um)
+   * - South band, y under 300 um
      - 97, +615
      - 53, -430
-   * - Middle (accumulation, 300 to 1,000 um)
+   * - Accumulation band, 300 to 1,000 um
      - 151, +503
      - 125, -570
-   * - North (statistics and dump, above 1,000 um)
+   * - North band, above 1,000 um
      - 122, +543
      - 86, -484
  Hold repair needed
