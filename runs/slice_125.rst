@@ -85,8 +85,8 @@ final layout, 370 cells grew by 1,660 um\ :sup:`2` and 264 shrank by
    * - North band, above 1,000 um
      - 122, +543
      - 86, -484
- Hold repair needed
-fewer buffers at the shorter period (182 against 259). The routed cell area
+
+Hold repair needed fewer buffers at the shorter period (182 against 259). The routed cell area
 is 278,088 um\ :sup:`2` against release 1.0's 282,014, so utilization is
 51.5% of the 1.0 core (52% allowed).
 
