@@ -185,7 +185,8 @@ model's tests, synthesis with the clamp and constraint checks, and each
 grade's slice through global placement with its early check, its outline
 and its equivalence to the RTL. On a clean clone at commit `c2e43a1` with an
 empty HOME it passed all 27 checks (15 and 12) in 21 minutes, beside a
-`make signoff` (`runs/make_signoff.rst`).
+`make signoff` (`runs/make_signoff.rst`), and at commit `8845713`, alone on
+the machine, in 15 minutes.
 
 `make signoff` rebuilds the 115 MHz slice, the 1.0 top, the 1.1 ECO and both
 levels of the grade from scratch, runs the sign-off command on the slice,
