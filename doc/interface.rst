@@ -6,6 +6,8 @@ This document gives what is seen at the ports and registers of
 function behind them is in the specification (*Radiometer back end
 specification*). The 125 MHz grade of release 1.2 has the same ports, pin
 order and registers, and *The 125 MHz grade* below lists what differs there.
+Release 1.3, a revision of that grade, keeps them as well, and *Release 1.3*
+at the end gives its changes.
 
 Top ports
 ---------
@@ -162,7 +164,8 @@ has no effect. Every register resets with ``smp_rst_n``.
    * - 0x00
      - ``ID``
      - R
-     - ``0x5244_4231``
+     - ``0x5244_4231`` in releases 1.0, 1.1 and 1.2, ``0x5244_4232`` in
+       release 1.3
    * - 0x01
      - ``COMMAND``
      - W
@@ -641,3 +644,61 @@ Every row of *Requests that meet* holds at the grade with 279 in place of
 starts the count again, and ``OFF`` follows at the end of the 279th
 consecutive cycle with ``power_good`` low. ``smp_rst_n`` cancels that wait
 as it does at 115 MHz.
+
+Release 1.3
+-----------
+
+Release 1.3 (specification, *Release 1.3*) has the ports, pin order,
+registers and figures of the 125 MHz grade. ``ID`` reads its own value (see
+*Register map*), and two ports change their role while ``test_mode`` is high
+or falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Release 1.2
+     - Release 1.3
+   * - ``power_good``
+     - reaches the sequencer through its synchronizer only
+     - also clears the clamp register asynchronously while ``test_mode`` is
+       high
+   * - ``test_mode``
+     - no rule for its fall
+     - falls only while ``smp_rst_n`` is low
+
+The rows below add to *Requests that meet* at release 1.3. Every other row
+holds there as at the 125 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``power_good`` falls while ``test_mode`` is high, in ``shift``, in
+       ``capture`` or with the clocks stopped
+     - The clamp register is cleared at once, and every slice output reaches
+       the top as 0 within one 8 ns cycle of the pin. The clear changes
+       nothing else, and ``power_request`` keeps its value.
+   * - ``power_good`` rises again while ``test_mode`` is high
+     - The clamps stay closed until test mode is left, because the clamp
+       register's D input is its own output in test mode.
+   * - ``power_good`` already low when ``test_mode`` rises
+     - The clamp register is cleared as ``test_mode`` rises.
+   * - ``power_good`` high throughout test mode
+     - The clamp register holds its value, as in release 1.2.
+   * - ``smp_rst_n`` asserted while ``test_mode`` is high
+     - The clamp register and the ``power_request`` register are not reset.
+       The clamp register follows ``power_good`` alone, and
+       ``power_request`` holds. The rest of the ``smp_clk`` logic resets as
+       the specification's *Resets* says.
+   * - ``test_mode`` falls while ``smp_rst_n`` is low
+     - The clamp register and the ``power_request`` register reset: the
+       clamps stay closed, ``power_request`` falls and the power state is
+       ``WAIT_OFF``. ``OFF`` follows once the synchronized ``power_good`` is
+       low after the reset, and the slices stay off until a power-up
+       command.
+   * - ``test_mode`` falls while ``smp_rst_n`` is high
+     - Not allowed. After a trip the clamps can open at the next edge on a
+       slice whose rail has gone.

@@ -37,7 +37,8 @@ Clocks and sizes
      - 115 MHz times ``SAMPLES_PER_BEAT``, 230 MS/s at 2
 
 Release 1.2 adds a 125 MHz grade of the block. It differs from the 115 MHz
-grade only as *The 125 MHz grade* at the end of this document says.
+grade only as *The 125 MHz grade* at the end of this document says. Release
+1.3 is a revision of the 125 MHz grade, described in *Release 1.3* after it.
 
 Number formats
 --------------
@@ -627,10 +628,11 @@ Full scan with four chains in each slice and five in the top (four on
 synchronizer's first stage. The clamp register and the ``power_request``
 register are kept out of the chains and hold their value while ``test_mode`` is
 high, ``smp_rst_n`` included, so shifting never opens a clamp or toggles the
-regulator. This leaves one limit. A regulator trip while ``test_mode`` is high
-is not clamped, because the clamp register holds. The instrument never runs in
-test mode, so the limit applies only on the tester. While ``scan_en`` is high
-every top macro is idle, so the master
+regulator. In releases 1.0 to 1.2 this leaves one limit. A regulator trip
+while ``test_mode`` is high is not clamped, because the clamp register holds.
+The instrument never runs in test mode, so the limit applies only on the
+tester. Release 1.3 removes the limit (see *Release 1.3*). While ``scan_en``
+is high every top macro is idle, so the master
 table keeps its contents through a scan test. The slices' macros are not held
 and lose theirs, which the clearing and reload after power-up restore. The tester sets
 the power state through the register port before it raises ``test_mode``.
@@ -679,3 +681,76 @@ cycle, so the whole path stays under 32.0 ns, inside the regulator's 50 ns.
 
 Apart from the length of that wait, the two grades behave the same at every
 port and register, cycle for cycle.
+
+Release 1.3
+-----------
+
+Release 1.3 is a revision of the 125 MHz grade. It keeps the grade's clock,
+its counts and the function of release 1.2, with two changes. A regulator
+trip while ``test_mode`` is high now closes the clamps, and ``ID`` reads a
+value of its own, so that software can tell release 1.3 (and its
+``POWER_TIMEOUT`` unit of 2.048 us) from releases 1.0 to 1.2. The interface
+document gives both values of ``ID`` (*Register map*). Both levels carry spare
+cells in their base layers, and the change is made in metal only, as the
+physical plan describes (*Radiometer back end physical plan*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Regulator trip while ``test_mode`` is high
+     - not clamped, the clamp register holds
+     - the clamp register is cleared at once, without a clock edge
+   * - Clamp register's asynchronous reset
+     - ``smp_rst_n`` with ``test_mode`` low, none in test mode
+     - ``smp_rst_n`` with ``test_mode`` low, ``power_good`` in test mode
+   * - Leaving test mode
+     - no rule
+     - only with ``smp_rst_n`` low
+
+Clamps in test mode
+  While ``test_mode`` is high, the clamp register's asynchronous reset is
+  taken from the ``power_good`` pin instead of the reset of ``smp_rst_n``. A
+  low ``power_good`` therefore clears the register at once, in shift, in
+  capture and with the clocks stopped, and keeps it cleared while it stays
+  low. In test mode the register's D input is its own output, so when
+  ``power_good`` rises again the register stays at 0 and the clamps stay
+  closed until test mode is left. The release of the clear thus never
+  changes the register and cannot leave it metastable. While ``power_good``
+  stays high the register holds its value as in release 1.2, so shifting
+  still never opens a clamp.
+
+  The clear acts on the clamp register alone. ``power_request`` keeps its
+  hold in test mode, and neither register is reset by ``smp_rst_n`` while
+  ``test_mode`` is high. With ``test_mode`` low the clamp register resets
+  with ``smp_rst_n`` as before.
+
+  From the fall of ``power_good`` at the pin, the clamps close after the
+  multiplexer in front of the register's reset pin, the register's
+  reset-to-output delay and the clamp net. That path needs no clock edge and
+  takes under one 8 ns cycle, well inside the regulator's 50 ns. With
+  ``test_mode`` low the path is unchanged: three ``smp_clk`` edges plus the
+  clamp net, under 32.0 ns (*The 125 MHz grade*).
+
+Leaving test mode
+  In release 1.3, test mode is left only with ``smp_rst_n`` low.
+  ``smp_rst_n`` is asserted while ``test_mode`` is still high, and released
+  only after ``test_mode`` has fallen and the reset has lasted at least its
+  minimum length. Once ``test_mode`` is low, the clamp register and the
+  ``power_request`` register reset with ``smp_rst_n``. The clamps stay
+  closed, ``power_request`` falls and the sequencer starts from
+  ``WAIT_OFF``, as after any ``smp_rst_n``. The slices then stay off until a
+  power-up command.
+
+  The rule matters after a trip. The last scan load can leave the sequencer
+  in ``ON`` with both stages of the ``power_good`` synchronizer at 1. If
+  ``test_mode`` fell with ``smp_rst_n`` high, the clamp register would take
+  its next value from the sequencer, the clamps would open at the next edge,
+  and the fault would close them only two edges later. For those two cycles
+  the top would take unknown values from a slice whose rail has gone.
+
+With ``test_mode`` low, release 1.3 behaves as release 1.2 at every port and
+register, cycle for cycle. The only difference is the value that ``ID``
+returns.

@@ -19,6 +19,16 @@ RELEASE_LOW_CYCLES_125 = 279
 TIMEOUT_UNIT = 256
 COUNT_MAX = 65535
 
+# ID by release
+DESIGN_ID = 0x5244_4231
+DESIGN_ID_13 = 0x5244_4232
+
+# Release 1.3, the revision of the 125 MHz grade: its wait in RELEASE, its ID,
+# and the clamp register cleared by a low power_good while test_mode is high
+RELEASE_1_3 = {"release_low_cycles": RELEASE_LOW_CYCLES_125, "design_id": DESIGN_ID_13,
+               "test_mode_clear": True}
+
+REG_ID = 0x00
 REG_COMMAND = 0x01
 REG_STATUS = 0x02
 REG_BIST_STATUS = 0x0D
@@ -34,13 +44,22 @@ class PowerSequencer:
     Register accesses follow the register file: a write is made at the edge
     that ends its cycle, a command reaches the sequencer in the next cycle,
     and a read returns the value held in the cycle of the access.
+
+    In test mode the sequencer runs as in capture, while the clamp and request
+    registers hold. Scan shift is not modelled, so a test sets the state that
+    a scan load would leave.
     """
 
-    def __init__(self, release_low_cycles=RELEASE_LOW_CYCLES):
+    def __init__(self, release_low_cycles=RELEASE_LOW_CYCLES, design_id=DESIGN_ID, test_mode_clear=False):
         self.release_low_cycles = release_low_cycles
+        self.design_id = design_id
+        self.test_mode_clear = test_mode_clear
+        self.power_request = 0
+        self.clamp_open = 0
         self.reset()
 
-    def reset(self):
+    def reset(self, test_mode=False):
+        """smp_rst_n asserted. In test mode the clamp and request registers keep their values."""
         self.state = WAIT_OFF
         # the synchronizer resets to 1, so WAIT_OFF waits for a real low
         self.sync = [1, 1]
@@ -50,8 +69,9 @@ class PowerSequencer:
         self.request_timeout = 0
         self.release_low = 0
         self.after_fault = False
-        self.power_request = 0
-        self.clamp_open = 0
+        if not test_mode:
+            self.power_request = 0
+            self.clamp_open = 0
         self.slice_reset = 1
         self.accumulate_enable = 0
         self.bist_start = 0
@@ -76,6 +96,8 @@ class PowerSequencer:
                 | (self.fault_ended << 14))
 
     def read(self, address):
+        if address == REG_ID:
+            return self.design_id
         if address == REG_STATUS:
             return self.status()
         if address == REG_BIST_STATUS:
@@ -86,8 +108,13 @@ class PowerSequencer:
             return self.power_timeout
         raise ValueError(f"register 0x{address:02x} is not modelled")
 
+    def drive(self, pin, test_mode):
+        """Asynchronous inputs between edges: the power_good pin and test_mode."""
+        if self.test_mode_clear and test_mode and not pin:
+            self.clamp_open = 0
+
     def step(self, pin, write=None, reload_done=False, quiet=False, bist_finished=False, bist_fail=0,
-             top_bist_running=False):
+             top_bist_running=False, test_mode=False):
         """Advance one edge. write is (address, data) made at this edge, or None."""
         power_up, power_down, slice_bist = self.commands
         pg_sync = self.pg_sync
@@ -193,8 +220,10 @@ class PowerSequencer:
         self.accumulate_enable = int(next_state == ON)
         self.bist_start = int(next_state == BIST and state != BIST)
         self.reload_start = int(next_state == RELOAD and state != RELOAD)
-        self.clamp_open = int(next_state in CLAMPS_OPEN)
-        self.power_request = int(next_state not in REQUEST_LOW)
+        if not test_mode:
+            self.clamp_open = int(next_state in CLAMPS_OPEN)
+            self.power_request = int(next_state not in REQUEST_LOW)
+        self.drive(pin, test_mode)
         self.state = next_state
         self.sync = [pin, self.sync[0]]
 
@@ -220,18 +249,19 @@ class Bench:
     """Drives the model as the top testbench drives the block.
 
     The pin is the power_good value that the bench holds in the second half of
-    each cycle. The reload, a quiet drain and a slice BIST run take fixed
+    each cycle, and test_mode is held for whole cycles. The reload, a quiet drain and a slice BIST run take fixed
     numbers of cycles, which the scenarios never let matter.
     """
 
     def __init__(self, reload_cycles=1100, quiet_cycles=1024, bist_cycles=12842,
-                 release_low_cycles=RELEASE_LOW_CYCLES):
-        self.model = PowerSequencer(release_low_cycles)
+                 release_low_cycles=RELEASE_LOW_CYCLES, design_id=DESIGN_ID, test_mode_clear=False):
+        self.model = PowerSequencer(release_low_cycles, design_id, test_mode_clear)
         self.reload_cycles = reload_cycles
         self.quiet_cycles = quiet_cycles
         self.bist_cycles = bist_cycles
         self.cycle = 0
         self.pin = 1
+        self.test_mode = False
         self.in_state = 0
         self.trace = []
 
@@ -248,9 +278,15 @@ class Bench:
         model.step(self.pin, write=write,
                    reload_done=state == RELOAD and self.in_state >= self.reload_cycles,
                    quiet=state in (DRAIN, BIST_DRAIN) and self.in_state >= self.quiet_cycles,
-                   bist_finished=state == BIST and self.in_state >= self.bist_cycles)
+                   bist_finished=state == BIST and self.in_state >= self.bist_cycles,
+                   test_mode=self.test_mode)
         self.cycle += 1
         return value
+
+    def reset(self):
+        """smp_rst_n low between two edges, at the bench's test_mode."""
+        self.model.reset(self.test_mode)
+        self.model.drive(self.pin, self.test_mode)
 
     def run_until(self, condition, limit=100000):
         for _ in range(limit):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the reference model against values worked out by hand from the specification."""
 
+import copy
 import sys
 import unittest
 from pathlib import Path
@@ -328,6 +329,93 @@ class PowerSequence(unittest.TestCase):
         self.assertEqual([bench.model.read(address) for address in (power.REG_POWER_FAULTS,
                                                                       power.REG_POWER_TIMEOUT)], [0, 0])
         self.assertEqual(bench.model.status() & 0x400F, power.WAIT_OFF)
+
+
+def test_mode_bench(**settings):
+    """Slices on, then test mode entered with power_good high."""
+    bench = power.Bench(**settings)
+    bench.power_up()
+    bench.test_mode = True
+    bench.wait(10)
+    return bench
+
+
+class Release13(unittest.TestCase):
+    def test_id_by_release(self):
+        self.assertEqual(power.Bench().read(power.REG_ID), 0x5244_4231)
+        bench = power.Bench(**power.RELEASE_1_3)
+        self.assertEqual(bench.read(power.REG_ID), 0x5244_4232)
+        bench.reset()
+        self.assertEqual(bench.read(power.REG_ID), 0x5244_4232)
+
+    def test_shift_with_power_good_high_keeps_the_clamps(self):
+        # a 710-flop chain takes 710 shift cycles a pattern
+        bench = test_mode_bench(**power.RELEASE_1_3)
+        bench.wait(710)
+        self.assertEqual([entry[1:3] for entry in bench.trace[-720:]], [(1, 1)] * 720)
+
+    def test_trip_in_test_mode_clears_the_clamps_with_the_clock_stopped(self):
+        release_1_2 = test_mode_bench(release_low_cycles=power.RELEASE_LOW_CYCLES_125)
+        release_1_3 = test_mode_bench(**power.RELEASE_1_3)
+        for bench in (release_1_2, release_1_3):
+            bench.pin = 0
+            bench.model.drive(bench.pin, bench.test_mode)
+        self.assertEqual(release_1_2.model.clamp_open, 1)
+        self.assertEqual(release_1_3.model.clamp_open, 0)
+
+        # power_good back high in test mode: D is the register's own output, so
+        # the clamps stay closed, and power_request keeps its hold throughout
+        for bench in (release_1_2, release_1_3):
+            bench.wait(20)
+            bench.pin = 1
+            bench.wait(300)
+            bench.reset()
+            bench.wait(20)
+        self.assertEqual({entry[1:3] for entry in release_1_3.trace[-340:]}, {(1, 0)})
+        self.assertEqual({entry[1:3] for entry in release_1_2.trace[-340:]}, {(1, 1)})
+
+    def test_without_test_mode_nothing_changes(self):
+        traces = []
+        for settings in ({"release_low_cycles": power.RELEASE_LOW_CYCLES_125}, power.RELEASE_1_3):
+            bench = power.Bench(**settings)
+            bench.power_up()
+            bench.wait(100)
+            bench.pin = 0
+            bench.run_until(lambda m: m.state == power.OFF)
+            bench.write(power.REG_COMMAND, 1)
+            bench.run_until(lambda m: m.power_request)
+            bench.wait(230)
+            bench.pin = 1
+            bench.run_until(lambda m: m.state == power.ON)
+            bench.reset()
+            bench.wait(50)
+            traces.append(bench.trace)
+        self.assertEqual(traces[0], traces[1])
+
+    def test_leaving_test_mode_after_a_trip(self):
+        bench = test_mode_bench(**power.RELEASE_1_3)
+        bench.pin = 0
+        bench.wait(100)
+        # what the last scan load leaves: ON, with both synchronizer stages at 1
+        bench.model.state = power.ON
+        bench.model.sync = [1, 1]
+
+        # with smp_rst_n high the clamps open at the next edge on a dead rail
+        unsafe = copy.deepcopy(bench)
+        unsafe.test_mode = False
+        unsafe.tick()
+        self.assertEqual(unsafe.model.clamp_open, 1)
+
+        # test_mode falls inside the reset: the clamps stay closed, the request
+        # falls and the sequencer starts from WAIT_OFF
+        start = len(bench.trace)
+        bench.reset()
+        bench.test_mode = False
+        bench.reset()
+        self.assertEqual(bench.model.state, power.WAIT_OFF)
+        bench.run_until(lambda m: m.state == power.OFF)
+        bench.wait(100)
+        self.assertEqual({entry[1:3] for entry in bench.trace[start:]}, {(0, 0)})
 
 
 def ascending_sweeps(count):
