@@ -44,7 +44,7 @@ estimate_parasitics -placement
 report_timing_figures 4_cts_tree $level_dir/reports/4_cts_tree.rpt
 
 # Shift paths need hold repair too, so scan_en is left free for it
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]

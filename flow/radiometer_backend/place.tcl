@@ -23,6 +23,13 @@ foreach {clock chains first_bit} $scan_clock_chains {
   scan::stitch -chains $chains -first_bit $first_bit -clock $clock -exclude $scan_exclude \
     -first_stages $scan_first_stages -scan_in $scan_in_port -scan_out $scan_out_port
 }
+
+# A release's own placement steps, where its settings name them
+if {[info exists place_scripts]} {
+  foreach script $place_scripts {
+    source $script
+  }
+}
 global_connect
 
 # Every port that switches gets its own buffer, the scan ports too now that

@@ -24,7 +24,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports $test_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports $test_ports]
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports $scan_enable]

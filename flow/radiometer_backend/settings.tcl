@@ -124,6 +124,7 @@ set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMeta
 set test_ports {scan_en test_mode}
 set slew_margin 10
 set cap_margin 10
+set setup_repair_options {}
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

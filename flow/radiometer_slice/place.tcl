@@ -66,6 +66,13 @@ foreach bterm [$block getBTerms] {
 foreach tie $tie_outputs {
   repair_tie_fanout $tie
 }
+
+# A release's own placement steps, where its settings name them
+if {[info exists place_scripts]} {
+  foreach script $place_scripts {
+    source $script
+  }
+}
 global_connect
 
 # The functional constraints hold the test ports at 0, and repair leaves the nets of such ports
