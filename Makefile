@@ -7,8 +7,10 @@
 #   make clamps       clamp check on the top's final netlist
 #   make eco          release 1.1: the ECO on the 1.0 routed top
 #   make eco_checks   own checks on the ECO's layout
+#   make grade_top    release 1.2: both levels of the 125 MHz grade (GRADE=125 for the stages)
+#   make metal_eco    release 1.3: the spared levels (GRADE=125 SPARES=1) and the metal-only ECO
 #   make ci           the checks of every landing
-#   make signoff      slice, 1.0 top and ECO from scratch to GDS, then sign-off
+#   make signoff      the three release lines from scratch to GDS, then sign-off
 
 LEVEL ?= radiometer_slice
 THREADS ?= 4
@@ -50,6 +52,24 @@ GRADE_ENV := FLOW_GRADE_SETTINGS=grade/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STE
 GRADE_INPUTS := grade/flow/$(LEVEL).tcl $(wildcard grade/flow/common/*.tcl $(SDC_STEM)_*.sdc)
 else
 $(error GRADE is empty or 125, not $(GRADE))
+endif
+
+# Spare cells
+# Release 1.3 lays both levels of the grade out again with spare cells, from
+# release 1.2's netlists, into folders of their own. Its settings file reads
+# the grade's and adds the spare clusters.
+SPARES ?=
+ifeq ($(SPARES),1)
+ifneq ($(GRADE),125)
+$(error SPARES=1 needs GRADE=125)
+endif
+DIR := build/$(LEVEL)_$(GRADE)_spares
+SLICE_DIR := build/radiometer_slice_$(GRADE)_spares
+SLICE_VIEWS := $(SLICE_DIR)/views
+GRADE_ENV := FLOW_GRADE_SETTINGS=spares/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
+GRADE_INPUTS += spares/flow/$(LEVEL).tcl spares/flow/common.tcl spares/flow/insert.tcl
+else ifneq ($(SPARES),)
+$(error SPARES is empty or 1, not $(SPARES))
 endif
 
 # Levels
@@ -96,16 +116,17 @@ endef
 .PHONY: FORCE synth floorplan place cts route finish views equivalence xcheck clamps picture top_layout_checks ci signoff scan_shift power_cycle flat_timing ir_maps own_cases
 
 # Synthesis
-# The ECO's folder has stages of its own, below; views and checks that are
-# given DIR=build/radiometer_backend_eco take those.
-ifneq ($(DIR),build/radiometer_backend_eco)
+# The ECOs' folders have stages of their own, below; views and checks that are
+# given DIR=build/radiometer_backend_eco or build/radiometer_backend_125_metal_eco
+# take those.
+ifeq ($(filter $(DIR),build/radiometer_backend_eco build/radiometer_backend_125_metal_eco),)
 synth: $(DIR)/synth.v
 
 ifeq ($(GRADE)-$(LEVEL),125-radiometer_slice)
 # The grade's slice is laid out from the 1.0 slice netlist, synthesized with
 # the 1.0 settings, so that its cells fit the 1.0 outline.
 build/radiometer_slice/synth.v: FORCE
-	$(MAKE) --no-print-directory LEVEL=radiometer_slice GRADE= DIR=build/radiometer_slice synth
+	$(MAKE) --no-print-directory LEVEL=radiometer_slice GRADE= SPARES= DIR=build/radiometer_slice synth
 
 $(DIR)/synth.stamp: build/radiometer_slice/synth.v FORCE
 	$(write_stamp)
@@ -113,6 +134,17 @@ $(DIR)/synth.stamp: build/radiometer_slice/synth.v FORCE
 $(DIR)/synth.v: $(DIR)/synth.stamp
 	cp build/radiometer_slice/synth.v $@
 	cp build/radiometer_slice/synth.sdc $(DIR)/synth.sdc
+else ifeq ($(SPARES)-$(LEVEL),1-radiometer_backend)
+# The spared top is laid out from release 1.2's top netlist.
+build/radiometer_backend_125/synth.v: FORCE
+	$(MAKE) --no-print-directory LEVEL=radiometer_backend GRADE=125 SPARES= synth
+
+$(DIR)/synth.stamp: build/radiometer_backend_125/synth.v FORCE
+	$(write_stamp)
+
+$(DIR)/synth.v: $(DIR)/synth.stamp
+	cp build/radiometer_backend_125/synth.v $@
+	cp build/radiometer_backend_125/synth.sdc $(DIR)/synth.sdc
 else
 $(DIR)/synth.stamp: $(RTL_FILES) $(SDC_STEM)_func.sdc tools/synth.tcl tools/tools.mk FORCE
 	$(write_stamp)
@@ -267,6 +299,16 @@ $(VIEWS)/$(LEVEL)_power.v: $(VIEW_WORK)/final.stamp flow/power_netlist.tcl
 $(VIEWS)/$(LEVEL)_pins.csv: $(VIEW_WORK)/final.stamp scripts/pin_orders.py scripts/def_pins.py
 	python3 scripts/pin_orders.py $(FINAL).def --csv $@
 
+# Spared layouts hand over their spare list: instance, cell, place and whether
+# an ECO has taken the cell
+ifeq ($(SPARES),1)
+VIEW_FILES += $(VIEWS)/$(LEVEL)_spares.csv
+endif
+radiometer_slice_SPARE_CLUSTERS := 12
+radiometer_backend_SPARE_CLUSTERS := 24
+$(VIEWS)/$(LEVEL)_spares.csv: $(VIEW_WORK)/final.stamp scripts/spare_list.py
+	python3 scripts/spare_list.py $(FINAL).def --csv $@ --min-clusters $($(LEVEL)_SPARE_CLUSTERS)
+
 # The slice's abstract is the finishing stage's own. The top's is drawn from
 # its final DEF as an L, and a chip-level trial places a housekeeping block in
 # its notch before the abstract is handed over.
@@ -323,16 +365,16 @@ pin_order_tables:
 	python3 scripts/pin_orders.py build/radiometer_slice/6_final.def build/radiometer_backend/6_final.def --doc doc/integration.rst
 
 # Checks of every landing
-# The 115 MHz releases and the 125 MHz grade are checked side by side, each
-# group with every check run also after one has failed and a last line that
-# counts them. The 1.0 slice netlist, which both groups lay out, is
-# synthesized first. The top's coverage and mutants run on release 1.1's and
-# the grade's sources; release 1.0's RTL and bench are frozen, so its own
-# bench runs alone keep it honest.
-.PHONY: ci_115 ci_125
+# The 115 MHz releases, the 125 MHz grade and release 1.3 are checked side by
+# side, each group with every check run also after one has failed and a last
+# line that counts them. The 1.0 slice, whose netlist every group lays out
+# and whose outline two groups compare with, is placed first. Coverage and mutants of the top run on release 1.3's
+# sources, and of the slice on its 115 MHz and 8.000 ns benches; the older
+# top lines keep their bench runs, and release 1.0's RTL and bench are frozen.
+.PHONY: ci_115 ci_125 ci_spares
 ci:
-	$(MAKE) --no-print-directory LEVEL=radiometer_slice synth
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci_115 ci_125
+	$(MAKE) --no-print-directory LEVEL=radiometer_slice place
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci_115 ci_125 ci_spares
 
 CI_START = passed=0; failed=0; \
   check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }
@@ -350,7 +392,7 @@ ci_115:
 	check "clamps in the top's synthesized netlist" "python3 scripts/check_clamps.py build/radiometer_backend/synth.v"; \
 	check "top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend.toml --early build/radiometer_backend/synth.v"; \
 	check "release 1.1 sources" "$(MAKE) --no-print-directory eco_source"; \
-	check "release 1.1 RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 1.1 RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --only lock,design,bench"; \
 	check "release 1.1 fault runs of the top bench" "$(MAKE) --no-print-directory eco_fault_runs"; \
 	check "release 1.1 synthesis" "$(MAKE) --no-print-directory eco_synth"; \
 	check "clamps in release 1.1's synthesized netlist" "python3 scripts/check_clamps.py $(ECO_DIR)/synth.v"; \
@@ -360,8 +402,7 @@ ci_115:
 ci_125:
 	@$(CI_START); \
 	check "grade sources" "$(MAKE) --no-print-directory grade_source"; \
-	check "grade model" "(cd model && python3 -m unittest -q test_model)"; \
-	check "grade top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125.toml --only lock,design,bench,coverage,mutants"; \
+	check "grade top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125.toml --only lock,design,bench"; \
 	check "grade fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
 	check "grade slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_125.toml --only design,bench,coverage,mutants"; \
 	check "grade slice through global placement" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice place"; \
@@ -373,36 +414,69 @@ ci_125:
 	check "grade top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_125.toml --early $(GRADE_TOP_DIR)/synth.v"; \
 	$(CI_END)
 
-# Sign-off of releases 1.1 and 1.2 from a clean build: the 115 MHz slice, the
-# 1.0 top that the ECO starts from, the ECO, and both levels of the 125 MHz
-# grade. The command runs on the slice, the ECO and both grade levels, one
-# whole run at a time; each level's own checks run beside the next run.
-# Every step runs even after a failure, and the target fails at the end.
+ci_spares:
+	@$(CI_START); \
+	check "release 1.3 sources" "$(MAKE) --no-print-directory grade_source metal_eco_source"; \
+	check "reference model" "(cd model && python3 -m unittest -q test_model)"; \
+	check "release 1.3 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 1.3 fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
+	check "release 1.3 test-mode clamp clear on the RTL" "$(MAKE) --no-print-directory metal_eco_clamp_trip_rtl"; \
+	check "spared slice through global placement" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice place"; \
+	check "spared slice placed netlist against the RTL" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice equivalence"; \
+	check "spared slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_125_spares.toml --early $(SPARES_SLICE_DIR)/3_place.def"; \
+	check "spared slice floorplan on the 1.0 outline" "python3 scripts/check_floorplan.py radiometer_slice --def $(SPARES_SLICE_DIR)/3_place.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/radiometer_slice/3_place.def"; \
+	check "spared slice's spare list" "python3 scripts/spare_list.py $(SPARES_SLICE_DIR)/3_place.def --csv $(SPARES_SLICE_DIR)/spares_placed.csv --min-clusters $(radiometer_slice_SPARE_CLUSTERS)"; \
+	check "release 1.3 synthesis" "$(MAKE) --no-print-directory metal_eco_synth"; \
+	check "clamps in release 1.3's synthesized netlist" "python3 scripts/check_clamps.py $(METAL_ECO_DIR)/synth.v"; \
+	check "release 1.3 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --early $(METAL_ECO_DIR)/synth.v"; \
+	$(CI_END)
+
+# Sign-off of the three release lines from a clean build: the 115 MHz line
+# (the slice, the 1.0 top that the ECO starts from, and the ECO), release 1.2
+# (both levels of the 125 MHz grade) and release 1.3 (the spared slice, the
+# spared top that the metal-only ECO starts from, and that ECO). The shared
+# netlists and sources come first; then the three lines are laid out side by
+# side. The command runs one whole sign-off at a time, and each level's own
+# checks run beside the next run. Every step runs even after a failure, and
+# the target fails at the end.
+SIGNOFF_THREADS ?= 8
+LINE_SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
 signoff:
 	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp $(ECO_DIR)/*.stamp $(ECO_SOURCE)/*.stamp \
-	      $(GRADE_SLICE_DIR)/*.stamp $(GRADE_TOP_DIR)/*.stamp $(GRADE_SOURCE)/*.stamp
+	      $(GRADE_SLICE_DIR)/*.stamp $(GRADE_TOP_DIR)/*.stamp $(GRADE_SOURCE)/*.stamp \
+	      $(SPARES_SLICE_DIR)/*.stamp $(SPARES_TOP_DIR)/*.stamp $(METAL_ECO_DIR)/*.stamp $(METAL_ECO_SOURCE)/*.stamp
 	mkdir -p build/make_signoff
 	status=0; \
-	$(MAKE) LEVEL=radiometer_slice finish views || status=1; \
-	$(MAKE) GRADE=125 LEVEL=radiometer_slice finish views || status=1; \
-	$(SIGNOFF) signoff/radiometer_slice.toml || status=1; \
+	$(MAKE) LEVEL=radiometer_slice synth && $(MAKE) eco_source grade_source metal_eco_source && \
+	  $(MAKE) GRADE=125 LEVEL=radiometer_backend synth || status=1; \
+	{ $(MAKE) LEVEL=radiometer_slice finish views && $(MAKE) LEVEL=radiometer_backend finish views && \
+	  $(MAKE) eco; } > build/make_signoff/layouts_115.log 2>&1 & layouts_115=$$!; \
+	{ $(MAKE) GRADE=125 LEVEL=radiometer_slice finish views && $(MAKE) GRADE=125 LEVEL=radiometer_backend finish views; } \
+	  > build/make_signoff/layouts_125.log 2>&1 & layouts_125=$$!; \
+	{ $(MAKE) GRADE=125 SPARES=1 LEVEL=radiometer_slice finish views && $(MAKE) metal_eco; } \
+	  > build/make_signoff/layouts_1_3.log 2>&1 & layouts_1_3=$$!; \
+	for job in layouts_115 layouts_125 layouts_1_3; do \
+	  wait $${!job} || { status=1; echo "FAILED: $$job, see build/make_signoff/$$job.log"; }; \
+	done; \
+	$(LINE_SIGNOFF) signoff/radiometer_slice.toml || status=1; \
 	{ python3 scripts/check_floorplan.py radiometer_slice && \
 	  python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def && \
 	  $(MAKE) LEVEL=radiometer_slice scan_shift && \
 	  $(MAKE) LEVEL=radiometer_slice view_timing; } > build/make_signoff/slice_checks.log 2>&1 & slice_checks=$$!; \
-	$(MAKE) LEVEL=radiometer_backend finish views || status=1; \
-	$(MAKE) eco || status=1; \
-	$(MAKE) grade_source && $(MAKE) GRADE=125 LEVEL=radiometer_backend finish views || status=1; \
-	$(SIGNOFF) signoff/radiometer_slice_125.toml || status=1; \
+	$(LINE_SIGNOFF) signoff/radiometer_slice_125.toml || status=1; \
 	$(MAKE) grade_slice_checks > build/make_signoff/grade_slice_checks.log 2>&1 & grade_slice_checks=$$!; \
-	$(SIGNOFF) signoff/radiometer_backend_eco.toml || status=1; \
+	$(LINE_SIGNOFF) signoff/radiometer_slice_125_spares.toml || status=1; \
+	$(MAKE) spares_slice_checks > build/make_signoff/spares_slice_checks.log 2>&1 & spares_slice_checks=$$!; \
+	$(LINE_SIGNOFF) signoff/radiometer_backend_eco.toml || status=1; \
 	$(MAKE) eco_checks > build/make_signoff/eco_checks.log 2>&1 & eco_checks=$$!; \
-	$(SIGNOFF) signoff/radiometer_backend_125.toml || status=1; \
-	$(MAKE) grade_checks > build/make_signoff/grade_checks.log 2>&1 || status=1; \
-	for job in slice_checks grade_slice_checks eco_checks; do \
+	$(LINE_SIGNOFF) signoff/radiometer_backend_125.toml || status=1; \
+	$(MAKE) grade_checks > build/make_signoff/grade_checks.log 2>&1 & grade_checks=$$!; \
+	$(LINE_SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml || status=1; \
+	$(MAKE) metal_eco_checks > build/make_signoff/metal_eco_checks.log 2>&1 || status=1; \
+	for job in slice_checks grade_slice_checks spares_slice_checks eco_checks grade_checks; do \
 	  wait $${!job} || { status=1; echo "FAILED: $$job, see build/make_signoff/$$job.log"; }; \
 	done; \
-	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" build/make_signoff/*.log | cut -c 1-160; \
+	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" build/make_signoff/*checks.log | cut -c 1-160; \
 	$(MAKE) own_cases || status=1; \
 	exit $$status
 
@@ -622,17 +696,19 @@ grade_top: grade_source
 
 # Own benches of the grade at its period, on the grade's sources and layouts
 GRADE_PERIOD := +period_ns=8.000
-GRADE_NETLISTS := $(GRADE_SLICE_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.v
+GRADE_NETLISTS ?= $(GRADE_SLICE_DIR)/6_final.v $(GRADE_TOP_DIR)/6_final.v
 .PHONY: grade_fault_runs grade_fault_runs_netlist grade_power_cycle grade_power_counters grade_checks grade_slice_checks grade_views grade_abstract
 
 # The grade's fault runs of the top bench on its RTL, as its sign-off
 # configuration lists them
 GRADE_FAULT_RUNS_DIR ?= build/grade_fault_runs
 GRADE_FAULT_RUNS_RTL ?= $(GRADE_RTL_FILES)
+GRADE_RUN_SOURCE ?= $(GRADE_SOURCE)
+GRADE_CONFIG ?= signoff/radiometer_backend_125.toml
 grade_fault_runs: grade_source
 	@mkdir -p $(GRADE_FAULT_RUNS_DIR)
-	printf '%s\n' $(KIT_MODELS) $(GRADE_FAULT_RUNS_RTL) $(GRADE_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_RUNS_DIR)/files.f
-	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_125.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_RUNS_DIR)/runs.txt
+	printf '%s\n' $(KIT_MODELS) $(GRADE_FAULT_RUNS_RTL) $(GRADE_RUN_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_RUN_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_RUNS_DIR)/files.f
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_RUNS_DIR)/runs.txt
 	@test -s $(GRADE_FAULT_RUNS_DIR)/runs.txt || { echo "grade_fault_runs: no runs listed"; exit 1; }
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
@@ -646,8 +722,8 @@ grade_fault_runs: grade_source
 GRADE_FAULT_NETLIST_DIR ?= build/grade_fault_runs_netlist
 grade_fault_runs_netlist: grade_source $(GRADE_NETLISTS)
 	@mkdir -p $(GRADE_FAULT_NETLIST_DIR)
-	printf '%s\n' $(KIT_MODELS) $(GRADE_SOURCE)/rtl/radiometer_pkg.sv $(GRADE_NETLISTS) $(GRADE_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_NETLIST_DIR)/files.f
-	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_125.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_NETLIST_DIR)/runs.txt
+	printf '%s\n' $(KIT_MODELS) $(GRADE_RUN_SOURCE)/rtl/radiometer_pkg.sv $(GRADE_NETLISTS) $(GRADE_RUN_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_RUN_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_NETLIST_DIR)/files.f
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_NETLIST_DIR)/runs.txt
 	@test -s $(GRADE_FAULT_NETLIST_DIR)/runs.txt || { echo "grade_fault_runs_netlist: no runs listed"; exit 1; }
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
@@ -664,7 +740,7 @@ GRADE_POWER_CYCLE_SIMULATION = $(GATE_SIMULATION) -f $(GRADE_POWER_CYCLE_DIR)/fi
 grade_power_cycle: grade_source $(GRADE_NETLISTS)
 	@mkdir -p $(GRADE_POWER_CYCLE_DIR)
 	python3 scripts/top_registers.py $(GRADE_NETLISTS) --include $(GRADE_POWER_CYCLE_DIR)/top_registers.svh
-	printf '%s\n' $(KIT_MODELS) $(GRADE_NETLISTS) $(GRADE_SOURCE)/tb/power_cycle_tb.sv > $(GRADE_POWER_CYCLE_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) $(GRADE_NETLISTS) $(GRADE_RUN_SOURCE)/tb/power_cycle_tb.sv > $(GRADE_POWER_CYCLE_DIR)/files.f
 	$(call run_logged,$(GRADE_POWER_CYCLE_SIMULATION),$(GRADE_POWER_CYCLE_DIR)/plain.log)
 	$(call run_logged,$(GRADE_POWER_CYCLE_SIMULATION) +fault,$(GRADE_POWER_CYCLE_DIR)/fault.log)
 	@tail -q -n 1 $(GRADE_POWER_CYCLE_DIR)/plain.log $(GRADE_POWER_CYCLE_DIR)/fault.log
@@ -673,7 +749,7 @@ grade_power_cycle: grade_source $(GRADE_NETLISTS)
 GRADE_POWER_COUNTERS_DIR ?= build/power_counters_125
 grade_power_counters: grade_source
 	@mkdir -p $(GRADE_POWER_COUNTERS_DIR)
-	printf '%s\n' $(KIT_MODELS) $(GRADE_RTL_FILES) $(GRADE_SOURCE)/tb/power_counters_tb.sv > $(GRADE_POWER_COUNTERS_DIR)/files.f
+	printf '%s\n' $(KIT_MODELS) $(GRADE_FAULT_RUNS_RTL) $(GRADE_RUN_SOURCE)/tb/power_counters_tb.sv > $(GRADE_POWER_COUNTERS_DIR)/files.f
 	$(call run_logged,$(FOUR_STATE_SIMULATION) -f $(GRADE_POWER_COUNTERS_DIR)/files.f +define+FUNCTIONAL --top power_counters_tb --seed 1 $(GRADE_PERIOD),$(GRADE_POWER_COUNTERS_DIR)/sim.log)
 	@tail -n 1 $(GRADE_POWER_COUNTERS_DIR)/sim.log
 	@grep -q "^POWER_COUNTERS PASS" $(GRADE_POWER_COUNTERS_DIR)/sim.log
@@ -833,4 +909,151 @@ own_cases:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco_source > /dev/null; \
 	expect_failure grade_fault_runs_on_1_1 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory grade_fault_runs GRADE_FAULT_RUNS_DIR=build/own_cases/grade_fault_runs_1_1 GRADE_FAULT_RUNS_RTL='$(ECO_RTL_FILES)'" "timeout .seed=15: FAILED"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
+	exit $$status
+
+# Release 1.3: spare cells in both levels of the 125 MHz grade, and a
+# metal-only ECO on the spared top. The ECO's RTL and bench are a copy of
+# rtl/ and tb/ with the grade's patches and then its own applied.
+METAL_ECO_PATCHES := $(GRADE_PATCHES) metal_eco/rtl.patch metal_eco/tb.patch
+METAL_ECO_SOURCE := build/metal_eco/source
+METAL_ECO_RTL_FILES := $(patsubst rtl/%,$(METAL_ECO_SOURCE)/rtl/%,$(BASE_RTL_FILES))
+
+.PHONY: metal_eco_source
+metal_eco_source: $(METAL_ECO_SOURCE)/applied
+
+$(METAL_ECO_SOURCE)/source.stamp: $(wildcard rtl/* tb/*) $(METAL_ECO_PATCHES) FORCE
+	$(write_stamp)
+
+$(METAL_ECO_SOURCE)/applied: $(METAL_ECO_SOURCE)/source.stamp
+	rm -rf $(METAL_ECO_SOURCE)/rtl $(METAL_ECO_SOURCE)/tb
+	cp -r rtl tb $(METAL_ECO_SOURCE)/
+	for patch in $(METAL_ECO_PATCHES); do [ ! -s $$patch ] || patch -d $(METAL_ECO_SOURCE) -p1 --no-backup-if-mismatch -s < $$patch; done
+	cd $(METAL_ECO_SOURCE) && find rtl tb -type f | sort | xargs sha256sum > applied
+
+$(METAL_ECO_RTL_FILES): $(METAL_ECO_SOURCE)/applied ;
+
+# The ECO's synthesis, the equivalence reference of its layout, with the
+# grade's settings and constraints
+METAL_ECO_DIR := build/radiometer_backend_125_metal_eco
+METAL_ECO_SDC_STEM := metal_eco/sdc/radiometer_backend_125_metal_eco
+SPARES_SLICE_DIR := build/radiometer_slice_125_spares
+SPARES_TOP_DIR := build/radiometer_backend_125_spares
+
+.PHONY: metal_eco_synth metal_eco
+metal_eco_synth: $(METAL_ECO_DIR)/synth.v
+
+$(METAL_ECO_DIR)/synth.stamp: $(METAL_ECO_RTL_FILES) grade/sdc/radiometer_backend_125_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(write_stamp)
+
+$(METAL_ECO_DIR)/synth.v: $(METAL_ECO_DIR)/synth.stamp
+	@rm -rf $(METAL_ECO_DIR)/synth_stages
+	$(call run_logged,LEVEL=radiometer_backend FLOW_LEVEL_DIR=$(METAL_ECO_DIR) RTL_FILES="$(METAL_ECO_RTL_FILES)" \
+	  MACROS="$(radiometer_backend_MACROS)" CLOCKS="$(radiometer_backend_CLOCKS)" BLACKBOX="$(radiometer_backend_BLACKBOX)" \
+	  SDC_FILE=grade/sdc/radiometer_backend_125_func.sdc $(SYNTHESIS),$(METAL_ECO_DIR)/synth.log)
+	@cp grade/sdc/radiometer_backend_125_func.sdc $(METAL_ECO_DIR)/synth.sdc
+
+# ECO stages on the spared top's routed database: the rewiring of spares,
+# the route of the changed nets alone, and the grade's finishing stage
+METAL_ECO_START := $(SPARES_TOP_DIR)/6_final.odb
+METAL_ECO_ENV := FLOW_LEVEL_DIR=$(METAL_ECO_DIR) FLOW_GRADE_SETTINGS=spares/flow/radiometer_backend.tcl \
+                 FLOW_SDC_STEM=$(METAL_ECO_SDC_STEM) SLICE_VIEWS=$(SPARES_SLICE_DIR)/views \
+                 METAL_ECO_START_DB=$(METAL_ECO_START) METAL_ECO_NETS=$(METAL_ECO_DIR)/eco_nets.txt \
+                 METAL_ECO_SPARES=$(METAL_ECO_DIR)/eco_spares.tsv
+METAL_ECO_COMMON := flow/radiometer_backend/settings.tcl grade/flow/radiometer_backend.tcl spares/flow/radiometer_backend.tcl \
+                    spares/flow/common.tcl flow/common/libraries.tcl flow/common/report.tcl flow/radiometer_backend/timing.tcl \
+                    $(wildcard $(METAL_ECO_SDC_STEM)_*.sdc grade/sdc/radiometer_backend_125_*.sdc) \
+                    $(SPARES_SLICE_DIR)/views/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SPARES_SLICE_DIR)/views/radiometer_slice_$(corner).lib)
+
+metal_eco:
+	$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_backend finish
+	$(MAKE) --no-print-directory metal_eco_synth $(METAL_ECO_DIR)/6_final.odb
+
+$(METAL_ECO_DIR)/eco_1_edit.stamp: $(METAL_ECO_START) metal_eco/flow/edit.tcl $(METAL_ECO_COMMON) FORCE
+	$(write_stamp)
+$(METAL_ECO_DIR)/eco_1_edit.odb: $(METAL_ECO_DIR)/eco_1_edit.stamp
+	$(call run_logged,$(METAL_ECO_ENV) $(LAYOUT) metal_eco/flow/edit.tcl,$(METAL_ECO_DIR)/eco_1_edit.log)
+
+# The changed nets are routed in a session of their own, where every other
+# net is special wiring that the router keeps clear of; their wires are then
+# spliced into the edited layout.
+METAL_ECO_LEFS := $(TECH_LEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,$(radiometer_backend_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) $(SPARES_SLICE_DIR)/views/radiometer_slice.lef
+OPENROAD_PYTHON := openroad -python -exit
+
+$(METAL_ECO_DIR)/5_route.stamp: $(METAL_ECO_DIR)/eco_1_edit.odb metal_eco/flow/hold_nets.py metal_eco/flow/route.tcl \
+                                metal_eco/flow/splice_nets.py metal_eco/flow/load.tcl $(METAL_ECO_COMMON) FORCE
+	$(write_stamp)
+$(METAL_ECO_DIR)/5_route.odb: $(METAL_ECO_DIR)/5_route.stamp
+	@mkdir -p $(METAL_ECO_DIR)/reports
+	$(call run_logged,HOLD_LEFS="$(METAL_ECO_LEFS)" HOLD_DEF_IN=$(METAL_ECO_DIR)/eco_1_edit.def HOLD_DEF_OUT=$(METAL_ECO_DIR)/eco_2_held.def \
+	  HOLD_CHANGED_NETS=$(METAL_ECO_DIR)/eco_nets.txt $(OPENROAD_PYTHON) metal_eco/flow/hold_nets.py,$(METAL_ECO_DIR)/eco_2_held.log)
+	@grep "^hold_nets:" $(METAL_ECO_DIR)/eco_2_held.log
+	$(call run_logged,$(METAL_ECO_ENV) $(LAYOUT) metal_eco/flow/route.tcl,$(METAL_ECO_DIR)/eco_3_route.log)
+	python3 metal_eco/flow/splice_nets.py $(METAL_ECO_DIR)/eco_1_edit.def $(METAL_ECO_DIR)/eco_3_routed.def \
+	  $(METAL_ECO_DIR)/eco_nets.txt $(METAL_ECO_DIR)/eco_4_spliced.def
+	$(call run_logged,$(METAL_ECO_ENV) $(LAYOUT) metal_eco/flow/load.tcl,$(METAL_ECO_DIR)/5_route.log)
+
+$(METAL_ECO_DIR)/6_final.stamp: $(METAL_ECO_DIR)/5_route.odb flow/radiometer_backend/finish.tcl flow/common/merge_gds.py $(METAL_ECO_COMMON) FORCE
+	$(write_stamp)
+$(METAL_ECO_DIR)/6_final.odb: $(METAL_ECO_DIR)/6_final.stamp
+	$(call run_logged,$(METAL_ECO_ENV) $(LAYOUT) flow/radiometer_backend/finish.tcl,$(METAL_ECO_DIR)/6_final.log)
+
+# Own checks of the ECO's test-mode clamp clear
+-include metal_eco/checks.mk
+
+# Release 1.3's own runs on the ECO's sources and layouts, through the grade's
+# targets with the ECO's sources, configuration and netlists
+METAL_ECO_NETLISTS := $(SPARES_SLICE_DIR)/6_final.v $(METAL_ECO_DIR)/6_final.v
+METAL_ECO_RUNS := GRADE_RUN_SOURCE=$(METAL_ECO_SOURCE) GRADE_FAULT_RUNS_RTL='$(METAL_ECO_RTL_FILES)' \
+                  GRADE_CONFIG=signoff/radiometer_backend_125_metal_eco.toml GRADE_NETLISTS='$(METAL_ECO_NETLISTS)'
+METAL_ECO_VIEW_ARGS := GRADE=125 SPARES=1 LEVEL=radiometer_backend DIR=$(METAL_ECO_DIR) SDC_STEM=$(METAL_ECO_SDC_STEM)
+
+.PHONY: spares_slice_checks spares_views metal_eco_views metal_eco_abstracts metal_eco_checks
+spares_views:
+	$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice views
+	$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_backend views
+
+metal_eco_views:
+	$(MAKE) --no-print-directory $(METAL_ECO_VIEW_ARGS) views
+
+# Spares change no pin: each abstract must equal release 1.2's of its level,
+# apart from the antenna figures of the pins.
+metal_eco_abstracts:
+	python3 scripts/compare_abstracts.py $(GRADE_SLICE_DIR)/views/radiometer_slice.lef $(SPARES_SLICE_DIR)/views/radiometer_slice.lef
+	python3 scripts/compare_abstracts.py $(GRADE_TOP_DIR)/views/radiometer_backend.lef $(METAL_ECO_DIR)/views/radiometer_backend.lef
+
+# Own checks of the spared slice on its layout, after its sign-off run
+spares_slice_checks:
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "floorplan on release 1.2's outline" "python3 scripts/check_floorplan.py radiometer_slice --def $(SPARES_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline $(GRADE_SLICE_DIR)/6_final.def"; \
+	check "scan shift" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice SCAN_BENCH=$(GRADE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
+	check "views and spare list" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice views"; \
+	check "timing views" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice view_timing"; \
+	exit $$status
+
+# Own checks of the ECO's top on its layout, after its sign-off run: every
+# check of the grade's top, the spare list, and the test-mode clamp clear
+metal_eco_checks:
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	$(MAKE) --no-print-directory metal_eco_source grade_source > /dev/null; \
+	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(METAL_ECO_DIR) clamps"; \
+	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 TOP_DIR=$(METAL_ECO_DIR) top_layout_checks"; \
+	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(METAL_ECO_RTL_FILES)' BENCH_DIR=$(METAL_ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_metal_eco XCHECK_OPTIONS=$(GRADE_PERIOD) xcheck"; \
+	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(METAL_ECO_RTL_FILES)' BENCH_DIR=$(METAL_ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_metal_eco BIST_FAULT_OPTIONS=$(GRADE_PERIOD) bist_fault"; \
+	check "scan shift" "$(MAKE) --no-print-directory $(METAL_ECO_VIEW_ARGS) SCAN_DIR=build/scan_shift/radiometer_backend_125_metal_eco SCAN_BENCH=$(METAL_ECO_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
+	check "fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
+	check "fault runs on the final netlists" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_NETLIST_DIR=build/metal_eco_fault_runs_netlist grade_fault_runs_netlist"; \
+	check "power cycle with and without a fault" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_POWER_CYCLE_DIR=build/power_cycle_metal_eco grade_power_cycle"; \
+	check "fault counters" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_POWER_COUNTERS_DIR=build/power_counters_metal_eco grade_power_counters"; \
+	check "test-mode clamp clear" "$(MAKE) --no-print-directory metal_eco_clamp_trip"; \
+	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_125_metal_eco SLICE_RUN=radiometer_slice_125_spares FLAT_TIMING_SDC_STEM=$(METAL_ECO_SDC_STEM) FLAT_TIMING_DIR=build/flat_timing_metal_eco flat_timing"; \
+	check "views and spare list" "$(MAKE) --no-print-directory metal_eco_views"; \
+	check "abstracts" "$(MAKE) --no-print-directory metal_eco_abstracts"; \
+	check "timing views" "$(MAKE) --no-print-directory $(METAL_ECO_VIEW_ARGS) view_timing"; \
+	mkdir -p build/ir_maps_metal_eco/signoff; \
+	ln -sfn ../../signoff/radiometer_slice_125_spares build/ir_maps_metal_eco/signoff/radiometer_slice; \
+	ln -sfn ../../signoff/radiometer_backend_125_metal_eco build/ir_maps_metal_eco/signoff/radiometer_backend; \
+	check "IR maps" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 IR_RUN=build/signoff/radiometer_backend_125_metal_eco IR_SIGNOFF_DIR=build/ir_maps_metal_eco/signoff IR_MAPS_DIR=build/ir_maps_metal_eco ir_maps"; \
 	exit $$status
