@@ -420,7 +420,6 @@ ci_spares:
 	check "reference model" "(cd model && python3 -m unittest -q test_model)"; \
 	check "release 1.3 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --only lock,design,bench,coverage,mutants"; \
 	check "release 1.3 fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
-	check "release 1.3 test-mode clamp clear on the RTL" "$(MAKE) --no-print-directory metal_eco_clamp_trip_rtl"; \
 	check "spared slice through global placement" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice place"; \
 	check "spared slice placed netlist against the RTL" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice equivalence"; \
 	check "spared slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_125_spares.toml --early $(SPARES_SLICE_DIR)/3_place.def"; \
@@ -429,6 +428,7 @@ ci_spares:
 	check "release 1.3 synthesis" "$(MAKE) --no-print-directory metal_eco_synth"; \
 	check "clamps in release 1.3's synthesized netlist" "python3 scripts/check_clamps.py $(METAL_ECO_DIR)/synth.v"; \
 	check "release 1.3 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --early $(METAL_ECO_DIR)/synth.v"; \
+	check "release 1.3 test-mode clamp clear on the RTL" "$(MAKE) --no-print-directory metal_eco_clamp_trip_rtl"; \
 	$(CI_END)
 
 # Sign-off of the three release lines from a clean build: the 115 MHz line
@@ -908,6 +908,8 @@ own_cases:
 	expect_failure floorplan_outline_rows "python3 scripts/check_floorplan.py radiometer_slice --def $(GRADE_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/own_cases/one_row_less.def" "FAIL  outline/rows: 421 rows, the earlier layout 420"; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco_source > /dev/null; \
 	expect_failure grade_fault_runs_on_1_1 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory grade_fault_runs GRADE_FAULT_RUNS_DIR=build/own_cases/grade_fault_runs_1_1 GRADE_FAULT_RUNS_RTL='$(ECO_RTL_FILES)'" "timeout .seed=15: FAILED"; \
+	expect_failure spare_list_none "python3 scripts/spare_list.py $(GRADE_SLICE_DIR)/6_final.def --csv build/own_cases/spares_none.csv --min-clusters 12" "0 clusters, 0 cells.*FAIL"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory metal_eco_own_cases || status=1; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
 

@@ -709,9 +709,14 @@ runs and whose coverage and mutant checks take all seventeen:
      - ``XCHECK PASS``, ``BIST_FAULT PASS``, ``POWER_COUNTERS PASS``
    * - ``scan_shift_tb`` (top) and ``power_cycle_tb +fault`` on release
        1.1's final netlists, ``+period_ns=8.0``
-     - ``scan_shift: PASS`` (21 chains), ``power_cycle: PASS``. The grade's
-       own netlists were not built yet, so these runs show only that the
-       benches work at the period.
+     - ``scan_shift: PASS`` (21 chains), ``power_cycle: PASS``, run before
+       the grade's netlists existed
+   * - ``make grade_checks`` and ``make grade_slice_checks`` on the grade's
+       final netlists of both levels, ``+period_ns=8.000``
+     - ``scan_shift: PASS`` on the top (21 chains) and on the slice (4
+       chains); ``power_cycle: PASS`` without and with ``+fault``, 2,676 of
+       2,676 top register bits known when the clamps closed; the five fault
+       runs of the top bench ``BENCH PASS``
 
 The surviving mutants of the top are release 1.1's six (*Misses and
 weaknesses*). The slice's three are the cross RAM's read enable reset to 1,
@@ -745,8 +750,190 @@ These checks leave some things open:
   phases that its period walks through before the run ends, 14 at 41.3 ns
   and 1 at 40.0 ns.
 * Resets of exactly 320 ns are tried only in the runs at 40 ns.
-* The own benches have been run at 8.0 ns on the RTL and on release 1.1's
-  netlists, not yet on the grade's final netlists.
+* The own benches that need no layout (four-state reset, BIST fault, fault
+  counters) run on the grade's RTL only. The scan shift, the power cycle and
+  the fault runs of the top bench run on the grade's final netlists.
+
+Benches of release 1.3
+----------------------
+
+Release 1.3 (specification, *Release 1.3*) changes the grade's top in two
+ways. While ``test_mode`` is high a low ``power_good`` clears the clamp
+register through its reset pin, with no clock edge, and ``ID`` reads
+``0x5244_4232``. ``make metal_eco_source`` applies ``metal_eco/rtl.patch``
+and ``metal_eco/tb.patch`` after the grade's patches to the copy in
+``build/metal_eco/source``. The bench patch changes one check of the top
+bench and adds an own bench, ``tb/clamp_trip_tb.sv``. It removes no check.
+
+Changed check of the top bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Check
+     - Release 1.2
+     - Release 1.3
+     - Reason
+   * - ``ID`` in ``resets`` and ``reset_sweep``: the reset value after each
+       reset, the value after a write to it, the first read after each
+       reset, and the value after the sweep
+     - ``DESIGN_ID`` from the RTL's package, ``0x5244_4231``
+     - ``0x5244_4232``, written into the bench's package as ``RELEASE_ID``
+     - the register map gives a new value. The old check took its value from
+       the RTL, so it passed whatever the RTL held. Release 1.2's bench
+       passes ``resets`` on release 1.3's RTL, which is why the value is now
+       the bench's own.
+
+Every other check of the twelve runs and the five fault runs is release
+1.2's. We ran them in the four-state simulator on the patched sources, with
+the command of ``make grade_fault_runs`` and ``+period_ns=8.000``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - The twelve runs of ``grade/design.json`` and the five fault runs of
+       the configuration ``radiometer_backend_125`` on release 1.3's RTL
+     - all 17 ``BENCH PASS``; ``workload`` prints ``FIGURE stream_msps
+       250.00``
+   * - ``resets`` of the new bench on release 1.2's RTL
+     - ``BENCH FAIL`` with 7 errors, each an ``ID`` read such as
+       ``register 0x00 reads 0x52444231, expected 0x52444232``
+   * - ``resets`` of release 1.2's bench on release 1.3's RTL
+     - ``BENCH PASS``
+
+Clamp trip bench
+~~~~~~~~~~~~~~~~
+
+``tb/clamp_trip_tb.sv`` runs the top with its four slices, on the gate
+netlists of both levels or on the RTL with the kit's cell and SRAM models.
+Each run starts as a tester does: both resets for 400 ns, a power-up through
+the register port to ``ON`` with the clamps open, and then test mode. The
+clamps cannot be opened in test mode, since the clamp register is on no
+chain. The regulator model follows ``power_request`` after 1 us until the
+run trips it, and then keeps ``power_good`` low. 50 ns after the trip every
+slice output is forced unknown, as the collapsing rail leaves it. The bench
+reads each clamp enable at its clamp and every top register, from an include
+that ``scripts/top_registers.py`` writes from the netlists, and takes the
+chain lengths from ``scripts/scan_chains.py``. On a netlist the clamp enables
+are the nets at the clamp gates' enable pins (104 on release 1.3's top). In
+RTL they are the enable pins of the 452 clamp cells, and the registers are
+named from a netlist of the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``shift_trip``
+     - a whole scan load, then the shift clock stopped and ``power_good``
+       low 100 ns later; after 1 us another whole load; then ``power_good``
+       high again and 64 more shift cycles
+     - every clamp enable low within 50 ns of the pin; no enable rises
+       again, also when ``power_good`` rises in test mode; slice chain
+       outputs 0 and top chain outputs known at the scan ports; no top
+       register bit that was known at the collapse turns unknown;
+       ``power_request`` constant in test mode
+   * - ``capture_trip``
+     - capture from ``ON`` (``test_mode`` high, ``scan_en`` low, ``smp_clk``
+       at 8.000 ns), ``power_good`` low a quarter period after an edge, then
+       400 cycles
+     - as ``shift_trip``, with the registers checked in every cycle
+   * - ``shift_hold``
+     - a whole shift of the longest chain (649 + 16 cycles) with
+       ``power_good`` high, and ``smp_rst_n`` low for 4 cycles a third of
+       the way in
+     - no clamp enable changes at any time; ``power_request`` constant
+   * - ``exit_reset``
+     - a whole scan load, a trip halfway through a second one and the rest
+       of it; then ``smp_rst_n`` and ``reg_rst_n`` low, ``scan_en`` and
+       ``test_mode`` low, the functional clocks, and the resets released
+       400 ns later
+     - clamp enables as in ``shift_trip`` from the trip to the end; every
+       top register bit known at every edge after the reset; ``STATUS``
+       reads ``OFF`` with the clamps closed and ``power_good`` low;
+       ``power_request`` low
+
+A run's last line is ``clamp_trip RUN: PASS`` or ``clamp_trip RUN: FAIL``
+with the first failure and the error count, and a target passes only when
+each of its runs ends with ``PASS``.
+
+The gate models run without their timing (``-nospecify``), so the 50 ns
+limit is checked in simulated time with zero-delay cells. Each run with a
+trip reports the enables low 0.000 ns after the pin. This shows that the clear needs no
+clock edge and that every clamp follows the register, but it says nothing of
+the delays of the multiplexer, the register's reset-to-output and the clamp
+net. Those are bounded in the timing of the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Runs on
+     - Result
+   * - ``make metal_eco_clamp_trip_rtl``
+     - release 1.3's RTL in the four-state simulator, names and chain
+       lengths from release 1.2's final netlists
+     - 4 ``PASS``
+   * - ``make metal_eco_clamp_trip``
+     - the spared slice and the ECO's top, final netlists
+     - 4 ``PASS``
+   * - ``make metal_eco_own_cases``
+     - the bad inputs below
+     - each fails as it must
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Run
+     - Bad input
+     - Failure
+   * - ``shift_trip``, ``capture_trip``, ``exit_reset``
+     - release 1.2's final netlists, whose clamp register holds in test mode
+     - ``73 of 73 clamp enables were still high 50 ns after power_good
+       fell``
+   * - ``shift_hold``
+     - release 1.2's top with the clamp register reset from the
+       ``smp_rst_n`` pin in test mode too
+       (``tests/cases/metal_eco_clamp_trip``)
+     - ``73 clamp enables changed ... while power_good was high in test
+       mode``
+   * - ``exit_reset``
+     - release 1.2's top with the clamp of slice 0's ``dump_valid`` held
+       open (``tests/cases/power_cycle``)
+     - ``top register g_isolation[0].u_isolation.dump_valid_q ... is
+       unknown ..., after the reset``
+
+These runs leave some things open:
+
+* The delays of the clear are not simulated (above).
+* ``shift_hold`` passes on release 1.2, whose clamp register also holds in
+  test mode, so only an edited netlist shows its check failing. On release
+  1.2 ``exit_reset`` fails first on the 50 ns check, and its check of the
+  registers after the reset is shown failing only with a clamp held open.
+* The scan loads are random. The failing case of leaving test mode with
+  ``smp_rst_n`` high needs a load that puts the sequencer in ``ON`` with
+  both synchronizer stages at 1, which the bench does not build. It shows
+  that the specified exit keeps the clamps closed, not that a wrong exit
+  would be caught.
+* The RTL has no scan chains, so its shift clocks the functional logic at
+  40 ns. The RTL run checks the clear and the hold, not the chains. Its
+  register names come from release 1.2's netlist, and the run stops when a
+  vector there is wider or narrower than in the RTL.
+* The master table is never written, so the reload leaves 96 bits of the
+  table's read registers unknown. The shift runs replace them by a scan load
+  before the trip. ``capture_trip`` starts with them unknown and checks only
+  that no known bit turns unknown.
+* ``power_good`` falls once in each run. A short low pulse, and test mode
+  entered with the slices off or in another power state, are not tried.
 
 Misses and weaknesses
 ---------------------

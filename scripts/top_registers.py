@@ -22,6 +22,37 @@ def reference(design, net):
     return f"dut.{net}" if SIMPLE.fullmatch(net) else f"dut.\\{net} "
 
 
+def rtl_name(instance):
+    """The RTL's name of a register, from its cell's instance name."""
+    return re.sub(r"\$_\w+$", "", instance)
+
+
+def rtl_registers(names):
+    """References to the registers' bits in the RTL, and the wires that they need.
+
+    The netlist numbers the bits of a packed array of several dimensions as
+    one vector, which the RTL can't index as such. Each vector is therefore
+    read whole into a wire that spans the bits that the netlist numbers."""
+    spans = {}
+    for name in names:
+        bit = re.fullmatch(r"(.*)\[(\d+)\]", rtl_name(name))
+        if bit:
+            low, high = spans.get(bit[1], (int(bit[2]), int(bit[2])))
+            spans[bit[1]] = (min(low, int(bit[2])), max(high, int(bit[2])))
+    wires = {vector: f"rtl_register_{number}" for number, vector in enumerate(sorted(spans))}
+    lines = []
+    for vector, wire in wires.items():
+        low, high = spans[vector]
+        lines.append(f"wire [{high}:{low}] {wire} = dut.{vector};")
+        lines.append(f"initial if ($bits(dut.{vector}) != {high - low + 1}) "
+                     f"$fatal(1, \"top_registers: dut.{vector} is not {high - low + 1} bits wide in the RTL\");")
+    references = []
+    for name in names:
+        bit = re.fullmatch(r"(.*)\[(\d+)\]", rtl_name(name))
+        references.append(f"{wires[bit[1]]}[{bit[2]}]" if bit else f"dut.{rtl_name(name)}")
+    return references, lines
+
+
 def clamp_gates(design, net):
     """The clamp gates that a slice output reaches through the top's buffers, and any other loads."""
     gates, others = [], []
@@ -47,6 +78,8 @@ def main():
     parser.add_argument("--top", default="radiometer_backend")
     parser.add_argument("--partition", default="radiometer_slice", help="module of the slices")
     parser.add_argument("--include", required=True)
+    parser.add_argument("--rtl-names", action="store_true",
+                        help="name each register and clamp enable pin as the RTL does, for a run of that RTL")
     args = parser.parse_args()
 
     modules = {}
@@ -79,9 +112,12 @@ def main():
                 unclamped.append(f"{instance.name}/{bit}")
                 continue
             for name, pin in gates:
-                other = design.leaves[name][1].get({"A": "B", "B": "A"}[pin])
+                enable_pin = {"A": "B", "B": "A"}[pin]
+                other = design.leaves[name][1].get(enable_pin)
                 if other is None:
                     tied.append(f"{instance.name}/{bit}")
+                elif args.rtl_names:
+                    enables.add(f"dut.{name}.{enable_pin}")
                 else:
                     enables.add(other)
     if not slices or not registers or unclamped:
@@ -92,17 +128,22 @@ def main():
     if tied:
         print(f"top_registers: {len(tied)} clamps have a constant enable, such as {tied[0]}")
 
+    wires = []
+    if args.rtl_names:
+        registers, wires = rtl_registers(names)
     lines = [f"// Registers and clamp enables of {' '.join(args.netlists)}, written by scripts/top_registers.py",
              f"localparam int TOP_REGISTERS = {len(registers)};",
+             *wires,
              f"localparam int CLAMP_ENABLES = {len(enables)};",
              "`define TOP_REGISTER_BITS {" + ", ".join(registers) + "}",
              "// Name of each register by its bit, the last one first",
              "localparam string TOP_REGISTER_NAMES [TOP_REGISTERS] = '{"
              + ", ".join('"' + name.replace("\\", "\\\\") + '"' for name in reversed(names)) + "};",
-             "`define CLAMP_ENABLE_BITS {" + ", ".join(reference(design, net) for net in sorted(enables)) + "}"]
+             "`define CLAMP_ENABLE_BITS {"
+             + ", ".join(sorted(enables) if args.rtl_names else (reference(design, net) for net in sorted(enables))) + "}"]
     Path(args.include).write_text("\n".join(lines) + "\n")
     print(f"top_registers: {len(registers)} registers of the top, {len(slices)} slices with "
-          f"{len(outputs)} clamped outputs each, {len(enables)} clamp enable nets")
+          f"{len(outputs)} clamped outputs each, {len(enables)} clamp enable {'pins' if args.rtl_names else 'nets'}")
     return 0
 
 
