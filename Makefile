@@ -100,11 +100,12 @@ endif
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
 # a hash of the inputs and is rewritten only when that hash differs, so a
-# fresh date alone does not start a stage again.
+# fresh date alone does not start a stage again. The new hash goes to a file
+# of the shell's own, since CI's groups may ask for the same stamp at once.
 define write_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # A step's whole output goes to its log; the end of it shows on failure.
@@ -368,12 +369,15 @@ pin_order_tables:
 # The 115 MHz releases, the 125 MHz grade and release 1.3 are checked side by
 # side, each group with every check run also after one has failed and a last
 # line that counts them. The 1.0 slice, whose netlist every group lays out
-# and whose outline two groups compare with, is placed first. Coverage and mutants of the top run on release 1.3's
-# sources, and of the slice on its 115 MHz and 8.000 ns benches; the older
-# top lines keep their bench runs, and release 1.0's RTL and bench are frozen.
+# and whose outline two groups compare with, is placed first, and the patched
+# sources of the releases are made before the groups share them. Coverage and
+# mutants of the top run on release 1.3's sources, and of the slice on its
+# 115 MHz and 8.000 ns benches; the older top lines keep their bench runs,
+# and release 1.0's RTL and bench are frozen.
 .PHONY: ci_115 ci_125 ci_spares
 ci:
 	$(MAKE) --no-print-directory LEVEL=radiometer_slice place
+	$(MAKE) --no-print-directory eco_source grade_source metal_eco_source
 	$(MAKE) --no-print-directory -j3 --output-sync=target ci_115 ci_125 ci_spares
 
 CI_START = passed=0; failed=0; \
@@ -416,14 +420,14 @@ ci_125:
 
 ci_spares:
 	@$(CI_START); \
-	check "release 1.3 sources" "$(MAKE) --no-print-directory grade_source metal_eco_source"; \
+	check "release 1.3 sources" "$(MAKE) --no-print-directory metal_eco_source"; \
 	check "reference model" "(cd model && python3 -m unittest -q test_model)"; \
 	check "release 1.3 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --only lock,design,bench,coverage,mutants"; \
 	check "release 1.3 fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
 	check "spared slice through global placement" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice place"; \
 	check "spared slice placed netlist against the RTL" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice equivalence"; \
 	check "spared slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_125_spares.toml --early $(SPARES_SLICE_DIR)/3_place.def"; \
-	check "spared slice floorplan on the 1.0 outline" "python3 scripts/check_floorplan.py radiometer_slice --def $(SPARES_SLICE_DIR)/3_place.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/radiometer_slice/3_place.def"; \
+	check "spared slice floorplan on the 1.0 outline" "FLOW_GRADE_SETTINGS=spares/flow/radiometer_slice.tcl python3 scripts/check_floorplan.py radiometer_slice --def $(SPARES_SLICE_DIR)/3_place.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/radiometer_slice/3_place.def"; \
 	check "spared slice's spare list" "python3 scripts/spare_list.py $(SPARES_SLICE_DIR)/3_place.def --csv $(SPARES_SLICE_DIR)/spares_placed.csv --min-clusters $(radiometer_slice_SPARE_CLUSTERS)"; \
 	check "release 1.3 synthesis" "$(MAKE) --no-print-directory metal_eco_synth"; \
 	check "clamps in release 1.3's synthesized netlist" "python3 scripts/check_clamps.py $(METAL_ECO_DIR)/synth.v"; \
@@ -1000,6 +1004,22 @@ $(METAL_ECO_DIR)/6_final.stamp: $(METAL_ECO_DIR)/5_route.odb flow/radiometer_bac
 $(METAL_ECO_DIR)/6_final.odb: $(METAL_ECO_DIR)/6_final.stamp
 	$(call run_logged,$(METAL_ECO_ENV) $(LAYOUT) flow/radiometer_backend/finish.tcl,$(METAL_ECO_DIR)/6_final.log)
 
+# The ECO's record: its nets' wire by layer, the slack of the paths through
+# them, and a picture of the spares that it took with its wires
+.PHONY: metal_eco_report metal_eco_picture
+metal_eco_report: $(METAL_ECO_DIR)/6_final.odb metal_eco/flow/report_nets.py metal_eco/flow/paths.tcl
+	python3 metal_eco/flow/report_nets.py $(METAL_ECO_DIR)/6_final.def --nets $(METAL_ECO_DIR)/eco_nets.txt \
+	  --out $(METAL_ECO_DIR)/reports/eco_nets.tsv
+	$(call run_logged,$(METAL_ECO_ENV) $(LAYOUT) metal_eco/flow/paths.tcl,$(METAL_ECO_DIR)/reports/eco_paths.log)
+	@cat $(METAL_ECO_DIR)/reports/eco_paths.tsv
+
+metal_eco_picture: $(METAL_ECO_DIR)/6_final.odb scripts/metal_eco_picture.py
+	python3 scripts/metal_eco_picture.py $(METAL_ECO_DIR)/6_final.def --nets $(METAL_ECO_DIR)/eco_nets.txt \
+	  --used $(METAL_ECO_DIR)/eco_spares.tsv --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(radiometer_backend_MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  --lef $(SPARES_SLICE_DIR)/views/radiometer_slice.lef --um-per-pixel 1.0 --out $(METAL_ECO_DIR)/eco_region_full.png
+	convert $(METAL_ECO_DIR)/eco_region_full.png -colors 64 PNG8:$(METAL_ECO_DIR)/eco_region.png
+
 # Own checks of the ECO's test-mode clamp clear
 -include metal_eco/checks.mk
 
@@ -1028,7 +1048,7 @@ metal_eco_abstracts:
 spares_slice_checks:
 	@status=0; \
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
-	check "floorplan on release 1.2's outline" "python3 scripts/check_floorplan.py radiometer_slice --def $(SPARES_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline $(GRADE_SLICE_DIR)/6_final.def"; \
+	check "floorplan on release 1.2's outline" "FLOW_GRADE_SETTINGS=spares/flow/radiometer_slice.tcl python3 scripts/check_floorplan.py radiometer_slice --def $(SPARES_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_125.limits.toml --same-outline $(GRADE_SLICE_DIR)/6_final.def"; \
 	check "scan shift" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice SCAN_BENCH=$(GRADE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
 	check "views and spare list" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice views"; \
 	check "timing views" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice view_timing"; \

@@ -8,3 +8,7 @@ set spare_pitch {220.0 250.0}
 set spare_min_clusters 12
 set spare_dense_groups {}
 set spare_dense_radius 0.0
+
+# The spare flip-flops stand outside the chains. They are placed after the
+# chains are stitched, so this changes no chain; the floorplan check reads it.
+lappend scan_exclude spare_*
