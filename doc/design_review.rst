@@ -444,3 +444,91 @@ the 125 MHz grade*) and its own checks.
        record. Both runs pass, and the capture reset path to slice 3's
        isolation registers keeps 0.561 ns by the flow's extraction (worst
        capture recovery at sign-off 0.334 ns).
+
+Release 1.3 reading
+-------------------
+
+Release 1.3 adds spare cells to both levels of the 125 MHz grade and makes
+a change on the spared top in metal only (specification, *Release 1.3*;
+physical plan, *Release 1.3: spare cells and a metal-only ECO*). Its plan
+was read the same way, against the requirements and the grade's documents,
+RTL and run records. Four faults were shown. The fix of M1 is in the RTL
+change, that of M2 in the ECO's flow and configuration, that of M3 in the
+specification and integration notes, and that of M4 in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The first plan closed the clamps in test mode through a second
+       synchronizer of ``power_good`` and the clamp register, three
+       ``smp_clk`` edges. In shift at 40 ns that is up to 120 ns, against
+       the regulator's 50 ns, so for about 70 ns the collapsing slice
+       outputs pass the open clamps into the top's chains; with the
+       tester's clock stopped the clamps never close.
+     - high
+     - In test mode a low ``power_good`` clears the clamp register
+       asynchronously through its reset pin, which takes ``test_mode ?
+       power_good : rst_n`` from a spare MUX2. D is the register's own
+       output in test mode, so the release of the clear changes nothing.
+       ``power_request`` keeps its hold. The crossing is listed for
+       ``shift`` and ``capture``, and the path from the pin is bounded to
+       one functional period.
+     - the clamp trip bench on the ECO's final netlists: a trip in shift
+       with ``smp_clk`` stopped and a trip in capture close every clamp
+       enable within 50 ns of the pin, and a whole shift with
+       ``power_good`` high changes none. Each run fails on release 1.2's
+       netlists (own cases). The path from the pin to the clamp register's
+       reset has 6.38 ns of slack against its 8 ns bound in capture at the
+       slow corner (flow's extraction).
+   * - M2
+     - An incremental route moves neighbouring nets and clock trunks, and
+       antenna repair by jumpers splits nets. In release 1.1 one such
+       jumper left ``u_slice2/scan_en`` at 249 against 200 at sign-off,
+       while the router passed it; in a metal-only ECO no diode can be
+       added.
+     - high
+     - Only the ECO's nets are routed: every other net, clock nets
+       included, is held as special wiring during the ECO's route, and the
+       routed wires of the changed nets are spliced back. Each cluster
+       holds a diode. ``[frozen]`` keeps base layers and the clock tree,
+       and the goal on nets rerouted is 50.
+     - the ECO's whole sign-off run (antenna, frozen with base layers and
+       clock tree, goals). A first trial with the router alone, every
+       other net ``dont_touch``, moved 29 unchanged nets, a clock leaf net
+       among them; with the held nets the sign-off counts 31 rerouted nets,
+       which are the ECO's own.
+   * - M3
+     - After a trip in test mode the clamps are closed and ``VDD_SW`` is
+       cut. The last scan load can leave the sequencer in ``ON`` with both
+       synchronizer stages at 1. If the tester drops ``test_mode`` with
+       ``smp_rst_n`` high, the clamps open at the next edge and the fault
+       closes them two edges later, so for two cycles the strip registers
+       take unknowns from an unpowered slice.
+     - low
+     - Test mode is left only with ``smp_rst_n`` low. The specification
+       and the integration notes say so. The clamps then stay closed and
+       the sequencer starts from ``WAIT_OFF``.
+     - the clamp trip bench's run with a trip in shift and then an exit
+       from test mode under reset: no unknown at any top flop after the
+       reset and the clamps closed throughout, on the ECO's final
+       netlists; it fails on release 1.2's netlists (own case).
+   * - M4
+     - The first plan left release 1.2's layouts out of ``make signoff``.
+       Release 1.3 reaches the grade's shared scripts through new
+       settings, and release 1.2 runs them with settings that are not their
+       defaults, so a spare setting that leaked into them would change
+       ``radiometer_backend_125`` unnoticed.
+     - low
+     - ``make signoff`` keeps both grade levels of release 1.2 with their
+       record checks, and lays out the 115 MHz line, release 1.2 and
+       release 1.3 side by side.
+     - the five earlier layouts rebuilt after the change with final DEFs
+       identical byte for byte to the released ones, and the clean ``make
+       signoff`` record (runs record *make signoff from a clean checkout*).

@@ -573,3 +573,116 @@ clamp register). Flow figures come from ``scripts/slice_paths.tcl`` and
 stage's extraction (runs records *Slice of the 125 MHz grade* and *Top of the
 125 MHz grade*, which also give each stage). The grade's sign-off figures
 are in those records and in the README.
+
+Release 1.3: spare cells and a metal-only ECO
+---------------------------------------------
+
+Release 1.3 lays both levels of the 125 MHz grade out again from release
+1.2's netlists, with spare cells in the base layers, and then makes a real
+change on the routed top in metal only. The outlines, pins, pin orders,
+notch, TopMetal2 taps and split south buses are release 1.2's.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster holds what a small late change needs: two flip-flops of the clamp
+register's cell (``sg13g2_dfrbpq_2``, as in release 1.2's routed top), two
+NAND2, two NOR2, two inverters, one MUX2, one AOI21, one buffer of drive 4,
+one tie-high, one tie-low and one antenna diode. The cells abut in two rows
+of 26.88 um each, the flip-flops in the lower row and the rest in the upper
+one, so a cluster is 26.88 x 7.56 um, or 203.2 um\ :sup:`2`.
+
+Every spare input sits on its cluster's tie cells: the flip-flops' resets,
+the NAND2 and the AOI21 on the tie-high, the rest and the diode on the
+tie-low, and the outputs are open. The flip-flops are clocked from the
+level's ``smp_clk`` net in the base, so the clock tree is built with them
+as sinks and an ECO adds no clock load. They are placed after the chains
+are stitched and stay out of them. The gates and the tie nets are
+``dont_touch``, so repair leaves them; the flip-flops are not, since the
+tree builder stops on a fixed sink.
+
+The insertion runs right after global placement (``spares/flow/insert.tcl``),
+so that the clock tree, repair and routing see the clusters. It finds the
+box of the placed logic, lays a grid over it, and puts a cluster at the free
+place on the rows nearest to each grid point that itself stands on a row,
+clear of macros, fixed cells, blockages and other clusters by 2 um. The
+clusters are fixed (``FIRM``), so legalization moves the logic around them
+and they keep their abutment. At the top, four more clusters stand beside
+each of the power sequencer and the register file, found from the centre of
+their cells. The spare list of each level is a hand-off view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid pitch (um)
+     - Clusters
+     - Spare area (um\ :sup:`2`)
+     - Utilization, release 1.2 to 1.3
+   * - Slice
+     - 220 x 250, over the three logic bands and the west column
+     - 18 (at least 12)
+     - 3,658
+     - 51.5% to 51.8% of the 421 rows (52% allowed)
+   * - Top
+     - 400 x 280, over the west leg and the channel, and 4 + 4 dense
+     - 26 (at least 24)
+     - 5,284, 1.9% of the top's cells
+     - 67.7% to 67.9% of the core
+
+The spared slice keeps 0.15 points of utilization below the bar, so the
+grid was chosen for 18 clusters rather than the plan's 12. Two changes of
+the top's flow come with the spares, both as release 1.3's settings. Each
+clamp moves under its slice pin before legalization: in a first trial,
+global placement left the clamp of slice 3's ``scan_out[3]``, which feeds no
+register in the strip, 850 um west of its pin, the slice's small port
+buffer drove that wire, and ``scan_out[15]`` missed by 0.64 ns. Setup repair
+also aims 0.3 ns past zero, because the capture reset path to slice 3's
+isolation registers read 0.23 ns worse at sign-off than in the flow in
+release 1.2; in the first trial it ended at +0.19 ns by the flow's
+extraction.
+
+A metal-only ECO
+~~~~~~~~~~~~~~~~
+
+A change after the base masks uses only spare cells and cells already
+placed. It is made in four steps on the routed database, each a script of
+the ECO's flow:
+
+#. The netlist is changed by query (``metal_eco/flow/edit.tcl``): the
+   nearest free spare of each kind is taken, its inputs leave the tie nets
+   for the nets of the change, and the pins of placed cells move to the
+   spares' outputs. No cell is added, removed, moved or resized, and fill
+   stays. Every net that loses or gains a pin is listed as changed.
+#. Every other net becomes special wiring with its exact shapes
+   (``metal_eco/flow/hold_nets.py``), so the router keeps clear of it and
+   moves none of it, clock nets included. The changed nets lose their wire.
+#. The router routes the changed nets alone, and meets their antennas by
+   layer changes or metal bridges; the cluster's diode is there for a net
+   that needs one.
+#. The changed nets' wires are spliced into the edited layout, which the
+   grade's finishing stage then extracts and streams out.
+
+The sign-off configuration of such an ECO freezes ports, pins, pin order,
+outline, base layers and clock tree, and the TopMetal2 and TopVia2 grid,
+against the spared top's routed DEF, with goals of no cell added, removed,
+moved or resized and at most 50 nets rerouted.
+
+Release 1.3's own change takes 11 spares (3 MUX2, 6 NOR2, 2 NAND2) and
+31 nets, 11 of them new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spares
+     - How
+   * - Clamp register clear in test mode
+     - one MUX2, 100 um from the clamp register
+     - the register's reset takes ``test_mode ? power_good : old reset``; the
+       old reset net equals ``rst_n`` whenever ``test_mode`` is low
+   * - ``ID`` bits 0 and 1
+     - 6 NOR2, 2 NAND2, 2 MUX2, beside the register file
+     - an eight-input zero decode of the access address, and a multiplexer
+       on the read data term of each acknowledge register bit, which at
+       address 0 gives 0 for bit 0 and ``update & !write`` for bit 1
