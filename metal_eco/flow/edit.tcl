@@ -193,7 +193,10 @@ puts "metal_eco: clamp reset through [$reset_mux getName]: A0 [$old_reset getNam
 # through an AO21, whose B1 term is a NOR3 of write, !update and the
 # inverted read data. At address 0 on a read the term of bit 0 must fall
 # and that of bit 1 rise, so a multiplexer on each B1, selected by the
-# address decode, gives 0 for bit 0 and update & !write for bit 1.
+# address decode, gives 0 for bit 0 and update & !write for bit 1. The old
+# ID reads 1 in bit 0, so at address 0 bit 0's old term is exactly
+# update & !write, and bit 1 takes it from there; the write register, whose
+# output already drives eight pins, gains no load.
 set access_write [eco_find_inst {u_register_port.access_write$*}]
 set write_net [[$access_write findITerm Q] getNet]
 foreach bit {0 1} {
@@ -230,8 +233,6 @@ foreach bit {0 1} {
     error "metal_eco: acknowledge bit $bit's NOR3 does not take write and !update"
   }
   set ao21_of($bit) $ao21
-  set not_update($bit) $found_update
-  set write_of($bit) $found_write
 }
 lassign [$ao21_of(0) getLocation] id_x id_y
 
@@ -256,12 +257,6 @@ eco_connect $gate A $half(0)
 eco_connect $gate B $half(4)
 set address_zero [eco_output $gate Y eco_address_zero]
 
-# update & !write, for bit 1
-set gate [eco_spare nor2_1 $id_x $id_y]
-eco_connect $gate A $write_of(1)
-eco_connect $gate B $not_update(1)
-set read_update [eco_output $gate Y eco_read_update]
-
 # The multiplexers: bit 0 takes its cluster's tie-low at address 0
 set mux [eco_spare mux2_1 $id_x $id_y]
 eco_connect $mux A0 $term(0)
@@ -275,7 +270,7 @@ eco_connect $ao21_of(0) B1 [eco_output $mux X eco_id_bit_0]
 
 set mux [eco_spare mux2_1 $id_x $id_y]
 eco_connect $mux A0 $term(1)
-eco_connect $mux A1 $read_update
+eco_connect $mux A1 $term(0)
 eco_connect $mux S $address_zero
 eco_connect $ao21_of(1) B1 [eco_output $mux X eco_id_bit_1]
 
