@@ -440,6 +440,40 @@ figures come from the grade's whole sign-off runs and ``make grade_checks``
   top, and 0.92% (VDD_SW) and 0.93% (VSS) over both levels at 1.25 times
   peak, against 2%. The workload draws 224.1 mW at the slow corner.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 125 MHz grade with spare cells in both levels and a
+metal-only ECO on the spared top (specification, *Release 1.3*; physical
+plan, *Release 1.3: spare cells and a metal-only ECO*). It is handed over
+with the same views as the grade, under the same file names, plus each
+level's spare list. ``make spares_views`` builds the spared slice's views
+into ``build/radiometer_slice_125_spares/views``, and ``make metal_eco``
+then ``make metal_eco_views`` the ECO top's into
+``build/radiometer_backend_125_metal_eco/views``. Its figures come from the
+whole sign-off runs of the spared slice and of the ECO and from ``make
+spares_slice_checks`` and ``make metal_eco_checks`` (runs records *Slice of
+release 1.3 with spare cells* and *Metal-only ECO of release 1.3*).
+
+* The abstracts keep release 1.2's outline, pins and pin positions: ``make
+  metal_eco_abstracts`` finds both equal to release 1.2's abstracts of the
+  same level, line for line, but for the pins' antenna figures.
+* The spare list (``LEVEL_spares.csv``) gives each spare cell's instance,
+  cell, cluster, place and orientation, and whether an ECO has taken it. The
+  slice has 18 clusters and the top 26, of which release 1.3's own change
+  takes 11 cells. A later change in metal can take the rest: every cluster
+  holds two ``sg13g2_dfrbpq_2`` flip-flops on the ``smp_clk`` tree, two
+  NAND2, two NOR2, two inverters, a MUX2, an AOI21, a ``buf_4``, its tie
+  cells and an antenna diode.
+* The constraints of the ECO top are ``metal_eco/sdc/radiometer_backend_125_metal_eco_MODE.sdc``
+  and their written-out views. They are the grade's, with the clamp
+  register's clear from ``power_good`` in ``shift`` and ``capture`` held
+  within 8.0 ns of the pin.
+* With ``test_mode`` high a regulator trip now closes the clamps without a
+  clock edge. The chip's test program must leave test mode only with
+  ``smp_rst_n`` low (integration notes, *Release 1.3*).
+* ``ID`` reads ``0x5244_4232``.
+
 Known limits
 ------------
 
@@ -451,8 +485,10 @@ Known limits
 * The views are written in the functional mode only. The scan modes are
   handed over as constraints for timing the netlists.
 * The top's GDS boundary layer is the bounding rectangle, not the L.
-* While ``test_mode`` is high the clamp register holds its value, so a
-  regulator trip during a scan test on the tester leaves the clamps open.
-  The instrument never runs in test mode (specification, *Test modes*).
+* In releases 1.0 to 1.2, while ``test_mode`` is high the clamp register
+  holds its value, so a regulator trip during a scan test on the tester
+  leaves the clamps open. The instrument never runs in test mode
+  (specification, *Test modes*). Release 1.3 clears the register from
+  ``power_good`` in test mode.
 * The top's abstract gives no partial metal areas for antenna checks, only
   the gate and diffusion areas behind each pin.

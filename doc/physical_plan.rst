@@ -668,8 +668,8 @@ outline, base layers and clock tree, and the TopMetal2 and TopVia2 grid,
 against the spared top's routed DEF, with goals of no cell added, removed,
 moved or resized and at most 50 nets rerouted.
 
-Release 1.3's own change takes 11 spares (3 MUX2, 6 NOR2, 2 NAND2) and
-31 nets, 11 of them new:
+Release 1.3's own change takes 10 spares (3 MUX2, 5 NOR2, 2 NAND2) and
+28 nets, 10 of them new:
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +682,9 @@ Release 1.3's own change takes 11 spares (3 MUX2, 6 NOR2, 2 NAND2) and
      - the register's reset takes ``test_mode ? power_good : old reset``; the
        old reset net equals ``rst_n`` whenever ``test_mode`` is low
    * - ``ID`` bits 0 and 1
-     - 6 NOR2, 2 NAND2, 2 MUX2, beside the register file
+     - 5 NOR2, 2 NAND2, 2 MUX2, beside the register file
      - an eight-input zero decode of the access address, and a multiplexer
        on the read data term of each acknowledge register bit, which at
-       address 0 gives 0 for bit 0 and ``update & !write`` for bit 1
+       address 0 gives 0 for bit 0 and, for bit 1, bit 0's old term, which
+       there equals ``update & !write`` since the old ``ID`` reads 1 in
+       bit 0
