@@ -33,6 +33,40 @@ radiometer_backend_125,setup_slack_ns,0.160772
 radiometer_backend_125,synth_cells,9315
 radiometer_backend_125,timed_endpoints,33152
 radiometer_backend_125,wire_length_um,2.02386e+06
+radiometer_backend_125_metal_eco,bench_cycles,185343
+radiometer_backend_125_metal_eco,bench_stream_msps,250
+radiometer_backend_125_metal_eco,bench_window_end_ns,639869
+radiometer_backend_125_metal_eco,bench_window_start_ns,638021
+radiometer_backend_125_metal_eco,cell_area_um2,283524
+radiometer_backend_125_metal_eco,core_area_um2,9.2635e+06
+radiometer_backend_125_metal_eco,die_area_um2,9.32347e+06
+radiometer_backend_125_metal_eco,excepted_endpoints,962
+radiometer_backend_125_metal_eco,exceptions,45
+radiometer_backend_125_metal_eco,hold_slack_ns,0.08974
+radiometer_backend_125_metal_eco,max_delays_ns,28
+radiometer_backend_125_metal_eco,period_ns,8
+radiometer_backend_125_metal_eco,power_mw,225.361
+radiometer_backend_125_metal_eco,setup_slack_ns,0.245755
+radiometer_backend_125_metal_eco,synth_cells,9278
+radiometer_backend_125_metal_eco,timed_endpoints,33156
+radiometer_backend_125_metal_eco,wire_length_um,2.04336e+06
+radiometer_backend_125_spares,bench_cycles,185343
+radiometer_backend_125_spares,bench_stream_msps,250
+radiometer_backend_125_spares,bench_window_end_ns,639869
+radiometer_backend_125_spares,bench_window_start_ns,638021
+radiometer_backend_125_spares,cell_area_um2,283524
+radiometer_backend_125_spares,core_area_um2,9.2635e+06
+radiometer_backend_125_spares,die_area_um2,9.32347e+06
+radiometer_backend_125_spares,excepted_endpoints,954
+radiometer_backend_125_spares,exceptions,45
+radiometer_backend_125_spares,hold_slack_ns,0.08974
+radiometer_backend_125_spares,max_delays_ns,28
+radiometer_backend_125_spares,period_ns,8
+radiometer_backend_125_spares,power_mw,225.356
+radiometer_backend_125_spares,setup_slack_ns,0.247994
+radiometer_backend_125_spares,synth_cells,9315
+radiometer_backend_125_spares,timed_endpoints,33152
+radiometer_backend_125_spares,wire_length_um,2.03789e+06
 radiometer_backend_eco,bench_cycles,176408
 radiometer_backend_eco,bench_stream_msps,230.02
 radiometer_backend_eco,bench_window_end_ns,652574
@@ -82,3 +116,19 @@ radiometer_slice_125,setup_slack_ns,0.851487
 radiometer_slice_125,synth_cells,12746
 radiometer_slice_125,timed_endpoints,15531
 radiometer_slice_125,wire_length_um,1.2917e+06
+radiometer_slice_125_spares,bench_cycles,22688
+radiometer_slice_125_spares,bench_stream_msps,250
+radiometer_slice_125_spares,bench_window_end_ns,45637
+radiometer_slice_125_spares,bench_window_start_ns,41541
+radiometer_slice_125_spares,cell_area_um2,282511
+radiometer_slice_125_spares,core_area_um2,1.39252e+06
+radiometer_slice_125_spares,die_area_um2,1.41449e+06
+radiometer_slice_125_spares,excepted_endpoints,0
+radiometer_slice_125_spares,exceptions,6
+radiometer_slice_125_spares,hold_slack_ns,0.014447
+radiometer_slice_125_spares,period_ns,8
+radiometer_slice_125_spares,power_mw,49.5843
+radiometer_slice_125_spares,setup_slack_ns,0.752571
+radiometer_slice_125_spares,synth_cells,12746
+radiometer_slice_125_spares,timed_endpoints,15531
+radiometer_slice_125_spares,wire_length_um,1.29979e+06

@@ -453,3 +453,53 @@ gives the cause and what followed.
      - 81 on 73 edges (125 MHz top)
      - 0
      - 270,904 (67.7%)
+   * - :doc:`slice_125_spares` (18 spare clusters)
+     - slice 1.3
+     - whole sign-off, PASS
+     - sign-off
+     - 0.753
+     - 0
+     - 0.014
+     - 70 on 57 edges
+     - 0
+     - 282,511 (51.8%)
+   * - :doc:`top_125_spares` (58 clusters at a 260 x 150 um pitch)
+     - top 1.3
+     - placement
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - not recorded
+   * - :doc:`top_125_spares` (26 clusters, first run)
+     - top 1.3
+     - finishing
+     - flow
+     - -0.641
+     - 1.52
+     - 0.080
+     - not recorded
+     - 0
+     - 280,152 (67.8%)
+   * - :doc:`top_125_spares` (clamps under their slice pins)
+     - top 1.3
+     - finishing
+     - flow
+     - 0.189
+     - 0
+     - 0.085
+     - not recorded
+     - 0
+     - 282,087 (67.9%)
+   * - :doc:`top_125_spares` (setup repair to 0.3 ns)
+     - top 1.3
+     - whole sign-off, PASS
+     - sign-off
+     - 0.248
+     - 0
+     - 0.090
+     - 37 on 37 edges
+     - 0
+     - 283,524 (67.9%)
