@@ -869,7 +869,13 @@ limit is checked in simulated time with zero-delay cells. Each run with a
 trip reports the enables low 0.000 ns after the pin. This shows that the clear needs no
 clock edge and that every clamp follows the register, but it says nothing of
 the delays of the multiplexer, the register's reset-to-output and the clamp
-net. Those are bounded in the timing of the ECO's layout.
+net. The path from the ``power_good`` pin through the multiplexer to the
+register's reset pin is bounded to 8.0 ns in ``shift`` and ``capture`` and
+meets it with 6.33 ns to spare at the slow corner (runs record *Metal-only
+ECO of release 1.3*). The timer does not carry a path on through the
+register's clear arc, so the reset-to-output delay and the clamp net are
+not timed from the pin; the clamp net is the one that the functional mode
+times from the register's clock.
 
 .. list-table::
    :header-rows: 1
@@ -879,8 +885,9 @@ net. Those are bounded in the timing of the ECO's layout.
      - Runs on
      - Result
    * - ``make metal_eco_clamp_trip_rtl``
-     - release 1.3's RTL in the four-state simulator, names and chain
-       lengths from release 1.2's final netlists
+     - release 1.3's RTL in the four-state simulator, names from the ECO's
+       synthesized netlist and the spared slice's placed one, chain lengths
+       from release 1.2's final netlists (``tests/cases/metal_eco_clamp_trip``)
      - 4 ``PASS``
    * - ``make metal_eco_clamp_trip``
      - the spared slice and the ECO's top, final netlists
@@ -926,8 +933,18 @@ These runs leave some things open:
   would be caught.
 * The RTL has no scan chains, so its shift clocks the functional logic at
   40 ns. The RTL run checks the clear and the hold, not the chains. Its
-  register names come from release 1.2's netlist, and the run stops when a
-  vector there is wider or narrower than in the RTL.
+  register names come from netlists of the same RTL, and the run stops when
+  a vector there is wider or narrower than in the RTL.
+* The ECO's whole sign-off run draws its mutants from release 1.3's
+  sources and catches 26 of 30 and 17 of 20 control mutants. Its four
+  survivors are the four of release 1.0's draw and its control survivors
+  are release 1.1's, each explained under *Misses and weaknesses*.
+* A multiplexer on an asynchronous reset can pulse low when its select
+  changes while both inputs are high, which here is ``test_mode`` rising or
+  falling with ``power_good`` and the reset both high. That would close the
+  clamps once. No run simulates gate delays, and the kit's MUX2 is not
+  analysed for this; the tester enters test mode with the slices on and
+  leaves it under reset, where a closed clamp changes nothing.
 * The master table is never written, so the reload leaves 96 bits of the
   table's read registers unknown. The shift runs replace them by a scan load
   before the trip. ``capture_trip`` starts with them unknown and checks only
