@@ -942,9 +942,9 @@ These runs leave some things open:
 * A multiplexer on an asynchronous reset can pulse low when its select
   changes while both inputs are high, which here is ``test_mode`` rising or
   falling with ``power_good`` and the reset both high. That would close the
-  clamps once. No run simulates gate delays, and the kit's MUX2 is not
-  analysed for this; the tester enters test mode with the slices on and
-  leaves it under reset, where a closed clamp changes nothing.
+  clamps once, and in test mode they would then stay closed, so the slice
+  chains would shift zeros until test mode is left. No run simulates gate
+  delays, and the kit's MUX2 was not analysed for this, so it stays open.
 * The master table is never written, so the reload leaves 96 bits of the
   table's read registers unknown. The shift runs replace them by a scan load
   before the trip. ``capture_trip`` starts with them unknown and checks only
