@@ -73,7 +73,8 @@ foreach slice $slices {
 
 # A net without parasitics would be timed as an ideal wire. Drivers left
 # without any are listed by name, and count unless nothing else is on the net
-# (such as a write port's unused read data).
+# (such as a write port's unused read data) or the pin has no net at all
+# (such as a spare cell's open output).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -95,6 +96,9 @@ foreach line [split $annotation "\n"] {
   }
   set pin [get_pins -quiet $name]
   set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {$pin ne "" && $net eq ""} {
+    continue
+  }
   if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     lappend bare $name
   }
