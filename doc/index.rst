@@ -14,3 +14,4 @@ Design documents of the digital back end of the four-receiver radiometer.
    reference_model
    verification
    design_review
+   releases

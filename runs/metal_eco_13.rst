@@ -203,3 +203,25 @@ The mutants are drawn from the ECO's sources, so the draw differs from the
 spared top's. Its four survivors are the four of release 1.0's draw, which
 the test plan explains (*Misses and weaknesses*), and its control survivors
 are release 1.1's.
+
+Earlier releases rebuilt
+------------------------
+
+Release 1.3 reaches the shared layout scripts through settings whose
+defaults leave them as they were: ``place_scripts`` (the placement stage's
+added scripts, none by default) and ``setup_repair_options`` (empty by
+default) in the stage scripts, and the spare settings files, which only the
+spared levels read. With those changes in the scripts, ``make`` rebuilt the
+1.0 slice, the 1.0 top, the 1.1 ECO and both levels of release 1.2, and
+``sha256sum -c`` against the final DEFs of the released layouts gave::
+
+  build/radiometer_slice/6_final.def: OK
+  build/radiometer_backend/6_final.def: OK
+  build/radiometer_backend_eco/6_final.def: OK
+  build/radiometer_slice_125/6_final.def: OK
+  build/radiometer_backend_125/6_final.def: OK
+
+Every stage whose scripts changed ran again (placement at both levels, the
+clock tree, routing and finishing at the top) and gave the same result. The clean ``make signoff`` repeats
+this from scratch for all eight layouts (runs record *make signoff from a
+clean checkout*).

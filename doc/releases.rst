@@ -1,0 +1,520 @@
+Radiometer back end releases
+============================
+
+The back end comes in two lines with the same outlines, pins and supply
+taps. The 115 MHz line holds release 1.0 and release 1.1, which adds the
+regulator's fault response as an ECO on the routed 1.0 top. The 125 MHz
+grade holds release 1.2, both levels laid out anew at 8.000 ns, and release
+1.3, which gives the grade's layouts spare cells and makes its change in
+metal only. Every release is rebuilt from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Content
+     - Rebuilt from this checkout by
+   * - 1.0
+     - ``6a75875``
+     - both levels at 115 MHz
+     - ``make LEVEL=radiometer_slice finish views``, then
+       ``make LEVEL=radiometer_backend finish views``
+   * - 1.1
+     - ``fdc1b75``
+     - the regulator's fault response, as a functional ECO on the routed
+       1.0 top (``eco/``)
+     - ``make eco`` after the 1.0 levels
+   * - 1.2
+     - ``f1ce34f``
+     - a 125 MHz grade of release 1.1's function, both levels laid out anew
+       (``grade/``)
+     - ``make grade_top`` (the grade's slice, then its top)
+   * - 1.3
+     - this one
+     - spare cells in both levels of the grade and a metal-only ECO on the
+       spared top (``spares/``, ``metal_eco/``)
+     - ``make metal_eco`` (the spared levels, then the ECO)
+
+Each line has its own targets for the hand-off views: ``make views`` for
+release 1.0's levels (with ``LEVEL``), ``make eco_views`` for release 1.1's top,
+``make grade_views`` for the grade, and ``make spares_views`` and
+``make metal_eco_views`` for release 1.3. ``make picture LEVEL=...
+[GRADE=125]`` draws a final layout.
+
+Releases 1.0 and 1.1 are built by unchanged RTL, benches, constraints and
+layout scripts. The grade reaches the 1.0 layout scripts only through two
+settings, ``FLOW_SDC_STEM`` and ``FLOW_GRADE_SETTINGS``, whose defaults leave
+1.0 as it was. With them in place, the 1.0 slice, the 1.0 top and the 1.1
+ECO were rebuilt and gave final DEFs identical byte for byte to the released
+ones (run record *Top of the 125 MHz grade*).
+
+The RTL of release 1.0 is frozen from commit ``1aa177c`` on, with one change
+for a failing test (``e89aeff``, finding F2 of *Radiometer back end design
+review*). Later releases change it only through patches that ``make``
+applies to a copy: ``eco/rtl.patch`` for release 1.1, ``grade/rtl.patch``
+for release 1.2, and ``metal_eco/rtl.patch`` on top of the grade's for
+release 1.3.
+
+Release 1.1
+-----------
+
+Release 1.1 is the ECO on the 1.0 routed top, with its own sign-off
+configuration and goals. It gives SIGNOFF PASS, and its views and own checks
+pass. The kit's extra DRC rules pass on its GDS, which carries TopMetal2
+slits.
+
+Top figures come from the ECO's whole sign-off run with ``--record`` at
+commit ``c16bb0d`` (run record *Release 1.1 as an ECO on the routed top*)
+and from the project's own checks on the same layout. The slice's come from
+its whole run (run record *Slice outline at 52% and wide supply pins*). The
+TopMetal2 slits that the GDS gained afterwards (``5393bcf``) change no figure
+of the database, and the clean run at ``33a42b8`` reproduced all of them.
+
+.. list-table:: Targets and results, 115 MHz grade (release 1.1)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Result
+     - Status
+   * - Stream rate (``bench_stream_msps``)
+     - at least 230 MS/s
+     - 230.02 MS/s
+     - met
+   * - Setup, every mode and corner
+     - period 8.695 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
+       (``reg_clk``)
+     - slice +1.144 ns, top +0.212 ns
+     - met
+   * - Hold, every mode and corner
+     - uncertainty 0.05 ns
+     - slice +0.066 ns, top +0.089 ns
+     - met
+   * - Flat timing across the hierarchy, both corners, four modes
+     - no negative slack
+     - setup +0.299 ns, hold +0.059 ns
+     - met
+   * - Slice utilization
+     - 52%
+     - 51.81%
+     - met
+   * - Slice outline
+     - at most 1,415,000 um2
+     - 884.64 x 1,598.94 um, 1,414,486 um2
+     - met
+   * - Top outline, notch included
+     - at most 9,350,000 um2
+     - 3,739.68 x 2,493.12 um, 9,323,471 um2
+     - met
+   * - Static IR, slice
+     - 0.6% at peak
+     - ``VDD_SW`` 0.066%, ``VSS`` 0.072%
+     - met
+   * - Static IR, top
+     - 1.0% at peak
+     - ``VDD`` 0.17%, ``VDD_SW`` 0.60%, ``VSS`` 0.63%
+     - met
+   * - Static IR, both levels at 1.25 times peak
+     - 2%
+     - ``VDD_SW`` 0.83%, ``VSS`` 0.87%
+     - met
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - slice 96.7% / 90%, top 90% / 85%
+     - met
+   * - ECO cells added / removed / moved
+     - at most 1,000 / 150 / 0
+     - 928 / 131 / 0
+     - met
+   * - ECO nets rerouted
+     - at most 2,000
+     - 1,700
+     - met
+   * - Clamps closed after ``power_good`` falls
+     - within 50 ns
+     - by the third ``smp_clk`` edge in the gate-level fault case, and the
+       clamp net within one period, so under 34.8 ns
+     - met
+   * - Every slice output clamped, one enable register
+     - 452 clamps
+     - 452 clamps, 1 register
+     - met
+   * - No top cell on ``VDD_SW``
+     - none
+     - none
+     - met
+   * - Power cycle on the final netlists, with a fault in the middle of a
+       dump
+     - no unknown, table kept, exact dumps after the restart
+     - passes
+     - met
+   * - Scan shift through every chain
+     - 4 per slice, top by clock
+     - 21 chains shift
+     - met
+   * - TopMetal2 spacing (TM2.bR) and slits (Slt.c.TM2)
+     - 5 um beside lines over 5 um wide, no plate over 30 um unslotted
+     - 0 pairs, 0 plates
+     - met
+   * - Timing views against flat timing
+     - within 25 ps
+     - slice 1.6 ps, top 13.0 ps (both pessimistic)
+     - met
+   * - DRC and LVS
+     - no marker
+     - pass at both levels (main deck), top on its slitted GDS
+     - met
+   * - Kit's extra DRC rules, run once on each level
+     - no marker
+     - slice pass, top pass with TopMetal2 slits (1.0's grid gave 6
+       Slt.c.TM2)
+     - met
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - slice and ECO: PASS
+     - met
+
+Release 1.2
+-----------
+
+The 125 MHz grade runs release 1.1's function at 8.000 ns with one change.
+After a fault or a time-out, ``RELEASE`` waits for 279 cycles of
+``power_good`` low (2.232 us), so that the request stays low for at least
+the 2.226 us that the regulator needs at both grades (specification, *The
+125 MHz grade*). The slice is release 1.0's netlist, laid out anew on its
+outline. The top is a new layout on release 1.1's outline, pins, notch and
+taps, with its six south supply buses split into straps that need no slits.
+
+The grade's sources are a patch on release 1.1 (``grade/rtl.patch``), and
+its bench patch (``grade/tb.patch``) adds timed register access at any
+``reg_clk`` phase 1 ns from both ``smp_clk`` edges, ``reg_clk`` periods that
+are not a multiple of 8 ns, the 279-cycle wait and a 2.226 us latching
+regulator, and the period as an argument of every own bench. The reference
+model has a case for the grade, and the half-period budgets of the grade's
+constraints follow its period. The design review's findings G1 to G4 each
+have their test or run (*Radiometer back end design review*, *Release 1.2
+reading*).
+
+The sign-off command gives SIGNOFF PASS for ``radiometer_slice_125`` and
+``radiometer_backend_125``, and every own check passes on the grade's
+layouts. The kit's extra DRC rules with the main deck pass on the grade's
+slice and on its top GDS, which has no slits (run record *The kit's extra
+DRC rules on both levels*). At the time of release 1.2, ``make signoff``
+built five layouts. From a clean checkout of commit ``c2e43a1`` it built
+them all (identical to the working build's), gave SIGNOFF PASS for
+``radiometer_slice``, ``radiometer_backend_eco``, ``radiometer_slice_125``
+and ``radiometer_backend_125`` with every recorded figure reproduced, passed
+every own check on both top layouts and both slices, and took 145 minutes
+(run record *make signoff from a clean checkout*, *Release 1.2*). CI then
+ran two groups, the 115 MHz releases and the grade. On a clean clone at
+commit ``c2e43a1`` with an empty HOME it passed all 27 checks (15 and 12) in
+21 minutes beside that ``make signoff``, and at commit ``8845713``, alone on
+the machine, in 15 minutes.
+
+Slice figures come from its whole sign-off run with ``--record`` on the
+configuration of commit ``e1d392c`` (run record *Slice of the 125 MHz
+grade*). Top figures come from its whole run with ``--record`` on the
+sources of commit ``bb3658d`` and the layout of ``e1d392c`` (run record *Top
+of the 125 MHz grade*), and from ``make grade_checks`` and
+``make grade_slice_checks`` on the same layouts at commit ``c2e43a1``.
+
+.. list-table:: Targets and results, 125 MHz grade
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Result
+     - Status
+   * - Stream rate (``bench_stream_msps``)
+     - at least 250 MS/s
+     - 250 MS/s, both levels
+     - met
+   * - Setup, every mode and corner
+     - period 8.000 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
+       (``reg_clk``)
+     - slice +0.851 ns, top +0.161 ns
+     - met
+   * - Hold, every mode and corner
+     - uncertainty 0.05 ns
+     - slice +0.052 ns, top +0.047 ns
+     - met
+   * - Flat timing across the hierarchy, both corners, four modes
+     - no negative slack
+     - setup +0.160 ns, hold +0.047 ns
+     - met
+   * - Slice utilization on the 1.0 core of 421 rows
+     - 52%
+     - 51.5%, 421 rows, outline and pins of release 1.1
+     - met
+   * - Slice outline
+     - at most 1,415,000 um2
+     - 884.64 x 1,598.94 um, 1,414,486 um2
+     - met
+   * - Top outline, notch included
+     - at most 9,350,000 um2
+     - 3,739.68 x 2,493.12 um, 9,323,471 um2
+     - met
+   * - Abstracts against release 1.1's
+     - outline, pins and pin positions kept
+     - equal at both levels but for antenna figures
+     - met
+   * - Static IR, slice
+     - 0.6% at peak
+     - ``VDD_SW`` 0.084%, ``VSS`` 0.063%
+     - met
+   * - Static IR, top
+     - 1.0% at peak
+     - ``VDD`` 0.19%, ``VDD_SW`` 0.65%, ``VSS`` 0.68%
+     - met
+   * - Static IR, both levels at 1.25 times peak
+     - 2%
+     - ``VDD_SW`` 0.92%, ``VSS`` 0.93%
+     - met
+   * - Power in the workload window
+     - (no limit)
+     - slice 49.4 mW, top 224.1 mW
+     - recorded
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - slice 96.7% / 90%, top 90% / 85%
+     - met
+   * - Every slice output clamped, one enable register
+     - 452 clamps
+     - 452 clamps, 1 register
+     - met
+   * - No top cell on ``VDD_SW``
+     - none
+     - none
+     - met
+   * - Wait after a fault
+     - at least 2.226 us
+     - 279 cycles, 2.232 us (the bench's latching regulator needs 2.226 us
+       and restarts)
+     - met
+   * - Top bench at 8.000 ns
+     - every run passes
+     - 12 runs and 5 fault runs, on the RTL and on the final netlists
+     - met
+   * - Power cycle on the final netlists, with and without a fault
+     - no unknown, table kept, exact dumps after the restart
+     - passes
+     - met
+   * - Scan shift through every chain
+     - 4 per slice, top by clock
+     - 21 chains shift
+     - met
+   * - TopMetal2 spacing (TM2.bR), coverage
+     - 5 um beside lines over 5 um wide, 25 to 70%
+     - 0 pairs, 57.0%
+     - met
+   * - Timing views against flat timing
+     - within 25 ps
+     - slice 0.7 ps, top 9.4 ps
+     - met
+   * - DRC and LVS
+     - no marker
+     - pass at both levels
+     - met
+   * - Kit's extra DRC rules, run once on each level with the main deck
+     - no marker, no slits
+     - slice pass, top pass (its GDS has no slits)
+     - met
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - ``radiometer_slice_125`` and ``radiometer_backend_125``: PASS
+     - met
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both levels of the 125 MHz grade and a
+metal-only ECO on the spared top (specification, *Release 1.3*).
+
+Figures come from the whole runs with ``--record`` of the spared slice on
+the layout of commit ``d55e6c4`` (runs record *Slice of release 1.3 with
+spare cells*), the spared top on the layout of ``3717267`` (runs record
+*Top of release 1.3 with spare cells*) and the metal-only ECO on the layout
+of ``8018ab7`` (runs record *Metal-only ECO of release 1.3*), and from ``make
+spares_slice_checks`` and ``make metal_eco_checks`` on the same layouts at
+``55cc9d8``. Top figures are the ECO's. The five earlier layouts, rebuilt
+with release 1.3's changes to the shared scripts in place, gave final DEFs
+identical byte for byte to the released ones.
+
+.. list-table:: Targets and results, 125 MHz grade with spares (release 1.3)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Result
+     - Status
+   * - Stream rate (``bench_stream_msps``)
+     - at least 250 MS/s
+     - 250 MS/s, both levels
+     - met
+   * - Setup, every mode and corner
+     - period 8.000 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
+       (``reg_clk``)
+     - slice +0.753 ns, top +0.246 ns (ECO; spared top +0.248 ns)
+     - met
+   * - Hold, every mode and corner
+     - uncertainty 0.05 ns
+     - slice +0.014 ns, top +0.090 ns
+     - met
+   * - Flat timing across the hierarchy, both corners, four modes
+     - no negative slack
+     - setup +0.178 ns, hold +0.015 ns
+     - met
+   * - Slice utilization on the 1.0 core of 421 rows
+     - 52%
+     - 51.85%, 421 rows, outline and pins of release 1.2
+     - met
+   * - Slice outline
+     - at most 1,415,000 um2
+     - 884.64 x 1,598.94 um, 1,414,486 um2
+     - met
+   * - Top outline, notch included
+     - at most 9,350,000 um2
+     - 3,739.68 x 2,493.12 um, 9,323,471 um2
+     - met
+   * - Abstracts against release 1.2's
+     - outline, pins and pin positions kept
+     - equal at both levels but for antenna figures
+     - met
+   * - Static IR, slice
+     - 0.6% at peak
+     - VDD_SW 0.078%, VSS 0.062%
+     - met
+   * - Static IR, top
+     - 1.0% at peak
+     - VDD 0.19%, VDD_SW 0.65%, VSS 0.69%
+     - met
+   * - Static IR, both levels at 1.25 times peak
+     - 2%
+     - VDD_SW 0.92%, VSS 0.94% (0.732% and 0.750% at peak, against 1.6%)
+     - met
+   * - Power in the workload window
+     - (no limit)
+     - slice 49.6 mW, top 225.4 mW
+     - recorded
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - slice 96.7% / 90%, top 86.7% / 85%
+     - met
+   * - Every slice output clamped, one enable register
+     - 452 clamps
+     - 452 clamps, 1 register
+     - met
+   * - No top cell on ``VDD_SW``
+     - none
+     - none
+     - met
+   * - Wait after a fault
+     - at least 2.226 us
+     - 279 cycles, 2.232 us, as release 1.2
+     - met
+   * - Top bench at 8.000 ns
+     - every run passes
+     - 12 runs and 5 fault runs, on the RTL and on the final netlists
+     - met
+   * - Power cycle on the final netlists, with and without a fault
+     - no unknown, table kept, exact dumps after the restart
+     - passes
+     - met
+   * - Scan shift through every chain
+     - 4 per slice, top by clock
+     - 21 chains shift; the spare flip-flops are in none
+     - met
+   * - TopMetal2 spacing (TM2.bR), coverage
+     - 5 um beside lines over 5 um wide, 25 to 70%
+     - 0 pairs; the grid is release 1.2's
+     - met
+   * - Timing views against flat timing
+     - within 25 ps
+     - slice 0.7 ps, top 8.4 ps
+     - met
+   * - DRC and LVS
+     - no marker
+     - pass at both levels
+     - met
+   * - Kit's extra DRC rules, run once on each level with the main deck
+     - no marker, no slits
+     - slice pass in its whole run; not run on the ECO's top GDS
+     - open
+   * - Spare clusters, slice / top
+     - at least 12 / 24
+     - 18 / 26
+     - met
+   * - Spare area, slice / top
+     - (no limit)
+     - 3,658 / 5,284 um2
+     - recorded
+   * - ECO cells added / removed / moved / resized
+     - 0 / 0 / 0 / 0
+     - 0 / 0 / 0 / 0
+     - met
+   * - ECO nets rerouted
+     - at most 50
+     - 28
+     - met
+   * - Clamps closed after ``power_good`` falls in test mode
+     - within 50 ns
+     - every clamp enable low at the pin's fall in the zero-delay runs, in shift with the clock stopped and in capture; pin to the clamp register's reset 6.33 ns inside its 8.0 ns bound
+     - met, delays after the reset pin not timed
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - ``radiometer_slice_125_spares``, ``radiometer_backend_125_spares`` and ``radiometer_backend_125_metal_eco``: PASS
+     - met
+
+Open items and known limits
+---------------------------
+
+None of these is a sign-off item.
+
+* The capture-mode reset to slice 3's isolation registers is buffered by the
+  flow's repair in capture mode, along the slices' north edge, and not by a
+  tree of its own. It keeps +0.56 ns by the flow's extraction, and the worst
+  capture recovery at sign-off is +0.334 ns (run record *Top of the 125 MHz
+  grade*).
+* The grade's slice gives its scan outputs 0.3 to 0.9 ns later than release
+  1.0's slice did, so the top's scan-out paths keep +0.54 ns where the
+  physical plan expected +0.61 ns (*Radiometer back end physical plan*,
+  *The 125 MHz grade*).
+* The fault runs are a second bench because the bench holds twelve runs at
+  most, and a release run would count only the twelve. The grade has five
+  fault runs, one of them at ``reg_clk`` 40.0 ns.
+* The physical plan expected 250 to 450 added cells in release 1.1's ECO
+  (*Radiometer back end physical plan*, *Release 1.1 on the routed top*),
+  and it adds 928 (run record *Release 1.1 as an ECO on the routed top*).
+* The 1.0 top's GDS keeps its six Slt.c.TM2 markers of the extra rules,
+  since release 1.0 is frozen, and ``signoff/pending`` lists them for that
+  configuration. Release 1.1's GDS passes with its GDS-only slits, which the
+  database, DEF and IR run do not see. The grade needs none.
+* The kit's density rules were run on no level. Chip integration must run
+  them on the filled chip (*Radiometer back end hand-off*, *Physical checks
+  at the chip*).
+* Three mutants survive in the slice and six in the top at both grades, and
+  the test plan explains each (*Radiometer back end verification*, *Misses
+  and weaknesses*).
+* In releases 1.0 to 1.2 the clamps hold while ``test_mode`` is high, so a
+  regulator trip during a scan test is not clamped (specification, *Test
+  modes*). Release 1.3 removes this limit.
+* Release 1.3's top GDS was not run through the kit's extra DRC rules; the
+  spared slice passed them in its whole run, and release 1.2's top with
+  the same grid passed them.
+* Release 1.3's test-mode clamp clear is timed from the ``power_good`` pin
+  to the clamp register's reset pin; the reset-to-output delay and the
+  clamp net are not timed from the pin, and a glitch of the reset
+  multiplexer when ``test_mode`` changes is not analysed (*Radiometer back
+  end verification*, *Benches of release 1.3*).
+* The spared slice's hold margin is 0.014 ns, into a 256x32 macro's data
+  pins at the fast corner, the thinnest of all layouts (runs record *Slice
+  of release 1.3 with spare cells*).
+* The capture reset to slice 3's isolation registers keeps 0.246 ns of
+  recovery slack in release 1.3's top, less than in release 1.2, and is
+  still buffered by the flow's repair.
+* The top's IR run draws each slice's current at the centre of each of its
+  supply pins and ties those centres together, while the slice's own run
+  feeds every pin as an ideal source. Differences in voltage between one
+  slice's pins are therefore counted at neither level (run record *Top grid,
+  first IR estimate*).
