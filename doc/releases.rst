@@ -504,9 +504,8 @@ None of these is a sign-off item.
   the same grid passed them.
 * Release 1.3's test-mode clamp clear is timed from the ``power_good`` pin
   to the clamp register's reset pin; the reset-to-output delay and the
-  clamp net are not timed from the pin, and a glitch of the reset
-  multiplexer when ``test_mode`` changes is not analysed (*Radiometer back
-  end verification*, *Benches of release 1.3*).
+  clamp net are not timed from the pin (*Radiometer back end
+  verification*, *Benches of release 1.3*).
 * The spared slice's hold margin is 0.014 ns, into a 256x32 macro's data
   pins at the fast corner, the thinnest of all layouts (runs record *Slice
   of release 1.3 with spare cells*).

@@ -939,12 +939,18 @@ These runs leave some things open:
   sources and catches 26 of 30 and 17 of 20 control mutants. Its four
   survivors are the four of release 1.0's draw and its control survivors
   are release 1.1's, each explained under *Misses and weaknesses*.
-* A multiplexer on an asynchronous reset can pulse low when its select
-  changes while both inputs are high, which here is ``test_mode`` rising or
-  falling with ``power_good`` and the reset both high. That would close the
-  clamps once, and in test mode they would then stay closed, so the slice
-  chains would shift zeros until test mode is left. No run simulates gate
-  delays, and the kit's MUX2 was not analysed for this, so it stays open.
+* A multiplexer on an asynchronous reset could pulse low when its select
+  changes while both inputs are high, which here is ``test_mode`` rising
+  with ``power_good`` and the old reset both high. That would close the
+  clamps, and in test mode they would then stay closed through the scan
+  test. No run simulates gate delays. We read the kit's transistor netlist
+  of ``sg13g2_mux2_1`` instead: its output is the inverse of an inner node
+  whose only pull-up paths run through a PMOS gated by ``A0`` or by ``A1``,
+  so with both inputs high that node has no path to ``VDD`` whatever the
+  select and its inverse do, and the output cannot fall. When
+  ``test_mode`` falls, the M3 rule holds ``smp_rst_n`` low, so the
+  register is being cleared anyway. This is a reading of the netlist, not
+  an analog simulation.
 * The master table is never written, so the reload leaves 96 bits of the
   table's read registers unknown. The shift runs replace them by a scan load
   before the trip. ``capture_trip`` starts with them unknown and checks only
