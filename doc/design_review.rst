@@ -531,4 +531,6 @@ specification and integration notes, and that of M4 in ``make signoff``.
        release 1.3 side by side.
      - the five earlier layouts rebuilt after the change with final DEFs
        identical byte for byte to the released ones, and the clean ``make
-       signoff`` record (runs record *make signoff from a clean checkout*).
+       signoff`` at commit ``55cc9d8``: SIGNOFF PASS with the record check
+       for all six configurations, every own check passed, 177 minutes
+       (runs record *make signoff from a clean checkout*).

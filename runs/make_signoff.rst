@@ -156,3 +156,49 @@ layout scripts that take the grade's settings.
 CI on a fresh clone at the same commit with an empty HOME (``.ci/run``, four
 threads a tool, the two groups side by side) passed all 27 checks, 15 for
 the 115 MHz releases and 12 for the grade, in 20 minutes 32 seconds.
+
+Release 1.3
+-----------
+
+With release 1.3, ``make signoff`` builds eight layouts in three lines side
+by side: the 115 MHz line (the slice, the 1.0 top and the 1.1 ECO), release
+1.2 (both levels of the grade) and release 1.3 (the spared slice, the spared
+top and the metal-only ECO). The shared netlists and patched sources are made
+first. The sign-off command then runs on six configurations, one whole run
+at a time with eight threads, and each level's own checks run beside the
+next run. We ran it in a fresh clone at commit ``55cc9d8`` beside the
+working checkout; a CI run in another fresh clone went on beside it for
+16 minutes. It took 177 minutes and ended with status 0::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_125_spares: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_eco: 32 passed; not applicable: rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_125: 31 passed; not applicable: frozen, rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_125_metal_eco: 32 passed; not applicable: rebuilt, faults
+
+The final DEFs of all eight layouts are identical byte for byte to those of
+the working build, on which each configuration's whole run with
+``--record`` was made, so the five layouts of releases 1.0 to 1.2 are also
+those that were released before release 1.3 changed the shared scripts. The
+record check reproduced the figures of all six configurations. All own
+checks passed: the slice's four, the grade slice's three, the spared slice's
+four, the 1.1 ECO's 15, the grade top's 14 and release 1.3's ECO's 15, the
+last with flat timing at setup +0.178 ns and hold +0.015 ns and the drop over
+both levels at 1.25 times peak at 0.915% (``VDD_SW``) and 0.937% (``VSS``).
+All 35 own cases failed on their bad inputs for their own reasons, the clamp
+trip runs on release 1.2's netlists and the spare list of a layout without
+spares among them.
+
+The run took 32 minutes more than release 1.2's for three more layouts and
+two more whole runs; the three lines' layouts were all built within the
+first 5 minutes.
+
+The spared top is built as the ECO's start and has its own whole run in its
+record, not in this one.

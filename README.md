@@ -65,8 +65,12 @@ Closed:
   SIGNOFF PASS, the ECO with no cell added, removed, moved or resized, its
   base layers and clock tree unchanged and 28 nets rerouted, and every own
   check passes on the ECO's layout, among them the clamp trip runs of the
-  design review's M1 and M3. The five earlier layouts rebuilt after the
-  change gave final DEFs identical byte for byte.
+  design review's M1 and M3. `make signoff` from a clean checkout of
+  `55cc9d8` built all eight layouts of the three lines, identical byte for
+  byte to the signed-off ones, gave SIGNOFF PASS with every recorded figure
+  reproduced for all six configurations, and passed every own check and own
+  case, in 177 minutes (run record *make signoff from a clean checkout*,
+  *Release 1.3*).
 - In releases 1.0 to 1.2 a regulator trip while `test_mode` is high is not
   clamped. Release 1.3 removes that limit (specification, *Release 1.3*).
 
