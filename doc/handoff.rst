@@ -475,8 +475,9 @@ release 1.3 with spare cells* and *Metal-only ECO of release 1.3*).
 * The static drop at peak is VDD 0.19%, VDD_SW 0.65% and VSS 0.69% at the
   top, and 0.92% (VDD_SW) and 0.94% (VSS) over both levels at 1.25 times
   peak, against 2%. The workload draws 225.4 mW at the slow corner.
-* The kit's extra DRC rules passed on the spared slice's GDS and were not
-  run on the ECO's top GDS, whose TopMetal2 grid is release 1.2's.
+* The kit's extra DRC rules with the main deck passed on the spared
+  slice's GDS and on the ECO's top GDS (runs record *The kit's extra DRC
+  rules on both levels*).
 * With ``test_mode`` high a regulator trip now closes the clamps without a
   clock edge. The chip's test program must leave test mode only with
   ``smp_rst_n`` low (integration notes, *Release 1.3*).

@@ -439,8 +439,8 @@ identical byte for byte to the released ones.
      - met
    * - Kit's extra DRC rules, run once on each level with the main deck
      - no marker, no slits
-     - slice pass in its whole run; not run on the ECO's top GDS
-     - open
+     - slice pass in its whole run; the ECO's top GDS passes, no slits
+     - met
    * - Spare clusters, slice / top
      - at least 12 / 24
      - 18 / 26
@@ -499,9 +499,6 @@ None of these is a sign-off item.
 * In releases 1.0 to 1.2 the clamps hold while ``test_mode`` is high, so a
   regulator trip during a scan test is not clamped (specification, *Test
   modes*). Release 1.3 removes this limit.
-* Release 1.3's top GDS was not run through the kit's extra DRC rules; the
-  spared slice passed them in its whole run, and release 1.2's top with
-  the same grid passed them.
 * Release 1.3's test-mode clamp clear is timed from the ``power_good`` pin
   to the clamp register's reset pin; the reset-to-output delay and the
   clamp net are not timed from the pin (*Radiometer back end

@@ -178,6 +178,23 @@ run and passed every rule of both sets::
 
 It took 19 minutes 51 seconds, beside a clean ``make signoff`` and a CI run.
 
+Release 1.3
+-----------
+
+The metal-only ECO's top keeps release 1.2's TopMetal2 grid and changes only
+Metal2 to Metal5. Its configuration,
+``signoff/radiometer_backend_125_metal_eco_extra_rules.toml``, ran once with
+``--only drc`` on the GDS that the ECO's whole run and the clean ``make
+signoff`` passed (identical SHA-256, ``cbd39a29...``), with the spared
+slice as a black box whose whole run ran the extra rules and passed, and it
+passed every rule of both sets::
+
+  PASS  drc          3 of 3 items passed, 3813 s
+        note: black boxes, not checked inside: radiometer_slice (passed in build/signoff/radiometer_slice_125_spares/report.json)
+        note: density was not checked
+
+It took 63 minutes 37 seconds with nothing else running.
+
 Not run
 -------
 

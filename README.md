@@ -91,10 +91,9 @@ releases*, *Open items and known limits*):
   weaknesses*).
 - Differences in voltage between one slice's supply pins are counted by
   neither level's IR run.
-- Release 1.3: the kit's extra DRC rules were run on the spared slice only,
-  not on the ECO's top GDS. The delays of the test-mode clamp clear are
-  timed only up to the clamp register's reset pin. The spared slice's
-  hold margin is 0.014 ns, the thinnest of all layouts.
+- Release 1.3: the delays of the test-mode clamp clear are timed only up
+  to the clamp register's reset pin. The spared slice's hold margin is
+  0.014 ns, the thinnest of all layouts.
 - The 1.0 top keeps six Slt.c.TM2 markers of the kit's extra rules, since
   release 1.0 is frozen, and `signoff/pending` lists them.
 
