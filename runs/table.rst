@@ -503,3 +503,63 @@ gives the cause and what followed.
      - 37 on 37 edges
      - 0
      - 283,524 (67.9%)
+   * - :doc:`metal_eco_13` (router alone, other nets ``dont_touch``)
+     - top 1.3 ECO
+     - routing
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0; 29 unchanged nets moved
+     - 283,524 (67.9%)
+   * - :doc:`metal_eco_13` (held nets without metal patches)
+     - top 1.3 ECO
+     - routing
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 3 in the spliced layout (2 shorts)
+     - 283,524 (67.9%)
+   * - :doc:`metal_eco_13` (first whole run, write register at fanout 9)
+     - top 1.3 ECO
+     - whole sign-off, stopped after electrical FAIL
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - 283,524 (67.9%)
+   * - :doc:`metal_eco_13` (bit 1 from bit 0's old term)
+     - top 1.3 ECO
+     - whole sign-off, PASS
+     - sign-off
+     - 0.246
+     - 0
+     - 0.090
+     - not rerouted globally (28 nets)
+     - 0
+     - 283,524 (67.9%)
+   * - :doc:`extra_drc_rules` (release 1.3 ECO top)
+     - top 1.3 ECO
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 283,524 (67.9%)
+   * - :doc:`make_signoff` (clean checkout at 55cc9d8, eight layouts)
+     - three release lines
+     - whole sign-off, PASS for all six configurations
+     - sign-off
+     - 0.246 (release 1.3 ECO top)
+     - 0
+     - 0.014 (release 1.3 slice)
+     - 37 on 37 edges (release 1.3 top)
+     - 0
+     - 283,524 (67.9%)

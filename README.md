@@ -47,7 +47,9 @@ Sources of the figures, by column:
   the spared top on the layout of `3717267` (run record *Top of release 1.3
   with spare cells*) and the ECO on the layout of `8018ab7` (run record
   *Metal-only ECO of release 1.3*), with the own checks at `55cc9d8`. The
-  top's figures in this column are the ECO's.
+  top's figures in this column are the ECO's. The clean `make signoff` at
+  `55cc9d8` reproduced every one of them; the extra DRC rules on the ECO's
+  top ran at `5422f4e`.
 
 Every target of each line, with its figure and source, is listed in
 *Radiometer back end releases* (*Release 1.1* to *Release 1.3*), which also
