@@ -9,6 +9,7 @@
 #   make eco_checks   own checks on the ECO's layout
 #   make grade_top    release 1.2: both levels of the 125 MHz grade (GRADE=125 for the stages)
 #   make metal_eco    release 1.3: the spared levels (GRADE=125 SPARES=1) and the metal-only ECO
+#   make derivative   release 2.0: both levels of the 512-channel derivative (CHANNELS=512 for the stages)
 #   make ci           the checks of every landing
 #   make signoff      the three release lines from scratch to GDS, then sign-off
 
@@ -72,12 +73,43 @@ else ifneq ($(SPARES),)
 $(error SPARES is empty or 1, not $(SPARES))
 endif
 
+# Channels
+# Empty for the 256-channel releases; 512 for release 2.0's derivative, whose
+# sources are a patched copy under build/derivative/source. Its wrappers of the
+# larger macros replace those of the 1.x macros that it no longer uses, and its
+# folders, constraints and layout settings carry the channel count.
+CHANNELS ?=
+DERIVATIVE_SOURCE := build/derivative/source
+DERIVATIVE_REMOVED_RTL := rtl/sram_2p_256x32.sv rtl/sram_1p_256x64.sv rtl/sram_1p_512x32.sv
+DERIVATIVE_ADDED_RTL := rtl/sram_2p_1024x32.sv rtl/sram_1p_512x64.sv rtl/sram_1p_1024x32.sv
+DERIVATIVE_RTL_FILES := $(patsubst rtl/%,$(DERIVATIVE_SOURCE)/rtl/%,$(filter-out $(DERIVATIVE_REMOVED_RTL),$(BASE_RTL_FILES)) $(DERIVATIVE_ADDED_RTL))
+ifeq ($(CHANNELS),512)
+ifneq ($(GRADE)$(SPARES),)
+$(error CHANNELS=512 takes neither GRADE nor SPARES)
+endif
+RTL_FILES := $(DERIVATIVE_RTL_FILES)
+DIR := build/$(LEVEL)_512
+SLICE_DIR := build/radiometer_slice_512
+SLICE_VIEWS := $(SLICE_DIR)/views
+SDC_STEM := derivative/sdc/$(LEVEL)_512
+GRADE_ENV := FLOW_GRADE_SETTINGS=derivative/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
+GRADE_INPUTS := derivative/flow/$(LEVEL).tcl $(wildcard derivative/flow/common/*.tcl $(SDC_STEM)_*.sdc) \
+                spares/flow/common.tcl spares/flow/insert.tcl
+else ifneq ($(CHANNELS),)
+$(error CHANNELS is empty or 512, not $(CHANNELS))
+endif
+
 # Levels
+ifeq ($(CHANNELS),512)
+radiometer_slice_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
+radiometer_backend_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+else
 radiometer_slice_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+radiometer_backend_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+endif
 radiometer_slice_CLOCKS := smp_clk
 radiometer_slice_BLACKBOX :=
 
-radiometer_backend_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 radiometer_backend_CLOCKS := smp_clk reg_clk
 radiometer_backend_BLACKBOX := radiometer_slice
 
@@ -95,7 +127,7 @@ STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(filter-out flow/common/picture.tcl,$(wi
 ifeq ($(LEVEL),radiometer_backend)
 PARTITION_VIEWS := $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
 $(PARTITION_VIEWS):
-	$(MAKE) LEVEL=radiometer_slice GRADE=$(GRADE) views
+	$(MAKE) LEVEL=radiometer_slice GRADE=$(GRADE) CHANNELS=$(CHANNELS) views
 endif
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
@@ -302,7 +334,7 @@ $(VIEWS)/$(LEVEL)_pins.csv: $(VIEW_WORK)/final.stamp scripts/pin_orders.py scrip
 
 # Spared layouts hand over their spare list: instance, cell, place and whether
 # an ECO has taken the cell
-ifeq ($(SPARES),1)
+ifneq ($(SPARES)$(CHANNELS),)
 VIEW_FILES += $(VIEWS)/$(LEVEL)_spares.csv
 endif
 radiometer_slice_SPARE_CLUSTERS := 12
@@ -483,6 +515,13 @@ signoff:
 	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" build/make_signoff/*checks.log | cut -c 1-160; \
 	$(MAKE) own_cases || status=1; \
 	exit $$status
+
+# Digests of the eight released layouts' final DEF and GDS, taken at their
+# releases. Every rebuild of a 1.x line must give the same bytes.
+.PHONY: released_layouts
+RELEASED_LAYOUTS ?= releases/layouts.sha256
+released_layouts:
+	sha256sum --strict -c $(RELEASED_LAYOUTS)
 
 # Release 1.1: the regulator's fault response, as an ECO on the 1.0 top
 # The 1.0 sources stay as they are. The ECO's RTL and bench are a copy of
@@ -914,6 +953,8 @@ own_cases:
 	expect_failure grade_fault_runs_on_1_1 "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory grade_fault_runs GRADE_FAULT_RUNS_DIR=build/own_cases/grade_fault_runs_1_1 GRADE_FAULT_RUNS_RTL='$(ECO_RTL_FILES)'" "timeout .seed=15: FAILED"; \
 	expect_failure spare_list_none "python3 scripts/spare_list.py $(GRADE_SLICE_DIR)/6_final.def --csv build/own_cases/spares_none.csv --min-clusters 12" "0 clusters, 0 cells.*FAIL"; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory metal_eco_own_cases || status=1; \
+	sed -f $(CASES)/released_layouts/changed_slice_def.sed releases/layouts.sha256 > build/own_cases/changed_slice_def.sha256; \
+	expect_failure released_layouts_changed "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory released_layouts RELEASED_LAYOUTS=build/own_cases/changed_slice_def.sha256" "build/radiometer_slice/6_final.def: FAILED"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
 	exit $$status
 
@@ -1022,6 +1063,9 @@ metal_eco_picture: $(METAL_ECO_DIR)/6_final.odb scripts/metal_eco_picture.py
 
 # Own checks of the ECO's test-mode clamp clear
 -include metal_eco/checks.mk
+
+# Release 2.0: the 512-channel derivative
+include derivative/derivative.mk
 
 # Release 1.3's own runs on the ECO's sources and layouts, through the grade's
 # targets with the ECO's sources, configuration and netlists
