@@ -80,7 +80,8 @@ Open, none of them a sign-off item (detail in *Radiometer back end
 releases*, *Open items and known limits*):
 
 - The capture-mode reset to slice 3's isolation registers is buffered by the
-  flow's repair rather than by a tree of its own (+0.334 ns at sign-off).
+  flow's repair rather than by a tree of its own: +0.334 ns at sign-off in
+  release 1.2 and +0.246 ns in release 1.3 (the metal-only ECO's top).
 - The grade's slice gives its scan outputs up to 0.9 ns later than release
   1.0's, which leaves +0.54 ns on the top's scan-out paths.
 - The fault runs form a second bench, since one bench holds twelve runs at
