@@ -929,6 +929,8 @@ own_cases:
 	sed -f $(CASES)/power_cycle/late_clamp.sed $(lastword $(POWER_CYCLE_NETLISTS)) > build/own_cases/late_clamp.v; \
 	expect_failure power_cycle_late_clamp "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory power_cycle POWER_CYCLE_DIR=build/own_cases/late_clamp POWER_CYCLE_NETLISTS='$(firstword $(POWER_CYCLE_NETLISTS)) build/own_cases/late_clamp.v'" "power_request fell while a clamp was open" build/own_cases/late_clamp/sim.log; \
 	expect_failure clamps_two_registers "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_two_registers.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "several registers"; \
+	sed -f $(CASES)/clamp_check/wider_channel.sed build/radiometer_slice/views/radiometer_slice.lef > build/own_cases/wider_channel.lef; \
+	expect_failure clamps_abstract_output "python3 scripts/check_clamps.py build/radiometer_backend/6_final.v --slice-lef build/own_cases/wider_channel.lef" "452 clamps found, 456 expected"; \
 	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
 	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \

@@ -31,8 +31,11 @@ def main():
     parser.add_argument("--top", default="radiometer_backend")
     parser.add_argument("--slice", default="radiometer_slice")
     parser.add_argument("--slice-rtl", default="rtl/radiometer_slice.sv")
-    parser.add_argument("--expect", type=int, default=452, help="clamps expected")
+    parser.add_argument("--slice-lef", help="slice abstract; its outputs, times the slices found, give the clamps expected")
+    parser.add_argument("--expect", type=int, help="clamps expected without an abstract (452)")
     arguments = parser.parse_args()
+    if arguments.slice_lef and arguments.expect is not None:
+        parser.error("--expect and --slice-lef exclude each other")
 
     modules = netlist.read_netlist(arguments.netlist)
     if arguments.top not in modules:
@@ -40,7 +43,15 @@ def main():
         return 1
     top = modules[arguments.top]
     directions = netlist.read_lef_directions([CELL_LEF])
-    slice_directions = netlist.read_rtl_directions(arguments.slice_rtl, arguments.slice)
+    if arguments.slice_lef:
+        slice_directions = netlist.read_lef_directions([arguments.slice_lef]).get(arguments.slice)
+        if not slice_directions:
+            print(f"CLAMPS FAIL: no macro {arguments.slice} in {arguments.slice_lef}")
+            return 1
+    else:
+        slice_directions = netlist.read_rtl_directions(arguments.slice_rtl, arguments.slice)
+        if arguments.expect is None:
+            arguments.expect = 452
 
     # Drivers and loads of every net
     drivers = collections.defaultdict(list)
@@ -119,6 +130,12 @@ def main():
                 failures.append(f"clamp {instance.name} on {slice_name}/{pin}: enable is inverted")
             enables[source[0]] += 1
             clamps += 1
+
+    # Every output of the abstract on every slice instance must meet its own clamp
+    if arguments.slice_lef:
+        outputs = sum(1 for direction in slice_directions.values() if direction == "output")
+        arguments.expect = outputs * len(slices)
+        print(f"expected from {arguments.slice_lef}: {outputs} outputs x {len(slices)} slices = {arguments.expect} clamps")
 
     if len(enables) > 1:
         failures.append("clamp enables come from several registers: " + ", ".join(f"{name} ({count})" for name, count in enables.items()))
