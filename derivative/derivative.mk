@@ -29,3 +29,24 @@ $(DERIVATIVE_RTL_FILES): $(DERIVATIVE_SOURCE)/applied ;
 derivative: derivative_source
 	$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice finish views
 	$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend finish views
+
+# Checks of every landing for the derivative: its RTL and benches with
+# coverage and mutants, the slice through global placement with its early
+# check, floorplan and scan targets and equivalence, and the top's synthesis
+# with its clamps, whose list comes from the slice's abstract.
+DERIVATIVE_SLICE_LEF := $(DERIVATIVE_SLICE_DIR)/radiometer_slice.lef
+.PHONY: ci_512
+ci_512:
+	@$(CI_START); \
+	check "release 2.0 sources" "$(MAKE) --no-print-directory derivative_source"; \
+	check "release 2.0 slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_512.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 2.0 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_512.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 2.0 slice through global placement" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice place"; \
+	check "release 2.0 slice placed netlist against the RTL" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice equivalence"; \
+	check "release 2.0 slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_512.toml --early $(DERIVATIVE_SLICE_DIR)/3_place.def"; \
+	check "release 2.0 slice floorplan and scan targets" "FLOW_GRADE_SETTINGS=derivative/flow/radiometer_slice.tcl python3 scripts/check_floorplan.py radiometer_slice --def $(DERIVATIVE_SLICE_DIR)/3_place.def --limits signoff/radiometer_slice_512.limits.toml"; \
+	check "release 2.0 slice's spare list" "python3 scripts/spare_list.py $(DERIVATIVE_SLICE_DIR)/3_place.def --csv $(DERIVATIVE_SLICE_DIR)/spares_placed.csv --min-clusters $(radiometer_slice_SPARE_CLUSTERS)"; \
+	check "release 2.0 top synthesis" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend synth"; \
+	check "clamps in release 2.0's synthesized top" "python3 scripts/check_clamps.py $(DERIVATIVE_TOP_DIR)/synth.v --slice-lef $(DERIVATIVE_SLICE_LEF)"; \
+	check "release 2.0 top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_512.toml --early $(DERIVATIVE_TOP_DIR)/synth.v"; \
+	$(CI_END)
