@@ -7,7 +7,9 @@ function behind them is in the specification (*Radiometer back end
 specification*). The 125 MHz grade of release 1.2 has the same ports, pin
 order and registers, and *The 125 MHz grade* below lists what differs there.
 Release 1.3, a revision of that grade, keeps them as well, and *Release 1.3*
-at the end gives its changes.
+gives its changes. Release 2.0, the 512-channel derivative, widens every
+channel field, and *Release 2.0* at the end gives its ports, registers and
+stream words. The tables before it are written for 256 channels.
 
 Top ports
 ---------
@@ -165,7 +167,7 @@ has no effect. Every register resets with ``smp_rst_n``.
      - ``ID``
      - R
      - ``0x5244_4231`` in releases 1.0, 1.1 and 1.2, ``0x5244_4232`` in
-       release 1.3
+       release 1.3, ``0x5244_3531`` in release 2.0
    * - 0x01
      - ``COMMAND``
      - W
@@ -702,3 +704,211 @@ holds there as at the 125 MHz grade.
    * - ``test_mode`` falls while ``smp_rst_n`` is high
      - Not allowed. After a trip the clamps can open at the next edge on a
        slice whose rail has gone.
+
+Release 2.0
+-----------
+
+Release 2.0 (specification, *Release 2.0*) serves a channelizer with 512
+channels a sweep. It has the ports, registers and protocols of release 1.3,
+at the 115 MHz line's figures: ``smp_clk`` at 115 MHz, a ``POWER_TIMEOUT``
+unit of 256 cycles (2.226 us), and 256 consecutive cycles with the
+synchronized ``power_good`` low to end the wait in ``RELEASE``. Every
+channel field is one bit wider, and the blocks of the stream are twice as
+long.
+
+Ports
+~~~~~
+
+Of the top ports only the channel of each sample group changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``sample{k}_channel``
+     - in
+     - 9
+     - smp_clk
+     - channel of the beat, 0 to 511
+
+The top then has 401 signal ports, 236 of them on the south edge for the
+samples (397 and 232 in releases 1.x). Along the south edge each group runs
+``sample{k}_data[0]`` to ``sample{k}_data[47]``, ``sample{k}_channel[0]`` to
+``sample{k}_channel[8]``, ``sample{k}_sweep`` and ``sample{k}_valid``, west to
+east, with the rules of *Pin order*. The physical plan places them
+(*Radiometer back end physical plan*).
+
+A slice has these ports at release 2.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Function
+   * - ``sample_data``, ``sample_channel``, ``sample_sweep``,
+       ``sample_valid``
+     - south
+     - in
+     - 48, 9, 1, 1
+     - beat, channel 0 to 511, first beat of a sweep, beat present
+   * - ``smp_clk``
+     - north
+     - in
+     - 1
+     - sample clock
+   * - ``slice_reset``, ``accumulate_enable``
+     - north
+     - in
+     - 1, 1
+     - as in *Slice ports*
+   * - ``integration_sweeps``, ``integration_phase``
+     - north
+     - in
+     - 16, 16
+     - integration length and phase in pairs of 1,024 beats
+   * - ``phase_state``, ``phase_blank``
+     - north
+     - in
+     - 1, 1
+     - latched at pair starts
+   * - ``coef_write``, ``coef_channel``, ``coef_data``
+     - north
+     - in
+     - 1, 9, 32
+     - coefficient RAM write
+   * - ``bist_start``, ``scan_en``, ``test_mode``, ``scan_in``
+     - north
+     - in
+     - 1, 1, 1, 4
+     - BIST start and scan
+   * - ``dump_valid``, ``dump_part``, ``dump_channel``, ``dump_data``
+     - north
+     - out
+     - 1, 1, 9, 96
+     - dump bus, ``dump_data`` laid out as in the specification
+   * - ``pair_start``, ``bist_done``, ``bist_fail``, ``scan_out``
+     - north
+     - out
+     - 1, 1, 1, 4
+     - pair start, BIST status and scan
+
+That is 114 outputs a slice, 456 in all, every one behind a clamp at the
+top. A slice has 259 signal pins: 59 on the south edge, and 86 inputs and 114
+outputs on the north edge.
+
+Registers
+~~~~~~~~~
+
+The register map is that of release 1.3 with these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields at release 2.0
+   * - 0x00
+     - ``ID``
+     - R
+     - ``0x5244_3531``
+   * - 0x0F
+     - ``POWER_TIMEOUT``
+     - RW
+     - [15:0] time-out of ``REQUEST`` in units of 256 ``smp_clk`` cycles
+       (2.226 us), 0 disables; reset 0
+   * - 0x10
+     - ``TABLE_ADDRESS``
+     - RW
+     - [10:0] master table word ``{slice[1:0], channel[8:0]}``; reset 0,
+       bits 31 to 11 read 0
+
+For example, the gain of slice 2, channel 300 is at ``TABLE_ADDRESS``
+0x52C, and it sits in table 1 at word 300. ``INTEGRATION``, ``PHASE0`` to
+``PHASE3`` and ``SWITCHING`` keep their fields and resets and count pairs
+of 1,024 beats. Software that reads ``ID`` as ``0x5244_3531`` knows that
+the block has 512 channels and that a ``POWER_TIMEOUT`` unit is 2.226 us.
+
+Stream
+~~~~~~
+
+Each collected dump becomes one packet of 2,052 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Position
+     - Content
+   * - 1
+     - 0
+     - header ``{8'hA5, 6'b0, slice[1:0], sequence[15:0]}``, ``axis_tuser``
+       high
+   * - 512
+     - 1 to 512
+     - cross real, channels 0 to 511
+   * - 512
+     - 513 to 1,024
+     - difference
+   * - 512
+     - 1,025 to 1,536
+     - cross imaginary
+   * - 512
+     - 1,537 to 2,048
+     - total power
+   * - 1
+     - 2,049
+     - statistics [31:0]
+   * - 1
+     - 2,050
+     - statistics [63:32]
+   * - 1
+     - 2,051
+     - status: bit 0 aborted, other bits 0; ``axis_tlast`` high
+
+Word ``n`` of a block is channel ``n``, so the difference of channel 511 is
+word 1,024. The header, statistics and status words keep their layout. The
+count of accumulated beats in statistics [63:44] saturates at 1,048,575,
+which an integration of 1,024 pairs or more reaches. The two cross blocks
+leave at most one word every two cycles, 1,024 cycles each with
+``axis_tready`` high.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Every row of *Requests that meet* holds at release 2.0, with 256 as the
+count of low cycles in ``RELEASE``. So do the rows that *Release 1.3* adds
+for test mode, with the clamps closed within one 8.695 ns cycle of the pin.
+These rows change their figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome at release 2.0
+   * - Register access to the master table
+     - Waits at most 2,100 ``smp_clk`` cycles for a table cycle, or until
+       the end of a top BIST run, or longer while an adaptation pass overlaps
+       a reload.
+   * - Reload in flight at a regulator fault
+     - The reload stops at the fault's edge, as in release 1.1. The next
+       power-up reloads all 2,048 words from the start.
+   * - Beats during the clearing after ``slice_reset`` or a slice BIST run
+     - Not accumulated. The clearing ends at most 1,032 cycles after the
+       release.
+   * - Part 1 of a collection
+     - Complete after 512 part 1 beats. A collection with no dump beat from
+       its slice for 1,024 cycles is aborted as before, and the silence
+       time does not change.
+   * - Two-port macro, port A read and port B write of one address in one
+       cycle
+     - The read is not issued and the write data is forwarded, at every
+       address up to 511 of the 512-word RAMs and 1,023 of the cross RAM.

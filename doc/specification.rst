@@ -39,6 +39,9 @@ Clocks and sizes
 Release 1.2 adds a 125 MHz grade of the block. It differs from the 115 MHz
 grade only as *The 125 MHz grade* at the end of this document says. Release
 1.3 is a revision of the 125 MHz grade, described in *Release 1.3* after it.
+Release 2.0 is a derivative for a channelizer with 512 channels a sweep, at
+115 MHz, described in *Release 2.0* at the end. Everything before that
+section is written for 256 channels.
 
 Number formats
 --------------
@@ -754,3 +757,209 @@ Leaving test mode
 With ``test_mode`` low, release 1.3 behaves as release 1.2 at every port and
 register, cycle for cycle. The only difference is the value that ``ID``
 returns.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block's derivative for the instrument's next model, whose
+channelizer delivers 512 channels a sweep over the same band. It keeps the
+four slices, the pipeline, the clocks, the modes and the supplies, and it
+runs at 115 MHz. Its function is that of release 1.3 at the 115 MHz line's
+counts: release 1.1's fault response, with the wait of 256 cycles in
+``RELEASE`` and a ``POWER_TIMEOUT`` unit of 256 cycles (2.226 us), and release
+1.3's clamp clear from ``power_good`` in test mode, with the rule that test
+mode is left only with ``smp_rst_n`` low (*Release 1.3*, *Clamps in test
+mode* and *Leaving test mode*). Every per-channel memory is twice as deep,
+and every count that follows the channel count grows with it. The sections above
+hold for release 2.0 with the figures of this section in place of theirs.
+The interface document gives the ports, registers and stream words
+(*Radiometer back end interface*, *Release 2.0*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (115 MHz)
+     - Release 2.0
+   * - Channels a sweep, and beats a sweep
+     - 256
+     - 512
+   * - Beats a pair
+     - 512
+     - 1,024
+   * - Channel index
+     - 8 bits
+     - 9 bits
+   * - ``smp_clk``, ``reg_clk``
+     - 8.695 ns, 40 ns
+     - 8.695 ns, 40 ns
+   * - ``SAMPLES_PER_BEAT``
+     - 2 (1 or 2 accepted)
+     - 2 (1 or 2 accepted)
+   * - Gains in the master table
+     - 1,024
+     - 2,048
+   * - Packet
+     - 1,028 words
+     - 2,052 words
+   * - Clearing after ``slice_reset`` or a slice BIST run
+     - 512 cycles, done at most 520 cycles after the release
+     - 1,024 cycles, done at most 1,032 cycles after the release
+   * - Dump slot at full ``axis_tready``
+     - 1,796 cycles
+     - 3,588 cycles
+   * - Slice BIST run
+     - 12,842 cycles
+     - 25,642 cycles
+   * - Top BIST run (``STATUS[10]`` high)
+     - 15,378 cycles
+     - 30,738 cycles
+   * - Longest wait of a register access for a table cycle
+     - 1,100 cycles
+     - 2,100 cycles
+   * - Wait in ``RELEASE`` after a fault or a time-out
+     - 256 cycles
+     - 256 cycles
+
+The arithmetic, the number formats, the sums and their saturation, the pair
+and integration rules in pairs, the phase-switch sequence, the adaptation
+rule, the power states and their codes, and the register port's handshake
+are as above.
+
+Memories
+  Each slice and the top keep four macros each, 20 in all, in the roles of
+  releases 1.x.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Memory
+       - Macro
+       - Address
+     * - Coefficient, difference and total power RAMs of a slice
+       - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, two-port
+       - channel, 9 bits
+     * - Cross product RAM of a slice
+       - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, two-port
+       - ``{sweep parity, channel}``, 10 bits
+     * - Readout buffers 0 and 1
+       - ``RM_IHPSG13_1P_512x64_c2_bm_bist``, single-port, two
+       - row = channel, 9 bits
+     * - Master table 0 (slices 0 and 1) and 1 (slices 2 and 3)
+       - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``, single-port, two
+       - ``{slice[0], channel}``, 10 bits
+
+  The rules for the two-port macros (a port A read that meets a port B
+  write of its address is not issued, and the write data is forwarded) and
+  the single-port schedules of the buffers and the table are unchanged.
+
+Clearing
+  After ``slice_reset`` is released, and after every slice BIST run, the
+  slice writes zero through port B to one address a cycle for 1,024 cycles,
+  which covers the cross RAM's 1,024 words. The three 512-word RAMs take the
+  lower nine bits of the same address, so each of their words is written
+  twice. The slice accepts no beat for accumulation until the clearing is
+  done, at most 1,032 cycles after the release (1,024 cycles and the
+  margin of 8 cycles that releases 1.x also allow). The reload that runs alongside
+  takes longer, so the clearing is always done before ``accumulate_enable``
+  rises.
+
+Sweeps, pairs and the front end
+  A sweep carries each of the 512 channels once and a pair has 1,024 beats,
+  so the pair blanked at a phase switch is 1,024 beats long and the front
+  end's latency plus its settling time must be under 1,024 beats. Every
+  channel order is processed correctly, including one channel on
+  consecutive beats.
+
+Statistics
+  The layout of the statistics word is unchanged, because it fills the
+  upper 64 bits of a part 1 dump beat and the two statistics words of the
+  packet. A 20-bit count of blanked or accumulated beats saturates at
+  1,048,575 beats. With 1,024 beats a pair, an integration of 1,024 pairs or
+  more saturates the count of accumulated beats (2,048 pairs in releases
+  1.x). The clip counts saturate at 4,095 as before.
+
+Readout buffer and dump slot
+  A collection writes 512 rows of each buffer, and part 1 is complete after
+  512 part 1 beats. With ``axis_tready`` high, a slot takes 512 cycles of
+  part 0, then 1 + 1,024 + 512 + 1,024 + 512 + 3 stream cycles (header, cross
+  real at one word in two cycles, difference, cross imaginary at the same
+  pace, total power and the trailer), 3,588 cycles in all. The cross
+  imaginary block could start 512 cycles after the header, when part 1 is
+  complete, but the stream reaches it only after 1,537 cycles, so the stream
+  sets the slot. With the 200 cycles by which the four streams may be
+  offset, a slot needs 3,788 beats, more than 3 pairs (3,072 beats) and less
+  than 4 pairs (4,096). Phases programmed at least 4 pairs apart therefore
+  keep one dump in the buffer at a time, and an integration of 16 pairs or
+  more in multiples of 4 gives four equal quarters. In sweeps this is the
+  rule of releases 1.x, phases at least 8 sweeps apart and integrations of at
+  least 32 sweeps in multiples of 8, now of 512-beat sweeps. The reset
+  values of ``INTEGRATION`` (16) and ``PHASE0`` to ``PHASE3`` (0, 4, 8 and
+  12) keep it.
+
+Silence abort and drain
+  The collector still aborts a collection whose slice sends no dump beat for
+  1,024 cycles, and ``DRAIN`` and ``BIST_DRAIN`` still wait for 1,024 cycles
+  without a dump beat. Neither time follows the channel count. Dump beats
+  follow the sample beats one for one, and part 1 follows part 0 without a
+  gap, so no pause inside a dump grows with the sweep. A slice sees
+  ``accumulate_enable`` fall within a few cycles, so the last dump beats
+  that a drain can meet belong to a dump pair that has already begun, and
+  that pair's beats are continuous. The front end's rule on gaps in
+  ``sample{k}_valid`` during a dump pair stays at 1,024 cycles.
+
+  Note that ``DRAIN`` ends in its first cycle when it finds 1,024 quiet
+  cycles already counted. A dump pair whose pair start came up to about 13
+  cycles before ``DRAIN`` was entered has then sent no beat to the collector
+  yet, so the clamps close before its first beat arrives, and that dump is
+  neither collected nor counted. Releases 1.x behave the same way,
+  and the window does not follow the channel count.
+
+Adaptation and the master table
+  Each packet of slice ``k`` updates that slice's 512 gains. Each cross
+  block takes 1,024 cycles at one word in two cycles, and the engine's reads
+  and writes fill every table cycle for that time. The
+  table holds 2,048 gains at ``{slice[0], channel}``, slices 0 and 1 in
+  table 0. The reload after power-up and after a slice BIST run copies all
+  2,048 words, slice 0 channel 0 first, one a cycle when no adaptation
+  update holds the table, and a regulator fault stops it as in release 1.1.
+  The next power-up reloads all 2,048 words from the start. A register
+  access to the table waits for a free table cycle at most 2,100 cycles (the
+  reload's 2,048 table cycles, then the grant and the access pipeline), or
+  until the end of a top BIST run, or longer in the rare case that an
+  adaptation pass overlaps a reload.
+
+Memory BIST
+  The controllers address 1,024 words. A slice run takes exactly 25,642
+  cycles, ten accesses a word over 2,560 words (three macros of 512 and one
+  of 1,024) and the 42 cycles around the macros' ``BIST_EN`` changes and at
+  the start and end that releases 1.x also spend. With ``bist_start`` high
+  in cycle 0, ``bist_done`` is high again from cycle 25,642. In the top,
+  ``STATUS[10]`` stays high for exactly 30,738 cycles: ten accesses a word
+  over 3,072 words (two macros of 1,024 and two of 512), three cycles a macro
+  around its ``BIST_EN`` changes, and six guard cycles.
+
+Resets
+  The resets keep their minimum lengths: 320 ns for ``smp_rst_n`` and
+  ``reg_rst_n``, and 64 cycles for ``slice_reset``, because the synchronizers,
+  the handshakes and the slice's pipeline of 12 cycles that they clear do not
+  grow with the channel count. Each reset alone has the effect given in
+  *Resets*. ``slice_reset`` starts the clearing of 1,024 cycles, and
+  ``smp_rst_n`` keeps the 2,048 gains of the master table.
+
+Power and test
+  The power sequence, the fault response and the time-out are those of
+  release 1.1 at 115 MHz. ``RELOAD`` copies 2,048 words, so a power-up takes
+  the regulator's time, 64 cycles of reset and about 2,050 cycles of reload.
+  From the fall of ``power_good`` at the pin to closed clamps takes at most
+  three ``smp_clk`` edges, 26.1 ns plus the clamp net, under 34.8 ns. In test
+  mode a low ``power_good`` clears the clamp register through its reset pin
+  (``test_mode ? power_good : smp_rst_n``), and the clamps close after the
+  multiplexer, the register's reset-to-output delay and the clamp net, which
+  is timed within one 8.695 ns cycle. Test mode is left only with
+  ``smp_rst_n`` low. The scan structure keeps 21 chains.
+
+Apart from the channel count, the figures that follow from it and the value
+of ``ID``, release 2.0 behaves at every port and register as release 1.1
+with ``test_mode`` low, cycle for cycle, and as release 1.3 while
+``test_mode`` is high or falls.

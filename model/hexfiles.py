@@ -16,13 +16,13 @@ def write_hex(path, values, digits):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def sample_line(valid, sweep, channel, data):
-    return (valid << 57) | (sweep << 56) | (channel << 48) | data
+def sample_line(valid, sweep, channel, data, channel_bits=8):
+    return (valid << (49 + channel_bits)) | (sweep << (48 + channel_bits)) | (channel << 48) | data
 
 
-def control_line(enable, state, blank, coef_write, coef_channel, coef_data):
-    return ((enable << 43) | (state << 42) | (blank << 41) | (coef_write << 40)
-            | (coef_channel << 32) | coef_data)
+def control_line(enable, state, blank, coef_write, coef_channel, coef_data, channel_bits=8):
+    return ((enable << (35 + channel_bits)) | (state << (34 + channel_bits)) | (blank << (33 + channel_bits))
+            | (coef_write << (32 + channel_bits)) | (coef_channel << 32) | coef_data)
 
 
 def stream_line(exact, tuser, tlast, word):

@@ -22,10 +22,16 @@ COUNT_MAX = 65535
 # ID by release
 DESIGN_ID = 0x5244_4231
 DESIGN_ID_13 = 0x5244_4232
+DESIGN_ID_20 = 0x5244_3531
 
 # Release 1.3, the revision of the 125 MHz grade: its wait in RELEASE, its ID,
 # and the clamp register cleared by a low power_good while test_mode is high
 RELEASE_1_3 = {"release_low_cycles": RELEASE_LOW_CYCLES_125, "design_id": DESIGN_ID_13,
+               "test_mode_clear": True}
+
+# Release 2.0, the 512-channel derivative at 115 MHz: the 256-cycle wait,
+# its own ID and release 1.3's clamp clear in test mode
+RELEASE_2_0 = {"release_low_cycles": RELEASE_LOW_CYCLES, "design_id": DESIGN_ID_20,
                "test_mode_clear": True}
 
 REG_ID = 0x00

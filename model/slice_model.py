@@ -100,8 +100,8 @@ class DumpBeat:
         self.data = data
         self.exact = exact
 
-    def word(self):
-        return (self.part << 104) | (self.channel << 96) | self.data
+    def word(self, channel_bits=8):
+        return (self.part << (96 + channel_bits)) | (self.channel << 96) | self.data
 
 
 class Slice:
@@ -113,19 +113,20 @@ class Slice:
     reached them.
     """
 
-    def __init__(self, integration_sweeps, integration_phase, lanes=SAMPLES_PER_BEAT):
+    def __init__(self, integration_sweeps, integration_phase, lanes=SAMPLES_PER_BEAT, channels=CHANNELS):
         self.length = max(1, integration_sweeps)
         self.phase = integration_phase
         self.lanes = lanes
-        self.coefficients = [0] * CHANNELS
+        self.channels = channels
+        self.coefficients = [0] * channels
         self.gain_lookup = None
 
-        self.difference = [0] * CHANNELS
-        self.total = [0] * CHANNELS
-        self.cross = [0] * (2 * CHANNELS)
-        self.difference_known = [True] * CHANNELS
-        self.total_known = [True] * CHANNELS
-        self.cross_known = [True] * (2 * CHANNELS)
+        self.difference = [0] * channels
+        self.total = [0] * channels
+        self.cross = [0] * (2 * channels)
+        self.difference_known = [True] * channels
+        self.total_known = [True] * channels
+        self.cross_known = [True] * (2 * channels)
 
         self.started = False
         self.sweep = -1
@@ -212,7 +213,7 @@ class Slice:
 
         # every beat of a dump or silent dump pair restarts its sums, repeats included
         restart = self.mode in ("dump", "silent")
-        cross_address = odd * CHANNELS + channel
+        cross_address = odd * self.channels + channel
         dump = None
 
         if not odd:
@@ -264,11 +265,12 @@ def run_slice_case(integration_sweeps, integration_phase, coefficients, samples,
                    lanes=SAMPLES_PER_BEAT):
     """Run a slice bench case.
 
+    coefficients: one word a channel, so their number sets the channel count.
     samples: (valid, sweep, channel, data) per line.
     controls: (enable, state, blank, coef_write, coef_channel, coef_data) per line.
     Returns (dump beats, pair_start count).
     """
-    model = Slice(integration_sweeps, integration_phase, lanes)
+    model = Slice(integration_sweeps, integration_phase, lanes, len(coefficients))
     for channel, word in enumerate(coefficients):
         model.write_coefficient(channel, word)
     dumps = []

@@ -6,13 +6,17 @@ import sys
 import unittest
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from hexfiles import control_line, sample_line
 from slice_model import (SIGNED_MAX, UNSIGNED_MAX, Slice, beat_products, gain_word, pack_lane,
                          round_sum, run_slice_case)
-from top_model import Configuration, FAULT_MARGIN, adapt_slice, run_top_case, sequencer
+from top_model import Configuration, FAULT_MARGIN, adapt, adapt_slice, run_top_case, sequencer
 import generate
 import power_model as power
+import sizes
 
 UNITY = 0x4000_0000
 
@@ -418,10 +422,10 @@ class Release13(unittest.TestCase):
         self.assertEqual({entry[1:3] for entry in bench.trace[start:]}, {(0, 0)})
 
 
-def ascending_sweeps(count):
+def ascending_sweeps(count, channels=256):
     lines = []
     for _ in range(count):
-        lines.extend((1, 1 if channel == 0 else 0, channel, SMALL_BEAT) for channel in range(256))
+        lines.extend((1, 1 if channel == 0 else 0, channel, SMALL_BEAT) for channel in range(channels))
     return lines + [(0, 0, 0, 0)] * 64
 
 
@@ -455,6 +459,186 @@ class FaultCollection(unittest.TestCase):
         self.assertEqual([word[0] for word in imaginary],
                          [channel < 100 - FAULT_MARGIN for channel in range(256)])
         self.assertTrue(all(word[0] for word in stream[:1 + 512] + stream[1 + 768:]))
+
+
+# h1 = -5 + 7j, h2 = 2 - 3j in lane 0
+OTHER_BEAT = pack_lane(-5, 7, 2, -3)
+
+
+def sweep_lines(channels, beats):
+    """One sweep: a line for each channel, the sweep marker on the first."""
+    return [(1, int(n == 0), channel, beat) for n, (channel, beat) in enumerate(zip(channels, beats))]
+
+
+def run_lines(model, lines):
+    dumps = []
+    for line, sample in enumerate(lines):
+        _, dump = model.step(line, *sample)
+        if dump is not None:
+            dumps.append(dump)
+    return dumps
+
+
+class Channels512(unittest.TestCase):
+    def test_channels_0_and_511(self):
+        # one-pair integrations: pair 0 is silent, pair 1 dumps it. Channels
+        # 255 and 256 sit beside 511 and 0 and must not alias them.
+        model = Slice(1, 0, channels=512)
+        for channel in range(512):
+            model.write_coefficient(channel, UNITY)
+        order = [0, 255, 256, 511]
+        beats = [SMALL_BEAT, 0, 0, OTHER_BEAT]
+        dumps = run_lines(model, sweep_lines(order, beats) * 4)
+        self.assertEqual([(d.part, d.channel) for d in dumps],
+                         [(part, channel) for part in (0, 1) for channel in order])
+
+        d, t, xr, xi = SMALL_PRODUCTS
+        od, ot, oxr, oxi = beat_products(OTHER_BEAT, UNITY)[:4]
+        self.assertEqual(fields(dumps[0]), [2 * d, 2 * t, xr])
+        self.assertEqual(fields(dumps[1]), [0, 0, 0])
+        self.assertEqual(fields(dumps[3]), [2 * od, 2 * ot, oxr])
+        self.assertEqual(fields(dumps[7]), [oxi, 0, 8 << 12])
+
+        # cross imaginary of channel 511 lives at {1, 511}, the last word of the 1024x32 RAM
+        self.assertEqual(len(model.cross), 1024)
+        self.assertEqual(signed32(model.cross[1023] & 0xFFFFFFFF), oxi)
+
+        # dump line {2'b0, part, channel[8:0], data[95:0]}
+        self.assertEqual(dumps[7].word(9) >> 96, (1 << 9) | 511)
+
+    def test_one_channel_on_consecutive_beats(self):
+        # pair 0 silent, pair 1 carries channel 400 on three and then two
+        # consecutive beats, pair 2 dumps both pairs
+        model = Slice(2, 0, channels=512)
+        model.write_coefficient(400, UNITY)
+        lines = sweep_lines([400], [SMALL_BEAT]) * 2
+        lines += sweep_lines([400] * 3, [SMALL_BEAT] * 3) + sweep_lines([400] * 2, [SMALL_BEAT] * 2)
+        lines += sweep_lines([400], [SMALL_BEAT]) * 2
+        dumps = run_lines(model, lines)
+        d, t, xr, xi = SMALL_PRODUCTS
+        self.assertEqual([(dump.part, dump.channel) for dump in dumps], [(0, 400), (1, 400)])
+        self.assertEqual(fields(dumps[0]), [7 * d, 7 * t, 4 * xr])
+        self.assertEqual(fields(dumps[1]), [3 * xi, 0, 7 << 12])
+
+    def test_random_channel_order(self):
+        # two-pair integrations over full sweeps in a new random order each
+        # sweep; the dump is checked against sums taken directly from the beats
+        rng = np.random.default_rng(512)
+        gains = [gain_word(int(re), int(im)) for re, im in rng.integers(-32768, 32768, size=(512, 2))]
+        model = Slice(2, 0, channels=512)
+        for channel, word in enumerate(gains):
+            model.write_coefficient(channel, word)
+
+        expected = {channel: [0, 0, 0, 0] for channel in range(512)}
+        lines = []
+        dump_orders = []
+        for sweep in range(6):
+            order = [int(c) for c in rng.permutation(512)]
+            beats = [int(b) for b in rng.integers(0, 1 << 48, 512)]
+            lines += sweep_lines(order, beats)
+            if sweep < 4:
+                for channel, beat in zip(order, beats):
+                    difference, total, cross_re, cross_im = beat_products(beat, gains[channel])[:4]
+                    sums = expected[channel]
+                    sums[0] += difference
+                    sums[1] += total
+                    sums[2 + sweep % 2] += cross_im if sweep % 2 else cross_re
+            else:
+                dump_orders.append(order)
+
+        dumps = run_lines(model, lines)
+        self.assertEqual([d.channel for d in dumps], dump_orders[0] + dump_orders[1])
+        for dump in dumps[:512]:
+            sums = expected[dump.channel]
+            self.assertEqual(fields(dump), [sums[0], sums[1], sums[2]], dump.channel)
+        for dump in dumps[512:]:
+            self.assertEqual(fields(dump)[0], expected[dump.channel][3], dump.channel)
+            self.assertEqual(fields(dump)[2], 2048 << 12)
+
+    def test_id_wait_and_test_mode_clear(self):
+        bench = power.Bench(**power.RELEASE_2_0)
+        self.assertEqual(bench.read(power.REG_ID), 0x5244_3531)
+        bench.reset()
+        self.assertEqual(bench.read(power.REG_ID), 0x5244_3531)
+
+        # the 115 MHz line's wait: the request falls five cycles after the
+        # pin, and RELEASE then counts 256 cycles with power_good low
+        bench.power_up()
+        bench.pin = 0
+        pin = bench.cycle
+        self.assertEqual(bench.run_until(lambda m: not m.power_request), pin + 5)
+        self.assertEqual(bench.run_until(lambda m: m.state == power.OFF), pin + 5 + 256)
+
+        # release 1.3's clamp clear from power_good in test mode
+        bench = test_mode_bench(**power.RELEASE_2_0)
+        bench.pin = 0
+        bench.model.drive(bench.pin, bench.test_mode)
+        self.assertEqual((bench.model.clamp_open, bench.model.power_request), (0, 1))
+
+    def test_packet_length_and_block_order(self):
+        lines = ascending_sweeps(6, 512)
+        idle = [(0, 0, 0, 0)] * len(lines)
+        configuration = Configuration(1, (0, 0, 0, 0), channels=512)
+        stream, counters, _, _ = run_top_case(configuration, [UNITY] * 2048, [[lines, idle, idle, idle]])
+
+        # the second dump starts 1,024 lines after the first, inside its 3,585-cycle busy time
+        self.assertEqual(counters, (1, 1, 0))
+        self.assertEqual(len(stream), 2052)
+        self.assertEqual(stream[0], (True, 1, 0, 0xA500_0000))
+        self.assertEqual(stream[-1], (True, 0, 1, 0))
+        self.assertEqual([word[2] for word in stream].count(1), 1)
+
+        d, t, xr, xi = SMALL_PRODUCTS
+        blocks = [stream[1 + 512 * n:1 + 512 * (n + 1)] for n in range(4)]
+        for block, value in zip(blocks, (xr, 2 * d, xi, 2 * t)):
+            self.assertEqual({word[3] for word in block}, {value & 0xFFFFFFFF})
+        self.assertEqual(stream[2050][3] >> 12, 1024)
+
+    def test_adaptation_of_a_512_channel_packet(self):
+        rng = np.random.default_rng(2052)
+        table = [int(word) for word in rng.integers(0, 1 << 32, 2048)]
+        blocks = [[int(word) for word in rng.integers(-4000, 4000, 512) & 0xFFFFFFFF] for _ in range(4)]
+        header = 0xA500_0000 | (2 << 16) | 7
+        packet = [header] + blocks[0] + blocks[1] + blocks[2] + blocks[3] + [0, 0, 0]
+        result = adapt(table, packet, 3)
+        self.assertEqual(result[:1024], table[:1024])
+        self.assertEqual(result[1536:], table[1536:])
+        self.assertEqual(result[1024:1536], adapt_slice(table[1024:1536], *blocks[:3], 3))
+
+    def test_table_address(self):
+        # {slice[1:0], channel[8:0]}; the macro is slice[1], the word {slice[0], channel}
+        self.assertEqual(sizes.table_address(0, 511, 512), 0x1FF)
+        self.assertEqual(sizes.table_address(1, 0, 512), 0x200)
+        self.assertEqual(sizes.table_address(3, 511, 512), 0x7FF)
+        self.assertEqual(sizes.table_macro(0x7FF, 512), (1, 0x3FF))
+        self.assertEqual(sizes.table_macro(0x3FF, 512), (0, 0x3FF))
+        self.assertEqual(sizes.table_macro(0x400, 512), (1, 0))
+        self.assertEqual(sizes.table_address(3, 255), 0x3FF)
+        self.assertEqual(sizes.table_macro(0x3FF), (1, 0x1FF))
+        # the model's table index is the same number
+        for slice_index, channel in ((0, 0), (1, 300), (2, 17), (3, 511)):
+            self.assertEqual(sizes.table_address(slice_index, channel, 512), slice_index * 512 + channel)
+
+    def test_derived_figures(self):
+        # releases 1.x, then release 2.0
+        self.assertEqual([sizes.packet_words(c) for c in (256, 512)], [1028, 2052])
+        self.assertEqual([sizes.slot_cycles(c) for c in (256, 512)], [1796, 3588])
+        self.assertEqual([sizes.phase_spacing_pairs(c) for c in (256, 512)], [4, 4])
+        self.assertEqual([sizes.clearing_end(c) for c in (256, 512)], [520, 1032])
+        self.assertEqual([sizes.slice_bist_cycles(c) for c in (256, 512)], [12842, 25642])
+        self.assertEqual([sizes.top_bist_cycles(c) for c in (256, 512)], [15378, 30738])
+        self.assertEqual([sizes.saturating_pairs(c) for c in (256, 512)], [2048, 1024])
+        self.assertLessEqual(sizes.slot_cycles(512) + sizes.STREAM_OFFSET, 4 * 1024)
+        self.assertGreater(sizes.slot_cycles(512) + sizes.STREAM_OFFSET, 3 * 1024)
+
+    def test_case_lines(self):
+        # samples {1'b0, valid, sweep, channel[8:0], data[47:0]} in 15 hex digits
+        line = sample_line(1, 1, 511, (1 << 48) - 1, channel_bits=9)
+        self.assertEqual(line, (1 << 59) - 1)
+        self.assertEqual(sample_line(1, 1, 255, 5), (1 << 57) | (1 << 56) | (255 << 48) | 5)
+        # controls {enable, state, blank, coef_write, coef_channel[8:0], coef_data} in 45 bits
+        self.assertEqual(control_line(1, 1, 1, 1, 511, 0xFFFF_FFFF, channel_bits=9), (1 << 45) - 1)
+        self.assertEqual(control_line(1, 1, 1, 1, 255, 0xFFFF_FFFF), (1 << 44) - 1)
 
 
 if __name__ == "__main__":

@@ -5,9 +5,8 @@ from slice_model import CHANNELS, MASK32, Slice, gain_parts, gain_word, signed
 SLICES = 4
 HEADER_SYNC = 0xA5
 
-# Timing assumptions of the collection, in cycles at the sample pins
-BUSY_AFTER_PART_1 = 1 + 512 + 256
-BUSY_AFTER_LAST_PART_1 = 512 + 256
+# Timing assumptions of the collection, in cycles at the sample pins. The
+# stream's cross blocks take two cycles a word, the other blocks one.
 COLLECT_MARGIN = 200
 DROP_MARGIN = 20
 SETTLE_MARGIN = 512
@@ -38,7 +37,7 @@ def sequencer(pair, switching):
 
 
 def adapt_slice(words, cross_re, difference, cross_im, mu, imaginary=True):
-    """Update 256 gain words from one packet's blocks.
+    """Update one slice's gain words from one packet's blocks.
 
     The real part follows the cross real word, the imaginary part the cross
     imaginary word, signed by the difference word.
@@ -60,21 +59,26 @@ def adapt_slice(words, cross_re, difference, cross_im, mu, imaginary=True):
 def adapt(table, packet, mu):
     """new_table = adapt(old_table, packet, mu) for one received packet.
 
-    table: 1024 master words at {slice, channel}. packet: its 1028 words. An
-    aborted packet updates the real parts only.
+    table: the master words at {slice, channel}. packet: its words, four
+    blocks of one word a channel between the header and the three trailer
+    words, so that its length gives the channel count. An aborted packet
+    updates the real parts only.
     """
+    channels = (len(packet) - 4) // 4
     slice_index = (packet[0] >> 16) & 3
     aborted = packet[-1] & 1
-    base = slice_index * CHANNELS
+    base = slice_index * channels
     new_table = list(table)
-    blocks = [packet[1 + n * CHANNELS:1 + (n + 1) * CHANNELS] for n in range(4)]
-    new_table[base:base + CHANNELS] = adapt_slice(
-        table[base:base + CHANNELS], blocks[0], blocks[1], blocks[2], mu, imaginary=not aborted)
+    blocks = [packet[1 + n * channels:1 + (n + 1) * channels] for n in range(4)]
+    new_table[base:base + channels] = adapt_slice(
+        table[base:base + channels], blocks[0], blocks[1], blocks[2], mu, imaginary=not aborted)
     return new_table
 
 
 class Configuration:
-    def __init__(self, integration=16, phases=(0, 4, 8, 12), switching=0, mu=0, adaptation=False):
+    def __init__(self, integration=16, phases=(0, 4, 8, 12), switching=0, mu=0, adaptation=False,
+                 channels=CHANNELS):
+        self.channels = channels
         self.integration = integration
         self.phases = tuple(phases)
         self.switching = switching
@@ -114,9 +118,10 @@ class GainTimeline:
 
 
 class Dump:
-    def __init__(self, slice_index, pair):
+    def __init__(self, slice_index, pair, channels=CHANNELS):
         self.slice_index = slice_index
         self.pair = pair
+        self.channels = channels
         self.beats = []
         self.collected = None
         self.cut = None
@@ -133,12 +138,15 @@ class Dump:
         return [beat.line for beat in self.beats]
 
     def busy_end(self):
+        """Header, cross real and difference blocks, then cross imaginary and total power."""
         _, first_1, last_1 = self.timing()
-        return max(first_1 + BUSY_AFTER_PART_1, last_1 + 1) + BUSY_AFTER_LAST_PART_1
+        channels = self.channels
+        return max(first_1 + 1 + 3 * channels, last_1 + 1) + 3 * channels
 
     def settle_end(self):
         _, first_1, last_1 = self.timing()
-        return max(last_1 + 512, first_1 + 1281) + SETTLE_MARGIN
+        channels = self.channels
+        return max(last_1 + 2 * channels, first_1 + 5 * channels + 1) + SETTLE_MARGIN
 
     def cut_part(self):
         """The part that the fault cut, or None for a whole dump."""
@@ -154,7 +162,7 @@ class Dump:
             return
         for part, beats in enumerate(parts):
             channels = sorted(beat.channel for beat in beats)
-            if channels != list(range(CHANNELS)):
+            if channels != list(range(self.channels)):
                 raise ValueError(f"slice {self.slice_index} pair {self.pair}: part {part} "
                                  "does not carry every channel exactly once")
         lines = [beat.line for beat in self.beats]
@@ -163,10 +171,10 @@ class Dump:
 
     def blocks(self):
         """Return the four blocks of (value, exact) pairs and the statistics."""
-        cross_re = [None] * CHANNELS
-        difference = [None] * CHANNELS
-        cross_im = [None] * CHANNELS
-        total = [None] * CHANNELS
+        cross_re = [None] * self.channels
+        difference = [None] * self.channels
+        cross_im = [None] * self.channels
+        total = [None] * self.channels
         statistics = 0
         for beat in self.beats:
             c = beat.channel
@@ -196,11 +204,12 @@ def run_segment(configuration, table, known, streams, adaptation_hooks):
     dumps by (slice, pair) that adapts the table as the stream would.
     Returns per slice the list of dumps.
     """
+    channels = configuration.channels
     results = []
     for index in range(SLICES):
-        model = Slice(configuration.integration, configuration.phases[index])
-        base = index * CHANNELS
-        timelines = [GainTimeline(table[base + c], known[base + c]) for c in range(CHANNELS)]
+        model = Slice(configuration.integration, configuration.phases[index], channels=channels)
+        base = index * channels
+        timelines = [GainTimeline(table[base + c], known[base + c]) for c in range(channels)]
         model.gain_lookup = lambda channel, line, timelines=timelines: timelines[channel].value(line)
 
         dumps = []
@@ -213,7 +222,7 @@ def run_segment(configuration, table, known, streams, adaptation_hooks):
             if beat is None:
                 continue
             if current is None or current.pair != model.pair:
-                current = Dump(index, model.pair)
+                current = Dump(index, model.pair, channels)
                 dumps.append(current)
             current.beats.append(beat)
             if adaptation_hooks is None:
@@ -224,7 +233,7 @@ def run_segment(configuration, table, known, streams, adaptation_hooks):
             part_1 = [b for b in current.beats if b.part == 1]
             if beat.part == 1 and len(part_1) == 1:
                 pending_real = start_real_pass(current, configuration, table, known, base, timelines, line)
-            if beat.part == 1 and len(part_1) == CHANNELS:
+            if beat.part == 1 and len(part_1) == channels:
                 finish_pass(current, configuration, table, known, base, timelines, line, pending_real)
         results.append(dumps)
     return results
@@ -234,7 +243,7 @@ def start_real_pass(dump, configuration, table, known, base, timelines, first_li
     """Real updates from the cross real block, landing after each channel's own part 1 slot."""
     cross_re, _, _, _, _ = dump.blocks()
     changes = []
-    for c in range(CHANNELS):
+    for c in range(dump.channels):
         value, exact = cross_re[c]
         g_re, g_im = gain_parts(table[base + c])
         new_re = sat16(g_re + (signed(value, 32) >> configuration.mu))
@@ -251,7 +260,7 @@ def finish_pass(dump, configuration, table, known, base, timelines, last_line, p
     _, difference, cross_im, _, _ = dump.blocks()
     end = dump.settle_end()
     changes = list(pending_real)
-    for c in range(CHANNELS):
+    for c in range(dump.channels):
         d, d_exact = difference[c]
         xi, xi_exact = cross_im[c]
         g_re, g_im = gain_parts(table[base + c])
@@ -313,7 +322,7 @@ def cut_at_fault(segment_dumps, fault_line):
     cut = []
     for dumps in segment_dumps:
         for dump in dumps:
-            complete = len(dump.lines(0)) == CHANNELS and len(dump.lines(1)) == CHANNELS
+            complete = len(dump.lines(0)) == dump.channels and len(dump.lines(1)) == dump.channels
             if not complete and dump.timing_lines()[-1] >= fault_line - ABORT_GAP_LIMIT:
                 dump.cut = fault_line
                 cut.append(dump)
@@ -323,10 +332,11 @@ def cut_at_fault(segment_dumps, fault_line):
 def run_top_case(configuration, table, segments, faults=None):
     """Run a top case.
 
-    table: 1024 initial master words. segments: per segment, per slice, a list
-    of (valid, sweep, channel, data) lines. faults: per segment the line at
-    which power_good falls, or None. The lines from there on are not played,
-    and the collection in flight is aborted as the clamps close.
+    table: the initial master words, configuration.channels a slice.
+    segments: per segment, per slice, a list of (valid, sweep, channel, data)
+    lines. faults: per segment the line at which power_good falls, or None.
+    The lines from there on are not played, and the collection in flight is
+    aborted as the clamps close.
     Returns (stream words, (sent, dropped, aborted), final table, known flags).
     """
     table = list(table)
