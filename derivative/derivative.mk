@@ -50,3 +50,53 @@ ci_512:
 	check "clamps in release 2.0's synthesized top" "python3 scripts/check_clamps.py $(DERIVATIVE_TOP_DIR)/synth.v --slice-lef $(DERIVATIVE_SLICE_LEF)"; \
 	check "release 2.0 top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_512.toml --early $(DERIVATIVE_TOP_DIR)/synth.v"; \
 	$(CI_END)
+
+# Own runs of the derivative, through the grade's and release 1.3's targets
+# with the derivative's sources, configuration, netlists and its 115 MHz period
+DERIVATIVE_PERIOD := +period_ns=8.695
+DERIVATIVE_NETLISTS := $(DERIVATIVE_SLICE_DIR)/6_final.v $(DERIVATIVE_TOP_DIR)/6_final.v
+DERIVATIVE_RUNS := CHANNELS=512 GRADE_PERIOD=$(DERIVATIVE_PERIOD) GRADE_RUN_SOURCE=$(DERIVATIVE_SOURCE) \
+                   GRADE_FAULT_RUNS_RTL='$(DERIVATIVE_RTL_FILES)' GRADE_CONFIG=signoff/radiometer_backend_512.toml \
+                   GRADE_NETLISTS='$(DERIVATIVE_NETLISTS)'
+DERIVATIVE_CLAMP_TRIP := CHANNELS=512 GRADE_PERIOD=$(DERIVATIVE_PERIOD) CLAMP_TRIP_BENCH=$(DERIVATIVE_SOURCE)/tb/clamp_trip_tb.sv \
+                         METAL_ECO_CLAMP_TRIP_NETLISTS='$(DERIVATIVE_NETLISTS)' METAL_ECO_CLAMP_TRIP_DIR=build/clamp_trip_512
+DERIVATIVE_SDC_STEM := derivative/sdc/radiometer_backend_512
+
+.PHONY: derivative_slice_checks derivative_checks derivative_fault_runs
+derivative_fault_runs: derivative_source
+	$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_FAULT_RUNS_DIR=build/fault_runs_512 grade_fault_runs
+
+# Own checks of the derivative's slice on its layout, after its sign-off run
+derivative_slice_checks: derivative_source
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "floorplan and scan targets" "FLOW_GRADE_SETTINGS=derivative/flow/radiometer_slice.tcl python3 scripts/check_floorplan.py radiometer_slice --def $(DERIVATIVE_SLICE_DIR)/6_final.def --limits signoff/radiometer_slice_512.limits.toml"; \
+	check "scan shift" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice SCAN_BENCH=$(DERIVATIVE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(DERIVATIVE_PERIOD) scan_shift"; \
+	check "views and spare list" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice views"; \
+	check "timing views" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice view_timing"; \
+	exit $$status
+
+# Own checks of the derivative's top on its layout, after its sign-off run:
+# every check of release 1.3's top but the comparison of abstracts, since
+# the outline is new, with the clamp list taken from the slice's abstract
+derivative_checks: derivative_source
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "clamps" "python3 scripts/check_clamps.py $(DERIVATIVE_TOP_DIR)/6_final.v --slice-lef $(DERIVATIVE_SLICE_DIR)/views/radiometer_slice.lef"; \
+	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory CHANNELS=512 TOP_DIR=$(DERIVATIVE_TOP_DIR) top_layout_checks"; \
+	check "four-state reset" "$(MAKE) --no-print-directory CHANNELS=512 BENCH_DIR=$(DERIVATIVE_SOURCE)/tb XCHECK_DIR=build/xcheck_512 XCHECK_OPTIONS=$(DERIVATIVE_PERIOD) xcheck"; \
+	check "BIST fault" "$(MAKE) --no-print-directory CHANNELS=512 BENCH_DIR=$(DERIVATIVE_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_512 BIST_FAULT_OPTIONS=$(DERIVATIVE_PERIOD) bist_fault"; \
+	check "scan shift" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend SCAN_BENCH=$(DERIVATIVE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(DERIVATIVE_PERIOD) scan_shift"; \
+	check "fault runs of the top bench" "$(MAKE) --no-print-directory derivative_fault_runs"; \
+	check "fault runs on the final netlists" "$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_FAULT_NETLIST_DIR=build/fault_runs_netlist_512 grade_fault_runs_netlist"; \
+	check "power cycle with and without a fault" "$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_POWER_CYCLE_DIR=build/power_cycle_512 grade_power_cycle"; \
+	check "fault counters" "$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_POWER_COUNTERS_DIR=build/power_counters_512 grade_power_counters"; \
+	check "test-mode clamp clear" "$(MAKE) --no-print-directory $(DERIVATIVE_CLAMP_TRIP) metal_eco_clamp_trip"; \
+	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_512 SLICE_RUN=radiometer_slice_512 FLAT_TIMING_SDC_STEM=$(DERIVATIVE_SDC_STEM) FLAT_TIMING_MACROS='$(DERIVATIVE_TOP_MACROS) $(DERIVATIVE_SLICE_MACROS)' FLAT_TIMING_DIR=build/flat_timing_512 flat_timing"; \
+	check "views and spare list" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend views"; \
+	check "timing views" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend view_timing"; \
+	mkdir -p build/ir_maps_512/signoff; \
+	ln -sfn ../../signoff/radiometer_slice_512 build/ir_maps_512/signoff/radiometer_slice; \
+	ln -sfn ../../signoff/radiometer_backend_512 build/ir_maps_512/signoff/radiometer_backend; \
+	check "IR maps" "$(MAKE) --no-print-directory CHANNELS=512 IR_RUN=build/signoff/radiometer_backend_512 IR_SIGNOFF_DIR=build/ir_maps_512/signoff IR_MAPS_DIR=build/ir_maps_512 ir_maps"; \
+	exit $$status

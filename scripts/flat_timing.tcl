@@ -10,6 +10,9 @@ set macros {
   RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 }
+if {[info exists ::env(FLAT_TIMING_MACROS)]} {
+  set macros $::env(FLAT_TIMING_MACROS)
+}
 
 # Corner names of the cells, the SRAMs and the extraction
 set corners {
