@@ -93,8 +93,8 @@ SLICE_DIR := build/radiometer_slice_512
 SLICE_VIEWS := $(SLICE_DIR)/views
 SDC_STEM := derivative/sdc/$(LEVEL)_512
 GRADE_ENV := FLOW_GRADE_SETTINGS=derivative/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
-GRADE_INPUTS := derivative/flow/$(LEVEL).tcl $(wildcard derivative/flow/common/*.tcl $(SDC_STEM)_*.sdc) \
-                spares/flow/common.tcl spares/flow/insert.tcl
+GRADE_INPUTS := derivative/flow/$(LEVEL).tcl $(wildcard $(SDC_STEM)_*.sdc) \
+                spares/flow/common.tcl spares/flow/insert.tcl spares/flow/clamps.tcl
 else ifneq ($(CHANNELS),)
 $(error CHANNELS is empty or 512, not $(CHANNELS))
 endif
@@ -265,7 +265,7 @@ radiometer_slice_PICTURE_WIDTH := 1100
 radiometer_backend_PICTURE_WIDTH := 2000
 picture: $(DIR)/6_final.odb
 	$(if $(filter radiometer_backend,$(LEVEL)),python3 scripts/grid_picture.py $(DIR)/6_final.def $(DIR)/grid.png --um-per-pixel 1.87)
-	PICTURE_WIDTH=$($(LEVEL)_PICTURE_WIDTH) PICTURE_SETTINGS=flow/$(LEVEL)/settings.tcl PICTURE_DEF=$(DIR)/6_final.def \
+	$(GRADE_ENV) PICTURE_WIDTH=$($(LEVEL)_PICTURE_WIDTH) PICTURE_SETTINGS=flow/$(LEVEL)/settings.tcl PICTURE_DEF=$(DIR)/6_final.def \
 	PICTURE_PNG=$(DIR)/layout_full.png FLOW_LEVEL_DIR=$(DIR) QT_QPA_PLATFORM=offscreen openroad -exit flow/common/picture.tcl > $(DIR)/picture.log 2>&1
 	convert $(DIR)/layout_full.png -colors 128 PNG8:$(DIR)/layout.png
 
@@ -273,7 +273,8 @@ picture: $(DIR)/6_final.odb
 TOP_DIR ?= build/radiometer_backend
 top_layout_checks: $(TOP_DIR)/6_final.odb
 	python3 scripts/check_tm2_spacing.py $(TOP_DIR)/6_final.def
-	python3 scripts/check_top_supply.py $(TOP_DIR)/6_final.def --lef $(SLICE_VIEWS)/radiometer_slice.lef
+	python3 scripts/check_top_supply.py $(TOP_DIR)/6_final.def --lef $(SLICE_VIEWS)/radiometer_slice.lef \
+	  $(if $(CHANNELS),$(foreach macro,$(radiometer_backend_MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef))
 
 # Clamps on the top's final netlist
 clamps: $(TOP_DIR)/6_final.v
@@ -307,6 +308,12 @@ VIEW_FILES = $(foreach corner,$(CORNERS),$(VIEWS)/$(LEVEL)_$(corner).lib $(VIEWS
              $(foreach view,lef v gds def,$(VIEWS)/$(LEVEL).$(view)) $(VIEWS)/$(LEVEL)_power.v $(VIEWS)/$(LEVEL)_pins.csv \
              $(if $(filter radiometer_backend,$(LEVEL)),$(VIEWS)/radiometer_backend.upf)
 
+# Spared layouts hand over their spare list: instance, cell, place and whether
+# an ECO has taken the cell
+ifneq ($(SPARES)$(CHANNELS),)
+VIEW_FILES += $(VIEWS)/$(LEVEL)_spares.csv
+endif
+
 .PHONY: view_timing tap_currents pin_order_tables
 views: $(VIEW_FILES)
 
@@ -332,11 +339,6 @@ $(VIEWS)/$(LEVEL)_power.v: $(VIEW_WORK)/final.stamp flow/power_netlist.tcl
 $(VIEWS)/$(LEVEL)_pins.csv: $(VIEW_WORK)/final.stamp scripts/pin_orders.py scripts/def_pins.py
 	python3 scripts/pin_orders.py $(FINAL).def --csv $@
 
-# Spared layouts hand over their spare list: instance, cell, place and whether
-# an ECO has taken the cell
-ifneq ($(SPARES)$(CHANNELS),)
-VIEW_FILES += $(VIEWS)/$(LEVEL)_spares.csv
-endif
 radiometer_slice_SPARE_CLUSTERS := 12
 radiometer_backend_SPARE_CLUSTERS := 24
 $(VIEWS)/$(LEVEL)_spares.csv: $(VIEW_WORK)/final.stamp scripts/spare_list.py

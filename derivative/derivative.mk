@@ -100,3 +100,19 @@ derivative_checks: derivative_source
 	ln -sfn ../../signoff/radiometer_backend_512 build/ir_maps_512/signoff/radiometer_backend; \
 	check "IR maps" "$(MAKE) --no-print-directory CHANNELS=512 IR_RUN=build/signoff/radiometer_backend_512 IR_SIGNOFF_DIR=build/ir_maps_512/signoff IR_MAPS_DIR=build/ir_maps_512 ir_maps"; \
 	exit $$status
+
+# Watched paths of design review D3: the slack of each macro read, the cross
+# RAM's in the slice and the master tables' in the top, at placement, after
+# the clock tree, at a fresh global route and on the final database
+WATCHED_STAGES := 3_place 4_cts 5_global_route 6_final
+radiometer_slice_WATCHED := derivative/flow/common/watched_paths.tcl
+radiometer_backend_WATCHED := derivative/flow/common/top_watched_paths.tcl
+.PHONY: watched_paths
+watched_paths:
+	@test "$(CHANNELS)" = 512 || { echo "watched_paths: CHANNELS=512 only"; exit 1; }
+	rm -f $(DIR)/reports/$(if $(filter radiometer_slice,$(LEVEL)),watched_paths,top_watched_paths).rpt
+	for stage in $(WATCHED_STAGES); do \
+	  $(LEVEL_ENV) STAGE=$$stage $(LAYOUT) $($(LEVEL)_WATCHED) > $(DIR)/reports/watched_$$stage.log 2>&1 || \
+	    { tail -n 20 $(DIR)/reports/watched_$$stage.log; exit 1; }; \
+	done
+	cat $(DIR)/reports/$(if $(filter radiometer_slice,$(LEVEL)),watched_paths,top_watched_paths).rpt

@@ -26,7 +26,11 @@ write_def $level_dir/6_final.def
 write_verilog $level_dir/6_final.v
 
 # Supply of every top cell, and TM2.bR on the straps, rings and taps
-exec python3 scripts/check_top_supply.py $level_dir/6_final.def --lef $slice_lef >@ stdout 2>@ stderr
+set supply_lefs [list --lef $slice_lef]
+foreach master $macro_masters {
+  lappend supply_lefs --lef $sram_dir/lef/$master.lef
+}
+exec python3 scripts/check_top_supply.py $level_dir/6_final.def {*}$supply_lefs >@ stdout 2>@ stderr
 exec python3 scripts/check_tm2_spacing.py $level_dir/6_final.def >@ stdout 2>@ stderr
 
 # GDS: the routed DEF over the drawn cells, SRAMs and slices, merged by KLayout

@@ -1,0 +1,39 @@
+# Top settings of release 2.0, the 512-channel derivative, read after the 1.0 top's settings
+#
+# The outline, notch, taps and regions follow from the derivative slice's
+# abstract as in 1.x; only what the larger memories and spare cells change
+# is set here.
+
+# Kit
+set readout_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set table_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set macro_masters [list $readout_master $table_master]
+
+# Floorplan
+# The readout channel is eight rows wider than in 1.x. At 90.72 um the trial
+# route after placement put 130 gcell edges over their adjusted capacity,
+# about a hundred of them in the channel and at its east end, where the
+# stream and dump logic meets the pins of both buffers. At 120.96 um it put
+# 37 over in the whole die, three of them there.
+set readout_channel 120.96
+
+# Power grid
+# The south buses of slices 1 to 3 are two straps each, 18.12 um wide and
+# 6 um apart, where one 42.24 um bus would need slits, as in the grade.
+set south_bus_straps 2
+
+# Spare clusters of release 1.3: clamps under their slice pins first, then
+# at least 24 clusters over the west leg and the channel, four more beside
+# each of the power sequencer and the register file
+source spares/flow/common.tcl
+set place_scripts {spares/flow/clamps.tcl spares/flow/insert.tcl}
+set spare_pitch {400.0 280.0}
+set spare_min_clusters 24
+set spare_dense_groups {u_power_sequencer.* 4 u_register_file.* 4}
+set spare_dense_radius 120.0
+
+# Placement and routing
+# Setup repair aims 0.3 ns past zero, as in release 1.3. The capture reset
+# path to slice 3's isolation registers, the worst path here, read 0.145 ns
+# worse at sign-off than in the flow on the first layout.
+set setup_repair_options {-setup_margin 0.3}
