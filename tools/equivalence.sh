@@ -50,8 +50,11 @@ text = re.sub(r"^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;", r"\1wire\2 scan_ou
 open(target, "w").write(text)
 EOF
 
-if [ -d "$root/build/$level/synth_stages" ]; then
-  cp -r "$root/build/$level/synth_stages" in/stages
+# Hints of the level's own synthesis, else of the 1.0 netlist that a grade lays out
+stages="$root/${FLOW_LEVEL_DIR:-build/$level}/synth_stages"
+[ -d "$stages" ] || stages="$root/build/$level/synth_stages"
+if [ -d "$stages" ]; then
+  cp -r "$stages" in/stages
 fi
 
 clocks=$(printf "'%s', " $CLOCKS)
