@@ -688,3 +688,138 @@ Release 1.3's own change takes 10 spares (3 MUX2, 5 NOR2, 2 NAND2) and
        address 0 gives 0 for bit 0 and, for bit 1, bit 0's old term, which
        there equals ``update & !write`` since the old ``ID`` reads 1 in
        bit 0
+
+Release 2.0: the 512-channel derivative
+---------------------------------------
+
+The derivative keeps the block's floorplan but not its outline: every
+per-channel memory is twice as deep, and the slice's macros take 716,118
+um\ :sup:`2` where 1.x's took 439,450. Both levels are laid out with the
+1.x scripts and a settings file of the derivative's own
+(``derivative/flow/``), and the figures below come from the first synthesis
+and the first layouts (run record *Outline of the 512-channel derivative*).
+
+Slice outline
+~~~~~~~~~~~~~
+
+The four macros stack 1,045 um high and 685.49 um wide, in the data-flow
+order of 1.x: coefficient (2P 512x32, R0), difference (2P 512x32, MX), total
+(2P 512x32, R0) and cross (2P 1024x32, MX), flush with the east edge of the
+core. The core height follows from 52% utilization as in 1.x, so the core
+width W is the one free figure, and the top's channel under the notch sets
+it. With the top's 30.24 um margins, a 40 um gap snapped to the 3.36 um
+slice step, and the slice's core margins, the channel is about
+``2 W + 76 - A / W`` um, where ``A`` is the core area. The first synthesis
+gives 12,808 cells, or 250,768 um\ :sup:`2` with every flop counted as its
+scan twin. We plan 15.5% on top of that, the 1.x slices' 14% for the tree,
+tie cells and repair and 1.5% for the spares, so ``A`` is 1,934,144
+um\ :sup:`2` and 150 um of channel needs W of 1,002 um.
+
+We take W = 1,020 um, the plan's figure, which keeps 223 um of channel, near
+the 240 um that 1.x measured, for the dump buses of slices 2 and 3. Each
+percent of cell area costs about 5.5 um of channel, and 0.24% adds a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 slice
+   * - Core
+     - 1,020.00 x 1,897.56 um (502 rows), side channel 334.5 um
+   * - Outline
+     - 1,029.60 x 1,905.12 um, 1,961,512 um\ :sup:`2`
+   * - Bands south, accumulation, north
+     - 181, 377 and 272 um (the 1.x shares)
+   * - Spare clusters
+     - 20 on a 220 x 250 um grid (at least 12), 4,064 um\ :sup:`2`
+   * - Utilization, placed and routed
+     - 51.3% and 51.8%
+
+Top outline
+~~~~~~~~~~~
+
+The die follows from the slice's abstract exactly as in 1.x. The slice pitch
+is 1,071.84 um (42.24 um gaps), the row of four slices with the west margin
+is 4,317.60 um, and the channel rule would need only 4,170.72 um, so the row
+sets the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 top
+   * - Die
+     - 4,317.60 x 2,878.40 um, 12.43 mm\ :sup:`2` bounding box
+   * - Notch
+     - 1,727.52 x 719.60 um, from x 2,590.08 and y 2,158.80 um
+   * - Channel under the notch
+     - 223.44 um
+   * - West leg above the slices
+     - 2,590 x 943 um
+   * - Readout buffers
+     - 2 x 1P 512x64 at the west end, R0 and MX, 120.96 um apart
+   * - Master tables
+     - 2 x 1P 1024x32 at x 1,693.44 and 2,150.40 um, pins south
+   * - Spare clusters
+     - 27 (at least 24), of them 4 + 4 beside the power sequencer and the
+       register file
+
+The channel between the readout buffers is eight rows wider than in 1.x.
+At 90.72 um the trial route after placement put 130 gcell edges over their
+capacity, about a hundred of them in that channel, where the stream and dump
+logic meets the pins of both buffers; at 120.96 um 37 were over in the whole
+die. The south buses of slices 1 to 3 are two straps each, as in the grade.
+The taps keep their edges and move with the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South taps, x (um)
+     - West taps, y (um)
+   * - ``VDD``
+     - 1,069.84, 2,141.68, 3,213.52
+     - 2,085.36, 2,405.36, 2,725.36
+   * - ``VDD_SW``
+     - 1,598.88, 2,670.72, 3,742.56
+     - 362.74, 1,002.74, 1,602.74
+   * - ``VSS``
+     - 1,634.88, 2,706.72, 3,778.56
+     - 462.74, 1,422.74, 2,385.36
+
+Cell counts
+~~~~~~~~~~~
+
+Only the memories grow, so the logic is nearly 1.x's. The slice's estimate
+holds. The top's 13,000 is 13% short: its first synthesis is 9,438 cells,
+and the clamp strips, the 27 spare clusters, the tree and repair bring the
+routed top to 14,717. We take 14,700 as the top's estimate from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Routed
+   * - Slice
+     - 17,000
+     - 12,808
+     - 16,720
+   * - Top, its own cells
+     - 13,000, now 14,700
+     - 9,438
+     - 14,717
+
+Macro reads
+~~~~~~~~~~~
+
+The cross RAM's read, 7.48 ns at 1.x's operating point and 7.85 ns with the
+derate, leaves 0.38 ns before the early macro clock, so both trees clock
+their macros about 0.5 ns ahead of the registers (``macro_clock_lead``), and
+the cross RAM and master table reads are reported at every stage
+(``make CHANNELS=512 LEVEL=<level> watched_paths``). In the routed slice the
+cross, difference and total RAMs lead by 0.51 to 0.61 ns, and the
+coefficient RAM by 0.18 ns only, as in 1.x, since no later tap stands near
+it; its read keeps 1.19 ns. The top's tables lead by 0.43 to 0.45 ns and its
+buffers by 0.63 ns.

@@ -563,3 +563,23 @@ gives the cause and what followed.
      - 37 on 37 edges (release 1.3 top)
      - 0
      - 283,524 (67.9%)
+   * - :doc:`derivative_outline` (first layout)
+     - slice 2.0
+     - finished, views
+     - flow
+     - 0.632
+     - 0
+     - 0.010
+     - 16 edges, 19 tracks (route stage)
+     - 0
+     - 286,546 (51.8%)
+   * - :doc:`derivative_outline` (first layout)
+     - top 2.0
+     - finished, views
+     - flow
+     - 0.269
+     - 0
+     - 0.062
+     - 59 edges over adjusted capacity, none without a free track
+     - 0
+     - 287,060 (70.5%)
