@@ -519,11 +519,12 @@ signoff:
 	exit $$status
 
 # Digests of the eight released layouts' final DEF and GDS, taken at their
-# releases. Every rebuild of a 1.x line must give the same bytes.
+# releases. Every rebuild of a 1.x line must give the same bytes, apart from
+# the times in a GDS's headers, which release 1.1's slit step stamps.
 .PHONY: released_layouts
 RELEASED_LAYOUTS ?= releases/layouts.sha256
 released_layouts:
-	sha256sum --strict -c $(RELEASED_LAYOUTS)
+	python3 scripts/layout_digests.py --check $(RELEASED_LAYOUTS)
 
 # Release 1.1: the regulator's fault response, as an ECO on the 1.0 top
 # The 1.0 sources stay as they are. The ECO's RTL and bench are a copy of

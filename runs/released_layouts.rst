@@ -1,0 +1,41 @@
+Rebuild of the released layouts after release 2.0's script changes
+==================================================================
+
+Release 2.0 reaches the shared layout scripts only through settings whose
+defaults leave the 1.x lines as they were, and it changes one shared stage:
+the top's finishing stage now hands the level's SRAM abstracts to the
+supply check. That changes the stage's inputs, so every top reruns its
+finishing stage. We recorded the digests of the eight released layouts'
+final DEF and GDS (``releases/layouts.sha256``, written by
+``scripts/layout_digests.py``) from the working build, whose final DEFs the
+clean ``make signoff`` at ``55cc9d8`` had matched byte for byte and whose
+files for the five layouts of releases 1.2 and 1.3 are the ones that their
+signed-off reports list as inputs.
+
+We then cloned commit ``9d561af`` and built the three lines as ``make
+signoff`` does, at four threads, and compared (``make released_layouts``).
+The first comparison, with plain SHA-256 sums, failed on one file::
+
+  build/radiometer_backend_eco/6_final.gds: FAILED
+
+The DEF of release 1.1 was equal, and the GDS differed in 4,336 bytes, all
+of them in the times of the library and structure headers: release 1.1's
+slit step rewrites the stream and stamps the time of its run, where the
+merge of the other layouts writes zero. A rebuild can never give that
+file's bytes, so the digests now hash a GDS with its header times set to
+zero and every other byte as it is. The DEFs are hashed as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Result
+   * - Final DEFs of the eight layouts
+     - 8 of 8 equal
+   * - GDS files, header times set to zero
+     - 8 of 8 equal
+   * - GDS files, plain SHA-256
+     - 7 of 8 equal (release 1.1's GDS differs in header times only)
+
+The own case ``released_layouts_changed`` changes one recorded digest and
+must make the comparison fail on that file.
