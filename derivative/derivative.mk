@@ -8,8 +8,6 @@ DERIVATIVE_SLICE_DIR := build/radiometer_slice_512
 DERIVATIVE_TOP_DIR := build/radiometer_backend_512
 DERIVATIVE_SLICE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 DERIVATIVE_TOP_MACROS := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-DERIVATIVE_KIT_MODELS := $(filter-out $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_%_bist.v,$(KIT_MODELS)) \
-                         $(foreach macro,$(DERIVATIVE_TOP_MACROS) $(DERIVATIVE_SLICE_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: derivative_source derivative
 derivative_source: $(DERIVATIVE_SOURCE)/applied

@@ -958,6 +958,370 @@ These runs leave some things open:
 * ``power_good`` falls once in each run. A short low pulse, and test mode
   entered with the slices off or in another power state, are not tried.
 
+Benches of release 2.0
+----------------------
+
+Release 2.0 (specification, *Release 2.0*) has 512 channels a sweep and runs
+at 115 MHz with the function of release 1.3. Its benches are release 1.3's,
+with ``derivative/tb.patch`` applied by ``make derivative_source`` after the
+locked patches of releases 1.1 to 1.3, in ``build/derivative/source/tb``.
+``derivative/design.json`` runs the top bench's twelve runs with the seeds of
+release 1.0, the configuration ``radiometer_backend_512`` adds the five
+fault runs as a second bench, and ``derivative/radiometer_slice_design.json``
+runs the slice bench's nine. The sign-off adds ``+period_ns=8.695`` and
+``reg_clk`` stays at 40 ns, so the grade's timed register access (*Bench of
+the 125 MHz grade*) now runs at the 115 MHz line's period. The patch removes
+no check. This section gives every check that it changes and the reason.
+
+Sizes, values and the 115 MHz line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's package now holds its own channel count and the sizes that
+follow from it (``SWEEP_CHANNELS`` 512, ``CHANNEL_WIDTH`` 9, ``TABLE_WORDS``
+2,048, ``PACKET_LENGTH`` 2,052), typed in from the interface document like
+``RELEASE_ID``, so that a wrong constant in the RTL's package fails a check
+instead of moving the check with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 20 32
+
+   * - Check
+     - Release 1.3
+     - Release 2.0
+     - Reason
+   * - Channel of every sample group, and the slice's ``sample_channel``,
+       ``coef_channel`` and ``dump_channel``
+     - 8 bits
+     - 9 bits
+     - the ports of *Release 2.0* in the interface document
+   * - Packet: block lengths, ``axis_tlast`` only on the last word, no
+       unknown word in the header or the trailer
+     - 1,028 words, blocks of 256, trailer from word 1,025
+     - 2,052 words, blocks of 512, trailer from word 2,049
+     - the stream table of *Release 2.0*
+   * - Master table model, ``TABLE_ADDRESS`` mask in ``resets``
+     - 1,024 words, ``0x3FF``
+     - 2,048 words at ``{slice, channel[8:0]}``, ``0x7FF``
+     - the register map of *Release 2.0*
+   * - Table reads after each adaptation pass
+     - channels 0 and 255 and four at random
+     - channels 0 and 511 and four at random
+     - the first and the last channel of the slice
+   * - ``ID`` in ``resets`` and ``reset_sweep``
+     - ``0x5244_4232``
+     - ``0x5244_3531``, the bench's ``RELEASE_ID``
+     - the register map gives release 2.0 a value of its own
+   * - Release wait of the power sequence monitor
+     - 279 cycles
+     - 256 cycles
+     - the 115 MHz line's wait (specification, *Release 2.0*).
+       ``fault_commands`` reads the outcome of an access 257 + 50 cycles
+       after the fall, as release 1.1 did.
+   * - Cycles and register values of the fault runs
+     - case ``top_power_faults_125``
+     - case ``top_power_faults``
+     - the model's sequencer with the 256-cycle wait. Every scenario counts
+       its cycles from the pin or from an access, and the fault in
+       ``RELOAD`` falls 300 cycles into it, so the longer reload of 2,048
+       words changes no row, and release 1.1's case holds.
+   * - Acknowledge time-out of every register access
+     - 400 ``reg_clk`` cycles
+     - 800 ``reg_clk`` cycles
+     - a table access may now wait 2,100 ``smp_clk`` cycles (18.3 us, 457
+       ``reg_clk`` cycles). With 400, ``power``, ``adaptation`` and
+       ``fault_states`` stopped with ``no reg_ack`` on table accesses made
+       during a reload.
+   * - Top BIST length in ``bist``
+     - 15,378 cycles, at least 10 x 1,536
+     - 30,738 cycles, at least 10 x 3,072
+     - specification, *Release 2.0*, *Memory BIST*
+   * - Slice BIST length in the slice bench's ``bist``
+     - 12,842 cycles, at least 10 x 1,280
+     - 25,642 cycles, at least 10 x 2,560
+     - the same
+   * - First case line after ``slice_reset`` in the slice bench
+     - 520 cycles
+     - 1,032 cycles
+     - the clearing takes 1,024 cycles and is done at most 1,032 cycles after
+       the release
+   * - Power window of the slice bench's ``workload``
+     - 512 cycles from the dump pair's start
+     - 1,024 cycles
+     - a pair of 512-beat sweeps
+   * - Time limits of the waits for packets, and the watchdog
+     - as released, watchdog 4 ms
+     - doubled, watchdog 8 ms
+     - every integration takes twice as long
+   * - ``cold``: mean imaginary gain
+     - over 7 channels (every 37th)
+     - over 14 channels (every 37th)
+     - the same stride over 512 channels
+   * - Words written in ``power`` and ``adaptation``
+     - channels below 256, word 1,022 as the one that the reload has not
+       copied yet
+     - most of them above channel 255 (289, 321, 384, 456, 506, 510), and
+       word 2,046 as the one not yet copied
+     - the ninth channel bit is exercised by register traffic too
+
+The latching regulator of ``timeout`` keeps the grade's rule that the request
+must stay low for 2.226 us, which the integration notes require of the
+regulator. The derivative keeps it low for 257 cycles, 2.235 us, so the run
+checks the chip's rule and not release 1.1's weaker 2 us.
+
+Runs that played a top case
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the channel count as a setting but writes no case
+at 512 channels (*Reference model and test vectors*, *Release 2.0*), and a
+case of 256-beat sweeps cannot be played at the top, where part 1 of a dump
+is complete only after 512 beats. The six runs that played a top case
+therefore run the case's configuration with generated traffic. Every packet
+is still checked against the bench's scoreboard, the table against the
+bench's own update rule and the counters against the dumps that started.
+What the case added, the comparison of every stream word, counter and
+table word with an independent model, is lost until the model writes these
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Case at 256 channels
+     - At release 2.0
+   * - ``workload``
+     - ``top_workload``: 16 pairs, phases 0, 4, 8, 12, switching every 3
+       pairs, adaptation with ``mu`` 6
+     - the same configuration with full-scale noise on every slice until
+       each has sent three packets, the table reads after each pass, and the
+       stream rate and power window from slice 0's second packet as before
+   * - ``power``
+     - ``top_power_cycle``: a packet a slice, a power cycle, a packet a
+       slice with the reloaded gains
+     - the same at 16 pairs, phases 0, 4, 8, 12, switching every 2 pairs and
+       ``mu`` 5: the traffic stops at a pair end, the slices power down and
+       up, and the first packet of every slice is exact with the gains that
+       the adaptation left and the reload carried
+   * - ``overrun``
+     - ``top_overrun``: 15 pairs, slice 0 dumps 3 pairs after slice 3 and is
+       dropped, ``DUMPS_DROPPED`` 2
+     - the same configuration up to pair 46: ``DUMPS_DROPPED`` exactly 2
+       (slice 0's dumps of pairs 30 and 45), the seven others sent and
+       exact, none aborted
+   * - ``adaptation``
+     - ``top_adaptation_single``: one packet of slice 2 with ``mu`` 3 and
+       the table that it leaves
+     - the same pass at 16 pairs. After slice 2's first packet the traffic
+       stops and all 512 of its table words are read and compared.
+   * - ``converge``
+     - ``top_adaptation_converge``: slice 1 with chain 1 hotter and a phase
+       error, gains converging above 1
+     - none. The run's own part (chain 2 at 0.8 of chain 1, ``mu`` 1, real
+       gain near 1.25) stays, and ``cold`` converges a hotter chain 1 with a
+       phase error of 10 degrees.
+   * - ``fault_collection``
+     - ``top_fault_collection``: faults in part 0 of a dump of slice 1 and
+       in part 1 of a dump of slice 2, each followed by a power cycle
+     - the same two faults, 100 beats into the part, with adaptation
+       (``mu`` 5) and switching every 2 pairs. Each fault is followed by a
+       power-up from ``OFF`` and a packet of every slice, then a power-down.
+       At the end ``DUMPS_ABORTED`` is 2, ``DUMPS_SENT`` equals the packets
+       seen, and slice 2's 512 table words, whose real parts the aborted
+       packet updated, are read and compared.
+
+The slice bench still plays the model's six slice cases. They have 256
+channels, so case channel ``c`` is played as channel ``2c + c mod 2``
+(channel 255 becomes 511), on the sample, coefficient and dump buses alike,
+and each channel left out gets the inverse of its neighbour's gain. Every
+dump beat is compared with the case in 106 bits at the mapped channel. Case
+channels 128 apart differ only in bit 8, so an RTL that drops the ninth bit
+merges two case channels and fails.
+
+Checks that the longer packet would leave empty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two checks timed the cross imaginary block against the 1024-cycle silence
+abort. With blocks of 512 words the stream reaches that block 1,537 cycles
+after the header at the earliest, about 1,440 cycles after a pin or a stop
+100 beats into part 1. In ``fault_collection`` the block therefore always
+leaves later than the pin plus 1,024 cycles, and the check would fail on a
+correct design, so the abort's cycle is read from ``DUMPS_ABORTED`` instead.
+In ``overrun`` the check can no longer fail. It stays, and the counter is
+read there as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Release 1.3
+     - Release 2.0
+   * - ``fault_collection``
+     - the cross imaginary block of the packet cut in part 1 leaves within
+       1,024 cycles of the pin
+     - ``DUMPS_ABORTED`` read 64 cycles after each pin has counted the
+       abort, and the read is acknowledged before the pin plus 1,024 cycles
+   * - ``overrun``, abort in part 1
+     - the cross imaginary block leaves only after the 1024-cycle time-out
+       (kept)
+     - also ``DUMPS_ABORTED`` read 900 cycles after the last beat has not
+       counted the abort and read 1,400 cycles after it has, as the part 0
+       aborts were already checked
+
+Leaving test mode in ``scan``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released ``scan`` run drops ``test_mode`` with ``smp_rst_n`` high, after
+capture mode and after each shift, and resets the block only afterwards.
+Release 1.3 allows test mode to be left only with ``smp_rst_n`` low, and
+release 2.0 keeps that rule (specification, *Release 1.3*, *Leaving test
+mode*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Check
+     - Release 1.3
+     - Release 2.0
+   * - Exit from test mode
+     - ``scan_en`` and ``test_mode`` fall with ``smp_rst_n`` high; both
+       resets follow after a shift
+     - ``smp_rst_n`` falls while ``test_mode`` is high (with ``reg_rst_n``
+       after a shift, which leaves the register port in a random state),
+       then ``scan_en`` and ``test_mode`` fall, the clocks return to their
+       periods, and the resets are released 320 ns later
+   * - ``INTEGRATION`` after ``smp_rst_n`` in capture mode
+     - read after test mode was left
+     - read in capture mode, before the exit, which resets it again
+
+Every other check of ``scan`` is unchanged: ``power_request`` constant
+through each shift, slice chain outputs 0 behind closed clamps, and a
+power-up that works after the exit.
+
+Channel order
+~~~~~~~~~~~~~
+
+Generated traffic sends every channel once a sweep in a new random order, so
+channels 0 and 511 are in every sweep. A quarter of the sweeps begin with the
+last channel of the sweep before, which puts one channel on consecutive
+beats. The slice bench's ``workload`` now does the same, and its ``hazard``
+case repeats channels within a sweep.
+
+Own benches
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Bench
+     - Change
+     - Reason
+   * - ``xcheck_tb``, ``power_counters_tb``
+     - channel ports of 9 bits
+     - the ports
+   * - ``bist_fault_tb``
+     - channel ports of 9 bits; the stuck bit of slice 2 in its cross RAM
+       under ``u_cross.g_1024``
+     - the 1,024-word cross RAM's name in the RTL
+   * - ``power_cycle_tb``
+     - channel ports and the forced ``dump_channel`` of 9 bits, a table of
+       2,048 words, slice memories lost over 512 and 1,024 words under
+       ``g_512`` and ``g_1024``, case lines with the 9-bit channel, case
+       ``top_power_cycle_512`` by default, 4 ms for the restart after the
+       fault
+     - a 512-channel case; reading the table twice takes about 1.6 ms more
+   * - ``scan_shift_tb``, ``clamp_trip_tb``
+     - none
+     - they tie the sample ports to 0, take chains and names from their
+       includes and the period from ``+period_ns``
+
+Results
+~~~~~~~
+
+All runs were made on ``derivative/rtl.patch`` as applied by ``make
+derivative_source``. Verilator builds are the sign-off's, the other runs are
+the four-state simulator's, the gate-level ones without timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - Sign-off ``design,bench``, top
+     - ``PASS``, the twelve runs in 27.3 s of simulation,
+       ``bench_stream_msps=230.02``
+   * - Sign-off ``design,bench``, slice
+     - ``PASS``, ``bench_stream_msps=230.02``
+   * - The twelve runs and the five fault runs in the four-state simulator,
+       and in Verilator
+     - all 17 ``BENCH PASS``; the fault runs take 14 s in Verilator
+   * - Sign-off ``bench,coverage,mutants``, top, with the fault runs
+     - lines 99.1%, branches 97.8% (97.5% and 95.9% by the twelve runs
+       alone); mutants 27 of 30 (90%) and 17 of 20 in control logic (85%)
+   * - Sign-off ``bench,coverage,mutants``, slice
+     - lines 98.5%, branches 96.5%; mutants 29 of 30 (96.7%) and 19 of 20
+       (95%)
+   * - ``xcheck_tb``, ``bist_fault_tb``, ``power_counters_tb`` on the RTL
+     - ``XCHECK PASS``, ``BIST_FAULT PASS`` (``BIST_STATUS`` 0x210 and
+       0x314), ``POWER_COUNTERS PASS``; with ``+no_fault`` and
+       ``+no_preset`` both fail as they must
+   * - ``clamp_trip_tb``, four runs on the RTL (names from the derivative's
+       synthesized top and placed slice, chain lengths from release 1.2's
+       case file)
+     - 4 ``PASS``, 456 clamp enables
+   * - ``clamp_trip_tb`` and ``scan_shift_tb`` (slice and top) on the final
+       netlists in ``build/radiometer_slice_512`` and
+       ``build/radiometer_backend_512`` at the time
+     - 4 ``PASS`` with 105 clamp enable nets; ``scan_shift: PASS`` with 4 and
+       21 chains
+   * - ``power_cycle_tb``
+     - not run: there is no case ``top_power_cycle_512``
+
+The top's survivors are release 1.1's six, and *Misses and weaknesses*
+explains each: ``bist_done`` of slice 3 and the BIST hold flag of slice 1
+(the slices run their BIST in step), the reset of an isolation register of
+``dump_valid``, coefficient writes while the clamps are closed, the table's
+``send`` bit stuck at 1, and the time-out guard stuck at 1, which
+``power_counters_tb`` catches on a copy of the derivative's RTL with that
+mutant (``the unit count reads 65534 after 600 cycles in REQUEST``). The
+slice's two are the cross RAM's read enable reset to 1 and bit 15 of the pair
+counter's increment stuck at 0, as in release 1.2.
+
+Misses and weaknesses of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No top run compares with the reference model. The scoreboard and the table
+  model are the bench's own reading of the specification, so a fault that
+  the bench shares with the RTL passes.
+* The power cycle on the final netlists needs a model case of 512 channels,
+  so the requirement that dumps after a restore match the reference model
+  exactly is unchecked for release 2.0.
+* ``converge`` lost its case of a hotter chain 1 with a phase error. Only
+  ``cold`` converges a phase error now.
+* The slice cases use 256 of the 512 channels. An address fault in bits 0 to
+  7 that keeps the mapped channels apart is found only by the slice's
+  ``workload``, against the bench's scoreboard.
+* The six table words read after each pass are one in 85 of a slice's words,
+  against one in 43 before. ``adaptation`` and ``fault_collection`` read one
+  slice's whole table once.
+* The abort of a collection by a fault is timed through ``DUMPS_ABORTED``,
+  which a register read places only to within about 100 cycles.
+* The timed accesses of ``fault_commands`` calibrate to 3 cycles in the
+  four-state simulator and to -2 (41.3 ns) or -1 (40.0 ns) in Verilator.
+  Release 1.3's bench on its own RTL shows the same in Verilator (-2 at
+  8.000 ns). Each run places its sweep from its own calibration, which agrees
+  between its two measurements, so both simulators pass, but they make the
+  access about a ``reg_clk`` period apart. Verilator warns that the bench
+  drives ``reg_req`` with non-blocking assignments in initial blocks, and if
+  it makes them blocking the request reaches the register port one
+  ``reg_clk`` edge early. We have not confirmed that this is the cause.
+* Nothing shows that leaving test mode with ``smp_rst_n`` high would fail,
+  because the RTL has no scan chains to load the failing state.
+
 Misses and weaknesses
 ---------------------
 
