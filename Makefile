@@ -400,19 +400,19 @@ pin_order_tables:
 	python3 scripts/pin_orders.py build/radiometer_slice/6_final.def build/radiometer_backend/6_final.def --doc doc/integration.rst
 
 # Checks of every landing
-# The 115 MHz releases, the 125 MHz grade and release 1.3 are checked side by
-# side, each group with every check run also after one has failed and a last
-# line that counts them. The 1.0 slice, whose netlist every group lays out
-# and whose outline two groups compare with, is placed first, and the patched
-# sources of the releases are made before the groups share them. Coverage and
-# mutants of the top run on release 1.3's sources, and of the slice on its
-# 115 MHz and 8.000 ns benches; the older top lines keep their bench runs,
-# and release 1.0's RTL and bench are frozen.
+# The 115 MHz releases, the 125 MHz grade, release 1.3 and release 2.0 are
+# checked side by side, each group with every check run also after one has
+# failed and a last line that counts them. The 1.0 slice, whose netlist three
+# groups lay out and whose outline two groups compare with, is placed first,
+# and the patched sources of the releases are made before the groups share
+# them. Coverage and mutants run on the newest line, release 2.0, at both
+# levels; the older lines keep their bench runs, and release 1.0's RTL and
+# bench are frozen.
 .PHONY: ci_115 ci_125 ci_spares
 ci:
 	$(MAKE) --no-print-directory LEVEL=radiometer_slice place
-	$(MAKE) --no-print-directory eco_source grade_source metal_eco_source
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci_115 ci_125 ci_spares
+	$(MAKE) --no-print-directory eco_source grade_source metal_eco_source derivative_source
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci_115 ci_125 ci_spares ci_512
 
 CI_START = passed=0; failed=0; \
   check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }
@@ -420,7 +420,7 @@ CI_END = echo "$@: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 ci_115:
 	@$(CI_START); \
-	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench,coverage,mutants"; \
+	check "slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice.toml --only lock,design,bench"; \
 	check "top RTL and bench of release 1.0" "$(SIGNOFF) signoff/radiometer_backend.toml --only lock,design,bench"; \
 	check "slice through global placement" "$(MAKE) --no-print-directory LEVEL=radiometer_slice place"; \
 	check "slice placed netlist against RTL" "$(MAKE) --no-print-directory LEVEL=radiometer_slice equivalence"; \
@@ -442,7 +442,7 @@ ci_125:
 	check "grade sources" "$(MAKE) --no-print-directory grade_source"; \
 	check "grade top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125.toml --only lock,design,bench"; \
 	check "grade fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
-	check "grade slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_125.toml --only design,bench,coverage,mutants"; \
+	check "grade slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_125.toml --only design,bench"; \
 	check "grade slice through global placement" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice place"; \
 	check "grade slice placed netlist against the grade's RTL" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice equivalence"; \
 	check "grade slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_125.toml --early $(GRADE_SLICE_DIR)/3_place.def"; \
@@ -456,7 +456,7 @@ ci_spares:
 	@$(CI_START); \
 	check "release 1.3 sources" "$(MAKE) --no-print-directory metal_eco_source"; \
 	check "reference model" "(cd model && python3 -m unittest -q test_model)"; \
-	check "release 1.3 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --only lock,design,bench,coverage,mutants"; \
+	check "release 1.3 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --only lock,design,bench"; \
 	check "release 1.3 fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
 	check "spared slice through global placement" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice place"; \
 	check "spared slice placed netlist against the RTL" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice equivalence"; \
