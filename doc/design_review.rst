@@ -534,3 +534,71 @@ specification and integration notes, and that of M4 in ``make signoff``.
        signoff`` at commit ``55cc9d8``: SIGNOFF PASS with the record check
        for all six configurations, every own check passed, 177 minutes
        (runs record *make signoff from a clean checkout*).
+
+Release 2.0 reading
+-------------------
+
+Release 2.0 is a 512-channel derivative of the 115 MHz line with release
+1.3's function, deeper memories and a new outline (specification, *Release
+2.0*; physical plan, *Release 2.0: the 512-channel derivative*). Its plan
+was read the same way, against the requirements, the kit's SRAM views and
+the released project's records, with the macro areas, outline, notch
+channel, dump slot, clearing, reload, clamp timing and a scaled drop on the
+top's grid worked through. Three faults were shown, and the plan carries
+their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The released slice has 113 outputs, ``pair_start`` among them (452
+       clamps). A first count of 112, plus the wider ``dump_channel``,
+       gives 113 for the derivative. An interface table, isolation list or
+       clamp check written from that number leaves one output unclamped,
+       and an unknown reaches the phase-switch sequencer's pair counter
+       while the slices are off.
+     - medium
+     - 114 outputs a slice and 456 clamps. The clamp check takes its list
+       from the slice's abstract, one clamp for each output of each slice
+       instance, and no longer from a written number.
+     - the derivative's clamp check on the top's synthesized and final
+       netlists with the slice's abstract (114 x 4 = 456 clamps on one
+       register), which fails on an abstract with one more output (own
+       case ``clamps_abstract_output``); the power cycle on the final
+       netlists with and without a fault
+   * - D2
+     - A ``make signoff`` that signs off only the newest line and compares
+       the older layouts by digest passes after a change to a shared bench,
+       own check, UPF or constraint file, since the 1.x DEFs stay the
+       same, while the 1.x gate-level runs, mutants and own checks never
+       run again.
+     - medium
+     - ``make signoff`` rebuilds every level of every line and runs the
+       sign-off command on all eight configurations and every own check,
+       with the digest comparison as an extra check. A shorter target for
+       the newest line does not sign off.
+     - the clean ``make signoff`` record at release 2.0. Until then, the
+       digests of the eight released layouts and their rebuild after
+       release 2.0's script changes, all equal (run record *Rebuild of the
+       released layouts after release 2.0's script changes*)
+   * - D3
+     - The first plan read the 2P 1024x32's access at 8 ps of clock slew and
+       0.8 fF, 7.41 ns. At 1.x's operating point (0.107 ns, 10 fF) it is
+       7.48 ns, 7.85 ns derated, which leaves 0.38 ns before the early
+       clock, not half of 1.x's 1.3 ns. Without the early macro clock the
+       cross RAM path is near +0.26 ns after 1.x's wire and skew.
+     - low
+     - Budgets restated at 1.x's operating point. Both trees clock their
+       macros about 0.5 ns early, and the cross RAM and master table reads
+       are watched at every stage.
+     - the watched reads at placement, clock tree, global route and the
+       final layout of both levels (run record *Outline of the 512-channel
+       derivative*: cross RAM +0.810, +0.634, +0.616 and +0.632 ns; master
+       table +0.881, +0.950, +0.985 and +0.941 ns at worst) and the setup
+       of both whole sign-off runs at the slow corner
