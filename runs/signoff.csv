@@ -132,3 +132,19 @@ radiometer_slice_125_spares,setup_slack_ns,0.752571
 radiometer_slice_125_spares,synth_cells,12746
 radiometer_slice_125_spares,timed_endpoints,15531
 radiometer_slice_125_spares,wire_length_um,1.29979e+06
+radiometer_slice_512,bench_cycles,44704
+radiometer_slice_512,bench_stream_msps,230.02
+radiometer_slice_512,bench_window_end_ns,98572
+radiometer_slice_512,bench_window_start_ns,89668
+radiometer_slice_512,cell_area_um2,286546
+radiometer_slice_512,core_area_um2,1.93551e+06
+radiometer_slice_512,die_area_um2,1.96151e+06
+radiometer_slice_512,excepted_endpoints,0
+radiometer_slice_512,exceptions,6
+radiometer_slice_512,hold_slack_ns,0.038201
+radiometer_slice_512,period_ns,8.695
+radiometer_slice_512,power_mw,52.3563
+radiometer_slice_512,setup_slack_ns,0.635969
+radiometer_slice_512,synth_cells,12808
+radiometer_slice_512,timed_endpoints,15780
+radiometer_slice_512,wire_length_um,1.37106e+06
