@@ -583,3 +583,33 @@ gives the cause and what followed.
      - 59 edges over adjusted capacity, none without a free track
      - 0
      - 287,060 (70.5%)
+   * - :doc:`slice_512_signoff` (first whole run)
+     - slice 2.0
+     - whole sign-off, FAIL on the record only
+     - sign-off
+     - 0.636
+     - 0
+     - 0.038
+     - not rerouted
+     - 0
+     - 286,546 (51.8%)
+   * - :doc:`slice_512_signoff` (with ``--record``)
+     - slice 2.0
+     - whole sign-off, PASS
+     - sign-off
+     - 0.636
+     - 0
+     - 0.038
+     - not rerouted
+     - 0
+     - 286,546 (51.8%)
+   * - :doc:`released_layouts` (clean clone at 9d561af)
+     - eight 1.x layouts
+     - finished, compared with the release digests
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - unchanged
