@@ -613,3 +613,13 @@ gives the cause and what followed.
      - not recorded
      - not run
      - unchanged
+   * - :doc:`top_512_signoff`
+     - top 2.0
+     - whole sign-off, PASS
+     - sign-off
+     - 0.124
+     - 0
+     - 0.051
+     - not rerouted
+     - 0
+     - 287,060 (70.5%)

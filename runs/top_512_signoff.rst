@@ -1,0 +1,63 @@
+Top of release 2.0
+==================
+
+We ran the sign-off command in full, with ``--record``, on the derivative's
+routed top (``signoff/radiometer_backend_512.toml``), the layout of run
+record *Outline of the 512-channel derivative* at commit ``0123728`` over the
+slice signed off in run record *Slice of release 2.0*, with the bench of
+``fceb396``. It passed on its first whole run, in 31 minutes at eight
+threads::
+
+  PASS  mutants      2 of 2 items passed, 1861 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - Setup, every mode and corner
+     - +0.124 ns, capture recovery from ``smp_rst_n`` to slice 3's isolation
+       registers; ``func`` +0.895 ns
+     - no negative slack at 8.695 ns
+   * - Hold
+     - +0.051 ns at the fast corner, a readout buffer's data pin
+     - no negative slack, 0.05 ns uncertainty
+   * - Stream rate on the workload run
+     - 230.02 MS/s
+     - at least 230
+   * - Power, workload at the slow corner
+     - 237.1 mW with each slice at its own 52.4 mW (release 1.1: 207.1 mW)
+     -
+   * - Static IR drop at peak
+     - ``VDD`` 0.18%, ``VDD_SW`` 0.72%, ``VSS`` 0.74%, the last two at
+       slice 3's supply pins
+     - 1.0% (the top's share)
+   * - Mutants caught, all and control
+     - 27 of 30 (90%), 17 of 20 (85%)
+     - 85%, 70%
+   * - Line coverage
+     - 99.1% (1,248 of 1,259)
+     - 90%
+   * - Die
+     - 4,317.60 x 2,878.40 um, 12.43 mm\ :sup:`2` bounding box
+     - outline goal at RTL freeze
+   * - DRC and LVS
+     - no marker in the main deck's 590 rules; the slice as its own
+       signed-off black box
+     - no marker
+
+The worst setup path is the one of every 1.x top: in capture mode the
+``smp_rst_n`` pin reaches slice 3's isolation registers, across the die,
+through the flow's repair buffers rather than a tree of its own. It keeps
++0.124 ns (1.3: +0.246 ns), 0.145 ns worse than the flow's extraction, so
+the setup repair's 0.3 ns margin of release 1.3 is not quite enough here.
+
+The drop on ``VDD_SW`` and ``VSS`` rose from release 1.1's 0.60% and 0.63%
+to 0.72% and 0.74%, as the plan expected of a die 15% wider whose slices
+draw more current; the worst node is slice 3's, farthest from the west
+taps. The surviving mutants are the three of the 1.x tops, explained in
+the test plan. The kit's extra rules and density were not run on this top
+(the configuration leaves the extra rules out above 10,000 cells).
