@@ -1069,66 +1069,62 @@ must stay low for 2.226 us, which the integration notes require of the
 regulator. The derivative keeps it low for 257 cycles, 2.235 us, so the run
 checks the chip's rule and not release 1.1's weaker 2 us.
 
-Runs that played a top case
+Runs that play a model case
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reference model takes the channel count as a setting but writes no case
-at 512 channels (*Reference model and test vectors*, *Release 2.0*), and a
-case of 256-beat sweeps cannot be played at the top, where part 1 of a dump
-is complete only after 512 beats. The six runs that played a top case
-therefore run the case's configuration with generated traffic. Every packet
-is still checked against the bench's scoreboard, the table against the
-bench's own update rule and the counters against the dumps that started.
-What the case added, the comparison of every stream word, counter and
-table word with an independent model, is lost until the model writes these
-cases.
+Six runs begin, as in release 1.3, by playing a top case of the reference
+model, now its version at 512 channels (*Reference model and test vectors*,
+*Release 2.0*). The bench reads the case lines with the 9-bit channel
+(``valid`` in bit 58, ``sweep`` in bit 57, the channel in bits 56 to 48),
+writes the case's 2,048 table words and compares every stream word in order,
+``tuser`` and ``tlast`` always and ``tdata`` where the case marks it exact.
+At the end it reads the three counters and every table word that the case
+marks exact. The scoreboard checks each packet of the case as well, and the
+rest of each run is generated traffic as before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 14 24 62
 
    * - Run
-     - Case at 256 channels
-     - At release 2.0
+     - Case
+     - Compared with the model
    * - ``workload``
-     - ``top_workload``: 16 pairs, phases 0, 4, 8, 12, switching every 3
-       pairs, adaptation with ``mu`` 6
-     - the same configuration with full-scale noise on every slice until
-       each has sent three packets, the table reads after each pass, and the
-       stream rate and power window from slice 0's second packet as before
+     - ``top_workload_512``
+     - 5 packets, 8,212 of the 10,260 stream words, counters 5, 0 and 0,
+       1,536 of the 2,048 table words. Generated full-scale noise then runs
+       until every slice has sent two more packets. The stream rate and the
+       power window come from slice 0's second packet, which is in the case.
    * - ``power``
-     - ``top_power_cycle``: a packet a slice, a power cycle, a packet a
-       slice with the reloaded gains
-     - the same at 16 pairs, phases 0, 4, 8, 12, switching every 2 pairs and
-       ``mu`` 5: the traffic stops at a pair end, the slices power down and
-       up, and the first packet of every slice is exact with the gains that
-       the adaptation left and the reload carried
+     - ``top_power_cycle_512``
+     - a packet of each slice, a power-down and power-up, and a packet of
+       each slice with the reloaded, adapted gains: all 16,416 words,
+       counters 8, 0 and 0, all 2,048 table words
    * - ``overrun``
-     - ``top_overrun``: 15 pairs, slice 0 dumps 3 pairs after slice 3 and is
-       dropped, ``DUMPS_DROPPED`` 2
-     - the same configuration up to pair 46: ``DUMPS_DROPPED`` exactly 2
-       (slice 0's dumps of pairs 30 and 45), the seven others sent and
-       exact, none aborted
+     - ``top_overrun_512``
+     - 15 pairs with phases 0, 4, 8 and 12: 7 packets, all 14,364 words,
+       ``DUMPS_DROPPED`` 2 (slice 0's dumps of pairs 30 and 45), all table
+       words
    * - ``adaptation``
-     - ``top_adaptation_single``: one packet of slice 2 with ``mu`` 3 and
-       the table that it leaves
-     - the same pass at 16 pairs. After slice 2's first packet the traffic
-       stops and all 512 of its table words are read and compared.
+     - ``top_adaptation_single_512``
+     - slice 2's packet of 2,052 words and the table that its pass with
+       ``mu`` 3 leaves, all 2,048 words
    * - ``converge``
-     - ``top_adaptation_converge``: slice 1 with chain 1 hotter and a phase
-       error, gains converging above 1
-     - none. The run's own part (chain 2 at 0.8 of chain 1, ``mu`` 1, real
-       gain near 1.25) stays, and ``cold`` converges a hotter chain 1 with a
-       phase error of 10 degrees.
+     - ``top_adaptation_converge_512``
+     - eight packets of slice 1 with chain 1 hotter and a phase error, all
+       16,416 words, and the converged table. The run's own part (chain 2 at
+       0.8 of chain 1, ``mu`` 1, real gain near 1.25) follows.
    * - ``fault_collection``
-     - ``top_fault_collection``: faults in part 0 of a dump of slice 1 and
-       in part 1 of a dump of slice 2, each followed by a power cycle
-     - the same two faults, 100 beats into the part, with adaptation
-       (``mu`` 5) and switching every 2 pairs. Each fault is followed by a
-       power-up from ``OFF`` and a packet of every slice, then a power-down.
-       At the end ``DUMPS_ABORTED`` is 2, ``DUMPS_SENT`` equals the packets
-       seen, and slice 2's 512 table words, whose real parts the aborted
-       packet updated, are read and compared.
+     - ``top_fault_collection_512``
+     - four segments, with ``power_good`` falling at line 8,292 (part 0 of a
+       dump of slice 1) and at line 12,900 (part 1 of a dump of slice 2):
+       12 packets, 24,172 of the 24,624 words, counters 12, 0 and 2, all
+       table words. ``DUMPS_ABORTED`` is also read after each fault (see
+       below).
+
+``power_cycle_tb`` plays ``top_power_cycle_512`` on the final netlists of
+both levels, with and without ``+fault``, and compares all 16,416 stream
+words, the three counters and the 2,048 table words with the case.
 
 The slice bench still plays the model's six slice cases. They have 256
 channels, so case channel ``c`` is played as channel ``2c + c mod 2``
@@ -1147,6 +1143,8 @@ after the header at the earliest, about 1,440 cycles after a pin or a stop
 100 beats into part 1. In ``fault_collection`` the block therefore always
 leaves later than the pin plus 1,024 cycles, and the check would fail on a
 correct design, so the abort's cycle is read from ``DUMPS_ABORTED`` instead.
+The bench reads the counter before a segment of the case that has a fault,
+and again after the fault.
 In ``overrun`` the check can no longer fail. It stays, and the counter is
 read there as well.
 
@@ -1160,8 +1158,9 @@ read there as well.
    * - ``fault_collection``
      - the cross imaginary block of the packet cut in part 1 leaves within
        1,024 cycles of the pin
-     - ``DUMPS_ABORTED`` read 64 cycles after each pin has counted the
-       abort, and the read is acknowledged before the pin plus 1,024 cycles
+     - ``DUMPS_ABORTED`` read 64 cycles after each of the case's pins has
+       counted the abort, and the read is acknowledged before the pin plus
+       1,024 cycles
    * - ``overrun``, abort in part 1
      - the cross imaginary block leaves only after the 1024-cycle time-out
        (kept)
@@ -1252,16 +1251,18 @@ the four-state simulator's, the gate-level ones without timing.
    * - Run
      - Result
    * - Sign-off ``design,bench``, top
-     - ``PASS``, the twelve runs in 27.3 s of simulation,
-       ``bench_stream_msps=230.02``
+     - ``PASS``, the twelve runs in 33.2 s of simulation (27.3 s with
+       generated traffic in place of the cases), ``bench_stream_msps=230.02``
    * - Sign-off ``design,bench``, slice
      - ``PASS``, ``bench_stream_msps=230.02``
    * - The twelve runs and the five fault runs in the four-state simulator,
-       and in Verilator
-     - all 17 ``BENCH PASS``; the fault runs take 14 s in Verilator
-   * - Sign-off ``bench,coverage,mutants``, top, with the fault runs
+       and in Verilator as the sign-off builds it, with the model's cases
+     - all 17 ``BENCH PASS``; the fault runs take 12 s in Verilator
+   * - Sign-off ``bench,coverage,mutants``, top, with the fault runs, with
+       generated traffic in place of the cases
      - lines 99.1%, branches 97.8% (97.5% and 95.9% by the twelve runs
-       alone); mutants 27 of 30 (90%) and 17 of 20 in control logic (85%)
+       alone); mutants 27 of 30 (90%) and 17 of 20 in control logic (85%).
+       Not run again with the cases.
    * - Sign-off ``bench,coverage,mutants``, slice
      - lines 98.5%, branches 96.5%; mutants 29 of 30 (96.7%) and 19 of 20
        (95%)
@@ -1278,8 +1279,12 @@ the four-state simulator's, the gate-level ones without timing.
        ``build/radiometer_backend_512`` at the time
      - 4 ``PASS`` with 105 clamp enable nets; ``scan_shift: PASS`` with 4 and
        21 chains
-   * - ``power_cycle_tb``
-     - not run: there is no case ``top_power_cycle_512``
+   * - ``power_cycle_tb`` on the final netlists of both levels, without
+       and with ``+fault``
+     - both ``PASS``: 16,416 stream words and 2,048 table words as the case
+       gives, 2,702 of 2,702 top register bits known when the clamps closed,
+       no table word changed by the fault. With a stream word and a table
+       word of the case altered, the run fails on both.
 
 The top's survivors are release 1.1's six, and *Misses and weaknesses*
 explains each: ``bist_done`` of slice 3 and the BIST hold flag of slice 1
@@ -1294,20 +1299,13 @@ counter's increment stuck at 0, as in release 1.2.
 Misses and weaknesses of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* No top run compares with the reference model. The scoreboard and the table
-  model are the bench's own reading of the specification, so a fault that
-  the bench shares with the RTL passes.
-* The power cycle on the final netlists needs a model case of 512 channels,
-  so the requirement that dumps after a restore match the reference model
-  exactly is unchecked for release 2.0.
-* ``converge`` lost its case of a hotter chain 1 with a phase error. Only
-  ``cold`` converges a phase error now.
 * The slice cases use 256 of the 512 channels. An address fault in bits 0 to
   7 that keeps the mapped channels apart is found only by the slice's
   ``workload``, against the bench's scoreboard.
 * The six table words read after each pass are one in 85 of a slice's words,
-  against one in 43 before. ``adaptation`` and ``fault_collection`` read one
-  slice's whole table once.
+  against one in 43 before. Each case compares, at its end, every table word
+  that the model can predict (1,536 of 2,048 in ``top_workload_512``, all of
+  them in the others).
 * The abort of a collection by a fault is timed through ``DUMPS_ABORTED``,
   which a register read places only to within about 100 cycles.
 * The timed accesses of ``fault_commands`` calibrate to 3 cycles in the

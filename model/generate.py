@@ -3,6 +3,7 @@
 
 import os
 import sys
+from functools import partial
 from pathlib import Path
 
 # one thread, whatever the BLAS build would pick
@@ -18,12 +19,14 @@ from signals import (clipping_beats, extreme_beats, gain_to_word, random_gains,
 from slice_model import CHANNELS, SAMPLES_PER_BEAT, Slice, gain_parts, run_slice_case
 from top_model import SLICES, Configuration, expand_schedule, run_segment, run_top_case
 import power_model as power
+from sizes import channel_bits, packet_words, table_words
 
 ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
 NO_FAULT = 0xFFFFFFFF
 CONTROL_GUARD = 64
 IDLE_BLOCK = 64
 TAIL_LINES = 2560
+DERIVATIVE_CHANNELS = 512
 
 
 # Slice cases
@@ -292,6 +295,19 @@ def slice_restart():
 
 # Top cases
 
+def case_name(name, channels):
+    return name if channels == CHANNELS else f"{name}_{channels}"
+
+
+def case_about(description, channels):
+    return description if channels == CHANNELS else f"{description}\n{channels} channels a sweep."
+
+
+def tail_lines(channels):
+    """Idle lines after a schedule, long enough for the last packet to leave."""
+    return TAIL_LINES * channels // CHANNELS
+
+
 class Pool:
     def __init__(self):
         self.lines = []
@@ -323,6 +339,7 @@ def finish_top_case(name, seed, description, configuration, table, pool, schedul
     if len(pool.lines) > 65536 or len(pool.blocks) > 4095:
         raise ValueError(f"{name}: pool too large")
 
+    channels = configuration.channels
     segments = [[expand_schedule(schedule, pool.blocks, pool.lines) for schedule in segment]
                 for segment in schedules]
     stream, counters, final_table, known = run_top_case(configuration, table, segments, faults)
@@ -338,7 +355,8 @@ def finish_top_case(name, seed, description, configuration, table, pool, schedul
               configuration.registers() + [len(schedules), len(stream), *counters, int(compare_table)]
               + fault_lines, 8)
     write_hex(folder / "coefficients.hex", table, 8)
-    write_hex(folder / "pool.hex", [sample_line(*line) for line in pool.lines], 15)
+    bits = channel_bits(channels)
+    write_hex(folder / "pool.hex", [sample_line(*line, channel_bits=bits) for line in pool.lines], 15)
     write_hex(folder / "blocks.hex", [(length << 16) | start for length, start in pool.blocks], 8)
     for number, segment in enumerate(schedules):
         for index, schedule in enumerate(segment):
@@ -348,17 +366,18 @@ def finish_top_case(name, seed, description, configuration, table, pool, schedul
 
     cycles = [max(len(lines) for lines in segment) for segment in segments]
     exact = sum(word[0] for word in stream)
-    print(f"{name}: {'+'.join(map(str, cycles))} cycles, {len(stream) // 1028} packets, "
+    print(f"{name}: {'+'.join(map(str, cycles))} cycles, {len(stream) // packet_words(channels)} packets, "
           f"counters {counters}, {exact}/{len(stream)} words exact, "
-          f"{sum(known)}/1024 table words exact")
+          f"{sum(known)}/{table_words(channels)} table words exact")
     return stream, counters, final_table, known
 
 
-def noise_library(pool, rng, count, sigma_antenna=13.0, sigma_reference=9.0, ascending=False):
+def noise_library(pool, rng, count, sigma_antenna=13.0, sigma_reference=9.0, ascending=False,
+                  channels=CHANNELS):
     library = []
     for _ in range(count):
-        order = range(CHANNELS) if ascending else rng.permutation(CHANNELS)
-        library.append(pool.sweep(order, receiver_beats(rng, CHANNELS, sigma_antenna, sigma_reference,
+        order = range(channels) if ascending else rng.permutation(channels)
+        library.append(pool.sweep(order, receiver_beats(rng, channels, sigma_antenna, sigma_reference,
                                                         1.0, np.exp(0.1j))))
     return library
 
@@ -367,37 +386,40 @@ def sweeps_of(rng, library, pairs):
     return [int(block) for block in rng.choice(library, 2 * pairs)]
 
 
-def top_workload():
+def top_workload(channels=CHANNELS):
     seed = 201
     rng = np.random.default_rng(seed)
-    configuration = Configuration(16, (0, 4, 8, 12), switching=3, mu=6, adaptation=True)
-    table = random_gains(rng, SLICES * CHANNELS)
+    configuration = Configuration(16, (0, 4, 8, 12), switching=3, mu=6, adaptation=True, channels=channels)
+    table = random_gains(rng, SLICES * channels)
     pool = Pool()
-    library = noise_library(pool, rng, 12)
-    schedules = [[sweeps_of(rng, library, 34) + pool.idle_blocks(TAIL_LINES) for _ in range(SLICES)]]
-    finish_top_case("top_workload", seed,
-                    "Full-scale noise on every slice, 16 pairs, phases 0, 4, 8, 12, switching and adaptation on.",
+    library = noise_library(pool, rng, 12, channels=channels)
+    schedules = [[sweeps_of(rng, library, 34) + pool.idle_blocks(tail_lines(channels)) for _ in range(SLICES)]]
+    finish_top_case(case_name("top_workload", channels), seed,
+                    case_about("Full-scale noise on every slice, 16 pairs, phases 0, 4, 8, 12, "
+                               "switching and adaptation on.", channels),
                     configuration, table, pool, schedules)
 
 
-def top_power_cycle():
+def staggered_segment(rng, pool, library, channels):
+    """Slice k starts 3 pairs after slice k - 1, so the first dumps are 4 pairs apart."""
+    segment = []
+    for index in range(SLICES):
+        leading_idle = pool.idle_blocks(index * 3 * 2 * channels)
+        segment.append(leading_idle + sweeps_of(rng, library, index + 5) + pool.idle_blocks(tail_lines(channels)))
+    return segment
+
+
+def top_power_cycle(channels=CHANNELS):
     seed = 202
     rng = np.random.default_rng(seed)
-    configuration = Configuration(4, (0, 1, 2, 3), switching=2, mu=5, adaptation=True)
-    table = random_gains(rng, SLICES * CHANNELS)
+    configuration = Configuration(4, (0, 1, 2, 3), switching=2, mu=5, adaptation=True, channels=channels)
+    table = random_gains(rng, SLICES * channels)
     pool = Pool()
-    library = noise_library(pool, rng, 10)
-
-    # slice k starts 3 pairs after slice k - 1, so the first dumps are 4 pairs apart
-    schedules = []
-    for _ in range(2):
-        segment = []
-        for index in range(SLICES):
-            leading_idle = pool.idle_blocks(index * 3 * 512)
-            segment.append(leading_idle + sweeps_of(rng, library, index + 5) + pool.idle_blocks(TAIL_LINES))
-        schedules.append(segment)
-    finish_top_case("top_power_cycle", seed,
-                    "One packet a slice, power-down and power-up, one packet a slice with the reloaded gains.",
+    library = noise_library(pool, rng, 10, channels=channels)
+    schedules = [staggered_segment(rng, pool, library, channels) for _ in range(2)]
+    finish_top_case(case_name("top_power_cycle", channels), seed,
+                    case_about("One packet a slice, power-down and power-up, one packet a slice "
+                               "with the reloaded gains.", channels),
                     configuration, table, pool, schedules)
 
 
@@ -407,23 +429,17 @@ def fault_line(configuration, table, streams, slice_index, part, beat):
     return dumps[0].lines(part)[beat]
 
 
-def top_fault_collection():
+def top_fault_collection(channels=CHANNELS):
     seed = 206
     rng = np.random.default_rng(seed)
-    configuration = Configuration(4, (0, 1, 2, 3), switching=2, mu=5, adaptation=True)
-    table = random_gains(rng, SLICES * CHANNELS)
+    configuration = Configuration(4, (0, 1, 2, 3), switching=2, mu=5, adaptation=True, channels=channels)
+    table = random_gains(rng, SLICES * channels)
     pool = Pool()
-    library = noise_library(pool, rng, 10)
+    library = noise_library(pool, rng, 10, channels=channels)
 
     # as top_power_cycle, in four segments; the fault cuts part 0 of slice 1's
     # dump in the first and part 1 of slice 2's dump in the third
-    schedules = []
-    for _ in range(4):
-        segment = []
-        for index in range(SLICES):
-            leading_idle = pool.idle_blocks(index * 3 * 512)
-            segment.append(leading_idle + sweeps_of(rng, library, index + 5) + pool.idle_blocks(TAIL_LINES))
-        schedules.append(segment)
+    schedules = [staggered_segment(rng, pool, library, channels) for _ in range(4)]
     cuts = [(1, 0), None, (2, 1), None]
     faults = []
     for segment, cut in zip(schedules, cuts):
@@ -432,61 +448,63 @@ def top_fault_collection():
             continue
         streams = [expand_schedule(schedule, pool.blocks, pool.lines) for schedule in segment]
         faults.append(fault_line(configuration, table, streams, cut[0], cut[1], 100))
-    finish_top_case("top_fault_collection", seed,
-                    "power_good falls in part 0 of a dump of slice 1 and in part 1 of one of slice 2, "
-                    "each followed by a power cycle.",
+    finish_top_case(case_name("top_fault_collection", channels), seed,
+                    case_about("power_good falls in part 0 of a dump of slice 1 and in part 1 of one of slice 2, "
+                               "each followed by a power cycle.", channels),
                     configuration, table, pool, schedules, faults=faults, cuts=cuts)
 
 
-def top_overrun():
+def top_overrun(channels=CHANNELS):
     seed = 203
     rng = np.random.default_rng(seed)
-    configuration = Configuration(15, (0, 4, 8, 12), switching=5, mu=0, adaptation=False)
-    table = random_gains(rng, SLICES * CHANNELS)
+    configuration = Configuration(15, (0, 4, 8, 12), switching=5, mu=0, adaptation=False, channels=channels)
+    table = random_gains(rng, SLICES * channels)
     pool = Pool()
-    library = noise_library(pool, rng, 10)
-    schedules = [[sweeps_of(rng, library, 46) + pool.idle_blocks(TAIL_LINES) for _ in range(SLICES)]]
-    finish_top_case("top_overrun", seed,
-                    "15 pairs with phases 0, 4, 8, 12: slice 0 dumps 3 pairs after slice 3 and is dropped.",
+    library = noise_library(pool, rng, 10, channels=channels)
+    schedules = [[sweeps_of(rng, library, 46) + pool.idle_blocks(tail_lines(channels)) for _ in range(SLICES)]]
+    finish_top_case(case_name("top_overrun", channels), seed,
+                    case_about("15 pairs with phases 0, 4, 8, 12: slice 0 dumps 3 pairs after slice 3 "
+                               "and is dropped.", channels),
                     configuration, table, pool, schedules)
 
 
-def top_adaptation_single():
+def top_adaptation_single(channels=CHANNELS):
     seed = 204
     rng = np.random.default_rng(seed)
-    configuration = Configuration(4, (0, 1, 2, 3), switching=0, mu=3, adaptation=True)
-    table = random_gains(rng, SLICES * CHANNELS)
+    configuration = Configuration(4, (0, 1, 2, 3), switching=0, mu=3, adaptation=True, channels=channels)
+    table = random_gains(rng, SLICES * channels)
 
     # slice 2: near-saturated gains on some channels, so the update clips both ways
-    base = 2 * CHANNELS
+    base = 2 * channels
     for channel in range(0, 64, 4):
         table[base + channel] = 0x7FF0_0000 | (0x7FF8 if channel % 8 else 0x8008)
         table[base + channel + 1] = 0x8008_0000 | 0x0100
     # there the weak second chain and its phase put the ideal gain beyond the range
-    channels = np.arange(CHANNELS)
-    weak = (channels % 4 == 0) & (channels < 64)
+    numbers = np.arange(channels)
+    weak = (numbers % 4 == 0) & (numbers < 64)
     chain_1 = np.where(weak, 1.0, 0.9)
-    phase = np.where(weak, np.where(channels % 8 == 0, 1.2, -1.2), 0.3)
+    phase = np.where(weak, np.where(numbers % 8 == 0, 1.2, -1.2), 0.3)
     chain_2 = np.where(weak, 0.3, 0.8) * np.exp(1j * phase)
 
     pool = Pool()
     library = []
     for _ in range(8):
-        order = rng.permutation(CHANNELS)
-        beats = receiver_beats(rng, CHANNELS, 12.0, 5.0, chain_1[order], chain_2[order])
+        order = rng.permutation(channels)
+        beats = receiver_beats(rng, channels, 12.0, 5.0, chain_1[order], chain_2[order])
         library.append(pool.sweep(order, beats))
-    quiet = pool.idle_blocks(TAIL_LINES)
+    quiet = pool.idle_blocks(tail_lines(channels))
     schedules = [[quiet, quiet, sweeps_of(rng, library, 7) + quiet, quiet]]
-    finish_top_case("top_adaptation_single", seed, "One packet of slice 2 and its table update with mu 3.",
+    finish_top_case(case_name("top_adaptation_single", channels), seed,
+                    case_about("One packet of slice 2 and its table update with mu 3.", channels),
                     configuration, table, pool, schedules)
 
 
-def top_adaptation_converge():
+def top_adaptation_converge(channels=CHANNELS):
     seed = 205
     rng = np.random.default_rng(seed)
-    configuration = Configuration(4, (0, 1, 2, 3), switching=0, mu=0, adaptation=True)
-    table = random_gains(rng, SLICES * CHANNELS)
-    table[CHANNELS:2 * CHANNELS] = [0x4000_0000] * CHANNELS
+    configuration = Configuration(4, (0, 1, 2, 3), switching=0, mu=0, adaptation=True, channels=channels)
+    table = random_gains(rng, SLICES * channels)
+    table[channels:2 * channels] = [0x4000_0000] * channels
 
     # chain 1 0.5 dB hotter, chain 2 10 degrees late: the gains must settle near 1.06
     hotter = 10 ** (0.5 / 20)
@@ -495,13 +513,13 @@ def top_adaptation_converge():
     random_order = []
     ascending = []
     for _ in range(6):
-        random_order.append(pool.sweep(rng.permutation(CHANNELS),
-                                       receiver_beats(rng, CHANNELS, 18.0, 2.0, hotter, late)))
-        ascending.append(pool.sweep(range(CHANNELS), receiver_beats(rng, CHANNELS, 18.0, 2.0, hotter, late)))
+        random_order.append(pool.sweep(rng.permutation(channels),
+                                       receiver_beats(rng, channels, 18.0, 2.0, hotter, late)))
+        ascending.append(pool.sweep(range(channels), receiver_beats(rng, channels, 18.0, 2.0, hotter, late)))
 
     # every dump pair sends part 1 in channel order and then pauses until the pass has landed
     packets = 8
-    pause = pool.idle_blocks(1600)
+    pause = pool.idle_blocks(1600 * channels // CHANNELS)
     schedule = []
     for pair in range(1 + 4 * packets + 1):
         schedule.append(int(rng.choice(random_order)))
@@ -509,13 +527,14 @@ def top_adaptation_converge():
         schedule.append(int(rng.choice(ascending if dump_pair else random_order)))
         if dump_pair:
             schedule.extend(pause)
-    quiet = pool.idle_blocks(TAIL_LINES)
+    quiet = pool.idle_blocks(tail_lines(channels))
     schedules = [[quiet, schedule + quiet, quiet, quiet]]
     _, _, final_table, _ = finish_top_case(
-        "top_adaptation_converge", seed,
-        "Slice 1 with chain 1 hotter and a phase error, gains converging above 1 over eight packets.",
+        case_name("top_adaptation_converge", channels), seed,
+        case_about("Slice 1 with chain 1 hotter and a phase error, gains converging above 1 "
+                   "over eight packets.", channels),
         configuration, table, pool, schedules)
-    gains = np.array([gain_parts(word) for word in final_table[CHANNELS:2 * CHANNELS]]) / 16384
+    gains = np.array([gain_parts(word) for word in final_table[channels:2 * channels]]) / 16384
     print(f"  slice 1 mean gain after {packets} packets: {gains[:, 0].mean():.4f} "
           f"{gains[:, 1].mean():+.4f}j, target {hotter / late:.4f}")
 
@@ -752,14 +771,20 @@ def top_power_faults_125():
         power_release_low_cycles = power.RELEASE_LOW_CYCLES
 
 
-CASES = [slice_basic, slice_hazard, slice_phase, slice_gain, slice_statistics, slice_restart,
-         top_workload, top_power_cycle, top_overrun, top_adaptation_single, top_adaptation_converge,
-         top_fault_collection, top_power_faults, top_power_faults_125]
+CASES = {case.__name__: case for case in
+         [slice_basic, slice_hazard, slice_phase, slice_gain, slice_statistics, slice_restart,
+          top_workload, top_power_cycle, top_overrun, top_adaptation_single, top_adaptation_converge,
+          top_fault_collection, top_power_faults, top_power_faults_125]}
+
+# The top cases again at release 2.0's channel count, named with it
+CASES.update({case_name(case.__name__, DERIVATIVE_CHANNELS): partial(case, DERIVATIVE_CHANNELS) for case in
+              [top_workload, top_power_cycle, top_overrun, top_adaptation_single, top_adaptation_converge,
+               top_fault_collection]})
 
 
 def main(names):
-    for case in CASES:
-        if not names or case.__name__ in names:
+    for name, case in CASES.items():
+        if not names or name in names:
             case()
 
 
