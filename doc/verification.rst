@@ -1296,6 +1296,17 @@ mutant (``the unit count reads 65534 after 600 cycles in REQUEST``). The
 slice's two are the cross RAM's read enable reset to 1 and bit 15 of the pair
 counter's increment stuck at 0, as in release 1.2.
 
+RTL freeze
+~~~~~~~~~~
+
+Release 2.0's RTL is frozen at commit ``f95ba9b`` (``derivative/rtl.patch``).
+Both levels were laid out from it and signed off in whole runs (run records
+*Slice of release 2.0* and *Top of release 2.0*), and neither run, nor the
+watched macro reads, nor a bench asked for an RTL change. A later change of
+the patch needs a reason from a report, a review finding or a failing test,
+named in its commit. Coverage and mutants of both levels run in CI from the
+freeze on.
+
 Misses and weaknesses of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1319,6 +1330,10 @@ Misses and weaknesses of release 2.0
   ``reg_clk`` edge early. We have not confirmed that this is the cause.
 * Nothing shows that leaving test mode with ``smp_rst_n`` high would fail,
   because the RTL has no scan chains to load the failing state.
+* ``DRAIN`` ends in its first cycle when the collector has already counted
+  1,024 quiet cycles, so a dump pair that a slice starts up to about 13
+  cycles before ``DRAIN`` is neither collected nor counted, as in releases
+  1.x (specification, *Release 2.0*). No run starts a dump in that window.
 
 Misses and weaknesses
 ---------------------

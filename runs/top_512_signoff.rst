@@ -61,3 +61,57 @@ draw more current; the worst node is slice 3's, farthest from the west
 taps. The surviving mutants are the three of the 1.x tops, explained in
 the test plan. The kit's extra rules and density were not run on this top
 (the configuration leaves the extra rules out above 10,000 cells).
+
+Own checks
+----------
+
+``make derivative_slice_checks`` and ``make derivative_checks`` ran on the
+signed-off layouts with the bench of ``0bec1ac``, whose top runs play the
+model's 512-channel cases. Every check passed but flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Slice floorplan and scan targets, final layout
+     - 33 passed: 51.8%, macro order and orientation, 4 chains of 591 and
+       592 flops
+   * - Clamps, with the list from the slice's abstract (D1)
+     - 114 outputs x 4 slices = 456 clamps on one register
+   * - TopMetal2 spacing and top supply
+     - 186 TopMetal2 shapes, no pair closer than 5 um over 50 um; no top
+       cell on ``VDD_SW``
+   * - Four-state reset, BIST fault, fault counters (RTL)
+     - pass
+   * - Scan shift, slice and top netlists
+     - 4 and 21 chains, no fault
+   * - Fault runs, RTL and final netlists
+     - 5 of 5 and 5 of 5
+   * - Power cycle on the final netlists, without and with a fault (D1)
+     - both pass: 16,416 stream words and 2,048 table words as the model
+       gives, 2,702 of 2,702 top register bits known when the clamps close
+   * - Test-mode clamp clear on the final netlists
+     - shift_trip, capture_trip, shift_hold and exit_reset pass
+   * - Timing views against flat timing of each level
+     - within 1.3 ps (slice) and 12.1 ps (top) of the 25 ps tolerance
+   * - IR maps of both levels at 1.25 times peak
+     - ``VDD_SW`` 0.994%, ``VSS`` 0.992% (2%)
+   * - Flat timing across the hierarchy
+     - FAIL: slow ``func`` setup -0.274 ns, hold -0.036 ns at both corners
+
+Flat timing fails on port paths of the top. The constraints place every
+port budget against the mean clock arrival of the level's sinks. At the
+top's own sign-off the slices are timing views, and that mean falls among
+the top's registers, at about 3.3 ns; flat, the slices' 9,464 flops
+outnumber the top's 2,702, and the reference falls on a slice flop at
+2.72 ns. The worst setup path runs from the clamp register through slice
+1's ``scan_out[3]`` clamp to the port ``scan_out[7]``, and the hold miss is
+from ``scan_in[18]`` to a register file flop::
+
+  flat_timing slow func: FAIL, setup -0.274 ns (across a slice boundary -0.111 ns), hold -0.036 ns (across a slice boundary 0.402 ns)
+
+The difference is the top's tree: it leaves each slice's clock pin at
+about 1.04 ns, and the slice's own tree adds 1.68 ns, 0.55 ns short of the
+top's registers, where release 1.3 balanced the two. The check is listed in
+``signoff/pending`` until the tree is balanced again.
