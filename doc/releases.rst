@@ -466,6 +466,130 @@ identical byte for byte to the released ones.
      - ``radiometer_slice_125_spares``, ``radiometer_backend_125_spares`` and ``radiometer_backend_125_metal_eco``: PASS
      - met
 
+Release 2.0 (in progress)
+-------------------------
+
+Release 2.0 is the 512-channel derivative of the 115 MHz line (specification,
+*Release 2.0*), with release 1.3's function, every per-channel memory twice
+as deep, a new outline and spare cells at both levels. Its first full pass
+is done and its RTL is frozen; its outline goals, its closure and ``make
+signoff`` of all eight configurations follow.
+
+Figures come from the whole runs with ``--record`` of the slice on the
+layout of ``b813b55`` (runs record *Slice of release 2.0*) and of the top on
+the layout of ``0123728`` (runs record *Top of release 2.0*), and from ``make
+derivative_slice_checks`` and ``make derivative_checks`` on the same layouts
+with the bench of ``0bec1ac``.
+
+.. list-table:: Targets and results, 512 channels at 115 MHz (release 2.0)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Result
+     - Status
+   * - Stream rate (``bench_stream_msps``)
+     - at least 230 MS/s
+     - 230.02 MS/s, both levels
+     - met
+   * - Setup, every mode and corner
+     - period 8.695 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
+       (``reg_clk``)
+     - slice +0.636 ns, top +0.124 ns
+     - met
+   * - Hold, every mode and corner
+     - uncertainty 0.05 ns
+     - slice +0.038 ns, top +0.051 ns
+     - met
+   * - Flat timing across the hierarchy, both corners, four modes
+     - no negative slack
+     - setup -0.274 ns, hold -0.036 ns, on top port paths
+     - open, in ``signoff/pending``
+   * - Slice utilization
+     - 52%
+     - 51.8% of 502 rows
+     - met
+   * - Slice outline
+     - goal set at RTL freeze, in a later step
+     - 1,029.60 x 1,905.12 um, 1,961,512 um2
+     - recorded
+   * - Top outline, notch included
+     - goal set at RTL freeze, in a later step
+     - 4,317.60 x 2,878.40 um, 12,427,780 um2; 223.44 um under the notch
+       (at least 150)
+     - recorded
+   * - Static IR, slice
+     - 0.6% at peak
+     - VDD_SW 0.081%, VSS 0.056%
+     - met
+   * - Static IR, top
+     - 1.0% at peak
+     - VDD 0.18%, VDD_SW 0.72%, VSS 0.74%
+     - met
+   * - Static IR, both levels at 1.25 times peak
+     - 2%
+     - VDD_SW 0.99%, VSS 0.99% (0.796% and 0.794% at peak, against 1.6%)
+     - met
+   * - Power in the workload window
+     - (no limit)
+     - slice 52.4 mW, top 237.1 mW
+     - recorded
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - slice 96.7% / 95%, top 90% / 85%
+     - met
+   * - Every slice output clamped, one enable register
+     - one clamp for each output of the slice's abstract
+     - 114 x 4 = 456 clamps, 1 register
+     - met
+   * - No top cell on ``VDD_SW``
+     - none
+     - none
+     - met
+   * - Wait after a fault
+     - at least 2.226 us
+     - 256 cycles, 2.226 us, as release 1.1
+     - met
+   * - Top bench and fault runs
+     - every run passes
+     - 12 runs and 5 fault runs on the RTL, the 5 fault runs on the final
+       netlists
+     - met
+   * - Power cycle on the final netlists, with and without a fault
+     - no unknown, table kept, exact dumps after the restart
+     - passes, against the model's 512-channel case
+     - met
+   * - Scan shift through every chain
+     - 4 per slice, top by clock
+     - 21 chains shift; the spare flip-flops are in none
+     - met
+   * - TopMetal2 spacing (TM2.bR)
+     - 5 um beside lines over 5 um wide
+     - 0 pairs in 186 shapes
+     - met
+   * - Timing views against flat timing of each level
+     - within 25 ps
+     - slice 1.3 ps, top 12.1 ps
+     - met
+   * - DRC and LVS
+     - no marker
+     - pass at both levels; the slice's run includes the kit's extra rules
+     - met
+   * - Spare clusters, slice / top
+     - at least 12 / 24
+     - 20 / 27
+     - met
+   * - Clamps closed after ``power_good`` falls in test mode
+     - within 50 ns
+     - the four clamp trip runs pass on the final netlists; pin to the
+       clamp register's reset 1.93 ns in capture, inside the 8.695 ns bound
+     - met, delays after the reset pin not timed
+   * - Sign-off verdict
+     - SIGNOFF PASS at every level from one ``make signoff``
+     - ``radiometer_slice_512`` and ``radiometer_backend_512``: PASS in
+       whole runs; ``make signoff`` not yet run for release 2.0
+     - open
+
 Open items and known limits
 ---------------------------
 
