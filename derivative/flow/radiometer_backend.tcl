@@ -37,3 +37,16 @@ set spare_dense_radius 120.0
 # path to slice 3's isolation registers, the worst path here, read 0.145 ns
 # worse at sign-off than in the flow on the first layout.
 set setup_repair_options {-setup_margin 0.3}
+
+# Clock tree
+# The slice's timing views give its latest register as the clock pin's
+# insertion delay (1.87 ns at the slow corner), but its registers average
+# 1.535 ns behind the pin. The tree balances the pin plus the latest one
+# against the top's registers, so the slices' registers came out 0.46 ns
+# ahead of the top's. Buffers ahead of each slice pin bring the pin to the
+# top's register mean less the lead. The lead is the slice's register mean
+# plus 0.13 ns, by which the top's registers move earlier from the tree's
+# estimate to extraction. The smallest clock buffer is left out, since it
+# gave a slice pin 0.17 ns of slew.
+set slice_clock_lead 1.665
+set slice_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}

@@ -135,3 +135,61 @@ proc macro_clock::report_lead {stage} {
     puts [format "%s: %s clocked %.3f ns ahead of the registers' mean" $stage [$inst getName] [expr {$mean - $reached}]]
   }
 }
+
+# Partition clock pins later, to the top's register mean less the partition's
+# own register latency. A partition's timing view gives its latest register as
+# the clock pin's insertion delay, and the tree balances that against the top's
+# registers, so a partition with a long tail of late registers is clocked early.
+
+namespace eval slice_clock {}
+
+proc slice_clock::delay {instances pin_name lead buffer_cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  estimate_parasitics -placement
+  set target [expr {[macro_clock::register_mean] - $lead}]
+  puts [format "slice clock: registers at %.3f ns, slice pins aimed at %.3f ns" [expr {$target + $lead}] $target]
+
+  foreach name $instances {
+    set iterm [[$block findInst $name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set pin [get_pins $name/$pin_name]
+    set reached [macro_clock::arrival $pin]
+    set start $reached
+
+    # One buffer a round, of the size that comes nearest; a round that comes no nearer is taken back
+    set added 0
+    while {1} {
+      begin_trial
+      set buffer [insert_buffer -buffer_cell [lindex $buffer_cells 0] -load_pins $pin -location $location \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+      set inst [$block findInst [get_full_name $buffer]]
+      set best_cell ""
+      set best_gap [expr {abs($target - $reached)}]
+      set best_arrival $reached
+      foreach cell $buffer_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set arrival [macro_clock::arrival $pin]
+        if {abs($target - $arrival) < $best_gap} {
+          set best_gap [expr {abs($target - $arrival)}]
+          set best_cell $cell
+          set best_arrival $arrival
+        }
+      }
+      if {$best_cell eq ""} {
+        end_trial -undo
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_cell]
+      end_trial -keep
+      set_dont_touch [get_cells [$inst getName]]
+      set reached $best_arrival
+      incr added
+    }
+    estimate_parasitics -placement
+    puts [format "slice clock: %s pin from %.3f to %.3f ns with %d buffers" $name $start [macro_clock::arrival $pin] $added]
+  }
+}

@@ -35,6 +35,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
 macro_clock::attach $srams smp_clk $macro_clock_lead [lindex $clock_buffers 1]
+if {[info exists slice_clock_lead]} {
+  slice_clock::delay $slices smp_clk $slice_clock_lead $slice_clock_buffers
+}
 detailed_placement
 
 # Constraints again, now with the tree's latencies behind the port budgets
