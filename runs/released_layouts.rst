@@ -39,3 +39,9 @@ zero and every other byte as it is. The DEFs are hashed as they are.
 
 The own case ``released_layouts_changed`` changes one recorded digest and
 must make the comparison fail on that file.
+
+Release 2.0's clock tree step for its slices then changed the top's clock
+tree stage and the shared clock procedures, through a setting that no 1.x
+line sets. We rebuilt the three lines again from a clean clone of
+``251effa``, in 8 minutes at four threads, and all 16 files were equal
+(``layout digests: 16 of 16 equal, PASS``).

@@ -623,3 +623,13 @@ gives the cause and what followed.
      - not rerouted
      - 0
      - 287,060 (70.5%)
+   * - :doc:`released_layouts` (clean clone at 251effa)
+     - eight 1.x layouts
+     - finished, compared with the release digests
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - unchanged
