@@ -67,23 +67,23 @@ radiometer_backend_125_spares,setup_slack_ns,0.247994
 radiometer_backend_125_spares,synth_cells,9315
 radiometer_backend_125_spares,timed_endpoints,33152
 radiometer_backend_125_spares,wire_length_um,2.03789e+06
-radiometer_backend_512,bench_cycles,185323
+radiometer_backend_512,bench_cycles,347987
 radiometer_backend_512,bench_stream_msps,230.02
 radiometer_backend_512,bench_window_end_ns,1.29988e+06
 radiometer_backend_512,bench_window_start_ns,1.29565e+06
-radiometer_backend_512,cell_area_um2,287060
+radiometer_backend_512,cell_area_um2,288285
 radiometer_backend_512,core_area_um2,1.23597e+07
 radiometer_backend_512,die_area_um2,1.24278e+07
 radiometer_backend_512,excepted_endpoints,962
 radiometer_backend_512,exceptions,45
-radiometer_backend_512,hold_slack_ns,0.051108
+radiometer_backend_512,hold_slack_ns,0.041442
 radiometer_backend_512,max_delays_ns,36.695
 radiometer_backend_512,period_ns,8.695
-radiometer_backend_512,power_mw,237.134
-radiometer_backend_512,setup_slack_ns,0.124009
+radiometer_backend_512,power_mw,237.247
+radiometer_backend_512,setup_slack_ns,0.369508
 radiometer_backend_512,synth_cells,9430
 radiometer_backend_512,timed_endpoints,33494
-radiometer_backend_512,wire_length_um,2.14731e+06
+radiometer_backend_512,wire_length_um,2.17585e+06
 radiometer_backend_eco,bench_cycles,176408
 radiometer_backend_eco,bench_stream_msps,230.02
 radiometer_backend_eco,bench_window_end_ns,652574
