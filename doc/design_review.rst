@@ -600,5 +600,7 @@ their fixes.
      - the watched reads at placement, clock tree, global route and the
        final layout of both levels (run record *Outline of the 512-channel
        derivative*: cross RAM +0.810, +0.634, +0.616 and +0.632 ns; master
-       table +0.881, +0.950, +0.985 and +0.941 ns at worst) and the setup
-       of both whole sign-off runs at the slow corner
+       table +0.881, +0.950, +0.985 and +0.941 ns at worst, and +0.984 ns
+       on the final top with balanced slice clocks) and the setup of both
+       whole sign-off runs at the slow corner, +0.636 ns (slice) and
+       +0.370 ns (top)

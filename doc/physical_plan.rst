@@ -793,7 +793,8 @@ Cell counts
 Only the memories grow, so the logic is nearly 1.x's. The slice's estimate
 holds. The top's 13,000 is 13% short: its first synthesis is 9,438 cells,
 and the clamp strips, the 27 spare clusters, the tree and repair bring the
-routed top to 14,717. We take 14,700 as the top's estimate from here on.
+routed top to 14,717 on its first layout and 14,603 with the slice clocks
+balanced. We take 14,700 as the top's estimate from here on.
 
 .. list-table::
    :header-rows: 1
@@ -809,7 +810,7 @@ routed top to 14,717. We take 14,700 as the top's estimate from here on.
    * - Top, its own cells
      - 13,000, now 14,700
      - 9,438
-     - 14,717
+     - 14,717 (first layout), 14,603
 
 Macro reads
 ~~~~~~~~~~~
@@ -823,3 +824,19 @@ cross, difference and total RAMs lead by 0.51 to 0.61 ns, and the
 coefficient RAM by 0.18 ns only, as in 1.x, since no later tap stands near
 it; its read keeps 1.19 ns. The top's tables lead by 0.43 to 0.45 ns and its
 buffers by 0.63 ns.
+
+Slice clocks at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree keeps the slices as sinks and balances each slice's clock
+pin plus the insertion delay of its timing view against the top's
+registers. The view gives the slice's latest register, 1.87 ns behind the
+pin at the slow corner, while its registers average 1.535 ns, so on the
+first layout the slices' registers were clocked 0.46 ns ahead of the top's
+(0.15 ns in release 1.3, whose slice has a shorter tail). Flat timing then
+failed on the top's ports, whose budgets stand against the mean arrival of
+all registers. After the tree, buffers now go in ahead of each slice's pin
+(``slice_clock_lead``) until the pin arrives at the top's register mean less
+1.665 ns, the slice's mean plus the 0.13 ns by which the top's registers
+move earlier from the tree's estimate to extraction. Two or three buffers a
+slice brought the pins from 1.21 to 1.29 ns to 1.56 to 1.61 ns.

@@ -472,12 +472,13 @@ Release 2.0 (in progress)
 Release 2.0 is the 512-channel derivative of the 115 MHz line (specification,
 *Release 2.0*), with release 1.3's function, every per-channel memory twice
 as deep, a new outline and spare cells at both levels. Its first full pass
-is done and its RTL is frozen; its outline goals, its closure and ``make
-signoff`` of all eight configurations follow.
+is done and its RTL is frozen; its outline goals and ``make signoff`` of
+all eight configurations follow.
 
 Figures come from the whole runs with ``--record`` of the slice on the
 layout of ``b813b55`` (runs record *Slice of release 2.0*) and of the top on
-the layout of ``0123728`` (runs record *Top of release 2.0*), and from ``make
+the layout of ``251effa``, with the slices' clocks balanced (runs record
+*Top of release 2.0*, second layout), and from ``make
 derivative_slice_checks`` and ``make derivative_checks`` on the same layouts
 with the bench of ``0bec1ac``.
 
@@ -495,16 +496,17 @@ with the bench of ``0bec1ac``.
    * - Setup, every mode and corner
      - period 8.695 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
        (``reg_clk``)
-     - slice +0.636 ns, top +0.124 ns
+     - slice +0.636 ns, top +0.370 ns
      - met
    * - Hold, every mode and corner
      - uncertainty 0.05 ns
-     - slice +0.038 ns, top +0.051 ns
+     - slice +0.038 ns, top +0.041 ns
      - met
    * - Flat timing across the hierarchy, both corners, four modes
      - no negative slack
-     - setup -0.274 ns, hold -0.036 ns, on top port paths
-     - open, in ``signoff/pending``
+     - setup +0.091 ns, hold +0.042 ns (first layout -0.274 and -0.036 ns,
+       with the slices clocked 0.46 ns early)
+     - met
    * - Slice utilization
      - 52%
      - 51.8% of 502 rows
@@ -532,11 +534,11 @@ with the bench of ``0bec1ac``.
      - met
    * - Power in the workload window
      - (no limit)
-     - slice 52.4 mW, top 237.1 mW
+     - slice 52.4 mW, top 237.2 mW
      - recorded
    * - Mutants caught, all / control
      - 85% / 70%
-     - slice 96.7% / 95%, top 90% / 85%
+     - slice 96.7% / 95%, top 86.7% / 85%
      - met
    * - Every slice output clamped, one enable register
      - one clamp for each output of the slice's abstract

@@ -1262,7 +1262,9 @@ the four-state simulator's, the gate-level ones without timing.
        generated traffic in place of the cases
      - lines 99.1%, branches 97.8% (97.5% and 95.9% by the twelve runs
        alone); mutants 27 of 30 (90%) and 17 of 20 in control logic (85%).
-       Not run again with the cases.
+       With the cases, in the top's whole sign-off run on its second
+       layout: lines 99.1%, branches 97.8%; mutants 26 of 30 (86.7%) and
+       17 of 20 (85%).
    * - Sign-off ``bench,coverage,mutants``, slice
      - lines 98.5%, branches 96.5%; mutants 29 of 30 (96.7%) and 19 of 20
        (95%)
@@ -1330,6 +1332,13 @@ Misses and weaknesses of release 2.0
   ``reg_clk`` edge early. We have not confirmed that this is the cause.
 * Nothing shows that leaving test mode with ``smp_rst_n`` high would fail,
   because the RTL has no scan chains to load the failing state.
+* The mutant that leaves the dump collector's stage 0 ``part_q`` without a
+  reset survives the bench with the model's cases (it was set aside in the
+  earlier draw). We have not traced the runs; the likely reason is that
+  after every reset in the benches the stage takes a new beat before its
+  ``part_q`` is read, so its reset value is never seen. A run that resets
+  the top in the middle of slice 0's dump and checks the next collection
+  should catch it.
 * ``DRAIN`` ends in its first cycle when the collector has already counted
   1,024 quiet cycles, so a dump pair that a slice starts up to about 13
   cycles before ``DRAIN`` is neither collected nor counted, as in releases

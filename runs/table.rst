@@ -633,3 +633,13 @@ gives the cause and what followed.
      - not recorded
      - not run
      - unchanged
+   * - :doc:`top_512_signoff` (second layout, slice clocks balanced)
+     - top 2.0
+     - whole sign-off, PASS
+     - sign-off
+     - 0.370
+     - 0
+     - 0.041
+     - not rerouted
+     - 0
+     - 288,285 (70.5%)

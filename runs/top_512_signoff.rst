@@ -111,7 +111,76 @@ from ``scan_in[18]`` to a register file flop::
 
   flat_timing slow func: FAIL, setup -0.274 ns (across a slice boundary -0.111 ns), hold -0.036 ns (across a slice boundary 0.402 ns)
 
-The difference is the top's tree: it leaves each slice's clock pin at
-about 1.04 ns, and the slice's own tree adds 1.68 ns, 0.55 ns short of the
-top's registers, where release 1.3 balanced the two. The check is listed in
-``signoff/pending`` until the tree is balanced again.
+The difference is the top's tree. It balances each slice's clock pin plus
+the insertion delay of the slice's timing view against the top's registers,
+and the view gives the slice's latest register, 1.89 ns behind the pin,
+where its registers average 1.535 ns. The slices' registers were thus
+clocked 0.46 ns ahead of the top's, against 0.15 ns in release 1.3, whose
+slice has a shorter tail of late registers (1.45 ns latest, 1.33 ns mean).
+
+Second layout: slice clocks balanced
+------------------------------------
+
+After the tree, buffers now go in ahead of each slice's clock pin until it
+arrives at the top's register mean less 1.665 ns: the slice's register mean
+plus the 0.13 ns by which the top's registers move earlier from the tree's
+estimate to extraction. A first trial on a copy with a lead of 1.535 ns left
+the slices 0.11 to 0.14 ns late at global route and the top at -0.253 ns
+there, which the extra 0.13 ns cured. The smallest clock buffer is left out,
+since in the trial it gave two slice pins 0.17 ns of slew::
+
+  slice clock: registers at 3.260 ns, slice pins aimed at 1.595 ns
+  slice clock: u_slice0 pin from 1.290 to 1.569 ns with 2 buffers
+  slice clock: u_slice1 pin from 1.217 to 1.581 ns with 3 buffers
+
+The top was laid out again at commit ``251effa`` and signed off in a whole
+run with ``--record`` on the bench of ``0bec1ac``, and the own checks ran on
+it again. The eight released layouts rebuilt identical with the changed
+shared clock stage (run record *Rebuild of the released layouts after
+release 2.0's script changes*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Slice clocks balanced
+   * - Slice registers against the top's (final)
+     - 0.46 ns early
+     - 0.04 to 0.08 ns early
+   * - Setup at sign-off
+     - +0.124 ns (capture reset to slice 3)
+     - +0.370 ns (clamp register to ``scan_out[7]``); capture reset
+       +0.460 ns
+   * - Hold at sign-off
+     - +0.051 ns
+     - +0.041 ns, a readout buffer's data pin at the fast corner
+   * - Flat timing, setup / hold
+     - -0.274 / -0.036 ns
+     - +0.091 / +0.042 ns
+   * - Top cells, routed
+     - 14,717
+     - 14,603
+   * - Power, IR at peak
+     - 237.1 mW, 0.18 / 0.72 / 0.74%
+     - 237.2 mW, 0.18 / 0.72 / 0.74%
+   * - Mutants, all / control
+     - 27 of 30, 17 of 20 (bench of ``fceb396``)
+     - 26 of 30, 17 of 20 (bench of ``0bec1ac``)
+   * - Master table read, final
+     - +0.941 ns
+     - +0.984 ns
+
+::
+
+  flat_timing slow func: PASS, setup 0.091 ns (across a slice boundary 0.114 ns), hold 0.157 ns (across a slice boundary 0.336 ns)
+  flat_timing fast func: PASS, setup 2.381 ns (across a slice boundary 2.381 ns), hold 0.042 ns (across a slice boundary 0.101 ns)
+  SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every own check passed again on the second layout: clamps (456 on one
+register), TopMetal2 and top supply, scan shift, the fault runs and the
+power cycle on the final netlists, the clamp trip runs, timing views and
+flat timing; the IR maps are in the next section. The checks on the RTL
+alone did not change. The fourth surviving mutant of this run, the missing
+reset of the dump collector's stage 0 ``part_q``, was set aside in the
+first run's draw; the test plan lists it.

@@ -24,16 +24,16 @@ corner](doc/images/radiometer_backend_125_spares.png)
 | Target (specification) | 115 MHz (release 1.1) | 125 MHz (release 1.2) | 125 MHz with spares (release 1.3) | 512 channels, 115 MHz (release 2.0, in progress) |
 |---|---|---|---|---|
 | Stream rate (at least 230 / 250 MS/s) | 230.02 MS/s | 250 MS/s | 250 MS/s | 230.02 MS/s |
-| Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.212 ns | slice +0.851 ns, top +0.161 ns | slice +0.753 ns, top +0.246 ns | slice +0.636 ns, top +0.124 ns |
-| Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.089 ns | slice +0.052 ns, top +0.047 ns | slice +0.014 ns, top +0.090 ns | slice +0.038 ns, top +0.051 ns |
-| Flat timing across the hierarchy (no negative slack) | setup +0.299 ns, hold +0.059 ns | setup +0.160 ns, hold +0.047 ns | setup +0.178 ns, hold +0.015 ns | fails: setup -0.274 ns, hold -0.036 ns |
+| Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.212 ns | slice +0.851 ns, top +0.161 ns | slice +0.753 ns, top +0.246 ns | slice +0.636 ns, top +0.370 ns |
+| Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.089 ns | slice +0.052 ns, top +0.047 ns | slice +0.014 ns, top +0.090 ns | slice +0.038 ns, top +0.041 ns |
+| Flat timing across the hierarchy (no negative slack) | setup +0.299 ns, hold +0.059 ns | setup +0.160 ns, hold +0.047 ns | setup +0.178 ns, hold +0.015 ns | setup +0.091 ns, hold +0.042 ns |
 | Slice utilization (52%) | 51.81% | 51.5% | 51.85% | 51.8% |
 | Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.93% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% |
-| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 90% / 85% |
+| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 86.7% / 85% |
 | DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels |
 | Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 |
 | ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 928 / 0 / no goal, 1,700 nets | no ECO | 0 / 0 / 0, 28 nets | no ECO |
-| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS; not signed off (flat timing open, `make signoff` not yet run) |
+| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS; not signed off (`make signoff` not yet run) |
 
 Sources of the figures, by column:
 
@@ -55,10 +55,11 @@ Sources of the figures, by column:
   top ran at `5422f4e`.
 
 - 512 channels: whole runs with `--record`, the slice on the layout of
-  `b813b55` (run record *Slice of release 2.0*) and the top on the layout of
-  `0123728` (run record *Top of release 2.0*), both with the bench of
-  `fceb396`, and the own checks of both levels, flat timing and the IR at
-  1.25 times peak among them, with the bench of `0bec1ac`.
+  `b813b55` with the bench of `fceb396` (run record *Slice of release 2.0*)
+  and the top on the layout of `251effa` with the bench of `0bec1ac` (run
+  record *Top of release 2.0*, second layout), and the own checks of both
+  levels on those layouts, flat timing and the IR at 1.25 times peak among
+  them.
 
 Every target of each line, with its figure and source, is listed in
 *Radiometer back end releases* (*Release 1.1* to *Release 1.3*), which also
@@ -91,11 +92,10 @@ Release 2.0, in progress:
   (slice 1,029.60 x 1,905.12 um, die 4,317.60 x 2,878.40 um, 223 um of
   channel under the notch) and give SIGNOFF PASS in whole runs. The RTL is
   frozen at `f95ba9b` (test plan, *Benches of release 2.0*).
-- Every own check of both levels passes but flat timing across the
-  hierarchy, which misses by 0.274 ns (setup) and 0.036 ns (hold) on top
-  port paths, because the top's tree clocks the slices 0.55 ns before the
-  top's registers. `signoff/pending` lists it, and release 2.0 is not
-  signed off.
+- Every own check of both levels passes, flat timing across the hierarchy
+  too since the top's tree brings the slices' clocks level with its own
+  registers (first layout: setup -0.274 ns, hold -0.036 ns). Release 2.0 is
+  not signed off, since `make signoff` has not run it.
 - The eight released layouts of the 1.x lines rebuild identical after
   release 2.0's script changes (run record *Rebuild of the released layouts
   after release 2.0's script changes*). `make signoff` does not yet build or
