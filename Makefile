@@ -412,7 +412,7 @@ pin_order_tables:
 ci:
 	$(MAKE) --no-print-directory LEVEL=radiometer_slice place
 	$(MAKE) --no-print-directory eco_source grade_source metal_eco_source derivative_source
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci_115 ci_125 ci_spares ci_512
+	$(MAKE) --no-print-directory -j5 --output-sync=target ci_512_top ci_115 ci_125 ci_spares ci_512
 
 CI_START = passed=0; failed=0; \
   check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }

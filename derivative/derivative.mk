@@ -32,13 +32,19 @@ derivative: derivative_source
 # coverage and mutants, the slice through global placement with its early
 # check, floorplan and scan targets and equivalence, and the top's synthesis
 # with its clamps, whose list comes from the slice's abstract.
+# The top's bench, coverage and mutants take the longest, so they form a
+# group of their own.
 DERIVATIVE_SLICE_LEF := $(DERIVATIVE_SLICE_DIR)/radiometer_slice.lef
-.PHONY: ci_512
+.PHONY: ci_512 ci_512_top
+ci_512_top:
+	@$(CI_START); \
+	check "release 2.0 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_512.toml --only lock,design,bench,coverage,mutants"; \
+	$(CI_END)
+
 ci_512:
 	@$(CI_START); \
 	check "release 2.0 sources" "$(MAKE) --no-print-directory derivative_source"; \
 	check "release 2.0 slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_512.toml --only lock,design,bench,coverage,mutants"; \
-	check "release 2.0 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_512.toml --only lock,design,bench,coverage,mutants"; \
 	check "release 2.0 slice through global placement" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice place"; \
 	check "release 2.0 slice placed netlist against the RTL" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice equivalence"; \
 	check "release 2.0 slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_512.toml --early $(DERIVATIVE_SLICE_DIR)/3_place.def"; \
