@@ -179,8 +179,8 @@ release 2.0's script changes*).
 
 Every own check passed again on the second layout: clamps (456 on one
 register), TopMetal2 and top supply, scan shift, the fault runs and the
-power cycle on the final netlists, the clamp trip runs, timing views and
-flat timing; the IR maps are in the next section. The checks on the RTL
-alone did not change. The fourth surviving mutant of this run, the missing
+power cycle on the final netlists, the clamp trip runs, timing views,
+flat timing and the IR maps (``VDD_SW`` 0.994% and ``VSS`` 0.993% at 1.25
+times peak, against 2%). The checks on the RTL alone did not change. The fourth surviving mutant of this run, the missing
 reset of the dump collector's stage 0 ``part_q``, was set aside in the
 first run's draw; the test plan lists it.

@@ -17,7 +17,7 @@ Every picture here is generated and committed with its generator.
    * - ``radiometer_backend_125_spares.png``, ``radiometer_slice_125_spares.png``
      - ``make picture GRADE=125 SPARES=1 LEVEL=radiometer_backend`` and ``LEVEL=radiometer_slice`` on release 1.3's spared layouts (``flow/common/picture.tcl``)
    * - ``radiometer_backend_512.png``, ``radiometer_slice_512.png``
-     - ``make picture CHANNELS=512 LEVEL=radiometer_backend`` and ``LEVEL=radiometer_slice`` on release 2.0's first layouts (run record *Outline of the 512-channel derivative*)
+     - ``make picture CHANNELS=512 LEVEL=radiometer_backend`` and ``LEVEL=radiometer_slice`` on release 2.0's slice and on its top with the slice clocks balanced (run records *Outline of the 512-channel derivative* and *Top of release 2.0*)
    * - ``metal_eco_region.png``
      - ``make metal_eco_picture`` on release 1.3's ECO (``scripts/metal_eco_picture.py``): the spare cells that the ECO took (orange), the free spares (blue) and the ECO's wires by layer (Metal2 cyan, Metal3 green, Metal4 magenta, Metal5 yellow) over the kept cells
    * - ``radiometer_backend_grid.png``
