@@ -100,6 +100,10 @@ Release 2.0, in progress:
   release 2.0's script changes (run record *Rebuild of the released layouts
   after release 2.0's script changes*). `make signoff` does not yet build or
   sign off release 2.0, and the outline goals of its limits are not yet set.
+- Open as well: the kit's extra DRC rules were run on the derivative's slice
+  but not on its top, and the top's four surviving mutants include one,
+  the missing reset of a dump collector stage, that no test catches yet
+  (test plan, *Benches of release 2.0*).
 
 Open in releases 1.1 to 1.3, none of them a sign-off item (detail in
 *Radiometer back end releases*, *Open items and known limits*):
@@ -131,12 +135,12 @@ The tools that the flow needs, with their versions and the step that each
 runs, are listed in `tools/` (*Tools*). The sign-off command `signoff` is
 required, and only its verdict SIGNOFF PASS signs the design off.
 
-The test command, run by CI, is `make ci`. It runs four groups of checks
+The test command, run by CI, is `make ci`. It runs five groups of checks
 side by side, for the 115 MHz line, release 1.2, release 1.3 and release
-2.0, in which the newest line runs coverage and mutants at both levels and
-the older lines keep their bench runs. On a clean clone at commit `6cd74f1`
-with an empty HOME it passed all 50 checks (15, 11, 13 and 11) in 21
-minutes, beside a whole sign-off run.
+2.0 (its top's bench, coverage and mutants in a group of their own), in
+which the newest line runs coverage and mutants at both levels and the older
+lines keep their bench runs. On a clean clone at commit `ca2c178` with an
+empty HOME it passed all 50 checks (15, 11, 13, 10 and 1) in 19 minutes.
 
 `make signoff` builds the three release lines from scratch side by side. It
 then runs the sign-off command one whole run at a time on six
