@@ -633,6 +633,16 @@ gives the cause and what followed.
      - not recorded
      - not run
      - unchanged
+   * - :doc:`top_512_signoff` (trial copy, slice clock lead 1.535 ns)
+     - top 2.0
+     - global route
+     - flow
+     - -0.253
+     - not recorded
+     - 0.100
+     - not recorded
+     - not run
+     - not recorded
    * - :doc:`top_512_signoff` (second layout, slice clocks balanced)
      - top 2.0
      - whole sign-off, PASS

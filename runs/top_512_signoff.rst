@@ -133,7 +133,10 @@ since in the trial it gave two slice pins 0.17 ns of slew::
   slice clock: u_slice0 pin from 1.290 to 1.569 ns with 2 buffers
   slice clock: u_slice1 pin from 1.217 to 1.581 ns with 3 buffers
 
-The top was laid out again at commit ``251effa`` and signed off in a whole
+A second whole run of the first layout, started to record it with the
+bench of ``0bec1ac``, was stopped after its first checks, all passing,
+once the cause was known, since its figures would not have stood. The top
+was laid out again at commit ``251effa`` and signed off in a whole
 run with ``--record`` on the bench of ``0bec1ac``, and the own checks ran on
 it again. The eight released layouts rebuilt identical with the changed
 shared clock stage (run record *Rebuild of the released layouts after
