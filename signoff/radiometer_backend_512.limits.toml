@@ -1,5 +1,5 @@
 # Radiometer back end, top level, 512-channel derivative: the specification's limits.
-# Every limit is the 115 MHz line's; the outline follows at RTL freeze.
+# Every limit but the outline is the 115 MHz line's.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -71,3 +71,12 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_stream_msps"
 min = 230.0
+
+# Outline: the four slices of the 52% outline along the south edge, the
+# rectangle 1.5 times as wide as tall with its northeast notch; the figure is
+# the bounding box, notch included. The row of slices, about 4,318 um with
+# its margins, gives a die of about 12,428,000 um2; the ceiling leaves about
+# 0.3%.
+[[goal]]
+figure = "die_area_um2"
+max = 12460000

@@ -1,5 +1,5 @@
 # Radiometer back end, slice partition, 512-channel derivative: the specification's limits.
-# Every limit is the 115 MHz line's; the outline follows at RTL freeze.
+# Every limit but the outline is the 115 MHz line's.
 # Port budgets of the partition follow the top's floorplan and are kept in its own configuration.
 
 kind = "block"
@@ -37,3 +37,13 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "bench_stream_msps"
 min = 230.0
+
+# Outline at the specification's 52% slice utilization. The frozen netlist's
+# routed standard cells and the four macros (about 1,002,700 um2) over 52%
+# need a core of about 1,928,200 um2. At the 1,020 um core width that the
+# channel under the top's notch sets, this is 501 rows, and with the core
+# margin a die of about 1,957,600 um2 (the bounding box). The ceiling leaves
+# about one placement row.
+[[goal]]
+figure = "die_area_um2"
+max = 1962000
