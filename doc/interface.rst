@@ -338,10 +338,11 @@ named in the same way.
 Master coefficient table
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the two macros makes one access a cycle. The adaptation engine is
-served first, then the reload, then the register port. An access that loses
-keeps its place and is made at the next free cycle of that macro, so a
-register access to the table waits at most 1,100 ``smp_clk`` cycles.
+The table as a whole makes one access a cycle, to one of its two macros,
+whichever macro the access addresses. The adaptation engine is served first,
+then the reload, then the register port. An access that loses keeps its
+place and is made at the next free table cycle, so a register access to the
+table waits at most 1,100 ``smp_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
