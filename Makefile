@@ -94,7 +94,7 @@ SLICE_VIEWS := $(SLICE_DIR)/views
 SDC_STEM := derivative/sdc/$(LEVEL)_512
 GRADE_ENV := FLOW_GRADE_SETTINGS=derivative/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
 GRADE_INPUTS := derivative/flow/$(LEVEL).tcl $(wildcard $(SDC_STEM)_*.sdc) \
-                spares/flow/common.tcl spares/flow/insert.tcl spares/flow/clamps.tcl
+                spares/flow/common.tcl spares/flow/insert.tcl
 else ifneq ($(CHANNELS),)
 $(error CHANNELS is empty or 512, not $(CHANNELS))
 endif
@@ -469,24 +469,28 @@ ci_spares:
 	check "release 1.3 test-mode clamp clear on the RTL" "$(MAKE) --no-print-directory metal_eco_clamp_trip_rtl"; \
 	$(CI_END)
 
-# Sign-off of the three release lines from a clean build: the 115 MHz line
+# Sign-off of the four release lines from a clean build: the 115 MHz line
 # (the slice, the 1.0 top that the ECO starts from, and the ECO), release 1.2
-# (both levels of the 125 MHz grade) and release 1.3 (the spared slice, the
-# spared top that the metal-only ECO starts from, and that ECO). The shared
-# netlists and sources come first; then the three lines are laid out side by
-# side. The command runs one whole sign-off at a time, and each level's own
-# checks run beside the next run. Every step runs even after a failure, and
-# the target fails at the end.
+# (both levels of the 125 MHz grade), release 1.3 (the spared slice, the
+# spared top that the metal-only ECO starts from, and that ECO) and release
+# 2.0 (both levels of the 512-channel derivative). The shared netlists and
+# sources come first; then the four lines are laid out side by side. The
+# command runs one whole sign-off at a time, and each level's own checks run
+# beside the next run. The derivative is laid out while the 1.x runs go on.
+# At the end the released layouts are compared with their digests. Every step
+# runs even after a failure, and the target fails at the end.
 SIGNOFF_THREADS ?= 8
 LINE_SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
 signoff:
 	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp $(ECO_DIR)/*.stamp $(ECO_SOURCE)/*.stamp \
 	      $(GRADE_SLICE_DIR)/*.stamp $(GRADE_TOP_DIR)/*.stamp $(GRADE_SOURCE)/*.stamp \
-	      $(SPARES_SLICE_DIR)/*.stamp $(SPARES_TOP_DIR)/*.stamp $(METAL_ECO_DIR)/*.stamp $(METAL_ECO_SOURCE)/*.stamp
+	      $(SPARES_SLICE_DIR)/*.stamp $(SPARES_TOP_DIR)/*.stamp $(METAL_ECO_DIR)/*.stamp $(METAL_ECO_SOURCE)/*.stamp \
+	      $(DERIVATIVE_SLICE_DIR)/*.stamp $(DERIVATIVE_TOP_DIR)/*.stamp $(DERIVATIVE_SOURCE)/*.stamp
 	mkdir -p build/make_signoff
 	status=0; \
-	$(MAKE) LEVEL=radiometer_slice synth && $(MAKE) eco_source grade_source metal_eco_source && \
+	$(MAKE) LEVEL=radiometer_slice synth && $(MAKE) eco_source grade_source metal_eco_source derivative_source && \
 	  $(MAKE) GRADE=125 LEVEL=radiometer_backend synth || status=1; \
+	$(MAKE) derivative > build/make_signoff/layouts_2_0.log 2>&1 & layouts_2_0=$$!; \
 	{ $(MAKE) LEVEL=radiometer_slice finish views && $(MAKE) LEVEL=radiometer_backend finish views && \
 	  $(MAKE) eco; } > build/make_signoff/layouts_115.log 2>&1 & layouts_115=$$!; \
 	{ $(MAKE) GRADE=125 LEVEL=radiometer_slice finish views && $(MAKE) GRADE=125 LEVEL=radiometer_backend finish views; } \
@@ -510,12 +514,18 @@ signoff:
 	$(LINE_SIGNOFF) signoff/radiometer_backend_125.toml || status=1; \
 	$(MAKE) grade_checks > build/make_signoff/grade_checks.log 2>&1 & grade_checks=$$!; \
 	$(LINE_SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml || status=1; \
-	$(MAKE) metal_eco_checks > build/make_signoff/metal_eco_checks.log 2>&1 || status=1; \
-	for job in slice_checks grade_slice_checks spares_slice_checks eco_checks grade_checks; do \
+	$(MAKE) metal_eco_checks > build/make_signoff/metal_eco_checks.log 2>&1 & metal_eco_checks=$$!; \
+	wait $$layouts_2_0 || { status=1; echo "FAILED: layouts_2_0, see build/make_signoff/layouts_2_0.log"; }; \
+	$(LINE_SIGNOFF) signoff/radiometer_slice_512.toml || status=1; \
+	$(MAKE) derivative_slice_checks > build/make_signoff/derivative_slice_checks.log 2>&1 & derivative_slice_checks=$$!; \
+	$(LINE_SIGNOFF) signoff/radiometer_backend_512.toml || status=1; \
+	$(MAKE) derivative_checks > build/make_signoff/derivative_checks.log 2>&1 || status=1; \
+	for job in slice_checks grade_slice_checks spares_slice_checks eco_checks grade_checks metal_eco_checks derivative_slice_checks; do \
 	  wait $${!job} || { status=1; echo "FAILED: $$job, see build/make_signoff/$$job.log"; }; \
 	done; \
 	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" build/make_signoff/*checks.log | cut -c 1-160; \
 	$(MAKE) own_cases || status=1; \
+	$(MAKE) released_layouts || status=1; \
 	exit $$status
 
 # Digests of the eight released layouts' final DEF and GDS, taken at their
