@@ -528,7 +528,7 @@ signoff:
 	$(MAKE) released_layouts || status=1; \
 	exit $$status
 
-# Digests of the eight released layouts' final DEF and GDS, taken at their
+# Digests of the ten released layouts' final DEF and GDS, taken at their
 # releases. Every rebuild of a 1.x line must give the same bytes, apart from
 # the times in a GDS's headers, which release 1.1's slit step stamps.
 .PHONY: released_layouts
