@@ -23,7 +23,9 @@ rule of theirs rebuilds them. The top's views read the slice's views, which
 the top's layout was built with.
 
 Release 1.2 adds a 125 MHz grade with the same outlines, pins and supply
-taps (its own section below). Figures in the other sections come from the
+taps (its own section below), and release 1.3 adds spare cells to it.
+Release 2.0, a derivative for 512 channels, has an outline, pins and views
+of its own, which *Release 2.0* gives. Figures in the other sections come from the
 slice's final layout and the ECO's final top layout, on which the sign-off command gave the verdicts in the README (runs
 records *Slice outline at 52% and wide supply pins* and *Release 1.1 as an
 ECO on the routed top*), and from the views built from them. ``make
@@ -482,6 +484,132 @@ release 1.3 with spare cells* and *Metal-only ECO of release 1.3*).
   clock edge. The chip's test program must leave test mode only with
   ``smp_rst_n`` low (integration notes, *Release 1.3*).
 * ``ID`` reads ``0x5244_4232``.
+
+Release 2.0
+-----------
+
+Release 2.0 is the derivative for a channelizer with 512 channels a sweep
+(specification, *Release 2.0*). It keeps release 1.3's function at
+115 MHz, the supplies, the clamps, the 21 scan chains, the edge of every pin
+group and six TopMetal2 taps a rail, but its deeper memories need an
+outline of its own. ``make derivative`` lays out both levels and builds
+their views, and ``make CHANNELS=512 LEVEL=radiometer_slice views`` and
+``make CHANNELS=512 LEVEL=radiometer_backend views`` build the views alone,
+into ``build/radiometer_slice_512/views`` and
+``build/radiometer_backend_512/views`` under the names of *Views*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Files
+   * - GDS, DEF, abstract
+     - ``LEVEL.gds``, ``LEVEL.def``, ``LEVEL.lef``
+   * - Timing, parasitics
+     - ``LEVEL_CORNER.lib`` and ``LEVEL_CORNER.spef`` at
+       ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+   * - Constraints
+     - ``LEVEL_MODE.sdc`` for ``func``, ``shift``, ``capture`` and (top)
+       ``off``, from ``derivative/sdc/LEVEL_512_MODE.sdc``
+   * - Netlists, power intent
+     - ``LEVEL.v``, ``LEVEL_power.v`` and (top) ``radiometer_backend.upf``
+   * - Pins, spares
+     - ``LEVEL_pins.csv``, ``LEVEL_spares.csv`` (20 clusters in the slice,
+       27 in the top)
+
+Figures come from the whole sign-off runs of the slice at ``b813b55`` and of
+the top at ``251effa``, whose layouts the views are built from, and from
+their own checks (runs records *Slice of release 2.0* and *Top of release
+2.0*, second layout). Both levels gave SIGNOFF PASS, but ``make signoff``
+has not yet been run for release 2.0 (releases, *Release 2.0 (in
+progress)*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Release 2.0
+   * - Slice outline
+     - 1,029.60 x 1,905.12 um, 1,961,512 um\ :sup:`2`
+   * - Top die, bounding box
+     - 4,317.60 x 2,878.40 um, 12.43 mm\ :sup:`2`
+   * - Notch
+     - 1,727.52 x 719.60 um, from x = 2,590.08 um and y = 2,158.80 um
+   * - Signal pins
+     - top 401 (237 south, 158 west, 6 north), slice 259 (59 south, 200
+       north)
+   * - Clamped slice outputs
+     - 114 a slice, 456 on the one clamp register
+   * - Static drop at 1.25 times peak, both levels
+     - 0.99% on ``VDD_SW`` and on ``VSS``, against 2%
+
+At the ports only the channel buses change. ``sample{k}_channel`` becomes
+``[8:0]`` (channels 0 to 511), and in the slice ``sample_channel``,
+``coef_channel`` and ``dump_channel`` widen to nine bits as well, so a
+slice has one output more. ``TABLE_ADDRESS[10:0]`` is a register field, not
+a pin (interface, *Release 2.0*). Along the south edge each group runs
+``sample{k}_data[0]`` to ``[47]``, ``sample{k}_channel[0]`` to ``[8]``,
+``sample{k}_sweep`` and ``sample{k}_valid`` west to east, and the pin tables
+give every position. The top's abstract is drawn as in *Abstract of the
+top*, and the notch trial passed on it with the 1.x stand-in of 1,488 x
+620 um. The taps keep their edges and move with the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - South taps, x (um)
+     - West taps, y (um)
+   * - ``VDD``
+     - 1,069.84, 2,141.68, 3,213.52
+     - 2,085.36, 2,405.36, 2,725.36
+   * - ``VDD_SW``
+     - 1,598.88, 2,670.72, 3,742.56
+     - 362.74, 1,002.74, 1,602.74
+   * - ``VSS``
+     - 1,634.88, 2,706.72, 3,778.56
+     - 462.74, 1,422.74, 2,385.36
+
+The top's tree balances each slice's clock pin plus the insertion delay of
+the slice's timing view against the top's registers. The view gives the
+slice's latest register, 1.87 ns behind the pin at the slow corner, while
+its registers average 1.535 ns, so on the first top layout the slices ran
+0.46 ns ahead of the top and flat timing failed at the top's ports. After
+the tree, two or three buffers (``u_slice{k}_clock_delay*``) now stand
+ahead of each slice's pin and bring it to the top's register mean less
+1.665 ns (physical plan, *Slice clocks at the top*). The slices' registers
+then lie 0.04 to 0.08 ns ahead of the top's, and flat timing passed with
+setup +0.091 ns and hold +0.042 ns.
+
+The delay buffers belong to the top's layout. A chip that builds the top's
+clock tree again must keep each slice's pin 1.665 ns ahead of the top's
+register mean at the slow corner, rather than balance the pin against the
+insertion delay that the slice's view gives, or the top's ports lose the
+margin that flat timing shows.
+
+``make CHANNELS=512 LEVEL=<level> view_timing`` compares a level's views
+with flat timing of that level, as in *Timing views against flat timing*.
+The views lay within 1.3 ps (slice) and 12.1 ps (top, first layout) of flat
+timing, and the check passed again on the second top layout, for which the
+records give no figure. The budgets of *Port budgets* hold at 8.695 ns.
+
+* After ``power_good`` the block holds ``slice_reset`` for 64 cycles, opens
+  the clamps and reloads 2,048 gains in about 2,050 cycles (17.8 us).
+* The regulator's rules are release 1.1's at 115 MHz, so a regulator built
+  for releases 1.x serves. The clamp net crosses the larger die and is
+  timed within one cycle. Release 1.3's rules for test mode hold, and
+  ``ID`` reads ``0x5244_3531``.
+* The slice's DRC ran the kit's extra rules with the main deck. The top's
+  left them out, as the sign-off does above 10,000 cells, and density was
+  run on neither level, so the chip must run the checks of *Physical checks
+  at the chip* on its filled GDS. TopMetal2 keeps TM2.bR (186 shapes).
+* Neither level's IR run counts the difference in voltage between one
+  slice's supply pins, because the top's run ties a slice's pin centres
+  together and the slice's run takes every pin as an ideal source. The
+  records give no such figure and no tap currents for release 2.0, so the
+  chip's own IR run must cover both, at 1.25 times peak.
 
 Known limits
 ------------
