@@ -6,7 +6,8 @@ taps. The 115 MHz line holds release 1.0 and release 1.1, which adds the
 regulator's fault response as an ECO on the routed 1.0 top. The 125 MHz
 grade holds release 1.2, both levels laid out anew at 8.000 ns, and release
 1.3, which gives the grade's layouts spare cells and makes its change in
-metal only. Every release is rebuilt from the same checkout.
+metal only. Release 2.0, in progress, takes the 115 MHz line to 512 channels
+on a new outline. Every release is rebuilt from the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +35,26 @@ metal only. Every release is rebuilt from the same checkout.
      - this one
      - spare cells in both levels of the grade and a metal-only ECO on the
        spared top (``spares/``, ``metal_eco/``)
-     - ``make metal_eco`` (the spared levels, then the ECO)
+     - ``make metal_eco`` (the spared levels with ``GRADE=125 SPARES=1``,
+       then the ECO)
+   * - 2.0
+     - in progress
+     - 512 channels on the 115 MHz line, on a new outline
+       (``derivative/``)
+     - ``make derivative`` (both levels, whose stages take
+       ``CHANNELS=512``)
 
 Each line has its own targets for the hand-off views: ``make views`` for
 release 1.0's levels (with ``LEVEL``), ``make eco_views`` for release 1.1's top,
 ``make grade_views`` for the grade, and ``make spares_views`` and
 ``make metal_eco_views`` for release 1.3. ``make picture LEVEL=...
 [GRADE=125]`` draws a final layout.
+
+``make signoff`` builds the three 1.x lines from scratch side by side. It
+then runs the sign-off command one whole run at a time on six configurations
+(``radiometer_slice``, ``radiometer_backend_eco``, ``radiometer_slice_125``,
+``radiometer_backend_125``, ``radiometer_slice_125_spares`` and
+``radiometer_backend_125_metal_eco``), and every own check.
 
 Releases 1.0 and 1.1 are built by unchanged RTL, benches, constraints and
 layout scripts. The grade reaches the 1.0 layout scripts only through two
@@ -331,11 +345,21 @@ Release 1.3
 Release 1.3 adds spare cells to both levels of the 125 MHz grade and a
 metal-only ECO on the spared top (specification, *Release 1.3*).
 
+The ECO keeps the spared top's base layers and clock tree. Every own check
+passes on its layout, among them the clamp trip runs of findings M1 and M3
+(*Radiometer back end design review*), and the kit's extra DRC rules ran on
+its top at ``5422f4e``. From a clean checkout of ``55cc9d8``, ``make
+signoff`` built all eight layouts of the three lines, identical byte for
+byte to the signed-off ones. It gave SIGNOFF PASS with every recorded figure
+reproduced for all six configurations and passed every own check and own
+case, in 177 minutes (run record *make signoff from a clean checkout*,
+*Release 1.3*).
+
 Figures come from the whole runs with ``--record`` of the spared slice on
-the layout of commit ``d55e6c4`` (runs record *Slice of release 1.3 with
-spare cells*), the spared top on the layout of ``3717267`` (runs record
+the layout of commit ``d55e6c4`` (run record *Slice of release 1.3 with
+spare cells*), the spared top on the layout of ``3717267`` (run record
 *Top of release 1.3 with spare cells*) and the metal-only ECO on the layout
-of ``8018ab7`` (runs record *Metal-only ECO of release 1.3*), and from ``make
+of ``8018ab7`` (run record *Metal-only ECO of release 1.3*), and from ``make
 spares_slice_checks`` and ``make metal_eco_checks`` on the same layouts at
 ``55cc9d8``. Top figures are the ECO's. The five earlier layouts, rebuilt
 with release 1.3's changes to the shared scripts in place, gave final DEFs
@@ -471,16 +495,40 @@ Release 2.0 (in progress)
 
 Release 2.0 is the 512-channel derivative of the 115 MHz line (specification,
 *Release 2.0*), with release 1.3's function, every per-channel memory twice
-as deep, a new outline and spare cells at both levels. Its first full pass
-is done and its RTL is frozen; its outline goals and ``make signoff`` of
-all eight configurations follow.
+as deep, a new outline and spare cells at both levels. Its RTL is frozen at
+``f95ba9b`` (*Radiometer back end verification*, *Benches of release 2.0*).
+Both levels were laid out from the first synthesis on the new outline and
+give SIGNOFF PASS in whole runs, and every own check of both levels passes.
+Flat timing across the hierarchy passes because the top's clock tree brings
+the slices' clocks level with its own registers. The eight released layouts
+of the 1.x lines rebuild identical after release 2.0's script changes (run
+record *Rebuild of the released layouts after release 2.0's script
+changes*), and ``make released_layouts`` compares them with the digests
+recorded at their releases.
+
+Release 2.0 is not signed off, because ``make signoff`` does not yet build it
+or run its configurations. Its outline goals on die area went into the
+limits after the recorded runs: slice at most 1,962,000 um2, top at most
+12,460,000 um2. The kit's extra DRC rules passed in the slice's whole run
+and are being run on both levels, and the top has no result of them yet. Of
+the top's four surviving mutants, one (the dump collector's stage 0 without
+a reset) is caught by no test yet (*Radiometer back end verification*,
+*Misses and weaknesses of release 2.0*).
+
+``make ci`` runs five groups of checks side by side: the 115 MHz line,
+release 1.2, release 1.3, release 2.0, and release 2.0's top bench, coverage
+and mutants in a group of their own. The newest line runs coverage and
+mutants at both levels, and the older lines keep their bench runs. On a
+clean clone at commit ``ca2c178`` with an empty HOME it passed all 50 checks
+(15, 11, 13, 10 and 1) in 19 minutes.
 
 Figures come from the whole runs with ``--record`` of the slice on the
-layout of ``b813b55`` (runs record *Slice of release 2.0*) and of the top on
-the layout of ``251effa``, with the slices' clocks balanced (runs record
-*Top of release 2.0*, second layout), and from ``make
-derivative_slice_checks`` and ``make derivative_checks`` on the same layouts
-with the bench of ``0bec1ac``.
+layout of ``b813b55`` with the bench of ``fceb396`` (run record *Slice of
+release 2.0*) and of the top on the layout of ``251effa`` with the bench of
+``0bec1ac``, with the slices' clocks balanced (run record *Top of release
+2.0*, second layout). They also come from ``make derivative_slice_checks``
+and ``make derivative_checks`` on the same layouts with the bench of
+``0bec1ac``, flat timing and the IR at 1.25 times peak among them.
 
 .. list-table:: Targets and results, 512 channels at 115 MHz (release 2.0)
    :header-rows: 1
@@ -512,11 +560,11 @@ with the bench of ``0bec1ac``.
      - 51.8% of 502 rows
      - met
    * - Slice outline
-     - goal set at RTL freeze, in a later step
+     - at most 1,962,000 um2, set after this run
      - 1,029.60 x 1,905.12 um, 1,961,512 um2
      - recorded
    * - Top outline, notch included
-     - goal set at RTL freeze, in a later step
+     - at most 12,460,000 um2, set after this run
      - 4,317.60 x 2,878.40 um, 12,427,780 um2; 223.44 um under the notch
        (at least 150)
      - recorded
@@ -624,13 +672,13 @@ None of these is a sign-off item.
   and weaknesses*).
 * In releases 1.0 to 1.2 the clamps hold while ``test_mode`` is high, so a
   regulator trip during a scan test is not clamped (specification, *Test
-  modes*). Release 1.3 removes this limit.
+  modes*). Release 1.3 removes this limit (specification, *Release 1.3*).
 * Release 1.3's test-mode clamp clear is timed from the ``power_good`` pin
   to the clamp register's reset pin; the reset-to-output delay and the
   clamp net are not timed from the pin (*Radiometer back end
   verification*, *Benches of release 1.3*).
 * The spared slice's hold margin is 0.014 ns, into a 256x32 macro's data
-  pins at the fast corner, the thinnest of all layouts (runs record *Slice
+  pins at the fast corner, the thinnest of all layouts (run record *Slice
   of release 1.3 with spare cells*).
 * The capture reset to slice 3's isolation registers keeps 0.246 ns of
   recovery slack in release 1.3's top, less than in release 1.2, and is
