@@ -55,3 +55,23 @@ The two surviving mutants are those of the 1.x slices: an inverted constant
 in the cross RAM's read enable under reset, which the next read overwrites,
 and bit 15 of the pair counter's increment, which no integration of at most
 65,535 pairs reaches. Density was not checked.
+
+Whole run on the outline goal
+-----------------------------
+
+The derivative's limits then gained the outline goal, a die of at most
+1,962,000 um\ :sup:`2`. We ran the whole sign-off again with ``--record`` on
+the same layout and the configuration of ``79e006d`` (``signoff run -j 8
+--record signoff/radiometer_slice_512.toml``). It took 38 minutes and
+passed::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2288 s
+  SIGNOFF PASS radiometer_slice_512: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goal reads ``1.9615e+06 (at most 1.962e+06)``, 490 um\ :sup:`2` under
+the ceiling. Every other figure equals the first recorded run's: setup
++0.636 ns, hold +0.038 ns, 52.356 mW, 12,808 synthesized cells, 29 of 30 and
+19 of 20 mutants caught with the same two survivors, so the rewritten
+``runs/signoff.csv`` did not change. The drc check ran the kit's extra rules
+with the main deck, as before.
