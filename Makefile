@@ -68,7 +68,7 @@ DIR := build/$(LEVEL)_$(GRADE)_spares
 SLICE_DIR := build/radiometer_slice_$(GRADE)_spares
 SLICE_VIEWS := $(SLICE_DIR)/views
 GRADE_ENV := FLOW_GRADE_SETTINGS=spares/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
-GRADE_INPUTS += spares/flow/$(LEVEL).tcl spares/flow/common.tcl spares/flow/insert.tcl
+GRADE_INPUTS += spares/flow/$(LEVEL).tcl spares/flow/common.tcl spares/flow/insert.tcl spares/flow/clamps.tcl
 else ifneq ($(SPARES),)
 $(error SPARES is empty or 1, not $(SPARES))
 endif

@@ -45,3 +45,17 @@ tree stage and the shared clock procedures, through a setting that no 1.x
 line sets. We rebuilt the three lines again from a clean clone of
 ``251effa``, in 8 minutes at four threads, and all 16 files were equal
 (``layout digests: 16 of 16 equal, PASS``).
+
+Release 1.3's stages had not counted ``spares/flow/clamps.tcl``, the
+placement script of the spared top's clamp register, among their inputs, so
+a change there would not have rebuilt them. With the file added, every stage
+of both spared levels saw new inputs, and ``make GRADE=125 SPARES=1
+LEVEL=radiometer_slice finish views``, then ``make metal_eco``, rebuilt them
+from the floorplan on, in the working build, in 10 minutes. The metal-only
+ECO's stages then found the spared top's final database unchanged and only
+its last stage ran again. ``make released_layouts`` compared the ten
+layouts, release 2.0's two among them after their digests were added from a
+clean clone's rebuild (``make derivative`` at ``79e006d``, equal to the
+signed-off layouts)::
+
+  layout digests: 20 of 20 equal, PASS
