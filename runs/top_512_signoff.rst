@@ -187,3 +187,34 @@ flat timing and the IR maps (``VDD_SW`` 0.994% and ``VSS`` 0.993% at 1.25
 times peak, against 2%). The checks on the RTL alone did not change. The fourth surviving mutant of this run, the missing
 reset of the dump collector's stage 0 ``part_q``, was set aside in the
 first run's draw; the test plan lists it.
+
+Whole run on the outline goal
+-----------------------------
+
+With the outline goal in the derivative's limits (a die of at most
+12,460,000 um\ :sup:`2`), we ran the whole sign-off again with ``--record``
+on the second layout and the configuration of ``79e006d``, before the fault
+bench gained ``dump_reset``. It took 38 minutes and passed::
+
+  PASS  mutants      2 of 2 items passed, 2233 s
+  PASS  drc          3 of 3 items passed, 2256 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The goal reads ``1.2428e+07 (at most 1.246e+07)``. Setup +0.370 ns, hold
++0.041 ns, 237.25 mW, 9,430 synthesized cells and the drop (``VDD`` 0.18%,
+``VDD_SW`` 0.72%, ``VSS`` 0.74%) equal the first recorded run's, so the
+rewritten ``runs/signoff.csv`` did not change.
+
+The mutant draw differed. This run set aside mutants 22, 26 and 30 by the
+sign-off command's rule for changes that only reach a RAM's idle pins,
+unused reads, the order of words or scan mode, and drew others in their
+place, where the first recorded run had kept 30 (the dump collector's stage
+0 ``part_q`` without its reset) as a survivor. It caught 27 of 30 (90%) and
+17 of 20 (85%); the survivors are ``bist_done`` of slice 3, the reset of
+slice 1's ``dump_valid`` isolation register and the clamp guard of the
+table's coefficient writes, and in control logic the time-out guard, the
+slice BIST's hold flag and bit 45 of the table's second stage. The
+command's analysis of a survivor is limited in time on a design of this
+size, so the same draw can end either way.
