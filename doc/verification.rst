@@ -967,7 +967,7 @@ with ``derivative/tb.patch`` applied by ``make derivative_source`` after the
 locked patches of releases 1.1 to 1.3, in ``build/derivative/source/tb``.
 ``derivative/design.json`` runs the top bench's twelve runs with the seeds of
 release 1.0, the configuration ``radiometer_backend_512`` adds the five
-fault runs as a second bench, and ``derivative/radiometer_slice_design.json``
+fault runs and ``dump_reset`` as a second bench, and ``derivative/radiometer_slice_design.json``
 runs the slice bench's nine. The sign-off adds ``+period_ns=8.695`` and
 ``reg_clk`` stays at 40 ns, so the grade's timed register access (*Bench of
 the 125 MHz grade*) now runs at the 115 MHz line's period. The patch removes
@@ -1258,6 +1258,13 @@ the four-state simulator's, the gate-level ones without timing.
    * - The twelve runs and the five fault runs in the four-state simulator,
        and in Verilator as the sign-off builds it, with the model's cases
      - all 17 ``BENCH PASS``; the fault runs take 12 s in Verilator
+   * - ``dump_reset`` (added after the first whole runs) in Verilator as the
+       sign-off builds it, on the RTL, on the sign-off's mutant of the
+       collector's stage 0 ``part_q`` and on its mutant 3
+     - ``BENCH PASS`` on the RTL in 0.63 s, also from all-ones and random
+       starts; passes on the stage mutant, as every other run does; fails
+       on mutant 3 (511 channels differ). The six fault-bench runs take
+       13.5 s together
    * - Sign-off ``bench,coverage,mutants``, top, with the fault runs, with
        generated traffic in place of the cases
      - lines 99.1%, branches 97.8% (97.5% and 95.9% by the twelve runs
@@ -1333,12 +1340,23 @@ Misses and weaknesses of release 2.0
 * Nothing shows that leaving test mode with ``smp_rst_n`` high would fail,
   because the RTL has no scan chains to load the failing state.
 * The mutant that leaves the dump collector's stage 0 ``part_q`` without a
-  reset survives the bench with the model's cases (it was set aside in the
-  earlier draw). We have not traced the runs; the likely reason is that
-  after every reset in the benches the stage takes a new beat before its
-  ``part_q`` is read, so its reset value is never seen. A run that resets
-  the top in the middle of slice 0's dump and checks the next collection
-  should catch it.
+  reset survives every run, the fault bench's ``dump_reset`` among them.
+  That run resets the top with ``smp_rst_n`` half-way through the part 1
+  beats of slice 0's dump, when a part 1 beat stands in the stage register,
+  and compares the next collection with the scoreboard from sequence 0. It
+  passes on the RTL and on the mutant, and a trace of the mutant shows why
+  no port can see the stage's reset value. The stage differs only from the
+  reset's assertion to the next ``smp_clk`` edge (``part_q`` = 1 after the
+  reset at 329,096 ns). ``stage_valid`` is reset at once, so no write
+  happens in that time. The stage's clock gate is open during reset, and at
+  that edge (329,102 ns) ``part_q`` loads the isolation register's
+  ``dump_part``, which the reset holds at 0. The reset synchronizer keeps
+  the reset for two edges after the pin, so the edge always comes. Every
+  reader of ``stage_part`` also needs ``stage_valid``, which is set at the
+  same edge at which the gate reloads ``part_q`` with a new beat (374,481 ns
+  in the trace). We keep the run, the only one that resets the top inside
+  a collection, and list the mutant as a survivor that is equivalent at the
+  ports, which the sign-off command's proof did not settle at this size.
 * ``DRAIN`` ends in its first cycle when the collector has already counted
   1,024 quiet cycles, so a dump pair that a slice starts up to about 13
   cycles before ``DRAIN`` is neither collected nor counted, as in releases

@@ -141,4 +141,5 @@ extra_rules = false
 top = "radiometer_tb"
 files = ["build/derivative/source/tb/radiometer_tb_pkg.sv", "build/derivative/source/tb/radiometer_tb.sv"]
 plusargs = ["+test=fault_states +seed=13", "+test=fault_collection +seed=14", "+test=timeout +seed=15",
-            "+test=fault_commands +seed=16 +reg_period_ns=41.3", "+test=fault_commands +seed=17"]
+            "+test=fault_commands +seed=16 +reg_period_ns=41.3", "+test=fault_commands +seed=17",
+            "+test=dump_reset +seed=18"]
