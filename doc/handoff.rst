@@ -601,10 +601,11 @@ records give no figure. The budgets of *Port budgets* hold at 8.695 ns.
   for releases 1.x serves. The clamp net crosses the larger die and is
   timed within one cycle. Release 1.3's rules for test mode hold, and
   ``ID`` reads ``0x5244_3531``.
-* The slice's DRC ran the kit's extra rules with the main deck. The top's
-  left them out, as the sign-off does above 10,000 cells, and density was
-  run on neither level, so the chip must run the checks of *Physical checks
-  at the chip* on its filled GDS. TopMetal2 keeps TM2.bR (186 shapes).
+* Both levels pass the kit's extra DRC rules as well, the slice in its
+  whole runs and the top in a run of its own (run record *The kit's extra
+  DRC rules on both levels*, *Release 2.0*). Density was run on neither
+  level, so the chip must run the checks of *Physical checks at the chip*
+  on its filled GDS. TopMetal2 keeps TM2.bR (186 shapes).
 * Neither level's IR run counts the difference in voltage between one
   slice's supply pins, because the top's run ties a slice's pin centres
   together and the slice's run takes every pin as an ideal source. The

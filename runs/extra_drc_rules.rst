@@ -195,6 +195,34 @@ passed every rule of both sets::
 
 It took 63 minutes 37 seconds with nothing else running.
 
+Release 2.0
+-----------
+
+Both levels of the 512-channel derivative have configurations of their own
+with the extra rules, ``signoff/radiometer_slice_512_extra_rules.toml`` and
+``signoff/radiometer_backend_512_extra_rules.toml``, each a copy of the
+level's configuration with ``[decks] extra_rules = true``. They ran with
+``--only drc -j 4`` on the final layouts of the recorded whole runs (slice
+at ``b813b55``, top at ``251effa``), whose GDS files equal the digests in
+``releases/layouts.sha256``. Both passed every rule of both sets::
+
+  PASS  drc          3 of 3 items passed, 1935 s     (slice)
+  PASS  drc          3 of 3 items passed, 5153 s     (top)
+        note: black boxes, not checked inside: radiometer_slice (passed in build/signoff/radiometer_slice_512/report.json)
+        note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+        note: density was not checked
+
+The top's run took 86 minutes, with 3.9 GB in its largest process, beside
+the slice's run and the slice's whole sign-off run. Its first attempt
+stopped after 14 minutes with ``there is no file
+build/signoff/radiometer_slice_512/report.json``, because the slice's whole
+run had emptied that folder when it started; the second began after the
+slice's run had ended. The slice's whole runs also run the extra rules,
+since its configuration leaves them on, so the top's black box rests on a
+slice report that includes them. The top has no TopMetal2 bus wider than
+30 um without slits: its south buses are split in two, as in release 1.2,
+and Slt.c.TM2 found nothing.
+
 Not run
 -------
 
