@@ -506,21 +506,24 @@ record *Rebuild of the released layouts after release 2.0's script
 changes*), and ``make released_layouts`` compares them with the digests
 recorded at their releases.
 
-Release 2.0 is not signed off, because ``make signoff`` does not yet build it
-or run its configurations. Its outline goals on die area went into the
-limits after the recorded runs: slice at most 1,962,000 um2, top at most
-12,460,000 um2. The kit's extra DRC rules passed in the slice's whole run
-and are being run on both levels, and the top has no result of them yet. Of
-the top's four surviving mutants, one (the dump collector's stage 0 without
-a reset) is caught by no test yet (*Radiometer back end verification*,
-*Misses and weaknesses of release 2.0*).
+Release 2.0 is not yet signed off. ``make signoff`` now builds both of its
+levels and runs their configurations with the 1.x ones, and its clean run
+at ``b52aa65`` is under way. The outline goals on die area (slice at most
+1,962,000 um2, top at most 12,460,000 um2) went into the limits after the
+first recorded runs, and both levels passed whole runs with ``--record`` on
+them. The kit's extra DRC rules passed on both levels (run record *The
+kit's extra DRC rules on both levels*, *Release 2.0*). The dump collector's
+stage 0 mutant survives the new fault-bench run ``dump_reset``, and a trace
+shows that no port can see it (*Radiometer back end verification*, *Misses
+and weaknesses of release 2.0*).
 
 ``make ci`` runs five groups of checks side by side: the 115 MHz line,
 release 1.2, release 1.3, release 2.0, and release 2.0's top bench, coverage
 and mutants in a group of their own. The newest line runs coverage and
 mutants at both levels, and the older lines keep their bench runs. On a
 clean clone at commit ``ca2c178`` with an empty HOME it passed all 50 checks
-(15, 11, 13, 10 and 1) in 19 minutes.
+(15, 11, 13, 10 and 1) in 19 minutes, and at ``b52aa65``, beside the clean
+``make signoff``, in 21 minutes.
 
 Figures come from the whole runs with ``--record`` of the slice on the
 layout of ``b813b55`` with the bench of ``fceb396`` (run record *Slice of

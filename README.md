@@ -56,10 +56,11 @@ Closed:
 
 Open in release 2.0:
 
-- `make signoff` does not yet sign it off.
-- Its outline goals were set after the recorded runs.
-- The kit's extra DRC rules are running (the slice passed).
-- No test catches a dump collector stage without reset.
+- Not yet signed off: `make signoff` over all eight configurations from a
+  clean checkout of `b52aa65` is running.
+- Done so far: both levels pass whole runs with `--record` on their outline
+  goals and the kit's extra DRC rules; the dump collector's stage mutant
+  is equivalent at the ports (*Radiometer back end verification*).
 
 Open in releases 1.1 to 1.3, none for sign-off (*Radiometer back end
 releases*, *Open items and known limits*):
@@ -78,6 +79,6 @@ releases*, *Open items and known limits*):
 
 The flow needs the sign-off command `signoff` (only SIGNOFF PASS signs off)
 and the tools in `tools/` (*Tools*). CI calls `make ci` (all 50 checks
-passed in 19 minutes at `ca2c178`). `make signoff` signs off the six 1.x
-configurations, `make metal_eco` builds release 1.3 and `make derivative`
-release 2.0. Documents are in `doc/`, run records in `runs/`.
+passed in 21 minutes at `b52aa65`). `make signoff` signs off the eight
+configurations of all four lines, `make metal_eco` builds release 1.3 and
+`make derivative` release 2.0. Documents are in `doc/`, run records in `runs/`.
