@@ -6,8 +6,8 @@ taps. The 115 MHz line holds release 1.0 and release 1.1, which adds the
 regulator's fault response as an ECO on the routed 1.0 top. The 125 MHz
 grade holds release 1.2, both levels laid out anew at 8.000 ns, and release
 1.3, which gives the grade's layouts spare cells and makes its change in
-metal only. Release 2.0, in progress, takes the 115 MHz line to 512 channels
-on a new outline. Every release is rebuilt from the same checkout.
+metal only. Release 2.0 takes the 115 MHz line to 512 channels on a new
+outline. Every release is rebuilt from the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +32,13 @@ on a new outline. Every release is rebuilt from the same checkout.
        (``grade/``)
      - ``make grade_top`` (the grade's slice, then its top)
    * - 1.3
-     - this one
+     - ``afa63c9``
      - spare cells in both levels of the grade and a metal-only ECO on the
        spared top (``spares/``, ``metal_eco/``)
      - ``make metal_eco`` (the spared levels with ``GRADE=125 SPARES=1``,
        then the ECO)
    * - 2.0
-     - in progress
+     - ``b52aa65``
      - 512 channels on the 115 MHz line, on a new outline
        (``derivative/``)
      - ``make derivative`` (both levels, whose stages take
@@ -50,11 +50,13 @@ release 1.0's levels (with ``LEVEL``), ``make eco_views`` for release 1.1's top,
 ``make metal_eco_views`` for release 1.3. ``make picture LEVEL=...
 [GRADE=125]`` draws a final layout.
 
-``make signoff`` builds the three 1.x lines from scratch side by side. It
-then runs the sign-off command one whole run at a time on six configurations
+``make signoff`` builds the four lines from scratch side by side. It then
+runs the sign-off command one whole run at a time on eight configurations
 (``radiometer_slice``, ``radiometer_backend_eco``, ``radiometer_slice_125``,
-``radiometer_backend_125``, ``radiometer_slice_125_spares`` and
-``radiometer_backend_125_metal_eco``), and every own check.
+``radiometer_backend_125``, ``radiometer_slice_125_spares``,
+``radiometer_backend_125_metal_eco``, ``radiometer_slice_512`` and
+``radiometer_backend_512``), every own check and own case, and compares the
+ten released layouts with their digests.
 
 Releases 1.0 and 1.1 are built by unchanged RTL, benches, constraints and
 layout scripts. The grade reaches the 1.0 layout scripts only through two
@@ -490,8 +492,8 @@ identical byte for byte to the released ones.
      - ``radiometer_slice_125_spares``, ``radiometer_backend_125_spares`` and ``radiometer_backend_125_metal_eco``: PASS
      - met
 
-Release 2.0 (in progress)
--------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the 512-channel derivative of the 115 MHz line (specification,
 *Release 2.0*), with release 1.3's function, every per-channel memory twice
@@ -506,16 +508,19 @@ record *Rebuild of the released layouts after release 2.0's script
 changes*), and ``make released_layouts`` compares them with the digests
 recorded at their releases.
 
-Release 2.0 is not yet signed off. ``make signoff`` now builds both of its
-levels and runs their configurations with the 1.x ones, and its clean run
-at ``b52aa65`` is under way. The outline goals on die area (slice at most
-1,962,000 um2, top at most 12,460,000 um2) went into the limits after the
-first recorded runs, and both levels passed whole runs with ``--record`` on
-them. The kit's extra DRC rules passed on both levels (run record *The
-kit's extra DRC rules on both levels*, *Release 2.0*). The dump collector's
-stage 0 mutant survives the new fault-bench run ``dump_reset``, and a trace
-shows that no port can see it (*Radiometer back end verification*, *Misses
-and weaknesses of release 2.0*).
+Release 2.0 is signed off at commit ``b52aa65``. From a clean checkout of
+that commit, ``make signoff`` built all ten layouts of the four lines, gave
+SIGNOFF PASS on all eight configurations with every recorded figure
+reproduced, passed every own check and own case, and found the ten layouts
+equal to their digests, in 247 minutes (run record *make signoff from a
+clean checkout*, *Release 2.0*). Both derivative levels meet their outline
+goals on die area (slice 1,961,512 um2 against at most 1,962,000, top
+12,427,780 um2 against at most 12,460,000), and the kit's extra DRC rules
+passed on both (run record *The kit's extra DRC rules on both levels*,
+*Release 2.0*). The dump collector's stage 0 mutant survives the fault
+bench's ``dump_reset`` run, and a trace shows that no port can see it
+(*Radiometer back end verification*, *Misses and weaknesses of release
+2.0*).
 
 ``make ci`` runs five groups of checks side by side: the 115 MHz line,
 release 1.2, release 1.3, release 2.0, and release 2.0's top bench, coverage
@@ -525,13 +530,12 @@ clean clone at commit ``ca2c178`` with an empty HOME it passed all 50 checks
 (15, 11, 13, 10 and 1) in 19 minutes, and at ``b52aa65``, beside the clean
 ``make signoff``, in 21 minutes.
 
-Figures come from the whole runs with ``--record`` of the slice on the
-layout of ``b813b55`` with the bench of ``fceb396`` (run record *Slice of
-release 2.0*) and of the top on the layout of ``251effa`` with the bench of
-``0bec1ac``, with the slices' clocks balanced (run record *Top of release
-2.0*, second layout). They also come from ``make derivative_slice_checks``
-and ``make derivative_checks`` on the same layouts with the bench of
-``0bec1ac``, flat timing and the IR at 1.25 times peak among them.
+Figures come from the clean ``make signoff`` at ``b52aa65``, which
+reproduced the whole runs with ``--record`` on the outline goals (run
+records *Slice of release 2.0* and *Top of release 2.0*, *Whole run on the
+outline goal*), and from its own checks of both levels, flat timing and the
+IR at 1.25 times peak among them. The layouts are those of ``b813b55``
+(slice) and ``251effa`` (top, with the slices' clocks balanced).
 
 .. list-table:: Targets and results, 512 channels at 115 MHz (release 2.0)
    :header-rows: 1
@@ -563,14 +567,14 @@ and ``make derivative_checks`` on the same layouts with the bench of
      - 51.8% of 502 rows
      - met
    * - Slice outline
-     - at most 1,962,000 um2, set after this run
+     - at most 1,962,000 um2 (bounding box)
      - 1,029.60 x 1,905.12 um, 1,961,512 um2
-     - recorded
+     - met
    * - Top outline, notch included
-     - at most 12,460,000 um2, set after this run
+     - at most 12,460,000 um2 (bounding box)
      - 4,317.60 x 2,878.40 um, 12,427,780 um2; 223.44 um under the notch
        (at least 150)
-     - recorded
+     - met
    * - Static IR, slice
      - 0.6% at peak
      - VDD_SW 0.081%, VSS 0.056%
@@ -589,7 +593,8 @@ and ``make derivative_checks`` on the same layouts with the bench of
      - recorded
    * - Mutants caught, all / control
      - 85% / 70%
-     - slice 96.7% / 95%, top 86.7% / 85%
+     - slice 96.7% / 95%, top 90% / 85% (86.7% in the first recorded
+       run, where the command kept the collector stage mutant)
      - met
    * - Every slice output clamped, one enable register
      - one clamp for each output of the slice's abstract
@@ -605,8 +610,8 @@ and ``make derivative_checks`` on the same layouts with the bench of
      - met
    * - Top bench and fault runs
      - every run passes
-     - 12 runs and 5 fault runs on the RTL, the 5 fault runs on the final
-       netlists
+     - 12 runs and 6 fault runs (``dump_reset`` among them) on the RTL, the
+       6 fault runs on the final netlists
      - met
    * - Power cycle on the final netlists, with and without a fault
      - no unknown, table kept, exact dumps after the restart
@@ -622,11 +627,11 @@ and ``make derivative_checks`` on the same layouts with the bench of
      - met
    * - Timing views against flat timing of each level
      - within 25 ps
-     - slice 1.3 ps, top 12.1 ps
+     - slice 1.3 ps, top 14.1 ps (12.1 ps on the first layout)
      - met
    * - DRC and LVS
      - no marker
-     - pass at both levels; the slice's run includes the kit's extra rules
+     - pass at both levels, the kit's extra rules included
      - met
    * - Spare clusters, slice / top
      - at least 12 / 24
@@ -640,8 +645,9 @@ and ``make derivative_checks`` on the same layouts with the bench of
    * - Sign-off verdict
      - SIGNOFF PASS at every level from one ``make signoff``
      - ``radiometer_slice_512`` and ``radiometer_backend_512``: PASS in
-       whole runs; ``make signoff`` not yet run for release 2.0
-     - open
+       the clean ``make signoff`` at ``b52aa65``, with the six 1.x
+       configurations
+     - met
 
 Open items and known limits
 ---------------------------

@@ -202,3 +202,127 @@ first 5 minutes.
 
 The spared top is built as the ECO's start and has its own whole run in its
 record, not in this one.
+
+Release 2.0
+-----------
+
+With release 2.0, ``make signoff`` also builds both levels of the
+512-channel derivative (``make derivative``), in a fourth job that starts
+beside the three 1.x lines and is waited for only before its own runs. The
+sign-off command then runs on eight configurations, one whole run at a time
+with eight threads, the two derivative levels last, and each level's own
+checks run beside the next run. At the end ``make own_cases`` runs, and
+``make released_layouts`` compares the ten layouts with their recorded
+digests.
+
+We ran it in a fresh clone at commit ``b52aa65``, with an empty build folder
+and an empty HOME, beside the working checkout. A CI run in another fresh
+clone went on beside it for 21 minutes, and the extra DRC rules on the
+derivative's top for its first 48 minutes. It took 247 minutes (14,841 s)
+and ended with status 0::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_125_spares: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_eco: 31 passed; not applicable: lock, rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_125: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_125_metal_eco: 31 passed; not applicable: lock, rebuilt, faults
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_512: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  layout digests: 20 of 20 equal, PASS
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it; in the working checkout both derivative runs of this session
+passed it. Each configuration's figures equal its recorded ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ns)
+     - Hold (ns)
+     - Mutants, all / control
+     - Die (um2)
+   * - ``radiometer_slice``
+     - +1.144
+     - +0.066
+     - 29 / 30, 18 / 20
+     - 1,414,486
+   * - ``radiometer_backend_eco``
+     - +0.212
+     - +0.089
+     - 27 / 30, 17 / 20
+     - 9,323,471
+   * - ``radiometer_slice_125``
+     - +0.851
+     - +0.052
+     - 29 / 30, 18 / 20
+     - 1,414,486
+   * - ``radiometer_backend_125``
+     - +0.161
+     - +0.047
+     - 27 / 30, 17 / 20
+     - 9,323,471
+   * - ``radiometer_slice_125_spares``
+     - +0.753
+     - +0.014
+     - 29 / 30, 18 / 20
+     - 1,414,486
+   * - ``radiometer_backend_125_metal_eco``
+     - +0.246
+     - +0.090
+     - 27 / 30, 17 / 20
+     - 9,323,471
+   * - ``radiometer_slice_512``
+     - +0.636
+     - +0.038
+     - 29 / 30, 19 / 20
+     - 1,961,512 (goal at most 1,962,000)
+   * - ``radiometer_backend_512``
+     - +0.370
+     - +0.041
+     - 27 / 30, 17 / 20
+     - 12,427,780 (goal at most 12,460,000)
+
+Every own check passed: the slice's four, the grade slice's three, the
+spared slice's four, the 1.1 ECO's 15, the grade top's 14, release 1.3's
+ECO's 15, the derivative slice's four and the derivative top's 14. For
+release 2.0 these give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check of release 2.0
+     - Result
+   * - Flat timing, slow and fast corners, four modes
+     - setup +0.091 ns (slow ``func``), hold +0.042 ns (fast ``func``)
+   * - IR, both levels at 1.25 times peak
+     - ``VDD_SW`` 0.994%, ``VSS`` 0.993% (2%); 5 maps
+   * - Timing views against flat timing of each level (25 ps)
+     - slice 1.3 ps, top 14.1 ps (slow setup at ``scan_out[11]``)
+   * - Clamps, TopMetal2 spacing, top supply
+     - 114 x 4 = 456 clamps; 0 pairs in 186 shapes; 0 faults in 354,874
+       supply pins
+   * - Four-state reset, BIST fault, scan shift, fault runs on RTL and
+       final netlists, power cycle with and without a fault, fault
+       counters, test-mode clamp clear
+     - all pass
+
+All 37 own cases failed on their bad inputs. The ten layouts rebuilt equal
+to their digests, release 2.0's two among them, so the derivative's layouts
+are those of its recorded whole runs.
+
+The top's mutant draw set aside mutants 22, 26 and 30 by the command's rule,
+as in this session's recorded run, so the dump collector's stage 0 mutant
+was not a survivor here; *Radiometer back end verification* explains why no
+port can see it either way. The run took 70 minutes more than release
+1.3's for two more whole runs (about 38 minutes each) and the derivative's
+checks, of which 20 minutes ran after the last sign-off.
