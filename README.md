@@ -9,26 +9,27 @@ adapts each channel's gain to null its cross product, keeps the master
 coefficient table through slice power-off and sequences the slices' supply,
 closing the clamps on a regulator fault. The 115 MHz and 125 MHz grades
 share outlines, pins and taps. Release 1.3 adds spare cells and a metal-only
-ECO to the 125 MHz grade. Release 2.0 (in progress) takes the 115 MHz line
+ECO to the 125 MHz grade. Release 2.0 takes the 115 MHz line
 to 512 channels, doubling every per-channel memory on a new outline.
 
-![Top of release 1.3](doc/images/radiometer_backend_125_spares.png)
+![Top of release 2.0: four slices along the south edge, the notch at the northeast](doc/images/radiometer_backend_512.png)
 
 ## Targets and results
 
-| Target (specification) | 115 MHz (release 1.1) | 125 MHz (release 1.2) | 125 MHz with spares (release 1.3) | 512 channels, 115 MHz (release 2.0, in progress) |
+| Target (specification) | 115 MHz (release 1.1) | 125 MHz (release 1.2) | 125 MHz with spares (release 1.3) | 512 channels, 115 MHz (release 2.0) |
 |---|---|---|---|---|
 | Stream rate (at least 230 / 250 MS/s) | 230.02 MS/s | 250 MS/s | 250 MS/s | 230.02 MS/s |
 | Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.212 ns | slice +0.851 ns, top +0.161 ns | slice +0.753 ns, top +0.246 ns | slice +0.636 ns, top +0.370 ns |
 | Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.089 ns | slice +0.052 ns, top +0.047 ns | slice +0.014 ns, top +0.090 ns | slice +0.038 ns, top +0.041 ns |
 | Flat timing across the hierarchy (no negative slack) | setup +0.299 ns, hold +0.059 ns | setup +0.160 ns, hold +0.047 ns | setup +0.178 ns, hold +0.015 ns | setup +0.091 ns, hold +0.042 ns |
 | Slice utilization (52%) | 51.81% | 51.5% | 51.85% | 51.8% |
+| Die, bounding box, slice / top (release 2.0: at most 1,962,000 / 12,460,000 um²) | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,961,512 / 12,427,780 um² |
 | Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.93% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% |
-| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 86.7% / 85% |
-| DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels |
+| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 90% / 85% |
+| DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels, extra rules included |
 | Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 |
 | ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 928 / 0 / no goal, 1,700 nets | no ECO | 0 / 0 / 0, 28 nets | no ECO |
-| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS; not signed off (`make signoff` not yet run) |
+| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS |
 
 Sources are whole runs with `--record` and own checks:
 
@@ -42,9 +43,9 @@ Sources are whole runs with `--record` and own checks:
   checks and clean `make signoff` at `55cc9d8` (*Slice of release 1.3 with
   spare cells*, *Top of release 1.3 with spare cells*, *Metal-only ECO of
   release 1.3*).
-- 512 channels: slice on `b813b55` with bench `fceb396`, top on `251effa`
-  with bench `0bec1ac` (*Slice of release 2.0*, *Top of release 2.0*,
-  second layout).
+- 512 channels: clean `make signoff` at `b52aa65` with the layouts of
+  `b813b55` and `251effa`, reproducing the whole runs with `--record` on the
+  outline goals (*make signoff from a clean checkout*, *Release 2.0*).
 
 ## Status
 
@@ -53,27 +54,31 @@ Closed:
 - Releases 1.1 and 1.2 pass sign-off and own checks.
 - Release 1.3 passes, also in a clean `make signoff`, and clamps regulator
   trips in test mode.
+- Release 2.0 is signed off at `b52aa65`: a clean `make signoff` gave
+  SIGNOFF PASS on all eight configurations, every own check and own case
+  passed and the ten released layouts rebuilt equal, in 247 minutes. Both
+  2.0 levels meet their outline goals and pass the kit's extra DRC rules.
 
-Open in release 2.0:
+Open in release 2.0 (*Radiometer back end releases*, *Open items and known
+limits*):
 
-- Not yet signed off: `make signoff` over all eight configurations from a
-  clean checkout of `b52aa65` is running.
-- Done so far: both levels pass whole runs with `--record` on their outline
-  goals and the kit's extra DRC rules; the dump collector's stage mutant
-  is equivalent at the ports (*Radiometer back end verification*).
+- The dump collector's stage 0 mutant is equivalent at the ports, which the
+  command's time-limited analysis leaves as a survivor in some draws.
+- Slice cases use 256 of the 512 channels, and `DRAIN` can lose a dump
+  that a slice starts up to 13 cycles before it, as in 1.x.
+- Density and the voltage between one slice's supply pins are left to chip
+  integration.
 
 Open in releases 1.1 to 1.3, none for sign-off (*Radiometer back end
 releases*, *Open items and known limits*):
 
-- Slice 3's capture reset has no tree of its own.
-- The top's scan-out slack is +0.54 ns.
-- Fault runs form a second bench.
-- The kit's density rules are left to chip integration.
-- Three slice and six top mutants survive.
-- IR differences between one slice's pins are not counted.
-- Release 1.3's clamp clear is timed to the reset pin only.
-- The spared slice's hold margin is 0.014 ns.
-- The 1.0 top keeps six Slt.c.TM2 markers (`signoff/pending`).
+- Slice 3's capture reset has no tree of its own, the top's scan-out slack
+  is +0.54 ns and the spared slice's hold margin is 0.014 ns.
+- Fault runs form a second bench, three slice and six top mutants survive,
+  and release 1.3's clamp clear is timed to the reset pin only.
+- Density and IR differences between one slice's pins are left to chip
+  integration, and the 1.0 top keeps six Slt.c.TM2 markers
+  (`signoff/pending`).
 
 ## Building and testing
 
