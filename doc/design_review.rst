@@ -583,10 +583,11 @@ their fixes.
        sign-off command on all eight configurations and every own check,
        with the digest comparison as an extra check. A shorter target for
        the newest line does not sign off.
-     - the clean ``make signoff`` record at release 2.0. Until then, the
-       digests of the eight released layouts and their rebuild after
-       release 2.0's script changes, all equal (run record *Rebuild of the
-       released layouts after release 2.0's script changes*)
+     - the clean ``make signoff`` at ``b52aa65``: SIGNOFF PASS on all eight
+       configurations with every recorded figure reproduced, every own
+       check of every line and all 37 own cases, and the ten released
+       layouts equal to their digests, in 247 minutes (run record *make
+       signoff from a clean checkout*, *Release 2.0*)
    * - D3
      - The first plan read the 2P 1024x32's access at 8 ps of clock slew and
        0.8 fF, 7.41 ns. At 1.x's operating point (0.107 ns, 10 fF) it is

@@ -518,12 +518,10 @@ into ``build/radiometer_slice_512/views`` and
      - ``LEVEL_pins.csv``, ``LEVEL_spares.csv`` (20 clusters in the slice,
        27 in the top)
 
-Figures come from the whole sign-off runs of the slice at ``b813b55`` and of
-the top at ``251effa``, whose layouts the views are built from, and from
-their own checks (runs records *Slice of release 2.0* and *Top of release
-2.0*, second layout). Both levels gave SIGNOFF PASS, but ``make signoff``
-has not yet been run for release 2.0 (releases, *Release 2.0 (in
-progress)*).
+Figures come from the clean ``make signoff`` at ``b52aa65``, which signed
+off release 2.0 with both levels' own checks, on the layouts of ``b813b55``
+(slice) and ``251effa`` (top) that the views are built from (run record
+*make signoff from a clean checkout*, *Release 2.0*).
 
 .. list-table::
    :header-rows: 1
@@ -591,9 +589,9 @@ margin that flat timing shows.
 
 ``make CHANNELS=512 LEVEL=<level> view_timing`` compares a level's views
 with flat timing of that level, as in *Timing views against flat timing*.
-The views lay within 1.3 ps (slice) and 12.1 ps (top, first layout) of flat
-timing, and the check passed again on the second top layout, for which the
-records give no figure. The budgets of *Port budgets* hold at 8.695 ns.
+The views lay within 1.3 ps (slice) and 14.1 ps (top, slow setup at
+``scan_out[11]``) of flat timing in that run. The budgets of *Port
+budgets* hold at 8.695 ns.
 
 * After ``power_good`` the block holds ``slice_reset`` for 64 cycles, opens
   the clamps and reloads 2,048 gains in about 2,050 cycles (17.8 us).
