@@ -653,3 +653,53 @@ gives the cause and what followed.
      - not rerouted
      - 0
      - 288,285 (70.5%)
+   * - :doc:`slice_512_signoff` (whole run on the outline goal)
+     - slice 2.0
+     - whole sign-off, PASS
+     - sign-off
+     - 0.636
+     - 0
+     - 0.038
+     - not rerouted
+     - 0
+     - 286,550 (51.8%)
+   * - :doc:`top_512_signoff` (whole run on the outline goal)
+     - top 2.0
+     - whole sign-off, PASS
+     - sign-off
+     - 0.370
+     - 0
+     - 0.041
+     - not rerouted
+     - 0
+     - 288,285 (70.5%)
+   * - :doc:`extra_drc_rules` (release 2.0 slice)
+     - slice 2.0
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 286,550 (51.8%)
+   * - :doc:`extra_drc_rules` (release 2.0 top)
+     - top 2.0
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 288,285 (70.5%)
+   * - :doc:`make_signoff` (clean checkout at b52aa65, ten layouts)
+     - four release lines
+     - whole sign-off, PASS for all eight configurations
+     - sign-off
+     - 0.161 (release 1.2 top)
+     - 0
+     - 0.014 (release 1.3 slice)
+     - not recorded
+     - 0
+     - not recorded
