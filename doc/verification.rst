@@ -1271,7 +1271,10 @@ the four-state simulator's, the gate-level ones without timing.
        alone); mutants 27 of 30 (90%) and 17 of 20 in control logic (85%).
        With the cases, in the top's whole sign-off run on its second
        layout: lines 99.1%, branches 97.8%; mutants 26 of 30 (86.7%) and
-       17 of 20 (85%).
+       17 of 20 (85%). In the whole run on the outline goal and in the
+       clean ``make signoff`` at ``b52aa65`` (with ``dump_reset``): 27 of
+       30 (90%) and 17 of 20, the command having set aside mutants 22, 26
+       and 30 by its rule for RAM, scan or word-order changes.
    * - Sign-off ``bench,coverage,mutants``, slice
      - lines 98.5%, branches 96.5%; mutants 29 of 30 (96.7%) and 19 of 20
        (95%)
