@@ -326,3 +326,25 @@ was not a survivor here; *Radiometer back end verification* explains why no
 port can see it either way. The run took 70 minutes more than release
 1.3's for two more whole runs (about 38 minutes each) and the derivative's
 checks, of which 20 minutes ran after the last sign-off.
+
+Release runs of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the clean run, ``signoff run -j 8 --release`` on both derivative
+levels, in the working checkout on the same layouts and sources, gave::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS radiometer_slice_512: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS radiometer_backend_512: 31 passed; not applicable: frozen, rebuilt, faults
+        note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+A release counts only the design's own bench for coverage and mutants, so
+the top's fault bench with ``dump_reset`` does not count there; the top
+still caught 27 of 30 and 17 of 20 with mutants 22, 26 and 30 set aside.
+The release bar leaves out the kit's extra rules at both levels, which
+their own configurations ran without a marker, and neither run checks
+density. The slice run took 25 minutes and the top run 29 minutes, one
+after the other.
