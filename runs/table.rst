@@ -703,3 +703,23 @@ gives the cause and what followed.
      - not recorded
      - 0
      - not recorded
+   * - :doc:`released_layouts` (working build, release 1.3's stages with the clamp script as input)
+     - three 1.x lines and release 2.0
+     - final layouts, 20 of 20 digests equal
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not run
+     - not recorded
+   * - :doc:`make_signoff` (release runs of release 2.0, working checkout)
+     - slice and top 2.0
+     - whole sign-off with ``--release``, PASS
+     - sign-off
+     - 0.370 (top)
+     - 0
+     - 0.038 (slice)
+     - not rerouted
+     - 0
+     - not recorded
