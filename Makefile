@@ -99,6 +99,30 @@ else ifneq ($(CHANNELS),)
 $(error CHANNELS is empty or 512, not $(CHANNELS))
 endif
 
+# Low power
+# Release 2.1 lays the derivative out again with less power, from a patched
+# copy of release 2.0's sources under build/low_power/source, into folders
+# and with settings of its own. Its constraints are release 2.0's. Its routed
+# layout passes a power recovery stage before the finish.
+ROUTED_STAGE := 5_route
+LOW_POWER ?=
+LOW_POWER_SOURCE := build/low_power/source
+LOW_POWER_RTL_FILES := $(patsubst $(DERIVATIVE_SOURCE)/%,$(LOW_POWER_SOURCE)/%,$(DERIVATIVE_RTL_FILES))
+ifeq ($(LOW_POWER),1)
+ifneq ($(CHANNELS),512)
+$(error LOW_POWER=1 needs CHANNELS=512)
+endif
+RTL_FILES := $(LOW_POWER_RTL_FILES)
+DIR := build/$(LEVEL)_512_low_power
+SLICE_DIR := build/radiometer_slice_512_low_power
+SLICE_VIEWS := $(SLICE_DIR)/views
+GRADE_ENV := FLOW_GRADE_SETTINGS=low_power/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
+GRADE_INPUTS += low_power/flow/$(LEVEL).tcl $(wildcard low_power/flow/common/*.tcl)
+ROUTED_STAGE := 5_power
+else ifneq ($(LOW_POWER),)
+$(error LOW_POWER is empty or 1, not $(LOW_POWER))
+endif
+
 # Levels
 ifeq ($(CHANNELS),512)
 radiometer_slice_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -127,7 +151,7 @@ STAGE_SCRIPTS = flow/$(LEVEL)/$(1).tcl $(filter-out flow/common/picture.tcl,$(wi
 ifeq ($(LEVEL),radiometer_backend)
 PARTITION_VIEWS := $(SLICE_VIEWS)/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SLICE_VIEWS)/radiometer_slice_$(corner).lib)
 $(PARTITION_VIEWS):
-	$(MAKE) LEVEL=radiometer_slice GRADE=$(GRADE) CHANNELS=$(CHANNELS) views
+	$(MAKE) LEVEL=radiometer_slice GRADE=$(GRADE) CHANNELS=$(CHANNELS) LOW_POWER=$(LOW_POWER) views
 endif
 
 # A stage is redone when the content of its inputs changes. Each stamp holds
@@ -204,7 +228,7 @@ $(DIR)/4_cts.stamp: $(DIR)/3_place.odb $(call STAGE_SCRIPTS,cts) FORCE
 	$(write_stamp)
 $(DIR)/5_route.stamp: $(DIR)/4_cts.odb $(call STAGE_SCRIPTS,route) FORCE
 	$(write_stamp)
-$(DIR)/6_final.stamp: $(DIR)/5_route.odb $(call STAGE_SCRIPTS,finish) FORCE
+$(DIR)/6_final.stamp: $(DIR)/$(ROUTED_STAGE).odb $(call STAGE_SCRIPTS,finish) FORCE
 	$(write_stamp)
 
 $(DIR)/2_floorplan.odb: $(DIR)/2_floorplan.stamp
@@ -411,8 +435,8 @@ pin_order_tables:
 .PHONY: ci_115 ci_125 ci_spares
 ci:
 	$(MAKE) --no-print-directory LEVEL=radiometer_slice place
-	$(MAKE) --no-print-directory eco_source grade_source metal_eco_source derivative_source
-	$(MAKE) --no-print-directory -j5 --output-sync=target ci_512_top ci_115 ci_125 ci_spares ci_512
+	$(MAKE) --no-print-directory eco_source grade_source metal_eco_source derivative_source low_power_source
+	$(MAKE) --no-print-directory -j7 --output-sync=target ci_512_low_power_top ci_512_top ci_512_low_power ci_115 ci_125 ci_spares ci_512
 
 CI_START = passed=0; failed=0; \
   check() { echo "== $$1"; if eval "$$2"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$1"; fi; }
@@ -469,63 +493,175 @@ ci_spares:
 	check "release 1.3 test-mode clamp clear on the RTL" "$(MAKE) --no-print-directory metal_eco_clamp_trip_rtl"; \
 	$(CI_END)
 
-# Sign-off of the four release lines from a clean build: the 115 MHz line
-# (the slice, the 1.0 top that the ECO starts from, and the ECO), release 1.2
-# (both levels of the 125 MHz grade), release 1.3 (the spared slice, the
-# spared top that the metal-only ECO starts from, and that ECO) and release
-# 2.0 (both levels of the 512-channel derivative). The shared netlists and
-# sources come first; then the four lines are laid out side by side. The
-# command runs one whole sign-off at a time, and each level's own checks run
-# beside the next run. The derivative is laid out while the 1.x runs go on.
-# At the end the released layouts are compared with their digests. Every step
-# runs even after a failure, and the target fails at the end.
-SIGNOFF_THREADS ?= 8
-LINE_SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
+# Sign-off of the release lines from a clean build. A line is a slice and the
+# top that reads it: the 115 MHz line (the slice, and the 1.1 ECO on the 1.0
+# top), release 1.2 (both levels of the 125 MHz grade), release 1.3 (the
+# spared slice, and the metal-only ECO on the spared top) and release 2.0
+# (both levels of the 512-channel derivative). The shared netlists and
+# sources come first. A sub-make then starts each level's layout, whole run
+# and own checks once what they read is built, so that whole runs go side by
+# side. At the end the own cases run and the released layouts are compared
+# with their digests. Every step runs even after a failure, and the target
+# fails at the end.
+
+# Lines, queued in this order, the longest first. A line names its slice and
+# then its top, and each level has its layout and own checks below.
+SIGNOFF_LINES ?= 2_0 115 125 1_3
+SIGNOFF_LINE_2_0 := radiometer_slice_512 radiometer_backend_512
+SIGNOFF_LINE_115 := radiometer_slice radiometer_backend_eco
+SIGNOFF_LINE_125 := radiometer_slice_125 radiometer_backend_125
+SIGNOFF_LINE_1_3 := radiometer_slice_125_spares radiometer_backend_125_metal_eco
+SIGNOFF_SOURCES := eco_source grade_source metal_eco_source derivative_source
+SIGNOFF_CONFIGS = $(foreach line,$(SIGNOFF_LINES),$(SIGNOFF_LINE_$(line)))
+
+# Layouts and own checks
+radiometer_slice_512_LAYOUT = $(SIGNOFF_MAKE) CHANNELS=512 LEVEL=radiometer_slice finish views
+radiometer_slice_512_CHECKS := derivative_slice_checks
+radiometer_backend_512_LAYOUT = $(SIGNOFF_MAKE) derivative
+radiometer_backend_512_CHECKS := derivative_checks
+
+# The ECO's configuration gives its slice no report, so its levels check
+# reads build/signoff/radiometer_slice, and its run follows the slice's too.
+radiometer_slice_LAYOUT = $(SIGNOFF_MAKE) LEVEL=radiometer_slice finish views
+radiometer_slice_CHECKS := slice_checks
+radiometer_backend_eco_LAYOUT = $(SIGNOFF_MAKE) LEVEL=radiometer_backend finish views && $(SIGNOFF_MAKE) eco
+radiometer_backend_eco_CHECKS := eco_checks
+
+radiometer_slice_125_LAYOUT = $(SIGNOFF_MAKE) GRADE=125 LEVEL=radiometer_slice finish views
+radiometer_slice_125_CHECKS := grade_slice_checks
+radiometer_backend_125_LAYOUT = $(SIGNOFF_MAKE) GRADE=125 LEVEL=radiometer_backend finish views
+radiometer_backend_125_CHECKS := grade_checks
+
+radiometer_slice_125_spares_LAYOUT = $(SIGNOFF_MAKE) GRADE=125 SPARES=1 LEVEL=radiometer_slice finish views
+radiometer_slice_125_spares_CHECKS := spares_slice_checks
+radiometer_backend_125_metal_eco_LAYOUT = $(SIGNOFF_MAKE) metal_eco
+radiometer_backend_125_metal_eco_CHECKS := metal_eco_checks
+
+# Own checks that compare with another line's layouts
+radiometer_slice_125_READS := radiometer_slice
+radiometer_backend_125_READS := radiometer_slice radiometer_backend_eco
+radiometer_slice_125_spares_READS := radiometer_slice_125
+radiometer_backend_125_metal_eco_READS := radiometer_slice_125 radiometer_backend_125
+
+# Whole runs by class. Each run holds one of its class's lock files, so that
+# at most SIGNOFF_TOP_RUNS tops and SIGNOFF_SLICE_RUNS slices run at once.
+# Memory sets these limits. A whole IHP run has taken 31 GB at 145,000 cells,
+# our tops have about 150,000 instances, and the machine has 48 GB and no
+# swap. Each run's wall time and largest process go to its .time file, and
+# the machine's available memory goes to memory.log every 30 s.
+SIGNOFF_DIR := build/make_signoff
+SIGNOFF_JOBS ?= 10
+SIGNOFF_TOP_RUNS ?= 1
+SIGNOFF_SLICE_RUNS ?= 2
+SIGNOFF_THREADS_TOP ?= 7
+SIGNOFF_THREADS_SLICE ?= 4
+SIGNOFF_POLL ?= 20
+SIGNOFF_RUN ?= signoff run
+
+# A job's makes leave the schedule's job server and run one recipe at a
+# time, because goals such as "finish views" are not ordered by their
+# prerequisites.
+SIGNOFF_MAKE ?= $(MAKE) -j1 --no-print-directory
+
+# A job's output goes to its log, and its start and end to the schedule. A
+# failure is only written there, so that every later job still runs.
+SIGNOFF_JOB = job() { \
+  echo "$$(date +%T) start $$1" | tee -a $(SIGNOFF_DIR)/schedule.log; \
+  MAKEFLAGS=$$(echo "$$MAKEFLAGS" | sed 's/ --jobserver-auth=[^ ]*//'); \
+  if eval "$$2" > $(SIGNOFF_DIR)/$$1.log 2>&1; then end=end; else end=FAILED; fi; \
+  echo "$$(date +%T) $$end $$1" | tee -a $(SIGNOFF_DIR)/schedule.log; }
+
+# A whole run waits in its class's queue, ranked by its line, and takes the
+# first free lock file once it heads the queue. flock gives 75 for a taken
+# lock. The run removes its mark and writes "run" to the schedule once it
+# holds one.
+SIGNOFF_SLOT = slot() { \
+  class=$$1; locks=$$2; mark=$(SIGNOFF_DIR)/queue/$$1.$$3.$$4; config=$$4; shift 4; \
+  mkdir -p $(SIGNOFF_DIR)/queue; touch $$mark; \
+  while :; do \
+    [ -e $$mark ] || return 1; \
+    if [ "$$(ls $(SIGNOFF_DIR)/queue/$$class.* | head -n 1)" = $$mark ]; then \
+      for lock in $$(seq $$locks); do \
+        flock -n -E 75 $(SIGNOFF_DIR)/$$class.$$lock.lock \
+          sh -c 'rm "$$0" && echo "$$(date +%T) run $$1" >> $(SIGNOFF_DIR)/schedule.log && shift && exec "$$@"' \
+          $$mark "$$config with $$class lock $$lock" "$$@" && return 0 || status=$$?; \
+        [ $$status -eq 75 ] && [ -e $$mark ] || return $$status; \
+      done; \
+    fi; \
+    sleep $(SIGNOFF_POLL); \
+  done; }
+
+# Jobs of one line: $(1) is its slice, $(2) its top and $(3) its place in the
+# queue. A slice run also waits for the slices of earlier lines to be laid
+# out, so that runs start in the order of the lines. A top's own checks follow
+# its slice's, since both walk the slice's view stamps.
+define signoff_line
+.PHONY: signoff_layout_$(1) signoff_layout_$(2) signoff_run_$(1) signoff_run_$(2) signoff_checks_$(1) signoff_checks_$(2)
+signoff_layout_$(1):
+	@$$(SIGNOFF_JOB); job layout_$(1) "$$($(1)_LAYOUT)"
+
+signoff_layout_$(2): signoff_layout_$(1)
+	@$$(SIGNOFF_JOB); job layout_$(2) "$$($(2)_LAYOUT)"
+
+signoff_run_$(1): signoff_layout_$(1) | $(SIGNOFF_LAID_OUT)
+	@$$(SIGNOFF_JOB); $$(SIGNOFF_SLOT); job $(1) "slot slice $$(SIGNOFF_SLICE_RUNS) $(3) $(1) \
+	  /usr/bin/time -v -o $$(SIGNOFF_DIR)/$(1).time $$(SIGNOFF_RUN) -j $$(SIGNOFF_THREADS_SLICE) signoff/$(1).toml"
+
+signoff_run_$(2): signoff_layout_$(2) signoff_run_$(1)
+	@$$(SIGNOFF_JOB); $$(SIGNOFF_SLOT); job $(2) "slot top $$(SIGNOFF_TOP_RUNS) $(3) $(2) \
+	  /usr/bin/time -v -o $$(SIGNOFF_DIR)/$(2).time $$(SIGNOFF_RUN) -j $$(SIGNOFF_THREADS_TOP) signoff/$(2).toml"
+
+signoff_checks_$(1): signoff_run_$(1) signoff_layout_$(2) $(addprefix signoff_layout_,$(filter $(SIGNOFF_CONFIGS),$($(1)_READS)))
+	@$$(SIGNOFF_JOB); job $($(1)_CHECKS) "$$(SIGNOFF_MAKE) $($(1)_CHECKS)"
+
+signoff_checks_$(2): signoff_run_$(2) signoff_checks_$(1) $(addprefix signoff_layout_,$(filter $(SIGNOFF_CONFIGS),$($(2)_READS)))
+	@$$(SIGNOFF_JOB); job $($(2)_CHECKS) "$$(SIGNOFF_MAKE) $($(2)_CHECKS)"
+endef
+
+$(foreach line,$(SIGNOFF_LINES),$(eval SIGNOFF_QUEUE += $(line)) \
+  $(eval $(call signoff_line,$(word 1,$(SIGNOFF_LINE_$(line))),$(word 2,$(SIGNOFF_LINE_$(line))),$(words $(SIGNOFF_QUEUE)))) \
+  $(eval SIGNOFF_LAID_OUT += signoff_layout_$(word 1,$(SIGNOFF_LINE_$(line)))))
+
+.PHONY: signoff_jobs slice_checks
+signoff_jobs: $(addprefix signoff_checks_,$(SIGNOFF_CONFIGS))
+
 signoff:
 	rm -f build/radiometer_slice/*.stamp build/radiometer_backend/*.stamp $(ECO_DIR)/*.stamp $(ECO_SOURCE)/*.stamp \
 	      $(GRADE_SLICE_DIR)/*.stamp $(GRADE_TOP_DIR)/*.stamp $(GRADE_SOURCE)/*.stamp \
 	      $(SPARES_SLICE_DIR)/*.stamp $(SPARES_TOP_DIR)/*.stamp $(METAL_ECO_DIR)/*.stamp $(METAL_ECO_SOURCE)/*.stamp \
 	      $(DERIVATIVE_SLICE_DIR)/*.stamp $(DERIVATIVE_TOP_DIR)/*.stamp $(DERIVATIVE_SOURCE)/*.stamp
-	mkdir -p build/make_signoff
-	status=0; \
-	$(MAKE) LEVEL=radiometer_slice synth && $(MAKE) eco_source grade_source metal_eco_source derivative_source && \
-	  $(MAKE) GRADE=125 LEVEL=radiometer_backend synth || status=1; \
-	$(MAKE) derivative > build/make_signoff/layouts_2_0.log 2>&1 & layouts_2_0=$$!; \
-	{ $(MAKE) LEVEL=radiometer_slice finish views && $(MAKE) LEVEL=radiometer_backend finish views && \
-	  $(MAKE) eco; } > build/make_signoff/layouts_115.log 2>&1 & layouts_115=$$!; \
-	{ $(MAKE) GRADE=125 LEVEL=radiometer_slice finish views && $(MAKE) GRADE=125 LEVEL=radiometer_backend finish views; } \
-	  > build/make_signoff/layouts_125.log 2>&1 & layouts_125=$$!; \
-	{ $(MAKE) GRADE=125 SPARES=1 LEVEL=radiometer_slice finish views && $(MAKE) metal_eco; } \
-	  > build/make_signoff/layouts_1_3.log 2>&1 & layouts_1_3=$$!; \
-	for job in layouts_115 layouts_125 layouts_1_3; do \
-	  wait $${!job} || { status=1; echo "FAILED: $$job, see build/make_signoff/$$job.log"; }; \
+	mkdir -p $(SIGNOFF_DIR)
+	rm -rf $(SIGNOFF_DIR)/queue $(SIGNOFF_DIR)/schedule.log
+	@status=0; \
+	while :; do echo "$$(date +%T) $$(awk '/^MemAvailable/ {print $$2}' /proc/meminfo)"; sleep 30; done > $(SIGNOFF_DIR)/memory.log & memory=$$!; \
+	$(SIGNOFF_MAKE) LEVEL=radiometer_slice synth && $(SIGNOFF_MAKE) $(SIGNOFF_SOURCES) && \
+	  $(SIGNOFF_MAKE) GRADE=125 LEVEL=radiometer_backend synth || status=1; \
+	$(MAKE) -j $(SIGNOFF_JOBS) --no-print-directory signoff_jobs || status=1; \
+	kill $$memory || true; \
+	$(SIGNOFF_MAKE) own_cases || status=1; \
+	$(SIGNOFF_MAKE) released_layouts || status=1; \
+	echo "== whole runs"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config: $$(tail -n 1 $(SIGNOFF_DIR)/$$config.log)"; \
+	  if [ -f $(SIGNOFF_DIR)/$$config.time ]; then \
+	    awk -F': ' '/Elapsed/ {wall = $$2} /Maximum resident/ {peak = $$2 / 1048576} \
+	      END {printf "  wall %s, largest process %.1f GB\n", wall, peak}' $(SIGNOFF_DIR)/$$config.time; \
+	  fi; \
 	done; \
-	$(LINE_SIGNOFF) signoff/radiometer_slice.toml || status=1; \
-	{ python3 scripts/check_floorplan.py radiometer_slice && \
-	  python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def && \
-	  $(MAKE) LEVEL=radiometer_slice scan_shift && \
-	  $(MAKE) LEVEL=radiometer_slice view_timing; } > build/make_signoff/slice_checks.log 2>&1 & slice_checks=$$!; \
-	$(LINE_SIGNOFF) signoff/radiometer_slice_125.toml || status=1; \
-	$(MAKE) grade_slice_checks > build/make_signoff/grade_slice_checks.log 2>&1 & grade_slice_checks=$$!; \
-	$(LINE_SIGNOFF) signoff/radiometer_slice_125_spares.toml || status=1; \
-	$(MAKE) spares_slice_checks > build/make_signoff/spares_slice_checks.log 2>&1 & spares_slice_checks=$$!; \
-	$(LINE_SIGNOFF) signoff/radiometer_backend_eco.toml || status=1; \
-	$(MAKE) eco_checks > build/make_signoff/eco_checks.log 2>&1 & eco_checks=$$!; \
-	$(LINE_SIGNOFF) signoff/radiometer_backend_125.toml || status=1; \
-	$(MAKE) grade_checks > build/make_signoff/grade_checks.log 2>&1 & grade_checks=$$!; \
-	$(LINE_SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml || status=1; \
-	$(MAKE) metal_eco_checks > build/make_signoff/metal_eco_checks.log 2>&1 & metal_eco_checks=$$!; \
-	wait $$layouts_2_0 || { status=1; echo "FAILED: layouts_2_0, see build/make_signoff/layouts_2_0.log"; }; \
-	$(LINE_SIGNOFF) signoff/radiometer_slice_512.toml || status=1; \
-	$(MAKE) derivative_slice_checks > build/make_signoff/derivative_slice_checks.log 2>&1 & derivative_slice_checks=$$!; \
-	$(LINE_SIGNOFF) signoff/radiometer_backend_512.toml || status=1; \
-	$(MAKE) derivative_checks > build/make_signoff/derivative_checks.log 2>&1 || status=1; \
-	for job in slice_checks grade_slice_checks spares_slice_checks eco_checks grade_checks metal_eco_checks derivative_slice_checks; do \
-	  wait $${!job} || { status=1; echo "FAILED: $$job, see build/make_signoff/$$job.log"; }; \
-	done; \
-	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" build/make_signoff/*checks.log | cut -c 1-160; \
-	$(MAKE) own_cases || status=1; \
-	$(MAKE) released_layouts || status=1; \
+	echo "== own checks"; \
+	grep -h "^PASSED\|^FAILED\|PASS\|FAIL" $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DIR)/$($(config)_CHECKS).log) | cut -c 1-160 || true; \
+	awk 'NR == 1 || $$2 < low {low = $$2; at = $$1} END {printf "== lowest available memory %.1f GB at %s\n", low / 1048576, at}' $(SIGNOFF_DIR)/memory.log; \
+	if grep " FAILED " $(SIGNOFF_DIR)/schedule.log; then status=1; fi; \
+	exit $$status
+
+# Own checks of the 1.0 slice on its layout, after its sign-off run
+slice_checks:
+	@status=0; \
+	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
+	check "floorplan and scan targets" "python3 scripts/check_floorplan.py radiometer_slice"; \
+	check "floorplan of the final layout" "python3 scripts/check_floorplan.py radiometer_slice --def build/radiometer_slice/6_final.def"; \
+	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_slice scan_shift"; \
+	check "timing views" "$(MAKE) --no-print-directory LEVEL=radiometer_slice view_timing"; \
 	exit $$status
 
 # Digests of the ten released layouts' final DEF and GDS, taken at their
@@ -971,6 +1107,11 @@ own_cases:
 	sed -f $(CASES)/released_layouts/changed_slice_def.sed releases/layouts.sha256 > build/own_cases/changed_slice_def.sha256; \
 	expect_failure released_layouts_changed "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory released_layouts RELEASED_LAYOUTS=build/own_cases/changed_slice_def.sha256" "build/radiometer_slice/6_final.def: FAILED"; \
 	expect_failure bist_fault_none "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory bist_fault BIST_FAULT_DIR=build/own_cases/bist_fault_none BIST_FAULT_OPTIONS=+no_fault" "BIST_FAULT FAIL" build/own_cases/bist_fault_none/sim.log; \
+	sed -f $(CASES)/compare_abstracts/moved_pin.sed $(DERIVATIVE_SLICE_DIR)/views/radiometer_slice.lef > build/own_cases/moved_pin.lef; \
+	expect_failure compare_abstracts_moved_pin "python3 scripts/compare_abstracts.py $(DERIVATIVE_SLICE_DIR)/views/radiometer_slice.lef build/own_cases/moved_pin.lef" "RECT 345.02 0 345.22 0.72.*|FAIL.*1 differing line"; \
+	expect_failure power_breakdown_truncated "python3 scripts/power_breakdown.py $(CASES)/power_breakdown_truncated" "instances.tsv line 5: 3 columns, expected 6"; \
+	LAYOUT_DB=$(DERIVATIVE_SLICE_DIR)/6_final.odb OUT_DB=build/own_cases/weak_macro_clock.odb $(LAYOUT) $(CASES)/macro_clock_slew/weak_buffer.tcl > build/own_cases/weak_macro_clock_db.log 2>&1 || status=1; \
+	expect_failure macro_clock_slew_weak "$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice MACRO_CLOCK_DB=build/own_cases/weak_macro_clock.odb MACRO_CLOCK_LOG=build/own_cases/macro_clock_slew_weak_check.log macro_clock_slew" "worst 0.200 ns, limit 0.107 ns, FAIL"; \
 	exit $$status
 
 # Release 1.3: spare cells in both levels of the 125 MHz grade, and a
@@ -1081,6 +1222,7 @@ metal_eco_picture: $(METAL_ECO_DIR)/6_final.odb scripts/metal_eco_picture.py
 
 # Release 2.0: the 512-channel derivative
 include derivative/derivative.mk
+include low_power/low_power.mk
 
 # Release 1.3's own runs on the ECO's sources and layouts, through the grade's
 # targets with the ECO's sources, configuration and netlists

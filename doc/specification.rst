@@ -41,7 +41,8 @@ grade only as *The 125 MHz grade* at the end of this document says. Release
 1.3 is a revision of the 125 MHz grade, described in *Release 1.3* after it.
 Release 2.0 is a derivative for a channelizer with 512 channels a sweep, at
 115 MHz, described in *Release 2.0* at the end. Everything before that
-section is written for 256 channels.
+section is written for 256 channels. Release 2.1 is release 2.0 with less
+power, described in *Release 2.1* after it.
 
 Number formats
 --------------
@@ -963,3 +964,103 @@ Apart from the channel count, the figures that follow from it and the value
 of ``ID``, release 2.0 behaves at every port and register as release 1.1
 with ``test_mode`` low, cycle for cycle, and as release 1.3 while
 ``test_mode`` is high or falls.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with the same function at less power. Its RTL
+adds clock gates to register banks that hold for most cycles, and it no
+longer enables a macro port in a cycle whose data nothing uses. Every port
+behaves as in release 2.0, cycle for cycle and in every mode, so the
+integration view, the interface document and release 2.0's testbench apply
+unchanged.
+
+The table names each change and the figure of release 2.0's power report
+(final layout, peak window, slow corner) that is its reason. A flop costs
+about 4 to 6 uW at its clock pin whether or not it loads, so a gated bank
+saves that in every cycle in which its gate is closed. Most banks below hold
+through the peak window too, but the dump bank and the skipped accesses save
+power only between dumps and in blanked pairs, which shows in the average
+over a whole integration rather than at the peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - Gate enable or skip condition
+     - Reason in release 2.0's report
+   * - Accumulators: a blanked beat of an accumulating pair neither reads
+       nor writes its word in the difference, total power and cross RAMs
+     - beat blanked, and its pair neither restarts nor dumps
+     - ``u_cross.g_1024.u_ram.u_macro`` 9.709 mW,
+       ``u_difference.g_512.u_ram.u_macro`` 7.639 mW,
+       ``u_total.g_512.u_ram.u_macro`` 7.559 mW, ``A_MEN`` and ``B_MEN``
+       duty 1
+   * - Gain correction: a blanked beat does not read the coefficient RAM
+     - beat blanked
+     - ``u_correction.u_ram.u_macro`` 3.540 mW, ``A_MEN`` duty 1
+   * - Slice dump bank (``dump_part``, ``dump_channel``, ``dump_data``, 106
+       flops)
+     - dump beat, or ``slice_reset``
+     - 0.616 mW, loaded only in the two dump sweeps of an integration
+   * - Coefficient write register of the slice (address and data, 41 flops)
+     - registered ``coef_write``
+     - 0.177 mW, ``coef_write`` duty 0
+   * - Readout buffer write data and bit masks (130 flops)
+     - collector write to that buffer
+     - 0.611 mW, buffer 0 written only in part 0
+   * - Buffer 0 read beside a cross imaginary word
+     - only when the word adapts a gain
+     - ``u_readout_buffer.u_buffer0`` 1.64 mW, read every other cycle
+   * - Master table address and write data (42 flops)
+     - table access granted
+     - 0.302 mW
+   * - Coefficient bus channel and data (41 flops)
+     - table access that sends a word to a slice
+     - 0.235 mW
+   * - Stream trailer and imaginary adaptation flag (66 flops)
+     - part 1 complete while the stream waits for it
+     - 0.271 mW, loaded once a packet
+   * - Stream word queue (four entries of 35 flops)
+     - word pushed into that entry
+     - 0.506 mW, each entry loaded at most one cycle in four
+   * - Collector statistics (64 flops)
+     - part 1 beat written to the buffer
+     - 0.254 mW
+   * - Register file dump counters (96 flops) and regulator fault counters
+       (32 flops)
+     - an event to count
+     - 0.378 mW and 0.126 mW
+
+Blanked beats
+  A blanked beat adds a zero product, so skipping its read-modify-write
+  leaves the word as it was. A later beat of the same channel then finds the
+  newest sum either in the RAM or among the writes still ahead of it, exactly
+  as the bypass already finds it when the channel repeats. Pairs that
+  restart a sum or dump never skip, so a dump sweep still returns and clears
+  every channel, and the clearing after ``slice_reset`` or a BIST run is
+  never skipped. A read whose data the bypass replaces (one channel again
+  within three beats) is still issued, because a BIST start can cancel the
+  newer write that would replace it.
+
+Gates and resets
+  Every new gate is a ``clock_gate`` with its test enable on ``scan_en``,
+  and its flops stay scan flops. The slice's dump bank has a synchronous
+  reset, so its gate is also open while ``slice_reset`` is high. Otherwise
+  it would keep the unknown values of a power-up through the reset. The
+  top's banks reset asynchronously, and their gates are open while the
+  ``smp_clk`` reset is asserted, as release 2.0's gates are. The datapath
+  loads every cycle at full rate and has no gate. Registers that sample the
+  slice's input pins directly (the coefficient pin register and the
+  integration settings) are not gated either, although they hold for long
+  times. The testbench drives those pins at the rising edge, and the
+  simulator then clocks a gated register after the pins have changed, so it
+  would take each value one cycle early.
+
+Checks
+  Each SRAM wrapper asserts that a port is enabled only in a cycle for which
+  its user marked the access as needed one cycle earlier. For the
+  accumulators that mark excludes the skipped beats, and for buffer 0 it
+  excludes cross imaginary words that adapt nothing. Each accumulator also
+  asserts that a skipped beat adds exactly zero.

@@ -33,8 +33,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # The Liberty fanout limit of 8 binds the tree too, so clusters stay at 8 sinks
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
-macro_clock::attach $srams smp_clk $macro_clock_lead [lindex $clock_buffers 1]
+  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$clock_tree_options
+macro_clock::attach $srams smp_clk $macro_clock_lead $macro_clock_buffer
 if {[info exists slice_clock_lead]} {
   slice_clock::delay $slices smp_clk $slice_clock_lead $slice_clock_buffers
 }

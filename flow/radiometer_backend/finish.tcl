@@ -5,7 +5,7 @@ source flow/common/libraries.tcl
 source flow/common/report.tcl
 source flow/radiometer_backend/timing.tcl
 
-read_db $level_dir/5_route.odb
+read_db $level_dir/$routed_stage.odb
 set ::clock_tree_built 1
 read_modes
 source $platform_dir/setRC.tcl

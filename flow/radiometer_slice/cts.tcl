@@ -18,8 +18,8 @@ foreach {layer adjustment} $routing_adjustments {
 # The Liberty fanout limit of 8 binds the tree too, so clusters stay at 8 sinks
 set macros [macro_clock::detach]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-  -sink_clustering_size $clock_cluster_size
-macro_clock::attach $macros $clock_port $macro_clock_lead [lindex $clock_buffers 0]
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
+macro_clock::attach $macros $clock_port $macro_clock_lead $macro_clock_buffer
 global_connect
 detailed_placement
 

@@ -6,7 +6,7 @@ source flow/common/report.tcl
 source flow/common/abstract.tcl
 source flow/common/clock.tcl
 
-read_db $level_dir/5_route.odb
+read_db $level_dir/$routed_stage.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl

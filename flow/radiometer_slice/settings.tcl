@@ -95,10 +95,14 @@ set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 # Clock tree
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set clock_cluster_size 8
+set clock_tree_options {}
+set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 0.5
 set hold_margin 0.1
 
 # Routing and finishing
+# The finish reads the routed layout of this stage.
+set routed_stage 5_route
 set antenna_diode sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
