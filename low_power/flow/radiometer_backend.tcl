@@ -2,11 +2,13 @@
 source derivative/flow/radiometer_backend.tcl
 
 # Clock tree
-# Built for power at the same skew limit: buffers of at most 4x drive in the
-# trunk and of 2x at the leaves. On release 2.0's placement this took the
-# tree from 4.85 to 3.31 mW by the layout tool's estimate. The SRAMs keep
-# their own 8x buffers and the early clock, and the slice pins keep theirs.
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_2}
+# Built for power at the same skew limit: 2x buffers at the leaves, with
+# release 2.0's buffers in the trunk. On release 2.1's placement the layout
+# tool's estimate put the tree at 4.03 mW against 5.02 mW with release 2.0's
+# tree, and the registers' mean clock 0.18 ns later. A trunk of 4x buffers
+# alone gave 3.61 mW, but twelve levels and a mean 0.91 ns later, and left
+# the capture recovery path 0.08 ns. The SRAMs keep their own 8x buffers and
+# the early clock, and the slice pins keep theirs.
 set clock_tree_options {-sink_clustering_buffer sg13g2_buf_2}
 
 # Power recovery after routing, keeping the setup margin that the capture
@@ -15,3 +17,12 @@ set routed_stage 5_power
 set power_recovery_rounds 3
 set power_hold_margin 0.0
 set power_setup_margin 0.3
+
+# Slice clocks
+# Release 2.1's slice view gives 1.824 ns of insertion delay at the slow
+# corner (max_clock_tree_path at the smallest slew; release 2.0's gave
+# 1.889 ns), and its registers average 0.210 ns later behind the pin than
+# release 2.0's 1.535 ns, since its tree has fewer and weaker buffers. The
+# lead is that mean, 1.745 ns, plus the 0.13 ns by which the top's registers
+# move earlier from the tree's estimate to extraction.
+set slice_clock_lead 1.875
