@@ -165,3 +165,19 @@ radiometer_slice_512,setup_slack_ns,0.635969
 radiometer_slice_512,synth_cells,12808
 radiometer_slice_512,timed_endpoints,15780
 radiometer_slice_512,wire_length_um,1.37106e+06
+radiometer_slice_512_low_power,bench_cycles,44704
+radiometer_slice_512_low_power,bench_stream_msps,230.02
+radiometer_slice_512_low_power,bench_window_end_ns,98572
+radiometer_slice_512_low_power,bench_window_start_ns,89668
+radiometer_slice_512_low_power,cell_area_um2,282718
+radiometer_slice_512_low_power,core_area_um2,1.93551e+06
+radiometer_slice_512_low_power,die_area_um2,1.96151e+06
+radiometer_slice_512_low_power,excepted_endpoints,0
+radiometer_slice_512_low_power,exceptions,6
+radiometer_slice_512_low_power,hold_slack_ns,0.053272
+radiometer_slice_512_low_power,period_ns,8.695
+radiometer_slice_512_low_power,power_mw,51.4885
+radiometer_slice_512_low_power,setup_slack_ns,0.533253
+radiometer_slice_512_low_power,synth_cells,12820
+radiometer_slice_512_low_power,timed_endpoints,15786
+radiometer_slice_512_low_power,wire_length_um,1.39917e+06

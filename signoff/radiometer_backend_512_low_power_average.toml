@@ -124,12 +124,12 @@ reason = "held while the request or acknowledge level is up, and taken only afte
 # to its next one at pair 64 (PACKET 12). It holds one dump of every slice.
 # Each slice counts with its own average over such an integration, one dump
 # pair and 15 pairs without a dump, from its own runs over one whole
-# integration: (52.356 + 15 x 52.094) / 16 = 52.110 mW.
+# integration, release 2.1's slice: (51.488 + 15 x 50.658) / 16 = 50.710 mW.
 [power]
 workload = "test=workload,seed=1"
 from_ns = 2569848
 to_ns = 2712307
-macro_mw.radiometer_slice = 52.110
+macro_mw.radiometer_slice = 50.710
 
 # The six TopMetal2 taps of each rail, three on the south edge and three on the west
 [power.sources]
