@@ -11,12 +11,9 @@ source derivative/flow/radiometer_backend.tcl
 # the early clock, and the slice pins keep theirs.
 set clock_tree_options {-sink_clustering_buffer sg13g2_buf_2}
 
-# Power recovery after routing, keeping the setup margin that the capture
-# recovery path needs
-set routed_stage 5_power
-set power_recovery_rounds 3
-set power_hold_margin 0.0
-set power_setup_margin 0.3
+# No power recovery after routing: on release 2.1's routed top it sized
+# 866 cells down and saved 0.016 mW at the peak and 0.015 mW over an
+# integration, against the same layout without it.
 
 # Slice clocks
 # Release 2.1's slice view gives 1.824 ns of insertion delay at the slow
