@@ -605,3 +605,80 @@ their fixes.
        on the final top with balanced slice clocks) and the setup of both
        whole sign-off runs at the slow corner, +0.636 ns (slice) and
        +0.370 ns (top)
+
+Release 2.1 reading
+-------------------
+
+Release 2.1 lays the 512-channel derivative out again with less power, on
+release 2.0's outline, pins, taps and function (specification, *Release
+2.1*; physical plan, *Release 2.1: power recovery*). Its plan was read the
+same way, with its power, margin and run-time figures recomputed. Five
+faults were shown, one of them in part, and the plan carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``slice_reset`` is synchronous. A dump output bank gated by its load
+       enable alone sees an unknown enable on the first edge after power-up
+       and 0 from the second, so it keeps its power-up values through the
+       reset, and a random ``dump_valid`` starts a false collection when
+       the clamps open.
+     - high
+     - A gate on a bank with a synchronous reset is enabled by the load
+       enable or the reset. The slice's dump bank is gated by its dump beat
+       or ``slice_reset``; ``dump_valid`` stays ungated. The top's banks
+       reset asynchronously, with their gates open in reset.
+     - the four-state simulation and the power cycle with and without a
+       fault on both final netlists of release 2.1, which start from
+       unknown slice registers (run record *Top of release 2.1*)
+   * - P2
+     - Release 2.0's window covers a dump, an adaptation pass and the
+       stream, where the gated banks load and no blanked beat is skipped. A
+       goal set in advance at 10% would fall on the tree and sizing alone.
+     - high
+     - The locked peak window stays, the breakdown is taken there and over
+       one whole integration, and the goals follow from it; the average is
+       measured and reported for both releases.
+     - the breakdown in both windows (run record *Power breakdown of
+       release 2.0*), each measure's trial in both windows (*Power measures
+       of release 2.1*), and the whole runs with ``--record``
+   * - P3
+     - A weaker leaf at a macro's clock pin raises its slew, and the cross
+       RAM's access grows by the Liberty's slew slope out of the 0.385 ns
+       left before the early clock.
+     - high
+     - The macros' clock pins keep their own 8x buffers, outside the tree's
+       lowest-drive rule, and a slew of at most 0.107 ns at the slow
+       corner.
+     - ``make macro_clock_slew`` on both final layouts (slice 0.059 ns, top
+       0.047 ns; own case ``macro_clock_slew_weak`` fails at 0.200 ns with
+       weak buffers), and the setup of both whole runs
+   * - P4
+     - A mutant that never skips writes old + 0 and survives any port-level
+       bench. A blanked beat followed by its channel within the
+       read-to-write latency, outside a dump sweep, is a bypass case that
+       ordered channels never reach.
+     - medium
+     - ``low_power/tb.patch`` adds the slice run ``blank_repeat`` and only
+       adds; the SRAM wrappers assert that no port is enabled in a cycle
+       whose data is unused.
+     - ``blank_repeat`` on the RTL and on both netlists in the slice's whole
+       run, the wrapper assertions in every RTL run, and the mutant figures
+       of both whole runs (test plan, *Benches of release 2.1*)
+   * - P5
+     - ``make signoff`` took 247 minutes for eight whole runs one after the
+       other; ten would take about 325.
+     - medium
+     - Whole runs side by side, by line and by what each run reads, at most
+       one top and two slices at once, within the machine's 15 cores and
+       48 GB.
+     - the clean ``make signoff`` on the eight released configurations with
+       the new schedule (run record *make signoff from a clean checkout*,
+       *Release 2.1*)

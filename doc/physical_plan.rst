@@ -840,3 +840,138 @@ all registers. After the tree, buffers now go in ahead of each slice's pin
 1.665 ns, the slice's mean plus the 0.13 ns by which the top's registers
 move earlier from the tree's estimate to extraction. Two or three buffers a
 slice brought the pins from 1.21 to 1.29 ns to 1.56 to 1.61 ns.
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 keeps release 2.0's outline, pins, taps, macros and their
+places, and lays both levels out again with less power (specification,
+*Release 2.1*). Its settings (``low_power/flow/``) are read after release
+2.0's, and the figures below are the sign-off's power at the slow corner on
+the locked workload runs (run records *Power breakdown of release 2.0* and
+*Power measures of release 2.1*).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the slice's 52.36 mW in the peak window, the four macros draw 28.45 mW,
+the flops' clock pins and outputs 14.74, the other logic 5.75 and the tree
+3.42. Every macro port is enabled in every cycle of the slice's workload,
+and every access is used, since that workload blanks no pair, and the
+datapath loads in every cycle. Over a whole integration the slice draws
+52.13 mW, so the average and the peak differ only by the dump bank and the
+statistics, which rest outside the dump pair. The top's own cells draw
+27.82 mW at the peak and 16.43 mW over an integration: its buffers and
+tables work in bursts.
+
+So the slice's peak is reached only through its tree, its sizing and the
+registers that hold even there. Each measure was judged on a routed trial
+against release 2.0 on the same activity, in both windows:
+
+.. list-table:: Slice, sign-off power in mW (peak pair / whole integration)
+   :header-rows: 1
+
+   * - Layout
+     - Power
+     - Saving against release 2.0
+   * - Release 2.0
+     - 52.356 / 52.127
+     -
+   * - Release 2.0's RTL, power-built tree
+     - 51.518 / 51.286
+     - 0.838 / 0.841
+   * - the same with power recovery after routing
+     - 51.467 / 51.235
+     - 0.889 / 0.892
+   * - Release 2.1's RTL with release 2.0's flow
+     - 52.392 / 51.742
+     - -0.036 / 0.385
+   * - Release 2.1
+     - 51.488 / 50.862
+     - 0.868 / 1.265
+
+The tree is the one measure that counts at the slice's peak. The slice's register
+tree now uses 4x and 2x buffers with 2x buffers at the leaves, still eight
+sinks a leaf: on release 2.0's placement the layout tool's estimate put it
+at 2.94 mW against 3.70 mW, with five or six levels in place of eight to
+ten, 85 ps of skew and 60 ps less hold to repair. The macros keep their own
+8x buffers and the early clock, and their clock pins' slew stays at most
+0.067 ns at the slow corner (limit 0.107 ns, design review P3). The top
+keeps release 2.0's trunk and takes 2x leaves: a trunk of 4x buffers alone
+saved more, but put the top's registers 0.91 ns later on twelve levels.
+
+The power recovery stage sizes cells down on the routed slice, on extracted
+wires, in every mode, down to a setup margin of 0.2 ns, and repairs hold only
+where a path misses. Cells on the ports' paths keep their sizes, since the
+top times them on through its own logic: sized down on a first try, the
+slice's scan outputs cost the top's ``scan_out`` ports 0.55 ns. It saves
+0.05 mW a slice, because release 2.0's repair had already sized the datapath
+for its slack. On the routed top it sized 866 cells down for 0.016 mW and is
+left out there.
+
+The clock gates and skipped accesses of release 2.1's RTL cost 0.04 mW at
+the slice's peak, where the dump bank loads and no beat is blanked, and save
+0.39 mW a slice over an integration. At the top they save 1.67 mW at the
+peak and 2.40 mW over an integration: the stream queue, the trailer, the
+statistics, the table staging and the readout buffers' write data hold
+through most of both windows.
+
+.. list-table:: Top's own cells on release 2.0's slices, mW (peak / whole integration)
+   :header-rows: 1
+
+   * - Layout
+     - Power
+     - Saving against release 2.0
+   * - Release 2.0
+     - 237.247 / 224.866
+     -
+   * - Release 2.0's RTL, 2x leaves
+     - 236.424 / 223.998
+     - 0.823 / 0.868
+   * - the same with power recovery
+     - 236.422 / 223.997
+     - 0.825 / 0.869
+   * - Release 2.1's RTL with release 2.0's flow
+     - 235.573 / 222.471
+     - 1.674 / 2.395
+
+Slice clocks at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's slice view gives 1.824 ns of insertion delay at the slow
+corner (``max_clock_tree_path`` at its smallest slew; release 2.0's Liberty
+reads 1.889 ns), and its registers average 0.210 ns later behind the clock
+pin than release 2.0's 1.535 ns, since its tree has fewer and weaker
+buffers. The top's lead (``slice_clock_lead``) is that mean plus the same
+0.13 ns, 1.875 ns in place of 1.665 ns. One or two buffers a slice bring
+the pins from 1.50 to 1.58 ns to 1.57 to 1.60 ns, against the top's register
+mean of 3.476 ns on the tree's estimate.
+
+Power goals
+~~~~~~~~~~~
+
+The goals take each level's release 2.0 figure in the locked peak window
+less the savings above, with a tenth of a milliwatt a slice in hand for the
+spread between layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 2.0
+     - Expected saving
+     - Goal, peak window
+   * - Slice
+     - 52.36 mW
+     - 0.87 mW (tree 0.84, sizing 0.05, RTL -0.04)
+     - at most 51.6 mW
+   * - Top, its slices included
+     - 237.25 mW
+     - 5.96 mW (four slices 3.48, the top's tree 0.82, its RTL 1.67)
+     - at most 231.9 mW
+
+Release 2.1's layouts draw 51.49 mW a slice and 231.37 mW at the top in
+the peak window, and 50.86 mW (over the slice's own integration) and
+216.26 mW over a whole integration, against release 2.0's 52.13 and
+224.87 mW. Each slice then averages 50.71 mW over the top's integration,
+against 52.11 mW. None of these averages is a sign-off figure.

@@ -7,7 +7,9 @@ regulator's fault response as an ECO on the routed 1.0 top. The 125 MHz
 grade holds release 1.2, both levels laid out anew at 8.000 ns, and release
 1.3, which gives the grade's layouts spare cells and makes its change in
 metal only. Release 2.0 takes the 115 MHz line to 512 channels on a new
-outline. Every release is rebuilt from the same checkout.
+outline, and release 2.1, in progress, lays release 2.0 out again with less
+power on the same outline, pins and function. Every release is rebuilt from
+the same checkout.
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +52,17 @@ release 1.0's levels (with ``LEVEL``), ``make eco_views`` for release 1.1's top,
 ``make metal_eco_views`` for release 1.3. ``make picture LEVEL=...
 [GRADE=125]`` draws a final layout.
 
-``make signoff`` builds the four lines from scratch side by side. It then
-runs the sign-off command one whole run at a time on eight configurations
-(``radiometer_slice``, ``radiometer_backend_eco``, ``radiometer_slice_125``,
+``make signoff`` builds the four lines from scratch. Each level's layout,
+whole sign-off run and own checks start as soon as what they read is built,
+so that whole runs go side by side, at most one top and two slices at once
+(``SIGNOFF_TOP_RUNS``, ``SIGNOFF_SLICE_RUNS``, with seven and four threads).
+It covers eight configurations (``radiometer_slice``,
+``radiometer_backend_eco``, ``radiometer_slice_125``,
 ``radiometer_backend_125``, ``radiometer_slice_125_spares``,
 ``radiometer_backend_125_metal_eco``, ``radiometer_slice_512`` and
 ``radiometer_backend_512``), every own check and own case, and compares the
-ten released layouts with their digests.
+ten released layouts with their digests. Release 2.1 (``make low_power``,
+``CHANNELS=512 LOW_POWER=1`` for the stages) is not yet in it.
 
 Releases 1.0 and 1.1 are built by unchanged RTL, benches, constraints and
 layout scripts. The grade reaches the 1.0 layout scripts only through two

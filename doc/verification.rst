@@ -1365,6 +1365,109 @@ Misses and weaknesses of release 2.0
   cycles before ``DRAIN`` is neither collected nor counted, as in releases
   1.x (specification, *Release 2.0*). No run starts a dump in that window.
 
+Benches of release 2.1
+----------------------
+
+Release 2.1 (specification, *Release 2.1*) has release 2.0's function at
+less power. Its RTL gates register banks that hold and skips macro accesses
+whose data nothing uses, and every port stays cycle-exact with release
+2.0, so release 2.0's benches run on it unchanged. ``low_power/tb.patch``,
+applied by ``make low_power_source`` after release 2.0's patches, only adds:
+one slice run and its checks. No check of release 2.0 is changed or removed.
+
+What the patch adds
+~~~~~~~~~~~~~~~~~~~
+
+A skipped access changes nothing at a port, so release 2.0's bench cannot
+see a skip that should not happen, nor reach the case that release 2.1 alone
+creates: a blanked beat followed by its channel again within the read-to-write
+latency, outside a dump sweep. The slice run ``blank_repeat`` (seed 10)
+builds that case. ``phase_blank`` is latched once a pair, so a blanked beat
+meets an open beat of its channel only across a pair boundary. The run joins
+every one of its 43 sweep boundaries with a short channel pattern:
+back-to-back, one or two beats apart, mirrored, runs, alternation and an
+idle cycle between. Inside ordinary pairs channels repeat among ordinary
+beats. It crosses between blanked, open, dump and silent-dump pairs in both
+directions, stops accumulation in pair 16 and restarts it with a blanked
+silent dump in pair 17 on non-zero sums, and rewrites a channel's gain 74
+times inside blanked runs on that channel. Its checks: dumps in pairs 5, 9,
+13 and 21 and nowhere else, none from a silent dump, 512 beats in each part,
+every sum against the bench's scoreboard, and the blanked and accumulated
+beat counts of the statistics exactly. It takes 0.14 s.
+
+On release 2.0's RTL, where nothing is skipped, the run passes. It was tried
+on scratch copies of release 2.0's RTL with skip logic of the bench's own, not
+release 2.1's: it fails on a bypass that forwards a skipped beat's sum and
+on a skipped silent-dump restart, which every earlier run passes, and on a
+skipped restart, a read skipped without its write, a cross restart by the
+wrong flag and a write skipped a beat early, which ``phase`` also catches.
+
+The SRAM wrappers of release 2.1 assert that no port is enabled in a cycle
+that its user did not mark as needed one cycle earlier, and each accumulator
+asserts that a skipped beat adds exactly zero. The sign-off's runs on the
+RTL stop on a failed assertion, so every run of both benches checks them.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - Sign-off ``design,bench``, slice, with ``blank_repeat``
+     - ``PASS``, ten runs, ``bench_stream_msps=230.02``
+   * - Sign-off ``design,bench``, top, with the fault runs
+     - ``PASS``, twelve runs and six fault runs
+   * - Slice whole run (run record *Slice of release 2.1*)
+     - every run passes on the RTL, the synthesized and the final netlist;
+       lines 98.5%, branches 96.5%; mutants 28 of 30 (93.3%) and 18 of 20
+       in control logic (90%)
+
+RTL freeze
+~~~~~~~~~~
+
+Release 2.1's RTL is frozen at commit ``4643241`` (``low_power/rtl.patch``).
+Both levels were laid out from it and signed off in whole runs (run records
+*Slice of release 2.1* and *Top of release 2.1*), and neither run nor a bench
+asked for an RTL change. A later change of the patch needs a reason from a
+report, a review finding or a failing test, named in its commit. Coverage
+and mutants of both levels run in CI from the freeze on.
+
+Misses and weaknesses of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``blank_repeat`` was written from the specification, but its author saw
+  part of release 2.1's RTL patch once, in a listing of the build folders,
+  after the run's first version was written. The later pair plan came from
+  the author's own skip versions, and the gain rewrites from the
+  specification's table, which names the skipped coefficient read.
+* Two mutants of the slice's whole run change only the flag that an SRAM
+  wrapper's assertion reads: ``beat_blank`` stuck at 0 in the coefficient
+  RAM's ``read_needed_next`` (mutant 25) and ``read_valid`` stuck at 1 in
+  the total power RAM's (mutant 98). Nothing else reads that flag, and
+  mutants run without assertions, so no run can fail on them. They survive
+  beside release 2.0's two (the cross RAM's read enable under reset and
+  bit 15 of the pair counter's increment).
+* The top's own bench catches 25 of 30 drawn mutants on release 2.1's RTL
+  without the fault runs, against the 26 that the bar asks; mutant 14 is
+  caught only by the fault bench's ``dump_reset``. Its new survivors are the
+  trailer's load condition ``state == WAIT_PART1`` stuck at 1, which no
+  reachable state can show, since statistics and abort status do not change
+  while the collector streams, and the dump collector's stage 0 ``part_q``
+  without a reset, as in release 2.0 (*Misses and weaknesses of release
+  2.0*).
+* The slice's workload blanks no pair, so the skipped accesses save nothing
+  in any sign-off figure. The top's workload blanks every slice's dump pair
+  and about a third of each integration, but the top counts each slice at
+  the slice's own figure. The saving in an instrument's blanked pairs is
+  therefore not measured.
+* The coefficient pin register and the integration settings of the slice
+  hold for long times and are not gated: with a gate, Verilator clocks them
+  after the bench's rising-edge drive of the pins and takes each value one
+  cycle early, and the locked slice bench fails.
+
 Misses and weaknesses
 ---------------------
 

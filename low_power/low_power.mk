@@ -89,6 +89,7 @@ low_power_checks: low_power_source
 	check "macro clock slew" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_backend macro_clock_slew"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 TOP_DIR=$(LOW_POWER_TOP_DIR) top_layout_checks"; \
 	check "four-state reset" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 BENCH_DIR=$(LOW_POWER_SOURCE)/tb XCHECK_DIR=build/xcheck_512_low_power XCHECK_OPTIONS=$(DERIVATIVE_PERIOD) xcheck"; \
+	check "four-state reset on the final netlists" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 BENCH_DIR=$(LOW_POWER_SOURCE)/tb XCHECK_DIR=build/xcheck_512_low_power_netlists XCHECK_OPTIONS='+define+FUNCTIONAL -nospecify $(DERIVATIVE_PERIOD)' RTL_FILES='$(LOW_POWER_SOURCE)/rtl/radiometer_pkg.sv $(LOW_POWER_NETLISTS)' xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 BENCH_DIR=$(LOW_POWER_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_512_low_power BIST_FAULT_OPTIONS=$(DERIVATIVE_PERIOD) bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_backend SCAN_BENCH=$(LOW_POWER_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(DERIVATIVE_PERIOD) scan_shift"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory low_power_fault_runs"; \

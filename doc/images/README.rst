@@ -20,6 +20,8 @@ Every picture here is generated and committed with its generator.
      - ``make picture CHANNELS=512 LEVEL=radiometer_backend`` and ``LEVEL=radiometer_slice`` on release 2.0's slice and on its top with the slice clocks balanced (run records *Outline of the 512-channel derivative* and *Top of release 2.0*)
    * - ``metal_eco_region.png``
      - ``make metal_eco_picture`` on release 1.3's ECO (``scripts/metal_eco_picture.py``): the spare cells that the ECO took (orange), the free spares (blue) and the ECO's wires by layer (Metal2 cyan, Metal3 green, Metal4 magenta, Metal5 yellow) over the kept cells
+   * - ``radiometer_slice_512_low_power.png``, ``radiometer_backend_512_low_power.png``
+     - ``make picture CHANNELS=512 LOW_POWER=1 LEVEL=...`` on release 2.1's final layouts
    * - ``radiometer_backend_grid.png``
      - ``make picture LEVEL=radiometer_backend`` (``scripts/grid_picture.py``); release 1.1's layout gives the same file
    * - ``eco_region.png``
