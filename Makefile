@@ -104,7 +104,8 @@ endif
 # copy of release 2.0's sources under build/low_power/source, into folders
 # and with settings of its own. Its constraints are release 2.0's. Its routed
 # slice passes a power recovery stage before the finish; the top's recovery
-# saved nothing on its trial and is left out.
+# saved nothing on its trial and is left out, and its routed layout passes a
+# hold ECO instead.
 ROUTED_STAGE := 5_route
 LOW_POWER ?=
 LOW_POWER_SOURCE := build/low_power/source
@@ -119,7 +120,7 @@ SLICE_DIR := build/radiometer_slice_512_low_power
 SLICE_VIEWS := $(SLICE_DIR)/views
 GRADE_ENV := FLOW_GRADE_SETTINGS=low_power/flow/$(LEVEL).tcl FLOW_SDC_STEM=$(SDC_STEM) SLICE_VIEWS=$(SLICE_VIEWS)
 GRADE_INPUTS += low_power/flow/$(LEVEL).tcl $(wildcard low_power/flow/common/*.tcl)
-ROUTED_STAGE := $(if $(filter radiometer_slice,$(LEVEL)),5_power,5_route)
+ROUTED_STAGE := $(if $(filter radiometer_slice,$(LEVEL)),5_power,5_eco)
 else ifneq ($(LOW_POWER),)
 $(error LOW_POWER is empty or 1, not $(LOW_POWER))
 endif

@@ -38,6 +38,18 @@ $(DIR)/5_power.odb: $(DIR)/5_power.stamp
 	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) low_power/flow/power.tcl,$(DIR)/5_power.log)
 endif
 
+# Hold ECO stage of the top, between routing and the finish
+ifeq ($(ROUTED_STAGE),5_eco)
+.PHONY: hold_eco
+hold_eco: $(DIR)/5_eco.odb
+
+$(DIR)/5_eco.stamp: $(DIR)/5_route.odb low_power/flow/hold_eco.tcl $(call STAGE_SCRIPTS,route) FORCE
+	$(write_stamp)
+
+$(DIR)/5_eco.odb: $(DIR)/5_eco.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) low_power/flow/hold_eco.tcl,$(DIR)/5_eco.log)
+endif
+
 # Own checks of release 2.1, through release 2.0's targets with its own
 # sources, configurations, netlists and folders
 LOW_POWER_NETLISTS := $(LOW_POWER_SLICE_DIR)/6_final.v $(LOW_POWER_TOP_DIR)/6_final.v

@@ -15,6 +15,15 @@ set clock_tree_options {-sink_clustering_buffer sg13g2_buf_2}
 # 866 cells down and saved 0.016 mW at the peak and 0.015 mW over an
 # integration, against the same layout without it.
 
+# Hold ECO after routing. In the flat timing across the hierarchy the
+# slices' registers set the ports' reference, 0.21 ns ahead of the clock of
+# the readout buffer's gated write data, and scan_in[17] missed hold at its
+# scan input by 0.024 ns at the fast corner (+0.051 ns in the top's own run).
+set routed_stage 5_eco
+set hold_eco_loads {
+  {u_readout_buffer.write_data1\[40\]$_DFFE_PN0P_/SCD} sg13g2_dlygate4sd1_1
+}
+
 # Slice clocks
 # Release 2.1's slice view gives 1.824 ns of insertion delay at the slow
 # corner (max_clock_tree_path at the smallest slew; release 2.0's gave
