@@ -1424,6 +1424,13 @@ Results
      - every run passes on the RTL, the synthesized and the final netlist;
        lines 98.5%, branches 96.5%; mutants 28 of 30 (93.3%) and 18 of 20
        in control logic (90%)
+   * - Top whole runs (run record *Top of release 2.1*), with the fault
+       runs and ``dump_reset``
+     - every run passes on the RTL, the synthesized and the final netlist;
+       lines 99.1%, branches 97.9%; mutants 26 of 30 and 16 of 20 in the
+       second run, 27 of 30 (90%) and 16 of 20 (80%) in the third, where
+       the command proved the collector's stage 0 ``part_q`` mutant
+       equivalent
 
 RTL freeze
 ~~~~~~~~~~

@@ -348,3 +348,89 @@ The release bar leaves out the kit's extra rules at both levels, which
 their own configurations ran without a marker, and neither run checks
 density. The slice run took 25 minutes and the top run 29 minutes, one
 after the other.
+
+Release 2.1: whole runs side by side
+------------------------------------
+
+Eight whole runs one after the other took 247 minutes, and ten would take
+about 325 (design review, P5). ``make signoff`` now builds the shared
+netlists and sources first and then hands each level's layout, whole run and
+own checks to a sub-make as jobs with their real dependencies: a layout
+before its run, a slice's run before its top's, a run and its line's layouts
+before the level's own checks. Whole runs wait for a lock of their class: at
+most one top, with seven threads, and two slices, with four, so that three
+runs fill the 15 cores. The release 2.0 line is queued first, as the longest
+chain. Each run's wall time and largest process go to
+``build/make_signoff/<configuration>.time``, the start and end of every job
+to ``schedule.log``, and the machine's available memory to ``memory.log``
+every 30 s.
+
+We ran it in a fresh clone at commit ``4643241``, with an empty build folder
+and an empty HOME, on the eight released configurations. The working
+checkout beside it ran release 2.1's slice and top whole runs at four
+threads, its power trials and a CI run in another clone, so for most of the
+three hours the machine ran more than the schedule's 15 threads. It took
+183 minutes (10,984 s) and ended with status 0::
+
+  radiometer_slice_512: SIGNOFF PASS radiometer_slice_512: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    wall 30:12.44, largest process 3.1 GB
+  radiometer_backend_512: SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    wall 33:48.45, largest process 5.6 GB
+  radiometer_slice: SIGNOFF PASS radiometer_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    wall 23:36.75, largest process 2.5 GB
+  radiometer_backend_eco: SIGNOFF PASS radiometer_backend_eco: 31 passed; not applicable: lock, rebuilt, faults
+    wall 36:51.09, largest process 6.6 GB
+  radiometer_slice_125: SIGNOFF PASS radiometer_slice_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    wall 26:50.98, largest process 2.4 GB
+  radiometer_backend_125: SIGNOFF PASS radiometer_backend_125: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    wall 33:05.99, largest process 5.8 GB
+  radiometer_slice_125_spares: SIGNOFF PASS radiometer_slice_125_spares: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    wall 24:21.46, largest process 2.4 GB
+  radiometer_backend_125_metal_eco: SIGNOFF PASS radiometer_backend_125_metal_eco: 31 passed; not applicable: lock, rebuilt, faults
+    wall 29:51.23, largest process 6.9 GB
+  layout digests: 20 of 20 equal, PASS
+  == lowest available memory 22.7 GB at 13:49:24
+
+.. list-table:: Schedule (clock times of ``schedule.log``)
+   :header-rows: 1
+
+   * - From
+     - To
+     - What ran
+   * - 13:02
+     - 13:03
+     - shared synthesis and sources; the four slice layouts
+   * - 13:03
+     - 13:08
+     - the four top layouts (release 2.0's by ``make derivative``)
+   * - 13:03
+     - 13:57
+     - slice runs two at a time: release 2.0's and 1.0's, then 1.2's and
+       1.3's
+   * - 13:27
+     - 15:41
+     - top runs one at a time: release 1.1's ECO, 2.0's, 1.2's and 1.3's ECO
+   * - 15:41
+     - 16:05
+     - release 1.3's own checks, the own cases and the digests
+
+Every record check passed, so each configuration reproduced every figure
+of its recorded run, and the setup, hold, power and mutant figures equal
+those of the clean run at ``b52aa65`` (the table in *Release 2.0* above).
+No check timed out, and no mutant verdict differed: the tops caught 27 of
+30 and 17 of 20 and the slices 29 of 30, as before. All 73 own checks
+passed, release 2.0's flat timing at +0.091 ns setup and +0.042 ns hold as
+before, all 40 own cases failed on their bad inputs for their own reasons,
+and the ten released layouts equal their digests. The changes of release
+2.1 to the shared stage scripts (the tree's options and the finish's routed
+stage, with defaults that keep every earlier layout) therefore leave every
+released layout as it was.
+
+The slices were done in the first hour; from then on the one top lock held
+the rest, with a top and an own check running. The largest process of a
+whole run was 6.9 GB and the machine kept at least 22.7 GB free with the
+working checkout's runs beside it, so two tops at once
+(``SIGNOFF_TOP_RUNS=2``) would fit; that was not run. With one top at a
+time, release 2.1's two runs add about 33 minutes of slices inside the
+first hour and about 40 minutes of top, so the ten configurations should
+take about 225 minutes. That estimate is not a measurement.

@@ -88,19 +88,19 @@ radiometer_backend_512_low_power,bench_cycles,347987
 radiometer_backend_512_low_power,bench_stream_msps,230.02
 radiometer_backend_512_low_power,bench_window_end_ns,1.29988e+06
 radiometer_backend_512_low_power,bench_window_start_ns,1.29565e+06
-radiometer_backend_512_low_power,cell_area_um2,286169
+radiometer_backend_512_low_power,cell_area_um2,286183
 radiometer_backend_512_low_power,core_area_um2,1.23597e+07
 radiometer_backend_512_low_power,die_area_um2,1.24278e+07
 radiometer_backend_512_low_power,excepted_endpoints,962
 radiometer_backend_512_low_power,exceptions,45
-radiometer_backend_512_low_power,hold_slack_ns,0.051337
+radiometer_backend_512_low_power,hold_slack_ns,0.069229
 radiometer_backend_512_low_power,max_delays_ns,36.695
 radiometer_backend_512_low_power,period_ns,8.695
 radiometer_backend_512_low_power,power_mw,231.366
 radiometer_backend_512_low_power,setup_slack_ns,0.622466
 radiometer_backend_512_low_power,synth_cells,9418
 radiometer_backend_512_low_power,timed_endpoints,33542
-radiometer_backend_512_low_power,wire_length_um,2.16774e+06
+radiometer_backend_512_low_power,wire_length_um,2.16776e+06
 radiometer_backend_eco,bench_cycles,176408
 radiometer_backend_eco,bench_stream_msps,230.02
 radiometer_backend_eco,bench_window_end_ns,652574

@@ -723,3 +723,83 @@ gives the cause and what followed.
      - not rerouted
      - 0
      - not recorded
+   * - :doc:`power_breakdown` (release 2.0's final layouts, power only)
+     - slice and top 2.0
+     - power in the peak window and over one integration
+     - sign-off
+     - not timed
+     - not timed
+     - not timed
+     - not rerouted
+     - not run
+     - 286,546 / 288,285
+   * - :doc:`low_power_measures` (slice trials: tree; tree and recovery; release 2.1's RTL)
+     - slice
+     - routed, power only
+     - flow
+     - 0.740; 0.615; 0.626
+     - 0
+     - 0.095; 0.097; 0.074
+     - not recorded
+     - 0
+     - 283,295; 282,199; 285,538
+   * - :doc:`low_power_measures` (top trials on release 2.0's slices: tree; tree and recovery; release 2.1's RTL)
+     - top
+     - routed, power only
+     - flow
+     - 0.220; 0.330; 0.486
+     - 0
+     - 0.070; 0.097; 0.065
+     - not recorded
+     - 0
+     - 286,842; 286,927; 282,876
+   * - :doc:`slice_512_low_power_signoff`
+     - slice 2.1
+     - whole sign-off with ``--record``, PASS
+     - sign-off
+     - 0.533
+     - 0
+     - 0.053
+     - not recorded
+     - 0
+     - 282,718 (51.6%)
+   * - :doc:`top_512_low_power_signoff` (with power recovery)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; recovery then left out
+     - sign-off
+     - 0.305
+     - 0
+     - 0.051
+     - not recorded
+     - 0
+     - 281,524 (70.4%)
+   * - :doc:`top_512_low_power_signoff` (without power recovery)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; flat hold -0.024 ns
+     - sign-off
+     - 0.622
+     - 0
+     - 0.051
+     - not recorded
+     - 0
+     - 286,169 (70.5%)
+   * - :doc:`top_512_low_power_signoff` (hold ECO, released layout)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; flat hold +0.036 ns
+     - sign-off
+     - 0.622
+     - 0
+     - 0.069
+     - not recorded
+     - 0
+     - 286,183 (70.5%)
+   * - :doc:`make_signoff` (clean checkout at 4643241, whole runs side by side)
+     - four release lines
+     - whole sign-off, PASS for all eight configurations, in 183 minutes
+     - sign-off
+     - 0.161 (release 1.2 top)
+     - 0
+     - 0.014 (release 1.3 slice)
+     - not recorded
+     - 0
+     - not recorded
