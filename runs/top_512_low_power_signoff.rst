@@ -165,3 +165,35 @@ worst read of each watched macro:
      - +0.876
      - +0.916
      - +0.871
+
+Own checks
+----------
+
+``make low_power_checks`` on the released layout passed 16 of its 17 checks
+and failed the timing views::
+
+  CLAMPS PASS   (114 x 4 = 456 clamps, list from release 2.1's slice abstract)
+  macro clock slew: 8 pins, worst 0.047 ns, limit 0.107 ns, PASS
+  TM2 SPACING PASS: 186 TopMetal2 shapes, 0 pairs closer than 5.0 um over more than 50.0 um
+  XCHECK PASS   (RTL, and the final netlists of both levels)
+  power_cycle: PASS   (without and with a fault, final netlists)
+  flat_timing slow func: PASS, setup 0.038 ns (across a slice boundary 0.038 ns), hold 0.164 ns (across a slice boundary 0.164 ns)
+  flat_timing fast func: PASS, setup 2.430 ns (across a slice boundary 2.430 ns), hold 0.036 ns (across a slice boundary 0.042 ns)
+  at 1.25 times peak   VDD_SW               0.962%  2.00%
+  at 1.25 times peak   VSS                  0.984%  2.00%
+  compare_abstracts: PASS, SIZE 4317.6 BY 2878.4, 404 pins, 0 differing lines besides antenna figures
+  compare_view_timing: radiometer_backend slow_1p08V_125C setup: largest difference -30.3 ps at scan_out[11] (flat -2.315 ns, view -2.345 ns)
+  compare_view_timing: radiometer_backend FAIL, tolerance 25 ps
+
+The BIST fault, scan shift, fault runs on the RTL and on the final netlists,
+fault counters, test-mode clamp clear and the views with the spare list (27
+clusters) passed as well. The four-state reset on the final netlists starts
+from unknown registers in both levels (design review, P1), and so does the
+power cycle.
+
+Every ``scan_out`` port that passes a slice reads 26 to 30 ps less slack in
+the top's timing view than flat at the slow corner (release 2.0: 13 to
+14 ps), so the view is pessimistic there and over the check's 25 ps; the
+other ports stay within 18 ps. The cause was not found. The flat setup,
++0.038 ns on the path from slice 2's ``scan_out[3]`` through its clamp to
+the top's ``scan_out[11]``, is thinner than release 2.0's +0.091 ns.

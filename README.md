@@ -10,26 +10,29 @@ coefficient table through slice power-off and sequences the slices' supply,
 closing the clamps on a regulator fault. The 115 MHz and 125 MHz grades
 share outlines, pins and taps. Release 1.3 adds spare cells and a metal-only
 ECO to the 125 MHz grade. Release 2.0 takes the 115 MHz line
-to 512 channels, doubling every per-channel memory on a new outline.
+to 512 channels, doubling every per-channel memory on a new outline, and
+release 2.1, in progress, lays it out again with less power on the same
+outline, pins and function.
 
 ![Top of release 2.0: four slices along the south edge, the notch at the northeast](doc/images/radiometer_backend_512.png)
 
 ## Targets and results
 
-| Target (specification) | 115 MHz (release 1.1) | 125 MHz (release 1.2) | 125 MHz with spares (release 1.3) | 512 channels, 115 MHz (release 2.0) |
-|---|---|---|---|---|
-| Stream rate (at least 230 / 250 MS/s) | 230.02 MS/s | 250 MS/s | 250 MS/s | 230.02 MS/s |
-| Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.212 ns | slice +0.851 ns, top +0.161 ns | slice +0.753 ns, top +0.246 ns | slice +0.636 ns, top +0.370 ns |
-| Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.089 ns | slice +0.052 ns, top +0.047 ns | slice +0.014 ns, top +0.090 ns | slice +0.038 ns, top +0.041 ns |
-| Flat timing across the hierarchy (no negative slack) | setup +0.299 ns, hold +0.059 ns | setup +0.160 ns, hold +0.047 ns | setup +0.178 ns, hold +0.015 ns | setup +0.091 ns, hold +0.042 ns |
-| Slice utilization (52%) | 51.81% | 51.5% | 51.85% | 51.8% |
-| Die, bounding box, slice / top (release 2.0: at most 1,962,000 / 12,460,000 um²) | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,961,512 / 12,427,780 um² |
-| Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.93% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% |
-| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 90% / 85% |
-| DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels, extra rules included |
-| Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 |
-| ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 928 / 0 / no goal, 1,700 nets | no ECO | 0 / 0 / 0, 28 nets | no ECO |
-| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS |
+| Target (specification) | 115 MHz (release 1.1) | 125 MHz (release 1.2) | 125 MHz with spares (release 1.3) | 512 channels, 115 MHz (release 2.0) | 512 channels, low power (release 2.1, in progress) |
+|---|---|---|---|---|---|
+| Stream rate (at least 230 / 250 MS/s) | 230.02 MS/s | 250 MS/s | 250 MS/s | 230.02 MS/s | 230.02 MS/s |
+| Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.212 ns | slice +0.851 ns, top +0.161 ns | slice +0.753 ns, top +0.246 ns | slice +0.636 ns, top +0.370 ns | slice +0.533 ns, top +0.622 ns |
+| Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.089 ns | slice +0.052 ns, top +0.047 ns | slice +0.014 ns, top +0.090 ns | slice +0.038 ns, top +0.041 ns | slice +0.053 ns, top +0.069 ns |
+| Flat timing across the hierarchy (no negative slack) | setup +0.299 ns, hold +0.059 ns | setup +0.160 ns, hold +0.047 ns | setup +0.178 ns, hold +0.015 ns | setup +0.091 ns, hold +0.042 ns | setup +0.038 ns, hold +0.036 ns |
+| Slice utilization (52%) | 51.81% | 51.5% | 51.85% | 51.8% | 51.6% |
+| Die, bounding box, slice / top (release 2.0: at most 1,962,000 / 12,460,000 um²) | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,961,512 / 12,427,780 um² | 1,961,512 / 12,427,780 um² |
+| Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.93% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% | `VDD_SW` 0.96%, `VSS` 0.98% |
+| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 90% / 85% | slice 93.3% / 90%, top 90% / 80% |
+| DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels, extra rules included | pass at both levels |
+| Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 | 20 / 27 |
+| ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 928 / 0 / no goal, 1,700 nets | no ECO | 0 / 0 / 0, 28 nets | no ECO | no ECO |
+| Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | not measured | not measured | not measured | 52.36 / 237.25 mW; 52.13 / 224.87 mW | 51.49 / 231.37 mW; 50.86 / 216.26 mW |
+| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS | slice and top: PASS |
 
 Sources are whole runs with `--record` and own checks:
 
@@ -46,6 +49,10 @@ Sources are whole runs with `--record` and own checks:
 - 512 channels: clean `make signoff` at `b52aa65` with the layouts of
   `b813b55` and `251effa`, reproducing the whole runs with `--record` on the
   outline goals (*make signoff from a clean checkout*, *Release 2.0*).
+- 512 channels, low power: whole runs with `--record` on the slice of
+  `ba16115` and the top of `222c9bd`, own checks at `222c9bd` (*Slice of
+  release 2.1*, *Top of release 2.1*); averages from the measurement
+  configurations (*Power measures of release 2.1*).
 
 ## Status
 
@@ -58,6 +65,23 @@ Closed:
   SIGNOFF PASS on all eight configurations, every own check and own case
   passed and the ten released layouts rebuilt equal, in 247 minutes. Both
   2.0 levels meet their outline goals and pass the kit's extra DRC rules.
+
+In progress, release 2.1 (run records *Power breakdown of release 2.0*,
+*Power measures of release 2.1*, *Slice of release 2.1*, *Top of release
+2.1*):
+
+- Both levels pass whole sign-off runs with `--record` and meet the power
+  goals of the physical plan in the peak window (slice 51.49 mW, top
+  231.37 mW, against 52.36 and 237.25 mW); over a whole integration the top
+  draws 216.26 mW against 224.87 mW. The goals are not yet in the
+  limits.
+- The top's timing views differ from its flat timing by 30.3 ps at
+  `scan_out[11]` (slow setup), over the 25 ps that the own check allows;
+  the other own checks pass.
+- The hand-off views, the ten-configuration `make signoff` and the release
+  are still to come. A clean `make signoff` of the eight released
+  configurations, now with whole runs side by side, took 183 minutes at
+  `4643241`.
 
 Open in release 2.0 (*Radiometer back end releases*, *Open items and known
 limits*):
@@ -83,7 +107,7 @@ releases*, *Open items and known limits*):
 ## Building and testing
 
 The flow needs the sign-off command `signoff` (only SIGNOFF PASS signs off)
-and the tools in `tools/` (*Tools*). CI calls `make ci` (all 50 checks
-passed in 21 minutes at `b52aa65`). `make signoff` signs off the eight
-configurations of all four lines, `make metal_eco` builds release 1.3 and
-`make derivative` release 2.0. Documents are in `doc/`, run records in `runs/`.
+and the tools in `tools/` (*Tools*). CI calls `make ci` (all 61 checks
+passed in 19 minutes at `d712a2b`). `make signoff` signs off the eight
+configurations of all four lines, `make metal_eco` builds release 1.3,
+`make derivative` release 2.0 and `make low_power` release 2.1. Documents are in `doc/`, run records in `runs/`.
