@@ -909,6 +909,14 @@ slice's scan outputs cost the top's ``scan_out`` ports 0.55 ns. It saves
 for its slack. On the routed top it sized 866 cells down for 0.016 mW and is
 left out there.
 
+The top takes a scripted hold ECO on its routed layout instead
+(``low_power/flow/hold_eco.tcl``): one delay cell ahead of the readout
+buffer's scan input from ``scan_in[17]``, which flat timing across the
+hierarchy failed by 0.024 ns at the fast corner. Flat, the slices' registers
+set the ports' reference 0.21 ns ahead of the clock of the write data behind
+release 2.1's new gate, while the top's own run, referred to the top's
+registers, kept +0.051 ns there.
+
 The clock gates and skipped accesses of release 2.1's RTL cost 0.04 mW at
 the slice's peak, where the dump bank loads and no beat is blanked, and save
 0.39 mW a slice over an integration. At the top they save 1.67 mW at the

@@ -660,6 +660,14 @@ Open items and known limits
 
 None of these is a sign-off item.
 
+* Release 2.1, in progress: the top's timing views read 26 to 30 ps less
+  slack than flat timing at every ``scan_out`` port that passes a slice
+  (slow setup), over the 25 ps that the own check allows, and its flat setup
+  keeps +0.038 ns on that path (run record *Top of release 2.1*). Its power
+  goals are in the physical plan and not yet in the limits, and its skipped
+  accesses save power only in blanked pairs, which no sign-off figure
+  counts (test plan, *Misses and weaknesses of release 2.1*).
+
 * The capture-mode reset to slice 3's isolation registers is buffered by the
   flow's repair in capture mode, along the slices' north edge, and not by a
   tree of its own. It keeps +0.56 ns by the flow's extraction, and the worst
