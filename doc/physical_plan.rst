@@ -895,8 +895,9 @@ tree now uses 4x and 2x buffers with 2x buffers at the leaves, still eight
 sinks a leaf: on release 2.0's placement the layout tool's estimate put it
 at 2.94 mW against 3.70 mW, with five or six levels in place of eight to
 ten, 85 ps of skew and 60 ps less hold to repair. The macros keep their own
-8x buffers and the early clock, and their clock pins' slew stays at most
-0.067 ns at the slow corner (limit 0.107 ns, design review P3). The top
+8x buffers and the early clock, and their clock pins' slew at the slow
+corner is 0.059 ns in the slice and 0.047 ns in the top on the final
+layouts (limit 0.107 ns, design review P3). The top
 keeps release 2.0's trunk and takes 2x leaves: a trunk of 4x buffers alone
 saved more, but put the top's registers 0.91 ns later on twelve levels.
 
