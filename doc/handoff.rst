@@ -572,7 +572,7 @@ top*, and the notch trial passed on it with the 1.x stand-in of 1,488 x
 
 The top's tree balances each slice's clock pin plus the insertion delay of
 the slice's timing view against the top's registers. The view gives the
-slice's latest register, 1.87 ns behind the pin at the slow corner, while
+slice's latest register, 1.889 ns behind the pin at the slow corner, while
 its registers average 1.535 ns, so on the first top layout the slices ran
 0.46 ns ahead of the top and flat timing failed at the top's ports. After
 the tree, two or three buffers (``u_slice{k}_clock_delay*``) now stand

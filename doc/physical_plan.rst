@@ -830,7 +830,7 @@ Slice clocks at the top
 
 The top's tree keeps the slices as sinks and balances each slice's clock
 pin plus the insertion delay of its timing view against the top's
-registers. The view gives the slice's latest register, 1.87 ns behind the
+registers. The view gives the slice's latest register, 1.889 ns behind the
 pin at the slow corner, while its registers average 1.535 ns, so on the
 first layout the slices' registers were clocked 0.46 ns ahead of the top's
 (0.15 ns in release 1.3, whose slice has a shorter tail). Flat timing then

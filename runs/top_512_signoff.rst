@@ -113,7 +113,7 @@ from ``scan_in[18]`` to a register file flop::
 
 The difference is the top's tree. It balances each slice's clock pin plus
 the insertion delay of the slice's timing view against the top's registers,
-and the view gives the slice's latest register, 1.89 ns behind the pin,
+and the view gives the slice's latest register, 1.889 ns behind the pin,
 where its registers average 1.535 ns. The slices' registers were thus
 clocked 0.46 ns ahead of the top's, against 0.15 ns in release 1.3, whose
 slice has a shorter tail of late registers (1.45 ns latest, 1.33 ns mean).

@@ -40,7 +40,7 @@ set setup_repair_options {-setup_margin 0.3}
 
 # Clock tree
 # The slice's timing views give its latest register as the clock pin's
-# insertion delay (1.87 ns at the slow corner), but its registers average
+# insertion delay (1.889 ns at the slow corner), but its registers average
 # 1.535 ns behind the pin. The tree balances the pin plus the latest one
 # against the top's registers, so the slices' registers came out 0.46 ns
 # ahead of the top's. Buffers ahead of each slice pin bring the pin to the
