@@ -434,3 +434,12 @@ working checkout's runs beside it, so two tops at once
 time, release 2.1's two runs add about 33 minutes of slices inside the
 first hour and about 40 minutes of top, so the ten configurations should
 take about 225 minutes. That estimate is not a measurement.
+
+CI on a fresh clone with an empty HOME (``.ci/run``, seven groups side by
+side at four threads each) passed all 61 checks at ``d712a2b`` in 19 minutes
+(1,148 s), beside release 2.1's top checks in the working checkout, and
+again at ``5e1b500`` in 19 minutes (1,128 s), beside release 2.0's top
+rebuild. Release 2.1 adds two groups: its slice through global placement
+with equivalence, early check, floorplan and spare list, its top's
+synthesis with clamps and early check, and both levels' RTL and benches
+with coverage and mutants.

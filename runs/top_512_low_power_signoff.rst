@@ -81,7 +81,7 @@ process 6.3 GB::
      - goal at most 231.9 mW (physical plan, *Power goals*)
    * - Power over one integration, slices at 50.710 mW (measurement, not
        sign-off)
-     - 216.264 mW
+     - 216.265 mW (clock 2.558, flops 5.093, other logic 1.222)
      - 224.866 mW
      -
    * - Setup, every mode and corner
