@@ -194,6 +194,16 @@ power cycle.
 Every ``scan_out`` port that passes a slice reads 26 to 30 ps less slack in
 the top's timing view than flat at the slow corner (release 2.0: 13 to
 14 ps), so the view is pessimistic there and over the check's 25 ps; the
-other ports stay within 18 ps. The cause was not found. The flat setup,
+other ports stay within 18 ps. Timing the top's netlist with the slices'
+Liberty views in place of their netlists splits the 30.3 ps at
+``scan_out[11]``: flat -2.315 ns, with the slice views -2.336 ns, with the
+top's own view -2.345 ns. So 21.7 ps come from the slice's view of
+``scan_out[3]`` under the top's load and 8.6 ps from the top's own view
+(release 2.0: 3.6 and 10.5 ps). Release 2.1's slice drives that port from a
+chain end far from the pin through two 1x buffers (``load_slew4435``,
+``output3516``), whose slow edges its view follows less well; the slice's own
+view check, at the constraints' 20 fF load, stays within 4.6 ps. A stronger
+scan-out path in the slice would need both levels laid out and signed off
+again, and was not tried. The flat setup,
 +0.038 ns on the path from slice 2's ``scan_out[3]`` through its clamp to
 the top's ``scan_out[11]``, is thinner than release 2.0's +0.091 ns.
