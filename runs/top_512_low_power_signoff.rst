@@ -200,9 +200,11 @@ Liberty views in place of their netlists splits the 30.3 ps at
 top's own view -2.345 ns. So 21.7 ps come from the slice's view of
 ``scan_out[3]`` under the top's load and 8.6 ps from the top's own view
 (release 2.0: 3.6 and 10.5 ps). Release 2.1's slice drives that port from a
-chain end far from the pin through two 1x buffers (``load_slew4435``,
-``output3516``), whose slow edges its view follows less well; the slice's own
-view check, at the constraints' 20 fF load, stays within 4.6 ps. A stronger
+chain end far from the pin, ``u_sequencer.beat_data[29]``, over 0.2 pF and
+0.13 pF of wire through two 2x buffers and a 1x port buffer, with edges of
+0.63 and 0.42 ns on the way; we take it that its view follows those slow
+edges less well under the top's load than at the 20 fF of the slice's own
+view check, which stays within 4.6 ps. A stronger
 scan-out path in the slice would need both levels laid out and signed off
 again, and was not tried. The flat setup,
 +0.038 ns on the path from slice 2's ``scan_out[3]`` through its clamp to
