@@ -407,3 +407,10 @@ the top's workload (``coef_write`` duty 0.0625 at every slice over the
 integration, 0.496 at slice 0 at peak), which the slice's runs do not
 contain. Every saving above is an estimate from these figures and not a
 trial layout.
+
+The trials that followed measured less than these estimates (run record
+*Power measures of release 2.1*): the power-built trees saved 0.84 mW a
+slice and 0.82 mW at the top, the clock gates and skipped accesses of
+release 2.1's RTL -0.04 / 0.39 mW a slice and 1.67 / 2.40 mW at the top
+(peak / integration), and sizing after routing 0.05 mW a slice and nothing
+at the top. The blanked-pair saving in the chip stays an estimate.
