@@ -230,3 +230,20 @@ Density rules were not checked at either level, and the SRAMs are the kit's
 black boxes. The top takes the slice as a black box and cites the slice's
 release run, which did not include the extra rules. This slice run covers
 that gap, since it checked the same GDS (identical SHA-256).
+
+Release 2.1
+-----------
+
+Release 2.1's slice ran the kit's extra rules in its whole run (862 rules,
+no marker; run record *Slice of release 2.1*). Its top, whose whole run
+leaves them out, ran them with ``--only drc`` on the released layout of
+commit ``222c9bd`` through ``signoff/radiometer_backend_512_low_power_extra_rules.toml``,
+a copy of its configuration with ``[decks] extra_rules = true``. It took 64
+minutes at eight threads::
+
+  PASS  drc          3 of 3 items passed, 3860 s
+        note: black boxes, not checked inside: radiometer_slice (passed in build/signoff/radiometer_slice_512_low_power/report.json)
+        note: density was not checked
+
+The deck ran 862 rules and gave no marker. Nothing was added to
+``signoff/pending``.

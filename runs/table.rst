@@ -803,3 +803,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - not recorded
+   * - :doc:`extra_drc_rules` (release 2.1 top)
+     - top 2.1
+     - DRC only, extra rules, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - 286,183 (70.5%)

@@ -138,8 +138,9 @@ release 2.1 (test plan, *Misses and weaknesses of release 2.1*). Mutants 21
 and 26 were set aside by the command's rule for RAM pins while idle, and
 two were proved equivalent, the collector's stage 0 ``part_q`` among them,
 which the second run had left as a survivor.
-Density was not checked, and the kit's extra rules were not run on this
-layout.
+Density was not checked. The kit's extra rules, left out of the whole run,
+passed on this layout in a run of their own (run record *The kit's extra
+DRC rules on both levels*, *Release 2.1*).
 
 Watched reads
 -------------
