@@ -66,22 +66,42 @@ Closed:
   passed and the ten released layouts rebuilt equal, in 247 minutes. Both
   2.0 levels meet their outline goals and pass the kit's extra DRC rules.
 
-In progress, release 2.1 (run records *Power breakdown of release 2.0*,
-*Power measures of release 2.1*, *Slice of release 2.1*, *Top of release
-2.1*):
+Release 2.1 is in progress. Its figures in the table come from the whole
+runs with `--record` on the slice of `ba16115` and the top of `222c9bd`, the
+own checks on those layouts and the measurement configurations for the
+averages; the documents stand at `fe7427a` (run records *Power breakdown of
+release 2.0*, *Power measures of release 2.1*, *Slice of release 2.1*, *Top
+of release 2.1*).
 
-- Both levels pass whole sign-off runs with `--record` and meet the power
-  goals of the physical plan in the peak window (slice 51.49 mW, top
-  231.37 mW, against 52.36 and 237.25 mW); over a whole integration the top
-  draws 216.26 mW against 224.87 mW. The goals are not yet in the
-  limits.
-- The top's timing views differ from its flat timing by 30.3 ps at
-  `scan_out[11]` (slow setup), over the 25 ps that the own check allows;
-  the other own checks pass.
+Closed in release 2.1:
+
+- Breakdown of release 2.0 in the peak window and over a whole
+  integration, each measure judged on a trial, power goals derived in the
+  physical plan (slice at most 51.6 mW, top at most 231.9 mW), RTL frozen
+  at `4643241`.
+- Both levels: SIGNOFF PASS with `--record`, within the goals (slice
+  51.49 mW, top 231.37 mW, against 52.36 and 237.25 mW; over a whole
+  integration the top draws 216.27 mW against 224.87 mW), the kit's extra
+  DRC rules clean, abstracts equal to release 2.0's.
+- Own checks: the slice's six and 16 of the top's 17 pass, flat timing and
+  the four-state and power-cycle runs on both final netlists among them.
+- A clean `make signoff` of the eight released configurations, now with
+  whole runs side by side, passed in 183 minutes at `4643241` (247 before),
+  every figure reproduced and all ten released layouts equal to their
+  digests; CI passes with release 2.1's groups.
+
+Open in release 2.1:
+
+- The top's timing views read 26 to 30 ps less slack than flat timing at
+  the `scan_out` ports that pass a slice (30.3 ps at `scan_out[11]`, slow
+  setup), over the own check's 25 ps; flat setup keeps +0.038 ns on that
+  path.
+- The power goals are not yet in the limits. Skipped accesses save power
+  only in blanked pairs, which no sign-off figure counts.
+- The top's own bench alone catches 25 of 30 mutants; two slice mutants
+  touch only the SRAM wrappers' assertion flags.
 - The hand-off views, the ten-configuration `make signoff` and the release
-  are still to come. A clean `make signoff` of the eight released
-  configurations, now with whole runs side by side, took 183 minutes at
-  `4643241`.
+  follow.
 
 Open in release 2.0 (*Radiometer back end releases*, *Open items and known
 limits*):
