@@ -981,6 +981,6 @@ spread between layouts:
 
 Release 2.1's layouts draw 51.49 mW a slice and 231.37 mW at the top in
 the peak window, and 50.86 mW (over the slice's own integration) and
-216.26 mW over a whole integration, against release 2.0's 52.13 and
+216.27 mW over a whole integration, against release 2.0's 52.13 and
 224.87 mW. Each slice then averages 50.71 mW over the top's integration,
 against 52.11 mW. None of these averages is a sign-off figure.

@@ -31,7 +31,7 @@ outline, pins and function.
 | DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels, extra rules included | pass at both levels, extra rules included |
 | Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 | 20 / 27 |
 | ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 928 / 0 / no goal, 1,700 nets | no ECO | 0 / 0 / 0, 28 nets | no ECO | no release ECO; the top's flow adds 1 hold cell after routing |
-| Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | 45.68 / 207.08 mW; not measured | 49.43 / 224.08 mW; not measured | 49.58 / 225.36 mW; not measured | 52.36 / 237.25 mW; 52.13 / 224.87 mW | 51.49 / 231.37 mW; 50.86 / 216.26 mW |
+| Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | 45.68 / 207.08 mW; not measured | 49.43 / 224.08 mW; not measured | 49.58 / 225.36 mW; not measured | 52.36 / 237.25 mW; 52.13 / 224.87 mW | 51.49 / 231.37 mW; 50.86 / 216.27 mW |
 | Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS | slice and top: PASS |
 
 Sources are whole runs with `--record` and own checks:
