@@ -1,6 +1,6 @@
 diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
---- a/rtl/radiometer_backend.sv	2026-12-26 06:12:06.279114756 +0000
-+++ b/rtl/radiometer_backend.sv	2026-12-26 06:12:12.887428506 +0000
+--- a/rtl/radiometer_backend.sv	2026-12-28 03:32:35.018466596 +0000
++++ b/rtl/radiometer_backend.sv	2026-12-28 03:32:35.024093674 +0000
 @@ -109,6 +109,7 @@
    logic        power_down_command;
    logic        slice_bist_command;
@@ -59,8 +59,8 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
      .buffer_release     (buffer_release),
      .write_valid        (write_valid),
 diff -ruN a/rtl/radiometer_pkg.sv b/rtl/radiometer_pkg.sv
---- a/rtl/radiometer_pkg.sv	2026-12-26 06:12:06.279171665 +0000
-+++ b/rtl/radiometer_pkg.sv	2026-12-26 06:12:10.048544562 +0000
+--- a/rtl/radiometer_pkg.sv	2026-12-28 03:32:35.018550783 +0000
++++ b/rtl/radiometer_pkg.sv	2026-12-28 03:32:35.022674556 +0000
 @@ -40,6 +40,8 @@
    localparam logic [7:0] REG_DUMPS_DROPPED = 8'h0B;
    localparam logic [7:0] REG_DUMPS_ABORTED = 8'h0C;
@@ -71,8 +71,8 @@ diff -ruN a/rtl/radiometer_pkg.sv b/rtl/radiometer_pkg.sv
    localparam logic [7:0] REG_TABLE_DATA = 8'h11;
  
 diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
---- a/rtl/top_coefficient_table.sv	2026-12-26 06:12:06.280480922 +0000
-+++ b/rtl/top_coefficient_table.sv	2026-12-26 06:12:51.711079626 +0000
+--- a/rtl/top_coefficient_table.sv	2026-12-28 03:32:35.019449276 +0000
++++ b/rtl/top_coefficient_table.sv	2026-12-28 03:32:35.024160639 +0000
 @@ -68,6 +68,7 @@
    logic        grant_register;
    logic        register_busy;
@@ -81,7 +81,7 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
    logic [9:0]  reload_index;
    access_t     access;
    access_t     stage_a;
-@@ -91,8 +92,10 @@
+@@ -92,8 +93,10 @@
    assign grant_adapt_read = !bist_running && adapt_read;
    assign grant_adapt_write = !bist_running && adapt_write;
    assign available = !bist_running && !adapt_read && !adapt_write && !adapt_hold;
@@ -94,7 +94,7 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
  
    always_comb begin
      access = '0;
-@@ -129,6 +132,8 @@
+@@ -130,6 +133,8 @@
      end else if (reload_start) begin
        reload_active <= 1'b1;
        reload_index <= '0;
@@ -104,8 +104,8 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
        reload_index <= reload_index + 10'd1;
        if (reload_index == 10'd1023) begin
 diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
---- a/rtl/top_dump_collector.sv	2026-12-26 06:12:06.280544183 +0000
-+++ b/rtl/top_dump_collector.sv	2026-12-26 06:12:47.363634491 +0000
+--- a/rtl/top_dump_collector.sv	2026-12-28 03:32:35.019508207 +0000
++++ b/rtl/top_dump_collector.sv	2026-12-28 03:32:35.022723317 +0000
 @@ -1,7 +1,8 @@
  // Dump collector. The four slices' dump buses arrive here through a second
  // register stage, and one dump at a time is written into the readout buffer.
@@ -124,7 +124,7 @@ diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
    input  logic                    top_bist_running,
    input  logic                    buffer_release,
  
-@@ -153,9 +155,11 @@
+@@ -152,9 +154,11 @@
      end
    end
  
@@ -138,7 +138,7 @@ diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
  
    // Selected slice
    assign selected = state == FREE ? start_slice : collection_slice;
-@@ -193,7 +197,10 @@
+@@ -192,7 +196,10 @@
            end
          end
          PART0: begin
@@ -150,7 +150,7 @@ diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
              state <= PART1;
              part1_count <= 8'd1;
            end else if (silence_expired) begin
-@@ -202,7 +209,11 @@
+@@ -201,7 +208,11 @@
            end
          end
          PART1: begin
@@ -164,8 +164,8 @@ diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
              if (part1_count == 8'd255) begin
                state <= STREAM;
 diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
---- a/rtl/top_power_sequencer.sv	2026-12-26 06:12:06.280744302 +0000
-+++ b/rtl/top_power_sequencer.sv	2026-12-26 06:21:32.407442061 +0000
+--- a/rtl/top_power_sequencer.sv	2026-12-28 03:32:35.019673165 +0000
++++ b/rtl/top_power_sequencer.sv	2026-12-28 03:32:35.023556097 +0000
 @@ -1,7 +1,9 @@
  // Power sequencer of the slices. It runs the four-phase handshake with the
  // regulator, drives the clamp register, slice_reset, accumulate_enable and
@@ -199,7 +199,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
  );
  
    typedef enum logic [3:0] {
-@@ -74,6 +82,13 @@
+@@ -76,6 +84,13 @@
    logic        hold_rst_n;
    logic        clamp_next;
    logic        request_next;
@@ -213,7 +213,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
  
    // The synchronizer resets to high, so that WAIT_OFF sees a real low
    // power_good and not its own reset value.
-@@ -102,6 +117,52 @@
+@@ -119,6 +134,52 @@
    // Slice BIST completion
    assign bist_finished = (&bist_seen_low) && (&bist_done);
  
@@ -266,7 +266,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
    // State transitions
    always_comb begin
      next_state = state;
-@@ -123,6 +184,8 @@
+@@ -140,6 +201,8 @@
        REQUEST: begin
          if (power_good_sync) begin
            next_state = RESET;
@@ -275,7 +275,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
          end
        end
        RESET: begin
-@@ -153,7 +216,7 @@
+@@ -170,7 +233,7 @@
        CLAMP: next_state = SLICE_RESET;
        SLICE_RESET: next_state = RELEASE;
        RELEASE: begin
@@ -284,7 +284,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
            next_state = OFF;
          end
        end
-@@ -169,6 +232,10 @@
+@@ -186,6 +249,10 @@
        end
        default: next_state = WAIT_OFF;
      endcase
@@ -295,7 +295,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -186,8 +253,11 @@
+@@ -203,8 +270,11 @@
      end else begin
        state <= next_state;
  
@@ -309,7 +309,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
          pending_command <= PENDING_DOWN;
        end else if (power_up_command) begin
          pending_command <= PENDING_UP;
-@@ -201,12 +271,15 @@
+@@ -218,12 +288,15 @@
          reset_count <= '0;
        end
  
@@ -326,7 +326,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
        accumulate_enable <= next_state == ON;
        bist_start <= next_state == BIST && state != BIST;
        reload_start <= next_state == RELOAD && state != RELOAD;
-@@ -217,14 +290,37 @@
+@@ -234,14 +307,37 @@
          bist_seen_low <= bist_seen_low | ~bist_done;
        end
  
@@ -367,8 +367,8 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
    // Clamp and regulator registers. They are kept out of scan and hold while
    // test_mode is high, so their reset is masked in test mode as well.
 diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
---- a/rtl/top_register_file.sv	2026-12-26 06:12:06.280867185 +0000
-+++ b/rtl/top_register_file.sv	2026-12-26 06:14:52.267609129 +0000
+--- a/rtl/top_register_file.sv	2026-12-28 03:32:35.019781418 +0000
++++ b/rtl/top_register_file.sv	2026-12-28 03:32:35.023618404 +0000
 @@ -51,6 +51,12 @@
    input  logic [2:0]  dumps_dropped_now,
    input  logic        dump_aborted,
@@ -396,7 +396,7 @@ diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
  
    // Access decode
    assign table_access = access_address == REG_TABLE_DATA;
-@@ -191,13 +200,39 @@
+@@ -192,13 +201,39 @@
      end
    end
  
@@ -437,7 +437,7 @@ diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
                          pending_command,
                          bist_status_refused,
                          top_bist_running,
-@@ -237,6 +272,16 @@
+@@ -238,6 +273,16 @@
      endcase
    end
  

@@ -73,6 +73,7 @@ module top_coefficient_table
   access_t     stage_a;
   access_t     stage_b;
   access_t     stage_c;
+  logic [1:0]  macro_reset_n;
   logic        enable0;
   logic        enable1;
   logic        write_enable;
@@ -156,24 +157,32 @@ module top_coefficient_table
     end
   end
 
-  // Macro input registers, shared by both macros
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Macro input registers, shared by both macros. A reset must never change
+  // a macro pin between clock edges, or a write can land half done. So the
+  // address and data have no reset, and the enables are cleared by a copy of
+  // the reset that asserts on a clock edge.
+  always_ff @(posedge clk) begin
+    macro_reset_n <= {macro_reset_n[0], rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!macro_reset_n[1]) begin
       enable0 <= 1'b0;
       enable1 <= 1'b0;
       write_enable <= 1'b0;
       read_enable <= 1'b0;
-      macro_address <= '0;
-      macro_write_data <= '0;
     end else begin
       enable0 <= access.valid && !access.address[9];
       enable1 <= access.valid && access.address[9];
       write_enable <= access.valid && !access.read;
       read_enable <= access.valid && access.read;
-      if (access.valid) begin
-        macro_address <= access.address[8:0];
-        macro_write_data <= access.data;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access.valid) begin
+      macro_address <= access.address[8:0];
+      macro_write_data <= access.data;
     end
   end
 

@@ -110,9 +110,10 @@ module top_dump_collector
 
   assign dump_beat = |stage_valid;
 
-  // Dump boundaries of each slice. A dump ends with its part 1 beats, or
-  // after 1024 cycles without a beat, so a part 0 beat after either starts a
-  // new dump.
+  // Dump boundaries of each slice. A part 0 beat starts a new dump only after
+  // that slice's part 1 beats or as its first beat after slice_reset. Silence
+  // aborts a collection but ends no dump, so the rest of an aborted or
+  // dropped dump is ignored.
   for (genvar k = 0; k < SLICES; k++) begin : g_silence
     assign silent[k] = silence_count[k] == 10'd1023 && !stage_valid[k];
   end
@@ -132,9 +133,7 @@ module top_dump_collector
           silence_count[k] <= '0;
           in_dump[k] <= 1'b1;
           last_part[k] <= stage_part[k];
-        end else if (silent[k]) begin
-          in_dump[k] <= 1'b0;
-        end else if (in_dump[k]) begin
+        end else if (in_dump[k] && silence_count[k] != 10'd1023) begin
           silence_count[k] <= silence_count[k] + 10'd1;
         end
       end

@@ -68,6 +68,8 @@ module top_power_sequencer
   logic [5:0]  reset_count;
   logic [10:0] quiet_count;
   logic        quiet;
+  logic [4:0]  drain_count;
+  logic        drained;
   logic        pending_taken;
   logic [SLICES-1:0] bist_seen_low;
   logic        bist_finished;
@@ -96,6 +98,21 @@ module top_power_sequencer
       quiet_count <= '0;
     end else if (!quiet) begin
       quiet_count <= quiet_count + 11'd1;
+    end
+  end
+
+  // A pair that a slice took just before accumulate_enable fell sends its
+  // first dump beat 14 cycles later, so a drain lasts at least 32 cycles
+  // before it trusts the quiet count.
+  assign drained = drain_count == 5'd31 && quiet && !collection_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_count <= '0;
+    end else if (state != DRAIN && state != BIST_DRAIN) begin
+      drain_count <= '0;
+    end else if (drain_count != 5'd31) begin
+      drain_count <= drain_count + 5'd1;
     end
   end
 
@@ -146,7 +163,7 @@ module top_power_sequencer
         end
       end
       DRAIN: begin
-        if (quiet && !collection_running) begin
+        if (drained) begin
           next_state = CLAMP;
         end
       end
@@ -158,7 +175,7 @@ module top_power_sequencer
         end
       end
       BIST_DRAIN: begin
-        if (quiet && !collection_running) begin
+        if (drained) begin
           next_state = BIST;
         end
       end

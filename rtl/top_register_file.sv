@@ -136,9 +136,10 @@ module top_register_file
 
   // Commands
   assign slice_bist_allowed = slices_on
-                           && !access_write_data[1]
+                           && access_write_data[1:0] == 2'b00
                            && pending_command != PENDING_DOWN;
   assign top_bist_allowed = slices_off
+                         && access_write_data[1:0] == 2'b00
                          && !table_written
                          && !buffer_busy
                          && !top_bist_running;

@@ -1,8 +1,9 @@
 // Register port: four-phase handshake on reg_clk, handed to smp_clk by a
 // synchronized request level. The address and data are held on the reg_clk
 // side while the request is high, and smp_clk takes its copy only after the
-// synchronized level rises. The acknowledge comes back the same way, so
-// reg_ack cannot rise while the smp_clk side is in reset.
+// synchronized level rises. The acknowledge comes back the same way, and a
+// busy level from the smp_clk side keeps a new request out until the last
+// handshake has ended there, whatever either reset did in between.
 module top_register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
@@ -27,6 +28,7 @@ module top_register_port (
 );
 
   logic        request_level;
+  logic        request_pending;
   logic        held_write;
   logic [7:0]  held_address;
   logic [31:0] held_write_data;
@@ -34,12 +36,18 @@ module top_register_port (
   logic [31:0] acknowledge_data;
   logic        acknowledge_sync;
   logic        acknowledge_rst_n;
+  logic        acknowledge_seen;
+  logic        busy_level;
+  logic        busy_sync;
   logic        request_sync;
+  logic        request_taken;
 
-  // reg_clk side. The acknowledge synchronizer is also cleared by the
-  // smp_clk reset, so that an acknowledge still in flight when that reset
-  // asserts cannot raise reg_ack. Its input is low whenever that reset is
-  // released, so the release needs no timing.
+  // reg_clk side. The smp_clk reset also clears one acknowledge synchronizer,
+  // so that no acknowledge is taken once that reset has asserted. It can
+  // assert at any instant, so that synchronizer feeds the request level
+  // alone. The request level's fall is the decision, reg_ack follows from it,
+  // and the read data is loaded through a second synchronizer that no smp_clk
+  // reset touches.
   assign acknowledge_rst_n = reg_rst_n && smp_rst_n;
 
   sync_bit u_acknowledge_sync (
@@ -49,26 +57,59 @@ module top_register_port (
     .sync_out (acknowledge_sync)
   );
 
+  sync_bit u_acknowledge_data_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .async_in (acknowledge_level),
+    .sync_out (acknowledge_seen)
+  );
+
+  // reg_rst_n must not clear the busy level's synchronizer: after that reset
+  // the smp_clk side can still be finishing the cut access.
+  sync_bit u_busy_sync (
+    .clk      (reg_clk),
+    .rst_n    (1'b1),
+    .async_in (busy_level),
+    .sync_out (busy_sync)
+  );
+
+  // Nothing is taken in reset, so that a request held through reg_rst_n
+  // cannot change the held copy while smp_clk may still be reading it.
+  assign request_taken = reg_rst_n && !request_pending && reg_req && !acknowledge_seen && !busy_sync;
+  assign reg_ack = request_pending && !request_level;
+
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request_level <= 1'b0;
-      held_write <= 1'b0;
-      held_address <= '0;
-      held_write_data <= '0;
-      reg_ack <= 1'b0;
-      reg_rdata <= '0;
-    end else if (reg_ack) begin
-      if (!reg_req) begin
-        reg_ack <= 1'b0;
-      end
-    end else if (request_level) begin
-      if (acknowledge_sync) begin
-        request_level <= 1'b0;
-        reg_ack <= 1'b1;
-        reg_rdata <= acknowledge_data;
-      end
-    end else if (reg_req && !acknowledge_sync) begin
+    end else if (request_taken) begin
       request_level <= 1'b1;
+    end else if (acknowledge_sync && acknowledge_seen) begin
+      request_level <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request_pending <= 1'b0;
+    end else if (request_taken) begin
+      request_pending <= 1'b1;
+    end else if (!request_level && !reg_req) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= '0;
+    end else if (request_level && acknowledge_seen) begin
+      reg_rdata <= acknowledge_data;
+    end
+  end
+
+  // The held request has no reset, so that reg_rst_n cannot change it while
+  // smp_clk takes its copy.
+  always_ff @(posedge reg_clk) begin
+    if (request_taken) begin
       held_write <= reg_write;
       held_address <= reg_addr;
       held_write_data <= reg_wdata;
@@ -90,6 +131,7 @@ module top_register_port (
       access_address <= '0;
       access_write_data <= '0;
       acknowledge_level <= 1'b0;
+      busy_level <= 1'b0;
     end else if (access_valid) begin
       if (access_done) begin
         access_valid <= 1'b0;
@@ -98,9 +140,11 @@ module top_register_port (
     end else if (acknowledge_level) begin
       if (!request_sync) begin
         acknowledge_level <= 1'b0;
+        busy_level <= 1'b0;
       end
     end else if (request_sync) begin
       access_valid <= 1'b1;
+      busy_level <= 1'b1;
       access_write <= held_write;
       access_address <= held_address;
       access_write_data <= held_write_data;
