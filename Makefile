@@ -306,6 +306,37 @@ top_layout_checks: $(TOP_DIR)/6_final.odb
 clamps: $(TOP_DIR)/6_final.v
 	python3 scripts/check_clamps.py $<
 
+# Port tests of the drain, the silence abort, mixed commands and reg_rst_n
+# (hazard_tb), with the runs that a line's sign-off configuration lists, on
+# its RTL or, where HAZARD_NETLISTS names them, on its final netlists
+HAZARD_CONFIG ?= signoff/radiometer_backend.toml
+HAZARD_SOURCE ?= .
+HAZARD_RTL ?= $(RTL_FILES)
+HAZARD_NETLISTS ?=
+HAZARD_PERIOD ?= +period_ns=8.695
+HAZARD_DIR ?= build/hazard_runs
+hazard_runs:
+	@mkdir -p $(HAZARD_DIR)
+	printf '%s\n' $(KIT_MODELS) $(if $(HAZARD_NETLISTS),$(HAZARD_SOURCE)/rtl/radiometer_pkg.sv $(HAZARD_NETLISTS),$(HAZARD_RTL)) \
+	  $(HAZARD_SOURCE)/tb/hazard_tb.sv > $(HAZARD_DIR)/files.f
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(HAZARD_CONFIG)", "rb"))["extra_bench"] if bench["top"] == "hazard_tb" for run in bench["plusargs"]]' > $(HAZARD_DIR)/runs.txt
+	@test -s $(HAZARD_DIR)/runs.txt || { echo "hazard_runs: no runs listed"; exit 1; }
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
+	  $(if $(HAZARD_NETLISTS),$(GATE_SIMULATION),$(FOUR_STATE_SIMULATION)) -f $(HAZARD_DIR)/files.f +define+FUNCTIONAL --top hazard_tb $$run $(HAZARD_PERIOD) \
+	    > $(HAZARD_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(tail -n 1 $(HAZARD_DIR)/$$name.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(HAZARD_DIR)/$$name.log; then \
+	    echo "$$run: BENCH PASS"; else echo "$$run: FAILED, see $(HAZARD_DIR)/$$name.log"; status=1; fi; \
+	done < $(HAZARD_DIR)/runs.txt; exit $$status
+
+# Asynchronous resets at the clock-domain and master-table boundaries, on the
+# top's final netlist
+RESET_DOMAINS = python3 scripts/reset_domains.py --domain 'smp_clk=u_smp_reset.*,smp_rst_n' --domain 'reg_clk=u_reg_reset.*,reg_rst_n' \
+                --macro-pins 'u_coefficient_table.u_table*.u_macro:A_MEN,A_WEN,A_REN,A_ADDR,A_DIN'
+RESET_DOMAINS_LEF ?= $(SLICE_VIEWS)/radiometer_slice.lef
+reset_domains: $(TOP_DIR)/6_final.v
+	$(RESET_DOMAINS) $< --lef $(RESET_DOMAINS_LEF)
+
 # Hand-off views
 # The views take the final layout as it stands and never start a layout
 # stage: their stamp hashes the final files, which no rule here rebuilds.
@@ -340,7 +371,7 @@ ifneq ($(SPARES)$(CHANNELS),)
 VIEW_FILES += $(VIEWS)/$(LEVEL)_spares.csv
 endif
 
-.PHONY: view_timing tap_currents pin_order_tables
+.PHONY: view_timing tap_currents pin_order_tables hazard_runs reset_domains
 views: $(VIEW_FILES)
 
 $(VIEW_WORK)/final.stamp: FORCE
@@ -454,12 +485,15 @@ ci_115:
 	check "slice floorplan and scan targets" "python3 scripts/check_floorplan.py radiometer_slice"; \
 	check "top synthesis" "$(MAKE) --no-print-directory LEVEL=radiometer_backend synth"; \
 	check "clamps in the top's synthesized netlist" "python3 scripts/check_clamps.py build/radiometer_backend/synth.v"; \
+	check "reset domains in the top's synthesized netlist" "$(RESET_DOMAINS) build/radiometer_backend/synth.v --rtl-view rtl/radiometer_slice.sv:radiometer_slice"; \
 	check "top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend.toml --early build/radiometer_backend/synth.v"; \
 	check "release 1.1 sources" "$(MAKE) --no-print-directory eco_source"; \
 	check "release 1.1 RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --only lock,design,bench"; \
 	check "release 1.1 fault runs of the top bench" "$(MAKE) --no-print-directory eco_fault_runs"; \
+	check "release 1.1 hazard runs" "$(MAKE) --no-print-directory $(ECO_HAZARD) HAZARD_DIR=build/hazard_runs_eco hazard_runs"; \
 	check "release 1.1 synthesis" "$(MAKE) --no-print-directory eco_synth"; \
 	check "clamps in release 1.1's synthesized netlist" "python3 scripts/check_clamps.py $(ECO_DIR)/synth.v"; \
+	check "reset domains in release 1.1's synthesized netlist" "$(RESET_DOMAINS) $(ECO_DIR)/synth.v --rtl-view $(ECO_SOURCE)/rtl/radiometer_slice.sv:radiometer_slice"; \
 	check "release 1.1 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_eco.toml --early $(ECO_DIR)/synth.v"; \
 	$(CI_END)
 
@@ -468,6 +502,7 @@ ci_125:
 	check "grade sources" "$(MAKE) --no-print-directory grade_source"; \
 	check "grade top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125.toml --only lock,design,bench"; \
 	check "grade fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
+	check "grade hazard runs" "$(MAKE) --no-print-directory $(GRADE_HAZARD) HAZARD_DIR=build/hazard_runs_125 hazard_runs"; \
 	check "grade slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_125.toml --only design,bench"; \
 	check "grade slice through global placement" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice place"; \
 	check "grade slice placed netlist against the grade's RTL" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_slice equivalence"; \
@@ -475,6 +510,7 @@ ci_125:
 	check "grade slice floorplan on the 1.0 outline" "python3 scripts/check_floorplan.py radiometer_slice --def $(GRADE_SLICE_DIR)/3_place.def --limits signoff/radiometer_slice_125.limits.toml --same-outline build/radiometer_slice/3_place.def"; \
 	check "grade top synthesis" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend synth"; \
 	check "clamps in the grade top's synthesized netlist" "python3 scripts/check_clamps.py $(GRADE_TOP_DIR)/synth.v"; \
+	check "reset domains in the grade top's synthesized netlist" "$(RESET_DOMAINS) $(GRADE_TOP_DIR)/synth.v --rtl-view $(GRADE_SOURCE)/rtl/radiometer_slice.sv:radiometer_slice"; \
 	check "grade top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_125.toml --early $(GRADE_TOP_DIR)/synth.v"; \
 	$(CI_END)
 
@@ -484,6 +520,7 @@ ci_spares:
 	check "reference model" "(cd model && python3 -m unittest -q test_model)"; \
 	check "release 1.3 top RTL and bench" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --only lock,design,bench"; \
 	check "release 1.3 fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
+	check "release 1.3 hazard runs" "$(MAKE) --no-print-directory $(METAL_ECO_HAZARD) HAZARD_DIR=build/hazard_runs_metal_eco hazard_runs"; \
 	check "spared slice through global placement" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice place"; \
 	check "spared slice placed netlist against the RTL" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 LEVEL=radiometer_slice equivalence"; \
 	check "spared slice constraints on the placed layout" "$(SIGNOFF) signoff/radiometer_slice_125_spares.toml --early $(SPARES_SLICE_DIR)/3_place.def"; \
@@ -491,6 +528,7 @@ ci_spares:
 	check "spared slice's spare list" "python3 scripts/spare_list.py $(SPARES_SLICE_DIR)/3_place.def --csv $(SPARES_SLICE_DIR)/spares_placed.csv --min-clusters $(radiometer_slice_SPARE_CLUSTERS)"; \
 	check "release 1.3 synthesis" "$(MAKE) --no-print-directory metal_eco_synth"; \
 	check "clamps in release 1.3's synthesized netlist" "python3 scripts/check_clamps.py $(METAL_ECO_DIR)/synth.v"; \
+	check "reset domains in release 1.3's synthesized netlist" "$(RESET_DOMAINS) $(METAL_ECO_DIR)/synth.v --rtl-view $(METAL_ECO_SOURCE)/rtl/radiometer_slice.sv:radiometer_slice"; \
 	check "release 1.3 constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_125_metal_eco.toml --early $(METAL_ECO_DIR)/synth.v"; \
 	check "release 1.3 test-mode clamp clear on the RTL" "$(MAKE) --no-print-directory metal_eco_clamp_trip_rtl"; \
 	$(CI_END)
@@ -744,7 +782,7 @@ ECO_FAULT_RUNS_DIR ?= build/eco_fault_runs
 eco_fault_runs: eco_source
 	@mkdir -p $(ECO_FAULT_RUNS_DIR)
 	printf '%s\n' $(KIT_MODELS) $(ECO_RTL_FILES) $(ECO_SOURCE)/tb/radiometer_tb_pkg.sv $(ECO_SOURCE)/tb/radiometer_tb.sv > $(ECO_FAULT_RUNS_DIR)/files.f
-	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_eco.toml", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(ECO_FAULT_RUNS_DIR)/runs.txt
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("signoff/radiometer_backend_eco.toml", "rb"))["extra_bench"] if bench["top"] == "radiometer_tb" for run in bench["plusargs"]]' > $(ECO_FAULT_RUNS_DIR)/runs.txt
 	@test -s $(ECO_FAULT_RUNS_DIR)/runs.txt || { echo "eco_fault_runs: no runs listed"; exit 1; }
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
@@ -836,10 +874,12 @@ eco_abstract:
 	diff -u build/radiometer_backend/views/radiometer_backend.lef $(ECO_DIR)/views/radiometer_backend.lef
 	@echo "eco_abstract: PASS, the abstract equals release 1.0's"
 
+ECO_HAZARD = HAZARD_CONFIG=signoff/radiometer_backend_eco.toml HAZARD_SOURCE=$(ECO_SOURCE) HAZARD_RTL='$(ECO_RTL_FILES)'
 eco_checks:
 	@status=0; \
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
 	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) clamps"; \
+	check "reset domains" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) reset_domains"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory TOP_DIR=$(ECO_DIR) top_layout_checks"; \
 	check "TopMetal2 slits" "python3 eco/flow/slits.py $(ECO_DIR)/6_final.gds $(ECO_DIR)/slit_check.gds --check-only"; \
 	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(ECO_RTL_FILES)' BENCH_DIR=$(ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_eco xcheck"; \
@@ -847,6 +887,8 @@ eco_checks:
 	check "scan shift" "$(MAKE) --no-print-directory LEVEL=radiometer_backend DIR=$(ECO_DIR) SCAN_DIR=build/scan_shift/radiometer_backend_eco scan_shift"; \
 	check "1.0 top bench on the patched RTL" "$(MAKE) --no-print-directory bench_1_0_on_eco"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory eco_fault_runs"; \
+	check "hazard runs on the RTL" "$(MAKE) --no-print-directory $(ECO_HAZARD) HAZARD_DIR=build/hazard_runs_eco hazard_runs"; \
+	check "hazard runs on the final netlists" "$(MAKE) --no-print-directory $(ECO_HAZARD) HAZARD_DIR=build/hazard_runs_eco_netlists HAZARD_NETLISTS='build/radiometer_slice/6_final.v $(ECO_DIR)/6_final.v' hazard_runs"; \
 	check "power cycle with a fault" "$(MAKE) --no-print-directory power_cycle_eco"; \
 	check "fault counters" "$(MAKE) --no-print-directory power_counters"; \
 	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_eco FLAT_TIMING_DIR=build/flat_timing_eco flat_timing"; \
@@ -902,7 +944,7 @@ GRADE_CONFIG ?= signoff/radiometer_backend_125.toml
 grade_fault_runs: grade_source
 	@mkdir -p $(GRADE_FAULT_RUNS_DIR)
 	printf '%s\n' $(KIT_MODELS) $(GRADE_FAULT_RUNS_RTL) $(GRADE_RUN_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_RUN_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_RUNS_DIR)/files.f
-	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_RUNS_DIR)/runs.txt
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] if bench["top"] == "radiometer_tb" for run in bench["plusargs"]]' > $(GRADE_FAULT_RUNS_DIR)/runs.txt
 	@test -s $(GRADE_FAULT_RUNS_DIR)/runs.txt || { echo "grade_fault_runs: no runs listed"; exit 1; }
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
@@ -917,7 +959,7 @@ GRADE_FAULT_NETLIST_DIR ?= build/grade_fault_runs_netlist
 grade_fault_runs_netlist: grade_source $(GRADE_NETLISTS)
 	@mkdir -p $(GRADE_FAULT_NETLIST_DIR)
 	printf '%s\n' $(KIT_MODELS) $(GRADE_RUN_SOURCE)/rtl/radiometer_pkg.sv $(GRADE_NETLISTS) $(GRADE_RUN_SOURCE)/tb/radiometer_tb_pkg.sv $(GRADE_RUN_SOURCE)/tb/radiometer_tb.sv > $(GRADE_FAULT_NETLIST_DIR)/files.f
-	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] for run in bench["plusargs"]]' > $(GRADE_FAULT_NETLIST_DIR)/runs.txt
+	@python3 -c 'import tomllib; [print(run) for bench in tomllib.load(open("$(GRADE_CONFIG)", "rb"))["extra_bench"] if bench["top"] == "radiometer_tb" for run in bench["plusargs"]]' > $(GRADE_FAULT_NETLIST_DIR)/runs.txt
 	@test -s $(GRADE_FAULT_NETLIST_DIR)/runs.txt || { echo "grade_fault_runs_netlist: no runs listed"; exit 1; }
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' =' '__'); \
@@ -969,16 +1011,20 @@ grade_slice_checks:
 
 # Own checks of the grade's top on its layout, after its sign-off run. The IR
 # maps read both levels' runs through links named after the levels.
+GRADE_HAZARD = HAZARD_CONFIG=signoff/radiometer_backend_125.toml HAZARD_SOURCE=$(GRADE_SOURCE) HAZARD_RTL='$(GRADE_RTL_FILES)' HAZARD_PERIOD=$(GRADE_PERIOD)
 grade_checks:
 	@status=0; \
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
 	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(GRADE_TOP_DIR) clamps"; \
+	check "reset domains" "$(MAKE) --no-print-directory GRADE=125 TOP_DIR=$(GRADE_TOP_DIR) reset_domains"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory GRADE=125 TOP_DIR=$(GRADE_TOP_DIR) top_layout_checks"; \
 	check "four-state reset" "$(MAKE) --no-print-directory GRADE=125 BENCH_DIR=$(GRADE_SOURCE)/tb XCHECK_DIR=build/xcheck_125 XCHECK_OPTIONS=$(GRADE_PERIOD) xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory GRADE=125 BENCH_DIR=$(GRADE_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_125 BIST_FAULT_OPTIONS=$(GRADE_PERIOD) bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory GRADE=125 LEVEL=radiometer_backend SCAN_BENCH=$(GRADE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory grade_fault_runs"; \
 	check "fault runs on the final netlists" "$(MAKE) --no-print-directory grade_fault_runs_netlist"; \
+	check "hazard runs on the RTL" "$(MAKE) --no-print-directory $(GRADE_HAZARD) HAZARD_DIR=build/hazard_runs_125 hazard_runs"; \
+	check "hazard runs on the final netlists" "$(MAKE) --no-print-directory $(GRADE_HAZARD) HAZARD_DIR=build/hazard_runs_125_netlists HAZARD_NETLISTS='$(GRADE_NETLISTS)' hazard_runs"; \
 	check "power cycle with and without a fault" "$(MAKE) --no-print-directory grade_power_cycle"; \
 	check "fault counters" "$(MAKE) --no-print-directory grade_power_counters"; \
 	check "flat timing" "$(MAKE) --no-print-directory TOP_RUN=radiometer_backend_125 SLICE_RUN=radiometer_slice_125 FLAT_TIMING_SDC_STEM=grade/sdc/radiometer_backend_125 FLAT_TIMING_DIR=build/flat_timing_125 flat_timing"; \
@@ -1084,6 +1130,7 @@ own_cases:
 	expect_failure clamps_abstract_output "python3 scripts/check_clamps.py build/radiometer_backend/6_final.v --slice-lef build/own_cases/wider_channel.lef" "452 clamps found, 456 expected"; \
 	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
+	expect_failure reset_domains_foreign "$(RESET_DOMAINS) $(CASES)/reset_domains/foreign_resets.v" "feeds 2 registers that this reset leaves alone.*|3 faults; FAIL"; \
 	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \
 	expect_failure tm2_density "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_dense.def" "covers [0-9.]+% of the die.*FAIL"; \
 	expect_failure floorplan_bad_macro "python3 scripts/check_floorplan.py radiometer_slice --def $(CASES)/floorplan_bad_macro/placed.def --settings $(CASES)/floorplan_bad_macro/settings.tcl" "19 passed, 5 failed"; \
@@ -1259,17 +1306,21 @@ spares_slice_checks:
 
 # Own checks of the ECO's top on its layout, after its sign-off run: every
 # check of the grade's top, the spare list, and the test-mode clamp clear
+METAL_ECO_HAZARD = HAZARD_CONFIG=signoff/radiometer_backend_125_metal_eco.toml HAZARD_SOURCE=$(METAL_ECO_SOURCE) HAZARD_RTL='$(METAL_ECO_RTL_FILES)' HAZARD_PERIOD=$(GRADE_PERIOD)
 metal_eco_checks:
 	@status=0; \
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
 	$(MAKE) --no-print-directory metal_eco_source grade_source > /dev/null; \
 	check "clamps" "$(MAKE) --no-print-directory TOP_DIR=$(METAL_ECO_DIR) clamps"; \
+	check "reset domains" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 TOP_DIR=$(METAL_ECO_DIR) reset_domains"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory GRADE=125 SPARES=1 TOP_DIR=$(METAL_ECO_DIR) top_layout_checks"; \
 	check "four-state reset" "$(MAKE) --no-print-directory RTL_FILES='$(METAL_ECO_RTL_FILES)' BENCH_DIR=$(METAL_ECO_SOURCE)/tb XCHECK_DIR=build/xcheck_metal_eco XCHECK_OPTIONS=$(GRADE_PERIOD) xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory RTL_FILES='$(METAL_ECO_RTL_FILES)' BENCH_DIR=$(METAL_ECO_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_metal_eco BIST_FAULT_OPTIONS=$(GRADE_PERIOD) bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory $(METAL_ECO_VIEW_ARGS) SCAN_DIR=build/scan_shift/radiometer_backend_125_metal_eco SCAN_BENCH=$(METAL_ECO_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(GRADE_PERIOD) scan_shift"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_RUNS_DIR=build/metal_eco_fault_runs grade_fault_runs"; \
 	check "fault runs on the final netlists" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_FAULT_NETLIST_DIR=build/metal_eco_fault_runs_netlist grade_fault_runs_netlist"; \
+	check "hazard runs on the RTL" "$(MAKE) --no-print-directory $(METAL_ECO_HAZARD) HAZARD_DIR=build/hazard_runs_metal_eco hazard_runs"; \
+	check "hazard runs on the final netlists" "$(MAKE) --no-print-directory $(METAL_ECO_HAZARD) HAZARD_DIR=build/hazard_runs_metal_eco_netlists HAZARD_NETLISTS='$(METAL_ECO_NETLISTS)' hazard_runs"; \
 	check "power cycle with and without a fault" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_POWER_CYCLE_DIR=build/power_cycle_metal_eco grade_power_cycle"; \
 	check "fault counters" "$(MAKE) --no-print-directory $(METAL_ECO_RUNS) GRADE_POWER_COUNTERS_DIR=build/power_counters_metal_eco grade_power_counters"; \
 	check "test-mode clamp clear" "$(MAKE) --no-print-directory metal_eco_clamp_trip"; \

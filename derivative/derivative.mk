@@ -44,6 +44,7 @@ ci_512_top:
 ci_512:
 	@$(CI_START); \
 	check "release 2.0 sources" "$(MAKE) --no-print-directory derivative_source"; \
+	check "release 2.0 hazard runs" "$(MAKE) --no-print-directory $(DERIVATIVE_HAZARD) HAZARD_DIR=build/hazard_runs_512 hazard_runs"; \
 	check "release 2.0 slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_512.toml --only lock,design,bench,coverage,mutants"; \
 	check "release 2.0 slice through global placement" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice place"; \
 	check "release 2.0 slice placed netlist against the RTL" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_slice equivalence"; \
@@ -52,6 +53,7 @@ ci_512:
 	check "release 2.0 slice's spare list" "python3 scripts/spare_list.py $(DERIVATIVE_SLICE_DIR)/3_place.def --csv $(DERIVATIVE_SLICE_DIR)/spares_placed.csv --min-clusters $(radiometer_slice_SPARE_CLUSTERS)"; \
 	check "release 2.0 top synthesis" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend synth"; \
 	check "clamps in release 2.0's synthesized top" "python3 scripts/check_clamps.py $(DERIVATIVE_TOP_DIR)/synth.v --slice-lef $(DERIVATIVE_SLICE_LEF)"; \
+	check "reset domains in release 2.0's synthesized top" "$(RESET_DOMAINS) $(DERIVATIVE_TOP_DIR)/synth.v --rtl-view $(DERIVATIVE_SOURCE)/rtl/radiometer_slice.sv:radiometer_slice"; \
 	check "release 2.0 top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_512.toml --early $(DERIVATIVE_TOP_DIR)/synth.v"; \
 	$(CI_END)
 
@@ -83,16 +85,20 @@ derivative_slice_checks: derivative_source
 # Own checks of the derivative's top on its layout, after its sign-off run:
 # every check of release 1.3's top but the comparison of abstracts, since
 # the outline is new, with the clamp list taken from the slice's abstract
+DERIVATIVE_HAZARD = CHANNELS=512 HAZARD_CONFIG=signoff/radiometer_backend_512.toml HAZARD_SOURCE=$(DERIVATIVE_SOURCE) HAZARD_RTL='$(DERIVATIVE_RTL_FILES)' HAZARD_PERIOD=$(DERIVATIVE_PERIOD)
 derivative_checks: derivative_source
 	@status=0; \
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
 	check "clamps" "python3 scripts/check_clamps.py $(DERIVATIVE_TOP_DIR)/6_final.v --slice-lef $(DERIVATIVE_SLICE_DIR)/views/radiometer_slice.lef"; \
+	check "reset domains" "$(MAKE) --no-print-directory CHANNELS=512 TOP_DIR=$(DERIVATIVE_TOP_DIR) reset_domains"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory CHANNELS=512 TOP_DIR=$(DERIVATIVE_TOP_DIR) top_layout_checks"; \
 	check "four-state reset" "$(MAKE) --no-print-directory CHANNELS=512 BENCH_DIR=$(DERIVATIVE_SOURCE)/tb XCHECK_DIR=build/xcheck_512 XCHECK_OPTIONS=$(DERIVATIVE_PERIOD) xcheck"; \
 	check "BIST fault" "$(MAKE) --no-print-directory CHANNELS=512 BENCH_DIR=$(DERIVATIVE_SOURCE)/tb BIST_FAULT_DIR=build/bist_fault_512 BIST_FAULT_OPTIONS=$(DERIVATIVE_PERIOD) bist_fault"; \
 	check "scan shift" "$(MAKE) --no-print-directory CHANNELS=512 LEVEL=radiometer_backend SCAN_BENCH=$(DERIVATIVE_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(DERIVATIVE_PERIOD) scan_shift"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory derivative_fault_runs"; \
 	check "fault runs on the final netlists" "$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_FAULT_NETLIST_DIR=build/fault_runs_netlist_512 grade_fault_runs_netlist"; \
+	check "hazard runs on the RTL" "$(MAKE) --no-print-directory $(DERIVATIVE_HAZARD) HAZARD_DIR=build/hazard_runs_512 hazard_runs"; \
+	check "hazard runs on the final netlists" "$(MAKE) --no-print-directory $(DERIVATIVE_HAZARD) HAZARD_DIR=build/hazard_runs_512_netlists HAZARD_NETLISTS='$(DERIVATIVE_NETLISTS)' hazard_runs"; \
 	check "power cycle with and without a fault" "$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_POWER_CYCLE_DIR=build/power_cycle_512 grade_power_cycle"; \
 	check "fault counters" "$(MAKE) --no-print-directory $(DERIVATIVE_RUNS) GRADE_POWER_COUNTERS_DIR=build/power_counters_512 grade_power_counters"; \
 	check "test-mode clamp clear" "$(MAKE) --no-print-directory $(DERIVATIVE_CLAMP_TRIP) metal_eco_clamp_trip"; \

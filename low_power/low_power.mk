@@ -94,10 +94,12 @@ low_power_slice_checks: low_power_source
 # Own checks of release 2.1's top on its layout, after its sign-off run:
 # every check of release 2.0's top, and the abstract against release 2.0's
 LOW_POWER_SLICE_LEF := $(LOW_POWER_SLICE_DIR)/views/radiometer_slice.lef
+LOW_POWER_HAZARD = CHANNELS=512 LOW_POWER=1 HAZARD_CONFIG=signoff/radiometer_backend_512_low_power.toml HAZARD_SOURCE=$(LOW_POWER_SOURCE) HAZARD_RTL='$(LOW_POWER_RTL_FILES)' HAZARD_PERIOD=$(DERIVATIVE_PERIOD)
 low_power_checks: low_power_source
 	@status=0; \
 	check() { echo "== $$1"; if eval "$$2"; then echo "PASSED: $$1"; else status=1; echo "FAILED: $$1"; fi; }; \
 	check "clamps" "python3 scripts/check_clamps.py $(LOW_POWER_TOP_DIR)/6_final.v --slice-lef $(LOW_POWER_SLICE_LEF)"; \
+	check "reset domains" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 TOP_DIR=$(LOW_POWER_TOP_DIR) reset_domains"; \
 	check "macro clock slew" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_backend macro_clock_slew"; \
 	check "TopMetal2 and top supply" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 TOP_DIR=$(LOW_POWER_TOP_DIR) top_layout_checks"; \
 	check "four-state reset" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 BENCH_DIR=$(LOW_POWER_SOURCE)/tb XCHECK_DIR=build/xcheck_512_low_power XCHECK_OPTIONS=$(DERIVATIVE_PERIOD) xcheck"; \
@@ -106,6 +108,8 @@ low_power_checks: low_power_source
 	check "scan shift" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_backend SCAN_BENCH=$(LOW_POWER_SOURCE)/tb/scan_shift_tb.sv SCAN_OPTIONS=$(DERIVATIVE_PERIOD) scan_shift"; \
 	check "fault runs of the top bench" "$(MAKE) --no-print-directory low_power_fault_runs"; \
 	check "fault runs on the final netlists" "$(MAKE) --no-print-directory $(LOW_POWER_RUNS) GRADE_FAULT_NETLIST_DIR=build/fault_runs_netlist_512_low_power grade_fault_runs_netlist"; \
+	check "hazard runs on the RTL" "$(MAKE) --no-print-directory $(LOW_POWER_HAZARD) HAZARD_DIR=build/hazard_runs_512_low_power hazard_runs"; \
+	check "hazard runs on the final netlists" "$(MAKE) --no-print-directory $(LOW_POWER_HAZARD) HAZARD_DIR=build/hazard_runs_512_low_power_netlists HAZARD_NETLISTS='$(LOW_POWER_NETLISTS)' hazard_runs"; \
 	check "power cycle with and without a fault" "$(MAKE) --no-print-directory $(LOW_POWER_RUNS) GRADE_POWER_CYCLE_DIR=build/power_cycle_512_low_power grade_power_cycle"; \
 	check "fault counters" "$(MAKE) --no-print-directory $(LOW_POWER_RUNS) GRADE_POWER_COUNTERS_DIR=build/power_counters_512_low_power grade_power_counters"; \
 	check "test-mode clamp clear" "$(MAKE) --no-print-directory $(LOW_POWER_CLAMP_TRIP) metal_eco_clamp_trip"; \
@@ -133,6 +137,7 @@ ci_512_low_power_top:
 ci_512_low_power:
 	@$(CI_START); \
 	check "release 2.1 sources" "$(MAKE) --no-print-directory low_power_source"; \
+	check "release 2.1 hazard runs" "$(MAKE) --no-print-directory $(LOW_POWER_HAZARD) HAZARD_DIR=build/hazard_runs_512_low_power hazard_runs"; \
 	check "release 2.1 slice RTL and bench" "$(SIGNOFF) signoff/radiometer_slice_512_low_power.toml --only lock,design,bench,coverage,mutants"; \
 	check "release 2.1 slice through global placement" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_slice place"; \
 	check "release 2.1 slice placed netlist against the RTL" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_slice equivalence"; \
@@ -141,5 +146,6 @@ ci_512_low_power:
 	check "release 2.1 slice's spare list" "python3 scripts/spare_list.py $(LOW_POWER_SLICE_DIR)/3_place.def --csv $(LOW_POWER_SLICE_DIR)/spares_placed.csv --min-clusters $(radiometer_slice_SPARE_CLUSTERS)"; \
 	check "release 2.1 top synthesis" "$(MAKE) --no-print-directory CHANNELS=512 LOW_POWER=1 LEVEL=radiometer_backend synth"; \
 	check "clamps in release 2.1's synthesized top" "python3 scripts/check_clamps.py $(LOW_POWER_TOP_DIR)/synth.v --slice-lef $(LOW_POWER_SLICE_DIR)/radiometer_slice.lef"; \
+	check "reset domains in release 2.1's synthesized top" "$(RESET_DOMAINS) $(LOW_POWER_TOP_DIR)/synth.v --rtl-view $(LOW_POWER_SOURCE)/rtl/radiometer_slice.sv:radiometer_slice"; \
 	check "release 2.1 top constraints on the synthesized netlist" "$(SIGNOFF) signoff/radiometer_backend_512_low_power.toml --early $(LOW_POWER_TOP_DIR)/synth.v"; \
 	$(CI_END)

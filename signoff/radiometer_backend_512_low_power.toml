@@ -54,12 +54,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# Resets assert at once and are released through two flops in their own domain.
+# Each reset asserts at once and is released through two flops in its own
+# domain. No register that the other domain or a table macro reads has an
+# asynchronous reset (own check reset_domains), so an assertion can't split a
+# transfer.
 [[crossing]]
 scheme = "reset"
 from = ["smp_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the reset synchronizer of each domain"
+reason = "asynchronous assertion, where no register that the other domain or a table macro reads has a reset; release through the reset synchronizer of each domain"
 
 # With the slices off, the clamps hold every isolation register's input at 0,
 # so those registers take nothing but their reset, and the search reads them
@@ -70,15 +73,15 @@ from = ["smp_rst_n", "reg_rst_n"]
 modes = ["off"]
 reason = "the same reset tree as in func, where it is checked; with the clamps closed the isolation registers only take their reset"
 
-# The register port's acknowledge synchronizer on reg_clk is also cleared by
-# the smp_clk reset, so that no acknowledge survives it. Its input, the
-# acknowledge level, is low whenever that reset releases, so the release
-# cannot upset it.
+# The smp_clk reset also clears one of the register port's two acknowledge
+# synchronizers, so that no acknowledge is taken once that reset has asserted.
+# That synchronizer feeds the request level alone, whose fall is the one
+# decision, so an assertion at any instant can't split the answer.
 [[crossing]]
 scheme = "other"
 from = ["u_smp_reset.second_stage"]
 to = ["u_register_port.u_acknowledge_sync.*"]
-reason = "clears the acknowledge synchronizer; its input is low at every release"
+reason = "clears one acknowledge synchronizer, whose output feeds the request level alone, so an assertion at any instant decides one register; its input is low at every release"
 
 # In test mode the synchronizers are bypassed and the tester drives the reset pins.
 [[crossing]]
@@ -102,17 +105,18 @@ scheme = "synchroniser"
 from = ["power_good"]
 reason = "the regulator's answer is an outside pin with no clock"
 
-# Register port: request and acknowledge are levels through two flops, and
-# the address, data and read data are held while they cross.
+# Register port: request, acknowledge and the smp_clk side's busy level cross
+# through two flops. The address, data and read data have no reset and are
+# held while they cross, so neither reset can change them then.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*request_level", "*acknowledge_level"]
-reason = "four-phase handshake levels between reg_clk and smp_clk"
+from = ["*request_level", "*acknowledge_level", "*busy_level"]
+reason = "four-phase handshake levels between reg_clk and smp_clk, and the smp_clk side's busy level"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*held_write", "*held_address*", "*held_write_data*", "*acknowledge_data*"]
-reason = "held while the request or acknowledge level is up, and taken only after its synchronizer shows it"
+reason = "registers without reset, loaded only while no handshake is under way and held while the request or acknowledge level is up; taken only after its synchronizer shows it"
 
 
 # The six TopMetal2 taps of each rail, three on the south edge and three on the west
@@ -137,3 +141,10 @@ files = ["build/low_power/source/tb/radiometer_tb_pkg.sv", "build/low_power/sour
 plusargs = ["+test=fault_states +seed=13", "+test=fault_collection +seed=14", "+test=timeout +seed=15",
             "+test=fault_commands +seed=16 +reg_period_ns=41.3", "+test=fault_commands +seed=17",
             "+test=dump_reset +seed=18"]
+
+# Port tests of the drain, the silence abort, commands with a power and a
+# BIST bit, and reg_rst_n during a waiting access, as a bench of their own
+[[extra_bench]]
+top = "hazard_tb"
+files = ["build/low_power/source/tb/hazard_tb.sv"]
+plusargs = ["+test=drain_pipeline +seed=1", "+test=silent_part0 +seed=2", "+test=power_bist_command +seed=3", "+test=port_reset +seed=4"]
