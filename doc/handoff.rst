@@ -316,9 +316,11 @@ asks for the rail and waits. The chip must meet these rules:
   ``power_request`` has risen, and ``VDD_SW`` stays in range until
   ``power_request`` falls.
 * ``power_good`` keeps each level until ``power_request`` changes, free of
-  glitches, and is low whenever ``power_request`` is low, also after
-  ``smp_rst_n``. It passes a two-stage synchronizer on ``smp_clk``, so the
-  block sees a change two to three cycles later.
+  glitches. It falls once the rail is off after ``power_request`` has
+  fallen, as late as the regulator needs, and stays low while
+  ``power_request`` is low, also after ``smp_rst_n``. The block waits for
+  it. It passes a two-stage synchronizer on ``smp_clk``, so the block sees a
+  change two to three cycles later.
 * The regulator cuts ``VDD_SW`` only after ``power_request`` has fallen, and
   no sooner than one ``smp_clk`` period (8.7 ns) after it. In a power-down
   the clamps close two cycles before ``power_request`` falls. On

@@ -178,11 +178,11 @@ has no effect. Every register resets with ``smp_rst_n``.
      - R
      - [3:0] power state code, [4] clamps open, [5] ``accumulate_enable``,
        [6] synchronized ``power_good``, [7] master table written since
-       ``smp_rst_n``, [8] buffer busy, [9] slice BIST running, [10] top BIST
-       running, [11] last BIST command refused, [13:12] pending power command
-       (0 none, 1 up, 2 down), [14] the last power-up or stay in ``ON`` was
-       ended by a regulator fault or a time-out (set at that edge, cleared
-       when a power-up reaches ``ON``)
+       ``smp_rst_n``, [8] buffer busy, [9] slice BIST running (``BIST_DRAIN``
+       or ``BIST``), [10] top BIST running, [11] last BIST command refused,
+       [13:12] pending power command (0 none, 1 up, 2 down), [14] the last
+       power-up or stay in ``ON`` was ended by a regulator fault or a
+       time-out (set at that edge, cleared when a power-up reaches ``ON``)
    * - 0x03
      - ``INTEGRATION``
      - RW
@@ -203,7 +203,7 @@ has no effect. Every register resets with ``smp_rst_n``.
    * - 0x0A
      - ``DUMPS_SENT``
      - R
-     - packets sent, wrapping
+     - packets sent, each counted when its status word is taken, wrapping
    * - 0x0B
      - ``DUMPS_DROPPED``
      - R
@@ -231,7 +231,7 @@ has no effect. Every register resets with ``smp_rst_n``.
    * - 0x10
      - ``TABLE_ADDRESS``
      - RW
-     - [9:0] master table word ``{slice[1:0], channel[7:0]}``
+     - [9:0] master table word ``{slice[1:0], channel[7:0]}``; reset 0
    * - 0x11
      - ``TABLE_DATA``
      - RW
@@ -239,6 +239,9 @@ has no effect. Every register resets with ``smp_rst_n``.
 
 ``INTEGRATION``, ``PHASE*`` and ``SWITCHING`` are written while the slices are
 off or not accumulating. Their values reach the slices unchanged and at once.
+An adaptation pass takes the enable and ``mu`` of ``ADAPTATION`` as its
+packet's header is formed, so a write while a packet streams, even with the
+slices off, applies from the next packet.
 ``POWER_TIMEOUT`` is written while the slices are off. A write during
 ``REQUEST`` has the outcome given under *Regulator faults and time-outs*.
 
@@ -372,9 +375,10 @@ table waits at most 1,100 ``smp_clk`` cycles.
        new value.
    * - Any table write while the slices run (``RELOAD``, ``ON``, ``DRAIN``,
        ``BIST_DRAIN``)
-     - Goes out on the coefficient bus a fixed number of cycles after its
-       table cycle, in table order. Two writes of one channel reach the
-       slice in the order of their table cycles, and the later one holds.
+     - Goes out on the coefficient bus in table order and reaches the
+       slices' pins three cycles after the macro makes the access. Two
+       writes of one channel reach the slice in the order of their table
+       cycles, and the later one holds.
    * - Table write in any other power state
      - Stored in the table only. The next reload copies it to the slice.
    * - Reload in flight at a regulator fault
@@ -878,8 +882,8 @@ Word ``n`` of a block is channel ``n``, so the difference of channel 511 is
 word 1,024. The header, statistics and status words keep their layout. The
 count of accumulated beats in statistics [63:44] saturates at 1,048,575,
 which an integration of 1,024 pairs or more reaches. The two cross blocks
-leave at most one word every two cycles, 1,024 cycles each with
-``axis_tready`` high.
+leave at most one word every two cycles, and with ``axis_tready`` high they
+take up to 1,025 and 1,026 cycles, each ending with an empty cycle.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -395,29 +395,31 @@ A dump holds the readout buffer for one slot. With ``axis_tready`` high:
      - 256
    * - Header
      - 1
-   * - Cross real, one word in two cycles
-     - 512
+   * - Cross real, one word in two cycles, up to one cycle waiting for its
+       turn and an empty cycle at the end
+     - 513
    * - Difference
      - 256
-   * - Cross imaginary, one word in two cycles
-     - 512
+   * - Cross imaginary, two cycles waiting for its turn, one word in two
+       cycles and an empty cycle at the end
+     - 514
    * - Total power
      - 256
    * - Statistics and status
      - 3
    * - Slot
-     - 1,796
+     - 1,799
 
 The cross imaginary block also waits for the end of part 1, which comes at
-cycle 512, well before the block's turn at cycle 1,026.
+cycle 512, well before the block's turn at cycle 1,027.
 
 The buffer itself is free once the total power block has been read, at
-cycle 1,793, because the last three words need no buffer row. At one beat a
-cycle, 8 sweeps take 2,048 cycles. Phases 4 pairs apart therefore start the
-next slice's part 0 2,048 cycles after the previous one, which leaves
-255 cycles. That margin must cover the collector's pipeline and the offset
-between the sweeps of the four sample streams, so we ask the front end to
-keep its streams within 200 cycles of each other. Gaps in
+about cycle 1,796, because the last three words need no buffer row. At one
+beat a cycle, 8 sweeps take 2,048 cycles. Phases 4 pairs apart therefore
+start the next slice's part 0 2,048 cycles after the previous one, which
+leaves 252 cycles. That margin must cover the collector's pipeline and the
+offset between the sweeps of the four sample streams, so we ask the front
+end to keep its streams within 200 cycles of each other. Gaps in
 ``sample{k}_valid`` lengthen every sweep and only add to the margin, because
 the stream runs at the clock rate.
 

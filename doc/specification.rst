@@ -119,7 +119,8 @@ sweep is a pair start. At every pair start the slice
 * samples ``accumulate_enable``,
 * advances its pair counter, which counts from 0 to
   ``integration_sweeps - 1`` and wraps (``integration_sweeps`` counts pairs;
-  0 acts as 1), and
+  0 acts as 1), so pair ``m`` after ``slice_reset`` has counter
+  ``m mod integration_sweeps`` and the first pair has 0, and
 * drives ``pair_start`` high for one cycle.
 
 A pair whose counter equals ``integration_phase`` is a dump pair while the
@@ -196,8 +197,9 @@ first beats of the next integration are never lost.
      - statistics [63:32]
 
 ``dump_channel`` gives the beat's channel and ``dump_part`` its part. Dump beats
-leave in the order of their sample beats, a fixed number of cycles later, and
-can be spaced like them.
+leave in the order of their sample beats and can be spaced like them. A beat
+reaches the slice's dump bus 12 cycles after its sample beat at the sample
+pins, and the top's collector 14 cycles after it.
 
 Every quantity integrates the same pairs: the ``integration_sweeps`` pairs
 before the dump pair. The difference and total power cover both sweeps of each
@@ -212,9 +214,9 @@ Statistics
      * - Bits
        - Count (each saturates at its largest value)
      * - 11:0
-       - clipped samples of hybrid output 1
+       - clipped samples of hybrid output 1, blanked beats included
      * - 23:12
-       - clipped samples of hybrid output 2
+       - clipped samples of hybrid output 2, blanked beats included
      * - 43:24
        - blanked beats
      * - 63:44
@@ -267,11 +269,14 @@ The top collects one dump at a time into two single-port 256x64 buffers:
 Part 0 beats write both buffers (buffer 1's upper half by bit mask), part 1
 beats write buffer 1's lower half. A collection starts at the first part 0 beat
 of a slice while the buffer is free, and the buffer stays busy until the stream
-has read its last row. A dump whose first part 0 beat arrives while the buffer
-is busy is dropped whole, and the dropped-dump counter counts it. If two slices
-start in the same cycle with the buffer free, the lower slice number is
-collected and the other dump is dropped. Beats of a dump that is not being
-collected are ignored.
+has read its last row. The stream reads at most five words ahead of the word
+waiting at the port. The buffer is free from the third cycle after the stream
+issues the read of the last total power row, two cycles before that word is
+offered with ``axis_tready`` high. A dump whose first part 0 beat arrives
+while the buffer is busy is dropped whole, and the dropped-dump counter counts
+it. If two slices start in the same cycle with the buffer free, the lower
+slice number is collected and the other dump is dropped. Beats of a dump that
+is not being collected are ignored.
 
 A collection whose slice sends no dump beat for 1024 cycles is aborted and
 counted. Aborted in part 0, it sends nothing and frees the buffer. Aborted in
@@ -315,21 +320,24 @@ Each collected dump becomes one packet of 1028 words:
    * - 1
      - status: bit 0 aborted, other bits 0; ``axis_tlast`` high
 
-``sequence`` counts the packets sent since ``smp_rst_n``, from 0. The header may
-leave as soon as the first part 1 beat arrives. The cross real block follows at
-most one word every two cycles, paced by the adaptation engine. The cross
-imaginary block waits until part 1 is complete (256 part 1 beats) and is paced
-the same way. The difference and total power blocks may go at one word a cycle.
+``sequence`` counts the packets sent since ``smp_rst_n``, from 0. The header
+leaves once the first part 1 beat arrives. With the stream idle it is offered
+21 cycles after the first beat of the dump pair's odd sweep at the sample
+pins. The cross real block follows at most one word every two cycles, paced by
+the adaptation engine. The cross imaginary block waits until part 1 is
+complete (256 part 1 beats) and is paced the same way. The difference and
+total power blocks may go at one word a cycle.
 ``axis_tvalid`` may drop between words, and once high stays high with stable
 data until ``axis_tready``. ``axis_tready`` drives only a skid register.
 
-With ``axis_tready`` high, a slot takes 256 cycles of part 0, then 1 + 512 + 256
-+ 512 + 256 + 3 stream cycles, 1,796 cycles in all, under the 2,048 beats of
-8 sweeps. Phases programmed at least 4 pairs apart therefore keep one dump in
-the buffer at a time, and an integration of 16 pairs or more in multiples of 4
-gives four equal quarters. This assumes that the four sample streams start
-their sweeps within 200 cycles of each other and run without gaps, as the
-channelizer delivers them.
+With ``axis_tready`` high, a slot takes 256 cycles of part 0, then at most
+1 + 513 + 256 + 514 + 256 + 3 stream cycles, 1,799 cycles in all, under the
+2,048 beats of 8 sweeps. Cross words are issued on alternate cycles only, and
+each cross block ends with an empty cycle. Phases programmed at least 4 pairs
+apart therefore keep one dump in the buffer at a time, and an integration of
+16 pairs or more in multiples of 4 gives four equal quarters. This assumes
+that the four sample streams start their sweeps within 200 cycles of each
+other and run without gaps, as the channelizer delivers them.
 
 Adaptation
 ----------
@@ -370,9 +378,9 @@ are in table 0 and slices 2 and 3 in table 1, at address
 priority order, the adaptation engine, the reload and the register port. Its
 contents are kept through every slice power cycle and through ``smp_rst_n``.
 
-Every access that the slices must see goes out on the coefficient bus a fixed
-number of cycles after the access, so the slices receive writes in the
-table's own order:
+Every access that the slices must see goes out on the coefficient bus and
+reaches the slices' pins three cycles after the macro makes the access, so the
+slices receive writes in the table's own order:
 
 * an adaptation write or a register write, while the slices are running;
 * a reload read, which sends the word just read.
@@ -587,11 +595,12 @@ macro is idle (``MEN`` and ``BIST_MEN`` low) in the cycle before and after its
 
   "Slice run done" (``BIST_STATUS[8]``) is cleared at the edge where the power
   sequencer receives the command, one cycle after the ``COMMAND`` write, and
-  set with the fail bits when the run ends. A fault in ``BIST_DRAIN`` or
-  ``BIST`` abandons the run. Run done then stays low and the fail bits keep
-  their old values, even when the run ends in the fault's cycle. A command
-  that reaches the sequencer in the fault's cycle or in the next clears run
-  done and starts nothing, so an earlier result never reads as done.
+  set with the fail bits when the run ends. A refused command leaves it as it
+  is. A fault in ``BIST_DRAIN`` or ``BIST`` abandons the run. Run done then
+  stays low and the fail bits keep their old values, even when the run ends
+  in the fault's cycle. A command that reaches the sequencer in the fault's
+  cycle or in the next clears run done and starts nothing, so an earlier
+  result never reads as done.
 * Top: the command starts a run over the four top macros only if the master
   table has not been written since ``smp_rst_n`` (by the register port or the
   adaptation engine), no top run is going on, the buffer is free and the power
@@ -608,7 +617,9 @@ A failing run sets the bit of its level in ``BIST_STATUS`` (bit ``k`` for
 slice ``k``, bit 4 for the top). The failing macro is not reported.
 
 A ``COMMAND`` write that sets a power bit and a BIST bit performs the power
-command and refuses the BIST command.
+command and refuses the BIST command. A write that sets both BIST bits and
+no power bit takes or refuses each BIST command as if it were written alone,
+and sets ``STATUS[11]`` when either is refused.
 
 Test modes
 ----------
@@ -807,8 +818,8 @@ The interface document gives the ports, registers and stream words
      - 512 cycles, done at most 520 cycles after the release
      - 1,024 cycles, done at most 1,032 cycles after the release
    * - Dump slot at full ``axis_tready``
-     - 1,796 cycles
-     - 3,588 cycles
+     - 1,799 cycles
+     - 3,591 cycles
    * - Slice BIST run
      - 12,842 cycles
      - 25,642 cycles
@@ -883,20 +894,20 @@ Statistics
 Readout buffer and dump slot
   A collection writes 512 rows of each buffer, and part 1 is complete after
   512 part 1 beats. With ``axis_tready`` high, a slot takes 512 cycles of
-  part 0, then 1 + 1,024 + 512 + 1,024 + 512 + 3 stream cycles (header, cross
-  real at one word in two cycles, difference, cross imaginary at the same
-  pace, total power and the trailer), 3,588 cycles in all. The cross
-  imaginary block could start 512 cycles after the header, when part 1 is
-  complete, but the stream reaches it only after 1,537 cycles, so the stream
-  sets the slot. With the 200 cycles by which the four streams may be
-  offset, a slot needs 3,788 beats, more than 3 pairs (3,072 beats) and less
-  than 4 pairs (4,096). Phases programmed at least 4 pairs apart therefore
-  keep one dump in the buffer at a time, and an integration of 16 pairs or
-  more in multiples of 4 gives four equal quarters. In sweeps this is the
-  rule of releases 1.x, phases at least 8 sweeps apart and integrations of at
-  least 32 sweeps in multiples of 8, now of 512-beat sweeps. The reset
-  values of ``INTEGRATION`` (16) and ``PHASE0`` to ``PHASE3`` (0, 4, 8 and
-  12) keep it.
+  part 0, then at most 1 + 1,025 + 512 + 1,026 + 512 + 3 stream cycles
+  (header, cross real at one word in two cycles, difference, cross imaginary
+  at the same pace, total power and the trailer), 3,591 cycles in all. The
+  cross imaginary block could start 512 cycles after the header, when part 1
+  is complete, but the stream reaches it only after about 1,540 cycles, so
+  the stream sets the slot. With the 200 cycles by which the four streams
+  may be offset, a slot needs 3,791 beats, more than 3 pairs (3,072 beats)
+  and less than 4 pairs (4,096). Phases programmed at least 4 pairs apart
+  therefore keep one dump in the buffer at a time, and an integration of 16
+  pairs or more in multiples of 4 gives four equal quarters. In sweeps this
+  is the rule of releases 1.x, phases at least 8 sweeps apart and
+  integrations of at least 32 sweeps in multiples of 8, now of 512-beat
+  sweeps. The reset values of ``INTEGRATION`` (16) and ``PHASE0`` to
+  ``PHASE3`` (0, 4, 8 and 12) keep it.
 
 Silence abort and drain
   The collector still aborts a collection whose slice sends no dump beat for

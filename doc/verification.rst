@@ -1138,8 +1138,8 @@ Checks that the longer packet would leave empty
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two checks timed the cross imaginary block against the 1024-cycle silence
-abort. With blocks of 512 words the stream reaches that block 1,537 cycles
-after the header at the earliest, about 1,440 cycles after a pin or a stop
+abort. With blocks of 512 words the stream reaches that block 1,539 cycles
+after the header at the earliest, about 1,460 cycles after a pin or a stop
 100 beats into part 1. In ``fault_collection`` the block therefore always
 leaves later than the pin plus 1,024 cycles, and the check would fail on a
 correct design, so the abort's cycle is read from ``DUMPS_ABORTED`` instead.
