@@ -282,6 +282,10 @@ A collection whose slice sends no dump beat for 1024 cycles is aborted and
 counted. Aborted in part 0, it sends nothing and frees the buffer. Aborted in
 part 1, its packet is sent in full with the aborted flag set, the rows that
 were not written hold older data, and the imaginary adaptation pass is skipped.
+Silence ends no dump: a part 0 beat starts a new dump only after that slice's
+part 1 beats, or as its first beat after ``slice_reset``. The rest of an
+aborted or dropped dump is therefore ignored, and the slice's next packet
+comes from its next dump pair.
 
 A regulator fault (see *Power sequence*) aborts a collection in the same way.
 Whenever the clamps are closed, a collection in part 0 or part 1 is aborted at
@@ -438,8 +442,9 @@ false low before the first real sample.
        slice BIST start ``BIST_DRAIN``
    * - ``DRAIN``
      - 6
-     - ``accumulate_enable`` low; waits until no collection is running and no
-       slice has sent a dump beat for 1024 cycles
+     - ``accumulate_enable`` low; waits at least 32 cycles, and until no
+       collection is running and no slice has sent a dump beat for 1024
+       cycles
    * - ``CLAMP``
      - 7
      - clamps close, one cycle
@@ -920,12 +925,10 @@ Silence abort and drain
   that pair's beats are continuous. The front end's rule on gaps in
   ``sample{k}_valid`` during a dump pair stays at 1,024 cycles.
 
-  Note that ``DRAIN`` ends in its first cycle when it finds 1,024 quiet
-  cycles already counted. A dump pair whose pair start came up to about 13
-  cycles before ``DRAIN`` was entered has then sent no beat to the collector
-  yet, so the clamps close before its first beat arrives, and that dump is
-  neither collected nor counted. Releases 1.x behave the same way,
-  and the window does not follow the channel count.
+  A drain lasts at least 32 cycles, so a dump pair that a slice took just
+  before ``accumulate_enable`` fell has sent its first beat to the collector,
+  14 cycles after the sample pins, before the drain trusts its quiet count.
+  That dump is collected and sent whole, as in releases 1.x.
 
 Adaptation and the master table
   Each packet of slice ``k`` updates that slice's 512 gains. Each cross

@@ -1360,10 +1360,6 @@ Misses and weaknesses of release 2.0
   in the trace). We keep the run, the only one that resets the top inside
   a collection, and list the mutant as a survivor that is equivalent at the
   ports, which the sign-off command's proof did not settle at this size.
-* ``DRAIN`` ends in its first cycle when the collector has already counted
-  1,024 quiet cycles, so a dump pair that a slice starts up to about 13
-  cycles before ``DRAIN`` is neither collected nor counted, as in releases
-  1.x (specification, *Release 2.0*). No run starts a dump in that window.
 
 Benches of release 2.1
 ----------------------
@@ -1475,6 +1471,70 @@ Misses and weaknesses of release 2.1
   after the bench's rising-edge drive of the pins and takes each value one
   cycle early, and the locked slice bench fails.
 
+Hazard bench
+------------
+
+The hazard bench (``hazard_tb``) holds four runs for faults of the drain,
+the dump collector, the command register and the register port's reset. It
+was written from the specification by a writer other than the RTL's, drives
+only the ports and reads only the register map, and changes every input at
+a falling clock edge. Every line copies it beside its own RTL, and every
+top configuration lists its runs as a bench of its own, so that the sign-off
+command runs them with coverage and mutants. Each line's own checks run them
+on the RTL and on the final netlists (``make hazard_runs``), and CI on the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Run
+     - Input
+     - Checks
+   * - ``drain_pipeline``
+     - ``INTEGRATION`` 4, slice 0 alone. After each packet a power-down
+       enters ``DRAIN`` 0 to 15 or 20 cycles after the first sample beat of
+       the next dump pair, timed from the command's latency at the ports,
+       and a power-up follows.
+     - From offset 1 on the dump is sent whole, with its sequence number,
+       status 0 and the statistics of its own pairs, and neither
+       ``DUMPS_DROPPED`` nor ``DUMPS_ABORTED`` moves. At offset 0 no pair
+       starts and no packet comes.
+   * - ``silent_part0``
+     - Pairs 0 to 16 at ``INTEGRATION`` 4. Pair 4 pauses 1,400 cycles in
+       part 0. Pair 8's packet is held by ``axis_tready`` so that pair 12 is
+       dropped, and pair 12 pauses 1,100 cycles while the buffer frees.
+     - Packets come only from pairs 8 and 16, each pair carries its own
+       count of clipped samples, and the counters read 1 aborted, 1 dropped
+       and 2 sent.
+   * - ``power_bist_command``
+     - ``COMMAND`` 0x5 and 0xD in ``ON``. After ``smp_rst_n``, with no table
+       write since, 0xA and 0x9 in ``OFF``.
+     - The power command alone is performed and ``STATUS[11]`` reads 1: the
+       state stays ``ON`` with nothing pending, 0xA leaves ``STATUS``
+       0x801, and 0x9 raises ``power_request`` at once, with no BIST run.
+   * - ``port_reset``
+     - A ``TABLE_DATA`` read or write waits behind the reload. ``reg_rst_n``
+       is low for 320 to 900 ns with ``reg_req`` low, and a write of
+       ``TABLE_ADDRESS`` is raised in the first ``reg_clk`` cycle after the
+       release.
+     - Every access is acknowledged with its own result, and the next read
+       of ``TABLE_ADDRESS`` returns the new address.
+
+Before the repairs each run failed on the RTL of every line for its own
+fault: a lost dump at offsets 1 to 14, a packet from the aborted pair 4,
+``STATUS`` 0x401 after 0xA, and ``TABLE_ADDRESS`` reading the old address
+(run record *Repairs of the drain, the collector, commands and the register
+port*).
+
+Two faults of the same repairs show in no simulation: a reset that asserts
+while another domain or a master-table macro takes a register's value. The
+sign-off command's crossing search judges no reset-domain crossing, so the
+own check ``reset_domains`` reads each top's final netlist. A register that
+the other domain's reset clears must feed at most one register that this
+reset leaves alone, held data across domains must have no asynchronous
+reset, and no register at a table macro's function pins may have one.
+
 Misses and weaknesses
 ---------------------
 
@@ -1497,6 +1557,15 @@ Misses and weaknesses
 * The ``scan`` run can only show that the slice chain outputs stay 0 behind
   closed clamps and do not drop while ones are shifted through open clamps.
   It does not trace the chains; the scan shift simulation does that.
+* ``reset_domains`` follows registers by their structure and names. It
+  cannot see a reset that asserts in the same cycle as a table access is
+  granted: the arbiter's requesters clear at once, so the macro input
+  registers can still capture a partly changed address at that edge, though
+  none of them is reset while the macro samples it.
+* The specification lets the register port take no request after
+  ``reg_rst_n`` until it has seen ``reg_req`` low. The RTL takes a request
+  held through the reset once the port is idle, and no run holds
+  ``reg_req`` through ``reg_rst_n``.
 * The random start state of ``resets`` and ``clear`` depends on the
   simulator's seed (``+verilator+seed+N``), so each run tries one start
   state only.
