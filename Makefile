@@ -331,7 +331,7 @@ hazard_runs:
 
 # Asynchronous resets at the clock-domain and master-table boundaries, on the
 # top's final netlist
-RESET_DOMAINS = python3 scripts/reset_domains.py --domain 'smp_clk=u_smp_reset.*,smp_rst_n' --domain 'reg_clk=u_reg_reset.*,reg_rst_n' \
+RESET_DOMAINS = python3 scripts/reset_domains.py --case scan_en=0 --case test_mode=0 --domain 'smp_clk=u_smp_reset.*,smp_rst_n' --domain 'reg_clk=u_reg_reset.*,reg_rst_n' \
                 --macro-pins 'u_coefficient_table.u_table*.u_macro:A_MEN,A_WEN,A_REN,A_ADDR,A_DIN'
 RESET_DOMAINS_LEF ?= $(SLICE_VIEWS)/radiometer_slice.lef
 reset_domains: $(TOP_DIR)/6_final.v

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
---- a/rtl/radiometer_backend.sv	2026-12-28 03:32:35.018466596 +0000
-+++ b/rtl/radiometer_backend.sv	2026-12-28 03:32:35.024093674 +0000
+--- a/rtl/radiometer_backend.sv	2026-12-28 04:41:38.097953332 +0000
++++ b/rtl/radiometer_backend.sv	2026-12-28 04:41:38.108323762 +0000
 @@ -109,6 +109,7 @@
    logic        power_down_command;
    logic        slice_bist_command;
@@ -59,8 +59,8 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
      .buffer_release     (buffer_release),
      .write_valid        (write_valid),
 diff -ruN a/rtl/radiometer_pkg.sv b/rtl/radiometer_pkg.sv
---- a/rtl/radiometer_pkg.sv	2026-12-28 03:32:35.018550783 +0000
-+++ b/rtl/radiometer_pkg.sv	2026-12-28 03:32:35.022674556 +0000
+--- a/rtl/radiometer_pkg.sv	2026-12-28 04:41:38.098138359 +0000
++++ b/rtl/radiometer_pkg.sv	2026-12-28 04:41:38.105218317 +0000
 @@ -40,6 +40,8 @@
    localparam logic [7:0] REG_DUMPS_DROPPED = 8'h0B;
    localparam logic [7:0] REG_DUMPS_ABORTED = 8'h0C;
@@ -71,8 +71,8 @@ diff -ruN a/rtl/radiometer_pkg.sv b/rtl/radiometer_pkg.sv
    localparam logic [7:0] REG_TABLE_DATA = 8'h11;
  
 diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
---- a/rtl/top_coefficient_table.sv	2026-12-28 03:32:35.019449276 +0000
-+++ b/rtl/top_coefficient_table.sv	2026-12-28 03:32:35.024160639 +0000
+--- a/rtl/top_coefficient_table.sv	2026-12-28 04:41:38.100104581 +0000
++++ b/rtl/top_coefficient_table.sv	2026-12-28 04:41:38.108504671 +0000
 @@ -68,6 +68,7 @@
    logic        grant_register;
    logic        register_busy;
@@ -81,7 +81,7 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
    logic [9:0]  reload_index;
    access_t     access;
    access_t     stage_a;
-@@ -92,8 +93,10 @@
+@@ -93,8 +94,10 @@
    assign grant_adapt_read = !bist_running && adapt_read;
    assign grant_adapt_write = !bist_running && adapt_write;
    assign available = !bist_running && !adapt_read && !adapt_write && !adapt_hold;
@@ -94,7 +94,7 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
  
    always_comb begin
      access = '0;
-@@ -130,6 +133,8 @@
+@@ -131,6 +134,8 @@
      end else if (reload_start) begin
        reload_active <= 1'b1;
        reload_index <= '0;
@@ -104,8 +104,8 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
        reload_index <= reload_index + 10'd1;
        if (reload_index == 10'd1023) begin
 diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
---- a/rtl/top_dump_collector.sv	2026-12-28 03:32:35.019508207 +0000
-+++ b/rtl/top_dump_collector.sv	2026-12-28 03:32:35.022723317 +0000
+--- a/rtl/top_dump_collector.sv	2026-12-28 04:41:38.100264149 +0000
++++ b/rtl/top_dump_collector.sv	2026-12-28 04:41:38.105372245 +0000
 @@ -1,7 +1,8 @@
  // Dump collector. The four slices' dump buses arrive here through a second
  // register stage, and one dump at a time is written into the readout buffer.
@@ -164,8 +164,8 @@ diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
              if (part1_count == 8'd255) begin
                state <= STREAM;
 diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
---- a/rtl/top_power_sequencer.sv	2026-12-28 03:32:35.019673165 +0000
-+++ b/rtl/top_power_sequencer.sv	2026-12-28 03:32:35.023556097 +0000
+--- a/rtl/top_power_sequencer.sv	2026-12-28 04:41:38.100643961 +0000
++++ b/rtl/top_power_sequencer.sv	2026-12-28 04:41:38.107311276 +0000
 @@ -1,7 +1,9 @@
  // Power sequencer of the slices. It runs the four-phase handshake with the
  // regulator, drives the clamp register, slice_reset, accumulate_enable and
@@ -367,8 +367,8 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
    // Clamp and regulator registers. They are kept out of scan and hold while
    // test_mode is high, so their reset is masked in test mode as well.
 diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
---- a/rtl/top_register_file.sv	2026-12-28 03:32:35.019781418 +0000
-+++ b/rtl/top_register_file.sv	2026-12-28 03:32:35.023618404 +0000
+--- a/rtl/top_register_file.sv	2026-12-28 04:41:38.100891875 +0000
++++ b/rtl/top_register_file.sv	2026-12-28 04:41:38.107449636 +0000
 @@ -51,6 +51,12 @@
    input  logic [2:0]  dumps_dropped_now,
    input  logic        dump_aborted,

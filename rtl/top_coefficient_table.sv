@@ -74,6 +74,7 @@ module top_coefficient_table
   access_t     stage_b;
   access_t     stage_c;
   logic [1:0]  macro_reset_n;
+  logic        enable_rst_n;
   logic        enable0;
   logic        enable1;
   logic        write_enable;
@@ -160,13 +161,22 @@ module top_coefficient_table
   // Macro input registers, shared by both macros. A reset must never change
   // a macro pin between clock edges, or a write can land half done. So the
   // address and data have no reset, and the enables are cleared by a copy of
-  // the reset that asserts on a clock edge.
+  // the reset that asserts on a clock edge. While scan shifts, the reset pin
+  // clears the enables at once instead, so that shifted values never reach
+  // a macro when shifting ends under reset.
   always_ff @(posedge clk) begin
     macro_reset_n <= {macro_reset_n[0], rst_n};
   end
 
-  always_ff @(posedge clk) begin
-    if (!macro_reset_n[1]) begin
+  sg13g2_mux2_1 u_enable_reset (
+    .A0 (macro_reset_n[1]),
+    .A1 (rst_n),
+    .S  (scan_en),
+    .X  (enable_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge enable_rst_n) begin
+    if (!enable_rst_n) begin
       enable0 <= 1'b0;
       enable1 <= 1'b0;
       write_enable <= 1'b0;

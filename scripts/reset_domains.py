@@ -7,8 +7,9 @@ clears can change at any instant, so it feeds at most one register that the
 reset leaves alone, and no decision splits. A register whose output another
 domain takes as held data, not through a synchronizer, has no asynchronous
 reset. A register that drives a function pin of the master table's macros has
-no asynchronous reset either, so that no reset moves such a pin between clock
-edges.
+no asynchronous reset that could move such a pin between clock edges: their reset, if any,
+comes only from registers that have no reset of their own. Resets are traced
+with the function mode's constants on the selects of the kit's muxes.
 """
 
 import argparse
@@ -27,9 +28,10 @@ SCAN_PINS = ("SCD", "SCE")
 
 
 class Cones:
-    def __init__(self, design, directions):
+    def __init__(self, design, directions, case):
         self.design = design
         self.directions = directions
+        self.case = {design.nets.find(port): value for port, value in case.items()}
         self.driver = {}
         for name, (master, pins) in design.leaves.items():
             for pin, net in pins.items():
@@ -37,6 +39,26 @@ class Cones:
                     self.driver[design.nets.find(net)] = (name, pin)
         self.inputs = {design.nets.find(bit) for bit, kind in design.top.ports.items() if kind == "input"}
         self.port_name = {design.nets.find(bit): bit for bit in design.top.ports}
+
+    def constant(self, net):
+        """A net's value under the case constants, through buffers and inverters, or None."""
+        inverted = 0
+        for _ in range(64):
+            net = self.design.nets.find(net)
+            if net in self.case:
+                return self.case[net] ^ inverted
+            if net not in self.driver:
+                return None
+            name, _ = self.driver[net]
+            master = self.master(name)
+            if master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                net = self.pins(name)["A"]
+            elif master.startswith("sg13g2_inv"):
+                net = self.pins(name)["A"]
+                inverted ^= 1
+            else:
+                return None
+        return None
 
     def master(self, name):
         return self.design.leaves[name][0]
@@ -76,7 +98,12 @@ class Cones:
             if self.sequential(name) or master not in STANDARD_CELLS:
                 found.add(("cell", name))
                 continue
-            for pin, input_net in self.pins(name).items():
+            pins = self.pins(name)
+            select = self.constant(pins["S"]) if master.startswith("sg13g2_mux2") and "S" in pins else None
+            if select is not None:
+                stack.append(self.design.nets.find(pins["A1" if select else "A0"]))
+                continue
+            for pin, input_net in pins.items():
                 if self.directions[master].get(pin) == "input":
                     stack.append(self.design.nets.find(input_net))
         return found
@@ -156,7 +183,8 @@ def main():
                         help="INSTANCE_PATTERN:PIN,PIN: macro pins whose registers must have no reset")
     parser.add_argument("--synchronizer", default="*first_stage*",
                         help="pattern of synchronizer first stages, which may take a foreign level")
-    parser.add_argument("--exclude-scan", action="store_true")
+    parser.add_argument("--case", action="append", default=[],
+                        help="PORT=VALUE, a constant of the function mode on a mux select")
     args = parser.parse_args()
 
     if not Path(args.netlist).is_file():
@@ -172,7 +200,11 @@ def main():
     if args.top not in modules:
         sys.exit(f"reset_domains: no module {args.top} in {args.netlist}")
     design = BusDesign(modules, args.top, directions)
-    cones = Cones(design, directions)
+    case = {}
+    for entry in args.case:
+        port, _, value = entry.partition("=")
+        case[port] = int(value)
+    cones = Cones(design, directions, case)
 
     domains = {}
     for entry in args.domain:
@@ -234,8 +266,10 @@ def main():
                     if kind != "cell":
                         continue
                     macro_registers += 1
-                    if cones.reset_sources(source):
-                        faults.append(f"{source} drives {instance}/{pin} and has an asynchronous reset")
+                    for reset_kind, reset in cones.reset_sources(source):
+                        if reset_kind != "cell" or not cones.sequential(reset) or cones.reset_sources(reset):
+                            faults.append(f"{source} drives {instance}/{pin} and has a reset from {reset}, "
+                                          f"which can change between clock edges")
 
     for fault in sorted(set(faults)):
         print(f"FAIL  {fault}")

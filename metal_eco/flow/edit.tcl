@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 set changed_nets {}
 set used_spares {}
 
+# Spares whose output pin the router can't reach on this layout once every
+# other wire is held, so that they are never taken
+set shut_in_spares {spare_06_mux2_1_0 spare_04_mux2_1_0}
+
 # Nets and drivers
 proc eco_net {inst_name pin} {
   set inst [$::block findInst $inst_name]
@@ -107,7 +111,7 @@ proc eco_spare {kind x y} {
   set best_distance {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp "^spare_\[0-9\]+_${kind}_\[0-9\]+\$" $name] || $name in $::used_spares} {
+    if {![regexp "^spare_\[0-9\]+_${kind}_\[0-9\]+\$" $name] || $name in $::used_spares || $name in $::shut_in_spares} {
       continue
     }
     set free 1
