@@ -146,11 +146,9 @@ reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout"
 figure = "cells_added"
 max = 1000
 
-# The update removes 158 cells of the 1.0 top as the repaired RTL synthesizes
-# it, so the removal goal leaves room above that figure.
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 150
 
 [[goal]]
 figure = "cells_moved"
