@@ -222,6 +222,17 @@ cts: $(DIR)/4_cts.odb
 route: $(DIR)/5_route.odb
 finish: $(DIR)/6_final.odb
 
+# The 125 MHz grade's top rewires two clock gates' reset inputs after routing;
+# its spared top in release 1.3 does not
+ifeq ($(GRADE)$(SPARES)$(LEVEL),125radiometer_backend)
+ROUTED_STAGE := 5_rewire
+
+$(DIR)/5_rewire.stamp: $(DIR)/5_route.odb grade/flow/reset_rewire.tcl $(call STAGE_SCRIPTS,route) FORCE
+	$(write_stamp)
+$(DIR)/5_rewire.odb: $(DIR)/5_rewire.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) grade/flow/reset_rewire.tcl,$(DIR)/5_rewire.log)
+endif
+
 $(DIR)/2_floorplan.stamp: $(DIR)/synth.v $(call STAGE_SCRIPTS,floorplan) $(PARTITION_VIEWS) FORCE
 	$(write_stamp)
 $(DIR)/3_place.stamp: $(DIR)/2_floorplan.odb $(call STAGE_SCRIPTS,place) FORCE

@@ -2,6 +2,9 @@
 source grade/flow/radiometer_backend.tcl
 source spares/flow/common.tcl
 
+# The spared top finishes from its routed layout, without the grade's rewire
+set routed_stage 5_route
+
 # Each clamp goes under its slice pin before the spares are placed. Global
 # placement may leave a scan output's clamp, which feeds no register in the
 # strip, at the far end of its strip, and the slice's small port buffer then
