@@ -576,6 +576,14 @@ stage's extraction (runs records *Slice of the 125 MHz grade* and *Top of the
 125 MHz grade*, which also give each stage). The grade's sign-off figures
 are in those records and in the README.
 
+In scan capture ``smp_rst_n`` reaches every clock gate's enable through the
+reset tree, from its pin within one period. On the top laid out for the
+repairs of the drain, the collector, commands and the register port, two
+gates at the tree's far leaves missed setup by up to 0.10 ns at the slow
+corner. A stage after routing (``grade/flow/reset_rewire.tcl``) hangs their
+reset inputs behind a buffer of their own, two buffers below the bypass mux,
+and the worst capture check then keeps +0.006 ns.
+
 Release 1.3: spare cells and a metal-only ECO
 ---------------------------------------------
 
@@ -913,12 +921,13 @@ for its slack. On the routed top it sized 866 cells down for 0.016 mW and is
 left out there.
 
 The top takes a scripted hold ECO on its routed layout instead
-(``low_power/flow/hold_eco.tcl``): one delay cell ahead of the readout
-buffer's scan input from ``scan_in[17]``, which flat timing across the
-hierarchy failed by 0.024 ns at the fast corner. Flat, the slices' registers
-set the ports' reference 0.21 ns ahead of the clock of the write data behind
-release 2.1's new gate, while the top's own run, referred to the top's
-registers, kept +0.051 ns there.
+(``low_power/flow/hold_eco.tcl``): a delay cell ahead of each of two scan
+inputs, the readout buffer's from ``scan_in[17]`` and a register-file
+setting's from ``scan_in[18]``, which flat timing across the hierarchy
+failed by 0.024 and 0.017 ns at the fast corner. Flat, the slices' registers
+set the ports' reference about 0.2 ns ahead of the clocks of the top's gated
+registers, while the top's own run, referred to the top's registers, passed
+there.
 
 The clock gates and skipped accesses of release 2.1's RTL cost 0.04 mW at
 the slice's peak, where the dump bank loads and no beat is blanked, and save

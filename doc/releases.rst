@@ -107,15 +107,15 @@ of the database, and the clean run at ``33a42b8`` reproduced all of them.
    * - Setup, every mode and corner
      - period 8.695 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
        (``reg_clk``)
-     - slice +1.144 ns, top +0.212 ns
+     - slice +1.144 ns, top +0.046 ns
      - met
    * - Hold, every mode and corner
      - uncertainty 0.05 ns
-     - slice +0.066 ns, top +0.089 ns
+     - slice +0.066 ns, top +0.033 ns
      - met
    * - Flat timing across the hierarchy, both corners, four modes
      - no negative slack
-     - setup +0.299 ns, hold +0.059 ns
+     - setup +0.047 ns, hold +0.033 ns
      - met
    * - Slice utilization
      - 52%
@@ -135,7 +135,7 @@ of the database, and the clean run at ``33a42b8`` reproduced all of them.
      - met
    * - Static IR, top
      - 1.0% at peak
-     - ``VDD`` 0.17%, ``VDD_SW`` 0.60%, ``VSS`` 0.63%
+     - ``VDD`` 0.18%, ``VDD_SW`` 0.60%, ``VSS`` 0.63%
      - met
    * - Static IR, both levels at 1.25 times peak
      - 2%
@@ -143,15 +143,15 @@ of the database, and the clean run at ``33a42b8`` reproduced all of them.
      - met
    * - Mutants caught, all / control
      - 85% / 70%
-     - slice 96.7% / 90%, top 90% / 85%
+     - slice 96.7% / 90%, top 86.7% / 85%
      - met
    * - ECO cells added / removed / moved
      - at most 1,000 / 150 / 0
-     - 928 / 131 / 0
+     - 904 / 139 / 0
      - met
    * - ECO nets rerouted
      - at most 2,000
-     - 1,700
+     - 1,711
      - met
    * - Clamps closed after ``power_good`` falls
      - within 50 ns
@@ -181,7 +181,7 @@ of the database, and the clean run at ``33a42b8`` reproduced all of them.
      - met
    * - Timing views against flat timing
      - within 25 ps
-     - slice 1.6 ps, top 13.0 ps (both pessimistic)
+     - slice 1.6 ps, top 16.6 ps (both pessimistic)
      - met
    * - DRC and LVS
      - no marker
@@ -255,15 +255,15 @@ of the 125 MHz grade*), and from ``make grade_checks`` and
    * - Setup, every mode and corner
      - period 8.000 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
        (``reg_clk``)
-     - slice +0.851 ns, top +0.161 ns
+     - slice +0.851 ns, top +0.006 ns
      - met
    * - Hold, every mode and corner
      - uncertainty 0.05 ns
-     - slice +0.052 ns, top +0.047 ns
+     - slice +0.052 ns, top +0.086 ns
      - met
    * - Flat timing across the hierarchy, both corners, four modes
      - no negative slack
-     - setup +0.160 ns, hold +0.047 ns
+     - setup +0.015 ns, hold +0.052 ns
      - met
    * - Slice utilization on the 1.0 core of 421 rows
      - 52%
@@ -287,19 +287,19 @@ of the 125 MHz grade*), and from ``make grade_checks`` and
      - met
    * - Static IR, top
      - 1.0% at peak
-     - ``VDD`` 0.19%, ``VDD_SW`` 0.65%, ``VSS`` 0.68%
+     - ``VDD`` 0.18%, ``VDD_SW`` 0.65%, ``VSS`` 0.68%
      - met
    * - Static IR, both levels at 1.25 times peak
      - 2%
-     - ``VDD_SW`` 0.92%, ``VSS`` 0.93%
+     - ``VDD_SW`` 0.92%, ``VSS`` 0.94%
      - met
    * - Power in the workload window
      - (no limit)
-     - slice 49.4 mW, top 224.1 mW
+     - slice 49.4 mW, top 224.3 mW
      - recorded
    * - Mutants caught, all / control
      - 85% / 70%
-     - slice 96.7% / 90%, top 90% / 85%
+     - slice 96.7% / 90%, top 86.7% / 85%
      - met
    * - Every slice output clamped, one enable register
      - 452 clamps
@@ -332,7 +332,7 @@ of the 125 MHz grade*), and from ``make grade_checks`` and
      - met
    * - Timing views against flat timing
      - within 25 ps
-     - slice 0.7 ps, top 9.4 ps
+     - slice 0.7 ps, top 9.8 ps
      - met
    * - DRC and LVS
      - no marker
@@ -387,15 +387,15 @@ identical byte for byte to the released ones.
    * - Setup, every mode and corner
      - period 8.000 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
        (``reg_clk``)
-     - slice +0.753 ns, top +0.246 ns (ECO; spared top +0.248 ns)
+     - slice +0.753 ns, top +0.470 ns (ECO; the spared top was not run again)
      - met
    * - Hold, every mode and corner
      - uncertainty 0.05 ns
-     - slice +0.014 ns, top +0.090 ns
+     - slice +0.014 ns, top +0.051 ns
      - met
    * - Flat timing across the hierarchy, both corners, four modes
      - no negative slack
-     - setup +0.178 ns, hold +0.015 ns
+     - setup +0.077 ns, hold +0.015 ns
      - met
    * - Slice utilization on the 1.0 core of 421 rows
      - 52%
@@ -431,7 +431,7 @@ identical byte for byte to the released ones.
      - recorded
    * - Mutants caught, all / control
      - 85% / 70%
-     - slice 96.7% / 90%, top 86.7% / 85%
+     - slice 96.7% / 90%, top 90% / 85%
      - met
    * - Every slice output clamped, one enable register
      - 452 clamps
@@ -463,7 +463,7 @@ identical byte for byte to the released ones.
      - met
    * - Timing views against flat timing
      - within 25 ps
-     - slice 0.7 ps, top 8.4 ps
+     - slice 0.7 ps, top 8.8 ps
      - met
    * - DRC and LVS
      - no marker
@@ -487,7 +487,7 @@ identical byte for byte to the released ones.
      - met
    * - ECO nets rerouted
      - at most 50
-     - 28
+     - 29
      - met
    * - Clamps closed after ``power_good`` falls in test mode
      - within 50 ns
@@ -557,16 +557,15 @@ IR at 1.25 times peak among them. The layouts are those of ``b813b55``
    * - Setup, every mode and corner
      - period 8.695 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
        (``reg_clk``)
-     - slice +0.636 ns, top +0.370 ns
+     - slice +0.636 ns, top +0.234 ns
      - met
    * - Hold, every mode and corner
      - uncertainty 0.05 ns
-     - slice +0.038 ns, top +0.041 ns
+     - slice +0.038 ns, top +0.067 ns
      - met
    * - Flat timing across the hierarchy, both corners, four modes
      - no negative slack
-     - setup +0.091 ns, hold +0.042 ns (first layout -0.274 and -0.036 ns,
-       with the slices clocked 0.46 ns early)
+     - setup +0.002 ns, hold +0.057 ns
      - met
    * - Slice utilization
      - 52%
@@ -587,7 +586,7 @@ IR at 1.25 times peak among them. The layouts are those of ``b813b55``
      - met
    * - Static IR, top
      - 1.0% at peak
-     - VDD 0.18%, VDD_SW 0.72%, VSS 0.74%
+     - VDD 0.17%, VDD_SW 0.72%, VSS 0.74%
      - met
    * - Static IR, both levels at 1.25 times peak
      - 2%
@@ -595,7 +594,7 @@ IR at 1.25 times peak among them. The layouts are those of ``b813b55``
      - met
    * - Power in the workload window
      - (no limit)
-     - slice 52.4 mW, top 237.2 mW
+     - slice 52.4 mW, top 236.9 mW
      - recorded
    * - Mutants caught, all / control
      - 85% / 70%
@@ -633,7 +632,7 @@ IR at 1.25 times peak among them. The layouts are those of ``b813b55``
      - met
    * - Timing views against flat timing of each level
      - within 25 ps
-     - slice 1.3 ps, top 14.1 ps (12.1 ps on the first layout)
+     - slice 1.3 ps, top 12.8 ps
      - met
    * - DRC and LVS
      - no marker
@@ -660,19 +659,27 @@ Open items and known limits
 
 None of these is a sign-off item.
 
-* Release 2.1, in progress: the top's timing views read 26 to 30 ps less
-  slack than flat timing at every ``scan_out`` port that passes a slice
-  (slow setup), over the 25 ps that the own check allows, and its flat setup
-  keeps +0.038 ns on that path (run record *Top of release 2.1*). Its power
+* Every line's top was laid out again for the repairs of the drain, the
+  collector, commands and the register port (run record of that name). No
+  clean ``make signoff`` has run on those layouts yet, and the kit's extra
+  DRC rules were not run on them. Their thinnest margins are the 125 MHz
+  top's scan-capture reset recovery (+0.006 ns, after its reset rewire
+  stage), release 2.0's flat setup (+0.002 ns) and release 1.1's top setup
+  (+0.046 ns).
+* Release 2.1, in progress: the top's timing views read up to 31.4 ps less
+  slack than flat timing at the ``scan_out`` ports that pass a slice (slow
+  setup, ``scan_out[15]``), over the 25 ps that the own check allows (run
+  records *Top of release 2.1* and *Repairs of the drain, the collector,
+  commands and the register port*). Its power
   goals are in the physical plan and not yet in the limits, and its skipped
   accesses save power only in blanked pairs, which no sign-off figure
   counts (test plan, *Misses and weaknesses of release 2.1*).
 
 * The capture-mode reset to slice 3's isolation registers is buffered by the
   flow's repair in capture mode, along the slices' north edge, and not by a
-  tree of its own. It keeps +0.56 ns by the flow's extraction, and the worst
-  capture recovery at sign-off is +0.334 ns (run record *Top of the 125 MHz
-  grade*).
+  tree of its own. On the repaired 125 MHz top the worst capture recovery at
+  sign-off is +0.006 ns (run record *Repairs of the drain, the collector,
+  commands and the register port*).
 * The grade's slice gives its scan outputs 0.3 to 0.9 ns later than release
   1.0's slice did, so the top's scan-out paths keep +0.54 ns where the
   physical plan expected +0.61 ns (*Radiometer back end physical plan*,
@@ -682,10 +689,11 @@ None of these is a sign-off item.
   fault runs, one of them at ``reg_clk`` 40.0 ns.
 * The physical plan expected 250 to 450 added cells in release 1.1's ECO
   (*Radiometer back end physical plan*, *Release 1.1 on the routed top*),
-  and it adds 928 (run record *Release 1.1 as an ECO on the routed top*).
-* The 1.0 top's GDS keeps its six Slt.c.TM2 markers of the extra rules,
-  since release 1.0 is frozen, and ``signoff/pending`` lists them for that
-  configuration. Release 1.1's GDS passes with its GDS-only slits, which the
+  and it adds 904 on the repaired 1.0 top (run record *Repairs of the
+  drain, the collector, commands and the register port*).
+* The 1.0 top's GDS kept six Slt.c.TM2 markers of the extra rules, and
+  ``signoff/pending`` lists them for that configuration; its extra rules
+  were not run on the repaired 1.0 top. Release 1.1's GDS passes with its GDS-only slits, which the
   database, DEF and IR run do not see. The grade needs none.
 * The kit's density rules were run on no level. Chip integration must run
   them on the filled chip (*Radiometer back end hand-off*, *Physical checks

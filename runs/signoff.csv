@@ -20,36 +20,36 @@ radiometer_backend_125,bench_cycles,185343
 radiometer_backend_125,bench_stream_msps,250
 radiometer_backend_125,bench_window_end_ns,639869
 radiometer_backend_125,bench_window_start_ns,638021
-radiometer_backend_125,cell_area_um2,270904
+radiometer_backend_125,cell_area_um2,272483
 radiometer_backend_125,core_area_um2,9.2635e+06
 radiometer_backend_125,die_area_um2,9.32347e+06
-radiometer_backend_125,excepted_endpoints,954
+radiometer_backend_125,excepted_endpoints,978
 radiometer_backend_125,exceptions,45
-radiometer_backend_125,hold_slack_ns,0.046581
+radiometer_backend_125,hold_slack_ns,0.086263
 radiometer_backend_125,max_delays_ns,28
 radiometer_backend_125,period_ns,8
-radiometer_backend_125,power_mw,224.076
-radiometer_backend_125,setup_slack_ns,0.160772
-radiometer_backend_125,synth_cells,9315
-radiometer_backend_125,timed_endpoints,33152
-radiometer_backend_125,wire_length_um,2.02386e+06
+radiometer_backend_125,power_mw,224.259
+radiometer_backend_125,setup_slack_ns,0.006403
+radiometer_backend_125,synth_cells,9362
+radiometer_backend_125,timed_endpoints,33025
+radiometer_backend_125,wire_length_um,1.99992e+06
 radiometer_backend_125_metal_eco,bench_cycles,185343
 radiometer_backend_125_metal_eco,bench_stream_msps,250
 radiometer_backend_125_metal_eco,bench_window_end_ns,639869
 radiometer_backend_125_metal_eco,bench_window_start_ns,638021
-radiometer_backend_125_metal_eco,cell_area_um2,283524
+radiometer_backend_125_metal_eco,cell_area_um2,282671
 radiometer_backend_125_metal_eco,core_area_um2,9.2635e+06
 radiometer_backend_125_metal_eco,die_area_um2,9.32347e+06
-radiometer_backend_125_metal_eco,excepted_endpoints,962
+radiometer_backend_125_metal_eco,excepted_endpoints,986
 radiometer_backend_125_metal_eco,exceptions,45
-radiometer_backend_125_metal_eco,hold_slack_ns,0.08974
+radiometer_backend_125_metal_eco,hold_slack_ns,0.051429
 radiometer_backend_125_metal_eco,max_delays_ns,28
 radiometer_backend_125_metal_eco,period_ns,8
-radiometer_backend_125_metal_eco,power_mw,225.361
-radiometer_backend_125_metal_eco,setup_slack_ns,0.245755
-radiometer_backend_125_metal_eco,synth_cells,9278
-radiometer_backend_125_metal_eco,timed_endpoints,33156
-radiometer_backend_125_metal_eco,wire_length_um,2.04336e+06
+radiometer_backend_125_metal_eco,power_mw,225.38
+radiometer_backend_125_metal_eco,setup_slack_ns,0.469893
+radiometer_backend_125_metal_eco,synth_cells,9431
+radiometer_backend_125_metal_eco,timed_endpoints,33029
+radiometer_backend_125_metal_eco,wire_length_um,2.05472e+06
 radiometer_backend_125_spares,bench_cycles,185343
 radiometer_backend_125_spares,bench_stream_msps,250
 radiometer_backend_125_spares,bench_window_end_ns,639869
@@ -71,53 +71,53 @@ radiometer_backend_512,bench_cycles,347987
 radiometer_backend_512,bench_stream_msps,230.02
 radiometer_backend_512,bench_window_end_ns,1.29988e+06
 radiometer_backend_512,bench_window_start_ns,1.29565e+06
-radiometer_backend_512,cell_area_um2,288285
+radiometer_backend_512,cell_area_um2,283651
 radiometer_backend_512,core_area_um2,1.23597e+07
 radiometer_backend_512,die_area_um2,1.24278e+07
-radiometer_backend_512,excepted_endpoints,962
+radiometer_backend_512,excepted_endpoints,986
 radiometer_backend_512,exceptions,45
-radiometer_backend_512,hold_slack_ns,0.041442
+radiometer_backend_512,hold_slack_ns,0.066896
 radiometer_backend_512,max_delays_ns,36.695
 radiometer_backend_512,period_ns,8.695
-radiometer_backend_512,power_mw,237.247
-radiometer_backend_512,setup_slack_ns,0.369508
-radiometer_backend_512,synth_cells,9430
-radiometer_backend_512,timed_endpoints,33494
-radiometer_backend_512,wire_length_um,2.17585e+06
+radiometer_backend_512,power_mw,236.918
+radiometer_backend_512,setup_slack_ns,0.234262
+radiometer_backend_512,synth_cells,9492
+radiometer_backend_512,timed_endpoints,33364
+radiometer_backend_512,wire_length_um,2.11331e+06
 radiometer_backend_512_low_power,bench_cycles,347987
 radiometer_backend_512_low_power,bench_stream_msps,230.02
 radiometer_backend_512_low_power,bench_window_end_ns,1.29988e+06
 radiometer_backend_512_low_power,bench_window_start_ns,1.29565e+06
-radiometer_backend_512_low_power,cell_area_um2,286183
+radiometer_backend_512_low_power,cell_area_um2,287746
 radiometer_backend_512_low_power,core_area_um2,1.23597e+07
 radiometer_backend_512_low_power,die_area_um2,1.24278e+07
-radiometer_backend_512_low_power,excepted_endpoints,962
+radiometer_backend_512_low_power,excepted_endpoints,986
 radiometer_backend_512_low_power,exceptions,45
-radiometer_backend_512_low_power,hold_slack_ns,0.069229
+radiometer_backend_512_low_power,hold_slack_ns,0.045103
 radiometer_backend_512_low_power,max_delays_ns,36.695
 radiometer_backend_512_low_power,period_ns,8.695
-radiometer_backend_512_low_power,power_mw,231.366
-radiometer_backend_512_low_power,setup_slack_ns,0.622466
-radiometer_backend_512_low_power,synth_cells,9418
-radiometer_backend_512_low_power,timed_endpoints,33542
-radiometer_backend_512_low_power,wire_length_um,2.16776e+06
+radiometer_backend_512_low_power,power_mw,231.404
+radiometer_backend_512_low_power,setup_slack_ns,0.833766
+radiometer_backend_512_low_power,synth_cells,9597
+radiometer_backend_512_low_power,timed_endpoints,33412
+radiometer_backend_512_low_power,wire_length_um,2.11886e+06
 radiometer_backend_eco,bench_cycles,176408
 radiometer_backend_eco,bench_stream_msps,230.02
 radiometer_backend_eco,bench_window_end_ns,652574
 radiometer_backend_eco,bench_window_start_ns,650566
-radiometer_backend_eco,cell_area_um2,277621
+radiometer_backend_eco,cell_area_um2,271872
 radiometer_backend_eco,core_area_um2,9.2635e+06
 radiometer_backend_eco,die_area_um2,9.32347e+06
-radiometer_backend_eco,excepted_endpoints,954
+radiometer_backend_eco,excepted_endpoints,978
 radiometer_backend_eco,exceptions,45
-radiometer_backend_eco,hold_slack_ns,0.08913
+radiometer_backend_eco,hold_slack_ns,0.032934
 radiometer_backend_eco,max_delays_ns,28
 radiometer_backend_eco,period_ns,8.695
-radiometer_backend_eco,power_mw,207.075
-radiometer_backend_eco,setup_slack_ns,0.212381
-radiometer_backend_eco,synth_cells,9345
-radiometer_backend_eco,timed_endpoints,33141
-radiometer_backend_eco,wire_length_um,2.03901e+06
+radiometer_backend_eco,power_mw,206.903
+radiometer_backend_eco,setup_slack_ns,0.046365
+radiometer_backend_eco,synth_cells,9384
+radiometer_backend_eco,timed_endpoints,33014
+radiometer_backend_eco,wire_length_um,2.02819e+06
 radiometer_slice,bench_cycles,22688
 radiometer_slice,bench_stream_msps,230.02
 radiometer_slice,bench_window_end_ns,49602

@@ -813,3 +813,73 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 286,183 (70.5%)
+   * - :doc:`port_and_drain_repairs` (2.1 top, first table repair)
+     - top 2.1
+     - whole sign-off, FAIL: gatesim, the ``scan`` run on the final netlist
+     - sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - :doc:`port_and_drain_repairs` (1.2 top, before the reset rewire)
+     - top 1.2
+     - whole sign-off, FAIL: slack, scan capture at the slow corner
+     - sign-off
+     - -0.099
+     - -0.146
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - :doc:`port_and_drain_repairs` (1.1 top, repaired)
+     - top 1.1
+     - whole sign-off with ``--record``, PASS; flat setup +0.047 ns
+     - sign-off
+     - 0.046
+     - 0
+     - 0.033
+     - not recorded
+     - 0
+     - 271,872 (67.7%)
+   * - :doc:`port_and_drain_repairs` (1.2 top, repaired)
+     - top 1.2
+     - whole sign-off with ``--record``, PASS after the reset rewire; flat setup +0.015 ns
+     - sign-off
+     - 0.006
+     - 0
+     - 0.086
+     - not recorded
+     - 0
+     - 272,483 (67.8%)
+   * - :doc:`port_and_drain_repairs` (1.3 top, repaired)
+     - top 1.3
+     - whole sign-off with ``--record``, PASS; 29 ECO nets
+     - sign-off
+     - 0.470
+     - 0
+     - 0.051
+     - not recorded
+     - 0
+     - 282,671 (67.9%)
+   * - :doc:`port_and_drain_repairs` (2.0 top, repaired)
+     - top 2.0
+     - whole sign-off with ``--record``, PASS; flat setup +0.002 ns
+     - sign-off
+     - 0.234
+     - 0
+     - 0.067
+     - not recorded
+     - 0
+     - 283,651 (70.5%)
+   * - :doc:`port_and_drain_repairs` (2.1 top, repaired)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; timing views 31.4 ps
+     - sign-off
+     - 0.834
+     - 0
+     - 0.045
+     - not recorded
+     - 0
+     - 287,746 (70.5%)

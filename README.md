@@ -21,57 +21,68 @@ outline, pins and function.
 | Target (specification) | 115 MHz (release 1.1) | 125 MHz (release 1.2) | 125 MHz with spares (release 1.3) | 512 channels, 115 MHz (release 2.0) | 512 channels, low power (release 2.1, in progress) |
 |---|---|---|---|---|---|
 | Stream rate (at least 230 / 250 MS/s) | 230.02 MS/s | 250 MS/s | 250 MS/s | 230.02 MS/s | 230.02 MS/s |
-| Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.212 ns | slice +0.851 ns, top +0.161 ns | slice +0.753 ns, top +0.246 ns | slice +0.636 ns, top +0.370 ns | slice +0.533 ns, top +0.622 ns |
-| Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.089 ns | slice +0.052 ns, top +0.047 ns | slice +0.014 ns, top +0.090 ns | slice +0.038 ns, top +0.041 ns | slice +0.053 ns, top +0.069 ns |
-| Flat timing across the hierarchy (no negative slack) | setup +0.299 ns, hold +0.059 ns | setup +0.160 ns, hold +0.047 ns | setup +0.178 ns, hold +0.015 ns | setup +0.091 ns, hold +0.042 ns | setup +0.038 ns, hold +0.036 ns |
+| Setup, every mode and corner (period 8.695 / 8.000 ns, uncertainty 0.26 ns `smp_clk`, 1.2 ns `reg_clk`) | slice +1.144 ns, top +0.046 ns | slice +0.851 ns, top +0.006 ns | slice +0.753 ns, top +0.470 ns | slice +0.636 ns, top +0.234 ns | slice +0.533 ns, top +0.834 ns |
+| Hold, every mode and corner (uncertainty 0.05 ns) | slice +0.066 ns, top +0.033 ns | slice +0.052 ns, top +0.086 ns | slice +0.014 ns, top +0.051 ns | slice +0.038 ns, top +0.067 ns | slice +0.053 ns, top +0.045 ns |
+| Flat timing across the hierarchy (no negative slack) | setup +0.047 ns, hold +0.033 ns | setup +0.015 ns, hold +0.052 ns | setup +0.077 ns, hold +0.015 ns | setup +0.002 ns, hold +0.057 ns | setup +0.126 ns, hold +0.028 ns |
 | Slice utilization (52%) | 51.81% | 51.5% | 51.85% | 51.8% | 51.6% |
 | Die, bounding box, slice / top (release 2.0: at most 1,962,000 / 12,460,000 um²) | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,961,512 / 12,427,780 um² | 1,961,512 / 12,427,780 um² |
-| Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.93% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% | `VDD_SW` 0.96%, `VSS` 0.98% |
-| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 90% / 85% | slice 93.3% / 90%, top 90% / 80% |
+| Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% | `VDD_SW` 0.96%, `VSS` 0.98% |
+| Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 90%, top 90% / 85% | slice 96.7% / 95%, top 90% / 85% | slice 93.3% / 90%, top 90% / 80% |
 | DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels, extra rules included | pass at both levels, extra rules included |
 | Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 | 20 / 27 |
-| ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 928 / 0 / no goal, 1,700 nets | no ECO | 0 / 0 / 0, 28 nets | no ECO | no release ECO; the top's flow adds 1 hold cell after routing |
-| Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | 45.68 / 207.08 mW; not measured | 49.43 / 224.08 mW; not measured | 49.58 / 225.36 mW; not measured | 52.36 / 237.25 mW; 52.13 / 224.87 mW | 51.49 / 231.37 mW; 50.86 / 216.27 mW |
-| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS | slice and top: PASS |
+| ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 904 / 0 / no goal, 1,711 nets | no release ECO; the top's flow rewires two reset inputs after routing | 0 / 0 / 0, 29 nets | no ECO | no release ECO; the top's flow adds 2 hold cells after routing |
+| Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | 45.68 / 206.90 mW; not measured | 49.43 / 224.26 mW; not measured | 49.58 / 225.38 mW; not measured | 52.36 / 236.92 mW; 52.13 / 224.54 mW | 51.49 / 231.40 mW; 50.86 / 216.26 mW |
+| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice and ECO: PASS (the spared top's own configuration was not run again) | slice and top: PASS | slice and top: PASS |
 
-Sources are whole runs with `--record` and own checks:
+Sources are whole runs with `--record` and own checks. Every line's top was
+laid out again from the repaired RTL of `70e5d71`, and the figures of the
+tops come from their whole runs with `--record` and own checks on those
+layouts (*Repairs of the drain, the collector, commands and the register
+port*). The five slices did not change: their whole runs on the same commit
+reproduced every recorded figure, and their layouts equal their digests.
+Earlier records of each line:
 
-- 115 MHz: ECO at `c16bb0d` and slice, reproduced by a clean
-  `make signoff` at `33a42b8` (*Release 1.1 as an ECO on the routed top*,
-  *Slice outline at 52% and wide supply pins*).
-- 125 MHz: slice and top layout at `e1d392c`, top sources at `bb3658d`, own
-  checks at `c2e43a1` (*Slice of the 125 MHz grade*, *Top of the 125 MHz
-  grade*).
-- 125 MHz with spares: layouts of `d55e6c4`, `3717267` and `8018ab7`, own
-  checks and clean `make signoff` at `55cc9d8` (*Slice of release 1.3 with
-  spare cells*, *Top of release 1.3 with spare cells*, *Metal-only ECO of
-  release 1.3*).
-- 512 channels: clean `make signoff` at `b52aa65` with the layouts of
-  `b813b55` and `251effa`, reproducing the whole runs with `--record` on the
-  outline goals (*make signoff from a clean checkout*, *Release 2.0*).
-- 512 channels, low power: whole runs with `--record` on the slice of
-  `ba16115` and the top of `222c9bd`, own checks at `222c9bd` (*Slice of
-  release 2.1*, *Top of release 2.1*); averages from the measurement
-  configurations (*Power measures of release 2.1*).
+- 115 MHz: *Release 1.1 as an ECO on the routed top*, *Slice outline at 52%
+  and wide supply pins*.
+- 125 MHz: *Slice of the 125 MHz grade*, *Top of the 125 MHz grade*.
+- 125 MHz with spares: *Slice of release 1.3 with spare cells*, *Top of
+  release 1.3 with spare cells*, *Metal-only ECO of release 1.3*.
+- 512 channels: *make signoff from a clean checkout*, *Release 2.0*.
+- 512 channels, low power: *Slice of release 2.1*, *Top of release 2.1*;
+  averages from the measurement configurations on the repaired tops
+  (*Power measures of release 2.1*).
 
 ## Status
 
 Closed:
 
-- Releases 1.1 and 1.2 pass sign-off and own checks.
-- Release 1.3 passes, also in a clean `make signoff`, and clamps regulator
-  trips in test mode.
-- Release 2.0 is signed off at `b52aa65`: a clean `make signoff` gave
-  SIGNOFF PASS on all eight configurations, every own check and own case
-  passed and the ten released layouts rebuilt equal, in 247 minutes. Both
-  2.0 levels meet their outline goals and pass the kit's extra DRC rules.
+- Repairs in every line: a power-down no longer loses a dump that a slice
+  has just begun, the rest of an aborted or dropped dump is ignored, a
+  `COMMAND` with a power bit refuses its BIST bits, the register port waits
+  out an access cut by `reg_rst_n` and no reset splits an access, and no
+  reset moves a master-table macro pin between clock edges. The hazard
+  bench's four runs and the own check `reset_domains` failed before and
+  pass on every line.
+- All ten configurations of the five lines give SIGNOFF PASS in whole runs
+  with `--record` on the repaired layouts, and every own check passes but
+  release 2.1's timing views (below).
+- Release 1.3 clamps regulator trips in test mode. Releases 2.0 and 2.1 meet
+  their outline goals and pass the kit's extra DRC rules (run on their
+  earlier layouts).
 
-Release 2.1 is in progress. Its figures in the table come from the whole
-runs with `--record` on the slice of `ba16115` and the top of `222c9bd`, the
-own checks on those layouts and the measurement configurations for the
-averages; the documents stand at `fe7427a` (run records *Power breakdown of
-release 2.0*, *Power measures of release 2.1*, *Slice of release 2.1*, *Top
-of release 2.1*).
+Open for every line:
+
+- No clean `make signoff` has run on the repaired layouts yet; the last one
+  (`4643241`) signed off the eight configurations before the repairs.
+- Thin slack on the repaired tops: the 125 MHz top's scan-capture reset
+  recovery keeps +0.006 ns after the reset rewire, release 2.0's flat setup
+  +0.002 ns and release 1.1's top +0.046 ns.
+- The kit's extra DRC rules were not run again on the repaired tops.
+
+Release 2.1 is in progress. Its slice's figures come from the whole run on
+the slice of `ba16115`, which the repairs leave as it was (run records
+*Power breakdown of release 2.0*, *Power measures of release 2.1*, *Slice of
+release 2.1*, *Top of release 2.1*).
 
 Closed in release 2.1:
 
@@ -80,22 +91,20 @@ Closed in release 2.1:
   physical plan (slice at most 51.6 mW, top at most 231.9 mW), RTL frozen
   at `4643241`.
 - Both levels: SIGNOFF PASS with `--record`, within the goals (slice
-  51.49 mW, top 231.37 mW, against 52.36 and 237.25 mW; over a whole
-  integration the top draws 216.27 mW against 224.87 mW), the kit's extra
-  DRC rules clean, abstracts equal to release 2.0's.
-- Own checks: the slice's six and 16 of the top's 17 pass, flat timing and
-  the four-state and power-cycle runs on both final netlists among them.
-- A clean `make signoff` of the eight released configurations, now with
-  whole runs side by side, passed in 183 minutes at `4643241` (247 before),
-  every figure reproduced and all ten released layouts equal to their
-  digests; CI passes with release 2.1's groups.
+  51.49 mW, top 231.40 mW, against 52.36 and 236.92 mW for release 2.0;
+  over a whole integration the top draws 216.26 mW against 224.54 mW),
+  abstracts equal to release 2.0's.
+- Own checks: the slice's six and all but one of the top's pass, flat
+  timing and the four-state, power-cycle, fault and hazard runs on both
+  final netlists among them.
+- `make signoff` runs whole runs side by side (183 minutes at `4643241`,
+  247 before); CI passes with release 2.1's groups.
 
 Open in release 2.1:
 
-- The top's timing views read 26 to 30 ps less slack than flat timing at
-  the `scan_out` ports that pass a slice (30.3 ps at `scan_out[11]`, slow
-  setup), over the own check's 25 ps; flat setup keeps +0.038 ns on that
-  path.
+- The top's timing views read up to 31.4 ps less slack than flat timing
+  at the `scan_out` ports that pass a slice (`scan_out[15]`, slow setup),
+  over the own check's 25 ps.
 - The power goals are not yet in the limits. Skipped accesses save power
   only in blanked pairs, which no sign-off figure counts.
 - The top's own bench alone catches 25 of 30 mutants; two slice mutants
@@ -108,8 +117,7 @@ limits*):
 
 - The dump collector's stage 0 mutant is equivalent at the ports, which the
   command's time-limited analysis leaves as a survivor in some draws.
-- Slice cases use 256 of the 512 channels, and `DRAIN` can lose a dump
-  that a slice starts up to 13 cycles before it, as in 1.x.
+- Slice cases use 256 of the 512 channels.
 - Density and the voltage between one slice's supply pins are left to chip
   integration.
 
