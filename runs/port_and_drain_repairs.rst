@@ -247,6 +247,12 @@ scan shift and view checks. Release 2.1's timing views differ from flat
 timing by 31.4 ps at ``scan_out[15]`` (slow setup), as they did by 30.3 ps
 before the repairs; the slice's scan-out path sets that figure.
 
+CI on a fresh clone of ``70e5d71`` with an empty HOME passed all 72
+checks in 16 minutes (986 s), the hazard runs and the reset-domain checks on
+each line's synthesized top among them, beside three lines' own checks. The
+own cases passed 41 of 41, the new case of ``reset_domains`` (a netlist with
+all three faults) failing as it must.
+
 Not run
 -------
 

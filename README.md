@@ -135,7 +135,7 @@ releases*, *Open items and known limits*):
 ## Building and testing
 
 The flow needs the sign-off command `signoff` (only SIGNOFF PASS signs off)
-and the tools in `tools/` (*Tools*). CI calls `make ci` (all 61 checks
-passed in 19 minutes at `5e1b500`). `make signoff` signs off the eight
+and the tools in `tools/` (*Tools*). CI calls `make ci` (all 72 checks
+passed in 16 minutes at `70e5d71`). `make signoff` signs off the eight
 configurations of all four lines, `make metal_eco` builds release 1.3,
 `make derivative` release 2.0 and `make low_power` release 2.1. Documents are in `doc/`, run records in `runs/`.
