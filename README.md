@@ -78,6 +78,10 @@ Open for every line:
   recovery keeps +0.006 ns after the reset rewire, release 2.0's flat setup
   +0.002 ns and release 1.1's top +0.046 ns.
 - The kit's extra DRC rules were not run again on the repaired tops.
+- A release counts only the design's own bench for mutants. On the
+  repaired tops it alone catches 24 of 30 drawn mutants at release 2.0, 25
+  at releases 1.1 and 1.2, and 26 at releases 1.3 and 2.1, against the 26
+  that the bar asks; the fault and hazard benches catch the rest.
 
 Release 2.1 is in progress. Its slice's figures come from the whole run on
 the slice of `ba16115`, which the repairs leave as it was (run records
@@ -107,8 +111,7 @@ Open in release 2.1:
   over the own check's 25 ps.
 - The power goals are not yet in the limits. Skipped accesses save power
   only in blanked pairs, which no sign-off figure counts.
-- The top's own bench alone catches 25 of 30 mutants; two slice mutants
-  touch only the SRAM wrappers' assertion flags.
+- Two slice mutants touch only the SRAM wrappers' assertion flags.
 - The hand-off views, the ten-configuration `make signoff` and the release
   follow.
 
