@@ -192,6 +192,11 @@ reproduced every recorded figure.
      - as recorded
      - 12 to 16 min
 
+A release counts only the design's own bench for mutants, which alone
+catches 24 of 30 on release 2.0's top, 25 on 1.1's and 1.2's and 26 on
+1.3's and 2.1's (the bar is 26); the fault and hazard benches catch the
+rest.
+
 Release 1.1's ECO adds 904 cells and removes 139, moves none and reroutes
 1,711 nets. Release 1.3's ECO adds, removes, moves and resizes nothing and
 routes 29 nets. Over a whole integration the measurement configurations give
