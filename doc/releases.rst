@@ -387,7 +387,7 @@ identical byte for byte to the released ones.
    * - Setup, every mode and corner
      - period 8.000 ns, uncertainty 0.26 ns (``smp_clk``), 1.2 ns
        (``reg_clk``)
-     - slice +0.753 ns, top +0.470 ns (ECO; the spared top was not run again)
+     - slice +0.753 ns, top +0.470 ns (ECO; spared top +0.469 ns)
      - met
    * - Hold, every mode and corner
      - uncertainty 0.05 ns

@@ -261,7 +261,8 @@ all three faults) failing as it must.
 Not run
 -------
 
-The kit's extra DRC rules were not run on the repaired tops, nor was the
-spared top's own configuration (release 1.3 signs off its ECO), nor a clean
-``make signoff``. The 1.0 top's extra rules, which kept six Slt.c.TM2
+The spared top's own configuration passed later, at two threads beside
+the runs below: setup +0.469 ns, hold +0.051 ns, 225.38 mW, mutants 26 of 30
+and 17 of 20. The kit's extra DRC rules were not run on the repaired 1.x
+tops. The 1.0 top's extra rules, which kept six Slt.c.TM2
 markers before, were not run on its repaired layout.

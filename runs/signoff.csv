@@ -54,19 +54,19 @@ radiometer_backend_125_spares,bench_cycles,185343
 radiometer_backend_125_spares,bench_stream_msps,250
 radiometer_backend_125_spares,bench_window_end_ns,639869
 radiometer_backend_125_spares,bench_window_start_ns,638021
-radiometer_backend_125_spares,cell_area_um2,283524
+radiometer_backend_125_spares,cell_area_um2,282671
 radiometer_backend_125_spares,core_area_um2,9.2635e+06
 radiometer_backend_125_spares,die_area_um2,9.32347e+06
-radiometer_backend_125_spares,excepted_endpoints,954
+radiometer_backend_125_spares,excepted_endpoints,978
 radiometer_backend_125_spares,exceptions,45
-radiometer_backend_125_spares,hold_slack_ns,0.08974
+radiometer_backend_125_spares,hold_slack_ns,0.051276
 radiometer_backend_125_spares,max_delays_ns,28
 radiometer_backend_125_spares,period_ns,8
-radiometer_backend_125_spares,power_mw,225.356
-radiometer_backend_125_spares,setup_slack_ns,0.247994
-radiometer_backend_125_spares,synth_cells,9315
-radiometer_backend_125_spares,timed_endpoints,33152
-radiometer_backend_125_spares,wire_length_um,2.03789e+06
+radiometer_backend_125_spares,power_mw,225.377
+radiometer_backend_125_spares,setup_slack_ns,0.469472
+radiometer_backend_125_spares,synth_cells,9362
+radiometer_backend_125_spares,timed_endpoints,33025
+radiometer_backend_125_spares,wire_length_um,2.04865e+06
 radiometer_backend_512,bench_cycles,347987
 radiometer_backend_512,bench_stream_msps,230.02
 radiometer_backend_512,bench_window_end_ns,1.29988e+06

@@ -32,7 +32,7 @@ outline, pins and function.
 | Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 | 20 / 27 |
 | ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 904 / 0 / no goal, 1,711 nets | no release ECO; the top's flow rewires two reset inputs after routing | 0 / 0 / 0, 29 nets | no ECO | no release ECO; the top's flow adds 2 hold cells after routing |
 | Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | 45.68 / 206.90 mW; not measured | 49.43 / 224.26 mW; not measured | 49.58 / 225.38 mW; not measured | 52.36 / 236.92 mW; 52.13 / 224.54 mW | 51.49 / 231.40 mW; 50.86 / 216.26 mW |
-| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice and ECO: PASS (the spared top's own configuration was not run again) | slice and top: PASS | slice and top: PASS |
+| Sign-off verdicts (SIGNOFF PASS) | slice and ECO: PASS | slice and top: PASS | slice, spared top and ECO: PASS | slice and top: PASS | slice and top: PASS |
 
 Sources are whole runs with `--record` and own checks. Every line's top was
 laid out again from the repaired RTL of `70e5d71`, and the figures of the
@@ -63,7 +63,7 @@ Closed:
   reset moves a master-table macro pin between clock edges. The hazard
   bench's four runs and the own check `reset_domains` failed before and
   pass on every line.
-- All ten configurations of the five lines give SIGNOFF PASS in whole runs
+- All eleven configurations of the five lines give SIGNOFF PASS in whole runs
   with `--record` on the repaired layouts, and every own check passes but
   release 2.1's timing views (below).
 - Release 1.3 clamps regulator trips in test mode. Releases 2.0 and 2.1 meet
