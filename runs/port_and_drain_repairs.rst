@@ -263,6 +263,27 @@ Not run
 
 The spared top's own configuration passed later, at two threads beside
 the runs below: setup +0.469 ns, hold +0.051 ns, 225.38 mW, mutants 26 of 30
-and 17 of 20. The kit's extra DRC rules were not run on the repaired 1.x
-tops. The 1.0 top's extra rules, which kept six Slt.c.TM2
+and 17 of 20. The kit's extra DRC rules passed on the repaired tops of
+releases 2.0 and 2.1 (``--only drc`` through their extra-rules
+configurations, 90 minutes each) and were not run on the repaired 1.x tops.
+
+A clean ``make signoff`` in a fresh clone at ``6708a1e``, with an empty build
+folder and HOME, ended with status 0 in 110 minutes (6,606 s)::
+
+  radiometer_slice_512: SIGNOFF PASS radiometer_slice_512: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  radiometer_backend_512: SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  radiometer_slice: SIGNOFF PASS radiometer_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  radiometer_backend_eco: SIGNOFF PASS radiometer_backend_eco: 31 passed; not applicable: lock, rebuilt, faults
+  radiometer_slice_125: SIGNOFF PASS radiometer_slice_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  radiometer_backend_125: SIGNOFF PASS radiometer_backend_125: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  radiometer_slice_125_spares: SIGNOFF PASS radiometer_slice_125_spares: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  radiometer_backend_125_metal_eco: SIGNOFF PASS radiometer_backend_125_metal_eco: 31 passed; not applicable: lock, rebuilt, faults
+  layout digests: 20 of 20 equal, PASS
+  == lowest available memory 12.7 GB at 07:14:44
+
+Every record check passed, so each configuration repeated the figures of
+the runs above. All 85 own checks and 41 own cases passed. The largest
+process took 6.8 GB, with the extra-rules runs and the spared top's run
+beside it. Release 2.1's two configurations are not yet in ``make
+signoff``. The 1.0 top's extra rules, which kept six Slt.c.TM2
 markers before, were not run on its repaired layout.

@@ -883,3 +883,13 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 287,746 (70.5%)
+   * - :doc:`port_and_drain_repairs` (clean ``make signoff`` at 6708a1e)
+     - four release lines
+     - whole sign-off, PASS for all eight configurations, in 110 minutes
+     - sign-off
+     - 0.006 (release 1.2 top)
+     - 0
+     - 0.014 (release 1.3 slice)
+     - not recorded
+     - 0
+     - not recorded

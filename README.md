@@ -66,18 +66,20 @@ Closed:
 - All eleven configurations of the five lines give SIGNOFF PASS in whole runs
   with `--record` on the repaired layouts, and every own check passes but
   release 2.1's timing views (below).
+- A clean `make signoff` at `6708a1e` (empty build and HOME) gave SIGNOFF
+  PASS on all eight configurations of the four released lines, all 85 own
+  checks and 41 own cases passed, and the ten released layouts equal their
+  digests, in 110 minutes.
 - Release 1.3 clamps regulator trips in test mode. Releases 2.0 and 2.1 meet
-  their outline goals and pass the kit's extra DRC rules (run on their
-  earlier layouts).
+  their outline goals, and their repaired tops pass the kit's extra DRC
+  rules (90 minutes each).
 
 Open for every line:
 
-- No clean `make signoff` has run on the repaired layouts yet; the last one
-  (`4643241`) signed off the eight configurations before the repairs.
 - Thin slack on the repaired tops: the 125 MHz top's scan-capture reset
   recovery keeps +0.006 ns after the reset rewire, release 2.0's flat setup
   +0.002 ns and release 1.1's top +0.046 ns.
-- The kit's extra DRC rules were not run again on the repaired tops.
+- The kit's extra DRC rules were not run again on the repaired 1.x tops.
 - A release counts only the design's own bench for mutants. On the
   repaired tops it alone catches 24 of 30 drawn mutants at release 2.0, 25
   at releases 1.1 and 1.2, and 26 at releases 1.3 and 2.1, against the 26
@@ -101,8 +103,8 @@ Closed in release 2.1:
 - Own checks: the slice's six and all but one of the top's pass, flat
   timing and the four-state, power-cycle, fault and hazard runs on both
   final netlists among them.
-- `make signoff` runs whole runs side by side (183 minutes at `4643241`,
-  247 before); CI passes with release 2.1's groups.
+- `make signoff` runs whole runs side by side; CI passes with release
+  2.1's groups.
 
 Open in release 2.1:
 
