@@ -660,9 +660,10 @@ Open items and known limits
 None of these is a sign-off item.
 
 * Every line's top was laid out again for the repairs of the drain, the
-  collector, commands and the register port (run record of that name). No
-  clean ``make signoff`` has run on those layouts yet, and the kit's extra
-  DRC rules were not run on them. Their thinnest margins are the 125 MHz
+  collector, commands and the register port (run record of that name). A
+  clean ``make signoff`` at ``6708a1e`` passed on them, and the kit's extra
+  DRC rules passed on the tops of releases 2.0 and 2.1 but were not run on
+  the 1.x tops. Their thinnest margins are the 125 MHz
   top's scan-capture reset recovery (+0.006 ns, after its reset rewire
   stage), release 2.0's flat setup (+0.002 ns) and release 1.1's top setup
   (+0.046 ns).
