@@ -893,3 +893,33 @@ gives the cause and what followed.
      - not recorded
      - 0
      - not recorded
+   * - :doc:`port_and_drain_repairs` (extra DRC rules, 2.0 top, repaired)
+     - top 2.0
+     - DRC only, extra rules, PASS, 90 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - not recorded
+   * - :doc:`port_and_drain_repairs` (extra DRC rules, 2.1 top, repaired)
+     - top 2.1
+     - DRC only, extra rules, PASS, 90 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0
+     - not recorded
+   * - :doc:`port_and_drain_repairs` (1.3 spared top, repaired)
+     - top 1.3
+     - whole sign-off with ``--record``, PASS
+     - sign-off
+     - 0.469
+     - 0
+     - 0.051
+     - not recorded
+     - 0
+     - 282,671 (67.9%)

@@ -110,7 +110,7 @@ Open in release 2.1:
 
 - The top's timing views read up to 31.4 ps less slack than flat timing
   at the `scan_out` ports that pass a slice (`scan_out[15]`, slow setup),
-  over the own check's 25 ps.
+  over the own check's 25 ps (`signoff/pending`).
 - The power goals are not yet in the limits. Skipped accesses save power
   only in blanked pairs, which no sign-off figure counts.
 - Two slice mutants touch only the SRAM wrappers' assertion flags.
