@@ -1142,6 +1142,7 @@ own_cases:
 	expect_failure clamps_buffered "python3 scripts/check_clamps.py $(CASES)/clamp_check/bad_buffered.v --slice tiny_slice --slice-rtl $(CASES)/clamp_check/tiny_slice.sv --expect 2" "without a clamp"; \
 	expect_failure stage_gates "GATE_SDC=$(CASES)/stage_gates/unmatched.sdc FLOW_LEVEL_DIR=build/radiometer_slice $(LAYOUT) $(CASES)/stage_gates/check.tcl" "sample_enable. not found"; \
 	expect_failure reset_domains_foreign "$(RESET_DOMAINS) $(CASES)/reset_domains/foreign_resets.v" "feeds 2 registers that this reset leaves alone.*|3 faults; FAIL"; \
+	expect_failure reset_domains_table_cone "$(RESET_DOMAINS) $(CASES)/reset_domains/table_cone.v" "update3.* feeds 1 registers at the macro pins.*|second_stage.* reaches the clock gates of 1 registers.*|2 faults; FAIL"; \
 	expect_failure tm2_spacing "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_close_straps.def" "1 pairs closer"; \
 	expect_failure tm2_density "python3 scripts/check_tm2_spacing.py $(CASES)/tm2_spacing_dense.def" "covers [0-9.]+% of the die.*FAIL"; \
 	expect_failure floorplan_bad_macro "python3 scripts/check_floorplan.py radiometer_slice --def $(CASES)/floorplan_bad_macro/placed.def --settings $(CASES)/floorplan_bad_macro/settings.tcl" "19 passed, 5 failed"; \

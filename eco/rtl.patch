@@ -1,7 +1,15 @@
 diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
---- a/rtl/radiometer_backend.sv	2026-12-28 04:41:38.097953332 +0000
-+++ b/rtl/radiometer_backend.sv	2026-12-28 04:41:38.108323762 +0000
-@@ -109,6 +109,7 @@
+--- a/rtl/radiometer_backend.sv	2026-12-28 15:07:56.605981805 +0000
++++ b/rtl/radiometer_backend.sv	2026-12-28 15:07:56.611612109 +0000
+@@ -88,6 +88,7 @@
+   logic              accumulate_enable;
+   logic              bist_start;
+   logic              clamp_open;
++  logic              table_clamp_open;
+   logic [15:0]       integration_sweeps;
+   logic [SLICES-1:0][15:0] integration_phase;
+   logic [SLICES-1:0] phase_state;
+@@ -110,6 +111,7 @@
    logic        power_down_command;
    logic        slice_bist_command;
    logic        top_bist_command;
@@ -9,7 +17,7 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
  
    // Power sequencer status
    logic [3:0]  power_state;
-@@ -119,6 +120,9 @@
+@@ -120,6 +122,9 @@
    logic        slice_bist_running;
    logic [SLICES-1:0] slice_bist_failed;
    logic        slice_bist_complete;
@@ -19,7 +27,7 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
    logic        reload_start;
    logic        reload_done;
  
-@@ -397,6 +401,10 @@
+@@ -400,6 +405,10 @@
      .packet_sent         (packet_sent),
      .dumps_dropped_now   (dumps_dropped_now),
      .dump_aborted        (dump_aborted),
@@ -30,7 +38,14 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
      .table_request       (table_request),
      .table_write         (table_write),
      .table_address       (table_address),
-@@ -415,6 +423,7 @@
+@@ -412,18 +421,21 @@
+   top_power_sequencer u_power_sequencer (
+     .clk                 (smp_clk),
+     .rst_n               (smp_rst_sync_n),
++    .table_rst_n         (table_rst_n),
+     .test_mode           (test_mode),
+     .power_good          (power_good),
+     .power_request       (power_request),
      .power_up_command    (power_up_command),
      .power_down_command  (power_down_command),
      .slice_bist_command  (slice_bist_command),
@@ -38,7 +53,14 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
      .dump_beat           (dump_beat),
      .collection_running  (collection_running),
      .top_bist_running    (top_bist_running),
-@@ -433,7 +442,10 @@
+     .reload_start        (reload_start),
+     .reload_done         (reload_done),
+     .clamp_open          (clamp_open),
++    .table_clamp_open    (table_clamp_open),
+     .slice_reset         (slice_reset),
+     .accumulate_enable   (accumulate_enable),
+     .bist_start          (bist_start),
+@@ -436,7 +448,10 @@
      .slices_off          (slices_off),
      .slice_bist_running  (slice_bist_running),
      .slice_bist_failed   (slice_bist_failed),
@@ -50,7 +72,7 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
    );
  
    // Phase switches
-@@ -460,6 +472,7 @@
+@@ -463,6 +478,7 @@
      .beat_channel       (beat_channel),
      .beat_data          (beat_data),
      .slice_reset        (slice_reset),
@@ -58,9 +80,17 @@ diff -ruN a/rtl/radiometer_backend.sv b/rtl/radiometer_backend.sv
      .top_bist_running   (top_bist_running),
      .buffer_release     (buffer_release),
      .write_valid        (write_valid),
+@@ -559,6 +575,7 @@
+     .rst_n               (smp_rst_sync_n),
+     .scan_en             (scan_en),
+     .slices_powered      (clamp_open),
++    .table_clamp_open    (table_clamp_open),
+     .table_rst_n         (table_rst_n),
+     .adapt_read          (adapt_read),
+     .adapt_write         (adapt_write),
 diff -ruN a/rtl/radiometer_pkg.sv b/rtl/radiometer_pkg.sv
---- a/rtl/radiometer_pkg.sv	2026-12-28 04:41:38.098138359 +0000
-+++ b/rtl/radiometer_pkg.sv	2026-12-28 04:41:38.105218317 +0000
+--- a/rtl/radiometer_pkg.sv	2026-12-28 15:07:56.606052518 +0000
++++ b/rtl/radiometer_pkg.sv	2026-12-28 15:07:56.610455102 +0000
 @@ -40,6 +40,8 @@
    localparam logic [7:0] REG_DUMPS_DROPPED = 8'h0B;
    localparam logic [7:0] REG_DUMPS_ABORTED = 8'h0C;
@@ -71,9 +101,17 @@ diff -ruN a/rtl/radiometer_pkg.sv b/rtl/radiometer_pkg.sv
    localparam logic [7:0] REG_TABLE_DATA = 8'h11;
  
 diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
---- a/rtl/top_coefficient_table.sv	2026-12-28 04:41:38.100104581 +0000
-+++ b/rtl/top_coefficient_table.sv	2026-12-28 04:41:38.108504671 +0000
-@@ -68,6 +68,7 @@
+--- a/rtl/top_coefficient_table.sv	2026-12-28 15:07:56.606942755 +0000
++++ b/rtl/top_coefficient_table.sv	2026-12-28 15:07:56.610496229 +0000
+@@ -11,6 +11,7 @@
+   input  logic                    rst_n,
+   input  logic                    scan_en,
+   input  logic                    slices_powered,
++  input  logic                    table_clamp_open,
+   output logic                    table_rst_n,
+ 
+   // Adaptation engine
+@@ -69,6 +70,7 @@
    logic        grant_register;
    logic        register_busy;
    logic        reload_active;
@@ -81,20 +119,20 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
    logic [9:0]  reload_index;
    access_t     access;
    access_t     stage_a;
-@@ -93,8 +94,10 @@
+@@ -93,8 +95,10 @@
    assign grant_adapt_read = !bist_running && adapt_read;
    assign grant_adapt_write = !bist_running && adapt_write;
    assign available = !bist_running && !adapt_read && !adapt_write && !adapt_hold;
 -  assign grant_reload = available && reload_active;
 -  assign grant_register = available && !reload_active && register_request && !register_busy;
 +  // A reload stops as soon as the clamps close, so the arbiter is free at once
-+  assign reload_running = reload_active && slices_powered;
++  assign reload_running = reload_active && table_clamp_open;
 +  assign grant_reload = available && reload_running;
 +  assign grant_register = available && !reload_running && register_request && !register_busy;
  
    always_comb begin
      access = '0;
-@@ -131,6 +134,8 @@
+@@ -131,6 +135,8 @@
      end else if (reload_start) begin
        reload_active <= 1'b1;
        reload_index <= '0;
@@ -104,8 +142,8 @@ diff -ruN a/rtl/top_coefficient_table.sv b/rtl/top_coefficient_table.sv
        reload_index <= reload_index + 10'd1;
        if (reload_index == 10'd1023) begin
 diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
---- a/rtl/top_dump_collector.sv	2026-12-28 04:41:38.100264149 +0000
-+++ b/rtl/top_dump_collector.sv	2026-12-28 04:41:38.105372245 +0000
+--- a/rtl/top_dump_collector.sv	2026-12-28 15:07:56.607000393 +0000
++++ b/rtl/top_dump_collector.sv	2026-12-28 15:07:56.611223952 +0000
 @@ -1,7 +1,8 @@
  // Dump collector. The four slices' dump buses arrive here through a second
  // register stage, and one dump at a time is written into the readout buffer.
@@ -164,9 +202,9 @@ diff -ruN a/rtl/top_dump_collector.sv b/rtl/top_dump_collector.sv
              if (part1_count == 8'd255) begin
                state <= STREAM;
 diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
---- a/rtl/top_power_sequencer.sv	2026-12-28 04:41:38.100643961 +0000
-+++ b/rtl/top_power_sequencer.sv	2026-12-28 04:41:38.107311276 +0000
-@@ -1,7 +1,9 @@
+--- a/rtl/top_power_sequencer.sv	2026-12-28 15:07:56.607173477 +0000
++++ b/rtl/top_power_sequencer.sv	2026-12-28 15:07:56.611269487 +0000
+@@ -1,12 +1,15 @@
  // Power sequencer of the slices. It runs the four-phase handshake with the
  // regulator, drives the clamp register, slice_reset, accumulate_enable and
  // bist_start, and starts the coefficient reload. Commands wait as pending
@@ -177,7 +215,13 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
  module top_power_sequencer
    import radiometer_pkg::*;
  (
-@@ -17,6 +19,7 @@
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        table_rst_n,
+   input  logic        test_mode,
+ 
+   // Regulator
+@@ -17,6 +20,7 @@
    input  logic        power_up_command,
    input  logic        power_down_command,
    input  logic        slice_bist_command,
@@ -185,7 +229,15 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
  
    // Activity
    input  logic        dump_beat,
-@@ -41,7 +44,12 @@
+@@ -27,6 +31,7 @@
+ 
+   // Slices
+   output logic        clamp_open,
++  output logic        table_clamp_open,
+   output logic        slice_reset,
+   output logic        accumulate_enable,
+   output logic        bist_start,
+@@ -41,7 +46,12 @@
    output logic        slices_off,
    output logic        slice_bist_running,
    output logic [SLICES-1:0] slice_bist_failed,
@@ -199,7 +251,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
  );
  
    typedef enum logic [3:0] {
-@@ -76,6 +84,13 @@
+@@ -76,6 +86,13 @@
    logic        hold_rst_n;
    logic        clamp_next;
    logic        request_next;
@@ -213,7 +265,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
  
    // The synchronizer resets to high, so that WAIT_OFF sees a real low
    // power_good and not its own reset value.
-@@ -119,6 +134,52 @@
+@@ -119,6 +136,52 @@
    // Slice BIST completion
    assign bist_finished = (&bist_seen_low) && (&bist_done);
  
@@ -266,7 +318,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
    // State transitions
    always_comb begin
      next_state = state;
-@@ -140,6 +201,8 @@
+@@ -140,6 +203,8 @@
        REQUEST: begin
          if (power_good_sync) begin
            next_state = RESET;
@@ -275,7 +327,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
          end
        end
        RESET: begin
-@@ -170,7 +233,7 @@
+@@ -170,7 +235,7 @@
        CLAMP: next_state = SLICE_RESET;
        SLICE_RESET: next_state = RELEASE;
        RELEASE: begin
@@ -284,7 +336,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
            next_state = OFF;
          end
        end
-@@ -186,6 +249,10 @@
+@@ -186,6 +251,10 @@
        end
        default: next_state = WAIT_OFF;
      endcase
@@ -295,7 +347,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
    end
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -203,8 +270,11 @@
+@@ -203,8 +272,11 @@
      end else begin
        state <= next_state;
  
@@ -309,7 +361,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
          pending_command <= PENDING_DOWN;
        end else if (power_up_command) begin
          pending_command <= PENDING_UP;
-@@ -218,12 +288,15 @@
+@@ -218,12 +290,15 @@
          reset_count <= '0;
        end
  
@@ -326,7 +378,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
        accumulate_enable <= next_state == ON;
        bist_start <= next_state == BIST && state != BIST;
        reload_start <= next_state == RELOAD && state != RELOAD;
-@@ -234,14 +307,37 @@
+@@ -234,15 +309,38 @@
          bist_seen_low <= bist_seen_low | ~bist_done;
        end
  
@@ -342,7 +394,7 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
        end
      end
    end
-+
+ 
 +  // Fault flags. The release flag lasts until OFF, the status flag until the
 +  // next power-up reaches ON.
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -363,13 +415,32 @@ diff -ruN a/rtl/top_power_sequencer.sv b/rtl/top_power_sequencer.sv
 +      end
 +    end
 +  end
- 
++
    // Clamp and regulator registers. They are kept out of scan and hold while
    // test_mode is high, so their reset is masked in test mode as well.
+   assign hold_rst_n = rst_n || test_mode;
+@@ -267,6 +365,17 @@
+     end
+   end
+ 
++  // Copy of the clamp register for the master table's arbiter. It takes the
++  // table reset, so that a reset cannot change a table grant between clock
++  // edges.
++  always_ff @(posedge clk or negedge table_rst_n) begin
++    if (!table_rst_n) begin
++      table_clamp_open <= 1'b0;
++    end else if (!test_mode) begin
++      table_clamp_open <= clamp_next;
++    end
++  end
++
+   // Status
+   assign power_state = state;
+   assign slices_on = state == ON;
 diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
---- a/rtl/top_register_file.sv	2026-12-28 04:41:38.100891875 +0000
-+++ b/rtl/top_register_file.sv	2026-12-28 04:41:38.107449636 +0000
-@@ -51,6 +51,12 @@
+--- a/rtl/top_register_file.sv	2026-12-28 15:07:56.607285687 +0000
++++ b/rtl/top_register_file.sv	2026-12-28 15:07:56.611391085 +0000
+@@ -52,6 +52,12 @@
    input  logic [2:0]  dumps_dropped_now,
    input  logic        dump_aborted,
  
@@ -382,7 +453,7 @@ diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
    // Master table access
    output logic        table_request,
    output logic        table_write,
-@@ -74,10 +80,13 @@
+@@ -75,10 +81,13 @@
    logic [31:0] dumps_sent;
    logic [31:0] dumps_dropped;
    logic [31:0] dumps_aborted;
@@ -396,7 +467,7 @@ diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
  
    // Access decode
    assign table_access = access_address == REG_TABLE_DATA;
-@@ -192,13 +201,39 @@
+@@ -200,13 +209,39 @@
      end
    end
  
@@ -437,7 +508,7 @@ diff -ruN a/rtl/top_register_file.sv b/rtl/top_register_file.sv
                          pending_command,
                          bist_status_refused,
                          top_bist_running,
-@@ -238,6 +273,16 @@
+@@ -246,6 +281,16 @@
      endcase
    end
  

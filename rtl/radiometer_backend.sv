@@ -63,6 +63,7 @@ module radiometer_backend
   logic smp_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
   logic reg_rst_sync_n;
+  logic table_rst_n;
 
   // Slice outputs before and after the clamps
   logic [SLICES-1:0] slice_dump_valid;
@@ -346,6 +347,7 @@ module radiometer_backend
     .reg_rst_n         (reg_rst_sync_n),
     .smp_clk           (smp_clk),
     .smp_rst_n         (smp_rst_sync_n),
+    .table_rst_n       (table_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -363,6 +365,7 @@ module radiometer_backend
   top_register_file u_register_file (
     .clk                 (smp_clk),
     .rst_n               (smp_rst_sync_n),
+    .table_rst_n         (table_rst_n),
     .scan_en             (scan_en),
     .access_valid        (access_valid),
     .access_write        (access_write),
@@ -503,6 +506,7 @@ module radiometer_backend
   top_stream_formatter u_stream_formatter (
     .clk                (smp_clk),
     .rst_n              (smp_rst_sync_n),
+    .table_rst_n        (table_rst_n),
     .part1_started      (part1_started),
     .part1_complete     (part1_complete),
     .collection_aborted (collection_aborted),
@@ -532,7 +536,7 @@ module radiometer_backend
   // Adaptation and master table
   top_adaptation u_adaptation (
     .clk                 (smp_clk),
-    .rst_n               (smp_rst_sync_n),
+    .table_rst_n         (table_rst_n),
     .word_valid          (adapt_valid),
     .word_imaginary      (adapt_imaginary),
     .word_slice          (adapt_slice),
@@ -555,6 +559,7 @@ module radiometer_backend
     .rst_n               (smp_rst_sync_n),
     .scan_en             (scan_en),
     .slices_powered      (clamp_open),
+    .table_rst_n         (table_rst_n),
     .adapt_read          (adapt_read),
     .adapt_write         (adapt_write),
     .adapt_hold          (adapt_hold),
@@ -589,6 +594,7 @@ module radiometer_backend
   top_memory_bist u_memory_bist (
     .clk                (smp_clk),
     .rst_n              (smp_rst_sync_n),
+    .table_rst_n        (table_rst_n),
     .scan_en            (scan_en),
     .start              (top_bist_command),
     .running            (top_bist_running),

@@ -7,7 +7,7 @@ module top_adaptation
   import radiometer_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    table_rst_n,
 
   // Cross word beside the stream's read capture
   input  logic                    word_valid,
@@ -66,9 +66,10 @@ module top_adaptation
 
   // Word capture. The real part moves with the cross real sum, the
   // imaginary part against the cross imaginary sum when the difference is
-  // positive or zero.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // positive or zero. Every stage forms table accesses, so each takes the
+  // table reset, which changes nothing between clock edges.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       update1 <= '0;
     end else begin
       update1.valid <= word_valid;
@@ -102,8 +103,8 @@ module top_adaptation
   assign update_next.address = update1.address;
 
   // Read one cycle after the word, write three cycles after the read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       update2 <= '0;
       update3 <= '0;
     end else begin

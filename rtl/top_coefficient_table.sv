@@ -11,6 +11,7 @@ module top_coefficient_table
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    slices_powered,
+  output logic                    table_rst_n,
 
   // Adaptation engine
   input  logic                    adapt_read,
@@ -73,8 +74,7 @@ module top_coefficient_table
   access_t     stage_a;
   access_t     stage_b;
   access_t     stage_c;
-  logic [1:0]  macro_reset_n;
-  logic        enable_rst_n;
+  logic        table_reset_copy;
   logic        enable0;
   logic        enable1;
   logic        write_enable;
@@ -124,8 +124,8 @@ module top_coefficient_table
   end
 
   // Reload, slice 0 channel 0 first
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       reload_active <= 1'b0;
       reload_index <= '0;
     end else if (reload_start) begin
@@ -142,41 +142,48 @@ module top_coefficient_table
   // Register port bookkeeping
   assign register_done = (grant_register && register_write) || (stage_c.valid && stage_c.register_read);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       register_busy <= 1'b0;
-      table_written <= 1'b0;
-    end else begin
-      if (grant_register && !register_write) begin
-        register_busy <= 1'b1;
-      end else if (register_done) begin
-        register_busy <= 1'b0;
-      end
-      if (access.valid && !access.read) begin
-        table_written <= 1'b1;
-      end
+    end else if (grant_register && !register_write) begin
+      register_busy <= 1'b1;
+    end else if (register_done) begin
+      register_busy <= 1'b0;
     end
   end
 
-  // Macro input registers, shared by both macros. A reset must never change
-  // a macro pin between clock edges, or a write can land half done. So the
-  // address and data have no reset, and the enables are cleared by a copy of
-  // the reset that asserts on a clock edge. While scan shifts, the reset pin
-  // clears the enables at once instead, so that shifted values never reach
-  // a macro when shifting ends under reset.
-  always_ff @(posedge clk) begin
-    macro_reset_n <= {macro_reset_n[0], rst_n};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_written <= 1'b0;
+    end else if (access.valid && !access.read) begin
+      table_written <= 1'b1;
+    end
   end
 
-  sg13g2_mux2_1 u_enable_reset (
-    .A0 (macro_reset_n[1]),
+  // Table reset. A reset must never change a macro pin between clock edges,
+  // or a write can land half done. So the macro's address and data registers
+  // have no reset, and the enables, the requesters and everything else that
+  // forms an access are cleared by a copy of the reset that asserts just
+  // after a clock edge. The access registered at that edge is then dropped
+  // whole. One flop is enough: it has a whole cycle to settle, and a second
+  // would let one more access through, formed from registers that the reset
+  // had already cleared. While scan shifts, the reset pin clears them at once
+  // instead, so that shifted values never reach a macro when shifting ends
+  // under reset.
+  always_ff @(posedge clk) begin
+    table_reset_copy <= rst_n;
+  end
+
+  sg13g2_mux2_1 u_table_reset (
+    .A0 (table_reset_copy),
     .A1 (rst_n),
     .S  (scan_en),
-    .X  (enable_rst_n)
+    .X  (table_rst_n)
   );
 
-  always_ff @(posedge clk or negedge enable_rst_n) begin
-    if (!enable_rst_n) begin
+  // Macro input registers, shared by both macros
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       enable0 <= 1'b0;
       enable1 <= 1'b0;
       write_enable <= 1'b0;
@@ -232,15 +239,22 @@ module top_coefficient_table
     .bist_write_data    ({32{bist_pattern}})
   );
 
-  // Access pipeline beside the macros
+  // Access pipeline beside the macros. The last stage selects the read
+  // data that an adaptation write merges, so it takes the table reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_a <= '0;
       stage_b <= '0;
-      stage_c <= '0;
     end else begin
       stage_a <= access;
       stage_b <= stage_a;
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      stage_c <= '0;
+    end else begin
       stage_c <= stage_b;
     end
   end
@@ -248,8 +262,8 @@ module top_coefficient_table
   // Read capture, straight from the macro pins. The gates are also open
   // during reset, so that the capture is reset even where a simulation starts
   // with the reset already asserted.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       capture0 <= 1'b0;
       capture1 <= 1'b0;
     end else begin
@@ -260,28 +274,28 @@ module top_coefficient_table
 
   clock_gate u_capture_gate0 (
     .clk         (clk),
-    .enable      (capture0 || !rst_n),
+    .enable      (capture0 || !table_rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk0)
   );
 
   clock_gate u_capture_gate1 (
     .clk         (clk),
-    .enable      (capture1 || !rst_n),
+    .enable      (capture1 || !table_rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk1)
   );
 
-  always_ff @(posedge capture_clk0 or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge capture_clk0 or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       table0_data <= '0;
     end else begin
       table0_data <= macro_data0;
     end
   end
 
-  always_ff @(posedge capture_clk1 or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge capture_clk1 or negedge table_rst_n) begin
+    if (!table_rst_n) begin
       table1_data <= '0;
     end else begin
       table1_data <= macro_data1;

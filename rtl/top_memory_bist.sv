@@ -4,6 +4,7 @@
 module top_memory_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
   input  logic        start,
 
@@ -90,7 +91,6 @@ module top_memory_bist (
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      running <= 1'b0;
       complete <= 1'b0;
       macro <= '0;
       element <= '0;
@@ -112,7 +112,6 @@ module top_memory_bist (
         IDLE: begin
           if (start) begin
             state <= GUARD;
-            running <= 1'b1;
             complete <= 1'b0;
             macro <= '0;
             wait_count <= '0;
@@ -175,13 +174,25 @@ module top_memory_bist (
           wait_count <= wait_count + 2'd1;
           if (wait_count == 2'd3) begin
             state <= IDLE;
-            running <= 1'b0;
             complete <= 1'b1;
           end
         end
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The running flag keeps functional accesses off the master table, so it
+  // takes the table reset and the free clock. Its clock gate's enable can
+  // change between clock edges when the other reset asserts.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      running <= 1'b0;
+    end else if (state == IDLE && start) begin
+      running <= 1'b1;
+    end else if (state == FINISH && wait_count == 2'd3) begin
+      running <= 1'b0;
     end
   end
 

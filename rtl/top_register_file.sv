@@ -6,6 +6,7 @@ module top_register_file
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
   input  logic        scan_en,
 
   // Access from the register port
@@ -92,8 +93,7 @@ module top_register_file
                       || access_address == REG_PHASE_2
                       || access_address == REG_PHASE_3
                       || access_address == REG_SWITCHING
-                      || access_address == REG_ADAPTATION
-                      || access_address == REG_TABLE_ADDRESS);
+                      || access_address == REG_ADAPTATION);
 
   // Configuration bank
   // The gate is also open during reset, so that the bank is reset even where
@@ -115,7 +115,6 @@ module top_register_file
       switching_pairs <= 16'd0;
       adaptation_shift <= 5'd0;
       adaptation_enable <= 1'b0;
-      table_address <= '0;
     end else begin
       case (access_address)
         REG_INTEGRATION: integration_sweeps <= access_write_data[15:0];
@@ -128,9 +127,18 @@ module top_register_file
           adaptation_shift <= access_write_data[4:0];
           adaptation_enable <= access_write_data[8];
         end
-        REG_TABLE_ADDRESS: table_address <= access_write_data[9:0];
         default: ;
       endcase
+    end
+  end
+
+  // TABLE_ADDRESS addresses the master table, so it takes the table reset,
+  // and the clock gate, whose enable the other reset opens, stays out.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      table_address <= '0;
+    end else if (register_write && access_address == REG_TABLE_ADDRESS) begin
+      table_address <= access_write_data[9:0];
     end
   end
 

@@ -9,6 +9,7 @@ module top_register_port (
   input  logic        reg_rst_n,
   input  logic        smp_clk,
   input  logic        smp_rst_n,
+  input  logic        table_rst_n,
 
   // Host side
   input  logic        reg_req,
@@ -41,6 +42,10 @@ module top_register_port (
   logic        busy_sync;
   logic        request_sync;
   logic        request_taken;
+  logic        request_low_in_reset;
+  logic        request_low_seen;
+  logic [40:0] reset_request;
+  logic        request_new;
 
   // reg_clk side. The smp_clk reset also clears one acknowledge synchronizer,
   // so that no acknowledge is taken once that reset has asserted. It can
@@ -73,9 +78,45 @@ module top_register_port (
     .sync_out (busy_sync)
   );
 
+  // After reg_rst_n the port takes a request that was held through the
+  // reset only once it has seen reg_req low, so that the held request is
+  // not answered as the host's next one. A reset in which reg_req is high at
+  // every reg_clk edge clears the flag, and reg_req low at any edge, in the
+  // reset or after it, sets it. A host may also end the cut request and
+  // raise the next one at the release, without a low cycle, so a request
+  // whose direction, address or data differ from those held at the reset
+  // is taken as new. The copy follows the request lines until the flag
+  // clears. None of these flops has a reset: the reset's synchronizer keeps
+  // reg_rst_n low for at least two edges, and a first edge that sees the
+  // assertion in one flop only gives the same result by the next.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst_n) begin
+      request_low_in_reset <= 1'b0;
+    end else if (!reg_req) begin
+      request_low_in_reset <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_req) begin
+      request_low_seen <= 1'b1;
+    end else if (!reg_rst_n && !request_low_in_reset) begin
+      request_low_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (request_low_seen) begin
+      reset_request <= {reg_write, reg_addr, reg_wdata};
+    end
+  end
+
+  assign request_new = request_low_seen || {reg_write, reg_addr, reg_wdata} != reset_request;
+
   // Nothing is taken in reset, so that a request held through reg_rst_n
   // cannot change the held copy while smp_clk may still be reading it.
-  assign request_taken = reg_rst_n && !request_pending && reg_req && !acknowledge_seen && !busy_sync;
+  assign request_taken = reg_rst_n && request_new && !request_pending && reg_req && !acknowledge_seen
+                      && !busy_sync;
   assign reg_ack = request_pending && !request_level;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -126,15 +167,10 @@ module top_register_port (
 
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      access_valid <= 1'b0;
-      access_write <= 1'b0;
-      access_address <= '0;
-      access_write_data <= '0;
       acknowledge_level <= 1'b0;
       busy_level <= 1'b0;
     end else if (access_valid) begin
       if (access_done) begin
-        access_valid <= 1'b0;
         acknowledge_level <= 1'b1;
       end
     end else if (acknowledge_level) begin
@@ -143,8 +179,27 @@ module top_register_port (
         busy_level <= 1'b0;
       end
     end else if (request_sync) begin
-      access_valid <= 1'b1;
       busy_level <= 1'b1;
+    end
+  end
+
+  // The access can address the master table, so it takes the table reset,
+  // which changes nothing between clock edges. It is cleared one cycle after
+  // the rest of the smp_clk side. An access that ends in that cycle is
+  // performed without an acknowledge and performed again once the reset
+  // has ended, which leaves any register as one access would.
+  always_ff @(posedge smp_clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      access_address <= '0;
+      access_write_data <= '0;
+    end else if (access_valid) begin
+      if (access_done) begin
+        access_valid <= 1'b0;
+      end
+    end else if (!acknowledge_level && request_sync) begin
+      access_valid <= 1'b1;
       access_write <= held_write;
       access_address <= held_address;
       access_write_data <= held_write_data;

@@ -10,6 +10,7 @@ module top_stream_formatter
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    table_rst_n,
 
   // Collection
   input  logic                    part1_started,
@@ -155,7 +156,6 @@ module top_stream_formatter
       state <= IDLE;
       row <= '0;
       even_cycle <= 1'b0;
-      packet_slice <= '0;
       packet_adapt <= 1'b0;
       packet_shift <= '0;
       imaginary_adapt <= 1'b0;
@@ -168,7 +168,6 @@ module top_stream_formatter
         IDLE: begin
           if (part1_started) begin
             state <= HEADER;
-            packet_slice <= collection_slice;
             packet_adapt <= adaptation_enable;
             packet_shift <= adaptation_shift;
           end
@@ -239,15 +238,31 @@ module top_stream_formatter
     end
   end
 
+  // The packet's slice and the last read stage address the adaptation
+  // engine's table reads, so they take the table reset.
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      packet_slice <= '0;
+    end else if (state == IDLE && part1_started) begin
+      packet_slice <= collection_slice;
+    end
+  end
+
   // Read pipeline: issue, macro access, capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1 <= '0;
       tag2 <= '0;
-      tag3 <= '0;
     end else begin
       tag1 <= issue_tag;
       tag2 <= tag1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge table_rst_n) begin
+    if (!table_rst_n) begin
+      tag3 <= '0;
+    end else begin
       tag3 <= tag2;
     end
   end

@@ -21,7 +21,8 @@ fi
 runs=("+test=drain_pipeline +seed=1"
       "+test=silent_part0 +seed=2"
       "+test=power_bist_command +seed=3"
-      "+test=port_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4")
+      "+test=port_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=port_reset_held +seed=5 +verilator+rand+reset+2 +verilator+seed+5")
 status=0
 for run in "${runs[@]}"; do
   test=${run%% *}

@@ -8,8 +8,12 @@ reset leaves alone, and no decision splits. A register whose output another
 domain takes as held data, not through a synchronizer, has no asynchronous
 reset. A register that drives a function pin of the master table's macros has
 no asynchronous reset that could move such a pin between clock edges: their reset, if any,
-comes only from registers that have no reset of their own. Resets are traced
-with the function mode's constants on the selects of the kit's muxes.
+comes only from registers that have no reset of their own. And every register
+that reaches such a register's inputs through logic, or the enable of the
+clock gate that clocks it, changes only at clock edges while a reset asserts:
+it too has no reset but from registers that have none of their own. Resets
+are traced with the function mode's constants on the selects of the kit's
+muxes.
 """
 
 import argparse
@@ -251,8 +255,14 @@ def main():
                 faults.append(f"{source} ({domain_of[source]}) is held data for {name} ({clock}) "
                               f"and has an asynchronous reset")
 
+    def asynchronous_resets(name):
+        """Reset sources of a register that can assert between its clock edges."""
+        return sorted(reset for reset_kind, reset in cones.reset_sources(name)
+                      if reset_kind != "cell" or not cones.sequential(reset) or cones.reset_sources(reset))
+
     # Registers at the master table's pins have no reset
     macro_registers = 0
+    macro_drivers = set()
     for entry in args.macro_pins:
         pattern, _, pin_list = entry.rpartition(":")
         instances = [name for name in design.leaves if fnmatch.fnmatchcase(name, pattern)]
@@ -266,10 +276,46 @@ def main():
                     if kind != "cell":
                         continue
                     macro_registers += 1
-                    for reset_kind, reset in cones.reset_sources(source):
-                        if reset_kind != "cell" or not cones.sequential(reset) or cones.reset_sources(reset):
-                            faults.append(f"{source} drives {instance}/{pin} and has a reset from {reset}, "
-                                          f"which can change between clock edges")
+                    macro_drivers.add(source)
+                    for reset in asynchronous_resets(source):
+                        faults.append(f"{source} drives {instance}/{pin} and has a reset from {reset}, "
+                                      f"which can change between clock edges")
+
+    def gate_enables(name):
+        """Registers that reach the enables of the clock gates that clock a register."""
+        found = set()
+        pin = next((pin for pin in CLOCK_PINS if pin in cones.pins(name)), None)
+        for kind, gate in cones.sources(cones.pins(name)[pin]) if pin else ():
+            if kind == "cell" and cones.clock_gate(gate):
+                found |= cones.sources(cones.pins(gate)["GATE"])
+        return found
+
+    # Their inputs' registers, and those of the clock gates of both, change
+    # only at clock edges while a reset asserts
+    cone_registers = set()
+    cone_loads = {}
+    for driver in sorted(macro_drivers):
+        if not cones.sequential(driver):
+            continue
+        for kind, source in cones.data_sources(driver) | gate_enables(driver):
+            if kind != "cell" or not cones.sequential(source) or source in macro_drivers:
+                continue
+            cone_registers.add(source)
+            cone_loads.setdefault(source, set()).add(driver)
+    gated = {}
+    for register in sorted(cone_registers):
+        for kind, source in gate_enables(register):
+            if kind == "cell" and cones.sequential(source):
+                gated.setdefault(source, set()).add(register)
+    for source, loads in sorted(cone_loads.items()):
+        resets = asynchronous_resets(source)
+        if resets:
+            faults.append(f"{source} feeds {len(loads)} registers at the macro pins, such as {min(loads)}, "
+                          f"and has a reset from {', '.join(resets)}, which can change between clock edges")
+    for source, gated_registers in sorted(gated.items()):
+        if asynchronous_resets(source):
+            faults.append(f"{source} reaches the clock gates of {len(gated_registers)} registers that feed the macro pins' "
+                          f"registers, such as {min(gated_registers)}, and can change between clock edges")
 
     for fault in sorted(set(faults)):
         print(f"FAIL  {fault}")
@@ -277,6 +323,7 @@ def main():
     print(f"reset_domains {args.top}: {len(registers)} registers, {len(domain_of)} in one domain "
           f"({unknown} in none or several), {len(foreign_cleared)} cleared by another domain, "
           f"{crossings} held-data inputs, {macro_registers} macro pin drivers, "
+          f"{len(cone_registers)} registers in their input cones, "
           f"{len(set(faults))} faults; {'PASS' if not faults else 'FAIL'}")
     return 1 if faults else 0
 

@@ -127,8 +127,9 @@ VSS = [["TopMetal2", 1417.92, 10.0], ["TopMetal2", 2345.28, 10.0], ["TopMetal2",
 extra_rules = true
 
 # Port tests of the drain, the silence abort, commands with a power and a
-# BIST bit, and reg_rst_n during a waiting access, as a bench of their own
+# BIST bit, reg_rst_n during a waiting access and a request held through
+# reg_rst_n, as a bench of their own
 [[extra_bench]]
 top = "hazard_tb"
 files = ["tb/hazard_tb.sv"]
-plusargs = ["+test=drain_pipeline +seed=1", "+test=silent_part0 +seed=2", "+test=power_bist_command +seed=3", "+test=port_reset +seed=4"]
+plusargs = ["+test=drain_pipeline +seed=1", "+test=silent_part0 +seed=2", "+test=power_bist_command +seed=3", "+test=port_reset +seed=4", "+test=port_reset_held +seed=5"]

@@ -742,6 +742,93 @@ module hazard_tb;
   always @(negedge reg_clk)
     if (!reg_rst_n && reg_ack !== 1'b0) fail("reg_ack is not low while reg_rst_n is asserted");
 
+  // port_reset_held
+  // reg_rst_n asserts in the first or second cycle of a TABLE_ADDRESS write,
+  // and reg_req stays high through the reset and for a few rising reg_clk
+  // edges after its release. It then falls for one cycle, and a second write
+  // is raised. The held write may be made or not, but it must not be taken
+  // after the release, so the acknowledge that follows is the second write's
+  // and TABLE_ADDRESS reads its value. Values fit in ten bits.
+
+  task automatic port_reset_held_try(int held_edges, realtime length, realtime assert_phase);
+    logic [31:0] old_value;
+    logic [31:0] cut_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    int rising;
+    int first_ack;
+    string what;
+
+    old_value = random_below(1024);
+    do cut_value = random_below(1024); while (cut_value == old_value);
+    do new_value = random_below(1024); while (new_value == old_value || new_value == cut_value);
+    what = $sformatf("reg_req held %0d edges after reg_rst_n of %0.0f ns asserted %0.1f ns into the write",
+                     held_edges, length, assert_phase);
+    write_register(REG_TABLE_ADDRESS, old_value);
+
+    // Write cut by reg_rst_n
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_TABLE_ADDRESS;
+    reg_wdata = cut_value;
+    #(assert_phase);
+    reg_rst_n = 0;
+    #(length);
+    reg_rst_n = 1;
+
+    // Held after the release
+    rising = 0;
+    first_ack = -1;
+    while (rising < held_edges) begin
+      @(reg_clk);
+      if (reg_clk === 1'b1) rising++;
+      if (reg_ack !== 1'b0 && first_ack < 0) first_ack = rising;
+    end
+
+    // One cycle low
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0 && first_ack < 0) first_ack = rising;
+    reg_req = 1'b0;
+    @(posedge reg_clk);
+    if (reg_ack !== 1'b0 && first_ack < 0) first_ack = rising + 1;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0 && first_ack < 0) first_ack = rising + 1;
+    if (first_ack >= 0)
+      fail($sformatf("%s: reg_ack high by rising edge %0d after the release, before the next request", what,
+                     first_ack));
+
+    // Next write
+    reg_req = 1'b1;
+    reg_wdata = new_value;
+    finish_access(1, REG_TABLE_ADDRESS, value);
+
+    read_register(REG_TABLE_ADDRESS, value);
+    if (value !== new_value)
+      fail($sformatf("%s: TABLE_ADDRESS reads 0x%03h, expected 0x%03h (held write 0x%03h, before it 0x%03h)", what,
+                     value, new_value, cut_value, old_value));
+    else
+      note($sformatf("%s: TABLE_ADDRESS reads the next write", what));
+  endtask
+
+  // Each held length is tried with the reset asserted in the write's first
+  // and second cycle. The phases end in half a nanosecond, so the release
+  // stays off the reg_clk edges at any length in steps of 20 ns.
+  task automatic test_port_reset_held();
+    int tries;
+    realtime length;
+    wait_state(OFF, "OFF after reset");
+    tries = 0;
+    for (int held_edges = 1; held_edges <= 6; held_edges++)
+      for (int cycle = 0; cycle < 2; cycle++) begin
+        length = RESET_MINIMUM + 20.0 * random_below(30);
+        if (tries == 0) length = RESET_MINIMUM;
+        if (tries == 11) length = 900.0;
+        port_reset_held_try(held_edges, length, 40.0 * cycle + 1.5 + random_below(38));
+        tries++;
+      end
+  endtask
+
   // Watchdog
 
   localparam realtime WATCHDOG = 3.0e6;
@@ -788,6 +875,7 @@ module hazard_tb;
       "silent_part0": test_silent_part0();
       "power_bist_command": test_power_bist_command();
       "port_reset": test_port_reset();
+      "port_reset_held": test_port_reset_held();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
