@@ -125,6 +125,12 @@ else ifneq ($(LOW_POWER),)
 $(error LOW_POWER is empty or 1, not $(LOW_POWER))
 endif
 
+# Release 2.0's top moves the enables of scan-out clamps that miss setup
+# nearer the clamp register after routing
+ifeq ($(CHANNELS)$(LOW_POWER)$(LEVEL),512radiometer_backend)
+ROUTED_STAGE := 5_clamps
+endif
+
 # Levels
 ifeq ($(CHANNELS),512)
 radiometer_slice_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -231,6 +237,13 @@ $(DIR)/5_rewire.stamp: $(DIR)/5_route.odb grade/flow/reset_rewire.tcl $(call STA
 	$(write_stamp)
 $(DIR)/5_rewire.odb: $(DIR)/5_rewire.stamp
 	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) grade/flow/reset_rewire.tcl,$(DIR)/5_rewire.log)
+endif
+
+ifeq ($(ROUTED_STAGE),5_clamps)
+$(DIR)/5_clamps.stamp: $(DIR)/5_route.odb derivative/flow/clamp_rewire.tcl $(call STAGE_SCRIPTS,route) FORCE
+	$(write_stamp)
+$(DIR)/5_clamps.odb: $(DIR)/5_clamps.stamp
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) derivative/flow/clamp_rewire.tcl,$(DIR)/5_clamps.log)
 endif
 
 $(DIR)/2_floorplan.stamp: $(DIR)/synth.v $(call STAGE_SCRIPTS,floorplan) $(PARTITION_VIEWS) FORCE

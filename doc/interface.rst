@@ -610,6 +610,9 @@ Register access and resets
    * - Access in flight when ``reg_rst_n`` asserts alone
      - ``reg_ack`` goes low. The access is either made or not (order free).
        No new request is taken until the port's internal handshake is idle.
+       A request still held after the release is taken only after
+       ``reg_req`` has been low for a ``reg_clk`` edge, unless its
+       direction, address or data differ from those held through the reset.
    * - Request during both resets
      - Not taken until both have ended.
    * - Access while ``slice_reset`` is high (power states ``WAIT_OFF`` to

@@ -382,6 +382,15 @@ are in table 0 and slices 2 and 3 in table 1, at address
 priority order, the adaptation engine, the reload and the register port. Its
 contents are kept through every slice power cycle and through ``smp_rst_n``.
 
+A reset that changed a macro pin between clock edges could leave a write half
+done, so no register that forms a table access is cleared at once. The macro
+address and data registers have no reset. Their enables and every register
+that feeds them through logic (the requesters, the access's address and data,
+and the read capture that a write merges) take the table reset, a one-flop
+copy of ``smp_rst_n`` that asserts just after a clock edge, or the reset pin
+itself while scan shifts. The access registered at that edge is dropped with
+the enables.
+
 Every access that the slices must see goes out on the coefficient bus and
 reaches the slices' pins three cycles after the macro makes the access, so the
 slices receive writes in the table's own order:
@@ -547,9 +556,11 @@ Resets
      - resets all ``smp_clk`` logic of the top: registers to their reset
        values, power state ``WAIT_OFF`` (which closes the clamps and drops
        ``power_request``), stream idle with ``axis_tvalid`` low, counters to
-       0. The master table keeps its contents. A register access that is in
-       flight is held and performed once the reset has ended, in the fifth
-       cycle after the one in which ``smp_rst_n`` rises.
+       0. The master table keeps its contents: the access that the macros
+       take at the first ``smp_clk`` edge after the assertion was formed
+       before it and is made whole, and later ones are dropped. A register
+       access that is in flight is held and performed once the reset has
+       ended, in the fifth cycle after the one in which ``smp_rst_n`` rises.
    * - ``reg_rst_n``
      - 320 ns
      - resets the register port's ``reg_clk`` side. ``reg_ack`` is low. An
@@ -575,9 +586,11 @@ drops ``reg_req``, and the block drops ``reg_ack``. The request crosses into
 ``smp_clk`` by a synchronized level with the address and data held. An access
 to the master table waits for a free table cycle, at most 1,100 ``smp_clk``
 cycles, or until the end of a top BIST run, or longer in the rare case that an
-adaptation pass overlaps a reload. The register port takes no new
-request after ``reg_rst_n`` until it has seen ``reg_req`` low. The register
-map is in the interface document.
+adaptation pass overlaps a reload. After ``reg_rst_n`` the register port does
+not take a request that was held through the reset until it has seen
+``reg_req`` low. A request raised at the release with another direction,
+address or data is a new one and is taken. The register map is in the
+interface document.
 
 Memory BIST
 -----------

@@ -1520,12 +1520,20 @@ RTL.
        release.
      - Every access is acknowledged with its own result, and the next read
        of ``TABLE_ADDRESS`` returns the new address.
+   * - ``port_reset_held``
+     - A write of ``TABLE_ADDRESS`` is cut by ``reg_rst_n`` in its first or
+       second cycle, for 320 to 900 ns. ``reg_req`` stays high through the
+       reset and for 1 to 6 ``reg_clk`` edges after it, falls for one cycle,
+       and a second write of ``TABLE_ADDRESS`` follows.
+     - ``reg_ack`` stays low until the second write, which is acknowledged
+       and read back. The cut write may be made or not.
 
 Before the repairs each run failed on the RTL of every line for its own
 fault: a lost dump at offsets 1 to 14, a packet from the aborted pair 4,
-``STATUS`` 0x401 after 0xA, and ``TABLE_ADDRESS`` reading the old address
-(run record *Repairs of the drain, the collector, commands and the register
-port*).
+``STATUS`` 0x401 after 0xA, ``TABLE_ADDRESS`` reading the old address (run
+record *Repairs of the drain, the collector, commands and the register
+port*), and ``TABLE_ADDRESS`` reading the cut write's value from three held
+edges on (run record *Repairs of the held request and the table reset*).
 
 Two faults of the same repairs show in no simulation: a reset that asserts
 while another domain or a master-table macro takes a register's value. The
@@ -1533,7 +1541,12 @@ sign-off command's crossing search judges no reset-domain crossing, so the
 own check ``reset_domains`` reads each top's final netlist. A register that
 the other domain's reset clears must feed at most one register that this
 reset leaves alone, held data across domains must have no asynchronous
-reset, and no register at a table macro's function pins may have one.
+reset, and no register at a table macro's function pins may have one. The
+check also follows each of those registers back through logic and through
+the enables of its clock gates. Every register found there, and every
+register at the enables of their own clock gates, must change only at clock
+edges while a reset asserts, so its reset may come only from a register
+without a reset of its own (the table reset).
 
 Misses and weaknesses
 ---------------------
@@ -1557,15 +1570,15 @@ Misses and weaknesses
 * The ``scan`` run can only show that the slice chain outputs stay 0 behind
   closed clamps and do not drop while ones are shifted through open clamps.
   It does not trace the chains; the scan shift simulation does that.
-* ``reset_domains`` follows registers by their structure and names. It
-  cannot see a reset that asserts in the same cycle as a table access is
-  granted: the arbiter's requesters clear at once, so the macro input
-  registers can still capture a partly changed address at that edge, though
-  none of them is reset while the macro samples it.
-* The specification lets the register port take no request after
-  ``reg_rst_n`` until it has seen ``reg_req`` low. The RTL takes a request
-  held through the reset once the port is idle, and no run holds
-  ``reg_req`` through ``reg_rst_n``.
+* ``reset_domains`` follows registers by their structure and names, one
+  register stage back from the table's macro input registers. It does not
+  check the macros' BIST pins, whose registers the smp_clk reset clears at
+  once. Outside a BIST run they are held low; a reset during a run can
+  change a BIST write of that run.
+* A request held through ``reg_rst_n`` is told from the host's next request
+  by a low ``reg_req`` or by different lines. A next request raised at the
+  release with the same direction, address and data, and without a low
+  cycle, waits until ``reg_req`` falls. No run raises one.
 * The random start state of ``resets`` and ``clear`` depends on the
   simulator's seed (``+verilator+seed+N``), so each run tries one start
   state only.

@@ -185,9 +185,9 @@ module top_register_port (
 
   // The access can address the master table, so it takes the table reset,
   // which changes nothing between clock edges. It is cleared one cycle after
-  // the rest of the smp_clk side. An access that ends in that cycle is
-  // performed without an acknowledge and performed again once the reset
-  // has ended, which leaves any register as one access would.
+  // the rest of the smp_clk side. Whatever an access does in that cycle is
+  // held in reset, cleared or dropped with it, and the access is performed
+  // once the reset has ended.
   always_ff @(posedge smp_clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
       access_valid <= 1'b0;

@@ -50,3 +50,15 @@ set setup_repair_options {-setup_margin 0.3}
 # gave a slice pin 0.17 ns of slew.
 set slice_clock_lead 1.665
 set slice_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+# Clamp rewire after routing (derivative/flow/clamp_rewire.tcl). Slice 0's
+# scan-out clamps sat at the end of a fourteen-cell repair chain on the clamp
+# enable and missed their output budget by up to 0.127 ns at the slow corner.
+# Clamps with less than 0.2 ns of slack move behind a buffer of their own on
+# the net two cells below the clamp register.
+set routed_stage 5_clamps
+set clamp_rewire_root u_power_sequencer.clamp_open*
+set clamp_rewire_clamps g_isolation*.u_clamp.u_cell
+set clamp_rewire_depth 2
+set clamp_rewire_margin 0.2
+set clamp_rewire_buffer sg13g2_buf_8

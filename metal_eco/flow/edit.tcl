@@ -15,7 +15,7 @@ set used_spares {}
 
 # Spares whose output pin the router can't reach on this layout once every
 # other wire is held, so that they are never taken
-set shut_in_spares {spare_06_mux2_1_0 spare_04_mux2_1_0}
+set shut_in_spares {spare_06_mux2_1_0 spare_04_mux2_1_0 spare_05_mux2_1_0}
 
 # Nets and drivers
 proc eco_net {inst_name pin} {
@@ -193,50 +193,72 @@ eco_connect $clamp RESET_B $clamp_reset
 puts "metal_eco: clamp reset through [$reset_mux getName]: A0 [$old_reset getName], A1 [$power_good_net getName], S [$test_mode_net getName]"
 
 # Change 2: ID bits 0 and 1
-# Each acknowledge register takes (hold & Q) | (update & !write & read data)
-# through an AO21, whose B1 term is a NOR3 of write, !update and the
-# inverted read data. At address 0 on a read the term of bit 0 must fall
-# and that of bit 1 rise, so a multiplexer on each B1, selected by the
-# address decode, gives 0 for bit 0 and update & !write for bit 1. The old
-# ID reads 1 in bit 0, so at address 0 bit 0's old term is exactly
-# update & !write, and bit 1 takes it from there; the write register, whose
-# output already drives eight pins, gains no load.
+# Each acknowledge register takes its own Q while not updating, and on an
+# update the read data, if the access is a read. Synthesis builds a bit in
+# one of two forms. An AO21 gives (hold & Q) | T, with T = NOR3(write,
+# !update, !data) on B1. An O21AI gives !((!Q | update) & B1), with B1 =
+# NAND3(update, !write, data) = !T. At address 0 on a read the term of bit 0
+# must fall and that of bit 1 must become bit 0's, so a multiplexer on each
+# B1, selected by the address decode, gives T = 0 for bit 0 and bit 0's old
+# term for bit 1. The old ID reads 1 in bit 0, so at address 0 bit 0's old
+# term is exactly update & !write, and the write register, whose output
+# already drives eight pins, gains no load.
 set access_write [eco_find_inst {u_register_port.access_write$*}]
 set write_net [[$access_write findITerm Q] getNet]
 foreach bit {0 1} {
   set flop [eco_find_inst "u_register_port.acknowledge_data\\\[$bit\\\]\$*"]
   set data [[$flop findITerm D] getNet]
-  set ao21 [[eco_driver $data] getInst]
-  if {![string match sg13g2_a21o_* [[$ao21 getMaster] getName]]} {
-    error "metal_eco: acknowledge bit $bit is driven by [[$ao21 getMaster] getName], not an AO21"
-  }
-  set term($bit) [[$ao21 findITerm B1] getNet]
-  set nor3 [[eco_driver $term($bit)] getInst]
-  if {![string match sg13g2_nor3_* [[$nor3 getMaster] getName]]} {
-    error "metal_eco: acknowledge bit $bit's B1 term is driven by [[$nor3 getMaster] getName], not a NOR3"
-  }
+  set gate [[eco_driver $data] getInst]
   set own [[$flop findITerm Q] getNet]
-  foreach pin {A1 A2} {
-    set net [[$ao21 findITerm $pin] getNet]
-    if {$net ne $own} {
-      lassign [eco_root $net] hold_root hold_inversions
+  switch -glob [[$gate getMaster] getName] {
+    sg13g2_a21o_* {
+      set form($bit) positive
+      set term_kind sg13g2_nor3_*
+      set write_inversions 0
     }
+    sg13g2_o21ai_* {
+      set form($bit) negative
+      set term_kind sg13g2_nand3_*
+      set write_inversions 1
+    }
+    default {
+      error "metal_eco: acknowledge bit $bit is driven by [[$gate getMaster] getName], not an AO21 or an O21AI"
+    }
+  }
+  set term($bit) [[$gate findITerm B1] getNet]
+  set term_gate [[eco_driver $term($bit)] getInst]
+  if {![string match $term_kind [[$term_gate getMaster] getName]]} {
+    error "metal_eco: acknowledge bit $bit's B1 term is driven by [[$term_gate getMaster] getName], not $term_kind"
+  }
+
+  # The update's polarity in the term follows from the gate's other inputs:
+  # AO21's hold is !update, and O21AI's input beside !Q is update.
+  set update_root {}
+  foreach pin {A1 A2} {
+    lassign [eco_root [[$gate findITerm $pin] getNet]] root inversions
+    if {$root ne $own} {
+      set update_root $root
+      set update_inversions $inversions
+    }
+  }
+  if {$update_root eq {}} {
+    error "metal_eco: acknowledge bit $bit's gate does not take the update"
   }
   set found_write {}
   set found_update {}
   foreach pin {A B C} {
-    set net [[$nor3 findITerm $pin] getNet]
+    set net [[$term_gate findITerm $pin] getNet]
     lassign [eco_root $net] root inversions
-    if {$root eq $write_net && $inversions == 0} {
+    if {$root eq $write_net && $inversions == $write_inversions} {
       set found_write $net
-    } elseif {$root eq $hold_root && $inversions == $hold_inversions} {
+    } elseif {$root eq $update_root && $inversions == $update_inversions} {
       set found_update $net
     }
   }
   if {$found_write eq {} || $found_update eq {}} {
-    error "metal_eco: acknowledge bit $bit's NOR3 does not take write and !update"
+    error "metal_eco: acknowledge bit $bit's term does not take the write and the update"
   }
-  set ao21_of($bit) $ao21
+  set ao21_of($bit) $gate
 }
 lassign [$ao21_of(0) getLocation] id_x id_y
 
@@ -261,20 +283,36 @@ eco_connect $gate A $half(0)
 eco_connect $gate B $half(4)
 set address_zero [eco_output $gate Y eco_address_zero]
 
-# The multiplexers: bit 0 takes its cluster's tie-low at address 0
+# The multiplexers. Bit 0 takes its cluster's tie-low at address 0, or its
+# tie-high where the term is inverted. Bit 1 takes bit 0's term in its own
+# polarity, through a spare inverter where the two forms differ.
 set mux [eco_spare mux2_1 $id_x $id_y]
 eco_connect $mux A0 $term(0)
 eco_connect $mux S $address_zero
 set tied_low [[$mux findITerm A1] getNet]
-if {![string match spare_*_low [$tied_low getName]]} {
+if {![regexp {^(spare_[0-9]+)_low$} [$tied_low getName] -> cluster]} {
   error "metal_eco: [$mux getName]/A1 is on [$tied_low getName], not a tie-low net"
 }
-eco_mark $tied_low
+if {$form(0) eq "positive"} {
+  eco_mark $tied_low
+} else {
+  set tied_high [$block findNet ${cluster}_high]
+  if {$tied_high eq "NULL"} {
+    error "metal_eco: no tie-high net ${cluster}_high"
+  }
+  eco_connect $mux A1 $tied_high
+}
 eco_connect $ao21_of(0) B1 [eco_output $mux X eco_id_bit_0]
 
+set bit_0_term $term(0)
+if {$form(0) ne $form(1)} {
+  set inverter [eco_spare inv_1 $id_x $id_y]
+  eco_connect $inverter A $term(0)
+  set bit_0_term [eco_output $inverter Y eco_id_bit_0_term]
+}
 set mux [eco_spare mux2_1 $id_x $id_y]
 eco_connect $mux A0 $term(1)
-eco_connect $mux A1 $term(0)
+eco_connect $mux A1 $bit_0_term
 eco_connect $mux S $address_zero
 eco_connect $ao21_of(1) B1 [eco_output $mux X eco_id_bit_1]
 
