@@ -240,10 +240,11 @@ $(DIR)/5_rewire.odb: $(DIR)/5_rewire.stamp
 endif
 
 ifeq ($(ROUTED_STAGE),5_clamps)
-$(DIR)/5_clamps.stamp: $(DIR)/5_route.odb derivative/flow/clamp_rewire.tcl $(call STAGE_SCRIPTS,route) FORCE
+$(DIR)/5_clamps.stamp: $(DIR)/5_route.odb flow/radiometer_backend/clamp_rewire.tcl flow/radiometer_backend/scan_out_clamps.tcl \
+                       $(call STAGE_SCRIPTS,route) FORCE
 	$(write_stamp)
 $(DIR)/5_clamps.odb: $(DIR)/5_clamps.stamp
-	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) derivative/flow/clamp_rewire.tcl,$(DIR)/5_clamps.log)
+	$(call run_logged,$(LEVEL_ENV) $(LAYOUT) flow/radiometer_backend/clamp_rewire.tcl,$(DIR)/5_clamps.log)
 endif
 
 $(DIR)/2_floorplan.stamp: $(DIR)/synth.v $(call STAGE_SCRIPTS,floorplan) $(PARTITION_VIEWS) FORCE
@@ -855,7 +856,8 @@ $(ECO_DIR)/target.v: $(ECO_DIR)/target.stamp
 	$(call run_logged,$(ECO_ENV) $(LAYOUT) eco/flow/target.tcl,$(ECO_DIR)/target.log)
 
 $(ECO_DIR)/eco_1_netlist.stamp: $(ECO_START) $(ECO_DIR)/target.v eco/flow/netlist.tcl eco/flow/clock_leaves.tcl \
-                                eco/flow/record.tcl tools/eco_layout.tcl $(ECO_COMMON) FORCE
+                                eco/flow/record.tcl tools/eco_layout.tcl flow/radiometer_backend/scan_out_clamps.tcl \
+                                $(ECO_COMMON) FORCE
 	$(write_stamp)
 $(ECO_DIR)/eco_1_netlist.odb: $(ECO_DIR)/eco_1_netlist.stamp
 	@mkdir -p $(ECO_DIR)/reports

@@ -851,6 +851,21 @@ all registers. After the tree, buffers now go in ahead of each slice's pin
 move earlier from the tree's estimate to extraction. Two or three buffers a
 slice brought the pins from 1.21 to 1.29 ns to 1.56 to 1.61 ns.
 
+Scan-out clamps
+~~~~~~~~~~~~~~~
+
+A scan-out port takes a slice's chain through its clamp, so the clamp
+enable's arrival counts against the port's 4.35 ns output budget. Timing
+repair buffers the enable from the clamp register as chains, and on the top
+laid out for the held-request and table-reset repairs slice 0's four
+scan-out clamps sat fourteen cells down one of them and missed setup by up
+to 0.127 ns at the slow corner. A stage after routing
+(``flow/radiometer_backend/clamp_rewire.tcl``) moves the enables of scan-out clamps
+with less than 0.2 ns of slack behind a buffer of their own, one a slice, on
+the chain's net two cells below the register. The worst setup then reads
++0.278 ns at sign-off. Release 2.1's top, with its own hold ECO after
+routing, does not need the stage.
+
 Release 2.1: power recovery
 ---------------------------
 

@@ -51,7 +51,7 @@ set setup_repair_options {-setup_margin 0.3}
 set slice_clock_lead 1.665
 set slice_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
-# Clamp rewire after routing (derivative/flow/clamp_rewire.tcl). Slice 0's
+# Clamp rewire after routing (flow/radiometer_backend/clamp_rewire.tcl). Slice 0's
 # scan-out clamps sat at the end of a fourteen-cell repair chain on the clamp
 # enable and missed their output budget by up to 0.127 ns at the slow corner.
 # Clamps with less than 0.2 ns of slack move behind a buffer of their own on

@@ -12,6 +12,7 @@ source flow/radiometer_backend/timing.tcl
 source eco/flow/clock_leaves.tcl
 source eco/flow/record.tcl
 source tools/eco_layout.tcl
+source flow/radiometer_backend/scan_out_clamps.tcl
 
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
@@ -75,6 +76,12 @@ unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 set_case_analysis 0 [get_ports $scan_enable]
 global_connect
+
+# Scan-out clamps that the repair left at the end of a long enable chain
+set groups [scan_out_clamps::select $block $clamp_rewire_root $clamp_rewire_clamps $clamp_rewire_margin]
+scan_out_clamps::move $groups $clamp_rewire_depth $clamp_rewire_buffer
+global_connect
+eco_layout::place_edits
 
 # The slice's abstract has no antenna figures for the router's own check, so
 # a rerouted net into a slice input gets a diode beside that pin, as the 1.0
