@@ -125,9 +125,10 @@ else ifneq ($(LOW_POWER),)
 $(error LOW_POWER is empty or 1, not $(LOW_POWER))
 endif
 
-# Release 2.0's top moves the enables of scan-out clamps that miss setup
-# nearer the clamp register after routing
-ifeq ($(CHANNELS)$(LOW_POWER)$(LEVEL),512radiometer_backend)
+# Release 2.0's top and release 1.3's spared top move the enables of
+# scan-out clamps that are short of setup nearer the clamp register after
+# routing
+ifneq ($(filter 512radiometer_backend 1251radiometer_backend,$(CHANNELS)$(GRADE)$(SPARES)$(LOW_POWER)$(LEVEL)),)
 ROUTED_STAGE := 5_clamps
 endif
 
@@ -1234,11 +1235,12 @@ $(METAL_ECO_DIR)/synth.v: $(METAL_ECO_DIR)/synth.stamp
 # ECO stages on the spared top's routed database: the rewiring of spares,
 # the route of the changed nets alone, and the grade's finishing stage
 METAL_ECO_START := $(SPARES_TOP_DIR)/6_final.odb
-METAL_ECO_ENV := FLOW_LEVEL_DIR=$(METAL_ECO_DIR) FLOW_GRADE_SETTINGS=spares/flow/radiometer_backend.tcl \
+METAL_ECO_ENV := FLOW_LEVEL_DIR=$(METAL_ECO_DIR) FLOW_GRADE_SETTINGS=metal_eco/flow/settings.tcl \
                  FLOW_SDC_STEM=$(METAL_ECO_SDC_STEM) SLICE_VIEWS=$(SPARES_SLICE_DIR)/views \
                  METAL_ECO_START_DB=$(METAL_ECO_START) METAL_ECO_NETS=$(METAL_ECO_DIR)/eco_nets.txt \
                  METAL_ECO_SPARES=$(METAL_ECO_DIR)/eco_spares.tsv
 METAL_ECO_COMMON := flow/radiometer_backend/settings.tcl grade/flow/radiometer_backend.tcl spares/flow/radiometer_backend.tcl \
+                    metal_eco/flow/settings.tcl \
                     spares/flow/common.tcl flow/common/libraries.tcl flow/common/report.tcl flow/radiometer_backend/timing.tcl \
                     $(wildcard $(METAL_ECO_SDC_STEM)_*.sdc grade/sdc/radiometer_backend_125_*.sdc) \
                     $(SPARES_SLICE_DIR)/views/radiometer_slice.lef $(foreach corner,$(CORNERS),$(SPARES_SLICE_DIR)/views/radiometer_slice_$(corner).lib)

@@ -2,8 +2,20 @@
 source grade/flow/radiometer_backend.tcl
 source spares/flow/common.tcl
 
-# The spared top finishes from its routed layout, without the grade's rewire
-set routed_stage 5_route
+# The spared top finishes from its clamp rewire
+# (flow/radiometer_backend/clamp_rewire.tcl), without the grade's reset
+# rewire. On the layout for the held-request and table-reset repairs, flat
+# timing of release 1.3 missed setup at scan_out[13] by 0.025 ns through
+# slice 3's clamp, while the top's own timing kept more than 0.35 ns there,
+# since the port budgets stand against the slices' registers in flat timing.
+# Clamps with less than 0.6 ns of the top's own slack move behind a buffer
+# of their own near the clamp register.
+set routed_stage 5_clamps
+set clamp_rewire_root u_power_sequencer.clamp_open*
+set clamp_rewire_clamps g_isolation*.u_clamp.u_cell
+set clamp_rewire_depth 2
+set clamp_rewire_margin 0.6
+set clamp_rewire_buffer sg13g2_buf_8
 
 # Each clamp goes under its slice pin before the spares are placed. Global
 # placement may leave a scan output's clamp, which feeds no register in the
