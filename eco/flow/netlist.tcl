@@ -78,7 +78,8 @@ set_case_analysis 0 [get_ports $scan_enable]
 global_connect
 
 # Scan-out clamps that the repair left at the end of a long enable chain
-set groups [scan_out_clamps::select $block $clamp_rewire_root $clamp_rewire_clamps $clamp_rewire_margin]
+set groups [scan_out_clamps::select $block $clamp_rewire_root $clamp_rewire_clamps $clamp_rewire_margin \
+  $clamp_rewire_groups]
 scan_out_clamps::move $groups $clamp_rewire_depth $clamp_rewire_buffer
 global_connect
 eco_layout::place_edits

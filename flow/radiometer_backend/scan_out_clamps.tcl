@@ -79,8 +79,9 @@ proc scan_out_clamps::port_clamps {block clamp_pattern} {
   return $clamps
 }
 
-# Enable pins of the clamps short of the margin, by slice
-proc scan_out_clamps::select {block root_pattern clamp_pattern margin} {
+# Enable pins of the clamps short of the margin, by slice, or by the group
+# that a slice is given
+proc scan_out_clamps::select {block root_pattern clamp_pattern margin {slice_groups {}}} {
   set groups {}
   foreach item [port_clamps $block $clamp_pattern] {
     lassign $item clamp port
@@ -104,6 +105,9 @@ proc scan_out_clamps::select {block root_pattern clamp_pattern margin} {
       if {![regexp {g_isolation\\?\[([0-9]+)\\?\]} [$clamp getName] -> slice]} {
         error "scan-out clamps: no slice index in [$clamp getName]"
       }
+      if {[dict exists $slice_groups $slice]} {
+        set slice [dict get $slice_groups $slice]
+      }
       dict lappend groups $slice [list $iterm $chain $port $slack]
     }
   }
@@ -113,7 +117,8 @@ proc scan_out_clamps::select {block root_pattern clamp_pattern margin} {
   return $groups
 }
 
-# Moves each group behind a buffer of its own and returns the changed nets
+# Moves each group behind a buffer of its own and returns the changed nets.
+# A clamp no deeper than the given depth stays where it is.
 proc scan_out_clamps::move {groups depth buffer_cell} {
   set touched {}
   dict for {slice items} $groups {
@@ -122,6 +127,9 @@ proc scan_out_clamps::move {groups depth buffer_cell} {
     set target {}
     foreach item $items {
       lassign $item iterm chain port slack
+      if {[llength $chain] <= $depth + 1} {
+        continue
+      }
       set new {}
       foreach entry [lrange $chain 0 $depth] {
         lassign $entry net inversions
@@ -150,6 +158,9 @@ proc scan_out_clamps::move {groups depth buffer_cell} {
       puts [format "scan-out clamps: %s for %s (%.3f ns) from %s (depth %d) to %s" $pin $port $slack \
         [$old getName] [expr {[llength $chain] - 1}] [$new getName]]
     }
+    if {![llength $moved_pins]} {
+      continue
+    }
     set kept [lmap clamp $clamps {$clamp isDoNotTouch}]
     foreach clamp $clamps {
       $clamp setDoNotTouch 0
@@ -159,7 +170,7 @@ proc scan_out_clamps::move {groups depth buffer_cell} {
     foreach clamp $clamps state $kept {
       $clamp setDoNotTouch $state
     }
-    puts "scan-out clamps: [get_full_name $buffer] ($buffer_cell) drives slice $slice's [llength $moved_pins] enables"
+    puts "scan-out clamps: [get_full_name $buffer] ($buffer_cell) drives the [llength $moved_pins] enables of slice $slice"
     lappend touched [get_full_name [get_nets -of_objects [lindex [get_pins $moved_pins] 0]]]
   }
   return [lsort -unique $touched]
