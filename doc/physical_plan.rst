@@ -864,7 +864,12 @@ to 0.127 ns at the slow corner. A stage after routing
 with less than 0.2 ns of slack behind a buffer of their own, one a slice, on
 the chain's net two cells below the register. The worst setup then reads
 +0.278 ns at sign-off. Release 2.1's top, with its own hold ECO after
-routing, does not need the stage.
+routing, does not need the stage. Release 1.3's spared top takes the same
+stage, with a margin of 0.6 ns, since flat timing read its scan-out ports
+more than 0.35 ns worse than its own timing. Release 1.1's ECO times these
+ports at its global route, which read them up to 0.72 ns better than
+sign-off, so it moves every scan-out clamp onto the clamp register's own
+output, through one buffer for the two west slices and one for the east.
 
 Release 2.1: power recovery
 ---------------------------
@@ -939,7 +944,10 @@ The top takes a scripted hold ECO on its routed layout instead
 (``low_power/flow/hold_eco.tcl``): a delay cell ahead of each of two scan
 inputs, the readout buffer's from ``scan_in[17]`` and a register-file
 setting's from ``scan_in[18]``, which flat timing across the hierarchy
-failed by 0.024 and 0.017 ns at the fast corner. Flat, the slices' registers
+failed by 0.024 and 0.017 ns at the fast corner. On the top laid out for the
+held-request and table-reset repairs ``scan_in[18]`` reaches the chain at
+``switching_pairs[9]`` and missed by 0.078 ns, so that input takes the
+larger delay cell (``sg13g2_dlygate4sd3_1``). Flat, the slices' registers
 set the ports' reference about 0.2 ns ahead of the clocks of the top's gated
 registers, while the top's own run, referred to the top's registers, passed
 there.

@@ -22,7 +22,30 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 set touched {}
-foreach {pin cell} $hold_eco_loads {
+# The register pin that a scan input reaches through its port buffers
+proc scan_input_load {port} {
+  set net [[$::block findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "hold eco: $port reaches [llength $loads] pins on [$net getName]"
+    }
+    set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set net [[$inst findITerm X] getNet]
+  }
+}
+
+foreach {port cell} $hold_eco_inputs {
+  set pin [scan_input_load $port]
   set load [get_pins $pin]
   if {[llength $load] != 1} {
     error "hold eco: $pin names [llength $load] pins"
@@ -30,7 +53,7 @@ foreach {pin cell} $hold_eco_loads {
   set old [get_full_name [get_nets -of_objects $load]]
   set buffer [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name hold_eco -net_name hold_eco]
   lappend touched $old [get_full_name [get_nets -of_objects $load]]
-  puts "hold eco: [get_full_name $buffer] ($cell) ahead of $pin"
+  puts "hold eco: [get_full_name $buffer] ($cell) ahead of $pin, from $port"
 }
 detailed_placement
 foreach name [lsort -unique $touched] {

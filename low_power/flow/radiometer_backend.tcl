@@ -18,14 +18,13 @@ set clock_tree_options {-sink_clustering_buffer sg13g2_buf_2}
 # Hold ECO after routing. In the flat timing across the hierarchy the
 # slices' registers set the ports' reference, about 0.2 ns ahead of the
 # clocks of the top's gated registers. Each delay cell answers a hold miss at
-# a scan input that the flat timing showed while the top's own run passed:
-# scan_in[17] by 0.024 ns, and scan_in[18] by 0.078 ns into its chain's first
-# flop on the layout for the held-request and table-reset repairs, which
-# takes the larger cell.
+# a scan input that the flat timing showed while the top's own run passed,
+# ahead of the register that the input reaches first: scan_in[17] by 0.024
+# ns, and scan_in[18] by up to 0.078 ns, which takes the larger cell.
 set routed_stage 5_eco
-set hold_eco_loads {
-  {u_readout_buffer.write_data1\[40\]$_DFFE_PN0P_/SCD} sg13g2_dlygate4sd1_1
-  {u_register_file.switching_pairs\[9\]$_DFFE_PN0P_/SCD} sg13g2_dlygate4sd3_1
+set hold_eco_inputs {
+  scan_in[17] sg13g2_dlygate4sd1_1
+  scan_in[18] sg13g2_dlygate4sd3_1
 }
 
 # Slice clocks
