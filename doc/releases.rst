@@ -659,28 +659,27 @@ Open items and known limits
 
 None of these is a sign-off item.
 
-* Every line's top was laid out again for the repairs of the drain, the
-  collector, commands and the register port (run record of that name). A
-  clean ``make signoff`` at ``6708a1e`` passed on them, and the kit's extra
-  DRC rules passed on the tops of releases 2.0 and 2.1 but were not run on
-  the 1.x tops. Their thinnest margins are the 125 MHz
-  top's scan-capture reset recovery (+0.006 ns, after its reset rewire
-  stage), release 2.0's flat setup (+0.002 ns) and release 1.1's top setup
-  (+0.046 ns).
-* Release 2.1, in progress: the top's timing views read up to 31.4 ps less
+* Every line's top was laid out again for the repairs of the held request
+  and the table reset (run record of that name), and each passed its whole
+  run with ``--record``. A clean ``make signoff``, the kit's extra DRC rules
+  and the measurement configurations were not run on these layouts. Their
+  thinnest margins are release 2.0's flat setup (+0.006 ns) and release
+  1.3's flat hold (+0.015 ns) and release 2.1's flat setup (+0.023 ns).
+* Release 2.1, in progress: the top's timing views read up to 29.7 ps less
   slack than flat timing at the ``scan_out`` ports that pass a slice (slow
   setup, ``scan_out[15]``), over the 25 ps that the own check allows (run
-  records *Top of release 2.1* and *Repairs of the drain, the collector,
-  commands and the register port*). Its power
+  records *Top of release 2.1* and *Repairs of the held request and the
+  table reset*). Its power
   goals are in the physical plan and not yet in the limits, and its skipped
   accesses save power only in blanked pairs, which no sign-off figure
   counts (test plan, *Misses and weaknesses of release 2.1*).
 
 * The capture-mode reset to slice 3's isolation registers is buffered by the
   flow's repair in capture mode, along the slices' north edge, and not by a
-  tree of its own. On the repaired 125 MHz top the worst capture recovery at
-  sign-off is +0.006 ns (run record *Repairs of the drain, the collector,
-  commands and the register port*).
+  tree of its own. On the 125 MHz top of the repairs of the drain, the
+  collector, commands and the register port the worst capture recovery at
+  sign-off was +0.006 ns (run record of that name); on the top of the
+  held-request and table-reset repairs the top's worst setup is +0.585 ns.
 * The grade's slice gives its scan outputs 0.3 to 0.9 ns later than release
   1.0's slice did, so the top's scan-out paths keep +0.54 ns where the
   physical plan expected +0.61 ns (*Radiometer back end physical plan*,
@@ -690,8 +689,8 @@ None of these is a sign-off item.
   fault runs, one of them at ``reg_clk`` 40.0 ns.
 * The physical plan expected 250 to 450 added cells in release 1.1's ECO
   (*Radiometer back end physical plan*, *Release 1.1 on the routed top*),
-  and it adds 904 on the repaired 1.0 top (run record *Repairs of the
-  drain, the collector, commands and the register port*).
+  and it adds 917 on the 1.0 top of the held-request and table-reset
+  repairs (run record of that name).
 * The 1.0 top's GDS kept six Slt.c.TM2 markers of the extra rules, and
   ``signoff/pending`` lists them for that configuration; its extra rules
   were not run on the repaired 1.0 top. Release 1.1's GDS passes with its GDS-only slits, which the

@@ -20,104 +20,104 @@ radiometer_backend_125,bench_cycles,185343
 radiometer_backend_125,bench_stream_msps,250
 radiometer_backend_125,bench_window_end_ns,639869
 radiometer_backend_125,bench_window_start_ns,638021
-radiometer_backend_125,cell_area_um2,272483
+radiometer_backend_125,cell_area_um2,278848
 radiometer_backend_125,core_area_um2,9.2635e+06
 radiometer_backend_125,die_area_um2,9.32347e+06
 radiometer_backend_125,excepted_endpoints,978
 radiometer_backend_125,exceptions,45
-radiometer_backend_125,hold_slack_ns,0.086263
+radiometer_backend_125,hold_slack_ns,0.07417
 radiometer_backend_125,max_delays_ns,28
 radiometer_backend_125,period_ns,8
-radiometer_backend_125,power_mw,224.259
-radiometer_backend_125,setup_slack_ns,0.006403
-radiometer_backend_125,synth_cells,9362
-radiometer_backend_125,timed_endpoints,33025
-radiometer_backend_125,wire_length_um,1.99992e+06
+radiometer_backend_125,power_mw,224.091
+radiometer_backend_125,setup_slack_ns,0.585267
+radiometer_backend_125,synth_cells,9579
+radiometer_backend_125,timed_endpoints,33372
+radiometer_backend_125,wire_length_um,1.9837e+06
 radiometer_backend_125_metal_eco,bench_cycles,185343
 radiometer_backend_125_metal_eco,bench_stream_msps,250
 radiometer_backend_125_metal_eco,bench_window_end_ns,639869
 radiometer_backend_125_metal_eco,bench_window_start_ns,638021
-radiometer_backend_125_metal_eco,cell_area_um2,282671
+radiometer_backend_125_metal_eco,cell_area_um2,288281
 radiometer_backend_125_metal_eco,core_area_um2,9.2635e+06
 radiometer_backend_125_metal_eco,die_area_um2,9.32347e+06
 radiometer_backend_125_metal_eco,excepted_endpoints,986
 radiometer_backend_125_metal_eco,exceptions,45
-radiometer_backend_125_metal_eco,hold_slack_ns,0.051429
+radiometer_backend_125_metal_eco,hold_slack_ns,0.072391
 radiometer_backend_125_metal_eco,max_delays_ns,28
 radiometer_backend_125_metal_eco,period_ns,8
-radiometer_backend_125_metal_eco,power_mw,225.38
-radiometer_backend_125_metal_eco,setup_slack_ns,0.469893
-radiometer_backend_125_metal_eco,synth_cells,9431
-radiometer_backend_125_metal_eco,timed_endpoints,33029
-radiometer_backend_125_metal_eco,wire_length_um,2.05472e+06
+radiometer_backend_125_metal_eco,power_mw,225.385
+radiometer_backend_125_metal_eco,setup_slack_ns,0.525645
+radiometer_backend_125_metal_eco,synth_cells,9651
+radiometer_backend_125_metal_eco,timed_endpoints,33376
+radiometer_backend_125_metal_eco,wire_length_um,1.98985e+06
 radiometer_backend_125_spares,bench_cycles,185343
 radiometer_backend_125_spares,bench_stream_msps,250
 radiometer_backend_125_spares,bench_window_end_ns,639869
 radiometer_backend_125_spares,bench_window_start_ns,638021
-radiometer_backend_125_spares,cell_area_um2,282671
+radiometer_backend_125_spares,cell_area_um2,288281
 radiometer_backend_125_spares,core_area_um2,9.2635e+06
 radiometer_backend_125_spares,die_area_um2,9.32347e+06
 radiometer_backend_125_spares,excepted_endpoints,978
 radiometer_backend_125_spares,exceptions,45
-radiometer_backend_125_spares,hold_slack_ns,0.051276
+radiometer_backend_125_spares,hold_slack_ns,0.072386
 radiometer_backend_125_spares,max_delays_ns,28
 radiometer_backend_125_spares,period_ns,8
-radiometer_backend_125_spares,power_mw,225.377
-radiometer_backend_125_spares,setup_slack_ns,0.469472
-radiometer_backend_125_spares,synth_cells,9362
-radiometer_backend_125_spares,timed_endpoints,33025
-radiometer_backend_125_spares,wire_length_um,2.04865e+06
+radiometer_backend_125_spares,power_mw,225.382
+radiometer_backend_125_spares,setup_slack_ns,0.527616
+radiometer_backend_125_spares,synth_cells,9579
+radiometer_backend_125_spares,timed_endpoints,33372
+radiometer_backend_125_spares,wire_length_um,1.98423e+06
 radiometer_backend_512,bench_cycles,347987
 radiometer_backend_512,bench_stream_msps,230.02
 radiometer_backend_512,bench_window_end_ns,1.29988e+06
 radiometer_backend_512,bench_window_start_ns,1.29565e+06
-radiometer_backend_512,cell_area_um2,283651
+radiometer_backend_512,cell_area_um2,285732
 radiometer_backend_512,core_area_um2,1.23597e+07
 radiometer_backend_512,die_area_um2,1.24278e+07
 radiometer_backend_512,excepted_endpoints,986
 radiometer_backend_512,exceptions,45
-radiometer_backend_512,hold_slack_ns,0.066896
+radiometer_backend_512,hold_slack_ns,0.029243
 radiometer_backend_512,max_delays_ns,36.695
 radiometer_backend_512,period_ns,8.695
-radiometer_backend_512,power_mw,236.918
-radiometer_backend_512,setup_slack_ns,0.234262
-radiometer_backend_512,synth_cells,9492
-radiometer_backend_512,timed_endpoints,33364
-radiometer_backend_512,wire_length_um,2.11331e+06
+radiometer_backend_512,power_mw,237.047
+radiometer_backend_512,setup_slack_ns,0.278486
+radiometer_backend_512,synth_cells,9648
+radiometer_backend_512,timed_endpoints,33711
+radiometer_backend_512,wire_length_um,2.11204e+06
 radiometer_backend_512_low_power,bench_cycles,347987
 radiometer_backend_512_low_power,bench_stream_msps,230.02
 radiometer_backend_512_low_power,bench_window_end_ns,1.29988e+06
 radiometer_backend_512_low_power,bench_window_start_ns,1.29565e+06
-radiometer_backend_512_low_power,cell_area_um2,287746
+radiometer_backend_512_low_power,cell_area_um2,289255
 radiometer_backend_512_low_power,core_area_um2,1.23597e+07
 radiometer_backend_512_low_power,die_area_um2,1.24278e+07
 radiometer_backend_512_low_power,excepted_endpoints,986
 radiometer_backend_512_low_power,exceptions,45
-radiometer_backend_512_low_power,hold_slack_ns,0.045103
+radiometer_backend_512_low_power,hold_slack_ns,0.080851
 radiometer_backend_512_low_power,max_delays_ns,36.695
 radiometer_backend_512_low_power,period_ns,8.695
-radiometer_backend_512_low_power,power_mw,231.404
-radiometer_backend_512_low_power,setup_slack_ns,0.833766
-radiometer_backend_512_low_power,synth_cells,9597
-radiometer_backend_512_low_power,timed_endpoints,33412
-radiometer_backend_512_low_power,wire_length_um,2.11886e+06
+radiometer_backend_512_low_power,power_mw,231.326
+radiometer_backend_512_low_power,setup_slack_ns,0.304333
+radiometer_backend_512_low_power,synth_cells,9707
+radiometer_backend_512_low_power,timed_endpoints,33759
+radiometer_backend_512_low_power,wire_length_um,2.06729e+06
 radiometer_backend_eco,bench_cycles,176408
 radiometer_backend_eco,bench_stream_msps,230.02
 radiometer_backend_eco,bench_window_end_ns,652574
 radiometer_backend_eco,bench_window_start_ns,650566
-radiometer_backend_eco,cell_area_um2,271872
+radiometer_backend_eco,cell_area_um2,274410
 radiometer_backend_eco,core_area_um2,9.2635e+06
 radiometer_backend_eco,die_area_um2,9.32347e+06
 radiometer_backend_eco,excepted_endpoints,978
 radiometer_backend_eco,exceptions,45
-radiometer_backend_eco,hold_slack_ns,0.032934
+radiometer_backend_eco,hold_slack_ns,0.070397
 radiometer_backend_eco,max_delays_ns,28
 radiometer_backend_eco,period_ns,8.695
-radiometer_backend_eco,power_mw,206.903
-radiometer_backend_eco,setup_slack_ns,0.046365
-radiometer_backend_eco,synth_cells,9384
-radiometer_backend_eco,timed_endpoints,33014
-radiometer_backend_eco,wire_length_um,2.02819e+06
+radiometer_backend_eco,power_mw,207.159
+radiometer_backend_eco,setup_slack_ns,0.469405
+radiometer_backend_eco,synth_cells,9572
+radiometer_backend_eco,timed_endpoints,33361
+radiometer_backend_eco,wire_length_um,2.08021e+06
 radiometer_slice,bench_cycles,22688
 radiometer_slice,bench_stream_msps,230.02
 radiometer_slice,bench_window_end_ns,49602

@@ -923,3 +923,83 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 282,671 (67.9%)
+   * - :doc:`held_request_and_table_reset` (2.0 top, before the clamp rewire)
+     - top 2.0
+     - timing only, FAIL at ``scan_out[3]``
+     - sign-off
+     - -0.127
+     - not recorded
+     - 0.029
+     - not recorded
+     - 0
+     - 285,708 (70.5%)
+   * - :doc:`held_request_and_table_reset` (1.1 top, slice 0's clamps moved)
+     - top 1.1
+     - whole sign-off with ``--record``, PASS; flat setup -0.215 ns
+     - sign-off
+     - 0.027
+     - 0
+     - 0.070
+     - not recorded
+     - 0
+     - 274,386 (67.8%)
+   * - :doc:`held_request_and_table_reset` (1.1 top)
+     - top 1.1
+     - whole sign-off with ``--record``, PASS; flat setup +0.205 ns
+     - sign-off
+     - 0.469
+     - 0
+     - 0.070
+     - not recorded
+     - 0
+     - 274,410 (67.8%)
+   * - :doc:`held_request_and_table_reset` (1.2 top)
+     - top 1.2
+     - whole sign-off with ``--record``, PASS; flat setup +0.086 ns
+     - sign-off
+     - 0.585
+     - 0
+     - 0.074
+     - not recorded
+     - 0
+     - 278,848 (67.8%)
+   * - :doc:`held_request_and_table_reset` (1.3 spared top)
+     - top 1.3
+     - whole sign-off with ``--record``, PASS
+     - sign-off
+     - 0.528
+     - 0
+     - 0.072
+     - not recorded
+     - 0
+     - 288,281 (67.9%)
+   * - :doc:`held_request_and_table_reset` (1.3 top)
+     - top 1.3
+     - whole sign-off with ``--record``, PASS; 30 ECO nets
+     - sign-off
+     - 0.526
+     - 0
+     - 0.072
+     - not recorded
+     - 0
+     - 288,281 (67.9%)
+   * - :doc:`held_request_and_table_reset` (2.0 top)
+     - top 2.0
+     - whole sign-off with ``--record``, PASS after the clamp rewire; flat setup +0.006 ns
+     - sign-off
+     - 0.278
+     - 0
+     - 0.029
+     - not recorded
+     - 0
+     - 285,732 (70.5%)
+   * - :doc:`held_request_and_table_reset` (2.1 top)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; timing views 29.7 ps
+     - sign-off
+     - 0.304
+     - 0
+     - 0.081
+     - not recorded
+     - 0
+     - 289,255 (70.5%)
