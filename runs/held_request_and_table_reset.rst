@@ -215,6 +215,28 @@ The measurement configurations over a whole integration, the kit's extra
 DRC rules and the mutants of the own bench alone were not run on these
 layouts.
 
+The verdict lines of the runs that count::
+
+  SIGNOFF PASS radiometer_backend_eco: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS radiometer_backend_125: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS radiometer_backend_125_metal_eco: 31 passed; not applicable: rebuilt, faults, record
+  SIGNOFF PASS radiometer_backend_125_spares: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS radiometer_backend_512: 30 passed; not applicable: frozen, rebuilt, faults, record
+  SIGNOFF PASS radiometer_backend_512_low_power: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Release 1.1's ECO goals in its run: ``cells_added 917 (at most 1000)``,
+``cells_removed 129 (at most 150)``, ``cells_moved 0 (at most 0)``,
+``nets_rerouted 1670 (at most 2000)``. The flat timing misses that moved the
+clamps and the hold cells, from the own checks before each fix::
+
+  flat_timing slow func: FAIL, setup -0.215 ns (across a slice boundary 0.695 ns), hold 0.266 ns (across a slice boundary 0.416 ns)
+  flat_timing slow func: FAIL, setup -0.025 ns (across a slice boundary 0.113 ns), hold 0.171 ns (across a slice boundary 0.312 ns)
+  flat_timing fast func: FAIL, setup 2.484 ns (across a slice boundary 2.484 ns), hold -0.078 ns (across a slice boundary 0.070 ns)
+  flat_timing fast func: FAIL, setup 2.484 ns (across a slice boundary 2.484 ns), hold -0.008 ns (across a slice boundary 0.070 ns)
+
+The layout pictures of the five tops were made again on these layouts
+(``doc/images``, release 2.0's in the README).
+
 Own checks
 ----------
 

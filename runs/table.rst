@@ -943,6 +943,26 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 274,386 (67.8%)
+   * - :doc:`held_request_and_table_reset` (1.1 top, clamps of slices 2 and 3 behind buffers on their own nets)
+     - top 1.1
+     - timing only, FAIL at ``scan_out[13]``
+     - sign-off
+     - -0.100
+     - not recorded
+     - 0.070
+     - not recorded
+     - not run
+     - not recorded
+   * - :doc:`held_request_and_table_reset` (1.1 top, one buffer a slice on the register's output)
+     - top 1.1
+     - timing only, ``electrical`` FAIL: fanout 9 of 8 at the clamp register
+     - sign-off
+     - 0.181
+     - 0
+     - 0.070
+     - not recorded
+     - not run
+     - not recorded
    * - :doc:`held_request_and_table_reset` (1.1 top)
      - top 1.1
      - whole sign-off with ``--record``, PASS; flat setup +0.205 ns
@@ -963,6 +983,16 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 278,848 (67.8%)
+   * - :doc:`held_request_and_table_reset` (1.3 top, before the spared top's clamp rewire)
+     - top 1.3
+     - whole sign-off with ``--record``, PASS; flat setup -0.025 ns at ``scan_out[13]``
+     - sign-off
+     - 0.358
+     - 0
+     - 0.072
+     - not recorded
+     - 0
+     - 288,210 (67.9%)
    * - :doc:`held_request_and_table_reset` (1.3 spared top)
      - top 1.3
      - whole sign-off with ``--record``, PASS
@@ -993,6 +1023,26 @@ gives the cause and what followed.
      - not recorded
      - 0
      - 285,732 (70.5%)
+   * - :doc:`held_request_and_table_reset` (2.1 top, hold cells at the old registers)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; flat hold -0.078 ns at ``scan_in[18]``
+     - sign-off
+     - 0.304
+     - 0
+     - 0.026
+     - not recorded
+     - 0
+     - 289,253 (70.5%)
+   * - :doc:`held_request_and_table_reset` (2.1 top, one hold cell moved)
+     - top 2.1
+     - whole sign-off with ``--record``, PASS; flat hold -0.008 ns at ``scan_in[17]``
+     - sign-off
+     - 0.304
+     - 0
+     - 0.081
+     - not recorded
+     - 0
+     - 289,255 (70.5%)
    * - :doc:`held_request_and_table_reset` (2.1 top)
      - top 2.1
      - whole sign-off with ``--record``, PASS; timing views 29.7 ps

@@ -129,8 +129,9 @@ limits*):
 Open in releases 1.1 to 1.3, none for sign-off (*Radiometer back end
 releases*, *Open items and known limits*):
 
-- Slice 3's capture reset has no tree of its own, the top's scan-out slack
-  is +0.54 ns and the spared slice's hold margin is 0.014 ns.
+- Slice 3's capture reset has no tree of its own, the scan-out clamps'
+  enables are moved by scripted steps after repair (releases 1.1 and 1.3),
+  and the spared slice's hold margin is 0.014 ns.
 - Fault runs form a second bench, three slice and six top mutants survive,
   and release 1.3's clamp clear is timed to the reset pin only.
 - Density and IR differences between one slice's pins are left to chip
