@@ -28,7 +28,7 @@ outline, pins and function.
 | Die, bounding box, slice / top (release 2.0: at most 1,962,000 / 12,460,000 um²) | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,414,486 / 9,323,471 um² | 1,961,512 / 12,427,780 um² | 1,961,512 / 12,427,780 um² |
 | Static IR, both levels at 1.25 times peak (2%) | `VDD_SW` 0.83%, `VSS` 0.87% | `VDD_SW` 0.92%, `VSS` 0.93% | `VDD_SW` 0.92%, `VSS` 0.94% | `VDD_SW` 0.99%, `VSS` 0.99% | `VDD_SW` 0.96%, `VSS` 0.98% |
 | Mutants caught, all / control (85% / 70%) | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 90%, top 86.7% / 85% | slice 96.7% / 95%, top 90% / 85% | slice 93.3% / 90%, top 86.7% / 80% |
-| DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels, extra rules included | pass at both levels, extra rules included |
+| DRC and LVS (no marker) | pass at both levels | pass at both levels | pass at both levels | pass at both levels; extra rules pass on the slice, not run on the relaid top | pass at both levels; extra rules pass on the slice, not run on the relaid top |
 | Spare clusters, slice / top (release 1.3: at least 12 / 24) | none | none | 18 / 26 | 20 / 27 | 20 / 27 |
 | ECO cells added / moved / resized, nets rerouted (release 1.1: at most 1,000 / 0 / no goal, 2,000; release 1.3: 0 / 0 / 0, at most 50) | 917 / 0 / no goal, 1,670 nets | no release ECO; the top's flow rewires two reset inputs after routing | 0 / 0 / 0, 30 nets | no release ECO; the top's flow rewires four scan-out clamps after routing | no release ECO; the top's flow adds 2 hold cells after routing |
 | Power at the slow corner, slice / top: peak window (release 2.1 goals: at most 51.6 / 231.9 mW); average over a whole integration, not signed off | 45.68 / 207.16 mW; not measured | 49.43 / 224.09 mW; not measured | 49.58 / 225.38 mW; not measured | 52.36 / 237.05 mW; slice 52.13 mW, top not measured on this layout | 51.49 / 231.33 mW; slice 50.86 mW, top not measured on this layout |
